@@ -1,0 +1,292 @@
+Interface
+=========
+
+Junco-GME forms, for each resource block (RB), the upper triangle of the channel
+Gram matrix G = H^H H, and for each data resource element (RE) the matched-filter
+vector z = H^H y, over 64 antennas and 8 layers.  It has four AXI4-Stream ports
+on one clock, core_clk.  This document defines what is seen at the ports and in
+the configuration registers of gme_top, and at the ports of the tile gme_tile
+(see Tile interface).
+
+Ports
+-----
+
+=====================  =====  ====  =====  ================================================
+Port                   Dir    Bits  Edge   Meaning
+=====================  =====  ====  =====  ================================================
+core_clk               in     1     south  clock, 1.0 GHz in mode func, 100 MHz in mode shift
+rst_n                  in     1     south  reset, active low, asynchronous to core_clk
+s_sample_tdata         in     128   west   sample beat: 8 antennas, or a configuration packet
+s_sample_tuser         in     8     west   exponent, flags and slot parity (see below)
+s_sample_tlast         in     1     west   last beat of an RB, or of a packet
+s_sample_tvalid        in     1     west
+s_sample_tready        out    1     west
+s_est_tdata            in     64    west   4 layers of one antenna of one RB
+s_est_tuser            in     8     west   exponent, RB count, slot start and parity
+s_est_tlast            in     1     west   last beat of a group
+s_est_tvalid           in     1     west
+s_est_tready           out    1     west
+m_mf_tdata             out    64    east   one layer of z, or a response
+m_mf_tuser             out    1     east   1 on a response beat
+m_mf_tlast             out    1     east   layer 7 of an RE, and every response
+m_mf_tvalid            out    1     east
+m_mf_tready            in     1     east
+m_gram_tdata           out    64    east   one entry of G
+m_gram_tlast           out    1     east   entry 35 of an RB
+m_gram_tvalid          out    1     east
+m_gram_tready          in     1     east
+scan_en                in     1     south  scan shift enable, 0 in mode func
+test_mode              in     1     south  test mode, 0 in mode func
+scan_in                in     16    south  scan chain inputs
+scan_out               out    16    south  scan chain outputs
+=====================  =====  ====  =====  ================================================
+
+All streams follow AXI4-Stream: a beat moves at a rising edge of core_clk at
+which tvalid and tready are both high, and the engine never withdraws a beat
+that it offers except in reset (see Reset).  The engine never loses or repeats
+a beat under backpressure on either output.
+
+Number formats
+--------------
+
+A complex sample or estimate is 16 bits, {Q[7:0], I[7:0]}, each part a
+two's-complement int8 mantissa.  A result is two 24-bit two's-complement
+numbers, exact, with no rounding or saturation.  Every RB carries a 4-bit
+block exponent on each input stream.  The exponent of z is the sample
+exponent plus the estimate exponent of its RB, and the exponent of G is twice
+the estimate exponent, each as a 5-bit unsigned number.
+
+Estimate stream
+---------------
+
+Estimates arrive in groups of 1 to 4 RBs.  A group of n RBs is 128 n beats in
+antenna-major order: for antenna a = 0..63, for RB r = 0..n-1, for half
+h = 0..1, beat number b = 2(a n + r) + h.  A beat holds layers 4h to 4h+3 of
+antenna a of RB r.
+
+==============  ======================================================================
+Field           Meaning
+==============  ======================================================================
+tdata[16m+15:16m]  layer 4h+m (m = 0..3), {Q, I}
+tuser[3:0]      estimate exponent of RB r, taken from the beat with a = 0, h = 0
+tuser[5:4]      n - 1, taken from the first beat of the group
+tuser[6]        slot start, on the first beat of the first group of a slot
+tuser[7]        slot parity, taken from a slot-start beat
+tlast           on beat 128 n - 1 and on no other
+==============  ======================================================================
+
+A group closes when its last beat is taken with tlast.  A tlast on any other
+beat, or a beat 128 n - 1 without tlast, is an estimate framing error.  A 273-RB
+slot is sent as 68 groups of 4 RBs and one group of 1 RB.
+
+Sample stream
+-------------
+
+Samples arrive RB by RB, in the order of the estimate groups.  An RB is a
+sequence of sample beats ending with tlast.  Its REs are consecutive runs of 8
+beats, and beat k of an RE holds antennas 8k to 8k+7, antenna 8k+a in
+tdata[16a+15:16a].
+
+==============  ======================================================================
+Field           Meaning
+==============  ======================================================================
+tuser[3:0]      sample exponent of the RB, taken from its first sample beat
+tuser[4]        configuration beat (see Configuration)
+tuser[5]        group start, on the first beat of the first RB of a group
+tuser[6]        slot start, on the first beat of the first RB of a slot
+tuser[7]        slot parity, taken from a slot-start beat
+tlast           last beat of the RB
+==============  ======================================================================
+
+A slot start implies a group start.  The r-th RB after a group start (r = 0
+for the RB that carries it) is paired with RB r of the next estimate group.
+An RB whose beat count is not a multiple of 8 ends with a partial RE, which is
+dropped, and STATUS.partial_re is set.  The RB itself keeps its place, so the
+next RB starts a fresh RE.  An RB with fewer than 8 beats has no RE but still
+counts as an RB.
+
+The sample framing errors are:
+
+- a group start before all n RBs of the current group have ended;
+- the first beat of RB n of a group without a group start;
+- a slot start whose parity differs from the slot parity of the estimate group
+  it is paired with, or a group start without slot start that is paired with
+  an estimate group that has one.
+
+Lead rule
+^^^^^^^^^
+
+The upstream must deliver the estimates of a group completely before the last
+RB of the previous group starts on the sample stream, and must not start the
+estimates of slot S+1 before the first sample beat of slot S.  Estimates that
+come later are waited for (s_sample_tready low), at a loss of throughput
+only.  Resynchronization (below) relies on this rule.
+
+Matched-filter output
+---------------------
+
+For every RE the engine sends 8 beats on m_mf, layers 0 to 7 in order, with
+m_mf_tlast on layer 7.  z_l = sum over a of conj(H[a][l]) y[a], over the
+antennas that are not excluded by the mask of the RB.
+
+==============  ======================================================================
+Field           Meaning
+==============  ======================================================================
+tdata[23:0]     I of z_l
+tdata[47:24]    Q of z_l
+tdata[50:48]    layer l
+tdata[55:51]    exponent (sample exponent plus estimate exponent)
+tdata[63:56]    0
+tuser[0]        0
+==============  ======================================================================
+
+Gram output
+-----------
+
+For every RB whose Gram enable was set at its first sample beat, the engine
+sends 36 beats on m_gram: entries (i, j) with i <= j in row order, (0,0),
+(0,1) .. (0,7), (1,1) .. (7,7), with m_gram_tlast on (7,7).
+G_ij = sum over a of conj(H[a][i]) H[a][j], over the antennas that are not
+excluded by the mask of the RB.
+
+==============  ======================================================================
+Field           Meaning
+==============  ======================================================================
+tdata[23:0]     I of G_ij
+tdata[47:24]    Q of G_ij
+tdata[50:48]    i
+tdata[53:51]    j
+tdata[58:54]    exponent (twice the estimate exponent)
+tdata[63:59]    0
+==============  ======================================================================
+
+Configuration
+-------------
+
+A configuration packet is one beat on the sample stream with tuser[4] set.
+It must carry tlast.  Other tuser bits are ignored on it.  It does not take
+part in RE assembly, so a packet between beats of an RE leaves that RE intact.
+
+==============  ======================================================================
+Field           Packet and response
+==============  ======================================================================
+tdata[31:0]     write data (packet); read data, or the value written (response)
+tdata[39:32]    tag, returned unchanged
+tdata[43:40]    register address
+tdata[44]       1 write, 0 read
+tdata[47:45]    status (response only; 0 in a packet)
+tdata[63:48]    0 in a response; ignored in a packet
+==============  ======================================================================
+
+Every packet is answered by exactly one response beat on m_mf, with m_mf_tuser
+and m_mf_tlast set and the fields above.  The response follows the last output
+beat of every RE that was completed on the sample stream before the packet,
+and precedes every output of later REs.
+
+======  =======  ======  ====================================================
+Status  Name     Applied Meaning
+======  =======  ======  ====================================================
+0       ok       yes     read or write done
+1       in_rb    no      the packet arrived inside an RB (after a sample beat
+                         of the RB and before its tlast)
+2       address  no      unknown address, or a write to a read-only register
+3       format   no      the packet beat had no tlast
+======  =======  ======  ====================================================
+
+A status other than 0 also sets STATUS.config_error.  Read data is 0 when the
+status is not 0.  A write that is applied takes effect for every RB whose
+first sample beat follows the packet.  A read returns the register as it
+stands after every earlier packet.
+
+Registers
+^^^^^^^^^
+
+=======  ========  ======  ==========  ================================================
+Address  Name      Access  Reset       Contents
+=======  ========  ======  ==========  ================================================
+0x0      ID        RO      0x474D4501  identifier and version
+0x1      CONTROL   RW      0x00000001  bit 0 gram_enable; other bits read 0
+0x2      MASK_LO   RW      0x00000000  bit a set excludes antenna a (0..31)
+0x3      MASK_HI   RW      0x00000000  bit a set excludes antenna 32+a
+0x4      STATUS    RW1C    0x00000000  sticky error bits, below
+0x5      RE_COUNT  RO      0x00000000  REs completed on the sample stream, modulo 2^32
+0x6      RB_COUNT  RO      0x00000000  RBs ended on the sample stream, modulo 2^32
+=======  ========  ======  ==========  ================================================
+
+The mask and gram_enable are latched into an RB at its first sample beat, so
+an RB never mixes two masks.  Estimates are stored unmasked.  RE_COUNT and
+RB_COUNT count only REs and RBs taken while the sample stream is in sync, and a
+read counts those completed before the packet.
+
+STATUS bits (write 1 to clear; an error in the same cycle as the clear sets
+the bit):
+
+===  ==============  ====================================================
+Bit  Name            Set by
+===  ==============  ====================================================
+0    partial_re      an RB ended with a partial RE
+1    config_error    a response with status other than 0
+2    est_framing     an estimate framing error
+3    sample_framing  a sample framing error
+4    resync          a slot start was dropped to resynchronize (see below)
+===  ==============  ====================================================
+
+The order in which an estimate framing error and a STATUS read meet is free:
+the read may or may not show the bit.
+
+Resynchronization
+-----------------
+
+After reset, and after any framing error, both inputs drop beats up to the next
+slot start.  The estimate input accepts and discards beats until a beat with
+slot start, which opens a group and sets its slot parity P.  The sample input
+accepts and discards sample beats until a slot-start beat that finds the
+estimate input in sync with parity equal to its own.  A slot-start beat that
+finds the estimate input not yet in sync, or in sync with the other parity,
+belongs to a slot whose estimates have already passed, so its slot is dropped
+too and STATUS.resync is set.  Configuration packets are not dropped: while the
+sample input drops, they are decoded, applied and answered as between RBs.
+
+After a framing error, outputs of work issued before the error are still
+delivered in order, so what is seen on each output is a prefix of what the
+stream would have given, followed by the outputs of the resynchronized slot.
+A beat that was in flight inside the engine when the error was found may be
+among the lost ones.
+
+Reset
+-----
+
+rst_n passes a two-stage synchronizer (bypassed when test_mode is 1) and a
+registered distribution tree.  Let A1 be the first rising edge of core_clk at
+which rst_n is low, and R1 the first at which it is high again.
+
+- A transfer on any port can still complete at edges A1, A2 and A3.
+- From edge A4 on, and until edge R5, both treadys and both output tvalids are
+  low, so no port transfers.  The logic behind the ports enters reset after
+  the ports have closed.
+- s_sample_tready and s_est_tready are high in the cycle after edge R5, so a
+  beat offered then is taken at edge R6.  Both inputs are then dropping up to
+  the next slot start, apart from configuration packets, which are answered.
+- All registers are at their reset values, STATUS is 0, both outputs are
+  empty, and m_mf_tlast, m_mf_tuser and m_gram_tlast are 0.
+
+Output beats not taken by edge A3 are lost.  A reset pulse shorter than one
+clock period may be missed.
+
+Throughput
+----------
+
+With outputs always ready and estimates that keep the lead rule, an RB of N
+data REs with Gram enabled takes 8 N + 36 cycles, so the sample input accepts
+one beat a cycle apart from 36 cycles each RB.  The workload figures of the
+testbench count the cycles from the first accepted sample beat of the second RB
+to the last accepted beat of the last RB, against 8 times the REs plus 36
+times the RBs in that span; the ratio is at most 1.01.
+
+Scan and test
+-------------
+
+In mode func, scan_en and test_mode are 0.  In mode shift, test_mode is 1 and
+scan_en is 1, and scan_in[c] reaches scan_out[c] through chain c.  Each top
+chain holds two tile chains and a segment of top registers.  In the RTL,
+scan_in is unread and scan_out is 0.  The chains are stitched in the layout.

@@ -1,0 +1,188 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began.
+Every case below was worked through the plan step by step and shown to fail,
+and each is fixed in the specification as it now stands.  Cases R1 to R13 come
+from the review of the plan, and cases S1 to S4 from a second reading of the
+plan.  A case is serious where results are wrong or lost, a port misbehaves, or
+a sign-off limit is missed, and minor where only throughput, a margin or the
+reading of a figure is affected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A slot of 273 RBs does not divide into 4-RB groups and ends with a
+       group of 1 RB (128 estimate beats).  With fixed 512-beat groups, RB 272
+       loaded scrambled estimates, RBs 0 to 2 of the next slot were taken as
+       RBs 1 to 3 of that group, and every later RB was paired with the wrong
+       estimates.
+     - Serious
+     - Groups hold 1 to 4 RBs.  s_est_tuser carries the group's RB count and a
+       slot start, and s_sample_tuser a group start and a slot start.  The
+       corner-turn counters wrap at the RB count, a group closes on s_est_tlast
+       with a beat-count check, and the Gram buffer releases each RB at its
+       36th entry.
+     - Bench run over a full slot pattern that ends in a 1-RB group, followed
+       by the next slot
+   * - R2
+     - The mask was applied when the register file was loaded, during the
+       previous RB.  A packet between RB 9 and RB 10 changed the Gram enable
+       of RB 10 but not its mask, and a packet arriving 40 cycles into a load
+       split one RB's antennas between two masks.
+     - Serious
+     - Estimates are loaded unmasked.  The mask and gram_enable are latched
+       into the RB's context at its first sample beat and travel in every job
+       slot (feed_mask), where they zero lanes of operand A.
+     - Mask and Gram-enable writes before an RB inside a group and before a
+       group's first RB, with early and with late estimates
+   * - R3
+     - The treadys came from registers under the synchronized reset.  Beats at
+       the third or fourth edge after rst_n fell were accepted and then lost,
+       and m_mf_tvalid could fall in the middle of an RE without a handshake.
+     - Serious
+     - No port transfers while the logic behind it is in reset, and the
+       specification gives the last edge that can transfer and the first after
+       release.  The handshakes were first gated by the raw rst_n directly,
+       which S2 replaced.
+     - Reset asserted in mid-traffic on every port, and a transfer offered in
+       the first cycle after release
+   * - R4
+     - The RE beat count did not restart at s_sample_tlast.  An RB of 13 beats
+       left 5 beats behind, and from then on tile k received beat (k+3) mod 8
+       until reset.  A packet inside an RB did the same.
+     - Serious
+     - The count restarts at the tlast of every sample beat.  A partial RE is
+       dropped and STATUS.partial_re is set, and a packet inside an RB is
+       answered with status in_rb and not applied.  After reset or a framing
+       error both inputs drop up to the next slot start, as refined by S1.
+       Configuration beats first restarted the count as well, which S4
+       replaced.
+     - An RB of 13 beats, and a packet inside an RB, each followed by clean
+       traffic that must be correct
+   * - R5
+     - At FF the chain hop from tile 3 to tile 4 has about 76 ps of data delay
+       against 10 ps of hold uncertainty and about 34 ps of OCV on the
+       unshared clock path.  With about 60 ps of skew between the two tiles'
+       registers the hold slack is about -28 ps, and the empty channel with
+       its pins facing on one track leaves nowhere to add delay.
+     - Serious
+     - The tile's SDC gives chain_in a minimum input delay equal to its own
+       fastest chain_out clock-to-output less skew and OCV, so that hold repair
+       adds the delay inside the tile.  The chain_in and chain_out registers
+       are clocked within 20 ps of each other.
+     - Flat hold at FF on every chain hop, and the spread of register arrival
+       at the tile's chain pins
+   * - R6
+     - An extracted tile model that holds the clock insertion in fixed check
+       values escapes the top's 5% OCV.  About 2,200 paths into the tiles would
+       read about 17 ps (setup, SS) and 11 ps (hold, FF) better than flat,
+       beyond the 10 ps agreement.
+     - Serious
+     - Views are written per corner from the routed tile, each in a session of
+       its own, with no driving cell.  If the comparison shows the gap, the
+       top's SDC adds it back as clock uncertainty on each tile's core_clk pin,
+       with a written reason.
+     - Model-versus-flat comparison on every tile-boundary path at SS and FF
+   * - R7
+     - Estimates that completed only as a group's first RB started held its
+       Gram job for about 123 cycles, 2.6% over a slot.
+     - Minor
+     - The lead rule requires a group's estimates to be complete before the
+       last RB of the previous group starts.  Later estimates cost throughput
+       only.
+     - The workload run keeps the lead rule, and one run delivers estimates
+       late and checks results only
+   * - R8
+     - At 6 or 7 lanes one Gram cycle could need three layer rows from two
+       read ports, and an MF cycle needed two rows and the sample.
+     - Minor
+     - Below 8 lanes a Gram entry takes two cycles, and MF takes the sample
+       from the sample register.  At 6 lanes this gives 87 M RE/s.
+     - The model at 6, 7 and 8 lanes, and the RTL bench at the chosen count
+   * - R9
+     - m_mf_tlast, m_mf_tuser and m_gram_tlast came from storage without reset
+       and were unknown after reset.
+     - Minor
+     - The sideband bits of the output stage are reset.
+     - Four-state Icarus run
+   * - R10
+     - Case analysis on scan_en in the flow's SDC either removes hold repair on
+       shift paths (scan_en at 0) or stops the clock at every clock gate
+       (scan_en at 1).
+     - Minor
+     - The flow's SDC leaves scan_en and test_mode free, and only the sign-off
+       SDC of each mode applies case analysis.
+     - Shift-mode hold at FF in the first full sign-off run
+   * - R11
+     - With 80 ps of skew inside a tile, the tile pins must arrive within 20 ps
+       and the top's own registers must line up within the rest of the 100 ps.
+       A tile view that is 25 to 40 ps off breaks it.
+     - Minor
+     - The tile aims at 60 ps inside and the top at 15 ps across the tile
+       pins, with views from the routed tile and no driving cell.
+     - The project's insertion and skew script at both levels
+   * - R12
+     - The first split of the 3% IR-drop limit left the top short.  A tile
+       drops about 0.2% inside, while a top fed at single bump points reads
+       about 2.7%.
+     - Minor
+     - The tile is allowed 0.5% and the top 2.5%, with bumps modelled as
+       points along the straps under each pad.
+     - ir at both levels
+   * - R13
+     - About 7,700 top flops give about 13,000 synthesized cells, and hold
+       buffers at the SRAM pins, scan and the port registers bring the placed
+       count near 20,000, above the estimate of 14,000.
+     - Minor
+     - None to the design.  The plan states both counts, and the size check
+       reads the synthesized one.
+     - Cell counts at first synthesis and after routing, in the run table
+   * - S1
+     - In a 273-RB slot the last group has one RB, and the lead rule delivers
+       the next slot's first group before that RB starts.  A reset or framing
+       error during that RB dropped both streams to their next slot start,
+       which for the estimates was one slot later.  Every later slot then
+       paired samples with the next slot's estimates, or both streams waited
+       forever where the upstream paces estimates by samples.
+     - Serious
+     - A slot parity bit travels on tuser[7] of both streams.  The estimate
+       input locks at its first slot start, and the sample input resumes only
+       at a slot start of the same parity once the estimate input has locked.
+       Otherwise it drops the slot and sets STATUS.resync.  The fix rests on
+       the lead rule.
+     - Bench resynchronization run at a slot boundary
+   * - S2
+     - The raw rst_n gated the handshake outputs asynchronously.  Neighbours
+       that keep running could see tready or tvalid fall at any point in a
+       cycle, which splits their decisions or leaves them metastable, and
+       timing analysis cannot cover the path.
+     - Serious
+     - A register fed from the synchronized reset gates the handshakes.  It
+       closes the ports at a clock edge before the internal reset begins
+       (transfers can complete at A1 to A3 and none from A4), and it opens them
+       only after the reset has ended everywhere (first transfer at R6).  This
+       replaces the direct gating of R3 and keeps its aim.
+     - Bench reset run, checked edge by edge
+   * - S3
+     - Configuration packets sent before the first slot, or after a framing
+       error, were dropped with the sample stream and never answered.
+     - Serious
+     - Packets are not dropped.  While the sample input drops, they are
+       decoded, applied and answered as between RBs.
+     - The bench reset run sends a read right after release
+   * - S4
+     - A configuration beat inside an RE restarted the RE beat count, and every
+       later RE of the RB paired antennas with the wrong tiles.
+     - Serious
+     - Configuration beats take no part in RE assembly, and the count restarts
+       only at the tlast of a sample beat.  The packet is answered with status
+       in_rb and is not applied.
+     - Bench framing run with a packet between beats 3 and 4 of an RE

@@ -75,7 +75,8 @@ tuser[7]        slot parity, taken from a slot-start beat
 tlast           on beat 128 n - 1 and on no other
 ==============  ======================================================================
 
-A group closes when its last beat is taken with tlast.  A tlast on any other
+The slot parity changes from each slot to the next on both streams, and a
+slot carries the same parity on both.  A group closes when its last beat is taken with tlast.  A tlast on any other
 beat, or a beat 128 n - 1 without tlast, is an estimate framing error.  A 273-RB
 slot is sent as 68 groups of 4 RBs and one group of 1 RB.
 

@@ -1,0 +1,592 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+
+import numpy as np
+
+import gme_model as gm
+
+SEED = 20240611
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+ORDER_GAP = 200
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = np.random.default_rng(seed)
+        self.samples = []
+        self.ests = []
+        self.sample_waits = {}
+        self.est_waits = {}
+        self.drains = set()
+        self.resets = []
+        self.mf_ready = 0
+        self.gram_ready = 0
+        self.measure = False
+        self.power_on_low = 8
+        self.watchdog = 0
+        self.sample_gap = None
+        self.est_gap = None
+        self.noise = False
+        self.groups = []
+        self.section_groups = 0
+
+    # random data
+
+    def channel(self, kind="random"):
+        shape = (gm.ANTENNAS, gm.LAYERS)
+        if kind == "random":
+            return self.rng.integers(-128, 128, shape), self.rng.integers(-128, 128, shape)
+        real, imag = kind
+        return np.full(shape, real, dtype=np.int64), np.full(shape, imag, dtype=np.int64)
+
+    def re_samples(self, kind="random"):
+        if kind == "random":
+            return self.rng.integers(-128, 128, gm.ANTENNAS), self.rng.integers(-128, 128, gm.ANTENNAS)
+        real, imag = kind
+        return np.full(gm.ANTENNAS, real, dtype=np.int64), np.full(gm.ANTENNAS, imag, dtype=np.int64)
+
+    def tuser_noise(self):
+        return int(self.rng.integers(0, 256))
+
+    def random_gap(self, profile):
+        if profile is None:
+            return 0
+        draw = self.rng.random()
+        if draw < profile[0]:
+            return int(self.rng.integers(1, 5))
+        if draw < profile[0] + profile[1]:
+            return int(self.rng.integers(40, 256))
+        return 0
+
+    # streams
+
+    def add_samples(self, beats, gaps=True):
+        first = len(self.samples)
+        for tdata, tuser, tlast in beats:
+            gap = self.random_gap(self.sample_gap) if gaps else 0
+            self.samples.append([tdata, tuser, tlast, gap])
+        return first, len(self.samples) - 1
+
+    def add_ests(self, beats, gaps=True):
+        first = len(self.ests)
+        for tdata, tuser, tlast in beats:
+            gap = self.random_gap(self.est_gap) if gaps else 0
+            self.ests.append([tdata, tuser, tlast, gap])
+        return first, len(self.ests) - 1
+
+    def packet(self, address, write=False, data=0, tag=None, tlast=True, gap=0):
+        tag = int(self.rng.integers(0, 256)) if tag is None else tag
+        tuser = self.tuser_noise() if self.noise else 0
+        index = len(self.samples)
+        self.samples.append([*gm.packet_beat(address, write, data, tag, tlast, tuser), gap])
+        return index
+
+    def wait_sample(self, index, est=0, mf=0, gram=0, gap=None, drain=False):
+        wait = self.sample_waits.setdefault(index, [0, 0, 0])
+        wait[0] = max(wait[0], est)
+        wait[1] = max(wait[1], mf)
+        wait[2] = max(wait[2], gram)
+        if gap is not None:
+            self.samples[index][3] = max(self.samples[index][3], gap)
+        if drain:
+            self.drains.add(("sample", index))
+
+    def wait_est(self, index, sample=0, mf=0, gram=0, gap=None, drain=False):
+        wait = self.est_waits.setdefault(index, [0, 0, 0])
+        wait[0] = max(wait[0], sample)
+        wait[1] = max(wait[1], mf)
+        wait[2] = max(wait[2], gram)
+        if gap is not None:
+            self.ests[index][3] = max(self.ests[index][3], gap)
+        if drain:
+            self.drains.add(("est", index))
+
+    def reset(self, sample=0, est=0, mf=0, gram=0, delay=0, low=6):
+        self.resets.append({"trigger": [sample, est, mf, gram], "delay": delay, "low": low,
+                            "post_sample": len(self.samples), "post_est": len(self.ests)})
+        self.section_groups = len(self.groups)
+
+    # slots, groups and RBs
+
+    def rb_beats(self, spec, group_start, slot_start, parity):
+        res = [self.re_samples(spec.get("data", "random")) for _ in range(spec.get("res", 1))]
+        extra = [int(self.rng.integers(0, 1 << 63)) | (int(self.rng.integers(0, 1 << 63)) << 64)
+                 for _ in range(spec.get("extra", 0))]
+        if not res and not extra:
+            raise ValueError("%s: an RB needs at least one beat" % self.name)
+        exponent = spec.get("exponent", int(self.rng.integers(0, 16)))
+        noise = self.tuser_noise if self.noise else None
+        return gm.sample_rb_beats(res, exponent, group_start, slot_start, parity, extra, noise)
+
+    def lay(self, slots):
+        """Lays out slots on both streams with the lead rule, and returns the groups in order."""
+        laid = []
+        for slot in slots:
+            for number, group in enumerate(slot["groups"]):
+                slot_start = number == 0 and slot.get("start", True)
+                entry = {"slot": slot, "spec": group, "slot_start": slot_start, "parity": slot["parity"],
+                         "est": None, "rbs": []}
+                if group.get("est", "lead") != "none":
+                    rbs = []
+                    for rb in group["rbs"][:group.get("count", len(group["rbs"]))]:
+                        h_real, h_imag = self.channel(rb.get("channel", "random"))
+                        rbs.append((h_real, h_imag, rb.get("est_exponent", int(self.rng.integers(0, 16)))))
+                    beats = gm.estimate_group_beats(rbs, slot_start, slot["parity"],
+                                                    self.tuser_noise if self.noise else None)
+                    entry["est"] = self.add_ests(beats)
+                laid.append(entry)
+        for entry in laid:
+            slot, group = entry["slot"], entry["spec"]
+            if group.get("samples", True) is False:
+                continue
+            for number, rb in enumerate(group["rbs"]):
+                for packet in rb.get("before", []):
+                    self.packet(*packet)
+                group_start = number == 0 and not rb.get("no_group_start", False)
+                slot_start = entry["slot_start"] and number == 0
+                beats = self.rb_beats(rb, group_start or rb.get("group_start", False),
+                                      slot_start or rb.get("slot_start", False), rb.get("parity", slot["parity"]))
+                inside = rb.get("inside", {})
+                first = len(self.samples)
+                for offset, beat in enumerate(beats):
+                    for packet in inside.get(offset, []):
+                        self.packet(*packet)
+                    self.add_samples([beat])
+                entry["rbs"].append((first, len(self.samples) - 1))
+                for packet in rb.get("after", []):
+                    self.packet(*packet)
+        earlier = self.groups[self.section_groups:]
+        context = earlier[-1:] + laid
+        for index, entry in enumerate(context):
+            following = context[index + 1] if index + 1 < len(context) else None
+            if following is None or not entry["rbs"] or following["est"] is None:
+                continue
+            timing = following["spec"].get("est", "lead")
+            last_rb = entry["rbs"][min(entry["spec"].get("count", len(entry["rbs"])), len(entry["rbs"])) - 1]
+            last_rb_first = last_rb[0]
+            if timing == "lead":
+                self.wait_sample(last_rb_first, est=following["est"][1] + 1)
+            elif timing == "late":
+                self.wait_est(following["est"][0], sample=last_rb[1] + 1)
+        for index, entry in enumerate(context):
+            previous = context[index - 1] if index else None
+            if entry["slot_start"] and entry["rbs"] and entry["est"] and (previous is None or not previous["rbs"]):
+                self.wait_sample(entry["rbs"][0][0], est=entry["est"][0] + 1, gap=ORDER_GAP)
+        first_of_slot = {}
+        for entry in earlier + laid:
+            if entry["slot_start"] and entry["rbs"]:
+                first_of_slot[id(entry["slot"])] = entry["rbs"][0][0]
+        previous = None
+        for entry in earlier + laid:
+            if entry["slot_start"]:
+                if previous is not None and id(previous) in first_of_slot and entry["est"] is not None:
+                    self.wait_est(entry["est"][0], sample=first_of_slot[id(previous)] + 1)
+                previous = entry["slot"]
+        self.groups.extend(laid)
+        return laid
+
+    # expected outputs
+
+    def simulate(self, est_first):
+        engine = gm.Engine()
+        bounds = [(0, 0)] + [(r["post_sample"], r["post_est"]) for r in self.resets]
+        bounds.append((len(self.samples), len(self.ests)))
+        drains = {}
+        posts = []
+        for section in range(len(bounds) - 1):
+            s, e = bounds[section]
+            s_end, e_end = bounds[section + 1]
+            while s < s_end or e < e_end:
+                take_sample = False
+                if s < s_end:
+                    wait = self.sample_waits.get(s, [0, 0, 0])
+                    take_sample = (e >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
+                                   and not engine.sample_blocked(self.samples[s][1]))
+                take_est = False
+                if e < e_end:
+                    wait = self.est_waits.get(e, [0, 0, 0])
+                    take_est = s >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
+                if not take_sample and not take_est:
+                    raise RuntimeError("%s: streams wait on each other at sample %d, estimate %d" % (self.name, s, e))
+                if take_est and (est_first or not take_sample):
+                    if ("est", e) in self.drains:
+                        drains[("est", e)] = (len(engine.mf), len(engine.gram))
+                    engine.est_beat(*self.ests[e][:3])
+                    e += 1
+                else:
+                    if ("sample", s) in self.drains:
+                        drains[("sample", s)] = (len(engine.mf), len(engine.gram))
+                    engine.sample_beat(*self.samples[s][:3])
+                    s += 1
+            if section < len(self.resets):
+                posts.append(engine.reset())
+        return engine, drains, posts
+
+    def expected(self):
+        engine, drains, posts = self.simulate(est_first=True)
+        other, other_drains, other_posts = self.simulate(est_first=False)
+        if engine.mf != other.mf or engine.gram != other.gram or posts != other_posts or drains != other_drains:
+            raise RuntimeError("%s: outputs depend on how the two inputs interleave" % self.name)
+        for (stream, index), (mf, gram) in drains.items():
+            if stream == "sample":
+                self.wait_sample(index, mf=mf, gram=gram)
+            else:
+                self.wait_est(index, mf=mf, gram=gram)
+        for reset, (mf, gram) in zip(self.resets, posts):
+            reset["post_mf"] = mf
+            reset["post_gram"] = gram
+        self.engine = engine
+        return engine
+
+    # files
+
+    def check_release_beats(self):
+        starts = [(0, 0)] + [(r["post_sample"], r["post_est"]) for r in self.resets]
+        for sample, est in starts:
+            for index, beats, waits in ((sample, self.samples, self.sample_waits), (est, self.ests, self.est_waits)):
+                if index < len(beats) and (beats[index][3] or index in waits):
+                    raise ValueError("%s: the first beat after a release must be offered at once" % self.name)
+
+    def write(self, folder):
+        self.check_release_beats()
+        engine = self.expected()
+        header = "// generated by model/make_cases.py, case %s, seed %d\n" % (self.name, self.seed)
+        prefix = folder / self.name
+
+        def dump(suffix, lines):
+            (prefix.parent / (prefix.name + suffix)).write_text(header + "".join(line + "\n" for line in lines))
+
+        dump("_samples.hex", ["%02x%x%02x%032x" % (gap, tlast, tuser, tdata) for tdata, tuser, tlast, gap in self.samples])
+        dump("_est.hex", ["%02x%x%02x%016x" % (gap, tlast, tuser, tdata) for tdata, tuser, tlast, gap in self.ests])
+        dump("_mf.hex", ["%x%x%x%016x" % (flags, tuser, tlast, word) for tuser, tlast, word, flags in engine.mf])
+        dump("_gram.hex", ["%x%x%016x" % (flags, tlast, word) for tlast, word, flags in engine.gram])
+        waits = []
+        for stream, table in (("sample", self.sample_waits), ("est", self.est_waits)):
+            waits.append(["%06x%06x%06x%06x" % (index, *table[index]) for index in sorted(table)])
+        dump("_sample_waits.hex", waits[0])
+        dump("_est_waits.hex", waits[1])
+        cycles = self.watchdog or 20000 + 4 * (len(self.samples) + len(self.ests) + len(engine.mf) + len(engine.gram))
+        control = [len(self.samples), len(self.ests), len(engine.mf), len(engine.gram), len(self.resets),
+                   len(waits[0]), len(waits[1]), cycles, self.mf_ready, self.gram_ready,
+                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, 0, 0, 0]
+        for reset in self.resets:
+            control += [*reset["trigger"], reset["delay"], reset["low"], reset["post_sample"], reset["post_est"],
+                        reset["post_mf"], reset["post_gram"], 0, 0]
+        dump("_control.hex", ["%08x" % word for word in control])
+        return {"name": self.name, "samples": len(self.samples), "est": len(self.ests), "mf": len(engine.mf),
+                "gram": len(engine.gram), "resets": len(self.resets), "events": engine.events}
+
+
+def ready(busy=0, stall_chance=0, stall_max=0):
+    return (stall_max << 16) | (stall_chance << 8) | busy
+
+
+def rb(res=1, **options):
+    return dict(res=res, **options)
+
+
+def group(rbs, **options):
+    return dict(rbs=rbs, **options)
+
+
+def slot(parity, groups, **options):
+    return dict(parity=parity, groups=groups, **options)
+
+
+# cases
+
+def case_workload(seed):
+    case = Case("workload", seed)
+    case.measure = True
+    case.packet(gm.ADDR_ID)
+    case.lay([slot(0, [group([rb(144)] * 4), group([rb(144)] * 4)]),
+              slot(1, [group([rb(144)])])])
+    return case
+
+
+def case_backpressure(seed):
+    case = Case("backpressure", seed)
+    case.noise = True
+    case.sample_gap = (0.10, 0.004)
+    case.est_gap = (0.05, 0.002)
+    case.mf_ready = ready(busy=110, stall_chance=3, stall_max=700)
+    case.gram_ready = ready(busy=140, stall_chance=4, stall_max=900)
+    case.packet(gm.ADDR_RB_COUNT)
+    sizes = [[12, 3, 0, 7], [30, 1], [5], [2, 9, 4], [1, 1, 1, 16], [6], [3, 3]]
+    extras = {(0, 1): 3, (0, 2): 2, (1, 0): 7, (3, 2): 1}
+    slots = []
+    number = 0
+    for slot_index, layout in enumerate([[0, 1, 2], [3, 4], [5, 6]]):
+        groups = []
+        for g in layout:
+            rbs = []
+            for r, res in enumerate(sizes[g]):
+                spec = rb(res, extra=extras.get((g, r), 0))
+                if number % 5 == 2:
+                    spec["before"] = [(gm.ADDR_CONTROL, True, number & 1)]
+                if number % 7 == 3:
+                    spec["before"] = spec.get("before", []) + [(gm.ADDR_MASK_LO, True, int(case.rng.integers(0, 1 << 32)))]
+                rbs.append(spec)
+                number += 1
+            groups.append(group(rbs))
+        slots.append(slot(slot_index & 1, groups))
+    case.lay(slots)
+    case.packet(gm.ADDR_STATUS)
+    case.packet(gm.ADDR_RE_COUNT)
+    return case
+
+
+def case_config(seed):
+    case = Case("config", seed)
+    case.noise = True
+    for address in range(7):
+        case.packet(address, tag=0x10 + address)
+    case.packet(gm.ADDR_CONTROL, True, 0xFFFFFFFF, tag=0x20)
+    case.packet(gm.ADDR_CONTROL, tag=0x21)
+    case.packet(gm.ADDR_MASK_LO, True, 0xA5A5F00F, tag=0x22)
+    case.packet(gm.ADDR_MASK_HI, True, 0x0FF05A5A, tag=0x23)
+    case.packet(gm.ADDR_MASK_LO, tag=0x24)
+    case.packet(gm.ADDR_MASK_HI, tag=0x25)
+    for address in (gm.ADDR_ID, gm.ADDR_RE_COUNT, gm.ADDR_RB_COUNT):
+        case.packet(address, True, 0x12345678, tag=0x30 + address)
+    for address in (0x7, 0x8, 0xF):
+        case.packet(address, tag=0x40 + address)
+    case.packet(0xC, True, 0xFFFFFFFF, tag=0x4C)
+    case.packet(gm.ADDR_STATUS, tag=0x50)
+    case.packet(gm.ADDR_STATUS, True, 0xFFFFFFFD, tag=0x51)
+    case.packet(gm.ADDR_STATUS, tag=0x52)
+    case.packet(gm.ADDR_ID, tlast=False, tag=0x53)
+    case.packet(gm.ADDR_MASK_LO, True, 0xFFFFFFFF, tlast=False, tag=0x54)
+    case.packet(gm.ADDR_MASK_LO, tag=0x55)
+    case.packet(gm.ADDR_STATUS, True, gm.CONFIG_ERROR, tag=0x56)
+    case.packet(gm.ADDR_STATUS, tag=0x57)
+    case.packet(gm.ADDR_CONTROL, True, 1, tag=0x58)
+    case.packet(gm.ADDR_MASK_LO, True, 0, tag=0x59)
+    case.packet(gm.ADDR_MASK_HI, True, 0, tag=0x5A)
+    mask_mid = (gm.ADDR_MASK_LO, True, 0x00FF0001, 0x60)
+    mask_hi = (gm.ADDR_MASK_HI, True, 0x80000000, 0x61)
+    gram_off = (gm.ADDR_CONTROL, True, 0, 0x62)
+    gram_on = (gm.ADDR_CONTROL, True, 1, 0x63)
+    reads = [(gm.ADDR_RE_COUNT, False, 0, 0x64), (gm.ADDR_RB_COUNT, False, 0, 0x65), (gm.ADDR_STATUS, False, 0, 0x66)]
+    case.lay([
+        slot(0, [
+            group([rb(3), rb(2, before=[mask_mid, mask_hi], extra=5), rb(1, before=[gram_off]),
+                   rb(2, inside={3: [(gm.ADDR_MASK_LO, True, 0xFFFFFFFF, 0x67)]})]),
+            group([rb(2, before=reads + [gram_on, (gm.ADDR_MASK_LO, True, 0, 0x68)]),
+                   rb(2, inside={9: [(gm.ADDR_CONTROL, False, 0, 0x69)], 11: [(gm.ADDR_STATUS, False, 0, 0x6A)]}),
+                   rb(0, extra=3, before=[(gm.ADDR_STATUS, True, gm.PARTIAL_RE, 0x6B)]),
+                   rb(1, after=reads)]),
+            group([rb(2, before=[(gm.ADDR_MASK_HI, True, 0xFFFFFFFF, 0x6C), (gm.ADDR_STATUS, True, 0xFFFFFFFF, 0x6D)]),
+                   rb(1, before=[(gm.ADDR_MASK_HI, True, 0, 0x6E), (gm.ADDR_MASK_LO, True, 0xFFFFFFFF, 0x6F)]),
+                   rb(1, before=[(gm.ADDR_MASK_LO, True, 0x7FFFFFFF, 0x70)])]),
+            group([rb(1, before=[(gm.ADDR_MASK_LO, True, 0, 0x71), gram_off], after=reads)])]),
+        slot(1, [group([rb(2, before=[gram_on, (gm.ADDR_MASK_HI, True, 0x00000100, 0x72)]), rb(1)])])])
+    for address in range(7):
+        case.packet(address, tag=0x80 + address)
+    return case
+
+
+def case_late(seed):
+    case = Case("late", seed)
+    case.mf_ready = ready(busy=30)
+    case.packet(gm.ADDR_CONTROL, tag=1)
+    mask_a = (gm.ADDR_MASK_LO, True, 0xF0F0F0F0, 0x10)
+    mask_b = (gm.ADDR_MASK_HI, True, 0x00000003, 0x11)
+    gram_off = (gm.ADDR_CONTROL, True, 0, 0x12)
+    gram_on = (gm.ADDR_CONTROL, True, 1, 0x13)
+    clear = (gm.ADDR_MASK_LO, True, 0, 0x14)
+    case.lay([
+        slot(0, [
+            group([rb(4), rb(4, before=[mask_a]), rb(4, before=[gram_off])]),
+            group([rb(4, before=[gram_on, mask_b]), rb(6), rb(2, before=[clear])], est="late"),
+            group([rb(3, before=[mask_a, gram_off])], est="late"),
+            group([rb(5, before=[gram_on]), rb(5, before=[mask_b])], est="late")]),
+        slot(1, [group([rb(4, before=[clear]), rb(2)], est="late"),
+                 group([rb(3, before=[mask_a]), rb(3), rb(3, before=[gram_off]), rb(3, before=[gram_on])])])])
+    case.packet(gm.ADDR_STATUS, tag=2)
+    return case
+
+
+def case_extremes(seed):
+    case = Case("extremes", seed)
+    low, high = (-128, -128), (127, 127)
+    mixed_h, mixed_y = (-128, 127), (127, -128)
+    case.packet(gm.ADDR_STATUS)
+    case.lay([slot(0, [
+        group([rb(2, data=low, channel=low, est_exponent=15, exponent=15),
+               rb(2, data=high, channel=high, est_exponent=0, exponent=0),
+               rb(2, data=mixed_y, channel=mixed_h, est_exponent=15, exponent=0),
+               rb(2, data=high, channel=low, est_exponent=7, exponent=15)]),
+        group([rb(2, data=low, channel=high), rb(2, data=(-128, 127), channel=(127, -128))]),
+    ]), slot(1, [group([rb(2, data=low, channel=low, before=[(gm.ADDR_MASK_LO, True, 0xFFFFFFFE),
+                                                              (gm.ADDR_MASK_HI, True, 0xFFFFFFFF)]),
+                        rb(1, data=high, channel=high, before=[(gm.ADDR_MASK_LO, True, 0x7FFFFFFF),
+                                                                (gm.ADDR_MASK_HI, True, 0xFFFFFFFF)])])])])
+    case.packet(gm.ADDR_MASK_LO, True, 0)
+    return case
+
+
+def case_slot(seed):
+    case = Case("slot", seed)
+    case.gram_ready = ready(busy=40)
+    case.packet(gm.ADDR_CONTROL)
+    pattern = [group([rb(1), rb(2), rb(1), rb(1)]) for _ in range(4)] + [group([rb(2)])]
+    case.lay([slot(1, pattern, start=True), slot(0, pattern), slot(1, [group([rb(1), rb(1)])])])
+    case.packet(gm.ADDR_RB_COUNT)
+    case.packet(gm.ADDR_STATUS)
+    return case
+
+
+def case_reset(seed):
+    case = Case("reset", seed)
+    case.mf_ready = ready(busy=60)
+    case.gram_ready = ready(busy=90, stall_chance=2, stall_max=200)
+    case.packet(gm.ADDR_ID)
+    case.packet(gm.ADDR_CONTROL, True, 0)
+    case.packet(gm.ADDR_MASK_LO, True, 0x00010000)
+    sizes = [12, 11, 13, 12]
+    laid = case.lay([slot(0, [group([rb(n, before=[(gm.ADDR_CONTROL, True, 1)] if i == 1 else [])
+                                     for i, n in enumerate(sizes)]) for _ in range(3)])])
+    rb_first = laid[1]["rbs"][2][0]
+    case.reset(sample=rb_first + 40, est=laid[2]["est"][0] + 300, delay=3, low=6)
+    reads = [(gm.ADDR_CONTROL,), (gm.ADDR_MASK_LO,), (gm.ADDR_STATUS,), (gm.ADDR_RE_COUNT,)]
+    for packet in reads:
+        case.packet(*packet)
+    laid = case.lay([slot(0, [group([rb(12)] * 2, est="none")], start=False),
+                     slot(1, [group([rb(n) for n in sizes]), group([rb(12)] * 4)])])
+    case.reset(sample=laid[1]["rbs"][0][0] + 3, est=laid[2]["est"][0] + 5, delay=0, low=1)
+    case.packet(gm.ADDR_RB_COUNT)
+    case.packet(gm.ADDR_STATUS)
+    laid = case.lay([slot(1, [group([rb(12)] * 4)], start=False),
+                     slot(0, [group([rb(12)] * 4), group([rb(14), rb(10)])])])
+    case.reset(sample=laid[2]["rbs"][1][0] + 60, est=laid[2]["est"][1], delay=17, low=25)
+    case.packet(gm.ADDR_MASK_HI)
+    case.packet(gm.ADDR_CONTROL, True, 0)
+    laid = case.lay([slot(0, [group([rb(12)] * 2, est="none")], start=False),
+                     slot(1, [group([rb(12), rb(13)]), group([rb(11)])])])
+    case.packet(gm.ADDR_STATUS)
+    case.packet(gm.ADDR_RE_COUNT)
+    return case
+
+
+def case_framing(seed):
+    case = Case("framing", seed)
+    case.gram_ready = ready(busy=30)
+    case.packet(gm.ADDR_STATUS)
+
+    # partial RE, and packets inside RBs
+    between_beats = [(gm.ADDR_RE_COUNT, False, 0, 0x31), (gm.ADDR_MASK_LO, True, 0xFFFFFFFF, 0x32)]
+    laid = case.lay([slot(0, [
+        group([rb(2), rb(1, extra=5), rb(3)]),
+        group([rb(3, inside={12: between_beats}), rb(2, inside={15: [(gm.ADDR_ID, False, 0, 0x33)]}),
+               rb(2, before=[(gm.ADDR_STATUS, False, 0, 0x34)])]),
+        group([rb(2), rb(2)])]),
+        slot(1, [group([rb(2), rb(2)]), group([rb(1)])])])
+
+    # a group start one RB early, found after the outputs before it have drained
+    early = laid[1]["rbs"][2][0]
+    case.samples[early][1] |= gm.USER_GROUP_START
+    case.wait_sample(early, drain=True)
+    case.wait_est(laid[3]["est"][0], sample=early + 1, gap=ORDER_GAP)
+    case.packet(gm.ADDR_STATUS, tag=0x40)
+    case.packet(gm.ADDR_STATUS, True, gm.SAMPLE_FRAMING | gm.PARTIAL_RE | gm.CONFIG_ERROR, tag=0x41)
+
+    # an RB beyond its group, with outputs still in flight
+    laid = case.lay([slot(0, [group([rb(3), rb(2), rb(2, no_group_start=True)], count=2), group([rb(2), rb(2)])]),
+                     slot(1, [group([rb(2)] * 3)])])
+    extra_rb = laid[0]["rbs"][2][0]
+    case.wait_est(laid[2]["est"][0], sample=extra_rb + 1, gap=ORDER_GAP)
+    case.packet(gm.ADDR_STATUS, tag=0x42)
+    case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x43)
+
+    # slot parity different from its estimate group
+    laid = case.lay([slot(0, [group([rb(2), rb(2)]), group([rb(1), rb(2)])]),
+                     slot(1, [group([rb(2, parity=0), rb(1)])]),
+                     slot(0, [group([rb(2), rb(1)])])])
+    wrong = laid[2]["rbs"][0][0]
+    case.wait_sample(wrong, drain=True)
+    case.wait_est(laid[3]["est"][0], sample=wrong + 1, gap=ORDER_GAP)
+    case.packet(gm.ADDR_STATUS, tag=0x44)
+    case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x45)
+
+    # estimate tlast early in the first group of a slot
+    laid = case.lay([slot(1, [group([rb(2), rb(1)])]), slot(0, [group([rb(2), rb(2)])]),
+                     slot(1, [group([rb(1), rb(2)])])])
+    bad = laid[1]["est"][0] + 200
+    case.ests[bad][2] = 1
+    last_rb = laid[0]["rbs"][-1][0]
+    case.wait_est(bad, sample=last_rb, gap=ORDER_GAP, drain=True)
+    case.wait_sample(last_rb, est=bad + 1, gap=ORDER_GAP)
+    case.wait_est(laid[2]["est"][0], sample=laid[1]["rbs"][0][0] + 1, gap=ORDER_GAP)
+    case.packet(gm.ADDR_STATUS, tag=0x46)
+    case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x47)
+
+    # estimate group without tlast on its last beat
+    laid = case.lay([slot(0, [group([rb(2), rb(1)]), group([rb(1), rb(1)])]), slot(1, [group([rb(2)])])])
+    bad = laid[1]["est"][1]
+    case.ests[bad][2] = 0
+    case.wait_est(bad, sample=laid[0]["rbs"][1][0], gap=ORDER_GAP, drain=True)
+    case.packet(gm.ADDR_STATUS, tag=0x48)
+    case.packet(gm.ADDR_RE_COUNT, tag=0x49)
+    case.packet(gm.ADDR_RB_COUNT, tag=0x4A)
+    return case
+
+
+def case_slot_resync(seed):
+    case = Case("slot_resync", seed)
+    case.gram_ready = ready(busy=50)
+    pattern = [group([rb(1), rb(1), rb(2), rb(1)]), group([rb(2), rb(1), rb(1), rb(1)]), group([rb(2)])]
+    next_first = dict(pattern[0], samples=False)
+    delivered = dict(pattern[0], est="none")
+
+    case.packet(gm.ADDR_ID)
+
+    # reset in the last group of slot 0 once slot 1's first group is in
+    laid = case.lay([slot(0, pattern), slot(1, [next_first])])
+    case.reset(sample=laid[2]["rbs"][0][0] + 5, est=laid[3]["est"][1] + 1, delay=2, low=4)
+    case.packet(gm.ADDR_STATUS, tag=1)
+    laid = case.lay([slot(1, [delivered] + pattern[1:]), slot(0, pattern), slot(1, [next_first])])
+    case.wait_est(laid[3]["est"][0], sample=laid[0]["rbs"][0][0] + 1, gap=ORDER_GAP)
+
+    # an RB beyond the last group of slot 0 once slot 1's first group is in
+    extra = case.rb_beats(rb(1), False, False, 0)
+    first, _ = case.add_samples(extra)
+    case.wait_sample(first, est=laid[6]["est"][1] + 1)
+    case.packet(gm.ADDR_STATUS, tag=2)
+    laid = case.lay([slot(1, [delivered] + pattern[1:]), slot(0, pattern)])
+    case.wait_est(laid[3]["est"][0], sample=laid[0]["rbs"][0][0] + 1, gap=ORDER_GAP)
+    case.packet(gm.ADDR_STATUS, tag=3)
+    case.packet(gm.ADDR_RB_COUNT, tag=4)
+    return case
+
+
+CASES = [case_workload, case_backpressure, case_config, case_late, case_reset, case_framing, case_slot,
+         case_slot_resync, case_extremes]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench cases of gme_top.")
+    parser.add_argument("--seed", type=int, default=SEED)
+    parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--events", action="store_true", help="print the model's events of each case")
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for number, make in enumerate(CASES):
+        case = make(arguments.seed + number)
+        if arguments.only and case.name not in arguments.only:
+            continue
+        summary = case.write(arguments.out)
+        print("%-14s samples %6d  est %6d  mf %6d  gram %5d  resets %d" % (
+            summary["name"], summary["samples"], summary["est"], summary["mf"], summary["gram"], summary["resets"]))
+        if arguments.events:
+            for event in summary["events"]:
+                if event[0] != "packet":
+                    print("    ", *event)
+
+
+if __name__ == "__main__":
+    main()

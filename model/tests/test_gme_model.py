@@ -1,0 +1,375 @@
+import numpy as np
+import pytest
+
+import gme_model as gm
+
+
+def constant_channel(real, imag):
+    return (np.full((gm.ANTENNAS, gm.LAYERS), real, dtype=np.int64),
+            np.full((gm.ANTENNAS, gm.LAYERS), imag, dtype=np.int64))
+
+
+def constant_samples(real, imag):
+    return np.full(gm.ANTENNAS, real, dtype=np.int64), np.full(gm.ANTENNAS, imag, dtype=np.int64)
+
+
+def random_channel(rng):
+    return (rng.integers(-128, 128, (gm.ANTENNAS, gm.LAYERS)), rng.integers(-128, 128, (gm.ANTENNAS, gm.LAYERS)))
+
+
+def random_samples(rng):
+    return rng.integers(-128, 128, gm.ANTENNAS), rng.integers(-128, 128, gm.ANTENNAS)
+
+
+# arithmetic
+
+@pytest.mark.parametrize("value, expected", [(-128, 2_097_152), (127, 2_064_512)])
+def test_full_scale_operands(value, expected):
+    h = constant_channel(value, value)
+    y = constant_samples(value, value)
+    assert gm.matched_filter(*h, *y) == [(expected, 0)] * 8
+    assert all(entry[2:] == (expected, 0) for entry in gm.gram(*h))
+
+
+def test_largest_magnitudes_fit_24_bits():
+    # conj(-128 - 128j) (127 + 127j) = -32512, conj(-128 - 128j) (127 - 128j) = 128 + 32640j
+    h = constant_channel(-128, -128)
+    assert gm.matched_filter(*h, *constant_samples(127, 127)) == [(-2_080_768, 0)] * 8
+    assert gm.matched_filter(*h, *constant_samples(127, -128)) == [(8_192, 2_088_960)] * 8
+    word = gm.mf_word(0, -2_080_768, 2_088_960, 30)
+    fields = gm.decode_mf_word(word)
+    assert (fields["real"], fields["imag"], fields["exponent"], fields["spare"]) == (-2_080_768, 2_088_960, 30, 0)
+
+
+def test_single_antenna_by_hand():
+    h_real, h_imag = constant_channel(0, 0)
+    y_real, y_imag = constant_samples(0, 0)
+    h_real[5, 2], h_imag[5, 2] = 3, -4
+    h_real[5, 6], h_imag[5, 6] = -7, 2
+    y_real[5], y_imag[5] = 5, 6
+    z = gm.matched_filter(h_real, h_imag, y_real, y_imag)
+    # (3 + 4j)(5 + 6j) = -9 + 38j, (-7 - 2j)(5 + 6j) = -23 - 52j
+    assert z[2] == (-9, 38)
+    assert z[6] == (-23, -52)
+    assert all(z[l] == (0, 0) for l in (0, 1, 3, 4, 5, 7))
+    g = {(i, j): (real, imag) for i, j, real, imag in gm.gram(h_real, h_imag)}
+    # (3 + 4j)(-7 + 2j) = -29 - 22j
+    assert g[(2, 6)] == (-29, -22)
+    assert g[(2, 2)] == (25, 0)
+    assert g[(6, 6)] == (53, 0)
+
+
+def test_masked_antenna_leaves_both_results():
+    rng = np.random.default_rng(3)
+    h_real, h_imag = random_channel(rng)
+    y_real, y_imag = random_samples(rng)
+    excluded = (1 << 9) | (1 << 63)
+    zeroed = h_real.copy(), h_imag.copy()
+    for antenna in (9, 63):
+        zeroed[0][antenna] = 0
+        zeroed[1][antenna] = 0
+    assert gm.matched_filter(h_real, h_imag, y_real, y_imag, excluded) == gm.matched_filter(*zeroed, y_real, y_imag)
+    assert gm.gram(h_real, h_imag, excluded) == gm.gram(*zeroed)
+
+
+def test_all_antennas_masked():
+    rng = np.random.default_rng(4)
+    h = random_channel(rng)
+    assert gm.matched_filter(*h, *random_samples(rng), (1 << 64) - 1) == [(0, 0)] * 8
+
+
+# beat formats
+
+def test_gram_word_fields():
+    word = gm.gram_word(3, 7, -1, 5, 31)
+    assert word == 0xFFFFFF | (5 << 24) | (3 << 48) | (7 << 51) | (31 << 54)
+    assert gm.decode_gram_word(word) == {"real": -1, "imag": 5, "i": 3, "j": 7, "exponent": 31, "spare": 0}
+
+
+def test_response_word_fields():
+    assert gm.response_word(0x474D4501, 0xA5, 0, 0, 0) == 0x00_00_00A5_474D4501
+    assert gm.response_word(0, 0x11, 5, 1, gm.STATUS_ADDRESS) == (0x11 << 32) | (5 << 40) | (1 << 44) | (2 << 45)
+
+
+def test_entry_order():
+    assert gm.GRAM_ENTRIES[0] == (0, 0)
+    assert gm.GRAM_ENTRIES[7] == (0, 7)
+    assert gm.GRAM_ENTRIES[8] == (1, 1)
+    assert gm.GRAM_ENTRIES[35] == (7, 7)
+    assert len(gm.GRAM_ENTRIES) == 36
+
+
+# tile schedule
+
+@pytest.mark.parametrize("lanes, re_cycles, rb_cycles_144", [(8, 8, 1188), (7, 10, 1512), (6, 11, 1656)])
+def test_cycles(lanes, re_cycles, rb_cycles_144):
+    assert gm.re_cycles(lanes) == re_cycles
+    assert gm.rb_cycles(lanes, 144) == rb_cycles_144
+    assert len(gm.mf_schedule(lanes)) == re_cycles
+    assert len(gm.gram_schedule(lanes)) == 36 * gm.gram_entry_cycles(lanes)
+
+
+def test_cycles_per_rb_formulas():
+    for res in (0, 1, 12, 144):
+        assert gm.rb_cycles(8, res) == 8 * res + 36
+        assert gm.rb_cycles(7, res) == 10 * res + 72
+        assert gm.rb_cycles(6, res) == 11 * res + 72
+    assert round(144 / gm.rb_cycles(6, 144) * 1000) == 87
+
+
+def test_six_lane_order_is_layer_major():
+    schedule = gm.mf_schedule(6)
+    assert schedule[0] == [(0, a) for a in range(6)]
+    assert schedule[1] == [(0, 6), (0, 7), (1, 0), (1, 1), (1, 2), (1, 3)]
+    assert schedule[-1] == [(7, 4), (7, 5), (7, 6), (7, 7)]
+    # no cycle needs more than two layer rows
+    assert max(len({layer for layer, _ in cycle}) for cycle in schedule) == 2
+
+
+def test_seven_lane_order():
+    schedule = gm.mf_schedule(7)
+    assert schedule[1] == [(0, 7)] + [(1, a) for a in range(6)]
+    assert [len(cycle) for cycle in schedule] == [7] * 9 + [1]
+    assert sorted(p for cycle in schedule for p in cycle) == [(l, a) for l in range(8) for a in range(8)]
+
+
+def test_gram_steps_below_eight_lanes():
+    steps = gm.gram_schedule(6)
+    assert steps[0] == (0, 0, [0, 1, 2, 3, 4, 5])
+    assert steps[1] == (0, 0, [6, 7])
+    assert steps[-1] == (7, 7, [6, 7])
+
+
+@pytest.mark.parametrize("seed", [0, 1, 2])
+def test_lane_schedules_agree(seed):
+    rng = np.random.default_rng(seed)
+    h = random_channel(rng)
+    y = random_samples(rng)
+    excluded = int(rng.integers(0, 1 << 62))
+    reference_z = gm.matched_filter(*h, *y, excluded)
+    reference_g = gm.gram(*h, excluded)
+    for lanes in (6, 7, 8):
+        assert gm.chained_matched_filter(*h, *y, excluded, lanes) == reference_z
+        assert gm.chained_gram(*h, excluded, lanes) == reference_g
+
+
+def test_lane_schedules_at_full_scale():
+    h = constant_channel(-128, -128)
+    y = constant_samples(-128, -128)
+    for lanes in (6, 7, 8):
+        assert gm.chained_matched_filter(*h, *y, 0, lanes) == [(2_097_152, 0)] * 8
+
+
+def test_tile_sum_fits_20_bits():
+    h_real, h_imag = constant_channel(-128, -128)
+    part = slice(0, 8)
+    z = gm.tile_matched_filter(h_real[part], h_imag[part], h_real[part, 0], h_imag[part, 0], 0)
+    assert z[0] == (262_144, 0)
+    assert -(1 << 19) <= 262_144 - 1 < (1 << 19)
+
+
+@pytest.mark.parametrize("lanes, steps", [(8, [0, 1, 2, 3, 4, 5, 6, 7]), (7, [1, 2, 3, 4, 5, 6, 7, 9]),
+                                          (6, [1, 2, 3, 5, 6, 7, 9, 10])])
+def test_layer_done_steps(lanes, steps):
+    assert gm.layer_done_steps(lanes) == steps
+    schedule = gm.mf_schedule(lanes)
+    for layer, step in enumerate(steps):
+        assert (layer, 7) in schedule[step]
+    assert len(set(steps)) == 8
+
+
+def test_tile_job_edges():
+    edges = gm.tile_job_edges(100, gram_job=False)
+    assert edges[0] == (0, 0, 105, 106)
+    assert edges[7] == (7, 7, 112, 113)
+    assert gm.next_job_edge(100, False) == 108
+    assert len(gm.tile_job_edges(0, gram_job=True)) == 36
+    assert gm.next_job_edge(100, True) == 136
+
+
+def test_tile_job_edges_below_eight_lanes():
+    assert gm.tile_job_edges(0, False, 6)[7] == (7, 10, 16, 17)
+    assert gm.tile_job_edges(0, True, 7)[35] == (35, 71, 77, 78)
+    assert gm.next_job_edge(0, False, 6) == 11
+    assert gm.next_job_edge(0, False, 7) == 10
+    assert gm.next_job_edge(0, True, 6) == 72
+
+
+# streams
+
+def make_group(rng, rbs, slot_start=False, parity=0, exponents=None):
+    channels = [random_channel(rng) for _ in range(rbs)]
+    exponents = exponents or [int(e) for e in rng.integers(0, 16, rbs)]
+    rb_list = [(hr, hi, e) for (hr, hi), e in zip(channels, exponents)]
+    return rb_list, gm.estimate_group_beats(rb_list, slot_start, parity)
+
+
+def make_rb(rng, res, exponent, **flags):
+    ys = [random_samples(rng) for _ in range(res)]
+    return ys, gm.sample_rb_beats(ys, exponent, **flags)
+
+
+def feed(engine, beats, stream):
+    for tdata, tuser, tlast in beats:
+        getattr(engine, stream)(tdata, tuser, tlast)
+
+
+def responses(engine):
+    return [gm.decode_response(word) for tuser, tlast, word, flags in engine.mf if tuser]
+
+
+def test_estimate_group_layout():
+    rng = np.random.default_rng(5)
+    rbs, beats = make_group(rng, 3, slot_start=True, parity=1)
+    assert len(beats) == 384
+    assert [beat[2] for beat in beats].count(1) == 1 and beats[-1][2] == 1
+    assert beats[0][1] == rbs[0][2] | (2 << 4) | (1 << 6) | (1 << 7)
+    # beat 2(a n + r) + h holds layer 4h + m of antenna a and RB r
+    tdata = beats[2 * (10 * 3 + 2) + 1][0]
+    hr, hi, _ = rbs[2]
+    assert gm.unpack_lanes(tdata, 4)[3] == (hr[10, 7], hi[10, 7])
+
+
+def test_one_group_results_and_exponents():
+    rng = np.random.default_rng(6)
+    engine = gm.Engine()
+    rbs, est = make_group(rng, 2, slot_start=True, exponents=[3, 15])
+    feed(engine, est, "est_beat")
+    ys, rb0 = make_rb(rng, 2, 9, slot_start=True)
+    ys1, rb1 = make_rb(rng, 1, 15)
+    feed(engine, rb0 + rb1, "sample_beat")
+    assert len(engine.mf) == 24 and len(engine.gram) == 72
+    first = gm.decode_mf_word(engine.mf[8][2])
+    z = gm.matched_filter(rbs[0][0], rbs[0][1], *ys[1])
+    assert (first["real"], first["imag"], first["layer"], first["exponent"]) == (*z[0], 0, 12)
+    last = gm.decode_mf_word(engine.mf[23][2])
+    assert last["exponent"] == 30 and engine.mf[23][1] == 1
+    assert gm.decode_gram_word(engine.gram[36][1])["exponent"] == 30
+    assert engine.gram[35][0] == 1 and engine.gram[71][0] == 1
+
+
+def test_registers_and_responses():
+    engine = gm.Engine()
+    packets = [
+        gm.packet_beat(gm.ADDR_ID, tag=1),
+        gm.packet_beat(gm.ADDR_CONTROL, tag=2),
+        gm.packet_beat(gm.ADDR_CONTROL, write=True, data=0xFFFFFFFE, tag=3),
+        gm.packet_beat(gm.ADDR_CONTROL, tag=4),
+        gm.packet_beat(gm.ADDR_MASK_HI, write=True, data=0x80000001, tag=5),
+        gm.packet_beat(gm.ADDR_MASK_HI, tag=6),
+        gm.packet_beat(gm.ADDR_RE_COUNT, write=True, data=7, tag=7),
+        gm.packet_beat(0x9, tag=8),
+        gm.packet_beat(gm.ADDR_ID, tag=9, tlast=False),
+        gm.packet_beat(gm.ADDR_STATUS, tag=10),
+        gm.packet_beat(gm.ADDR_STATUS, write=True, data=gm.CONFIG_ERROR, tag=11),
+        gm.packet_beat(gm.ADDR_STATUS, tag=12),
+    ]
+    feed(engine, packets, "sample_beat")
+    got = [(r["tag"], r["status"], r["data"]) for r in responses(engine)]
+    assert got == [(1, 0, gm.ID_VALUE), (2, 0, 1), (3, 0, 0xFFFFFFFE), (4, 0, 0), (5, 0, 0x80000001),
+                   (6, 0, 0x80000001), (7, 2, 0), (8, 2, 0), (9, 3, 0), (10, 0, gm.CONFIG_ERROR),
+                   (11, 0, gm.CONFIG_ERROR), (12, 0, 0)]
+    assert all(tlast == 1 and tuser == 1 for tuser, tlast, _, _ in engine.mf)
+
+
+def test_packet_inside_rb_leaves_the_re_intact():
+    rng = np.random.default_rng(7)
+    engine = gm.Engine()
+    rbs, est = make_group(rng, 1, slot_start=True)
+    feed(engine, est, "est_beat")
+    ys, rb = make_rb(rng, 2, 1, slot_start=True)
+    inside = gm.packet_beat(gm.ADDR_MASK_LO, write=True, data=0xFFFF, tag=0x33)
+    feed(engine, rb[:12] + [inside] + rb[12:], "sample_beat")
+    kinds = [tuser for tuser, _, _, _ in engine.mf]
+    assert kinds == [0] * 8 + [1] + [0] * 8
+    assert responses(engine)[0]["status"] == gm.STATUS_IN_RB
+    assert engine.mask == 0 and engine.status == gm.CONFIG_ERROR
+    z = gm.matched_filter(rbs[0][0], rbs[0][1], *ys[1])
+    assert gm.decode_mf_word(engine.mf[9][2])["real"] == z[0][0]
+
+
+def test_mask_and_gram_enable_latch_at_first_beat():
+    rng = np.random.default_rng(8)
+    engine = gm.Engine()
+    rbs, est = make_group(rng, 2, slot_start=True)
+    feed(engine, est, "est_beat")
+    ys0, rb0 = make_rb(rng, 1, 0, slot_start=True)
+    ys1, rb1 = make_rb(rng, 1, 0)
+    writes = [gm.packet_beat(gm.ADDR_MASK_LO, True, 0x0000FF00), gm.packet_beat(gm.ADDR_CONTROL, True, 0)]
+    feed(engine, rb0 + writes + rb1, "sample_beat")
+    assert len(engine.gram) == 36
+    z = gm.matched_filter(rbs[1][0], rbs[1][1], *ys1[0], 0xFF00)
+    assert gm.decode_mf_word(engine.mf[10][2])["real"] == z[0][0]
+
+
+def test_partial_re_and_counters():
+    rng = np.random.default_rng(9)
+    engine = gm.Engine()
+    _, est = make_group(rng, 2, slot_start=True)
+    feed(engine, est, "est_beat")
+    _, rb0 = make_rb(rng, 1, 0, slot_start=True, extra=[1, 2, 3, 4, 5])
+    _, rb1 = make_rb(rng, 0, 0, extra=[6, 7])
+    feed(engine, rb0 + rb1 + [gm.packet_beat(gm.ADDR_STATUS), gm.packet_beat(gm.ADDR_RE_COUNT),
+                              gm.packet_beat(gm.ADDR_RB_COUNT)], "sample_beat")
+    got = [r["data"] for r in responses(engine)]
+    assert got == [gm.PARTIAL_RE, 1, 2]
+    assert len(engine.mf) == 8 + 3
+
+
+def test_samples_before_a_slot_start_are_dropped():
+    rng = np.random.default_rng(10)
+    engine = gm.Engine()
+    _, est = make_group(rng, 1, slot_start=True, parity=1)
+    _, stray = make_rb(rng, 1, 0)
+    _, wrong = make_rb(rng, 1, 0, slot_start=True, parity=0)
+    _, right = make_rb(rng, 1, 0, slot_start=True, parity=1)
+    feed(engine, est[:5], "est_beat")
+    feed(engine, stray, "sample_beat")
+    feed(engine, est[5:], "est_beat")
+    feed(engine, wrong + right + [gm.packet_beat(gm.ADDR_STATUS)], "sample_beat")
+    assert len(engine.mf) == 9
+    assert responses(engine)[0]["data"] == gm.RESYNC
+
+
+def test_group_start_too_early_is_a_framing_error():
+    rng = np.random.default_rng(11)
+    engine = gm.Engine()
+    _, est0 = make_group(rng, 2, slot_start=True)
+    _, est1 = make_group(rng, 1)
+    feed(engine, est0 + est1, "est_beat")
+    _, rb0 = make_rb(rng, 1, 0, slot_start=True)
+    _, early = make_rb(rng, 1, 0, group_start=True)
+    feed(engine, rb0 + early + [gm.packet_beat(gm.ADDR_STATUS)], "sample_beat")
+    assert [flags for _, _, _, flags in engine.mf[:8]] == [gm.DROPPABLE | gm.RUN_START] + [gm.DROPPABLE] * 7
+    assert responses(engine)[0]["data"] == gm.SAMPLE_FRAMING
+    assert not engine.sample_sync and not engine.est_sync
+
+
+def test_estimate_tlast_early_is_a_framing_error():
+    rng = np.random.default_rng(12)
+    engine = gm.Engine()
+    _, est = make_group(rng, 1, slot_start=True)
+    est = est[:100] + [(est[100][0], est[100][1], 1)]
+    feed(engine, est, "est_beat")
+    assert engine.status == gm.EST_FRAMING and not engine.est_sync
+
+
+def test_slot_boundary_resync_skips_one_slot():
+    rng = np.random.default_rng(13)
+    engine = gm.Engine()
+    _, last_group = make_group(rng, 1, slot_start=True, parity=0)
+    _, next_slot = make_group(rng, 2, slot_start=True, parity=1)
+    feed(engine, last_group + next_slot, "est_beat")
+    _, rb = make_rb(rng, 1, 0, slot_start=True, parity=0)
+    feed(engine, rb[:3], "sample_beat")
+    engine.reset()
+    _, rest = make_group(rng, 1)
+    feed(engine, rest, "est_beat")
+    _, slot1 = make_rb(rng, 1, 0, slot_start=True, parity=1)
+    feed(engine, slot1, "sample_beat")
+    _, slot2_est = make_group(rng, 1, slot_start=True, parity=0)
+    feed(engine, slot2_est, "est_beat")
+    _, slot2 = make_rb(rng, 1, 0, slot_start=True, parity=0)
+    feed(engine, slot2 + [gm.packet_beat(gm.ADDR_STATUS)], "sample_beat")
+    assert responses(engine)[0]["data"] == gm.RESYNC
+    assert engine.re_count == 1 and engine.rb_count == 1

@@ -44,9 +44,8 @@ module gme_tile #(
 
   logic               read_valid;
   logic               read_sample;
-  logic               read_bank;
-  logic [2:0]         read_layer_a;
-  logic [2:0]         read_layer_b;
+  logic [15:0]        read_select_a;
+  logic [15:0]        read_select_b;
   logic [127:0]       read_data_a;
   logic [127:0]       read_data_b;
   logic               operand_valid;
@@ -97,9 +96,8 @@ module gme_tile #(
     .start_bank(feed_bank_q),
     .read_valid(read_valid),
     .read_sample(read_sample),
-    .read_bank(read_bank),
-    .read_layer_a(read_layer_a),
-    .read_layer_b(read_layer_b),
+    .read_select_a(read_select_a),
+    .read_select_b(read_select_b),
     .operand_valid(operand_valid),
     .product_valid(product_valid),
     .tree_valid(tree_valid),
@@ -114,9 +112,8 @@ module gme_tile #(
     .write_bank(rf_bank_q),
     .write_address(rf_addr_q),
     .write_data(rf_wdata_q),
-    .read_bank(read_bank),
-    .read_layer_a(read_layer_a),
-    .read_layer_b(read_layer_b),
+    .read_select_a(read_select_a),
+    .read_select_b(read_select_b),
     .read_data_a(read_data_a),
     .read_data_b(read_data_b)
   );

@@ -5,14 +5,13 @@ module gme_tile_regfile (
   input  logic         write_bank,
   input  logic [3:0]   write_address,
   input  logic [63:0]  write_data,
-  input  logic         read_bank,
-  input  logic [2:0]   read_layer_a,
-  input  logic [2:0]   read_layer_b,
+  input  logic [15:0]  read_select_a,
+  input  logic [15:0]  read_select_b,
   output logic [127:0] read_data_a,
   output logic [127:0] read_data_b
 );
 
-  logic [63:0] stored [2][16];
+  logic [2047:0] stored;
 
   // one gated word per bank and address
   for (genvar bank = 0; bank < 2; bank++) begin : banks
@@ -34,19 +33,22 @@ module gme_tile_regfile (
         word <= write_data;
       end
 
-      assign stored[bank][address] = word;
+      assign stored[64*(16*bank+address) +: 64] = word;
     end
   end
 
-  // layer rows, antenna a at bits 16a+15:16a
-  for (genvar antenna = 0; antenna < 8; antenna++) begin : antennas
-    logic [63:0] word_a;
-    logic [63:0] word_b;
-
-    assign word_a = read_layer_a[2] ? stored[read_bank][2*antenna+1] : stored[read_bank][2*antenna];
-    assign word_b = read_layer_b[2] ? stored[read_bank][2*antenna+1] : stored[read_bank][2*antenna];
-    assign read_data_a[16*antenna +: 16] = word_a[16*read_layer_a[1:0] +: 16];
-    assign read_data_b[16*antenna +: 16] = word_b[16*read_layer_b[1:0] +: 16];
+  // layer rows, one-hot select 8*bank+layer, antenna a at bits 16a+15:16a
+  always_comb begin
+    read_data_a = 128'd0;
+    read_data_b = 128'd0;
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int layer = 0; layer < 8; layer++) begin
+        for (int antenna = 0; antenna < 8; antenna++) begin
+          read_data_a[16*antenna +: 16] |= {16{read_select_a[8*bank+layer]}} & stored[1024*bank + 128*antenna + 64*(layer/4) + 16*(layer%4) +: 16];
+          read_data_b[16*antenna +: 16] |= {16{read_select_b[8*bank+layer]}} & stored[1024*bank + 128*antenna + 64*(layer/4) + 16*(layer%4) +: 16];
+        end
+      end
+    end
   end
 
 endmodule

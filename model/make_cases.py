@@ -196,6 +196,7 @@ class Case:
         bounds.append((len(self.samples), len(self.ests)))
         drains = {}
         posts = []
+        errors = []
         for section in range(len(bounds) - 1):
             s, e = bounds[section]
             s_end, e_end = bounds[section + 1]
@@ -214,21 +215,28 @@ class Case:
                 if take_est and (est_first or not take_sample):
                     if ("est", e) in self.drains:
                         drains[("est", e)] = (len(engine.mf), len(engine.gram))
+                    before = len(engine.events)
                     engine.est_beat(*self.ests[e][:3])
+                    if any(event[0] == "framing" for event in engine.events[before:]):
+                        errors.append((len(engine.mf), len(engine.gram), 1, e))
                     e += 1
                 else:
                     if ("sample", s) in self.drains:
                         drains[("sample", s)] = (len(engine.mf), len(engine.gram))
+                    before = len(engine.events)
                     engine.sample_beat(*self.samples[s][:3])
+                    if any(event[0] == "framing" for event in engine.events[before:]):
+                        errors.append((len(engine.mf), len(engine.gram), 0, s))
                     s += 1
             if section < len(self.resets):
                 posts.append(engine.reset())
-        return engine, drains, posts
+        return engine, drains, posts, errors
 
     def expected(self):
-        engine, drains, posts = self.simulate(est_first=True)
-        other, other_drains, other_posts = self.simulate(est_first=False)
-        if engine.mf != other.mf or engine.gram != other.gram or posts != other_posts or drains != other_drains:
+        engine, drains, posts, errors = self.simulate(est_first=True)
+        other, other_drains, other_posts, other_errors = self.simulate(est_first=False)
+        if (engine.mf != other.mf or engine.gram != other.gram or posts != other_posts or drains != other_drains
+                or errors != other_errors):
             raise RuntimeError("%s: outputs depend on how the two inputs interleave" % self.name)
         for (stream, index), (mf, gram) in drains.items():
             if stream == "sample":
@@ -239,6 +247,7 @@ class Case:
             reset["post_mf"] = mf
             reset["post_gram"] = gram
         self.engine = engine
+        self.errors = errors
         return engine
 
     # files
@@ -271,10 +280,12 @@ class Case:
         cycles = self.watchdog or 20000 + 4 * (len(self.samples) + len(self.ests) + len(engine.mf) + len(engine.gram))
         control = [len(self.samples), len(self.ests), len(engine.mf), len(engine.gram), len(self.resets),
                    len(waits[0]), len(waits[1]), cycles, self.mf_ready, self.gram_ready,
-                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, 0, 0, 0]
+                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, len(self.errors), 0, 0]
         for reset in self.resets:
             control += [*reset["trigger"], reset["delay"], reset["low"], reset["post_sample"], reset["post_est"],
                         reset["post_mf"], reset["post_gram"], 0, 0]
+        for error in self.errors:
+            control += list(error)
         dump("_control.hex", ["%08x" % word for word in control])
         return {"name": self.name, "samples": len(self.samples), "est": len(self.ests), "mf": len(engine.mf),
                 "gram": len(engine.gram), "resets": len(self.resets), "events": engine.events}

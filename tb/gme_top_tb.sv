@@ -1,0 +1,670 @@
+`timescale 1ns / 1ps
+
+module gme_top_tb;
+
+  localparam int SAMPLE_DEPTH = 16384;
+  localparam int EST_DEPTH = 8192;
+  localparam int MF_DEPTH = 16384;
+  localparam int GRAM_DEPTH = 4096;
+  localparam int WAIT_DEPTH = 512;
+  localparam int CONTROL_DEPTH = 256;
+  localparam int RESET_WORDS = 12;
+  localparam int FAIL_LIMIT = 10;
+  localparam int IDLE_LIMIT = 20000;
+  localparam int QUIET_CYCLES = 300;
+
+  localparam int PHASE_IDLE = 0;
+  localparam int PHASE_ARMED = 1;
+  localparam int PHASE_LOW = 2;
+  localparam int PHASE_RELEASED = 3;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [127:0] s_sample_tdata = '0;
+  logic [7:0] s_sample_tuser = '0;
+  logic s_sample_tlast = 1'b0;
+  logic s_sample_tvalid = 1'b0;
+  logic s_sample_tready;
+  logic [63:0] s_est_tdata = '0;
+  logic [7:0] s_est_tuser = '0;
+  logic s_est_tlast = 1'b0;
+  logic s_est_tvalid = 1'b0;
+  logic s_est_tready;
+  logic [63:0] m_mf_tdata;
+  logic m_mf_tuser;
+  logic m_mf_tlast;
+  logic m_mf_tvalid;
+  logic m_mf_tready = 1'b0;
+  logic [63:0] m_gram_tdata;
+  logic m_gram_tlast;
+  logic m_gram_tvalid;
+  logic m_gram_tready = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  gme_top dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .s_sample_tdata(s_sample_tdata),
+    .s_sample_tuser(s_sample_tuser),
+    .s_sample_tlast(s_sample_tlast),
+    .s_sample_tvalid(s_sample_tvalid),
+    .s_sample_tready(s_sample_tready),
+    .s_est_tdata(s_est_tdata),
+    .s_est_tuser(s_est_tuser),
+    .s_est_tlast(s_est_tlast),
+    .s_est_tvalid(s_est_tvalid),
+    .s_est_tready(s_est_tready),
+    .m_mf_tdata(m_mf_tdata),
+    .m_mf_tuser(m_mf_tuser),
+    .m_mf_tlast(m_mf_tlast),
+    .m_mf_tvalid(m_mf_tvalid),
+    .m_mf_tready(m_mf_tready),
+    .m_gram_tdata(m_gram_tdata),
+    .m_gram_tlast(m_gram_tlast),
+    .m_gram_tvalid(m_gram_tvalid),
+    .m_gram_tready(m_gram_tready),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case files
+  logic [147:0] sample_beats [SAMPLE_DEPTH];
+  logic [83:0] est_beats [EST_DEPTH];
+  logic [75:0] mf_expected [MF_DEPTH];
+  logic [71:0] gram_expected [GRAM_DEPTH];
+  logic [95:0] sample_waits [WAIT_DEPTH];
+  logic [95:0] est_waits [WAIT_DEPTH];
+  logic [31:0] control [CONTROL_DEPTH];
+
+  string test_name = "";
+  real period_ns = 1.0;
+  int sample_count = 0;
+  int est_count = 0;
+  int mf_count = 0;
+  int gram_count = 0;
+  int reset_count = 0;
+  int error_count = 0;
+  int sample_wait_count = 0;
+  int est_wait_count = 0;
+  int cycle_limit = 0;
+  logic [31:0] mf_pattern = '0;
+  logic [31:0] gram_pattern = '0;
+  logic measure = 1'b0;
+  int power_on_low = 8;
+
+  // run state
+  int cycle = 0;
+  int failures = 0;
+  int last_progress = 0;
+  int quiet = 0;
+
+  int sample_index = 0;
+  int sample_limit = 0;
+  int sample_wait = 0;
+  int sample_idle = 0;
+  logic sample_valid = 1'b0;
+  int est_index = 0;
+  int est_limit = 0;
+  int est_wait = 0;
+  int est_idle = 0;
+  logic est_valid = 1'b0;
+  logic frozen = 1'b1;
+
+  int mf_index = 0;
+  int mf_limit = 0;
+  int gram_index = 0;
+  int gram_limit = 0;
+  logic mf_held = 1'b0;
+  logic [65:0] mf_held_beat = '0;
+  logic gram_held = 1'b0;
+  logic [64:0] gram_held_beat = '0;
+
+  int phase = PHASE_LOW;
+  int reset_number = 0;
+  int section = 0;
+  int a1 = 1;
+  int r1 = 0;
+  int low_cycles = 8;
+  int delay_left = 0;
+  logic force_ready = 1'b0;
+  logic power_on = 1'b1;
+  int window_sample = 0;
+  int window_est = 0;
+  int window_mf = 0;
+  int window_gram = 0;
+
+  logic [31:0] mf_random = 32'h1;
+  logic [31:0] gram_random = 32'h2;
+  logic [31:0] junk_random = 32'h3;
+  int mf_stall_left = 0;
+  int gram_stall_left = 0;
+
+  // figures
+  int sample_beats_taken = 0;
+  int est_beats_taken = 0;
+  int mf_beats_checked = 0;
+  int responses_checked = 0;
+  int gram_beats_checked = 0;
+  int beats_lost_after_framing = 0;
+  int mf_stalls = 0;
+  int gram_stalls = 0;
+  int rb_number = 0;
+  int rb_beats = 0;
+  int measure_start = 0;
+  int measure_end = 0;
+  int measure_res = 0;
+  int measure_rbs = 0;
+
+  // case loading
+  function automatic string case_path(input string suffix);
+    return $sformatf("tests/cases/%s_%s.hex", test_name, suffix);
+  endfunction
+
+  function automatic bit case_file_exists(input string suffix);
+    int handle;
+    handle = $fopen(case_path(suffix), "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic abort(input string message);
+    $display("BENCH FAIL %s: %s", test_name, message);
+    $fatal(1, "BENCH FAIL %s", message);
+  endtask
+
+  task automatic load_case();
+    string suffixes [7];
+    suffixes = '{"control", "samples", "est", "mf", "gram", "sample_waits", "est_waits"};
+    foreach (suffixes[index]) begin
+      if (!case_file_exists(suffixes[index])) begin
+        abort($sformatf("case file %s is missing", case_path(suffixes[index])));
+      end
+    end
+    foreach (control[index]) control[index] = '0;
+    $readmemh(case_path("control"), control);
+    sample_count = control[0];
+    est_count = control[1];
+    mf_count = control[2];
+    gram_count = control[3];
+    reset_count = control[4];
+    sample_wait_count = control[5];
+    est_wait_count = control[6];
+    cycle_limit = control[7];
+    mf_pattern = control[8];
+    gram_pattern = control[9];
+    mf_random = control[10] | 32'h1;
+    gram_random = (control[10] ^ 32'h5A5A_0F0F) | 32'h1;
+    junk_random = (control[10] ^ 32'hC3C3_3C3C) | 32'h1;
+    measure = control[11][0];
+    power_on_low = control[12];
+    error_count = control[13];
+    if (sample_count == 0 || sample_count > SAMPLE_DEPTH || est_count > EST_DEPTH || mf_count > MF_DEPTH
+        || gram_count > GRAM_DEPTH || sample_wait_count > WAIT_DEPTH || est_wait_count > WAIT_DEPTH
+        || 16 + RESET_WORDS * reset_count + 4 * error_count > CONTROL_DEPTH || power_on_low < 1 || cycle_limit < 1) begin
+      abort($sformatf("control file %s holds sizes that the testbench cannot take", case_path("control")));
+    end
+    $readmemh(case_path("samples"), sample_beats, 0, sample_count - 1);
+    if (est_count > 0) $readmemh(case_path("est"), est_beats, 0, est_count - 1);
+    if (mf_count > 0) $readmemh(case_path("mf"), mf_expected, 0, mf_count - 1);
+    if (gram_count > 0) $readmemh(case_path("gram"), gram_expected, 0, gram_count - 1);
+    if (sample_wait_count > 0) $readmemh(case_path("sample_waits"), sample_waits, 0, sample_wait_count - 1);
+    if (est_wait_count > 0) $readmemh(case_path("est_waits"), est_waits, 0, est_wait_count - 1);
+  endtask
+
+  // sections between resets
+  function automatic int section_start(input int kind, input int number);
+    if (number == 0) return 0;
+    return control[16 + RESET_WORDS * (number - 1) + 6 + kind];
+  endfunction
+
+  function automatic int section_end(input int kind, input int number);
+    if (number < reset_count) return control[16 + RESET_WORDS * number + 6 + kind];
+    case (kind)
+      0: return sample_count;
+      1: return est_count;
+      2: return mf_count;
+      default: return gram_count;
+    endcase
+  endfunction
+
+  function automatic int reset_word(input int number, input int word);
+    return control[16 + RESET_WORDS * number + word];
+  endfunction
+
+  // messages
+  function automatic string describe_mf(input logic tuser, input logic tlast, input logic [63:0] tdata);
+    if (tuser) begin
+      return $sformatf("response tag 0x%02h address %0d write %0d status %0d data 0x%08h (tlast %0d, tdata 0x%016h)",
+                       tdata[39:32], tdata[43:40], tdata[44], tdata[47:45], tdata[31:0], tlast, tdata);
+    end
+    return $sformatf("z layer %0d I %0d Q %0d exponent %0d (tlast %0d, tdata 0x%016h)", tdata[50:48],
+                     $signed(tdata[23:0]), $signed(tdata[47:24]), tdata[55:51], tlast, tdata);
+  endfunction
+
+  function automatic string describe_gram(input logic tlast, input logic [63:0] tdata);
+    return $sformatf("G(%0d,%0d) I %0d Q %0d exponent %0d (tlast %0d, tdata 0x%016h)", tdata[50:48], tdata[53:51],
+                     $signed(tdata[23:0]), $signed(tdata[47:24]), tdata[58:54], tlast, tdata);
+  endfunction
+
+  task automatic fail(input string message);
+    failures++;
+    $display("BENCH FAIL %s: cycle %0d: %s", test_name, cycle, message);
+    if (failures >= FAIL_LIMIT) finish_run();
+  endtask
+
+  task automatic finish_run(input bit completed = 1'b0);
+    real ratio;
+    $display("SUMMARY test=%s cycles=%0d sample_beats=%0d est_beats=%0d mf_beats=%0d responses=%0d gram_beats=%0d resets=%0d lost_after_framing=%0d mf_stall_cycles=%0d gram_stall_cycles=%0d failures=%0d",
+             test_name, cycle, sample_beats_taken, est_beats_taken, mf_beats_checked, responses_checked,
+             gram_beats_checked, reset_number, beats_lost_after_framing, mf_stalls, gram_stalls, failures);
+    if (measure && completed) begin
+      ratio = real'(measure_end - measure_start + 1) / real'(8 * measure_res + 36 * measure_rbs);
+      $display("FIGURE workload_cycles %0d", measure_end - measure_start + 1);
+      $display("FIGURE workload_res %0d", measure_res);
+      $display("FIGURE workload_rbs %0d", measure_rbs);
+      $display("workload ratio %0.4f of 8 cycles an RE and 36 an RB (limit 1.01)", ratio);
+      if (ratio > 1.01) begin
+        failures++;
+        $display("BENCH FAIL %s: workload took %0d cycles for %0d REs in %0d RBs, ratio %0.4f above 1.01",
+                 test_name, measure_end - measure_start + 1, measure_res, measure_rbs, ratio);
+      end
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("BENCH FAIL %s: %0d failures", test_name, failures);
+    end
+    $finish;
+  endtask
+
+  // random sequences
+  function automatic logic [31:0] next_random(input logic [31:0] value);
+    logic [31:0] result;
+    result = value;
+    result = result ^ (result << 13);
+    result = result ^ (result >> 17);
+    result = result ^ (result << 5);
+    return result;
+  endfunction
+
+  task automatic pick_ready(input logic [31:0] pattern, inout logic [31:0] state, inout int stall_left,
+                            output logic ready);
+    if (pattern == 0) begin
+      ready = 1'b1;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      ready = 1'b0;
+    end else begin
+      state = next_random(state);
+      if (pattern[15:8] != 0 && state[9:0] < 10'(pattern[15:8])) begin
+        state = next_random(state);
+        stall_left = int'(state[31:16] % (pattern[31:16] | 16'h1));
+        ready = 1'b0;
+      end else begin
+        ready = state[31:24] >= pattern[7:0];
+      end
+    end
+  endtask
+
+  // wait conditions of the next beat
+  function automatic bit sample_wait_met();
+    logic [95:0] entry;
+    while (sample_wait < sample_wait_count && int'(sample_waits[sample_wait][95:72]) < sample_index) sample_wait++;
+    if (sample_wait >= sample_wait_count) return 1'b1;
+    entry = sample_waits[sample_wait];
+    if (int'(entry[95:72]) != sample_index) return 1'b1;
+    return est_index >= int'(entry[71:48]) && mf_index >= int'(entry[47:24]) && gram_index >= int'(entry[23:0]);
+  endfunction
+
+  function automatic bit est_wait_met();
+    logic [95:0] entry;
+    while (est_wait < est_wait_count && int'(est_waits[est_wait][95:72]) < est_index) est_wait++;
+    if (est_wait >= est_wait_count) return 1'b1;
+    entry = est_waits[est_wait];
+    if (int'(entry[95:72]) != est_index) return 1'b1;
+    return sample_index >= int'(entry[71:48]) && mf_index >= int'(entry[47:24]) && gram_index >= int'(entry[23:0]);
+  endfunction
+
+  // output checks
+  function automatic bit mf_matches(input int index);
+    logic [75:0] expected;
+    expected = mf_expected[index];
+    return {m_mf_tuser, m_mf_tlast, m_mf_tdata} == {expected[68], expected[64], expected[63:0]};
+  endfunction
+
+  function automatic bit gram_matches(input int index);
+    logic [71:0] expected;
+    expected = gram_expected[index];
+    return {m_gram_tlast, m_gram_tdata} == {expected[64], expected[63:0]};
+  endfunction
+
+  function automatic bit error_beat_taken(input int kind, input int run_end);
+    int base;
+    for (int number = 0; number < error_count; number++) begin
+      base = 16 + RESET_WORDS * reset_count + 4 * number;
+      if (int'(control[base + kind]) == run_end) begin
+        if (control[base + 2] == 0) return sample_index > int'(control[base + 3]);
+        return est_index > int'(control[base + 3]);
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // a framing error may cut the run of outputs before it, once the beat that
+  // is the error has been taken, so a beat that matches the first beat after
+  // the run ends the run
+  function automatic int mf_after_run(input int index);
+    int next;
+    next = index;
+    while (next < mf_limit && mf_expected[next][72]) begin
+      next++;
+      while (next < mf_limit && mf_expected[next][72] && !mf_expected[next][73]) next++;
+      if (!error_beat_taken(0, next)) return -1;
+      if (next < mf_limit && mf_matches(next)) return next;
+    end
+    return -1;
+  endfunction
+
+  function automatic int gram_after_run(input int index);
+    int next;
+    next = index;
+    while (next < gram_limit && gram_expected[next][68]) begin
+      next++;
+      while (next < gram_limit && gram_expected[next][68] && !gram_expected[next][69]) next++;
+      if (!error_beat_taken(1, next)) return -1;
+      if (next < gram_limit && gram_matches(next)) return next;
+    end
+    return -1;
+  endfunction
+
+  task automatic check_mf();
+    logic [75:0] expected;
+    int next;
+    if (mf_index >= mf_limit) begin
+      fail($sformatf("m_mf beat %0d is beyond the %0d expected before the next reset or the end: got %s",
+                     mf_index, mf_limit, describe_mf(m_mf_tuser, m_mf_tlast, m_mf_tdata)));
+      return;
+    end
+    next = mf_matches(mf_index) ? mf_index : mf_after_run(mf_index);
+    if (next < 0) begin
+      expected = mf_expected[mf_index];
+      fail($sformatf("m_mf beat %0d: expected %s, got %s", mf_index, describe_mf(expected[68], expected[64],
+                     expected[63:0]), describe_mf(m_mf_tuser, m_mf_tlast, m_mf_tdata)));
+      next = mf_index;
+    end
+    beats_lost_after_framing += next - mf_index;
+    mf_index = next + 1;
+    mf_beats_checked++;
+    if (m_mf_tuser) responses_checked++;
+  endtask
+
+  task automatic check_gram();
+    logic [71:0] expected;
+    int next;
+    if (gram_index >= gram_limit) begin
+      fail($sformatf("m_gram beat %0d is beyond the %0d expected before the next reset or the end: got %s",
+                     gram_index, gram_limit, describe_gram(m_gram_tlast, m_gram_tdata)));
+      return;
+    end
+    next = gram_matches(gram_index) ? gram_index : gram_after_run(gram_index);
+    if (next < 0) begin
+      expected = gram_expected[gram_index];
+      fail($sformatf("m_gram beat %0d: expected %s, got %s", gram_index, describe_gram(expected[64], expected[63:0]),
+                     describe_gram(m_gram_tlast, m_gram_tdata)));
+      next = gram_index;
+    end
+    beats_lost_after_framing += next - gram_index;
+    gram_index = next + 1;
+    gram_beats_checked++;
+  endtask
+
+  task automatic count_sample_beat(input logic [147:0] beat);
+    if (beat[132]) return;
+    if (rb_beats == 0) begin
+      rb_number++;
+      if (rb_number == 2) measure_start = cycle;
+    end
+    rb_beats++;
+    if (beat[136]) begin
+      if (rb_number >= 2) begin
+        measure_end = cycle;
+        measure_res += rb_beats / 8;
+        measure_rbs++;
+      end
+      rb_beats = 0;
+    end
+  endtask
+
+  task automatic start_section(input int number);
+    sample_index = section_start(0, number);
+    est_index = section_start(1, number);
+    mf_index = section_start(2, number);
+    gram_index = section_start(3, number);
+    sample_limit = section_end(0, number);
+    est_limit = section_end(1, number);
+    mf_limit = section_end(2, number);
+    gram_limit = section_end(3, number);
+    sample_valid = 1'b0;
+    est_valid = 1'b0;
+    sample_idle = 0;
+    est_idle = 0;
+    mf_held = 1'b0;
+    gram_held = 1'b0;
+    rb_beats = 0;
+  endtask
+
+  // setup and clock
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("BENCH FAIL: no +test=NAME plusarg");
+      $fatal(1, "no +test plusarg");
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("note: no +period_ns plusarg, the clock runs at 1.0 ns");
+    end
+    if (period_ns <= 0.0) abort($sformatf("period_ns %f is not positive", period_ns));
+    load_case();
+    low_cycles = power_on_low;
+    start_section(0);
+    $display("BENCH %s: period %0.3f ns, %0d sample beats, %0d estimate beats, %0d m_mf beats, %0d m_gram beats, %0d resets",
+             test_name, period_ns, sample_count, est_count, mf_count, gram_count, reset_count);
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk) begin : bench
+    logic mf_ready_next;
+    logic gram_ready_next;
+    logic [147:0] sample_beat;
+    logic [83:0] est_beat;
+    logic closed;
+    logic done;
+
+    cycle++;
+    closed = (phase == PHASE_LOW && cycle >= a1 + 3) || (phase == PHASE_RELEASED && cycle >= a1 + 3 && cycle <= r1 + 4);
+
+    // ports closed from A4 to R5, and open at R6
+    if (closed && (s_sample_tready !== 1'b0 || s_est_tready !== 1'b0 || m_mf_tvalid !== 1'b0 || m_gram_tvalid !== 1'b0)) begin
+      fail($sformatf("port open at edge A%0d of reset %0d: s_sample_tready %b s_est_tready %b m_mf_tvalid %b m_gram_tvalid %b",
+                     cycle - a1 + 1, reset_number, s_sample_tready, s_est_tready, m_mf_tvalid, m_gram_tvalid));
+    end
+    if (phase == PHASE_RELEASED && cycle == r1 + 5) begin
+      if (s_sample_tvalid && s_sample_tready !== 1'b1) fail($sformatf("s_sample_tready low at R6 of reset %0d", reset_number));
+      if (s_est_tvalid && s_est_tready !== 1'b1) fail($sformatf("s_est_tready low at R6 of reset %0d", reset_number));
+      if (m_mf_tvalid !== 1'b0 || m_gram_tvalid !== 1'b0) fail($sformatf("an output is valid at R6 of reset %0d", reset_number));
+      if (m_mf_tlast !== 1'b0 || m_mf_tuser !== 1'b0 || m_gram_tlast !== 1'b0) begin
+        fail($sformatf("m_mf_tlast %b m_mf_tuser %b m_gram_tlast %b at R6 of reset %0d, not their reset values",
+                       m_mf_tlast, m_mf_tuser, m_gram_tlast, reset_number));
+      end
+      if (!power_on) begin
+        $display("RESET %0d: rst_n low at edges %0d to %0d, transfers at A1 to A3: sample %0d estimate %0d m_mf %0d m_gram %0d, first beats taken at R6 (edge %0d)",
+                 reset_number, a1, r1 - 1, window_sample, window_est, window_mf, window_gram, cycle);
+        reset_number++;
+      end
+      power_on = 1'b0;
+      force_ready = 1'b0;
+      phase = PHASE_IDLE;
+    end
+
+    // no unknowns once the ports have closed
+    if (!(power_on && cycle < a1 + 3)) begin
+      if ($isunknown({s_sample_tready, s_est_tready, m_mf_tvalid, m_gram_tvalid})) begin
+        fail($sformatf("unknown handshake: s_sample_tready %b s_est_tready %b m_mf_tvalid %b m_gram_tvalid %b",
+                       s_sample_tready, s_est_tready, m_mf_tvalid, m_gram_tvalid));
+      end
+      if (!power_on && $isunknown({m_mf_tlast, m_mf_tuser, m_gram_tlast})) begin
+        fail($sformatf("unknown sideband: m_mf_tlast %b m_mf_tuser %b m_gram_tlast %b", m_mf_tlast, m_mf_tuser, m_gram_tlast));
+      end
+      if (m_mf_tvalid === 1'b1 && $isunknown(m_mf_tdata)) fail($sformatf("unknown m_mf_tdata %h", m_mf_tdata));
+      if (m_gram_tvalid === 1'b1 && $isunknown(m_gram_tdata)) fail($sformatf("unknown m_gram_tdata %h", m_gram_tdata));
+    end
+
+    // a valid output beat stays, unchanged, until it is taken or the ports close
+    if (!power_on && !closed && !(phase == PHASE_RELEASED && cycle == r1 + 5)) begin
+      if (mf_held && (m_mf_tvalid !== 1'b1 || {m_mf_tuser, m_mf_tlast, m_mf_tdata} !== mf_held_beat)) begin
+        fail($sformatf("m_mf changed before it was taken: held %s, now valid %b %s", describe_mf(mf_held_beat[65],
+                       mf_held_beat[64], mf_held_beat[63:0]), m_mf_tvalid, describe_mf(m_mf_tuser, m_mf_tlast, m_mf_tdata)));
+      end
+      if (gram_held && (m_gram_tvalid !== 1'b1 || {m_gram_tlast, m_gram_tdata} !== gram_held_beat)) begin
+        fail($sformatf("m_gram changed before it was taken: held %s, now valid %b %s", describe_gram(gram_held_beat[64],
+                       gram_held_beat[63:0]), m_gram_tvalid, describe_gram(m_gram_tlast, m_gram_tdata)));
+      end
+    end
+    mf_held = m_mf_tvalid === 1'b1 && m_mf_tready === 1'b0;
+    mf_held_beat = {m_mf_tuser, m_mf_tlast, m_mf_tdata};
+    gram_held = m_gram_tvalid === 1'b1 && m_gram_tready === 1'b0;
+    gram_held_beat = {m_gram_tlast, m_gram_tdata};
+    if (m_mf_tvalid === 1'b1 && m_mf_tready === 1'b0) mf_stalls++;
+    if (m_gram_tvalid === 1'b1 && m_gram_tready === 1'b0) gram_stalls++;
+
+    // transfers
+    if (s_sample_tvalid && s_sample_tready === 1'b1) begin
+      sample_beat = sample_beats[sample_index];
+      sample_beats_taken++;
+      if (measure) count_sample_beat(sample_beat);
+      sample_index++;
+      sample_valid = 1'b0;
+      sample_idle = 0;
+      last_progress = cycle;
+      if (phase == PHASE_LOW && cycle < a1 + 3) window_sample++;
+    end
+    if (s_est_tvalid && s_est_tready === 1'b1) begin
+      est_beats_taken++;
+      est_index++;
+      est_valid = 1'b0;
+      est_idle = 0;
+      last_progress = cycle;
+      if (phase == PHASE_LOW && cycle < a1 + 3) window_est++;
+    end
+    if (m_mf_tvalid === 1'b1 && m_mf_tready) begin
+      if (!power_on || cycle >= a1 + 3) check_mf();
+      last_progress = cycle;
+      if (phase == PHASE_LOW && cycle < a1 + 3) window_mf++;
+    end
+    if (m_gram_tvalid === 1'b1 && m_gram_tready) begin
+      if (!power_on || cycle >= a1 + 3) check_gram();
+      last_progress = cycle;
+      if (phase == PHASE_LOW && cycle < a1 + 3) window_gram++;
+    end
+
+    // reset sequence
+    case (phase)
+      PHASE_IDLE: begin
+        if (reset_number < reset_count && sample_index >= reset_word(reset_number, 0)
+            && est_index >= reset_word(reset_number, 1) && mf_index >= reset_word(reset_number, 2)
+            && gram_index >= reset_word(reset_number, 3)) begin
+          phase = PHASE_ARMED;
+          delay_left = reset_word(reset_number, 4);
+          low_cycles = reset_word(reset_number, 5);
+          force_ready = 1'b1;
+        end
+      end
+      PHASE_ARMED: begin
+        if (delay_left > 0) delay_left--;
+      end
+      default: begin
+      end
+    endcase
+    if (phase == PHASE_ARMED && delay_left == 0) begin
+      rst_n <= 1'b0;
+      a1 = cycle + 1;
+      r1 = 0;
+      window_sample = 0;
+      window_est = 0;
+      window_mf = 0;
+      window_gram = 0;
+      phase = PHASE_LOW;
+    end else if (phase == PHASE_LOW && cycle == a1 + low_cycles - 1) begin
+      rst_n <= 1'b1;
+      r1 = cycle + 1;
+    end
+    if (phase == PHASE_LOW && cycle == a1 + 2) begin
+      frozen = 1'b1;
+      section = power_on ? 0 : reset_number + 1;
+      if (!power_on && (mf_index > section_start(2, section) || gram_index > section_start(3, section))) begin
+        fail($sformatf("more outputs before reset %0d than expected", reset_number));
+      end
+      start_section(section);
+    end
+    if (phase == PHASE_LOW && r1 != 0 && cycle >= a1 + 2) begin
+      phase = PHASE_RELEASED;
+    end
+    if (phase == PHASE_RELEASED && frozen && cycle >= r1 && cycle >= a1 + 2) begin
+      frozen = 1'b0;
+    end
+    if (phase == PHASE_RELEASED && power_on) force_ready = cycle >= r1;
+
+    // input drivers
+    if (!frozen && !sample_valid && sample_index < sample_limit && sample_wait_met()) begin
+      if (sample_idle >= int'(sample_beats[sample_index][147:140])) sample_valid = 1'b1;
+      else sample_idle++;
+    end
+    if (!frozen && !est_valid && est_index < est_limit && est_wait_met()) begin
+      if (est_idle >= int'(est_beats[est_index][83:76])) est_valid = 1'b1;
+      else est_idle++;
+    end
+    junk_random = next_random(junk_random);
+    sample_beat = sample_valid ? sample_beats[sample_index] : {20'h0, {4{junk_random}}};
+    est_beat = est_valid ? est_beats[est_index] : {20'h0, {2{junk_random}}};
+    s_sample_tvalid <= sample_valid;
+    s_sample_tlast <= sample_valid ? sample_beat[136] : junk_random[0];
+    s_sample_tuser <= sample_valid ? sample_beat[135:128] : junk_random[15:8];
+    s_sample_tdata <= sample_beat[127:0];
+    s_est_tvalid <= est_valid;
+    s_est_tlast <= est_valid ? est_beat[72] : junk_random[1];
+    s_est_tuser <= est_valid ? est_beat[71:64] : junk_random[23:16];
+    s_est_tdata <= est_beat[63:0];
+
+    // output readiness
+    pick_ready(mf_pattern, mf_random, mf_stall_left, mf_ready_next);
+    pick_ready(gram_pattern, gram_random, gram_stall_left, gram_ready_next);
+    if (power_on) begin
+      m_mf_tready <= force_ready;
+      m_gram_tready <= force_ready;
+    end else begin
+      m_mf_tready <= force_ready || mf_ready_next;
+      m_gram_tready <= force_ready || gram_ready_next;
+    end
+
+    // end of the run, and watchdogs
+    done = phase == PHASE_IDLE && reset_number == reset_count && sample_index == sample_count
+           && est_index == est_count && mf_index == mf_count && gram_index == gram_count;
+    quiet = done ? quiet + 1 : 0;
+    if (quiet >= QUIET_CYCLES) finish_run(1'b1);
+    if (cycle - last_progress > IDLE_LIMIT || cycle >= cycle_limit) begin
+      fail($sformatf("watchdog: %s, sample beat %0d of %0d, estimate beat %0d of %0d, m_mf beat %0d of %0d, m_gram beat %0d of %0d, reset %0d of %0d",
+                     cycle >= cycle_limit ? "cycle limit" : "no transfer for too long", sample_index, sample_count,
+                     est_index, est_count, mf_index, mf_count, gram_index, gram_count, reset_number, reset_count));
+      finish_run();
+    end
+  end
+
+endmodule

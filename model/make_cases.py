@@ -444,9 +444,11 @@ def case_slot(seed):
     case = Case("slot", seed)
     case.gram_ready = ready(busy=40)
     case.packet(gm.ADDR_CONTROL)
-    pattern = [group([rb(1), rb(2), rb(1), rb(1)]) for _ in range(4)] + [group([rb(2)])]
-    case.lay([slot(1, pattern, start=True), slot(0, pattern), slot(1, [group([rb(1), rb(1)])])])
+    sizes = [1, 2, 1, 1, 1, 1, 2, 1, 1]
+    groups = [group([rb(sizes[(4 * g + r) % len(sizes)]) for r in range(4)]) for g in range(68)]
+    case.lay([slot(1, groups + [group([rb(2)])]), slot(0, [group([rb(1), rb(2), rb(1), rb(1)]), group([rb(1)])])])
     case.packet(gm.ADDR_RB_COUNT)
+    case.packet(gm.ADDR_RE_COUNT)
     case.packet(gm.ADDR_STATUS)
     return case
 

@@ -3,9 +3,9 @@
 module gme_top_tb;
 
   localparam int SAMPLE_DEPTH = 16384;
-  localparam int EST_DEPTH = 8192;
+  localparam int EST_DEPTH = 65536;
   localparam int MF_DEPTH = 16384;
-  localparam int GRAM_DEPTH = 4096;
+  localparam int GRAM_DEPTH = 16384;
   localparam int WAIT_DEPTH = 512;
   localparam int CONTROL_DEPTH = 256;
   localparam int RESET_WORDS = 12;

@@ -146,7 +146,7 @@ class Case:
                 for packet in rb.get("before", []):
                     self.packet(*packet)
                 group_start = number == 0 and not rb.get("no_group_start", False)
-                slot_start = entry["slot_start"] and number == 0
+                slot_start = entry["slot_start"] and number == 0 and not rb.get("no_slot_start", False)
                 beats = self.rb_beats(rb, group_start or rb.get("group_start", False),
                                       slot_start or rb.get("slot_start", False), rb.get("parity", slot["parity"]))
                 inside = rb.get("inside", {})
@@ -538,13 +538,22 @@ def case_framing(seed):
     case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x47)
 
     # estimate group without tlast on its last beat
-    laid = case.lay([slot(0, [group([rb(2), rb(1)]), group([rb(1), rb(1)])]), slot(1, [group([rb(2)])])])
+    laid = case.lay([slot(0, [group([rb(2), rb(1)]), group([rb(1), rb(1)])]), slot(1, [group([rb(2), rb(1)])])])
     bad = laid[1]["est"][1]
     case.ests[bad][2] = 0
     case.wait_est(bad, sample=laid[0]["rbs"][1][0], gap=ORDER_GAP, drain=True)
     case.packet(gm.ADDR_STATUS, tag=0x48)
-    case.packet(gm.ADDR_RE_COUNT, tag=0x49)
-    case.packet(gm.ADDR_RB_COUNT, tag=0x4A)
+    case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x49)
+
+    # a group start without slot start, paired with the first group of a slot
+    laid = case.lay([slot(0, [group([rb(2), rb(1)])]), slot(1, [group([rb(1, no_slot_start=True), rb(2)])]),
+                     slot(0, [group([rb(2), rb(1)])])])
+    plain = laid[1]["rbs"][0][0]
+    case.wait_sample(plain, drain=True)
+    case.wait_est(laid[2]["est"][0], sample=plain + 1, gap=ORDER_GAP)
+    case.packet(gm.ADDR_STATUS, tag=0x4A)
+    case.packet(gm.ADDR_RE_COUNT, tag=0x4B)
+    case.packet(gm.ADDR_RB_COUNT, tag=0x4C)
     return case
 
 

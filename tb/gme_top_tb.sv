@@ -262,20 +262,23 @@ module gme_top_tb;
   endtask
 
   task automatic finish_run(input bit completed = 1'b0);
-    real ratio;
+    int span;
+    int schedule;
     $display("SUMMARY test=%s cycles=%0d sample_beats=%0d est_beats=%0d mf_beats=%0d responses=%0d gram_beats=%0d resets=%0d lost_after_framing=%0d mf_stall_cycles=%0d gram_stall_cycles=%0d failures=%0d",
              test_name, cycle, sample_beats_taken, est_beats_taken, mf_beats_checked, responses_checked,
              gram_beats_checked, reset_number, beats_lost_after_framing, mf_stalls, gram_stalls, failures);
     if (measure && completed) begin
-      ratio = real'(measure_end - measure_start + 1) / real'(8 * measure_res + 36 * measure_rbs);
-      $display("FIGURE workload_cycles %0d", measure_end - measure_start + 1);
+      span = measure_end - measure_start + 1;
+      schedule = 8 * measure_res + 36 * measure_rbs;
+      $display("FIGURE workload_cycles %0d", span);
       $display("FIGURE workload_res %0d", measure_res);
       $display("FIGURE workload_rbs %0d", measure_rbs);
-      $display("workload ratio %0.4f of 8 cycles an RE and 36 an RB (limit 1.01)", ratio);
-      if (ratio > 1.01) begin
+      $display("workload ratio %0d/%0d = %0d.%04d of 8 cycles an RE and 36 an RB (limit 1.01)", span, schedule,
+               span / schedule, (span % schedule) * 10000 / schedule);
+      if (100 * span > 101 * schedule) begin
         failures++;
-        $display("BENCH FAIL %s: workload took %0d cycles for %0d REs in %0d RBs, ratio %0.4f above 1.01",
-                 test_name, measure_end - measure_start + 1, measure_res, measure_rbs, ratio);
+        $display("BENCH FAIL %s: workload took %0d cycles for %0d REs in %0d RBs, above 1.01 times %0d", test_name,
+                 span, measure_res, measure_rbs, schedule);
       end
     end
     if (failures == 0) begin
@@ -471,12 +474,12 @@ module gme_top_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       $display("note: no +period_ns plusarg, the clock runs at 1.0 ns");
     end
-    if (period_ns <= 0.0) abort($sformatf("period_ns %f is not positive", period_ns));
+    if (period_ns <= 0.0) abort("period_ns is not positive");
     load_case();
     low_cycles = power_on_low;
     start_section(0);
-    $display("BENCH %s: period %0.3f ns, %0d sample beats, %0d estimate beats, %0d m_mf beats, %0d m_gram beats, %0d resets",
-             test_name, period_ns, sample_count, est_count, mf_count, gram_count, reset_count);
+    $display("BENCH %s: period %0d ps, %0d sample beats, %0d estimate beats, %0d m_mf beats, %0d m_gram beats, %0d resets",
+             test_name, $rtoi(period_ns * 1000.0 + 0.5), sample_count, est_count, mf_count, gram_count, reset_count);
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 

@@ -27,7 +27,7 @@ module gme_tile #(
 );
 
   // an unsupported lane count stops elaboration on the missing module
-  if (LANES != 8) begin : unsupported_lanes
+  if (LANES < 6 || LANES > 8) begin : unsupported_lanes
     gme_tile_lanes_unsupported unsupported ();
   end
 
@@ -42,22 +42,11 @@ module gme_tile #(
   logic [3:0]         rf_addr_q;
   logic [63:0]        rf_wdata_q;
 
-  logic               read_valid;
-  logic               read_sample;
   logic [15:0]        read_select_a;
   logic [15:0]        read_select_b;
   logic [127:0]       read_data_a;
   logic [127:0]       read_data_b;
-  logic               operand_valid;
-  logic               product_valid;
-  logic               tree_valid;
   logic               contribution_valid;
-  logic [127:0]       operand_a;
-  logic [127:0]       operand_b;
-  logic signed [15:0] product_rr [8];
-  logic signed [15:0] product_ii [8];
-  logic signed [15:0] product_ri [8];
-  logic signed [15:0] product_ir [8];
   logic signed [19:0] contribution_real;
   logic signed [19:0] contribution_imag;
 
@@ -87,23 +76,6 @@ module gme_tile #(
     rf_wdata_q <= rf_wdata;
   end
 
-  // job control
-  gme_tile_control control (
-    .clk(core_clk),
-    .rst_n(rst_n_q),
-    .start(feed_valid_q),
-    .start_gram(feed_gram_q),
-    .start_bank(feed_bank_q),
-    .read_valid(read_valid),
-    .read_sample(read_sample),
-    .read_select_a(read_select_a),
-    .read_select_b(read_select_b),
-    .operand_valid(operand_valid),
-    .product_valid(product_valid),
-    .tree_valid(tree_valid),
-    .contribution_valid(contribution_valid)
-  );
-
   // register file
   gme_tile_regfile regfile (
     .clk(core_clk),
@@ -118,50 +90,179 @@ module gme_tile #(
     .read_data_b(read_data_b)
   );
 
-  // operands
-  gme_tile_operands operands (
-    .clk(core_clk),
-    .scan_en(scan_en),
-    .start(feed_valid_q),
-    .start_gram(feed_gram_q),
-    .start_mask(feed_mask_q),
-    .start_sample(feed_data_q),
-    .read_valid(read_valid),
-    .read_sample(read_sample),
-    .read_data_a(read_data_a),
-    .read_data_b(read_data_b),
-    .operand_a(operand_a),
-    .operand_b(operand_b)
-  );
+  if (LANES == 8) begin : full
+    logic               read_valid;
+    logic               read_sample;
+    logic               operand_valid;
+    logic               product_valid;
+    logic               tree_valid;
+    logic [127:0]       operand_a;
+    logic [127:0]       operand_b;
+    logic signed [15:0] product_rr [8];
+    logic signed [15:0] product_ii [8];
+    logic signed [15:0] product_ri [8];
+    logic signed [15:0] product_ir [8];
 
-  // lanes
-  for (genvar lane = 0; lane < 8; lane++) begin : lanes
-    gme_tile_lane multiplier (
+    // job control
+    gme_tile_control control (
+      .clk(core_clk),
+      .rst_n(rst_n_q),
+      .start(feed_valid_q),
+      .start_gram(feed_gram_q),
+      .start_bank(feed_bank_q),
+      .read_valid(read_valid),
+      .read_sample(read_sample),
+      .read_select_a(read_select_a),
+      .read_select_b(read_select_b),
+      .operand_valid(operand_valid),
+      .product_valid(product_valid),
+      .tree_valid(tree_valid),
+      .contribution_valid(contribution_valid)
+    );
+
+    // operands
+    gme_tile_operands operands (
       .clk(core_clk),
       .scan_en(scan_en),
-      .enable(operand_valid),
-      .operand_a(operand_a[16*lane +: 16]),
-      .operand_b(operand_b[16*lane +: 16]),
-      .product_rr(product_rr[lane]),
-      .product_ii(product_ii[lane]),
-      .product_ri(product_ri[lane]),
-      .product_ir(product_ir[lane])
+      .start(feed_valid_q),
+      .start_gram(feed_gram_q),
+      .start_mask(feed_mask_q),
+      .start_sample(feed_data_q),
+      .read_valid(read_valid),
+      .read_sample(read_sample),
+      .read_data_a(read_data_a),
+      .read_data_b(read_data_b),
+      .operand_a(operand_a),
+      .operand_b(operand_b)
+    );
+
+    // lanes
+    for (genvar lane = 0; lane < 8; lane++) begin : lanes
+      gme_tile_lane multiplier (
+        .clk(core_clk),
+        .scan_en(scan_en),
+        .enable(operand_valid),
+        .operand_a(operand_a[16*lane +: 16]),
+        .operand_b(operand_b[16*lane +: 16]),
+        .product_rr(product_rr[lane]),
+        .product_ii(product_ii[lane]),
+        .product_ri(product_ri[lane]),
+        .product_ir(product_ir[lane])
+      );
+    end
+
+    // adder tree
+    gme_tile_tree tree (
+      .clk(core_clk),
+      .scan_en(scan_en),
+      .product_valid(product_valid),
+      .tree_valid(tree_valid),
+      .product_rr(product_rr),
+      .product_ii(product_ii),
+      .product_ri(product_ri),
+      .product_ir(product_ir),
+      .contribution_real(contribution_real),
+      .contribution_imag(contribution_imag)
+    );
+  end else begin : split
+    logic               read_valid;
+    logic               read_sample;
+    logic [7:0]         lane_antenna [LANES];
+    logic [LANES-1:0]   lane_row_b;
+    logic               operand_valid;
+    logic               product_valid;
+    logic [LANES-1:0]   product_high;
+    logic               tree_valid;
+    logic               partial_valid;
+    logic               partial_first;
+    logic               partial_last;
+    logic [15:0]        operand_a [LANES];
+    logic [15:0]        operand_b [LANES];
+    logic signed [15:0] product_rr [LANES];
+    logic signed [15:0] product_ii [LANES];
+    logic signed [15:0] product_ri [LANES];
+    logic signed [15:0] product_ir [LANES];
+
+    // job control, layer-major steps
+    gme_tile_control_split #(
+      .LANES(LANES)
+    ) control (
+      .clk(core_clk),
+      .rst_n(rst_n_q),
+      .start(feed_valid_q),
+      .start_gram(feed_gram_q),
+      .start_bank(feed_bank_q),
+      .read_valid(read_valid),
+      .read_sample(read_sample),
+      .read_select_a(read_select_a),
+      .read_select_b(read_select_b),
+      .lane_antenna(lane_antenna),
+      .lane_row_b(lane_row_b),
+      .operand_valid(operand_valid),
+      .product_valid(product_valid),
+      .product_high(product_high),
+      .tree_valid(tree_valid),
+      .partial_valid(partial_valid),
+      .partial_first(partial_first),
+      .partial_last(partial_last),
+      .contribution_valid(contribution_valid)
+    );
+
+    // operands, one antenna a lane
+    gme_tile_operands_split #(
+      .LANES(LANES)
+    ) operands (
+      .clk(core_clk),
+      .scan_en(scan_en),
+      .start(feed_valid_q),
+      .start_gram(feed_gram_q),
+      .start_mask(feed_mask_q),
+      .start_sample(feed_data_q),
+      .read_valid(read_valid),
+      .read_sample(read_sample),
+      .read_data_a(read_data_a),
+      .read_data_b(read_data_b),
+      .lane_antenna(lane_antenna),
+      .lane_row_b(lane_row_b),
+      .operand_a(operand_a),
+      .operand_b(operand_b)
+    );
+
+    // lanes
+    for (genvar lane = 0; lane < LANES; lane++) begin : lanes
+      gme_tile_lane multiplier (
+        .clk(core_clk),
+        .scan_en(scan_en),
+        .enable(operand_valid),
+        .operand_a(operand_a[lane]),
+        .operand_b(operand_b[lane]),
+        .product_rr(product_rr[lane]),
+        .product_ii(product_ii[lane]),
+        .product_ri(product_ri[lane]),
+        .product_ir(product_ir[lane])
+      );
+    end
+
+    // adder trees and join
+    gme_tile_tree_split #(
+      .LANES(LANES)
+    ) tree (
+      .clk(core_clk),
+      .scan_en(scan_en),
+      .product_valid(product_valid),
+      .product_high(product_high),
+      .tree_valid(tree_valid),
+      .partial_valid(partial_valid),
+      .partial_first(partial_first),
+      .partial_last(partial_last),
+      .product_rr(product_rr),
+      .product_ii(product_ii),
+      .product_ri(product_ri),
+      .product_ir(product_ir),
+      .contribution_real(contribution_real),
+      .contribution_imag(contribution_imag)
     );
   end
-
-  // adder tree
-  gme_tile_tree tree (
-    .clk(core_clk),
-    .scan_en(scan_en),
-    .product_valid(product_valid),
-    .tree_valid(tree_valid),
-    .product_rr(product_rr),
-    .product_ii(product_ii),
-    .product_ri(product_ri),
-    .product_ir(product_ir),
-    .contribution_real(contribution_real),
-    .contribution_imag(contribution_imag)
-  );
 
   // partial-sum chain
   gme_tile_chain chain (

@@ -1,0 +1,22 @@
+include = "signoff/gme_tile.limits.toml"
+design = "designs/gme_tile.json"
+patience = 2
+
+[files]
+synth = "build/gme_tile/1_synth.v"
+odb = "build/gme_tile/6_final.odb"
+gds = "build/gme_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gme_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gme_tile/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis"

@@ -1,0 +1,37 @@
+include = "signoff/gme_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/gme_top/1_synth.v"
+odb = "build/gme_top/6_final.odb"
+gds = "build/gme_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gme_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gme_top/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "gme_tile"
+lef = "build/gme_tile/views/gme_tile.lef"
+gds = "build/gme_tile/6_final.gds"
+lib = { slow = "build/gme_tile/views/gme_tile_SS.lib", typical = "build/gme_tile/views/gme_tile_TT.lib", fast = "build/gme_tile/views/gme_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and passes the two-stage reset synchronizer"

@@ -435,7 +435,8 @@ def case_extremes(seed):
     ]), slot(1, [group([rb(2, data=low, channel=low, before=[(gm.ADDR_MASK_LO, True, 0xFFFFFFFE),
                                                               (gm.ADDR_MASK_HI, True, 0xFFFFFFFF)]),
                         rb(1, data=high, channel=high, before=[(gm.ADDR_MASK_LO, True, 0x7FFFFFFF),
-                                                                (gm.ADDR_MASK_HI, True, 0xFFFFFFFF)])])])])
+                                                                (gm.ADDR_MASK_HI, True, 0xFFFFFFFF)]),
+                        rb(1, data=low, channel=low, before=[(gm.ADDR_MASK_LO, True, 0xFFFFFFFF)])])])])
     case.packet(gm.ADDR_MASK_LO, True, 0)
     return case
 

@@ -16,3 +16,35 @@ export BUILD
 
 help:
 	@echo "targets: ci signoff tile-place top-place bench model-test"
+
+# continuous integration: model tests, the bench through sign-off, the tile
+# placed and held to its floorplan, and early sign-off at both levels
+CI_STEPS := ci-model ci-function ci-tile-place ci-floorplan ci-early-tile ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); \
+	  else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	/usr/bin/python3 -m pytest -q model/tests
+
+ci-function:
+	signoff run signoff/gme_top.toml --only lock,design,bench
+
+ci-tile-place: tile-place
+
+ci-floorplan: tile-check-floorplan tile-check-floorplan-bad
+
+ci-early-tile: tile-place
+	signoff run signoff/gme_tile.toml --early build/gme_tile/5_place.odb
+
+ci-early-top: top-synth
+	signoff run signoff/gme_top.toml --early build/gme_top/1_synth.v

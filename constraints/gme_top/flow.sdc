@@ -61,10 +61,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # reset
 # rst_n is asynchronous to core_clk. It reaches the reset synchronizer and,
-# through the gates on both treadys and both output tvalids, the ports.
+# past the synchronizer's bypass for test mode, the reset tree and the port
+# handshakes.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-# The paths of rst_n are bounded to one period from the pin, which keeps the
-# port gates closing well before the ports must be shut.
+# The paths of rst_n are bounded to one period from the pin, so that the
+# synchronizer and its bypass see the same pin within a cycle.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]

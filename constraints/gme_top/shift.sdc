@@ -35,8 +35,8 @@ set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # reset
-# rst_n is asynchronous to core_clk and reaches the reset tree through the
-# synchronizer's bypass.
+# rst_n is asynchronous to core_clk and reaches the reset tree and the port
+# handshakes through the synchronizer's bypass.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 # The paths of rst_n are bounded to 1 ns from the pin, as in mode func.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]

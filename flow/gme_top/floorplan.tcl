@@ -17,17 +17,25 @@ proc snap_up {value step} {
   expr {ceil($value / $step - 1e-9) * $step}
 }
 
-# macros by query
+# macros by query, and the synthesized cells around them
 set tiles {}
 set srams {}
+set cells 0
+set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $tile_master} {
     lappend tiles [$inst getName]
   } elseif {$master eq $sram_master} {
     lappend srams [$inst getName]
+  } else {
+    incr cells
+    if {[string match DFF* $master]} {
+      incr flops
+    }
   }
 }
+puts $report [format "synthesized cells   %d (%d flops)" $cells $flops]
 set tiles [lsort -dictionary $tiles]
 set corner_turn [lsort -dictionary [lsearch -all -inline -glob $srams $corner_turn_pattern]]
 set gram_buffer [lsort -dictionary [lsearch -all -inline -glob $srams $gram_buffer_pattern]]
@@ -84,6 +92,32 @@ for {set k 0} {$k < 8} {incr k} {
   place_macro -macro_name [lindex $tiles $k] -location [list $x $row_y] -orientation R0 -exact
   puts $report [format "%-22s R0  %9.3f %9.3f" [lindex $tiles $k] $x $row_y]
 }
+
+# Every chain_out bit must meet its chain_in bit across the channel on one
+# layer and one track of the top.
+proc pin_shape {master name} {
+  set box [lindex [[lindex [[$master findMTerm $name] getMPins] 0] getGeometry] 0]
+  list [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set master [$db findMaster $tile_master]
+set chain_layer [[$block getTech] findLayer $horizontal_pin_layer]
+set chain_tracks [[$block findTrackGrid $chain_layer] getGridY]
+set row_y_dbu [expr {round($row_y * $micron)}]
+set chain_bits 0
+foreach mterm [$master getMTerms] {
+  set name [$mterm getName]
+  if {![regsub {^chain_in_} $name chain_out_ partner]} continue
+  lassign [pin_shape $master $name] west_layer west_y
+  lassign [pin_shape $master $partner] east_layer east_y
+  if {$west_layer ne $east_layer || $west_y != $east_y} {
+    error "$partner ($east_layer, $east_y) is not on the track of $name ($west_layer, $west_y)"
+  }
+  if {[lsearch -exact $chain_tracks [expr {$row_y_dbu + $west_y}]] < 0} {
+    error "$name lies off the top's $horizontal_pin_layer tracks"
+  }
+  incr chain_bits
+}
+puts $report [format "chain pins          %d a side, on the tracks of their partners" $chain_bits]
 
 # Channels hold no cells, so chain hold is fixed inside the tiles.
 for {set k 0} {$k < 7} {incr k} {

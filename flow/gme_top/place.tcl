@@ -58,6 +58,7 @@ set flops 0
 set buffers 0
 set slvt 0
 set taps 0
+set tap_area 0.0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -69,6 +70,7 @@ foreach inst [$block getInsts] {
   }
   if {[string match TAPCELL* [$master getName]]} {
     incr taps
+    set tap_area [expr {$tap_area + $area}]
     continue
   }
   incr cells
@@ -94,8 +96,8 @@ set free_area [expr {$core_area - $macro_area - $blocked}]
 puts $report [format "placed cells %d (%d flops, %d buffers and inverters), %d taps" $cells $flops $buffers $taps]
 puts $report [format "slvt cells %d, %.1f%%" $slvt [expr {100.0 * $slvt / $cells}]]
 puts $report [format "cell area %.1f um2, macros %.1f um2, core %.1f um2" $cell_area $macro_area $core_area]
-puts $report [format "utilization %.1f%% of the core with macros, %.1f%% of the area left to cells" \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $free_area}]]
+puts $report [format "utilization %.1f%% of the core with taps and macros, %.1f%% of the area left to cells" \
+  [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $free_area}]]
 close $report
 
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > build/gme_top/5_place_paths.rpt

@@ -1,0 +1,143 @@
+module gme_estimate_input (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 beat_valid,
+  input  logic [7:0]           beat_user,
+  input  logic                 beat_last,
+  output logic                 beat_ready,
+  input  logic                 flush,
+  output logic                 est_error,
+  output logic                 write_valid,
+  output logic [1:0]           write_sram,
+  output logic [7:0]           write_address,
+  input  logic                 write_accept,
+  output logic                 in_sync,
+  output logic [1:0]           group_open,
+  output logic [1:0]           group_complete,
+  output logic [1:0]           group_paired,
+  output logic [1:0]           group_loaded,
+  output logic [1:0][1:0]      group_size,
+  output logic [1:0]           group_slot_start,
+  output logic [1:0]           group_parity,
+  output logic [1:0][3:0][3:0] group_exponent,
+  input  logic                 pair,
+  input  logic                 pair_slot,
+  input  logic                 loaded,
+  input  logic                 loaded_slot
+);
+
+  logic       in_group;
+  logic       write_slot;
+  logic       slot_parity;
+  logic [5:0] antenna;
+  logic [1:0] rb;
+  logic       half;
+
+  logic       beat_slot_start;
+  logic       opens_group;
+  logic       discards;
+  logic [1:0] size;
+  logic       last_beat;
+  logic       accept;
+  logic       writes;
+  logic       closes_group;
+  logic [1:0] release_slot;
+
+  assign beat_slot_start = beat_user[6];
+
+  // a group opens at a slot start when out of sync, else at the beat after a group
+  assign opens_group = in_sync ? !in_group : beat_slot_start;
+  assign discards = !in_sync && !beat_slot_start;
+  assign size = opens_group ? beat_user[5:4] : group_size[write_slot];
+  assign last_beat = antenna == 6'd63 && rb == size && half;
+
+  assign write_valid = beat_valid && !discards && !(opens_group && group_open[write_slot]);
+  assign write_sram = rb;
+  assign write_address = {write_slot, antenna, half};
+  assign beat_ready = discards || (write_valid && write_accept);
+
+  assign accept = beat_valid && beat_ready;
+  assign writes = accept && !discards;
+  assign est_error = writes && beat_last != last_beat;
+  assign closes_group = writes && last_beat && beat_last && !flush;
+
+  // beat position: antenna, then RB, then half
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      in_sync <= 1'b0;
+      in_group <= 1'b0;
+      write_slot <= 1'b0;
+      antenna <= 6'd0;
+      rb <= 2'd0;
+      half <= 1'b0;
+    end else if (writes) begin
+      in_sync <= 1'b1;
+      in_group <= !closes_group;
+      write_slot <= write_slot ^ closes_group;
+      half <= !half;
+
+      if (half) begin
+        rb <= rb == size ? 2'd0 : rb + 2'd1;
+
+        if (rb == size) begin
+          antenna <= antenna + 6'd1;
+        end
+      end
+    end
+  end
+
+  // slot parity carries over the groups of a slot
+  always_ff @(posedge clk) begin
+    if (writes && opens_group && beat_slot_start) begin
+      slot_parity <= beat_user[7];
+    end
+  end
+
+  // group slots, one per group parity
+  for (genvar slot = 0; slot < 2; slot++) begin : slots
+    assign release_slot[slot] = group_paired[slot] && group_loaded[slot];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || flush) begin
+        group_open[slot] <= 1'b0;
+        group_complete[slot] <= 1'b0;
+        group_paired[slot] <= 1'b0;
+        group_loaded[slot] <= 1'b0;
+      end else if (release_slot[slot]) begin
+        group_open[slot] <= 1'b0;
+        group_complete[slot] <= 1'b0;
+        group_paired[slot] <= 1'b0;
+        group_loaded[slot] <= 1'b0;
+      end else begin
+        if (writes && opens_group && write_slot == slot[0]) begin
+          group_open[slot] <= 1'b1;
+        end
+
+        if (closes_group && write_slot == slot[0]) begin
+          group_complete[slot] <= 1'b1;
+        end
+
+        if (pair && pair_slot == slot[0]) begin
+          group_paired[slot] <= 1'b1;
+        end
+
+        if (loaded && loaded_slot == slot[0]) begin
+          group_loaded[slot] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (writes && opens_group && write_slot == slot[0]) begin
+        group_size[slot] <= beat_user[5:4];
+        group_slot_start[slot] <= beat_slot_start;
+        group_parity[slot] <= beat_slot_start ? beat_user[7] : slot_parity;
+      end
+
+      if (writes && antenna == 6'd0 && !half && write_slot == slot[0]) begin
+        group_exponent[slot][rb] <= beat_user[3:0];
+      end
+    end
+  end
+
+endmodule

@@ -46,6 +46,8 @@ module gme_config (
   logic [4:0]  sticky_clear;
   logic [31:0] re_count;
   logic [31:0] rb_count;
+  logic [31:0] mask_low;
+  logic [31:0] mask_high;
 
   assign write_data = packet_data[31:0];
   assign tag = packet_data[39:32];
@@ -75,8 +77,8 @@ module gme_config (
     case (address)
       ADDRESS_ID: read_data = IDENTIFIER;
       ADDRESS_CONTROL: read_data = {31'd0, gram_enable};
-      ADDRESS_MASK_LO: read_data = mask[31:0];
-      ADDRESS_MASK_HI: read_data = mask[63:32];
+      ADDRESS_MASK_LO: read_data = mask_low;
+      ADDRESS_MASK_HI: read_data = mask_high;
       ADDRESS_STATUS: read_data = {27'd0, sticky};
       ADDRESS_RE_COUNT: read_data = re_count;
       ADDRESS_RB_COUNT: read_data = rb_count;
@@ -92,21 +94,24 @@ module gme_config (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gram_enable <= 1'b1;
-      mask <= 64'd0;
+      mask_low <= 32'd0;
+      mask_high <= 32'd0;
     end else if (apply) begin
       if (address == ADDRESS_CONTROL) begin
         gram_enable <= write_data[0];
       end
 
       if (address == ADDRESS_MASK_LO) begin
-        mask[31:0] <= write_data;
+        mask_low <= write_data;
       end
 
       if (address == ADDRESS_MASK_HI) begin
-        mask[63:32] <= write_data;
+        mask_high <= write_data;
       end
     end
   end
+
+  assign mask = {mask_high, mask_low};
 
   // sticky status, a new error wins over a clear in the same cycle
   assign sticky_set = {set_resync, set_sample_framing, set_est_framing, packet_valid && status != STATUS_OK, set_partial_re};

@@ -31,6 +31,7 @@ module gme_corner_turn (
   logic       start;
   logic       reading;
   logic       last_word;
+  logic [3:0][3:0] slot_exponent;
 
   logic [3:0]       sram_enable;
   logic [3:0]       sram_write;
@@ -48,8 +49,8 @@ module gme_corner_turn (
   logic [1:0] data_sram;
   logic       data_last;
 
-  // A load of one RB reads its SRAM for 128 cycles and has priority over
-  // estimate writes to that SRAM.
+  // a load of one RB reads its SRAM for 128 cycles and has priority over
+  // estimate writes to that SRAM
   assign start = !active && !read_last && !data_last && !next_ready && group_complete[slot] && !group_loaded[slot];
   assign reading = active || start;
   assign last_word = word == 7'd127;
@@ -75,9 +76,11 @@ module gme_corner_turn (
   assign loaded = !flush && reading && last_word && rb == group_size[slot];
   assign loaded_slot = slot;
 
+  assign slot_exponent = slot ? group_exponent[1] : group_exponent[0];
+
   always_ff @(posedge clk) begin
     if (start) begin
-      next_exponent <= group_exponent[slot][rb];
+      next_exponent <= slot_exponent[rb];
     end
   end
 

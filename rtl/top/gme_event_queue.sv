@@ -34,8 +34,8 @@ module gme_event_queue #(
     end
   end
 
-  // A flush marks every waiting RE and RB event as discarded. Responses stay,
-  // because every packet must be answered.
+  // a flush marks every waiting RE and RB event as discarded, but responses
+  // stay because every packet must be answered
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (discard_all && kind[entry] != EVENT_RESPONSE) begin

@@ -52,9 +52,9 @@ module gme_gram_buffer #(
   logic        queue_ready;
   logic        queue_pop;
 
-  // Collector writes cannot wait, so a read gives way when it wants the SRAM
-  // that a write takes in the same cycle. RB slots alternate between the two
-  // SRAMs, so this happens only when the reader is two RBs behind.
+  // collector writes cannot wait, so a read gives way when it wants the SRAM
+  // that a write takes in the same cycle, which happens only when the reader
+  // is two RBs behind because RB slots alternate between the two SRAMs
   assign read_last = read_row == 3'd7;
   assign conflict = write && write_slot[0] == read_slot[0];
   assign issue = released != 4'd0 && outstanding != QUEUE_LIMIT && !conflict;

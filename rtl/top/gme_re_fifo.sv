@@ -59,8 +59,8 @@ module gme_re_fifo #(
   assign dropped = drop ? SUM_WIDTH'(pending) : '0;
   assign consumed = SUM_WIDTH'(read) + (skip ? SUM_WIDTH'(8) : '0);
 
-  // A partial RE is removed by moving the write pointer back over its beats,
-  // and a discarded RE by moving the read pointer over eight.
+  // a partial RE is removed by moving the write pointer back over its beats,
+  // and a discarded RE by moving the read pointer over eight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;

@@ -21,15 +21,26 @@ module gme_reset #(
 
   assign source_rst_n = test_mode ? rst_n : synchronized_rst_n;
 
-  // distribution tree
+  // distribution tree, one leaf register per unit
   always_ff @(posedge clk) begin
     root_rst_n <= source_rst_n;
-    port_rst_n <= root_rst_n;
-    leaf_rst_n <= {LEAVES{root_rst_n}};
   end
 
-  // The port registers take this in their next state, so the handshakes stop
-  // two edges before the logic behind them enters reset and resume with it.
+  // keep stops synthesis from merging the leaves, which share their input
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_rst_n <= root_rst_n;
+  end
+
+  for (genvar leaf = 0; leaf < LEAVES; leaf++) begin : leaves
+    (* keep *)
+    always_ff @(posedge clk) begin
+      leaf_rst_n[leaf] <= root_rst_n;
+    end
+  end
+
+  // the port registers take this in their next state, so the handshakes stop
+  // two edges before the logic behind them enters reset and resume with it
   assign port_enable = source_rst_n && port_rst_n;
 
 endmodule

@@ -112,7 +112,7 @@ module gme_sample_input (
   assign sample_accept = accept && !beat_config;
   assign sample_error = sample_accept && framing_error;
 
-  // A beat taken in the cycle of a flush is dropped with the RB it belongs to.
+  // a beat taken in the cycle of a flush is dropped with the RB it belongs to
   assign store = sample_accept && (opens_rb || continues_rb) && !flush;
   assign ends_rb = store && beat_last;
   assign completes_re = store && continues_rb && re_beat == 3'd7;

@@ -1,5 +1,5 @@
 module gme_sequencer #(
-  parameter int MF_CREDITS = 48,
+  parameter int MF_CREDITS = 40,
   parameter int GRAM_CREDITS = 8
 ) (
   input  logic         clk,
@@ -40,7 +40,8 @@ module gme_sequencer #(
   localparam logic [1:0] KIND_GRAM = 2'd1;
   localparam logic [1:0] KIND_RESPONSE = 2'd2;
 
-  // a step reaches the token register five edges after it is generated
+  // tile 0 must see the token of output o at edge n + 5 + o, where n is the
+  // edge at which it samples slot 0, so steps pass five stages first
   localparam int TOKEN_DELAY = 5;
   localparam int TAG_WIDTH = 14;
 

@@ -28,8 +28,8 @@ module gme_skid_buffer #(
   assign out_data = entry_data[read_select];
   assign pop = out_valid && out_ready;
 
-  // A free entry samples the pins in every cycle, so tvalid reaches only the
-  // valid bits and the ready register.
+  // a free entry samples the pins in every cycle, so tvalid reaches only the
+  // valid bits and the ready register
   for (genvar entry = 0; entry < 2; entry++) begin : entries
     logic             entry_clk;
     logic [WIDTH-1:0] entry_word;

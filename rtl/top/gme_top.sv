@@ -27,6 +27,7 @@ module gme_top (
 );
 
   localparam int TILES = 8;
+  localparam int MF_DEPTH = 40;
 
   localparam int LEAF_SAMPLE = 0;
   localparam int LEAF_ESTIMATE = 1;
@@ -345,7 +346,9 @@ module gme_top (
   logic [15:0] token_tag;
   logic [47:0] token_data;
 
-  gme_sequencer sequencer (
+  gme_sequencer #(
+    .MF_CREDITS(MF_DEPTH)
+  ) sequencer (
     .clk(core_clk),
     .rst_n(leaf_rst_n[LEAF_SEQUENCER]),
     .event_valid(event_valid),
@@ -485,7 +488,7 @@ module gme_top (
 
   gme_fifo #(
     .WIDTH(58),
-    .DEPTH(48)
+    .DEPTH(MF_DEPTH)
   ) mf_queue (
     .clk(core_clk),
     .rst_n(leaf_rst_n[LEAF_COLLECTOR]),

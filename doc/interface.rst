@@ -64,16 +64,16 @@ antenna-major order: for antenna a = 0..63, for RB r = 0..n-1, for half
 h = 0..1, beat number b = 2(a n + r) + h.  A beat holds layers 4h to 4h+3 of
 antenna a of RB r.
 
-==============  ======================================================================
-Field           Meaning
-==============  ======================================================================
+=================  ======================================================================
+Field              Meaning
+=================  ======================================================================
 tdata[16m+15:16m]  layer 4h+m (m = 0..3), {Q, I}
-tuser[3:0]      estimate exponent of RB r, taken from the beat with a = 0, h = 0
-tuser[5:4]      n - 1, taken from the first beat of the group
-tuser[6]        slot start, on the first beat of the first group of a slot
-tuser[7]        slot parity, taken from a slot-start beat
-tlast           on beat 128 n - 1 and on no other
-==============  ======================================================================
+tuser[3:0]         estimate exponent of RB r, taken from the beat with a = 0, h = 0
+tuser[5:4]         n - 1, taken from the first beat of the group
+tuser[6]           slot start, on the first beat of the first group of a slot
+tuser[7]           slot parity, taken from a slot-start beat
+tlast              on beat 128 n - 1 and on no other
+=================  ======================================================================
 
 The slot parity changes from each slot to the next on both streams, and a
 slot carries the same parity on both.  A group closes when its last beat is taken with tlast.  A tlast on any other
@@ -184,15 +184,15 @@ and m_mf_tlast set and the fields above.  The response follows the last output
 beat of every RE that was completed on the sample stream before the packet,
 and precedes every output of later REs.
 
-======  =======  ======  ====================================================
-Status  Name     Applied Meaning
-======  =======  ======  ====================================================
-0       ok       yes     read or write done
-1       in_rb    no      the packet arrived inside an RB (after a sample beat
-                         of the RB and before its tlast)
-2       address  no      unknown address, or a write to a read-only register
-3       format   no      the packet beat had no tlast
-======  =======  ======  ====================================================
+======  =======  =======  ====================================================
+Status  Name     Applied  Meaning
+======  =======  =======  ====================================================
+0       ok       yes      read or write done
+1       in_rb    no       the packet arrived inside an RB (after a sample beat
+                          of the RB and before its tlast)
+2       address  no       unknown address, or a write to a read-only register
+3       format   no       the packet beat had no tlast
+======  =======  =======  ====================================================
 
 A status other than 0 also sets STATUS.config_error.  Read data is 0 when the
 status is not 0.  A write that is applied takes effect for every RB whose

@@ -11,5 +11,6 @@ hardened tiles under one top level.
    plan
    interface
    interface_tile
+   top_design
    integration
    design_review

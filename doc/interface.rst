@@ -99,7 +99,7 @@ tuser[7]        slot parity, taken from a slot-start beat
 tlast           last beat of the RB
 ==============  ======================================================================
 
-A slot start implies a group start.  The r-th RB after a group start (r = 0
+A slot start implies a group start, whether or not tuser[5] is set.  The r-th RB after a group start (r = 0
 for the RB that carries it) is paired with RB r of the next estimate group.
 An RB whose beat count is not a multiple of 8 ends with a partial RE, which is
 dropped, and STATUS.partial_re is set.  The RB itself keeps its place, so the
@@ -194,8 +194,9 @@ Status  Name     Applied  Meaning
 3       format   no       the packet beat had no tlast
 ======  =======  =======  ====================================================
 
-A status other than 0 also sets STATUS.config_error.  Read data is 0 when the
-status is not 0.  A write that is applied takes effect for every RB whose
+When a packet has more than one fault, the status is the first of format,
+in_rb and address.  A status other than 0 also sets STATUS.config_error, and
+the response data is then 0.  An applied write returns the 32 bits it wrote.  A write that is applied takes effect for every RB whose
 first sample beat follows the packet.  A read returns the register as it
 stands after every earlier packet.
 
@@ -279,7 +280,11 @@ Throughput
 
 With outputs always ready and estimates that keep the lead rule, an RB of N
 data REs with Gram enabled takes 8 N + 36 cycles, so the sample input accepts
-one beat a cycle apart from 36 cycles each RB.  The workload figures of the
+one beat a cycle apart from 36 cycles each RB.  This holds for N of 12 or more,
+because the register-file load of the next RB takes 130 cycles.  Where the
+estimates arrive at the pace of the samples rather than ahead of them, they
+share the corner-turn SRAMs with the loads, and N must be 28 or more.  An RB
+without Gram takes 8 N + 1 cycles, and each response adds one cycle.  The workload figures of the
 testbench count the cycles from the first accepted sample beat of the second RB
 to the last accepted beat of the last RB, against 8 times the REs plus 36
 times the RBs in that span; the ratio is at most 1.01.

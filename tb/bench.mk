@@ -3,6 +3,7 @@ BENCH_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print
 BENCH_TB := tb/gme_top_tb.sv
 BENCH_RUNS := workload backpressure config late reset framing slot slot_resync extremes
 BENCH_PERIOD_NS := 1
+BENCH_SEED ?= 1
 BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_ICG := $(BENCH_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -17,7 +18,7 @@ $(BENCH_DIR)/fakeram_256x64.v: $(BENCH_KIT)/fakeram_256x64.v
 	grep -q 'mem\[addr_in\] <= wd_in;' $@
 
 $(BENCH_DIR)/obj/gme_top_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_DIR)/fakeram_256x64.v
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	verilator --binary --timing -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
 	  --top-module gme_top_tb -Mdir $(BENCH_DIR)/obj -o gme_top_tb $(BENCH_RTL) $(BENCH_TB) \
 	  -v $(BENCH_DIR)/fakeram_256x64.v -v $(BENCH_ICG) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
@@ -30,7 +31,7 @@ bench: bench-build
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/$$run.log; \
 	  start=$$(date +%s.%N); \
-	  timeout 120 $(BENCH_DIR)/obj/gme_top_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  timeout 120 $(BENCH_DIR)/obj/gme_top_tb +verilator+seed+$(BENCH_SEED) +verilator+rand+reset+2 +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then verdict=pass; \

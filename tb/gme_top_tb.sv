@@ -139,11 +139,19 @@ module gme_top_tb;
   int window_mf = 0;
   int window_gram = 0;
 
-  logic [31:0] mf_random = 32'h1;
-  logic [31:0] gram_random = 32'h2;
+  // each output's ready generator keeps its state in one struct that a
+  // function returns, because a module variable passed to a task's inout
+  // argument is made a temporary of the calling process by Verilator 5.046,
+  // which then loses its value from one call to the next
+  typedef struct packed {
+    logic [31:0] random;
+    logic [15:0] stall_left;
+    logic ready;
+  } readiness_t;
+
+  readiness_t mf_readiness = '0;
+  readiness_t gram_readiness = '0;
   logic [31:0] junk_random = 32'h3;
-  int mf_stall_left = 0;
-  int gram_stall_left = 0;
 
   // figures
   int sample_beats_taken = 0;
@@ -201,8 +209,8 @@ module gme_top_tb;
     cycle_limit = control[7];
     mf_pattern = control[8];
     gram_pattern = control[9];
-    mf_random = control[10] | 32'h1;
-    gram_random = (control[10] ^ 32'h5A5A_0F0F) | 32'h1;
+    mf_readiness.random = control[10] | 32'h1;
+    gram_readiness.random = (control[10] ^ 32'h5A5A_0F0F) | 32'h1;
     junk_random = (control[10] ^ 32'hC3C3_3C3C) | 32'h1;
     measure = control[11][0];
     power_on_low = control[12];
@@ -299,24 +307,26 @@ module gme_top_tb;
     return result;
   endfunction
 
-  task automatic pick_ready(input logic [31:0] pattern, inout logic [31:0] state, inout int stall_left,
-                            output logic ready);
+  function automatic readiness_t next_readiness(input logic [31:0] pattern, input readiness_t current);
+    readiness_t next;
+    next = current;
     if (pattern == 0) begin
-      ready = 1'b1;
-    end else if (stall_left > 0) begin
-      stall_left--;
-      ready = 1'b0;
+      next.ready = 1'b1;
+    end else if (current.stall_left > 0) begin
+      next.stall_left = current.stall_left - 16'd1;
+      next.ready = 1'b0;
     end else begin
-      state = next_random(state);
-      if (pattern[15:8] != 0 && state[9:0] < 10'(pattern[15:8])) begin
-        state = next_random(state);
-        stall_left = int'(state[31:16] % (pattern[31:16] | 16'h1));
-        ready = 1'b0;
+      next.random = next_random(current.random);
+      if (pattern[15:8] != 0 && next.random[9:0] < 10'(pattern[15:8])) begin
+        next.random = next_random(next.random);
+        next.stall_left = next.random[31:16] % (pattern[31:16] | 16'h1);
+        next.ready = 1'b0;
       end else begin
-        ready = state[31:24] >= pattern[7:0];
+        next.ready = next.random[31:24] >= pattern[7:0];
       end
     end
-  endtask
+    return next;
+  endfunction
 
   // wait conditions of the next beat
   function automatic bit sample_wait_met();
@@ -484,8 +494,6 @@ module gme_top_tb;
   end
 
   always @(posedge core_clk) begin : bench
-    logic mf_ready_next;
-    logic gram_ready_next;
     logic [147:0] sample_beat;
     logic [83:0] est_beat;
     logic closed;
@@ -647,14 +655,14 @@ module gme_top_tb;
     s_est_tdata <= est_beat[63:0];
 
     // output readiness
-    pick_ready(mf_pattern, mf_random, mf_stall_left, mf_ready_next);
-    pick_ready(gram_pattern, gram_random, gram_stall_left, gram_ready_next);
+    mf_readiness = next_readiness(mf_pattern, mf_readiness);
+    gram_readiness = next_readiness(gram_pattern, gram_readiness);
     if (power_on) begin
       m_mf_tready <= force_ready;
       m_gram_tready <= force_ready;
     end else begin
-      m_mf_tready <= force_ready || mf_ready_next;
-      m_gram_tready <= force_ready || gram_ready_next;
+      m_mf_tready <= force_ready || mf_readiness.ready;
+      m_gram_tready <= force_ready || gram_readiness.ready;
     end
 
     // end of the run, and watchdogs

@@ -20,3 +20,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis"
+
+# the top's corner-turn and Gram SRAMs, which the tile's bench simulates around it
+[[macro]]
+name = "fakeram_256x64"

@@ -336,8 +336,13 @@ class Engine:
 
     def _mark_run(self):
         for stream, start in ((self.mf, self._cut_mf), (self.gram, self._cut_gram)):
+            first = True
             for index in range(start, len(stream)):
-                stream[index][-1] |= DROPPABLE | (RUN_START if index == start else 0)
+                # a response is never lost, because every packet is answered
+                if stream is self.mf and stream[index][0]:
+                    continue
+                stream[index][-1] |= DROPPABLE | (RUN_START if first else 0)
+                first = False
         self._cut_mf = len(self.mf)
         self._cut_gram = len(self.gram)
 

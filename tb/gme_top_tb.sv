@@ -118,6 +118,7 @@ module gme_top_tb;
 
   int mf_index = 0;
   int mf_limit = 0;
+  int mf_cut_end = 0;
   int gram_index = 0;
   int gram_limit = 0;
   logic mf_held = 1'b0;
@@ -372,21 +373,37 @@ module gme_top_tb;
     return 1'b0;
   endfunction
 
-  // a framing error may cut the run of outputs before it, once the beat that
-  // is the error has been taken, so a beat that matches the first beat after
-  // the run ends the run
-  function automatic int mf_after_run(input int index);
+  // end of the run that holds an m_mf beat
+  function automatic int mf_run_end(input int index);
+    int base;
+    for (int number = 0; number < error_count; number++) begin
+      base = 16 + RESET_WORDS * reset_count + 4 * number;
+      if (int'(control[base]) > index) return control[base];
+    end
+    return -1;
+  endfunction
+
+  // a framing error may cut the MF results of the run before it, once the
+  // beat that is the error has been taken, but every response of the run
+  // must still follow in order
+  function automatic int mf_after_cut(input int index, output int cut_end);
     int next;
+    int run_end;
     next = index;
+    cut_end = mf_cut_end;
     while (next < mf_limit && mf_expected[next][72]) begin
-      next++;
-      while (next < mf_limit && mf_expected[next][72] && !mf_expected[next][73]) next++;
-      if (!error_beat_taken(0, next)) return -1;
+      run_end = mf_run_end(next);
+      if (run_end < 0 || !error_beat_taken(0, run_end)) return -1;
+      cut_end = run_end;
+      while (next < run_end && next < mf_limit && !mf_expected[next][68]) next++;
       if (next < mf_limit && mf_matches(next)) return next;
     end
     return -1;
   endfunction
 
+  // a framing error may cut the run of outputs before it, once the beat that
+  // is the error has been taken, so a beat that matches the first beat after
+  // the run ends the run
   function automatic int gram_after_run(input int index);
     int next;
     next = index;
@@ -401,18 +418,27 @@ module gme_top_tb;
 
   task automatic check_mf();
     logic [75:0] expected;
+    int first;
     int next;
-    if (mf_index >= mf_limit) begin
+    int cut_end;
+    first = mf_index;
+    while (first < mf_cut_end && first < mf_limit && !mf_expected[first][68]) first++;
+    if (first >= mf_limit) begin
       fail($sformatf("m_mf beat %0d is beyond the %0d expected before the next reset or the end: got %s",
-                     mf_index, mf_limit, describe_mf(m_mf_tuser, m_mf_tlast, m_mf_tdata)));
+                     first, mf_limit, describe_mf(m_mf_tuser, m_mf_tlast, m_mf_tdata)));
       return;
     end
-    next = mf_matches(mf_index) ? mf_index : mf_after_run(mf_index);
-    if (next < 0) begin
-      expected = mf_expected[mf_index];
-      fail($sformatf("m_mf beat %0d: expected %s, got %s", mf_index, describe_mf(expected[68], expected[64],
-                     expected[63:0]), describe_mf(m_mf_tuser, m_mf_tlast, m_mf_tdata)));
-      next = mf_index;
+    next = first;
+    if (!mf_matches(first)) begin
+      next = mf_after_cut(first, cut_end);
+      if (next < 0) begin
+        expected = mf_expected[first];
+        fail($sformatf("m_mf beat %0d: expected %s, got %s", first, describe_mf(expected[68], expected[64],
+                       expected[63:0]), describe_mf(m_mf_tuser, m_mf_tlast, m_mf_tdata)));
+        next = first;
+      end else begin
+        mf_cut_end = cut_end;
+      end
     end
     beats_lost_after_framing += next - mf_index;
     mf_index = next + 1;
@@ -470,6 +496,7 @@ module gme_top_tb;
     est_valid = 1'b0;
     sample_idle = 0;
     est_idle = 0;
+    mf_cut_end = 0;
     mf_held = 1'b0;
     gram_held = 1'b0;
     rb_beats = 0;

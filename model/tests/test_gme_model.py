@@ -345,6 +345,24 @@ def test_group_start_too_early_is_a_framing_error():
     assert not engine.sample_sync and not engine.est_sync
 
 
+def test_responses_before_a_framing_error_are_kept():
+    rng = np.random.default_rng(15)
+    engine = gm.Engine()
+    _, est0 = make_group(rng, 2, slot_start=True)
+    _, est1 = make_group(rng, 1)
+    feed(engine, est0 + est1, "est_beat")
+    _, rb0 = make_rb(rng, 2, 0, slot_start=True)
+    _, early = make_rb(rng, 1, 0, group_start=True)
+    beats = rb0[:9] + [gm.packet_beat(gm.ADDR_ID, tag=1)] + rb0[9:] + [gm.packet_beat(gm.ADDR_RE_COUNT, tag=2)]
+    feed(engine, beats + early + [gm.packet_beat(gm.ADDR_STATUS, tag=3)], "sample_beat")
+    flags = [flags for _, _, _, flags in engine.mf]
+    kinds = [tuser for tuser, _, _, _ in engine.mf]
+    assert kinds == [0] * 8 + [1] + [0] * 8 + [1, 1]
+    assert flags == [gm.DROPPABLE | gm.RUN_START] + [gm.DROPPABLE] * 7 + [0] + [gm.DROPPABLE] * 8 + [0, 0]
+    assert [(r["tag"], r["status"], r["data"]) for r in responses(engine)] == [
+        (1, gm.STATUS_IN_RB, 0), (2, gm.STATUS_OK, 2), (3, gm.STATUS_OK, gm.SAMPLE_FRAMING | gm.CONFIG_ERROR)]
+
+
 def test_estimate_tlast_early_is_a_framing_error():
     rng = np.random.default_rng(12)
     engine = gm.Engine()

@@ -24,6 +24,7 @@ class Case:
         self.resets = []
         self.mf_ready = 0
         self.gram_ready = 0
+        self.mf_hold = (0, 0)
         self.measure = False
         self.power_on_low = 8
         self.watchdog = 0
@@ -171,6 +172,8 @@ class Case:
                 self.wait_sample(last_rb_first, est=following["est"][1] + 1)
             elif timing == "late":
                 self.wait_est(following["est"][0], sample=last_rb[1] + 1)
+            elif timing != "free":
+                raise ValueError("%s: unknown estimate timing %s" % (self.name, timing))
         for index, entry in enumerate(context):
             previous = context[index - 1] if index else None
             if entry["slot_start"] and entry["rbs"] and entry["est"] and (previous is None or not previous["rbs"]):
@@ -280,7 +283,7 @@ class Case:
         cycles = self.watchdog or 20000 + 4 * (len(self.samples) + len(self.ests) + len(engine.mf) + len(engine.gram))
         control = [len(self.samples), len(self.ests), len(engine.mf), len(engine.gram), len(self.resets),
                    len(waits[0]), len(waits[1]), cycles, self.mf_ready, self.gram_ready,
-                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, len(self.errors), 0, 0]
+                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, len(self.errors), *self.mf_hold]
         for reset in self.resets:
             control += [*reset["trigger"], reset["delay"], reset["low"], reset["post_sample"], reset["post_est"],
                         reset["post_mf"], reset["post_gram"], 0, 0]
@@ -555,6 +558,44 @@ def case_framing(seed):
     case.packet(gm.ADDR_STATUS, tag=0x4A)
     case.packet(gm.ADDR_RE_COUNT, tag=0x4B)
     case.packet(gm.ADDR_RB_COUNT, tag=0x4C)
+
+    # a group start one RB early, with m_mf held from the RB before it to the
+    # end of the early RB, so that the flush finds the sixth RE between
+    # responses that wait for MF credits
+    before_sixth = [(gm.ADDR_ID, False, 0, 0x4D), (gm.ADDR_STATUS, False, 0, 0x4E)]
+    laid = case.lay([slot(1, [group([rb(6, inside={40: before_sixth}, after=[(gm.ADDR_RE_COUNT, False, 0, 0x4F)]),
+                                     rb(6)]),
+                              group([rb(2)])]),
+                     slot(0, [group([rb(2), rb(1)])])])
+    first = laid[0]["rbs"][0][0]
+    early = laid[0]["rbs"][1][0]
+    case.samples[early][1] |= gm.USER_GROUP_START
+    case.wait_sample(first, drain=True)
+    case.mf_hold = (first, laid[0]["rbs"][1][1])
+    case.wait_est(laid[2]["est"][0], sample=early + 1, gap=ORDER_GAP)
+    case.packet(gm.ADDR_STATUS, tag=0x50)
+    case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x51)
+
+    # An estimate tlast comes early while RB 1 of the group before waits for
+    # its load, with its first RE and a response behind it in the event queue.
+    # The flush cuts that load from SRAM 1, and group slot 1 is next taken by
+    # a group of 2 RBs. No run can show a write enable of SRAM 1 stuck at 1,
+    # and this one comes nearest. Such a load writes every word just after
+    # reading it, while the RAM still returns the old word. SRAM 1 is loaded
+    # only from a closed group of 2 to 4 RBs, which has written all 128 words
+    # of its slot there since the previous load of that slot.
+    laid = case.lay([slot(1, [group([rb(2), rb(3, inside={9: [(gm.ADDR_CONTROL, False, 0, 0x52)]})]),
+                              group([rb(2)], est="free", samples=False)]),
+                     slot(0, [group([rb(2), rb(1)]), group([rb(1), rb(2)])])])
+    packet = laid[0]["rbs"][1][0] + 9
+    bad = laid[1]["est"][0] + 20
+    case.ests[bad][2] = 1
+    case.wait_est(bad, sample=packet + 1)
+    case.wait_sample(packet + 1, est=bad + 1)
+    case.packet(gm.ADDR_STATUS, tag=0x53)
+    case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x54)
+    case.packet(gm.ADDR_RE_COUNT, tag=0x55)
+    case.packet(gm.ADDR_RB_COUNT, tag=0x56)
     return case
 
 

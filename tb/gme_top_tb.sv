@@ -97,6 +97,8 @@ module gme_top_tb;
   logic [31:0] gram_pattern = '0;
   logic measure = 1'b0;
   int power_on_low = 8;
+  int mf_hold_from = 0;
+  int mf_hold_to = 0;
 
   // run state
   int cycle = 0;
@@ -216,9 +218,12 @@ module gme_top_tb;
     measure = control[11][0];
     power_on_low = control[12];
     error_count = control[13];
+    mf_hold_from = control[14];
+    mf_hold_to = control[15];
     if (sample_count == 0 || sample_count > SAMPLE_DEPTH || est_count > EST_DEPTH || mf_count > MF_DEPTH
         || gram_count > GRAM_DEPTH || sample_wait_count > WAIT_DEPTH || est_wait_count > WAIT_DEPTH
-        || 16 + RESET_WORDS * reset_count + 4 * error_count > CONTROL_DEPTH || power_on_low < 1 || cycle_limit < 1) begin
+        || 16 + RESET_WORDS * reset_count + 4 * error_count > CONTROL_DEPTH || power_on_low < 1 || cycle_limit < 1
+        || mf_hold_to > sample_count) begin
       abort($sformatf("control file %s holds sizes that the testbench cannot take", case_path("control")));
     end
     $readmemh(case_path("samples"), sample_beats, 0, sample_count - 1);
@@ -681,14 +686,14 @@ module gme_top_tb;
     s_est_tuser <= est_valid ? est_beat[71:64] : junk_random[23:16];
     s_est_tdata <= est_beat[63:0];
 
-    // output readiness
+    // output readiness, with m_mf held from one sample transfer to another
     mf_readiness = next_readiness(mf_pattern, mf_readiness);
     gram_readiness = next_readiness(gram_pattern, gram_readiness);
     if (power_on) begin
       m_mf_tready <= force_ready;
       m_gram_tready <= force_ready;
     end else begin
-      m_mf_tready <= force_ready || mf_readiness.ready;
+      m_mf_tready <= force_ready || (mf_readiness.ready && !(sample_index > mf_hold_from && sample_index <= mf_hold_to));
       m_gram_tready <= force_ready || gram_readiness.ready;
     end
 

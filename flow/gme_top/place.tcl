@@ -19,8 +19,14 @@ if {[file size build/gme_top/5_place_setup.rpt]} {
 set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $tile_master" *] -filter "name == core_clk"]
 set_clock_latency -$::env(TILE_CLOCK_INSERTION) $tile_clock_pins
 
-# global placement
+# Global placement. Its timing-driven passes strip and rebuild buffers, so
+# the scan enable tree from the scan stage is held until they are done.
+set enable_tree [concat [get_nets scan_en] [get_nets scan_enable_*]]
+set_dont_touch $enable_tree
+set_dont_touch [get_cells scan_enable_*]
 global_placement -timing_driven -density $place_density
+unset_dont_touch $enable_tree
+unset_dont_touch [get_cells scan_enable_*]
 estimate_parasitics -placement
 
 # electrical repair, from buffers at the ports

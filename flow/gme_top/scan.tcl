@@ -203,6 +203,69 @@ if {$spread > $chain_balance} {
 if {$longest > $chain_limit} {
   puts $report "longest chain is over $chain_limit flops"
 }
+
+# Scan enable tree. Left to repair_design, the port's thousands of loads
+# become one string of buffers across the die. Instead, the loads are taken
+# in strips from west to east, serpentine in y, and every run of
+# leaf_fanout loads gets a leaf buffer at its centre. Runs of branch_fanout
+# leaves get a branch buffer the same way, and the port drives the branches.
+# Placement moves the tree with its loads, and repair sizes it.
+regexp {_28_([A-Z]+)_} [[lindex [$db getLibs] 0] getName] -> primary
+set leaf_master [$db findMaster BUFx6f_ASAP7_75t_$primary]
+set branch_master [$db findMaster BUFx12f_ASAP7_75t_$primary]
+
+proc build_level {sinks fanout master prefix source} {
+  set block [ord::get_db_block]
+  set strip [expr {10 * [$block getDbUnitsPerMicron]}]
+  set placed {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list [expr {$x / $strip}] $y $x $iterm]
+  }
+  set ordered {}
+  set column -1
+  set run {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $placed]] {
+    if {[lindex $entry 0] != $column} {
+      lappend ordered {*}[expr {$column % 2 ? [lreverse $run] : $run}]
+      set column [lindex $entry 0]
+      set run {}
+    }
+    lappend run $entry
+  }
+  lappend ordered {*}[expr {$column % 2 ? [lreverse $run] : $run}]
+
+  set inputs {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
+    set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+    set index [llength $inputs]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set iterm [lindex $entry 3]
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x [lindex $entry 2]
+      incr sum_y [lindex $entry 1]
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+
+set enable_loads [lmap iterm [$scan_enable getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+set leaves [build_level $enable_loads $leaf_fanout $leaf_master scan_enable_leaf $scan_enable]
+set branches [build_level $leaves $branch_fanout $branch_master scan_enable_branch $scan_enable]
+puts $report [format "\nscan enable: %d loads, %d leaf and %d branch buffers" \
+  [llength $enable_loads] [llength $leaves] [llength $branches]]
 close $report
 
 write_db build/gme_top/4_scan.odb

@@ -19,6 +19,8 @@ set scan_chains 16
 set tile_chains 4
 set chain_balance 0.10
 set chain_limit 2500
+set leaf_fanout 32
+set branch_fanout 16
 
 # placement
 set place_density 0.60

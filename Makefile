@@ -11,11 +11,13 @@ export BUILD
 -include flow/gme_tile/tile.mk
 -include flow/gme_top/top.mk
 -include tb/bench.mk
+-include tb/tile_bench.mk
+-include signoff/own/own.mk
 
 .PHONY: help
 
 help:
-	@echo "targets: ci signoff tile-place top-place bench model-test"
+	@echo "targets: ci signoff tile-place top-place bench tile-bench model-test"
 
 # continuous integration: model tests, the bench through sign-off, the tile
 # placed and held to its floorplan, and early sign-off at both levels

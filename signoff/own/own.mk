@@ -1,0 +1,145 @@
+OWN := $(BUILD)/own
+OWN_KIT := $(FLOW_HOME)/platforms/asap7
+OWN_ICG_MODEL := $(OWN_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+OWN_RAM_MODEL := $(OWN_KIT)/verilog/fakeram_256x64.v
+OWN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OWN_CASE ?= config
+
+.PHONY: fourstate fourstate-bad
+
+# Icarus cannot parse the edge path in the RAM model's specify block, so it
+# reads a run-time copy without that one line.
+$(OWN)/fourstate/fakeram_256x64.v: $(OWN_RAM_MODEL)
+	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
+	mkdir -p $(@D)
+	sed '/posedge clk \*> rd_out/d' $< > $@
+	test $$(diff $< $@ | grep -c '^<') -eq 1
+
+# four-state simulation of gme_top from power-on reset
+OWN_FOURSTATE_MODELS := -l $(OWN)/fourstate/fakeram_256x64.v -l $(OWN_ICG_MODEL)
+OWN_FOURSTATE_RUN = vvp -n $< +case=$(OWN_CASE) +icg_model=$(OWN_ICG_MODEL) +ram_model=$(OWN_RAM_MODEL)
+
+$(OWN)/fourstate/design.vvp: $(OWN_RTL) tb/fourstate_tb.sv $(OWN)/fourstate/fakeram_256x64.v
+	rm -f $@
+	iverilog -g2012 -s fourstate_tb -o $@ $(OWN_RTL) tb/fourstate_tb.sv $(OWN_FOURSTATE_MODELS) > $(@:.vvp=.build.log) 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(@:.vvp=.build.log); exit 1; }
+
+fourstate: $(OWN)/fourstate/design.vvp
+	$(OWN_FOURSTATE_RUN) > $(OWN)/fourstate/design.log 2>&1; status=$$?; cat $(OWN)/fourstate/design.log; \
+	test $$status -eq 0 && test "$$(grep '^FOURSTATE' $(OWN)/fourstate/design.log | tail -n 1)" = "FOURSTATE PASS"
+
+# The same bench on a copy of the RTL whose output sidebands have no reset:
+# it must report m_mf_tlast unknown after release.
+$(OWN)/fourstate/bad.vvp: $(OWN_RTL) tb/fourstate_tb.sv $(OWN)/fourstate/fakeram_256x64.v tests/cases/own/fourstate_bad.patch
+	rm -rf $@ $(OWN)/fourstate/bad
+	mkdir -p $(OWN)/fourstate/bad
+	cp --parents $(OWN_RTL) $(OWN)/fourstate/bad
+	patch -p1 -d $(OWN)/fourstate/bad < tests/cases/own/fourstate_bad.patch
+	iverilog -g2012 -s fourstate_tb -o $@ $(addprefix $(OWN)/fourstate/bad/,$(OWN_RTL)) tb/fourstate_tb.sv \
+	  $(OWN_FOURSTATE_MODELS) > $(@:.vvp=.build.log) 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(@:.vvp=.build.log); exit 1; }
+
+fourstate-bad: $(OWN)/fourstate/bad.vvp
+	$(OWN_FOURSTATE_RUN) > $(OWN)/fourstate/bad.log 2>&1; status=$$?; cat $(OWN)/fourstate/bad.log; \
+	test $$status -ne 0
+	grep -q '^FOURSTATE FAIL edge .*m_mf_tlast x' $(OWN)/fourstate/bad.log
+
+# Scan shift through every chain of a level's netlist. The newest database
+# of each level is taken unless one is named.
+OWN_OPENROAD := openroad -exit -no_init -threads 2
+OWN_TILE_DB ?= $(lastword $(wildcard build/gme_tile/5_place.odb build/gme_tile/6_final.odb))
+OWN_TOP_DB ?= $(lastword $(wildcard build/gme_top/5_place.odb build/gme_top/6_final.odb))
+OWN_TILE_LIB ?= build/gme_tile/views/gme_tile_ss.lib
+OWN_CELL_MODELS := $(addprefix $(OWN_KIT)/verilog/stdcell/asap7sc7p5t_, \
+  AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+
+.PHONY: scan-shift-tile scan-shift-top scan-shift-bad targets-tile targets-top targets-bad
+
+# The kit models only its RVT cells, so each flavour gets a renamed copy.
+# Flop outputs get 10 ps, so that a flop behind a clock gate or buffer, whose
+# edge comes a few zero-delay steps later, still takes its neighbour's old value.
+$(OWN)/cells/asap7_cells.v: $(OWN_CELL_MODELS)
+	mkdir -p $(@D)
+	for flavour in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" \
+	      -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.01 (\2, \3);/' $^; \
+	done > $@
+	test $$(grep -c 'buf #0.01' $@) -eq 69
+
+$(OWN)/gme_tile/chains.txt: $(OWN_TILE_DB) signoff/own/scan_chains.tcl signoff/own/load.tcl
+	@test -f "$(OWN_TILE_DB)" || { echo "no database of gme_tile"; exit 1; }
+	mkdir -p $(@D)
+	OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(@D) $(OWN_OPENROAD) -log $(@D)/chains.log signoff/own/scan_chains.tcl > /dev/null \
+	  || { tail -n 30 $(@D)/chains.log; exit 1; }
+
+$(OWN)/gme_top/chains.txt: $(OWN_TOP_DB) $(OWN)/gme_tile/chains.txt signoff/own/scan_chains.tcl signoff/own/load.tcl
+	@test -f "$(OWN_TOP_DB)" || { echo "no database of gme_top"; exit 1; }
+	mkdir -p $(@D)
+	OWN_DB=$(OWN_TOP_DB) OWN_OUT=$(@D) OWN_TILE_CHAINS=$(OWN)/gme_tile/chains.txt \
+	  $(OWN_OPENROAD) -log $(@D)/chains.log signoff/own/scan_chains.tcl > /dev/null \
+	  || { tail -n 30 $(@D)/chains.log; exit 1; }
+
+$(OWN)/scan_bad/chains.txt: tests/cases/own/scan_shift_bad.v signoff/own/scan_chains.tcl signoff/own/load.tcl
+	mkdir -p $(@D)
+	OWN_NETLIST=$< OWN_TOP=scan_shift_bad OWN_OUT=$(@D) $(OWN_OPENROAD) -log $(@D)/chains.log signoff/own/scan_chains.tcl > /dev/null \
+	  || { tail -n 30 $(@D)/chains.log; exit 1; }
+
+# $(call own_shift,folder,top module,netlists)
+define own_shift
+	rm -f $(1)/shift.vvp
+	iverilog -g2012 -s scan_shift_tb -o $(1)/shift.vvp -DSCAN_TOP=$(2) -DSCAN_CHAINS=$$(wc -l < $(1)/chains.txt) \
+	  signoff/own/scan_shift_tb.sv $(3) $(OWN)/cells/asap7_cells.v > $(1)/shift.build.log 2>&1 \
+	  || { grep -v 'sorry: ifnone' $(1)/shift.build.log; exit 1; }
+	vvp -n $(1)/shift.vvp +chains=$(1)/chains.txt > $(1)/shift.log 2>&1; echo $$? > $(1)/shift.status
+	grep '^chain\|^note\|chains,' $(1)/chains.log
+	@echo "cell models: the kit's stdcell Verilog in a copy for each Vt flavour, with 10 ps on flop outputs"
+	grep -v '^warning: ce_in' $(1)/shift.log
+	@echo "$$(grep -c '^warning: ce_in' $(1)/shift.log) fakeram warnings of unknown addresses while shifting, in $(1)/shift.log"
+endef
+
+scan-shift-tile: $(OWN)/gme_tile/chains.txt $(OWN)/cells/asap7_cells.v
+	@echo "scan shift of gme_tile from $(OWN_TILE_DB)"
+	$(call own_shift,$(OWN)/gme_tile,gme_tile,$(OWN)/gme_tile/netlist.v)
+	test "$$(cat $(OWN)/gme_tile/shift.status)" = 0 && grep -q '^SCAN SHIFT PASS' $(OWN)/gme_tile/shift.log
+
+scan-shift-top: $(OWN)/gme_top/chains.txt $(OWN)/cells/asap7_cells.v $(OWN)/fourstate/fakeram_256x64.v
+	@echo "scan shift of gme_top from $(OWN_TOP_DB), each tile from $(OWN_TILE_DB)"
+	$(call own_shift,$(OWN)/gme_top,gme_top,$(OWN)/gme_top/netlist.v $(OWN)/gme_tile/netlist.v $(OWN)/fourstate/fakeram_256x64.v)
+	test "$$(cat $(OWN)/gme_top/shift.status)" = 0 && grep -q '^SCAN SHIFT PASS' $(OWN)/gme_top/shift.log
+
+# A chain whose second flop has its scan enable tied low must fail, and the
+# chain behind a clock gate must pass.
+scan-shift-bad: $(OWN)/scan_bad/chains.txt $(OWN)/cells/asap7_cells.v
+	$(call own_shift,$(OWN)/scan_bad,scan_shift_bad,$(OWN)/scan_bad/netlist.v)
+	test "$$(cat $(OWN)/scan_bad/shift.status)" != 0
+	grep -q '^chain 0: .*PASS' $(OWN)/scan_bad/shift.log
+	grep -q '^chain 1: .*FAIL' $(OWN)/scan_bad/shift.log
+
+# targets that sign-off does not measure
+targets-tile:
+	@test -f "$(OWN_TILE_DB)" || { echo "no database of gme_tile"; exit 1; }
+	mkdir -p $(OWN)/gme_tile
+	@echo "targets of gme_tile from $(OWN_TILE_DB)"
+	OWN_LEVEL=tile OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(OWN)/gme_tile $(OWN_OPENROAD) -log $(OWN)/gme_tile/targets.log signoff/own/targets.tcl > /dev/null; \
+	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_tile/targets.log; test $$status -eq 0
+
+# The top's clock figures take the tile's own pin-to-flop range from the
+# tile's database, which a failing tile target does not withhold.
+targets-top:
+	@test -f "$(OWN_TOP_DB)" || { echo "no database of gme_top"; exit 1; }
+	mkdir -p $(OWN)/gme_top
+	rm -f $(OWN)/gme_top/tile_clock.txt
+	-OWN_LEVEL=tile OWN_ONLY=clock OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(OWN)/gme_top OWN_CLOCK_OUT=$(OWN)/gme_top/tile_clock.txt \
+	  $(OWN_OPENROAD) -log $(OWN)/gme_top/tile_clock.log signoff/own/targets.tcl > /dev/null
+	@echo "targets of gme_top from $(OWN_TOP_DB), tiles from $(OWN_TILE_DB)"
+	OWN_LEVEL=top OWN_DB=$(OWN_TOP_DB) OWN_OUT=$(OWN)/gme_top OWN_TILE_CLOCK=$(OWN)/gme_top/tile_clock.txt OWN_TILE_LIB=$(OWN_TILE_LIB) \
+	  $(OWN_OPENROAD) -log $(OWN)/gme_top/targets.log signoff/own/targets.tcl > /dev/null; \
+	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_top/targets.log; test $$status -eq 0
+
+# a hand-written tile whose chain takes four register stages on one bit
+targets-bad:
+	mkdir -p $(OWN)/targets_bad
+	! OWN_LEVEL=tile OWN_ONLY=chain_hop OWN_NETLIST=tests/cases/own/chain_hop_bad.v OWN_TOP=gme_tile \
+	  $(OWN_OPENROAD) -log $(OWN)/targets_bad/targets.log signoff/own/targets.tcl > /dev/null
+	sed -n '/^target /,$$p' $(OWN)/targets_bad/targets.log
+	grep -q '^chain_hop  *4  .*FAIL' $(OWN)/targets_bad/targets.log

@@ -250,8 +250,10 @@ too and STATUS.resync is set.  Configuration packets are not dropped: while the
 sample input drops, they are decoded, applied and answered as between RBs.
 
 After a framing error, outputs of work issued before the error are still
-delivered in order, so what is seen on each output is a prefix of what the
-stream would have given, followed by the outputs of the resynchronized slot.
+delivered in order, so the results seen on each output are a prefix of what
+the stream would have given, followed by the outputs of the resynchronized
+slot.  Responses are the exception: every packet taken before the error is
+answered, in order, after the MF results that were delivered.
 A beat that was in flight inside the engine when the error was found may be
 among the lost ones.
 

@@ -21,10 +21,14 @@ export ADDITIONAL_LIBS = $(TILE_LIB_SS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.
 # synthesis at the slow corner
 export CORNER = WC
 
-# adders and flavours as in the tile
+# adders as in the tile
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
+
+# LVT first gives the flops their flavour, and RVT stays loaded for the clock
+# gate wrapper and the port drivers. Unlike the tile, the top leaves SLVT out:
+# it meets the period at placement without it.
 export ASAP7_USE_VT = LVT RVT
 
 export SYNTH_HIERARCHICAL = 1

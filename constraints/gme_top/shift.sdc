@@ -4,8 +4,7 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Mode shift holds the scan enable high, so every flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Mode shift holds test_mode high, which bypasses the reset synchronizer and
-# the handshake gates.
+# Mode shift holds test_mode high, which bypasses the reset synchronizer.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation

@@ -49,7 +49,7 @@ if {[llength $plain]} {
   error "flops or latches without a scan twin: [lsort -unique $plain]"
 }
 
-# Cell locations for stitching by place
+# cell locations for stitching by place
 global_placement -density $place_density
 
 # Tile chains, one length a chain, from the tile's scan report. Each top

@@ -11,6 +11,7 @@ export BUILD
 -include flow/gme_tile/tile.mk
 -include flow/gme_top/top.mk
 -include tb/bench.mk
+-include signoff/own/own.mk
 -include tb/tile_bench.mk
 -include signoff/own/own.mk
 

@@ -1,0 +1,14 @@
+# floorplan
+set utilization 0.58
+set aspect 2.0
+set repair_growth 0.10
+set core_margin 1.08
+set chain_layer M4
+set south_layer M5
+
+# routing and power grid
+set top_layer M6
+
+# scan
+set scan_chains 4
+set chain_balance 0.10

@@ -11,7 +11,6 @@ export BUILD
 -include flow/gme_tile/tile.mk
 -include flow/gme_top/top.mk
 -include tb/bench.mk
--include signoff/own/own.mk
 -include tb/tile_bench.mk
 -include signoff/own/own.mk
 

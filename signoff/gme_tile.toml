@@ -24,3 +24,10 @@ reason = "scan flops and chains are put in after synthesis"
 # the top's corner-turn and Gram SRAMs, which the tile's bench simulates around it
 [[macro]]
 name = "fakeram_256x64"
+
+# the tile on its own, against a reference model of its ports
+[[extra_bench]]
+top = "gme_tile_tb"
+files = ["tb/gme_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=mf", "+test=gram", "+test=mixed", "+test=regfile", "+test=reset", "+test=extremes"]

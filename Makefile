@@ -19,9 +19,11 @@ export BUILD
 help:
 	@echo "targets: ci signoff tile-place top-place bench tile-bench model-test"
 
-# continuous integration: model tests, the bench through sign-off, the tile
-# placed and held to its floorplan, and early sign-off at both levels
-CI_STEPS := ci-model ci-function ci-tile-place ci-floorplan ci-early-tile ci-early-top
+# continuous integration: model tests, bench, coverage and mutants through
+# sign-off at both levels, the four-state run, the tile placed and held to its
+# floorplan, and early sign-off at both levels
+CI_STEPS := ci-model ci-function-top ci-function-tile ci-fourstate ci-tile-place ci-floorplan \
+            ci-targets ci-early-tile ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -38,8 +40,15 @@ ci:
 ci-model:
 	/usr/bin/python3 -m pytest -q model/tests
 
-ci-function:
-	signoff run signoff/gme_top.toml --only lock,design,bench
+ci-function-top:
+	signoff run signoff/gme_top.toml --only lock,design,bench,coverage,mutants
+
+ci-function-tile:
+	signoff run signoff/gme_tile.toml --only lock,design,bench,coverage,mutants
+
+ci-fourstate: fourstate fourstate-bad
+
+ci-targets: tile-place targets-bad
 
 ci-tile-place: tile-place
 

@@ -66,23 +66,14 @@ $(OWN)/cells/asap7_cells.v: $(OWN_CELL_MODELS)
 	done > $@
 	test $$(grep -c 'buf #0.01' $@) -eq 69
 
-$(OWN)/gme_tile/chains.txt: $(OWN_TILE_DB) signoff/own/scan_chains.tcl signoff/own/load.tcl
-	@test -f "$(OWN_TILE_DB)" || { echo "no database of gme_tile"; exit 1; }
-	mkdir -p $(@D)
-	OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(@D) $(OWN_OPENROAD) -log $(@D)/chains.log signoff/own/scan_chains.tcl > /dev/null \
-	  || { tail -n 30 $(@D)/chains.log; exit 1; }
-
-$(OWN)/gme_top/chains.txt: $(OWN_TOP_DB) $(OWN)/gme_tile/chains.txt signoff/own/scan_chains.tcl signoff/own/load.tcl
-	@test -f "$(OWN_TOP_DB)" || { echo "no database of gme_top"; exit 1; }
-	mkdir -p $(@D)
-	OWN_DB=$(OWN_TOP_DB) OWN_OUT=$(@D) OWN_TILE_CHAINS=$(OWN)/gme_tile/chains.txt \
-	  $(OWN_OPENROAD) -log $(@D)/chains.log signoff/own/scan_chains.tcl > /dev/null \
-	  || { tail -n 30 $(@D)/chains.log; exit 1; }
-
-$(OWN)/scan_bad/chains.txt: tests/cases/own/scan_shift_bad.v signoff/own/scan_chains.tcl signoff/own/load.tcl
-	mkdir -p $(@D)
-	OWN_NETLIST=$< OWN_TOP=scan_shift_bad OWN_OUT=$(@D) $(OWN_OPENROAD) -log $(@D)/chains.log signoff/own/scan_chains.tcl > /dev/null \
-	  || { tail -n 30 $(@D)/chains.log; exit 1; }
+# The databases are read, never made here: the flow's own rules build them.
+# $(call own_trace,folder,variables naming the level)
+define own_trace
+	rm -f $(1)/chains.txt $(1)/netlist.v
+	mkdir -p $(1)
+	$(2) OWN_OUT=$(1) $(OWN_OPENROAD) -log $(1)/chains.log signoff/own/scan_chains.tcl > /dev/null \
+	  || { tail -n 30 $(1)/chains.log; exit 1; }
+endef
 
 # $(call own_shift,folder,top module,netlists)
 define own_shift
@@ -97,19 +88,25 @@ define own_shift
 	@echo "$$(grep -c '^warning: ce_in' $(1)/shift.log) fakeram warnings of unknown addresses while shifting, in $(1)/shift.log"
 endef
 
-scan-shift-tile: $(OWN)/gme_tile/chains.txt $(OWN)/cells/asap7_cells.v
+scan-shift-tile: $(OWN)/cells/asap7_cells.v
+	@test -f "$(OWN_TILE_DB)" || { echo "no database of gme_tile"; exit 1; }
 	@echo "scan shift of gme_tile from $(OWN_TILE_DB)"
+	$(call own_trace,$(OWN)/gme_tile,OWN_DB=$(OWN_TILE_DB))
 	$(call own_shift,$(OWN)/gme_tile,gme_tile,$(OWN)/gme_tile/netlist.v)
 	test "$$(cat $(OWN)/gme_tile/shift.status)" = 0 && grep -q '^SCAN SHIFT PASS' $(OWN)/gme_tile/shift.log
 
-scan-shift-top: $(OWN)/gme_top/chains.txt $(OWN)/cells/asap7_cells.v $(OWN)/fourstate/fakeram_256x64.v
+scan-shift-top: $(OWN)/cells/asap7_cells.v $(OWN)/fourstate/fakeram_256x64.v
+	@test -f "$(OWN_TOP_DB)" -a -f "$(OWN_TILE_DB)" || { echo "no database of gme_top or gme_tile"; exit 1; }
 	@echo "scan shift of gme_top from $(OWN_TOP_DB), each tile from $(OWN_TILE_DB)"
-	$(call own_shift,$(OWN)/gme_top,gme_top,$(OWN)/gme_top/netlist.v $(OWN)/gme_tile/netlist.v $(OWN)/fourstate/fakeram_256x64.v)
+	$(call own_trace,$(OWN)/gme_top/tile,OWN_DB=$(OWN_TILE_DB))
+	$(call own_trace,$(OWN)/gme_top,OWN_DB=$(OWN_TOP_DB) OWN_TILE_CHAINS=$(OWN)/gme_top/tile/chains.txt)
+	$(call own_shift,$(OWN)/gme_top,gme_top,$(OWN)/gme_top/netlist.v $(OWN)/gme_top/tile/netlist.v $(OWN)/fourstate/fakeram_256x64.v)
 	test "$$(cat $(OWN)/gme_top/shift.status)" = 0 && grep -q '^SCAN SHIFT PASS' $(OWN)/gme_top/shift.log
 
 # A chain whose second flop has its scan enable tied low must fail, and the
 # chain behind a clock gate must pass.
-scan-shift-bad: $(OWN)/scan_bad/chains.txt $(OWN)/cells/asap7_cells.v
+scan-shift-bad: $(OWN)/cells/asap7_cells.v
+	$(call own_trace,$(OWN)/scan_bad,OWN_NETLIST=tests/cases/own/scan_shift_bad.v OWN_TOP=scan_shift_bad)
 	$(call own_shift,$(OWN)/scan_bad,scan_shift_bad,$(OWN)/scan_bad/netlist.v)
 	test "$$(cat $(OWN)/scan_bad/shift.status)" != 0
 	grep -q '^chain 0: .*PASS' $(OWN)/scan_bad/shift.log
@@ -121,7 +118,8 @@ targets-tile:
 	mkdir -p $(OWN)/gme_tile
 	@echo "targets of gme_tile from $(OWN_TILE_DB)"
 	OWN_LEVEL=tile OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(OWN)/gme_tile $(OWN_OPENROAD) -log $(OWN)/gme_tile/targets.log signoff/own/targets.tcl > /dev/null; \
-	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_tile/targets.log; test $$status -eq 0
+	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_tile/targets.log | grep . || tail -n 20 $(OWN)/gme_tile/targets.log; \
+	test $$status -eq 0
 
 # The top's clock figures take the tile's own pin-to-flop range from the
 # tile's database, which a failing tile target does not withhold.
@@ -134,7 +132,8 @@ targets-top:
 	@echo "targets of gme_top from $(OWN_TOP_DB), tiles from $(OWN_TILE_DB)"
 	OWN_LEVEL=top OWN_DB=$(OWN_TOP_DB) OWN_OUT=$(OWN)/gme_top OWN_TILE_CLOCK=$(OWN)/gme_top/tile_clock.txt OWN_TILE_LIB=$(OWN_TILE_LIB) \
 	  $(OWN_OPENROAD) -log $(OWN)/gme_top/targets.log signoff/own/targets.tcl > /dev/null; \
-	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_top/targets.log; test $$status -eq 0
+	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_top/targets.log | grep . || tail -n 20 $(OWN)/gme_top/targets.log; \
+	test $$status -eq 0
 
 # a hand-written tile whose chain takes four register stages on one bit
 targets-bad:

@@ -1,0 +1,90 @@
+TILE := build/gme_tile
+TILE_OPENROAD := openroad -exit -no_init -threads 8
+TILE_RTL := rtl/lib/gme_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC := constraints/gme_tile/flow.sdc
+TILE_COMMON := flow/gme_tile/settings.tcl flow/gme_tile/libraries.tcl
+
+# The platform sets DONT_USE_CELLS itself, so only the command line can add
+# DFFHQx4, which has no scan twin, and SLVT. abc maps a third of the cells to
+# SLVT when it may, over the limit of 28%, so SLVT is left to timing repair.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-views \
+        tile-check-floorplan tile-check-floorplan-bad tile-early FORCE
+
+tile-synth: $(TILE)/1_synth.odb
+tile-floorplan: $(TILE)/2_floorplan.odb
+tile-pdn: $(TILE)/3_pdn.odb
+tile-scan: $(TILE)/4_scan.odb
+tile-place: $(TILE)/5_place.odb
+tile-views: $(TILE)/views/gme_tile.lef $(TILE)/views/gme_tile_ss.lib \
+            $(TILE)/views/gme_tile_tt.lib $(TILE)/views/gme_tile_ff.lib
+
+# A stage reruns when the content of one of its inputs changes: its stamp
+# holds their hashes and is rewritten only when they differ.
+$(TILE)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE)/stamps/synth.sha256: $(TILE_RTL) flow/gme_tile/config.mk $(TILE_SDC)
+$(TILE)/stamps/floorplan.sha256: $(TILE)/1_synth.odb flow/gme_tile/floorplan.tcl $(TILE_COMMON)
+$(TILE)/stamps/pdn.sha256: $(TILE)/2_floorplan.odb flow/gme_tile/pdn.tcl flow/gme_tile/settings.tcl
+$(TILE)/stamps/scan.sha256: $(TILE)/3_pdn.odb flow/gme_tile/scan.tcl
+$(TILE)/stamps/global_place.sha256: $(TILE)/4_scan.odb flow/gme_tile/global_place.tcl flow/gme_tile/libraries.tcl $(TILE_SDC)
+$(TILE)/stamps/place.sha256: $(TILE)/5_1_global_place.odb flow/gme_tile/place.tcl flow/gme_tile/stitch.tcl \
+                             flow/gme_tile/picture.py $(TILE_COMMON) $(TILE_SDC)
+$(TILE)/stamps/abstract.sha256: $(TILE)/5_place.odb flow/gme_tile/abstract.tcl
+$(TILE)/stamps/timing_model.sha256: $(TILE)/5_place.odb flow/gme_tile/timing_model.tcl flow/gme_tile/libraries.tcl $(TILE_SDC)
+
+# synthesis in ORFS, at the slow corner
+$(TILE)/1_synth.odb: $(TILE)/stamps/synth.sha256
+	rm -rf $(TILE)/orfs
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/gme_tile/config.mk) \
+	  WORK_HOME=$(abspath $(TILE)/orfs) NUM_CORES=8 DONT_USE_CELLS="$(TILE_DONT_USE)" synth
+	cp $(TILE)/orfs/results/asap7/gme_tile/base/1_2_yosys.v $(TILE)/1_synth.v
+	cp $(TILE)/orfs/results/asap7/gme_tile/base/1_synth.odb $@
+
+# the team's own stages
+$(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan.sha256
+	$(TILE_OPENROAD) -log $(TILE)/2_floorplan.log flow/gme_tile/floorplan.tcl
+
+$(TILE)/3_pdn.odb: $(TILE)/stamps/pdn.sha256
+	$(TILE_OPENROAD) -log $(TILE)/3_pdn.log flow/gme_tile/pdn.tcl
+
+$(TILE)/4_scan.odb: $(TILE)/stamps/scan.sha256
+	$(TILE_OPENROAD) -log $(TILE)/4_scan.log flow/gme_tile/scan.tcl
+
+$(TILE)/5_1_global_place.odb: $(TILE)/stamps/global_place.sha256
+	$(TILE_OPENROAD) -log $(TILE)/5_1_global_place.log flow/gme_tile/global_place.tcl
+
+$(TILE)/5_place.odb: $(TILE)/stamps/place.sha256
+	$(TILE_OPENROAD) -log $(TILE)/5_place.log flow/gme_tile/place.tcl
+	$(PYTHON_EXE) flow/gme_tile/picture.py $(TILE)/5_place.def $(TILE)/5_place.png
+
+# abstract and timing views for the top, one session a corner
+$(TILE)/views/gme_tile.lef: $(TILE)/stamps/abstract.sha256
+	mkdir -p $(@D)
+	$(TILE_OPENROAD) -log $(TILE)/views/abstract.log flow/gme_tile/abstract.tcl
+
+$(TILE)/views/gme_tile_%.lib: $(TILE)/stamps/timing_model.sha256
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(TILE_OPENROAD) -log $(TILE)/views/timing_model_$*.log flow/gme_tile/timing_model.tcl
+
+# one session at a time, also under make -j
+$(TILE)/views/gme_tile_tt.lib: | $(TILE)/views/gme_tile_ss.lib
+$(TILE)/views/gme_tile_ff.lib: | $(TILE)/views/gme_tile_tt.lib
+
+# floorplan and scan targets of the placed tile
+tile-check-floorplan: $(TILE)/5_place.odb
+	$(TILE_OPENROAD) flow/check_floorplan.tcl
+
+# the check must fail on settings that miss the targets, and for that reason
+tile-check-floorplan-bad: $(TILE)/5_place.odb
+	if CHECK_SETTINGS=tests/cases/tile_settings_bad.tcl $(TILE_OPENROAD) flow/check_floorplan.tcl \
+	  > $(TILE)/check_floorplan_bad.log; then exit 1; fi
+	grep "^FAIL" $(TILE)/check_floorplan_bad.log
+	grep -q "^FAIL settings_utilization" $(TILE)/check_floorplan_bad.log
+
+tile-early: $(TILE)/5_place.odb
+	signoff run signoff/gme_tile.toml --early $(TILE)/5_place.odb

@@ -264,7 +264,8 @@ module fourstate_tb;
     load_case();
     $display("fourstate: rst_n low for edges 1 to %0d, then %0d idle cycles, then case %s (%0d sample and %0d estimate beats)",
              RESET_CYCLES, IDLE_CYCLES, case_name, sample_count, est_count);
-    $display("fourstate: handshakes judged from edge 4, sidebands and scan_out from edge %0d", RESET_CYCLES + 2);
+    $display("fourstate: handshakes judged from edge 4 (A4), sidebands and scan_out from edge %0d, the first after R1",
+             RESET_CYCLES + 2);
 
     // power-on reset with every other input unknown, then idle inputs
     repeat (RESET_CYCLES + IDLE_CYCLES) begin

@@ -31,3 +31,27 @@ top = "gme_tile_tb"
 files = ["tb/gme_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=mf", "+test=gram", "+test=mixed", "+test=regfile", "+test=reset", "+test=extremes"]
+
+# the tile's own port budgets (derived in constraints/gme_tile/flow.sdc)
+[[timing.port]]
+name = "chain_in_*"
+modes = ["func"]
+input_ns = [-0.021, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0

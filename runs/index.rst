@@ -21,8 +21,8 @@ B1     gme_top   bench (sign-off) --       --        --      --        --   --  
 B2     gme_top   mutants          --       --        --      --        --   --       --      364495c    mutants
 =====  ========  ===============  =======  ========  ======  ========  ===  =======  ======  =========  ====================
 
-Cells at placement count taps in the top (5,856) but not in the tile row
-above (the tile has 1,370).  The hold figure of P6 is the chain_in miss that
+The tile's placed cells include its 1,370 taps and end caps, and the top's
+exclude its 5,856 taps.  The hold figure of P6 is the chain_in miss that
 the clock-tree stage repairs by design.
 
 .. toctree::

@@ -12,5 +12,6 @@ hardened tiles under one top level.
    interface
    interface_tile
    top_design
+   verification
    integration
    design_review

@@ -1,0 +1,115 @@
+Verification
+============
+
+The design is verified against the Interface and Tile interface documents by
+a bit-exact reference model, two self-checking testbenches written from those
+documents, and the sign-off command's coverage, mutant, gate-level and
+equivalence checks.  The figures below name the run that gave them (see the
+run table in ``runs/index.rst``).
+
+Reference model
+---------------
+
+``model/gme_model.py`` computes G and z, the output beat formats, the
+configuration registers and responses, the STATUS bits, partial REs, the
+pairing of sample RBs with estimate groups, framing errors and
+resynchronization.  It also gives the tile's step schedule at 6, 7 and 8
+lanes and the cycles of an RB (8 N + 36, 10 N + 72 and 11 N + 72).  Its pytest
+suite (``model/tests``, 46 tests) checks hand-computed cases, the three lane
+schedules against one another, and that the committed cases in
+``tests/cases/`` are what ``model/make_cases.py`` writes.
+
+Top-level testbench
+-------------------
+
+``tb/gme_top_tb.sv`` drives gme_top from the cases of ``tests/cases/`` and
+compares every output beat with the model's.  It also checks the AXI4-Stream
+rules at both outputs, that no control output is unknown after reset, and
+the reset edges of the Interface document (transfers at A1 to A3, none from
+A4 to R5, the first at R6).  The tile is tested where it stands, in all eight
+copies.
+
+=============  ==============================================================
+Run            Purpose
+=============  ==============================================================
+workload       Sustained traffic of 144-RE RBs; gives the throughput figures
+               and the activity for power
+backpressure   Random and long stalls on both outputs, gaps on both inputs
+config         Every register, RW1C, read-only and unknown addresses, packets
+               without tlast or inside an RB, mask and Gram-enable changes
+               (review case R2)
+late           Estimates after the lead rule allows (R7), results only
+reset          Three resets in mid-traffic, the reset edges, a read right after
+               release (R3, S2, S3)
+framing        An RB of 13 beats, packets inside an RB and inside an RE, every
+               framing error, flushes with responses queued (R4, S4)
+slot           A 273-RB slot ending in a 1-RB group, then the next slot (R1)
+slot_resync    A reset and a framing error in the last group of a slot after
+               the next slot's first group was delivered (S1)
+extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
+=============  ==============================================================
+
+The workload run measured 9,504 cycles for 1,152 REs and 8 RBs, a ratio of
+1.0000 against 8 cycles an RE and 36 an RB (limit 1.01).
+
+Tile testbench
+--------------
+
+``tb/gme_tile_tb.sv`` tests the tile alone against a behavioural model of its
+ports, and is an extra bench of the tile's sign-off configuration.  Its six
+runs cover MF and Gram jobs at the minimum spacing, register-file writes read
+one and two edges later on every word of both banks, reset in mid-job,
+operand extremes and the 24-bit wrap of the chain add.
+
+Coverage and mutants
+--------------------
+
+=======================  ============  ============
+Figure                   gme_top       gme_tile
+=======================  ============  ============
+lines covered            100%          100%
+branches covered         99.6%         100%
+mutants caught (30)      29            30
+control mutants (20)     20            20
+=======================  ============  ============
+
+The uncovered branch of gme_top is the test_mode bypass of the reset
+synchronizer, which no functional run selects.
+
+One mutant of gme_top survives: the write enable of corner-turn SRAM 1 stuck
+at 1.  It is not visible at the ports.  During a register-file load the SRAM
+then also writes each word it reads with the content of the write-data
+register, while the read returns the old word, so the loaded data are right.
+SRAM 1 is loaded only for RB 1 of a closed group of 2 to 4 RBs, once a group,
+and a group closes only after all 128 n beats, which rewrite every word of its
+slot before the next load.  A flush or reset clears both group slots, so a cut
+load is never resumed.  All nine runs pass with this mutant built in.
+
+Own checks
+----------
+
+These cover what the sign-off command does not.  Each has a case that must
+fail, run in CI.
+
+=================  ==========================================================
+Check              What it does
+=================  ==========================================================
+fourstate          Icarus, four-state: gme_top from a power-on reset with
+                   unknown inputs; no control output unknown once defined
+scan-shift-tile,   Shifts patterns through every scan chain of a level's
+scan-shift-top     netlist (the top's through the tiles' netlists) and
+                   compares what comes out, allowing for the inverting scan
+                   flops
+targets-tile,      Tile utilization and aspect, channels between tiles, SLVT
+targets-top        share, chain hop in register stages, clock insertion and
+                   skew
+tile-check-        Placed tile against the floorplan and scan targets: pin
+floorplan          sides, layers and tracks, routing layers, chain balance
+=================  ==========================================================
+
+Not yet run
+-----------
+
+Gate-level simulation, equivalence and the RTL-to-layout comparison need the
+final netlists, and were not run.  The scan shift at the top and the clock
+figures of the target checks wait for the clock trees.

@@ -114,4 +114,9 @@ Sizing parameter
 LANES (default 8) is the number of complex multipliers.  The schedule above is
 the one for LANES = 8.  With 6 or 7 lanes the 64 (layer, antenna) products of
 an MF job are taken in layer-major order, LANES a cycle, so the job takes
-ceil(64/LANES) cycles, and a Gram entry takes two cycles.
+ceil(64/LANES) cycles, and a Gram entry takes two cycles (antennas 0 to
+LANES-1 in the first, the rest in the second).  Partial sums are split at the
+layer boundary and joined in one more register stage, so the contribution of
+an output completed in step c meets the token sampled at chain_in at edge
+n+6+c and leaves chain_out after edge n+7+c.  Layer l of an MF job completes
+in step floor((8l+7)/LANES), and Gram entry e in step 2e+1.

@@ -28,15 +28,17 @@ specification's figure of about 26,000 tile cells.  The RTL implements 6, 7
 and 8 lanes.  Counts at fewer lanes are larger, because the per-lane operand
 selects and the split tree cost more than the multipliers that are saved:
 
-=====  =======================  =====  ==============================
-LANES  Generic cells (Yosys)    Flops  Cells in the flow's synthesis
-=====  =======================  =====  ==============================
-8      27,920                   3,522  28,969 (S4)
-7      31,762                   3,777  see the run below
-6      28,802                   3,602  see the run below
-=====  =======================  =====  ==============================
+=====  =====================  =====  ======================  ========
+LANES  Generic cells (Yosys)  Flops  Cells, flow synthesis   Area um2
+=====  =====================  =====  ======================  ========
+8      27,920                 3,522  28,969 (S4)             3,701.5
+7      31,762                 3,777  32,766                  4,123.6
+6      28,802                 3,602  29,925                  3,777.8
+=====  =====================  =====  ======================  ========
 
 The generic counts come from ``synth -flatten`` in Yosys on the RTL at commit
-8a6524f.  LANES stays at 8: it is the nearest of the three to 26,000 cells,
+8a6524f.  The flow's counts come from the S4 settings, with the lane count
+given to synthesis as ``VERILOG_TOP_PARAMS="LANES 6"`` (and 7) in separate
+work folders.  LANES stays at 8: it is the nearest of the three to 26,000 cells,
 and the only one that meets the schedule of 8 cycles an RE.  The tile is
 about 11% above the specification's estimate.

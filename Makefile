@@ -57,5 +57,5 @@ ci-floorplan: tile-check-floorplan tile-check-floorplan-bad
 ci-early-tile: tile-place
 	signoff run signoff/gme_tile.toml --early build/gme_tile/5_place.odb
 
-ci-early-top: top-synth
+ci-early-top: top-synth tile-views
 	signoff run signoff/gme_top.toml --early build/gme_top/1_synth.v

@@ -52,7 +52,7 @@ ci-targets: tile-place targets-bad
 
 ci-tile-place: tile-place
 
-ci-floorplan: tile-check-floorplan tile-check-floorplan-bad
+ci-floorplan: tile-check-floorplan tile-check-floorplan-bad tile-check-placed tile-check-placed-bad
 
 ci-early-tile: tile-place
 	signoff run signoff/gme_tile.toml --early build/gme_tile/5_place.odb

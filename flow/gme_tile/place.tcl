@@ -61,6 +61,9 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# repair buffers onto the supply nets
+global_connect
+
 write_db build/gme_tile/5_place.odb
 write_def build/gme_tile/5_place.def
 

@@ -88,3 +88,17 @@ tile-check-floorplan-bad: $(TILE)/5_place.odb
 
 tile-early: $(TILE)/5_place.odb
 	signoff run signoff/gme_tile.toml --early $(TILE)/5_place.odb
+
+# The placed tile must have every endpoint constrained, no constraint that
+# matches nothing, a legal placement and every supply pin on the grid.
+TILE_UNMATCHED := (port|pin|cell|net|clock|instance) '[^']*' not found
+tile-check-placed: $(TILE)/5_place.odb
+	$(TILE_OPENROAD) -log $(TILE)/check_placed.log flow/gme_tile/check_placed.tcl
+	@! grep -nE "$(TILE_UNMATCHED)" $(TILE)/check_placed.log
+
+# the same check must fail on constraints with no clock and a name that
+# matches nothing
+tile-check-placed-bad: $(TILE)/5_place.odb
+	-CHECK_SDC=tests/cases/tile_sdc_bad.sdc $(TILE_OPENROAD) -log $(TILE)/check_placed_bad.log flow/gme_tile/check_placed.tcl > /dev/null
+	grep -q "^FAIL check_setup" $(TILE)/check_placed_bad.log
+	grep -qE "$(TILE_UNMATCHED)" $(TILE)/check_placed_bad.log

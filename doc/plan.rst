@@ -213,7 +213,7 @@ Top, gme_top
      - Registers tile 7's chain_out and steers each token by its tag.
      - 130
    * - MF FIFO
-     - 48 entries of 58 bits (the fields of an m_mf beat that are not
+     - 40 entries of 58 bits (the fields of an m_mf beat that are not
        constant zero), feeding m_mf.
      - 2,780
    * - Gram buffer
@@ -351,10 +351,10 @@ depend on placement and are estimates.
    * - Loop for the last beat of an RE
      - 35
 
-At one beat a cycle about 35 beats are in the loop, and the sequencer needs 8
-credits in hand to issue the next RE.  The loop thus needs about 43 entries.
-The FIFO has 48 entries (6 REs), which leaves room for responses and for one or
-two more return stages.
+At one beat a cycle about 35 beats are in the loop.  In simulation the
+workload kept its full rate with 35 entries and lost 3% with 34, so the FIFO
+has 40 entries, which leaves room for five more credit-return stages if the
+layout needs them.
 
 Corner-turn buffer
 ^^^^^^^^^^^^^^^^^^
@@ -445,7 +445,10 @@ The tile is about 57 by 114 um.  Its 3,400 scan flops take about 0.36 um^2
 each (SDFHx1) and its other 22,600 cells about 0.11 um^2 on average, which is
 about 3,700 um^2 of cells.  At 58% utilization this needs about 6,400 um^2,
 and a tile twice as tall as wide is then 57 by 114 um.  The core area is fixed
-after the first synthesis from the final standard-cell area.
+after the first synthesis from the final standard-cell area.  That synthesis
+gave 3,701.5 um^2 (28,969 cells), and with the scan swap and 10% for repair,
+clock tree and hold buffers the final cells come to about 4,354 um^2.  At 58%
+the die is 62.64 by 125.28 um and the core 60.48 by 123.12 um (run P6).
 
 The chain crosses the tile low, near the south edge, from west to east, and
 the chain adder sits next to the chain pins.  The register file sits above
@@ -489,6 +492,8 @@ Top
 
 The top is about 530 by 180 um.  The eight tiles sit in a west-to-east row
 with channels of 4 to 6 um (at most 10 um), which is 8 x 57 + 7 x 5 = 491 um.
+With the tile at 62.64 by 125.28 um and 4.32 um channels, the die is 556.4 by
+187.9 um (run T3).
 A column of about 20 um at each end holds the port registers, which gives the
 width.  The height is the tile's 114 um, the 42 um of an SRAM and a band of
 about 24 um between them.  The top's own cells need only about 4,100 um^2, and

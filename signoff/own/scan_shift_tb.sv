@@ -66,8 +66,7 @@ module scan_shift_tb;
       first_wrong[c] = -1;
     end
 
-    // shift with the clock low between edges; a bit reaches scan_out
-    // length cycles after it is applied
+    // a bit applied while the clock is low reaches scan_out length cycles later
     for (int cycle = 0; cycle < cycles; cycle++) begin
       for (int c = 0; c < CHAINS; c++) begin
         if (cycle >= length[c] && cycle - length[c] < size[c]) begin

@@ -57,5 +57,8 @@ ci-floorplan: tile-check-floorplan tile-check-floorplan-bad tile-check-placed ti
 ci-early-tile: tile-place
 	signoff run signoff/gme_tile.toml --early build/gme_tile/5_place.odb
 
-ci-early-top: top-synth tile-views
-	signoff run signoff/gme_top.toml --early build/gme_top/1_synth.v
+# the top is synthesized and judged against the placed tile's views
+CI_TILE_VIEWS := build/gme_tile/views_placed
+ci-early-top: tile-views-placed
+	$(MAKE) --no-print-directory top-synth TOP_TILE_LEF=$(CI_TILE_VIEWS)/gme_tile.lef TOP_TILE_LIB_SS=$(CI_TILE_VIEWS)/gme_tile_ss.lib
+	signoff run signoff/gme_top.toml --early build/gme_top/1_synth.v -D tile_views=$(CI_TILE_VIEWS)

@@ -65,7 +65,14 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # handshakes.
 set_input_delay {*}$outside 0 [get_ports rst_n]
 # The paths of rst_n are bounded to one period from the pin, so that the
-# synchronizer and its bypass see the same pin within a cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer and its bypass see the same pin within a cycle. Once the tree
+# is built, the input delay puts the pin at the registers' mean clock
+# arrival, which -ignore_clock_latency leaves in the path, so the bound adds
+# that arrival (the latest of the corners loaded).
+set reset_pin_arrival 0.0
+foreach scene [sta::scenes] {
+  set reset_pin_arrival [expr {max($reset_pin_arrival, [mean_clock_arrival core_clk $scene])}]
+}
+set_max_delay [expr {1000 + $reset_pin_arrival}] -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]

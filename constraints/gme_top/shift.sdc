@@ -37,7 +37,13 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # rst_n is asynchronous to core_clk and reaches the reset tree and the port
 # handshakes through the synchronizer's bypass.
 set_input_delay {*}$outside 0 [get_ports rst_n]
-# The paths of rst_n are bounded to 1 ns from the pin, as in mode func.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# The paths of rst_n are bounded to 1 ns from the pin, as in mode func, so
+# the bound adds the registers' mean clock arrival at which the input delay
+# puts the pin.
+set reset_pin_arrival 0.0
+foreach scene [sta::scenes] {
+  set reset_pin_arrival [expr {max($reset_pin_arrival, [mean_clock_arrival core_clk $scene])}]
+}
+set_max_delay [expr {1000 + $reset_pin_arrival}] -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -34,7 +34,7 @@ kinds = [
 ]
 drawn = [(picture.layer(200 + index, 0), color, 0) for index, (_, color) in enumerate(kinds)]
 for instance in top.each_inst():
-    if "_ASAP7_75t_" not in instance.cell.name:
+    if "_ASAP7_75t_" not in instance.cell.name or instance.cell.name.startswith("FILLER"):
         continue
     for (pattern, _), (layer, _, _) in zip(kinds, drawn):
         if re.match(pattern, instance.cell.name):

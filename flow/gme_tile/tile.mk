@@ -9,16 +9,19 @@ TILE_COMMON := flow/gme_tile/settings.tcl flow/gme_tile/libraries.tcl
 # SLVT when it may, over the limit of 28%, so SLVT is left to timing repair.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-views \
-        tile-check-floorplan tile-check-floorplan-bad tile-early FORCE
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-final \
+        tile-views tile-views-placed tile-reports tile-check-floorplan tile-check-floorplan-bad tile-early FORCE
 
 tile-synth: $(TILE)/1_synth.odb
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-pdn: $(TILE)/3_pdn.odb
 tile-scan: $(TILE)/4_scan.odb
 tile-place: $(TILE)/5_place.odb
+tile-cts: $(TILE)/6_cts.odb
+tile-route: $(TILE)/7_route.odb
+tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.png
 tile-views: $(TILE)/views/gme_tile.lef $(TILE)/views/gme_tile_ss.lib \
-            $(TILE)/views/gme_tile_tt.lib $(TILE)/views/gme_tile_ff.lib
+            $(TILE)/views/gme_tile_tt.lib $(TILE)/views/gme_tile_ff.lib $(TILE)/6_final.gds
 
 # A stage reruns when the content of one of its inputs changes: its stamp
 # holds their hashes and is rewritten only when they differ.
@@ -34,8 +37,13 @@ $(TILE)/stamps/scan.sha256: $(TILE)/3_pdn.odb flow/gme_tile/scan.tcl
 $(TILE)/stamps/global_place.sha256: $(TILE)/4_scan.odb flow/gme_tile/global_place.tcl flow/gme_tile/libraries.tcl $(TILE_SDC)
 $(TILE)/stamps/place.sha256: $(TILE)/5_1_global_place.odb flow/gme_tile/place.tcl flow/gme_tile/stitch.tcl \
                              flow/gme_tile/picture.py $(TILE_COMMON) $(TILE_SDC)
-$(TILE)/stamps/abstract.sha256: $(TILE)/5_place.odb flow/gme_tile/abstract.tcl
-$(TILE)/stamps/timing_model.sha256: $(TILE)/5_place.odb flow/gme_tile/timing_model.tcl flow/gme_tile/libraries.tcl $(TILE_SDC)
+$(TILE)/stamps/cts.sha256: $(TILE)/5_place.odb flow/gme_tile/cts.tcl flow/gme_tile/restitch.tcl \
+                           $(TILE_COMMON) $(TILE_SDC) constraints/gme_tile/func.sdc
+$(TILE)/stamps/route.sha256: $(TILE)/6_cts.odb flow/gme_tile/route.tcl $(TILE_COMMON) $(TILE_SDC) constraints/gme_tile/func.sdc
+$(TILE)/stamps/final.sha256: $(TILE)/7_route.odb flow/gme_tile/finish.tcl flow/gme_tile/libraries.tcl
+$(TILE)/stamps/stream.sha256: $(TILE)/6_final.def
+$(TILE)/stamps/abstract.sha256: $(TILE)/6_final.odb flow/gme_tile/abstract.tcl
+$(TILE)/stamps/timing_model.sha256: $(TILE)/6_final.odb flow/gme_tile/timing_model.tcl flow/gme_tile/libraries.tcl $(TILE_SDC)
 
 # synthesis in ORFS, at the slow corner
 $(TILE)/1_synth.odb: $(TILE)/stamps/synth.sha256
@@ -62,6 +70,48 @@ $(TILE)/5_place.odb: $(TILE)/stamps/place.sha256
 	$(TILE_OPENROAD) -log $(TILE)/5_place.log flow/gme_tile/place.tcl
 	$(PYTHON_EXE) flow/gme_tile/picture.py $(TILE)/5_place.def $(TILE)/5_place.png
 
+$(TILE)/6_cts.odb: $(TILE)/stamps/cts.sha256
+	$(TILE_OPENROAD) -log $(TILE)/6_cts.log flow/gme_tile/cts.tcl
+
+$(TILE)/7_route.odb: $(TILE)/stamps/route.sha256
+	$(TILE_OPENROAD) -log $(TILE)/7_route.log flow/gme_tile/route.tcl
+
+# The final database, DEF, netlist and parasitics come from one session.
+$(TILE)/6_final.odb: $(TILE)/stamps/final.sha256
+	$(TILE_OPENROAD) -log $(TILE)/6_final.log flow/gme_tile/finish.tcl
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/views/gme_tile_ss.spef $(TILE)/views/gme_tile_tt.spef \
+$(TILE)/views/gme_tile_ff.spef: $(TILE)/6_final.odb
+
+# GDS with the kit's cells as instances and the platform's layer map. The
+# KLayout technology is a run-time copy whose LEF paths count from the DEF's
+# folder, as the reader takes them.
+TILE_KIT := $(FLOW_HOME)/platforms/asap7
+$(TILE)/6_final.gds: $(TILE)/stamps/stream.sha256
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TILE_KIT)/KLayout/asap7.lyt \
+	  --output $(TILE)/klayout.lyt --reference-dir $(TILE) \
+	  --lef-files $(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,L R SL,$(TILE_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+	klayout -zz -rd design_name=gme_tile -rd in_def=$(TILE)/6_final.def \
+	  -rd in_files="$(foreach flavour,L R SL,$(TILE_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE)/6_final_stream.log 2>&1 || { tail -n 20 $(TILE)/6_final_stream.log; exit 1; }
+	! grep -q ERROR $(TILE)/6_final_stream.log
+
+$(TILE)/6_final.png: $(TILE)/6_final.def flow/gme_tile/picture.py
+	$(PYTHON_EXE) flow/gme_tile/picture.py $< $@
+
+# Timing and clock figures of a stage, one session for each mode and corner:
+# $(TILE)/STAGE_MODE_CORNER.rpt
+TILE_REPORTS := $(foreach stage,6_cts 6_final,$(foreach view,func_ss func_tt func_ff shift_ss shift_ff,$(TILE)/$(stage)_$(view).rpt))
+tile-reports: $(TILE_REPORTS)
+
+$(TILE)/6_cts_%.rpt: $(TILE)/6_cts.odb flow/gme_tile/report.tcl
+	REPORT_STAGE=6_cts REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  openroad -exit -no_init -threads 2 -log $(@:.rpt=.log) flow/gme_tile/report.tcl > /dev/null
+
+$(TILE)/6_final_%.rpt: $(TILE)/6_final.odb flow/gme_tile/report.tcl
+	REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  openroad -exit -no_init -threads 2 -log $(@:.rpt=.log) flow/gme_tile/report.tcl > /dev/null
+
 # abstract and timing views for the top, one session a corner
 $(TILE)/views/gme_tile.lef: $(TILE)/stamps/abstract.sha256
 	mkdir -p $(@D)
@@ -70,6 +120,22 @@ $(TILE)/views/gme_tile.lef: $(TILE)/stamps/abstract.sha256
 $(TILE)/views/gme_tile_%.lib: $(TILE)/stamps/timing_model.sha256
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(TILE_OPENROAD) -log $(TILE)/views/timing_model_$*.log flow/gme_tile/timing_model.tcl
+
+# Views of the placed tile, for CI's early run of the top, which must not wait
+# for the tile's clock tree and routing.
+TILE_PLACED_VIEWS := $(TILE)/views_placed
+tile-views-placed: $(TILE_PLACED_VIEWS)/gme_tile.lef $(foreach corner,ss tt ff,$(TILE_PLACED_VIEWS)/gme_tile_$(corner).lib)
+
+$(TILE)/stamps/views_placed.sha256: $(TILE)/5_place.odb flow/gme_tile/abstract.tcl flow/gme_tile/timing_model.tcl \
+                                    flow/gme_tile/libraries.tcl $(TILE_SDC)
+
+$(TILE_PLACED_VIEWS)/gme_tile.lef: $(TILE)/stamps/views_placed.sha256
+	mkdir -p $(@D)
+	VIEW_DB=$(TILE)/5_place.odb VIEW_DIR=$(@D) $(TILE_OPENROAD) -log $(@D)/abstract.log flow/gme_tile/abstract.tcl
+
+$(TILE_PLACED_VIEWS)/gme_tile_%.lib: $(TILE)/stamps/views_placed.sha256
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_DB=$(TILE)/5_place.odb VIEW_DIR=$(@D) $(TILE_OPENROAD) -log $(@D)/timing_model_$*.log flow/gme_tile/timing_model.tcl
 
 # one session at a time, also under make -j
 $(TILE)/views/gme_tile_tt.lib: | $(TILE)/views/gme_tile_ss.lib

@@ -13,6 +13,7 @@ set vertical_pin_layer M5
 
 # routing and power grid
 set top_layer M7
+array set route_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.25}
 
 # scan
 set scan_chains 16
@@ -24,3 +25,35 @@ set branch_fanout 16
 
 # placement
 set place_density 0.60
+
+# clock tree
+set leaf_cell BUFx12f
+set leaf_size 32
+set leaf_span 25.0
+set gate_cell ICGx8DC
+set gate_load 72
+set gate_span 30.0
+set sram_clock_cell BUFx4
+set sram_clock_offset 1.0
+set trunk_taps 16
+set trunk_fanout 8
+set trunk_group_span 40.0
+set trunk_group_cell BUFx12f
+set trunk_tap_cell BUFx16f
+set trunk_cell BUFx16f
+set tile_clock_cell BUFx12f
+set tile_tree_drop 2.0
+set delay_cell BUFx2
+set delay_step 20.0
+set coarse_delay_cell HB4xp67
+set coarse_step 55.0
+set balance_rounds 4
+set alignment_tolerance 5.0
+
+# timing repair after the tree
+set setup_margin 10
+set hold_margin 5
+set hold_buffer_percent 40
+
+# fill
+set filler_cells {FILLER FILLERxp5}

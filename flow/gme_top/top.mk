@@ -15,21 +15,28 @@ TOP_DONT_USE = $(shell $(TOP_ORFS) -s print-DONT_USE_CELLS | sed -n 's/^DONT_USE
 # none while the views come from the placed tile, whose clock is ideal.
 TOP_TILE_LEF ?= build/gme_tile/views/gme_tile.lef
 TOP_TILE_LIB_SS ?= build/gme_tile/views/gme_tile_ss.lib
+TOP_TILE_LIB_TT ?= build/gme_tile/views/gme_tile_tt.lib
+TOP_TILE_LIB_FF ?= build/gme_tile/views/gme_tile_ff.lib
+TOP_TILE_GDS ?= build/gme_tile/6_final.gds
 TOP_TILE_REPORT ?= build/gme_tile/5_place.rpt
 TOP_TILE_CHAINS ?= $(shell sed -n 's/^scan chains *//p' $(TOP_TILE_REPORT) | tr -d ,)
 TOP_TILE_INSERTION ?= 0
 
-TOP_ENV := FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_TILE_LIB_SS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+TOP_ENV := FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_TILE_LIB_SS) TILE_LIB_TT=$(TOP_TILE_LIB_TT) \
+           TILE_LIB_FF=$(TOP_TILE_LIB_FF) DONT_USE_CELLS="$(TOP_DONT_USE)" \
            TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=$(TOP_TILE_INSERTION) \
            QT_QPA_PLATFORM=offscreen
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place FORCE
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final FORCE
 
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
+top-cts: $(TOP)/6_1_cts.odb
+top-route: $(TOP)/6_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 # A stage reruns when the content of one of its inputs, or a figure that it
 # takes from the tile, changes: its stamp holds their hashes and is rewritten
@@ -44,8 +51,15 @@ $(TOP)/stamps/floorplan.sha256: $(TOP)/1_synth.odb flow/gme_top/floorplan.tcl $(
 $(TOP)/stamps/pdn.sha256: $(TOP)/2_floorplan.odb flow/gme_top/pdn.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/scan.sha256: $(TOP)/3_pdn.odb flow/gme_top/scan.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/place.sha256: $(TOP)/4_scan.odb flow/gme_top/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB_SS)
+TOP_TILE_LIBS := $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
+$(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/final.sha256: $(TOP)/6_2_route.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
+$(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)
 TOP_STAMP_place = tile insertion $(TOP_TILE_INSERTION), dont use $(TOP_DONT_USE)
+TOP_STAMP_cts = tile insertion $(TOP_TILE_INSERTION), dont use $(TOP_DONT_USE)
+TOP_STAMP_route = dont use $(TOP_DONT_USE)
 
 # synthesis in ORFS, at the slow corner, with the tile as a black box
 $(TOP)/1_synth.odb: $(TOP)/stamps/synth.sha256
@@ -67,3 +81,31 @@ $(TOP)/4_scan.odb: $(TOP)/stamps/scan.sha256
 
 $(TOP)/5_place.odb: $(TOP)/stamps/place.sha256
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/5_place.log flow/gme_top/place.tcl
+
+$(TOP)/6_1_cts.odb: $(TOP)/stamps/cts.sha256
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_1_cts.log flow/gme_top/cts.tcl
+
+$(TOP)/6_2_route.odb: $(TOP)/stamps/route.sha256
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_2_route.log flow/gme_top/route.tcl
+
+# The final database, DEF, netlist and picture come from one session.
+$(TOP)/6_final.odb: $(TOP)/stamps/final.sha256
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/gme_top/finish.tcl
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.png: $(TOP)/6_final.odb
+
+# GDS with the kit's cells and the tile as instances and the platform's layer
+# map. The KLayout technology is a run-time copy whose LEF paths count from
+# the DEF's folder, as the reader takes them. The kit ships fakeram_256x64 as
+# an abstract with no layout, so its cell stays empty.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+$(TOP)/6_final.gds: $(TOP)/stamps/stream.sha256
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
+	  --lef-files $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach flavour,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	  $(TOP_KIT)/lef/fakeram_256x64.lef $(abspath $(TOP_TILE_LEF))
+	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=gme_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(foreach flavour,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TOP_TILE_GDS)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_final_stream.log 2>&1 || { tail -n 20 $(TOP)/6_final_stream.log; exit 1; }
+	! grep -q ERROR $(TOP)/6_final_stream.log

@@ -1,0 +1,388 @@
+source flow/gme_top/settings.tcl
+source flow/gme_top/libraries.tcl
+
+read_db build/gme_top/5_place.odb
+read_top_libraries {ss tt ff}
+read_sdc constraints/gme_top/flow.sdc
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set clock_net [[$block findBTerm core_clk] getNet]
+regexp {_28_([A-Z]+)_} [[lindex [$db getLibs] 0] getName] -> primary
+proc cell {name} {
+  return ${name}_ASAP7_75t_$::primary
+}
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  list [expr {$x / $::micron}] [expr {$y / $::micron}]
+}
+
+# Halves a list of {item x y} across its wider spread until no part holds
+# more than limit items or spreads over more than span um.
+proc groups {items limit {span inf}} {
+  set spread {}
+  foreach axis {1 2} {
+    set values [lsort -real [lmap item $items {lindex $item $axis}]]
+    lappend spread [expr {[lindex $values end] - [lindex $values 0]}]
+  }
+  if {[llength $items] <= $limit && [tcl::mathfunc::max {*}$spread] <= $span || [llength $items] < 2} {
+    return [list $items]
+  }
+  set axis [expr {[lindex $spread 0] >= [lindex $spread 1] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] [groups [lrange $sorted $half end] $limit $span]]
+}
+
+# Puts a buffer at the centre of each group of pins on a net, and returns the
+# buffers as {instance x y}.
+proc buffer_groups {net items limit master prefix {span inf}} {
+  set buffers {}
+  foreach group [groups $items $limit $span] {
+    set count [llength $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / $count}]
+    set buffer [insert_buffer -buffer_cell $master -net $net -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list $x $y] -buffer_name $prefix -net_name $prefix]
+    lappend buffers [list $buffer $x $y]
+  }
+  return $buffers
+}
+
+# macro clock pins, kept out of the register tree
+set tile_clocks {}
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $tile_master} {
+    lappend tile_clocks [get_pins [$inst getName]/core_clk]
+  } elseif {$master eq $sram_master} {
+    lappend sram_clocks [get_pins [$inst getName]/clk]
+  }
+}
+
+# Leaves. The registers of each clock net, the free-running one and the
+# output of every clock gate, are cut by location into small groups, each on
+# one leaf buffer. A clock gate then sits one leaf above its registers, which
+# keeps it early by no more than its own delay and a leaf, since its enable
+# is timed against that earlier edge. A gate whose registers lie close
+# together drives them itself. The gates are sized up to drive the leaves of
+# registers that placement spreads over up to 100 um.
+set gates [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] findMTerm GCLK] eq "NULL" ? [continue] : $inst}
+}]
+foreach gate $gates {
+  $gate swapMaster [$db findMaster [cell $gate_cell]]
+}
+set leaves 0
+foreach net [concat [list $clock_net] [lmap gate $gates {[$gate findITerm GCLK] getNet}]] {
+  set flops [lmap iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    expr {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]] ? \
+      [list [sta_pin $iterm] {*}[location $inst]] : [continue]}
+  }]
+  if {$net ne $clock_net && [llength [groups $flops $gate_load $gate_span]] == 1} continue
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [sta_pin $iterm] : [continue]}}] 0]
+  set sta_net [expr {$net eq $clock_net ? [get_nets core_clk] : [get_nets -of_objects $driver]}]
+  incr leaves [llength [buffer_groups $sta_net $flops $leaf_size [cell $leaf_cell] clock_leaf $leaf_span]]
+}
+
+# Branch points: clock gates and the leaves of the free-running clock.
+set branches [lmap gate $gates {
+  list [get_pins [$gate getName]/CLK] {*}[location $gate]
+}]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match clock_leaf* [$inst getName]]} {
+    lappend branches [list [sta_pin $iterm] {*}[location $inst]]
+  }
+}
+set free_leaves [expr {[llength $branches] - [llength $gates]}]
+
+# SRAM clocks, each on a buffer just outside its pin edge
+foreach pin $sram_clocks {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set side [expr {[$inst getOrient] eq "MY" ? $sram_clock_offset : -$sram_clock_offset}]
+  set x [expr {($side > 0 ? [$box xMax] : [$box xMin]) / $micron + $side}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  set buffer [insert_buffer -buffer_cell [cell $sram_clock_cell] -load_pins $pin -location [list $x $y] \
+    -buffer_name sram_clock -net_name sram_clock]
+  lappend branches [list [get_pins [get_full_name $buffer]/A] $x $y]
+}
+
+# Trunk. The branch points lie in a long strip under the tiles, so the
+# trunk is a binary tree along x at the middle of the feeder band, from the
+# middle of the die out to a row of taps at equal spacing. Every tap is the
+# same wire and the same cells away from the root. Each branch point hangs
+# on the tap of its strip through a group buffer near it.
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / $micron}]
+set band_low 0.0
+set band_high inf
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $sram_master} {
+    set band_low [expr {max($band_low, [[$inst getBBox] yMax] / $micron)}]
+  } elseif {$master eq $tile_master} {
+    set band_high [expr {min($band_high, [[$inst getBBox] yMin] / $micron)}]
+  }
+}
+set trunk_y [expr {($band_low + $band_high) / 2.0}]
+set tap_pitch [expr {$die_width / $trunk_taps}]
+set level {}
+for {set tap 0} {$tap < $trunk_taps} {incr tap} {
+  set x [expr {($tap + 0.5) * $tap_pitch}]
+  set members [lmap branch $branches {
+    expr {int([lindex $branch 1] / $tap_pitch) == $tap || ($tap == $trunk_taps - 1 && [lindex $branch 1] >= $die_width) ? $branch : [continue]}
+  }]
+  if {![llength $members]} {
+    lappend level {}
+    continue
+  }
+  set groups [buffer_groups [get_nets core_clk] $members $trunk_fanout [cell $trunk_group_cell] clock_group $trunk_group_span]
+  set buffer [insert_buffer -buffer_cell [cell $trunk_tap_cell] -net core_clk \
+    -load_pins [lmap group $groups {get_pins [get_full_name [lindex $group 0]]/A}] \
+    -location [list $x $trunk_y] -buffer_name clock_tap -net_name clock_tap]
+  lappend level [get_pins [get_full_name $buffer]/A]
+}
+set span $tap_pitch
+while {[llength $level] > 1} {
+  set next {}
+  set index 0
+  foreach {west east} $level {
+    set loads [concat $west $east]
+    if {[llength $loads]} {
+      set x [expr {($index + 0.5) * 2 * $span}]
+      set buffer [insert_buffer -buffer_cell [cell $trunk_cell] -net core_clk -load_pins $loads \
+        -location [list $x $trunk_y] -buffer_name clock_trunk -net_name clock_trunk]
+      lappend next [get_pins [get_full_name $buffer]/A]
+    } else {
+      lappend next {}
+    }
+    incr index
+  }
+  set level $next
+  set span [expr {2 * $span}]
+}
+set register_root [lindex $level 0]
+
+# Tile tree. The tile clock pins sit in a row at one pitch, so the tree pairs
+# neighbours level by level and puts each buffer at the middle of its pair,
+# just below the tiles. Every pin then sees the same wires and cells.
+set level [lsort -real -index 1 [lmap pin $tile_clocks {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {[$box yMin] / $micron - $tile_tree_drop}]
+}]]
+set depth 0
+while {[llength $level] > 1} {
+  set next {}
+  foreach {west east} $level {
+    set x [expr {([lindex $west 1] + [lindex $east 1]) / 2.0}]
+    set y [expr {min([lindex $west 2], [lindex $east 2])}]
+    set buffer [insert_buffer -buffer_cell [cell $tile_clock_cell] -net core_clk \
+      -load_pins [list [lindex $west 0] [lindex $east 0]] -location [list $x $y] \
+      -buffer_name tile_clock_$depth -net_name tile_clock_$depth]
+    lappend next [list [get_pins [get_full_name $buffer]/A] $x $y]
+  }
+  set level $next
+  incr depth
+}
+set tile_root [lindex $level 0 0]
+
+global_connect
+detailed_placement
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Arrivals of clock pins, midway between early and late, in ps for each corner.
+proc arrivals {pins} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin $pins {
+    set vertex [lindex [[sta::get_pin_error pin $pin] vertices] 0]
+    set times [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $times core_clk]} {
+      error "no clock reaches [get_full_name $pin]"
+    }
+    dict for {corner seconds} [dict get $times core_clk] {
+      dict lappend found $corner [sta::time_sta_ui $seconds]
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Clock pins of registers and macros below a pin, through the tree's buffers.
+proc sinks {pin} {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]] && [$master findMTerm GCLK] eq "NULL"} {
+    return [list $pin]
+  }
+  set found {}
+  set queue [list [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match BUF* [[$load getMaster] getName]]} {
+        lappend queue [[$load findITerm Y] getNet]
+      } else {
+        lappend found [sta_pin $iterm]
+      }
+    }
+  }
+  return $found
+}
+
+# Puts delay cells in front of a clock pin for about amount ps, coarse cells
+# first and a buffer next to the pin, and returns the new input pin.
+proc delay {pin amount location} {
+  set cells {}
+  set fine [expr {int(fmod($amount, $::coarse_step) / $::delay_step + 0.5)}]
+  set coarse [expr {int($amount / $::coarse_step)}]
+  if {$coarse > 0 && $fine == 0} {
+    incr coarse -1
+    set fine [expr {int($::coarse_step / $::delay_step + 0.5)}]
+  }
+  lappend cells {*}[lrepeat $fine [cell $::delay_cell]] {*}[lrepeat $coarse [cell $::coarse_delay_cell]]
+  foreach master $cells {
+    set buffer [insert_buffer -buffer_cell $master -load_pins $pin -location $location \
+      -buffer_name clock_delay -net_name clock_delay]
+    set pin [get_pins [get_full_name $buffer]/A]
+    incr ::delay_cells
+  }
+  return $pin
+}
+
+# Branch balance. Every branch point gets delay in front of it until the
+# mean arrival of its registers meets that of the latest branch at the slow
+# corner. The local trees differ by a level, and the trunk by its wires.
+set delay_cells 0
+set branch_sinks {}
+foreach branch $branches {
+  lappend branch_sinks [list [lindex $branch 0] [sinks [lindex $branch 0]] [lrange $branch 1 2]]
+}
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set means {}
+  foreach branch $branch_sinks {
+    lappend means [mean [dict get [arrivals [lindex $branch 1]] ss]]
+  }
+  set target [tcl::mathfunc::max {*}$means]
+  set next {}
+  set changed 0
+  foreach branch $branch_sinks mean $means {
+    lassign $branch pin pins location
+    if {$target - $mean > $delay_step / 2} {
+      set pin [delay $pin [expr {$target - $mean}] $location]
+      set changed 1
+    }
+    lappend next [list $pin $pins $location]
+  }
+  set branch_sinks $next
+  if {!$changed} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set balance_cells $delay_cells
+
+# The top flops must meet the tiles' flops, which the tile model clocks at
+# the tile pin plus the tile's insertion. The earlier of the two trees gets
+# delay at its root until both means agree at the slow corner.
+set tile_insertion $::env(TILE_CLOCK_INSERTION)
+set flop_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
+  expr {[get_property [get_cells -of_objects $pin] ref_name] in [list $tile_master $sram_master] ? [continue] : $pin}
+}]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set offset [expr {[mean [dict get [arrivals $flop_pins] ss]] - [mean [dict get [arrivals $tile_clocks] ss]] - $tile_insertion}]
+  if {abs($offset) <= $alignment_tolerance} break
+  set pin [expr {$offset > 0 ? $tile_root : $register_root}]
+  set pin [delay $pin [expr {abs($offset)}] [location [[sta::sta_to_db_pin $pin] getInst]]]
+  if {$offset > 0} {
+    set tile_root $pin
+  } else {
+    set register_root $pin
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {abs($offset) > $alignment_tolerance} {
+  error [format "top flops stay %.1f ps off the tiles" $offset]
+}
+
+# insertion and skew at each corner
+set report [open build/gme_top/6_1_cts.rpt w]
+puts $report [format "tile insertion from its view   %.1f ps" $tile_insertion]
+puts $report [format "leaf buffers                   %d" $leaves]
+puts $report [format "branch points                  %d (%d clock gates, %d free-running leaves, %d SRAMs)" \
+  [llength $branches] [llength $gates] $free_leaves [llength $sram_clocks]]
+puts $report [format "delay cells                    %d to balance branches, %d to align" $balance_cells [expr {$delay_cells - $balance_cells}]]
+set flop_times [arrivals $flop_pins]
+set tile_times [arrivals $tile_clocks]
+set sram_times [arrivals $sram_clocks]
+puts $report [format "\n%-6s %-24s %-24s %-16s %s" corner "top flops min mean max" "tile pins min mean max" "SRAM clocks" "flops less tile pins"]
+foreach corner {ss tt ff} {
+  set flops [dict get $flop_times $corner]
+  set tiles [dict get $tile_times $corner]
+  set srams [dict get $sram_times $corner]
+  puts $report [format "%-6s %7.1f %7.1f %7.1f  %7.1f %7.1f %7.1f  %7.1f %7.1f  %7.1f" $corner \
+    [tcl::mathfunc::min {*}$flops] [mean $flops] [tcl::mathfunc::max {*}$flops] \
+    [tcl::mathfunc::min {*}$tiles] [mean $tiles] [tcl::mathfunc::max {*}$tiles] \
+    [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] \
+    [expr {[mean $flops] - [mean $tiles]}]]
+}
+close $report
+
+# Port budgets now count from the registers' mean arrival, so the SDC is read
+# again before timing repair.
+read_sdc constraints/gme_top/flow.sdc
+estimate_parasitics -placement
+
+# setup at the slow corner, hold at all three
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+set report [open build/gme_top/6_1_cts.rpt a]
+puts $report ""
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    puts $report [format "%-3s %-5s wns %7.1f ps  tns %10.1f ps" $corner [dict get {max setup min hold} $side] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+}
+set cells 0
+set buffers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[regexp {^(BUF|HB|INV)} $master]} {
+    incr buffers
+  }
+}
+puts $report "cells $cells ($buffers buffers and inverters)"
+close $report
+report_checks -path_delay max -scenes ss -group_path_count 10 -fields {slew cap fanout} -digits 1 > build/gme_top/6_1_cts_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -fields {slew cap fanout} -digits 1 >> build/gme_top/6_1_cts_paths.rpt
+
+write_db build/gme_top/6_1_cts.odb

@@ -1,0 +1,66 @@
+source flow/gme_top/settings.tcl
+source flow/gme_top/libraries.tcl
+
+read_db build/gme_top/6_1_cts.odb
+read_top_libraries {ss ff}
+set ::clock_tree_built 1
+read_sdc constraints/gme_top/flow.sdc
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+
+# Signals on M2 to M7 and the clock on M4 to M7, where its estimate lies. M8
+# and M9 are the power mesh. M2 carries the rails and nearly every pin
+# access, so half of its tracks are kept from the global router, and M3
+# loses 30%. M7 also carries the power straps and is the only layer over the
+# tiles, so it keeps the platform's 25%.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2 $route_adjustment(M2)
+set_global_routing_layer_adjustment M3 $route_adjustment(M3)
+set_global_routing_layer_adjustment M4 $route_adjustment(M4)
+set_global_routing_layer_adjustment M5 $route_adjustment(M5)
+set_global_routing_layer_adjustment M6 $route_adjustment(M6)
+set_global_routing_layer_adjustment M7 $route_adjustment(M7)
+pin_access
+global_route -congestion_report_file build/gme_top/6_2_route_congestion.rpt -verbose
+
+# repair on the routes' parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file build/gme_top/6_2_route_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+set report [open build/gme_top/6_2_route.rpt w]
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    puts $report [format "%-3s %-5s wns %7.1f ps  tns %10.1f ps  at global route" $corner [dict get {max setup min hold} $side] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+}
+close $report
+
+# The platform's technology LEF has no antenna rules, so this finds nothing
+# to repair, and the kit has no diode cell.
+if {[check_antennas -report_file build/gme_top/6_2_route_antennas.rpt] != 0} {
+  error "antenna violations after global routing, see build/gme_top/6_2_route_antennas.rpt"
+}
+
+detailed_route -output_drc build/gme_top/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+check_antennas -report_file build/gme_top/6_2_route_antennas.rpt
+
+set violations [llength [lsearch -all [split [read [open build/gme_top/6_2_route_drc.rpt]] \n] violation*]]
+set report [open build/gme_top/6_2_route.rpt a]
+puts $report "router violations $violations"
+close $report
+
+global_connect
+write_db build/gme_top/6_2_route.odb

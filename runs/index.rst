@@ -20,7 +20,10 @@ T3     gme_top   placement        +4.6     0         --      --        --   4,22
 B1     gme_top   bench (sign-off) --       --        --      --        --   --       --      1bba5a1    bench_signoff
 B2     gme_top   mutants          --       --        --      --        --   --       --      364495c    mutants
    ci_checks
+   tile_cts
+K1     gme_tile  clock tree       -8.6     -13.9     +8.0    --        --   4,365    33,232  470f91e    tile_cts
 C1     gme_tile  placement (CI)   --       --        --      --        --   --       --      64bef9c    ci_checks
+   tile_cts
 =====  ========  ===============  =======  ========  ======  ========  ===  =======  ======  =========  ====================
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -36,3 +39,4 @@ the clock-tree stage repairs by design.
    bench_signoff
    mutants
    ci_checks
+   tile_cts

@@ -16,8 +16,10 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
 **Status: not signed off.** Both levels are placed at 1.0 GHz with setup met
-at SS.  Clock trees, routing, GDS and a whole `signoff` run are the next
-stages; every open item is listed below and in `signoff/pending`.
+at SS, and the tile has its clock tree.  Routing, GDS, the hand-off views
+from the routed tile and a whole `signoff` run are the next stages; the
+scripts for them are committed but have not yet run to the end.  Every open
+item is listed below and in `signoff/pending`.
 
 ## Targets
 
@@ -26,14 +28,14 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile WNS +17.9 ps, top +4.6 ps, after placement | P6 7306db6, T3 9b13b53 |
-| Hold at FF, 10 ps uncertainty | met | not yet (repaired after the clock tree) | open |
+| Hold at FF, 10 ps uncertainty | met | tile +8.0 ps after its clock tree (estimated wires); top open | K1 470f91e |
 | Sample input and tready budget | 650 ps | in the flow and sign-off SDC; met at placement | T3 |
 | Estimate input budget | 450 ps | in the SDC; met at placement | T3 |
 | MF and Gram output budgets | 400 ps | in the SDC; met at placement | T3 |
-| Tile utilization | 58% | 54.9% after placement (expected 58.5% final) | P6 |
+| Tile utilization | 58% | 58.6% after the clock tree | K1 |
 | Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | P6 |
 | Channels between tiles | at most 10 um | 4.32 um | T3 |
-| Tile clock pin to any flop, skew | 350 ps, 80 ps | not yet (no clock tree) | open |
+| Tile clock pin to any flop, skew | 350 ps, 80 ps | 260.7 ps, 37.0 ps at SS (estimated wires); chain registers 7.2 ps apart | K1 |
 | Top clock pin to any flop, skew | 600 ps, 100 ps | not yet (no clock tree) | open |
 | Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on P6 |
 | SLVT share | at most 28% | tile 0.2%, top 0% | P6, T3 |

@@ -54,7 +54,7 @@ if {[check_antennas -report_file build/gme_top/6_2_route_antennas.rpt] != 0} {
   error "antenna violations after global routing, see build/gme_top/6_2_route_antennas.rpt"
 }
 
-detailed_route -output_drc build/gme_top/6_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+detailed_route -output_drc build/gme_top/6_2_route_drc.rpt -verbose 1
 check_antennas -report_file build/gme_top/6_2_route_antennas.rpt
 
 set violations [llength [lsearch -all [split [read [open build/gme_top/6_2_route_drc.rpt]] \n] violation*]]

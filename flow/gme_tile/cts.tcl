@@ -8,13 +8,12 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 estimate_parasitics -placement
 
-# Clock tree from the pin at the middle of the south edge. Leaves are
-# BUFx12f in clusters of up to 30 flops within 30 um, and the branches
-# BUFx16f. A leaf then drives about 30 clock pins and 60 um of wire with a
-# slew near 30 ps at SS. Clusters of 16 to 40 flops were tried on the placed
-# tile: 30 gave the smallest spread (36 ps at SS) and the chain registers
-# within 8 ps, while the 20 of the first trial left the chain_in registers
-# 20 ps apart across the west and east leaves.
+# Clock tree from the pin at the middle of the south edge, with BUFx12f
+# leaves over clusters of up to 30 flops within 30 um and BUFx16f above
+# them. On the placed tile, clusters of 16 to 40 flops were tried: 30 gave
+# the smallest spread at SS (36 ps) with the chain registers within 8 ps,
+# while 20 left the chain_in registers 20 ps apart between the west and east
+# leaves.
 # The tree builder finds no master for its dummy loads in this database
 # (CTS-0118) and stops, so it balances without them.
 clock_tree_synthesis \
@@ -27,8 +26,8 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 detailed_placement
 
-# Stitched by location, neighbours on two leaves were up to 25 ps apart at
-# FF, and hold repair put in 4,029 buffers. In leaf order it put in 1,878.
+# Stitched by location, many neighbours hang on different leaves, and hold
+# repair put in 4,029 buffers. In leaf order it put in 1,803.
 source flow/gme_tile/restitch.tcl
 estimate_parasitics -placement
 
@@ -54,5 +53,4 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
-global_connect
 write_db build/gme_tile/6_cts.odb

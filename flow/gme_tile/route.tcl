@@ -47,5 +47,4 @@ if {[check_antennas -report_file build/gme_tile/7_route_antennas.rpt] != 0} {
 detailed_route -output_drc build/gme_tile/7_route_drc.rpt -verbose 1
 check_antennas -report_file build/gme_tile/7_route_antennas.rpt
 
-global_connect
 write_db build/gme_tile/7_route.odb

@@ -29,17 +29,33 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # the RTL ties scan_out low, so the tie cell goes and the chain end drives the pin
+  # The RTL ties scan_out low, through a port buffer after placement. The
+  # pin is taken off that net, and the cells that then drive nothing, back
+  # to the tie cell, go with their nets, so that no net keeps the port's
+  # name with a second driver.
   set scan_out [$block findBTerm scan_out\[$k\]]
-  set tied [$scan_out getNet]
+  set dead [list [$scan_out getNet]]
   $scan_out disconnect
-  foreach iterm [$tied getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$iterm getInst]
+  while {[llength $dead]} {
+    set dead [lassign $dead net]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal]} continue
+      if {![string match {TIE*} [[$inst getMaster] getName]] && ![string match {BUF*} [[$inst getMaster] getName]]} {
+        error "scan_out\[$k\] is driven by [$inst getName], neither a tie nor a buffer"
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set upstream [$input getNet]
+          $input disconnect
+          lappend dead $upstream
+        }
+      }
+      odb::dbInst_destroy $inst
     }
-  }
-  if {[llength [$tied getITerms]] == 0} {
-    odb::dbNet_destroy $tied
+    odb::dbNet_destroy $net
   }
   $scan_out connect $previous
 

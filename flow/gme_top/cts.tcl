@@ -81,17 +81,124 @@ set gates [lmap inst [$block getInsts] {
 foreach gate $gates {
   $gate swapMaster [$db findMaster [cell $gate_cell]]
 }
-set leaves 0
+set leaf_groups {}
 foreach net [concat [list $clock_net] [lmap gate $gates {[$gate findITerm GCLK] getNet}]] {
   set flops [lmap iterm [$net getITerms] {
     set inst [$iterm getInst]
     expr {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]] ? \
-      [list [sta_pin $iterm] {*}[location $inst]] : [continue]}
+      [list $iterm {*}[location $inst]] : [continue]}
   }]
-  if {$net ne $clock_net && [llength [groups $flops $gate_load $gate_span]] == 1} continue
+  if {$net ne $clock_net && [llength [groups $flops $gate_load $gate_span]] == 1} {
+    lappend leaf_groups [list $net 0 $flops]
+    continue
+  }
+  foreach group [groups $flops $leaf_size $leaf_span] {
+    lappend leaf_groups [list $net 1 $group]
+  }
+}
+
+# Scan order by clock leaf. Stitched by location, neighbours in a chain hang
+# on different leaves and each such hop needs a hold buffer. Each top chain's
+# segment is reordered so that the flops of one leaf follow each other, and
+# each leaf's flops stand where their mean position stood. The chain keeps
+# its flops, its ends and its tile chains.
+proc scan_next {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match scan_in* $pin])} {
+        return $iterm
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set leaf_of [dict create]
+set index 0
+foreach entry $leaf_groups {
+  foreach item [lindex $entry 2] {
+    dict set leaf_of [[lindex $item 0] getInst] $index
+  }
+  incr index
+}
+set chain_leaves {}
+set dropped 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head ""
+  set flops {}
+  set old_nets {}
+  while 1 {
+    set iterm [scan_next $net]
+    if {$iterm eq ""} {
+      error "scan chain $chain ends before its tile"
+    }
+    lappend old_nets [$iterm getNet]
+    if {$head eq ""} {
+      set head [$iterm getNet]
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} break
+    lappend flops [$iterm getInst]
+    set net [[[$iterm getInst] findITerm QN] getNet]
+  }
+  set tail $iterm
+  set members [dict create]
+  set positions [dict create]
+  set position 0
+  foreach flop $flops {
+    set leaf [dict get $leaf_of $flop]
+    dict lappend members $leaf $flop
+    dict lappend positions $leaf $position
+    incr position
+  }
+  set order {}
+  dict for {leaf indices} $positions {
+    lappend order [list $leaf [expr {[tcl::mathop::+ {*}$indices] / double([llength $indices])}]]
+  }
+  set previous $head
+  foreach leaf [lsort -real -index 1 $order] {
+    foreach flop [dict get $members [lindex $leaf 0]] {
+      set input [$flop findITerm SI]
+      $input disconnect
+      $input connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+  }
+  $tail disconnect
+  $tail connect $previous
+  lappend chain_leaves [dict size $members]
+
+  # buffers that only fed a scan input before
+  foreach old $old_nets {
+    set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] || [llength [$old getBTerms]]} continue
+    foreach iterm [$old getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+        incr dropped
+      }
+    }
+    odb::dbNet_destroy $old
+  }
+}
+
+# leaf buffers
+set leaves 0
+foreach entry $leaf_groups {
+  lassign $entry net buffered group
+  if {!$buffered} continue
   set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [sta_pin $iterm] : [continue]}}] 0]
   set sta_net [expr {$net eq $clock_net ? [get_nets core_clk] : [get_nets -of_objects $driver]}]
-  incr leaves [llength [buffer_groups $sta_net $flops $leaf_size [cell $leaf_cell] clock_leaf $leaf_span]]
+  set items [lmap item $group {list [sta_pin [lindex $item 0]] {*}[lrange $item 1 2]}]
+  incr leaves [llength [buffer_groups $sta_net $items [llength $items] [cell $leaf_cell] clock_leaf]]
 }
 
 # Branch points: clock gates and the leaves of the free-running clock.
@@ -328,6 +435,7 @@ if {abs($offset) > $alignment_tolerance} {
 set report [open build/gme_top/6_1_cts.rpt w]
 puts $report [format "tile insertion from its view   %.1f ps" $tile_insertion]
 puts $report [format "leaf buffers                   %d" $leaves]
+puts $report [format "scan chains in clock leaves    %s" [join $chain_leaves {, }]]
 puts $report [format "branch points                  %d (%d clock gates, %d free-running leaves, %d SRAMs)" \
   [llength $branches] [llength $gates] $free_leaves [llength $sram_clocks]]
 puts $report [format "delay cells                    %d to balance branches, %d to align" $balance_cells [expr {$delay_cells - $balance_cells}]]

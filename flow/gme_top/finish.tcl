@@ -1,11 +1,16 @@
 source flow/gme_top/settings.tcl
 
 read_db build/gme_top/6_2_route.odb
-regexp {_28_([A-Z]+)_} [[lindex [[ord::get_db] getLibs] 0] getName] -> primary
-
 # Plain fillers close every row. They have no metal above the M1 rails, so
-# they can follow the routing.
-filler_placement [lmap name $filler_cells {string cat $name _ASAP7_75t_ $primary}]
+# they can follow the routing. The placer fills next to each cell with the
+# filler of its threshold flavour, so every flavour in the database is named.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  if {[regexp {_28_([A-Z]+)_} [$lib getName] -> flavour]} {
+    lappend fillers {*}[lmap name $filler_cells {string cat $name _ASAP7_75t_ $flavour}]
+  }
+}
+filler_placement $fillers
 global_connect
 
 # final checks

@@ -7,6 +7,12 @@ set ::clock_tree_built 1
 read_sdc constraints/gme_top/flow.sdc
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
+# The constraints take the registers' mean clock arrival from the tree, so
+# they are read again once the tree's wires are estimated.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_sdc constraints/gme_top/flow.sdc
+
 # Signals on M2 to M7 and the clock on M4 to M7, where its estimate lies. M8
 # and M9 are the power mesh. M2 carries the rails and nearly every pin
 # access, so half of its tracks are kept from the global router, and M3

@@ -31,8 +31,8 @@ set leaf_cell BUFx12f
 set leaf_size 32
 set leaf_span 25.0
 set gate_cell ICGx8DC
-set gate_load 72
-set gate_span 30.0
+set gate_load 24
+set gate_span 20.0
 set sram_clock_cell BUFx4
 set sram_clock_offset 1.0
 set trunk_taps 16

@@ -13,6 +13,7 @@ export BUILD
 -include tb/bench.mk
 -include tb/tile_bench.mk
 -include signoff/own/own.mk
+-include signoff/own/hierarchy.mk
 
 .PHONY: help
 
@@ -37,6 +38,35 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Sign-off from a clean checkout: both levels to GDS, the tile's hand-off
+# views, `signoff run` on each level, then the project's own checks on the
+# final databases. Every step runs and the summary counts the failures.
+SIGNOFF_STEPS := signoff-build signoff-tile signoff-top fourstate scan-shift-tile scan-shift-top \
+                 targets-tile targets-top hierarchy
+SIGNOFF_LOG := $(BUILD)/signoff_steps
+SIGNOFF_DBS := OWN_TILE_DB=build/gme_tile/6_final.odb OWN_TOP_DB=build/gme_top/6_final.odb
+
+.PHONY: signoff $(addprefix signoff-,build tile top)
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOG); passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_DBS) 2>&1 | tee $(SIGNOFF_LOG)/$$step.log; test $${PIPESTATUS[0]} -eq 0; \
+	  then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-build: tile-views tile-final tile-reports
+	$(MAKE) --no-print-directory top-final
+
+signoff-tile:
+	signoff run signoff/gme_tile.toml
+
+signoff-top:
+	signoff run signoff/gme_top.toml
+
 ci-model:
 	/usr/bin/python3 -m pytest -q model/tests
 
@@ -60,5 +90,5 @@ ci-early-tile: tile-place
 # the top is synthesized and judged against the placed tile's views
 CI_TILE_VIEWS := build/gme_tile/views_placed
 ci-early-top: tile-views-placed
-	$(MAKE) --no-print-directory top-synth TOP_TILE_LEF=$(CI_TILE_VIEWS)/gme_tile.lef TOP_TILE_LIB_SS=$(CI_TILE_VIEWS)/gme_tile_ss.lib
+	$(MAKE) --no-print-directory top-synth TOP_EARLY_VIEWS=$(CI_TILE_VIEWS)
 	signoff run signoff/gme_top.toml --early build/gme_top/1_synth.v -D tile_views=$(CI_TILE_VIEWS)

@@ -4,8 +4,15 @@ read_db build/gme_tile/7_route.odb
 read_libraries {ss}
 
 # Plain fillers close every row. They have no metal above the M1 rails, so
-# they can follow the routing.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# they can follow the routing. The placer fills next to each cell with the
+# filler of its threshold flavour, so every flavour in the database is named.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+  if {[regexp {_28_([A-Z]+)_} [$lib getName] -> flavour]} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
 global_connect
 
 # final checks

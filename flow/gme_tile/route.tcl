@@ -44,7 +44,4 @@ if {[check_antennas -report_file build/gme_tile/7_route_antennas.rpt] != 0} {
   error "antenna violations after global routing, see build/gme_tile/7_route_antennas.rpt"
 }
 
-detailed_route -output_drc build/gme_tile/7_route_drc.rpt -verbose 1
-check_antennas -report_file build/gme_tile/7_route_antennas.rpt
-
-write_db build/gme_tile/7_route.odb
+write_db build/gme_tile/7_1_global_route.odb

@@ -9,7 +9,7 @@ TILE_COMMON := flow/gme_tile/settings.tcl flow/gme_tile/libraries.tcl
 # SLVT when it may, over the limit of 28%, so SLVT is left to timing repair.
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-route tile-final \
+.PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-global-route tile-route tile-final \
         tile-views tile-views-placed tile-reports tile-check-floorplan tile-check-floorplan-bad tile-early FORCE
 
 tile-synth: $(TILE)/1_synth.odb
@@ -18,17 +18,19 @@ tile-pdn: $(TILE)/3_pdn.odb
 tile-scan: $(TILE)/4_scan.odb
 tile-place: $(TILE)/5_place.odb
 tile-cts: $(TILE)/6_cts.odb
+tile-global-route: $(TILE)/7_1_global_route.odb
 tile-route: $(TILE)/7_route.odb
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.png
 tile-views: $(TILE)/views/gme_tile.lef $(TILE)/views/gme_tile_ss.lib \
             $(TILE)/views/gme_tile_tt.lib $(TILE)/views/gme_tile_ff.lib $(TILE)/6_final.gds
 
 # A stage reruns when the content of one of its inputs changes: its stamp
-# holds their hashes and is rewritten only when they differ.
+# holds their hashes and is rewritten only when they differ. Each make writes
+# its own temporary file, so that two makes at once leave the stamp alone.
 $(TILE)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(filter-out FORCE,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(TILE)/stamps/synth.sha256: $(TILE_RTL) flow/gme_tile/config.mk $(TILE_SDC)
 $(TILE)/stamps/floorplan.sha256: $(TILE)/1_synth.odb flow/gme_tile/floorplan.tcl $(TILE_COMMON)
@@ -39,7 +41,8 @@ $(TILE)/stamps/place.sha256: $(TILE)/5_1_global_place.odb flow/gme_tile/place.tc
                              flow/gme_tile/picture.py $(TILE_COMMON) $(TILE_SDC)
 $(TILE)/stamps/cts.sha256: $(TILE)/5_place.odb flow/gme_tile/cts.tcl flow/gme_tile/restitch.tcl \
                            $(TILE_COMMON) $(TILE_SDC) constraints/gme_tile/func.sdc
-$(TILE)/stamps/route.sha256: $(TILE)/6_cts.odb flow/gme_tile/route.tcl $(TILE_COMMON) $(TILE_SDC) constraints/gme_tile/func.sdc
+$(TILE)/stamps/global_route.sha256: $(TILE)/6_cts.odb flow/gme_tile/route.tcl $(TILE_COMMON) $(TILE_SDC) constraints/gme_tile/func.sdc
+$(TILE)/stamps/route.sha256: $(TILE)/7_1_global_route.odb flow/gme_tile/detail_route.tcl flow/gme_tile/settings.tcl
 $(TILE)/stamps/final.sha256: $(TILE)/7_route.odb flow/gme_tile/finish.tcl flow/gme_tile/libraries.tcl
 $(TILE)/stamps/stream.sha256: $(TILE)/6_final.def
 $(TILE)/stamps/abstract.sha256: $(TILE)/6_final.odb flow/gme_tile/abstract.tcl
@@ -73,8 +76,11 @@ $(TILE)/5_place.odb: $(TILE)/stamps/place.sha256
 $(TILE)/6_cts.odb: $(TILE)/stamps/cts.sha256
 	$(TILE_OPENROAD) -log $(TILE)/6_cts.log flow/gme_tile/cts.tcl
 
+$(TILE)/7_1_global_route.odb: $(TILE)/stamps/global_route.sha256
+	$(TILE_OPENROAD) -log $(TILE)/7_1_global_route.log flow/gme_tile/route.tcl
+
 $(TILE)/7_route.odb: $(TILE)/stamps/route.sha256
-	$(TILE_OPENROAD) -log $(TILE)/7_route.log flow/gme_tile/route.tcl
+	$(TILE_OPENROAD) -log $(TILE)/7_route.log flow/gme_tile/detail_route.tcl
 
 # The final database, DEF, netlist and parasitics come from one session.
 $(TILE)/6_final.odb: $(TILE)/stamps/final.sha256

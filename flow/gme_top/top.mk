@@ -24,10 +24,21 @@ TOP_TILE_CHAINS ?= $(shell sed -n 's/^scan chains *//p' $(TOP_TILE_REPORT) | tr 
 TOP_TILE_CLOCK_REPORT ?= build/gme_tile/6_final_func_ss.rpt
 TOP_TILE_INSERTION ?= $(shell sed -n 's/^clock insertion .* mean *\([0-9.]*\) .*/\1/p' $(TOP_TILE_CLOCK_REPORT))
 
-TOP_ENV := FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_TILE_LIB_SS) TILE_LIB_TT=$(TOP_TILE_LIB_TT) \
+TOP_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_TILE_LIB_SS) TILE_LIB_TT=$(TOP_TILE_LIB_TT) \
            TILE_LIB_FF=$(TOP_TILE_LIB_FF) DONT_USE_CELLS="$(TOP_DONT_USE)" \
            TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=$(TOP_TILE_INSERTION) \
            QT_QPA_PLATFORM=offscreen
+
+# Synthesis, floorplan, scan and placement take the placed tile's views, so
+# that the top need not wait for the tile's clock tree and routing. Their
+# abstract must equal the final one (checked before the clock tree), and
+# their timing has an ideal clock inside the tile, as the top's has until its
+# own tree. The clock tree, routing and sign-off take the final views.
+TOP_EARLY_VIEWS ?= build/gme_tile/views_placed
+TOP_EARLY_LEF := $(TOP_EARLY_VIEWS)/gme_tile.lef
+TOP_EARLY_LIB_SS := $(TOP_EARLY_VIEWS)/gme_tile_ss.lib
+TOP_EARLY_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_EARLY_LIB_SS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+                 TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=0 QT_QPA_PLATFORM=offscreen
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final FORCE
 
@@ -45,46 +56,48 @@ top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 # only when they differ.
 $(TOP)/stamps/%.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "$(TOP_STAMP_$*)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); { sha256sum $(filter-out FORCE,$^); echo "$(TOP_STAMP_$*)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-$(TOP)/stamps/synth.sha256: $(TOP_RTL) flow/gme_top/config.mk $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS)
-$(TOP)/stamps/floorplan.sha256: $(TOP)/1_synth.odb flow/gme_top/floorplan.tcl $(TOP_COMMON) $(TOP_TILE_LIB_SS)
+$(TOP)/stamps/synth.sha256: $(TOP_RTL) flow/gme_top/config.mk $(TOP_SDC) $(TOP_EARLY_LEF) $(TOP_EARLY_LIB_SS)
+$(TOP)/stamps/floorplan.sha256: $(TOP)/1_synth.odb flow/gme_top/floorplan.tcl $(TOP_COMMON) $(TOP_EARLY_LIB_SS)
 $(TOP)/stamps/pdn.sha256: $(TOP)/2_floorplan.odb flow/gme_top/pdn.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/scan.sha256: $(TOP)/3_pdn.odb flow/gme_top/scan.tcl flow/gme_top/settings.tcl
-$(TOP)/stamps/place.sha256: $(TOP)/4_scan.odb flow/gme_top/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIB_SS)
+$(TOP)/stamps/place.sha256: $(TOP)/4_scan.odb flow/gme_top/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_EARLY_LIB_SS)
 TOP_TILE_LIBS := $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
-$(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) \
+                          $(TOP_EARLY_LEF) $(TOP_TILE_LEF)
 $(TOP)/stamps/route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
 $(TOP)/stamps/final.sha256: $(TOP)/6_2_route.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)
-TOP_STAMP_place = tile insertion $(TOP_TILE_INSERTION), dont use $(TOP_DONT_USE)
+TOP_STAMP_place = dont use $(TOP_DONT_USE)
 TOP_STAMP_cts = tile insertion $(TOP_TILE_INSERTION), dont use $(TOP_DONT_USE)
 TOP_STAMP_route = dont use $(TOP_DONT_USE)
 
 # synthesis in ORFS, at the slow corner, with the tile as a black box
 $(TOP)/1_synth.odb: $(TOP)/stamps/synth.sha256
 	rm -rf $(TOP)/orfs
-	$(TOP_ORFS) TILE_LEF=$(abspath $(TOP_TILE_LEF)) TILE_LIB_SS=$(abspath $(TOP_TILE_LIB_SS)) synth
+	$(TOP_ORFS) TILE_LEF=$(abspath $(TOP_EARLY_LEF)) TILE_LIB_SS=$(abspath $(TOP_EARLY_LIB_SS)) synth
 	cp $(TOP)/orfs/results/asap7/gme_top/base/1_2_yosys.v $(TOP)/1_synth.v
 	cp $(TOP)/orfs/reports/asap7/gme_top/base/synth_stat.txt $(TOP)/1_synth.rpt
 	cp $(TOP)/orfs/results/asap7/gme_top/base/1_synth.odb $@
 
 # the team's own stages
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan.sha256
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/gme_top/floorplan.tcl
+	$(TOP_EARLY_ENV) $(TOP_OPENROAD) -log $(TOP)/2_floorplan.log flow/gme_top/floorplan.tcl
 
 $(TOP)/3_pdn.odb: $(TOP)/stamps/pdn.sha256
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/3_pdn.log flow/gme_top/pdn.tcl
+	$(TOP_EARLY_ENV) $(TOP_OPENROAD) -log $(TOP)/3_pdn.log flow/gme_top/pdn.tcl
 
 $(TOP)/4_scan.odb: $(TOP)/stamps/scan.sha256
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/4_scan.log flow/gme_top/scan.tcl
+	$(TOP_EARLY_ENV) $(TOP_OPENROAD) -log $(TOP)/4_scan.log flow/gme_top/scan.tcl
 
 $(TOP)/5_place.odb: $(TOP)/stamps/place.sha256
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/5_place.log flow/gme_top/place.tcl
+	$(TOP_EARLY_ENV) $(TOP_OPENROAD) -log $(TOP)/5_place.log flow/gme_top/place.tcl
 
 $(TOP)/6_1_cts.odb: $(TOP)/stamps/cts.sha256
+	cmp $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "the placed and final tile abstracts differ: build the top with TOP_EARLY_VIEWS=$(dir $(TOP_TILE_LEF))"; exit 1; }
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_1_cts.log flow/gme_top/cts.tcl
 
 $(TOP)/6_2_route.odb: $(TOP)/stamps/route.sha256

@@ -150,6 +150,107 @@ directly.  The top uses its views as follows.
 The tile closes hold on its chain inputs itself, and the channels between
 tiles hold no cells.
 
+Model against flat timing
+-------------------------
+
+The top's sign-off times each tile by its Liberty view.  The comparison
+checks that view against flat timing of the whole engine, in which every
+tile instance is its final netlist with its own extracted parasitics.  It is
+run by ``make hierarchy`` on the final databases of both levels, and it
+writes ``build/own/hierarchy/hierarchy.rpt``.
+
+Each corner is timed in two OpenSTA sessions of its own, setup at SS and
+hold at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Input
+     - Flat view
+     - Model view
+   * - Top
+     - Netlist and SPEF from the top's final database
+     - The same
+   * - Tiles
+     - The tile's final netlist under all eight instances, and the tile's SPEF
+       of the corner read with ``read_spef -path`` for each
+     - The tile's Liberty view of the corner
+   * - Constraints
+     - The top's flow SDC as it is read after the clock tree, with the clock
+       propagated
+     - The same
+
+The top's flow writes no SPEF, so the top is extracted from its final
+database with the platform's rules in a separate session, and its netlist
+is written in that session too.  The platform has one set of extraction
+rules, so one SPEF serves both corners.  ``insert_buffer`` gives a new net
+the name of its buffer, and the SPEF reader then takes the net's inner nodes for
+pins of that buffer and loses them.  Such nets are renamed before the SPEF
+and the netlist are written, which changes no connection.  The top's scan
+enable tree is built this way, and so is its clock tree.  The tile's SPEF
+comes from the tile's flow and is read as it is, so the tile's scan enable
+nets stay partly unannotated in the flat view, as they were in the session
+that wrote the tile's view.  The report gives that count.
+
+For every tile pin but the clock, the worst slack of any path through the
+pin is taken in both views.  In the model view it is the slack at the
+Liberty pin.  In the flat view the tile pin is a hierarchical pin with no
+timing node, so its slack is the worst of the leaf pins beyond it, which are
+the loads on the tile's inner net for an input and every other load of the
+net for an output.  A scan chain that leaves a tile and enters it again is
+thus timed through both pins.  The gap is the model's slack less the flat
+slack, so a positive gap is a model that reads kinder than flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Passes when
+   * - Agreement at SS, setup
+     - Every tile pin has a gap of at most 10 ps either way
+   * - Agreement at FF, hold
+     - Every tile pin has a gap of at most 10 ps either way
+   * - Chain hops
+     - Every bit from one tile's chain_out to the next tile's chain_in is
+       found, and its flat hold slack at FF is not negative
+   * - Chain register clocks
+     - In each tile, the clock arrivals of the registers behind chain_in and
+       ahead of chain_out lie within 20 ps of each other at FF
+
+The report lists the 20 pins with the largest gap at each corner, every
+chain hop with its hold slack, and each tile's chain register arrivals at
+both corners.  It also gives the mean and range of the gap on paths into and
+out of the tiles.  A gap on paths into the tiles comes from the check values
+of the view, and the report gives the range of extra clock uncertainty on
+the tiles' core_clk pins that would bring every input within 10 ps.  A pin's
+uncertainty replaces the clock's, so the SDC value is the clock's 30 ps
+(setup) or 10 ps (hold) plus that amount.
+
+The last line is ``HIERARCHY PASS`` or ``HIERARCHY FAIL``.  The comparison
+also fails, and exits with an error, when an input file is missing, when
+there are not eight tile instances or one is not linked to its netlist or
+view, when a driver with loads has no parasitics, and when a pin that is
+neither constant nor left open has no slack in one of the views.  A chain
+pin with no register found behind it fails the chain register check.  With an
+ideal clock, which a top without a clock tree has, the model view sets each
+tile's clock pin early by the tile's insertion as the top's placement does,
+and the chain register spread is not measured, which fails that check.
+
+The view writes each input check as one value, taken at the tile's pin with
+an ideal edge, since the view is written without a driving cell.  A pin
+driven with a slow edge therefore reads kinder on the view than flat.  In
+the two-tile case below, run by ``make hierarchy-bad``, this is 7.7 ps at SS
+on the input that both tiles share.
+
+``make hierarchy-bad`` runs the comparison on a hand-written case of two
+tiles in ``tests/cases/own/``, whose view is written in the target in the
+same way as the tile's.  With the view as written the case must pass.  With
+the setup and hold checks of chain_in_data[0] moved 30 ps kinder it must
+fail at both corners on that pin of both tiles and on chain_out_data[0] of
+the first tile, whose worst path ends there, and on no other pin.
+
 Hand-off
 --------
 

@@ -465,7 +465,7 @@ the south pins, and the lanes and adder tree fill the middle.
    * - West
      - chain_in_valid, chain_in_tag, chain_in_data
      - M4
-     - Low on the edge, in bit order
+     - From 6 um above the south edge, in bit order, every third track
    * - East
      - chain_out_valid, chain_out_tag, chain_out_data
      - M4
@@ -614,13 +614,17 @@ clock arrival at the registers.
      - 400 ps
      - 570 ps
      - 0
-   * - Tile rst_n, feed_*, rf_*, chain_out_*
+   * - Tile rst_n, feed_*, rf_*
      - 600 ps
      - 370 ps
      - 0
+   * - Tile chain_out_*
+     - 670 ps
+     - 300 ps
+     - 0
    * - Tile chain_in_*
-     - 600 ps
-     - 370 ps
+     - 300 ps
+     - 670 ps
      - t_co - 69 ps (below)
    * - All ports in mode shift
      - 5.0 ns
@@ -630,7 +634,11 @@ clock arrival at the registers.
 The 650 ps sample budget leaves room for little more than the pin register,
 which is why the 128-bit beat reaches the tiles through the pipelined feeder
 bus.  Every tile port has a register at the pin.  The top's feeder stage under
-the tile gets 600 ps of the period, and the tile 370 ps.
+the tile gets 600 ps of the period, and the tile 370 ps.  A chain hop is split
+unevenly: the chain_out register drives its pin directly and needs well under
+300 ps, while the chain_in path holds the hold buffers of the next section.
+With 600 ps outside, as first planned, those buffers left the chain_in paths
+30 ps short of setup at SS after the tile's clock tree.
 
 Chain hold
 ^^^^^^^^^^

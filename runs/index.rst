@@ -19,11 +19,8 @@ T2     gme_top   placement        -477.5   -139893   --      --        --   --  
 T3     gme_top   placement        +4.6     0         --      --        --   4,229    24,677  9b13b53    top_placement
 B1     gme_top   bench (sign-off) --       --        --      --        --   --       --      1bba5a1    bench_signoff
 B2     gme_top   mutants          --       --        --      --        --   --       --      364495c    mutants
-   ci_checks
-   tile_cts
 K1     gme_tile  clock tree       -8.6     -13.9     +8.0    --        --   4,365    33,232  470f91e    tile_cts
 C1     gme_tile  placement (CI)   --       --        --      --        --   --       --      64bef9c    ci_checks
-   tile_cts
 =====  ========  ===============  =======  ========  ======  ========  ===  =======  ======  =========  ====================
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's

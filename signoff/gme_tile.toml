@@ -36,7 +36,14 @@ plusargs = ["+test=mf", "+test=gram", "+test=mixed", "+test=regfile", "+test=res
 [[timing.port]]
 name = "chain_in_*"
 modes = ["func"]
-input_ns = [-0.021, 0.6]
+input_ns = [-0.021, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "chain_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.67]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

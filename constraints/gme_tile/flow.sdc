@@ -30,13 +30,18 @@ set_input_delay {*}$outside -min 0 $south_inputs
 # placed) less 20 ps between the chain registers of one tile, 15 ps between
 # tile clock pins and 34 ps of OCV on the unshared clock path. The negative
 # minimum makes hold repair put the delay inside the tile, at chain_in.
+# Its latest arrival is this tile's chain_out budget below, 300 ps.
 set west_inputs [get_ports chain_in_*]
-set_input_delay {*}$outside -max 600 $west_inputs
+set_input_delay {*}$outside -max 300 $west_inputs
 set_input_delay {*}$outside -min -21 $west_inputs
 
 # east chain outputs
+# The chain_out registers drive their pins directly and the east neighbour's
+# chain_in is 4 um away, so the launching tile gets 300 ps to its pin and the
+# capturing tile the rest. With 600 ps outside, as on the other ports, the
+# chain_in hold buffers missed setup at SS by 30 ps.
 set east_outputs [get_ports chain_out_*]
-set_output_delay {*}$outside -max 600 $east_outputs
+set_output_delay {*}$outside -max 670 $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # scan and test

@@ -68,18 +68,19 @@ repair_tie_fanout -separation 1 [get_lib_pins TIELOx1_ASAP7_75t_$primary/L]
 repair_tie_fanout -separation 1 [get_lib_pins TIEHIx1_ASAP7_75t_$primary/H]
 
 # West and east chain pins. Bit for bit, chain_out sits on the M4 track of its
-# chain_in, two tracks apart, starting 3 um above the south edge where the
-# chain crosses the tile.
+# chain_in, three tracks apart from 6 um above the south edge. With two
+# tracks from 3 um, the chain_in hold buffers and the feeder pins met in the
+# south-west corner, and global routing overflowed there after hold repair.
 set chain_grid [$block findTrackGrid [[$block getTech] findLayer $chain_layer]]
 set chain_tracks [lsort -integer -unique [$chain_grid getGridY]]
-set track [lsearch -bisect -integer $chain_tracks [expr {3 * $micron}]]
+set track [lsearch -bisect -integer $chain_tracks [expr {6 * $micron}]]
 set chain_bits [port_names chain_in_*]
 foreach pin $chain_bits {
   set y [expr {[lindex $chain_tracks $track] / double($micron)}]
   regsub {^chain_in_} $pin chain_out_ partner
   place_pin -pin_name $pin -layer $chain_layer -location [list 0 $y] -force_to_die_boundary
   place_pin -pin_name $partner -layer $chain_layer -location [list $width $y] -force_to_die_boundary
-  incr track 2
+  incr track 3
 }
 
 # South pins. The feeder inputs take the west half and the register-file
@@ -96,8 +97,22 @@ for {set k 0} {$k < $scan_chains} {incr k} {
   }
 }
 
+# The pins keep off the tracks of the power straps on the same layer and
+# their neighbours. On the straps, 57 of 221 pins had to leave on another
+# layer below the rail vias, and detailed routing stalled there.
 set south_grid [$block findTrackGrid [[$block getTech] findLayer $south_layer]]
-set south_tracks [lsort -integer -unique [$south_grid getGridX]]
+set strap_start [expr {[$core xMin] / double($micron) + $strap_offset - $strap_width / 2}]
+set strap_span [expr {2 * $strap_width + $strap_spacing}]
+set south_tracks {}
+foreach x [lsort -integer -unique [$south_grid getGridX]] {
+  set into [expr {fmod($x / double($micron) - $strap_start + 0.06, $strap_pitch)}]
+  if {$into < 0} {
+    set into [expr {$into + $strap_pitch}]
+  }
+  if {$into > $strap_span + 0.12} {
+    lappend south_tracks $x
+  }
+}
 set middle [lsearch -bisect -integer $south_tracks [expr {round($width * $micron / 2)}]]
 set first [lsearch -bisect -integer $south_tracks [expr {2 * $micron}]]
 set last [lsearch -bisect -integer $south_tracks [expr {round(($width - 2) * $micron)}]]

@@ -16,11 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins $top_layer
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid tile -layer $south_layer -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid tile -layer $top_layer -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid tile -layers {M1 M2}
-add_pdn_connect -grid tile -layers {M2 M5}
-add_pdn_connect -grid tile -layers [list M5 $top_layer]
+add_pdn_connect -grid tile -layers [list M2 $south_layer]
+add_pdn_connect -grid tile -layers [list $south_layer $top_layer]
 pdngen
 
 set block [ord::get_db_block]

@@ -19,24 +19,20 @@ set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4 0.2
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.1
-pin_access
 global_route -congestion_report_file build/gme_tile/7_route_congestion.rpt -verbose
 
-# repair on the routes' parasitics
+# Repair on the routes' parasitics, then route again from scratch. The
+# incremental router took over 20 minutes on one thread to reroute the nets
+# of 128 hold buffers, where a whole global route takes half a minute.
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 repair_timing -hold -hold_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/gme_tile/7_route_congestion_repaired.rpt
+check_placement -verbose
+global_route -congestion_report_file build/gme_tile/7_route_congestion_repaired.rpt -verbose
 
 # The platform's technology LEF has no antenna rules, so this finds nothing
 # to repair, and there is no diode cell.

@@ -8,6 +8,10 @@ set south_layer M5
 
 # routing and power grid
 set top_layer M6
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 1.8
+set strap_offset 0.3
 
 # scan
 set scan_chains 4

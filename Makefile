@@ -58,7 +58,8 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff-build: tile-views tile-final tile-reports
+signoff-build:
+	$(MAKE) --no-print-directory -j6 tile-views tile-final tile-reports
 	$(MAKE) --no-print-directory top-final
 
 signoff-tile:
@@ -89,6 +90,7 @@ ci-early-tile: tile-place
 
 # the top is synthesized and judged against the placed tile's views
 CI_TILE_VIEWS := build/gme_tile/views_placed
-ci-early-top: tile-views-placed
+ci-early-top:
+	$(MAKE) --no-print-directory -j6 tile-views-placed
 	$(MAKE) --no-print-directory top-synth TOP_EARLY_VIEWS=$(CI_TILE_VIEWS)
 	signoff run signoff/gme_top.toml --early build/gme_top/1_synth.v -D tile_views=$(CI_TILE_VIEWS)

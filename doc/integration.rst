@@ -147,6 +147,19 @@ directly.  The top uses its views as follows.
    * - GDS
      - Merged into the top's GDS for the layout checks and the hand-off.
 
+Setup and hold checks of every input pin in the Liberty views are tables over
+the constrained pin's transition, with points at 5, 20, 40, 80, 160 and
+320 ps, which must span the slews at the tile pins in the top.  Each
+point is the check of a scalar view written with that input transition on
+every input but core_clk, and ``flow/gme_tile/merge_views.py`` merges the six
+views of a corner into one.  The merge stops when the views differ in
+anything but their check values.  Output arcs and the clock tree paths of
+core_clk are the same at every point.  In the views of the tile after its
+clock tree (``build/gme_tile/6_cts.odb``), an input's setup check grows by
+58 to 62 ps at SS from 5 to 320 ps and its hold check falls by as much, and
+by 26 to 42 ps at FF.  scan_en changes less, by 29 to 43 ps at SS and 12 to
+34 ps at FF.
+
 The tile closes hold on its chain inputs itself, and the channels between
 tiles hold no cells.
 

@@ -10,7 +10,7 @@ TILE_COMMON := flow/gme_tile/settings.tcl flow/gme_tile/libraries.tcl
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-global-route tile-route tile-final \
-        tile-views tile-views-placed tile-reports tile-check-floorplan tile-check-floorplan-bad tile-early FORCE
+        tile-views tile-views-placed tile-views-cts tile-views-merge-bad tile-reports tile-check-floorplan tile-check-floorplan-bad tile-early FORCE
 
 tile-synth: $(TILE)/1_synth.odb
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -123,9 +123,26 @@ $(TILE)/views/gme_tile.lef: $(TILE)/stamps/abstract.sha256
 	mkdir -p $(@D)
 	$(TILE_OPENROAD) -log $(TILE)/views/abstract.log flow/gme_tile/abstract.tcl
 
-$(TILE)/views/gme_tile_%.lib: $(TILE)/stamps/timing_model.sha256
+# Each corner's view is merged from scalar views written at several input
+# transitions (ps), so that its setup and hold checks are tables over the
+# constrained pin's transition. The points must span the slews at the tile
+# pins in the top. The scalar views are sessions of their own at two threads
+# and may run in parallel.
+TILE_VIEW_TRANSITIONS := 5 20 40 80 160 320
+TILE_VIEW_OPENROAD := openroad -exit -no_init -threads 2
+TILE_SCALAR_VIEWS = $(foreach corner,ss tt ff,$(foreach transition,$(TILE_VIEW_TRANSITIONS),$(1)/gme_tile_$(corner)_t$(transition).lib))
+TILE_MERGED_VIEWS = $(foreach corner,ss tt ff,$(1)/gme_tile_$(corner).lib)
+TILE_VIEW_ENV = VIEW_CORNER=$(word 1,$(subst _t, ,$*)) VIEW_TRANSITION=$(word 2,$(subst _t, ,$*))
+TILE_VIEW_MERGE = python3 flow/gme_tile/merge_views.py --output $@ \
+                  $(foreach transition,$(TILE_VIEW_TRANSITIONS),--view $(transition) $(@:.lib=_t$(transition).lib))
+TILE_VIEW_INPUTS = $(foreach transition,$(TILE_VIEW_TRANSITIONS),$(1)/gme_tile_%_t$(transition).lib) flow/gme_tile/merge_views.py
+
+$(call TILE_SCALAR_VIEWS,$(TILE)/views): $(TILE)/views/gme_tile_%.lib: $(TILE)/stamps/timing_model.sha256
 	mkdir -p $(@D)
-	VIEW_CORNER=$* $(TILE_OPENROAD) -log $(TILE)/views/timing_model_$*.log flow/gme_tile/timing_model.tcl
+	$(TILE_VIEW_ENV) $(TILE_VIEW_OPENROAD) -log $(@D)/timing_model_$*.log flow/gme_tile/timing_model.tcl
+
+$(call TILE_MERGED_VIEWS,$(TILE)/views): $(TILE)/views/gme_tile_%.lib: $(call TILE_VIEW_INPUTS,$(TILE)/views)
+	$(TILE_VIEW_MERGE)
 
 # Views of the placed tile, for CI's early run of the top, which must not wait
 # for the tile's clock tree and routing.
@@ -139,13 +156,50 @@ $(TILE_PLACED_VIEWS)/gme_tile.lef: $(TILE)/stamps/views_placed.sha256
 	mkdir -p $(@D)
 	VIEW_DB=$(TILE)/5_place.odb VIEW_DIR=$(@D) $(TILE_OPENROAD) -log $(@D)/abstract.log flow/gme_tile/abstract.tcl
 
-$(TILE_PLACED_VIEWS)/gme_tile_%.lib: $(TILE)/stamps/views_placed.sha256
+$(call TILE_SCALAR_VIEWS,$(TILE_PLACED_VIEWS)): $(TILE_PLACED_VIEWS)/gme_tile_%.lib: $(TILE)/stamps/views_placed.sha256
 	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_DB=$(TILE)/5_place.odb VIEW_DIR=$(@D) $(TILE_OPENROAD) -log $(@D)/timing_model_$*.log flow/gme_tile/timing_model.tcl
+	$(TILE_VIEW_ENV) VIEW_DB=$(TILE)/5_place.odb VIEW_DIR=$(@D) \
+	  $(TILE_VIEW_OPENROAD) -log $(@D)/timing_model_$*.log flow/gme_tile/timing_model.tcl
 
-# one session at a time, also under make -j
-$(TILE)/views/gme_tile_tt.lib: | $(TILE)/views/gme_tile_ss.lib
-$(TILE)/views/gme_tile_ff.lib: | $(TILE)/views/gme_tile_tt.lib
+$(call TILE_MERGED_VIEWS,$(TILE_PLACED_VIEWS)): $(TILE_PLACED_VIEWS)/gme_tile_%.lib: $(call TILE_VIEW_INPUTS,$(TILE_PLACED_VIEWS))
+	$(TILE_VIEW_MERGE)
+
+# Views of the tile after its clock tree, on which the top is placed, so that
+# it need not wait for the tile's routing. Views of the placed tile carry the
+# unbuffered clock net's delay as clock insertion (1.4 ns at SS).
+TILE_CTS_VIEWS := $(TILE)/views_cts
+tile-views-cts: $(TILE_CTS_VIEWS)/gme_tile.lef $(foreach corner,ss tt ff,$(TILE_CTS_VIEWS)/gme_tile_$(corner).lib)
+
+$(TILE)/stamps/views_cts.sha256: $(TILE)/6_cts.odb flow/gme_tile/abstract.tcl flow/gme_tile/timing_model.tcl \
+                                 flow/gme_tile/libraries.tcl $(TILE_SDC)
+
+$(TILE_CTS_VIEWS)/gme_tile.lef: $(TILE)/stamps/views_cts.sha256
+	mkdir -p $(@D)
+	VIEW_DB=$(TILE)/6_cts.odb VIEW_DIR=$(@D) $(TILE_OPENROAD) -log $(@D)/abstract.log flow/gme_tile/abstract.tcl
+
+$(call TILE_SCALAR_VIEWS,$(TILE_CTS_VIEWS)): $(TILE_CTS_VIEWS)/gme_tile_%.lib: $(TILE)/stamps/views_cts.sha256
+	mkdir -p $(@D)
+	$(TILE_VIEW_ENV) VIEW_DB=$(TILE)/6_cts.odb VIEW_CLOCK_TREE=1 VIEW_DIR=$(@D) \
+	  $(TILE_VIEW_OPENROAD) -log $(@D)/timing_model_$*.log flow/gme_tile/timing_model.tcl
+
+$(call TILE_MERGED_VIEWS,$(TILE_CTS_VIEWS)): $(TILE_CTS_VIEWS)/gme_tile_%.lib: $(call TILE_VIEW_INPUTS,$(TILE_CTS_VIEWS))
+	$(TILE_VIEW_MERGE)
+
+# The merge must refuse views that differ in a pin or an arc, and for that
+# reason. The hand-made views of one pin are merged once as they are.
+TILE_VIEW_CASES ?= $(TILE)/views_merge_cases
+tile-views-merge-bad: flow/gme_tile/merge_views.py
+	mkdir -p $(TILE_VIEW_CASES)
+	python3 flow/gme_tile/merge_views.py --output $(TILE_VIEW_CASES)/good.lib \
+	  --view 5 tests/cases/own/views_t5.lib --view 80 tests/cases/own/views_t80.lib
+	grep -q 'values("-12.50000, -4.25000")' $(TILE_VIEW_CASES)/good.lib
+	for difference in pin arc; do \
+	  if python3 flow/gme_tile/merge_views.py --output $(TILE_VIEW_CASES)/$$difference.lib \
+	       --view 5 tests/cases/own/views_t5.lib --view 80 tests/cases/own/views_$${difference}_t80.lib \
+	       2> $(TILE_VIEW_CASES)/$$difference.log; then exit 1; fi; \
+	  cat $(TILE_VIEW_CASES)/$$difference.log; \
+	  grep -q "differs from .* in more than check values" $(TILE_VIEW_CASES)/$$difference.log || exit 1; \
+	done
 
 # floorplan and scan targets of the placed tile
 tile-check-floorplan: $(TILE)/5_place.odb

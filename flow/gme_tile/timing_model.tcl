@@ -4,12 +4,14 @@ set corner $::env(VIEW_CORNER)
 set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/gme_tile/views"}]
 
 # The hand-off views come from the final tile and its extracted parasitics.
-# CI's early run of the top takes views of the placed tile, with estimated
-# wires and an ideal clock.
-set placed [info exists ::env(VIEW_DB)]
-read_db [expr {$placed ? $::env(VIEW_DB) : "build/gme_tile/6_final.odb"}]
+# Early views come from the tile after its clock tree, on which the top is
+# placed, or from the placed tile for CI's early run of the top, each with
+# estimated wires.
+set early [info exists ::env(VIEW_DB)]
+set clocked [expr {!$early || [info exists ::env(VIEW_CLOCK_TREE)]}]
+read_db [expr {$early ? $::env(VIEW_DB) : "build/gme_tile/6_final.odb"}]
 read_libraries [list $corner]
-if {$placed} {
+if {$early} {
   estimate_parasitics -placement
 } else {
   read_spef $views/gme_tile_$corner.spef
@@ -22,13 +24,22 @@ set constraints [open constraints/gme_tile/flow.sdc]
 set text [read $constraints]
 close $constraints
 regsub -all -line {^set_driving_cell .*$} $text {} text
-set undriven $views/flow_undriven_$corner.sdc
+set suffix [expr {[info exists ::env(VIEW_TRANSITION)] ? "_t$::env(VIEW_TRANSITION)" : ""}]
+set undriven $views/flow_undriven_$corner$suffix.sdc
 set copy [open $undriven w]
 puts $copy $text
 close $copy
-if {!$placed} {
+if {$clocked} {
   set ::clock_tree_built 1
 }
 read_sdc $undriven
 
-write_timing_model -library_name gme_tile_$corner -cell_name gme_tile $views/gme_tile_$corner.lib
+# The checks of every input are taken at the slew of its port, an ideal edge
+# unless a transition is given. Views written at several transitions are
+# merged into tables over the constrained pin's transition. core_clk keeps its
+# ideal edge, because the checks are tabled over the data slew alone.
+if {$suffix ne ""} {
+  set_input_transition $::env(VIEW_TRANSITION) [all_inputs -no_clocks]
+}
+
+write_timing_model -library_name gme_tile_$corner -cell_name gme_tile $views/gme_tile_$corner$suffix.lib

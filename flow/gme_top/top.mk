@@ -29,16 +29,19 @@ TOP_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_TILE_LIB_SS) TILE_LIB_TT=$(TO
            TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=$(TOP_TILE_INSERTION) \
            QT_QPA_PLATFORM=offscreen
 
-# Synthesis, floorplan, scan and placement take the placed tile's views, so
-# that the top need not wait for the tile's clock tree and routing. Their
-# abstract must equal the final one (checked before the clock tree), and
-# their timing has an ideal clock inside the tile, as the top's has until its
-# own tree. The clock tree, routing and sign-off take the final views.
-TOP_EARLY_VIEWS ?= build/gme_tile/views_placed
+# Synthesis, floorplan, scan and placement take the views of the tile after
+# its clock tree, so that the top need not wait for the tile's routing. Their
+# abstract must equal the final one (checked before the clock tree), and the
+# tile's mean insertion at that stage sets the tile pins early until the top
+# has its own tree. The clock tree, routing and sign-off take the final views.
+TOP_EARLY_VIEWS ?= build/gme_tile/views_cts
 TOP_EARLY_LEF := $(TOP_EARLY_VIEWS)/gme_tile.lef
 TOP_EARLY_LIB_SS := $(TOP_EARLY_VIEWS)/gme_tile_ss.lib
+TOP_EARLY_CLOCK_REPORT ?= build/gme_tile/6_cts_func_ss.rpt
+TOP_EARLY_INSERTION ?= $(shell sed -n 's/^clock insertion .* mean *\([0-9.]*\) .*/\1/p' $(TOP_EARLY_CLOCK_REPORT))
 TOP_EARLY_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_EARLY_LIB_SS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
-                 TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=0 QT_QPA_PLATFORM=offscreen
+                 TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=$(TOP_EARLY_INSERTION) \
+                 QT_QPA_PLATFORM=offscreen
 
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final FORCE
 
@@ -63,7 +66,7 @@ $(TOP)/stamps/synth.sha256: $(TOP_RTL) flow/gme_top/config.mk $(TOP_SDC) $(TOP_E
 $(TOP)/stamps/floorplan.sha256: $(TOP)/1_synth.odb flow/gme_top/floorplan.tcl $(TOP_COMMON) $(TOP_EARLY_LIB_SS)
 $(TOP)/stamps/pdn.sha256: $(TOP)/2_floorplan.odb flow/gme_top/pdn.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/scan.sha256: $(TOP)/3_pdn.odb flow/gme_top/scan.tcl flow/gme_top/settings.tcl
-$(TOP)/stamps/place.sha256: $(TOP)/4_scan.odb flow/gme_top/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_EARLY_LIB_SS)
+$(TOP)/stamps/place.sha256: $(TOP)/4_scan.odb flow/gme_top/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_EARLY_LIB_SS) $(TOP_EARLY_CLOCK_REPORT)
 TOP_TILE_LIBS := $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
 $(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) \
                           $(TOP_EARLY_LEF) $(TOP_TILE_LEF)
@@ -71,7 +74,7 @@ $(TOP)/stamps/route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMM
 $(TOP)/stamps/final.sha256: $(TOP)/6_2_route.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)
-TOP_STAMP_place = dont use $(TOP_DONT_USE)
+TOP_STAMP_place = tile insertion $(TOP_EARLY_INSERTION), dont use $(TOP_DONT_USE)
 TOP_STAMP_cts = tile insertion $(TOP_TILE_INSERTION), dont use $(TOP_DONT_USE)
 TOP_STAMP_route = dont use $(TOP_DONT_USE)
 

@@ -97,6 +97,33 @@ foreach net [concat [list $clock_net] [lmap gate $gates {[$gate findITerm GCLK] 
   }
 }
 
+# Clock gates to the middle of their loads. Placement leaves a gate next to
+# its enable logic, up to 100 um from the far end of its registers, and the
+# wire alone then put 40 ps between its nearest and farthest leaf. Moved to
+# the middle of its leaves (or of its registers, where it drives them
+# itself), the gate's longest wire is halved. Its enable wire grows by as
+# much, which setup repair takes up.
+foreach gate $gates {
+  set net [[$gate findITerm GCLK] getNet]
+  set points {}
+  foreach entry $leaf_groups {
+    lassign $entry group_net buffered group
+    if {$group_net ne $net} continue
+    if {$buffered} {
+      set count [llength $group]
+      lappend points [list leaf [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / $count}] \
+        [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / $count}]]
+    } else {
+      lappend points {*}$group
+    }
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  $gate setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+}
+
 # Scan order by clock leaf. Stitched by location, neighbours in a chain hang
 # on different leaves and each such hop needs a hold buffer. Each top chain's
 # segment is reordered so that the flops of one leaf follow each other, and
@@ -281,6 +308,7 @@ while {[llength $level] > 1} {
   set span [expr {2 * $span}]
 }
 set register_root [lindex $level 0]
+set register_top [[sta::sta_to_db_pin $register_root] getInst]
 
 # Tile tree. The tile clock pins sit in a row at one pitch, so the tree pairs
 # neighbours level by level and puts each buffer at the middle of its pair,
@@ -304,6 +332,7 @@ while {[llength $level] > 1} {
   incr depth
 }
 set tile_root [lindex $level 0 0]
+set tile_top [[sta::sta_to_db_pin $tile_root] getInst]
 
 global_connect
 detailed_placement
@@ -408,15 +437,20 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 set balance_cells $delay_cells
 
 # The top flops must meet the tiles' flops, which the tile model clocks at
-# the tile pin plus the tile's insertion. The earlier of the two trees gets
-# delay at its root until both means agree at the slow corner.
+# the tile pin plus the tile's insertion. While the two means are a delay
+# step or more apart at the slow corner, the earlier tree gets delay cells at
+# its root. A cell adds about 25 ps, so the rest is closed by a weaker top
+# buffer in that tree, the one that drives its longest wires.
 set tile_insertion $::env(TILE_CLOCK_INSERTION)
 set flop_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
   expr {[get_property [get_cells -of_objects $pin] ref_name] in [list $tile_master $sram_master] ? [continue] : $pin}
 }]
+proc offset {} {
+  expr {[mean [dict get [arrivals $::flop_pins] ss]] - [mean [dict get [arrivals $::tile_clocks] ss]] - $::tile_insertion}
+}
 for {set round 0} {$round < $balance_rounds} {incr round} {
-  set offset [expr {[mean [dict get [arrivals $flop_pins] ss]] - [mean [dict get [arrivals $tile_clocks] ss]] - $tile_insertion}]
-  if {abs($offset) <= $alignment_tolerance} break
+  set offset [offset]
+  if {abs($offset) < $delay_step} break
   set pin [expr {$offset > 0 ? $tile_root : $register_root}]
   set pin [delay $pin [expr {abs($offset)}] [location [[sta::sta_to_db_pin $pin] getInst]]]
   if {$offset > 0} {
@@ -427,6 +461,21 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+set top [expr {$offset > 0 ? $tile_top : $register_top}]
+set best [list [expr {abs($offset)}] [$top getMaster]]
+foreach size $trim_cells {
+  $top swapMaster [$db findMaster [cell $size]]
+  estimate_parasitics -placement
+  set trimmed [offset]
+  if {abs($trimmed) < [lindex $best 0]} {
+    set best [list [expr {abs($trimmed)}] [$top getMaster]]
+  }
+}
+$top swapMaster [lindex $best 1]
+detailed_placement
+estimate_parasitics -placement
+set offset [offset]
 if {abs($offset) > $alignment_tolerance} {
   error [format "top flops stay %.1f ps off the tiles" $offset]
 }
@@ -439,6 +488,7 @@ puts $report [format "scan chains in clock leaves    %s" [join $chain_leaves {, 
 puts $report [format "branch points                  %d (%d clock gates, %d free-running leaves, %d SRAMs)" \
   [llength $branches] [llength $gates] $free_leaves [llength $sram_clocks]]
 puts $report [format "delay cells                    %d to balance branches, %d to align" $balance_cells [expr {$delay_cells - $balance_cells}]]
+puts $report [format "top buffers                    %s register tree, %s tile tree" [[$register_top getMaster] getName] [[$tile_top getMaster] getName]]
 set flop_times [arrivals $flop_pins]
 set tile_times [arrivals $tile_clocks]
 set sram_times [arrivals $sram_clocks]
@@ -460,9 +510,20 @@ close $report
 read_sdc constraints/gme_top/flow.sdc
 estimate_parasitics -placement
 
-# setup at the slow corner, hold at all three
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+# Long nets are buffered before setup repair. The worst path at placement
+# crossed 92 um from the west skid buffer to the sample input on one
+# AOI21x1, and setup repair alone left it at -28 ps once the tree's skew
+# came in.
+repair_design -max_wire_length $max_wire_length
+estimate_parasitics -placement
+
+# Setup at the slow corner and hold at all three, in two rounds. The first
+# setup repair stops about 10 ps short on the configuration counters, and a
+# second one from the repaired netlist closes them.
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -48,9 +48,11 @@ set delay_step 20.0
 set coarse_delay_cell HB4xp67
 set coarse_step 55.0
 set balance_rounds 4
+set trim_cells {BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set alignment_tolerance 5.0
 
 # timing repair after the tree
+set max_wire_length 60
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 40

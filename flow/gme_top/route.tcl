@@ -26,7 +26,7 @@ set_global_routing_layer_adjustment M5 $route_adjustment(M5)
 set_global_routing_layer_adjustment M6 $route_adjustment(M6)
 set_global_routing_layer_adjustment M7 $route_adjustment(M7)
 pin_access
-global_route -congestion_report_file build/gme_top/6_2_route_congestion.rpt -verbose
+global_route -congestion_report_file build/gme_top/6_2_global_route_congestion.rpt -verbose
 
 # repair on the routes' parasitics
 estimate_parasitics -global_routing
@@ -36,14 +36,16 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+foreach round {1 2} {
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/gme_top/6_2_route_congestion_repaired.rpt
+global_route -end_incremental -congestion_report_file build/gme_top/6_2_global_route_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
-set report [open build/gme_top/6_2_route.rpt w]
+set report [open build/gme_top/6_2_global_route.rpt w]
 foreach corner {ss ff} {
   set scene [sta::find_scene $corner]
   foreach side {max min} {
@@ -56,17 +58,9 @@ close $report
 
 # The platform's technology LEF has no antenna rules, so this finds nothing
 # to repair, and the kit has no diode cell.
-if {[check_antennas -report_file build/gme_top/6_2_route_antennas.rpt] != 0} {
-  error "antenna violations after global routing, see build/gme_top/6_2_route_antennas.rpt"
+if {[check_antennas -report_file build/gme_top/6_2_global_route_antennas.rpt] != 0} {
+  error "antenna violations after global routing, see build/gme_top/6_2_global_route_antennas.rpt"
 }
 
-detailed_route -output_drc build/gme_top/6_2_route_drc.rpt -verbose 1
-check_antennas -report_file build/gme_top/6_2_route_antennas.rpt
-
-set violations [llength [lsearch -all [split [read [open build/gme_top/6_2_route_drc.rpt]] \n] violation*]]
-set report [open build/gme_top/6_2_route.rpt a]
-puts $report "router violations $violations"
-close $report
-
 global_connect
-write_db build/gme_top/6_2_route.odb
+write_db build/gme_top/6_2_global_route.odb

@@ -60,7 +60,8 @@ $(TOP_CLOCKED_VIEWS)/gme_tile_%.lib: $(TOP_EARLY_VIEWS)/gme_tile_%.lib flow/gme_
 	@mkdir -p $(@D)
 	tclsh flow/gme_top/clocked_view.tcl $< $@ $(TOP_CLOCKED_SCALE_$*) $(TOP_CLOCKED_INSERTION) $(TOP_CLOCKED_PIN_LOAD)
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top-clocked-views FORCE
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final \
+        top-clocked-views FORCE
 
 top-clocked-views: $(foreach corner,ss tt ff,$(TOP_CLOCKED_VIEWS)/gme_tile_$(corner).lib)
 
@@ -70,6 +71,7 @@ top-pdn: $(TOP)/3_pdn.odb
 top-scan: $(TOP)/4_scan.odb
 top-place: $(TOP)/5_place.odb
 top-cts: $(TOP)/6_1_cts.odb
+top-global-route: $(TOP)/6_2_global_route.odb $(TOP)/6_2_global_route_congestion.png
 top-route: $(TOP)/6_2_route.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
@@ -89,13 +91,14 @@ $(TOP)/stamps/place.sha256: $(TOP)/4_scan.odb flow/gme_top/place.tcl $(TOP_COMMO
 TOP_TILE_LIBS := $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
 $(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) \
                           $(TOP_EARLY_LEF) $(TOP_TILE_LEF)
-$(TOP)/stamps/route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/global_route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/route.sha256: $(TOP)/6_2_global_route.odb flow/gme_top/detail_route.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/final.sha256: $(TOP)/6_2_route.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS)
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)
 TOP_STAMP_place = dont use $(TOP_DONT_USE)
 TOP_STAMP_cts = tile insertion $(TOP_TILE_INSERTION), dont use $(TOP_DONT_USE)
-TOP_STAMP_route = dont use $(TOP_DONT_USE)
+TOP_STAMP_global_route = dont use $(TOP_DONT_USE)
 
 # synthesis in ORFS, at the slow corner, with the tile as a black box
 $(TOP)/1_synth.odb: $(TOP)/stamps/synth.sha256
@@ -122,8 +125,17 @@ $(TOP)/6_1_cts.odb: $(TOP)/stamps/cts.sha256
 	cmp $(TOP_EARLY_LEF) $(TOP_TILE_LEF) || { echo "the placed and final tile abstracts differ: build the top with TOP_EARLY_VIEWS=$(dir $(TOP_TILE_LEF))"; exit 1; }
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_1_cts.log flow/gme_top/cts.tcl
 
+# Global routing and its repair save their own database, so that detailed
+# routing can start again alone.
+$(TOP)/6_2_global_route.odb: $(TOP)/stamps/global_route.sha256
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_2_global_route.log flow/gme_top/route.tcl
+
+$(TOP)/6_2_global_route_congestion.png: $(TOP)/6_2_global_route.odb flow/gme_top/congestion.tcl flow/gme_top/settings.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 6 -log $(TOP)/6_2_global_route_congestion.log \
+	  flow/gme_top/congestion.tcl > /dev/null
+
 $(TOP)/6_2_route.odb: $(TOP)/stamps/route.sha256
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_2_route.log flow/gme_top/route.tcl
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_2_route.log flow/gme_top/detail_route.tcl
 
 # The final database, DEF, netlist and picture come from one session.
 $(TOP)/6_final.odb: $(TOP)/stamps/final.sha256

@@ -43,30 +43,7 @@ TOP_EARLY_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_EARLY_LIB_SS) DONT_USE_
                  TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=$(TOP_EARLY_INSERTION) \
                  QT_QPA_PLATFORM=offscreen
 
-# Until the final views exist, the clock tree and routing can take copies of
-# the placed tile's views that look like the routed tile (TOP_TILE_LIB_SS and
-# the others pointed at TOP_CLOCKED_VIEWS). The placed tile's clock is ideal,
-# so its views carry no insertion and their clock pin loads every tile flop.
-# The copies carry the insertion of the tile's clock-tree stage at SS (mean,
-# earliest and latest flop), scaled to the other corners by the ratio of a
-# buffer tree's delay there, and load the clock pin with the tile's root
-# buffer and its wire. Every figure is an estimate until the final views
-# replace them.
-TOP_CLOCKED_VIEWS := $(TOP)/tile_views_clocked
-TOP_CLOCKED_INSERTION ?= 244.7 223.7 260.7
-TOP_CLOCKED_SCALE_ss := 1.0
-TOP_CLOCKED_SCALE_tt := 0.75
-TOP_CLOCKED_SCALE_ff := 0.60
-TOP_CLOCKED_PIN_LOAD := 3.0
-
-$(TOP_CLOCKED_VIEWS)/gme_tile_%.lib: $(TOP_EARLY_VIEWS)/gme_tile_%.lib flow/gme_top/clocked_view.tcl
-	@mkdir -p $(@D)
-	tclsh flow/gme_top/clocked_view.tcl $< $@ $(TOP_CLOCKED_SCALE_$*) $(TOP_CLOCKED_INSERTION) $(TOP_CLOCKED_PIN_LOAD)
-
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final \
-        top-clocked-views FORCE
-
-top-clocked-views: $(foreach corner,ss tt ff,$(TOP_CLOCKED_VIEWS)/gme_tile_$(corner).lib)
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final FORCE
 
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb

@@ -41,8 +41,8 @@ ci:
 # Sign-off from a clean checkout: both levels to GDS, the tile's hand-off
 # views, `signoff run` on each level, then the project's own checks on the
 # final databases. Every step runs and the summary counts the failures.
-SIGNOFF_STEPS := signoff-build signoff-tile signoff-top fourstate scan-shift-tile scan-shift-top \
-                 targets-tile targets-top hierarchy
+SIGNOFF_STEPS := signoff-build signoff-tile signoff-top targets-tile targets-top hierarchy fourstate \
+                 scan-shift-tile scan-shift-top
 SIGNOFF_LOG := $(BUILD)/signoff_steps
 SIGNOFF_DBS := OWN_TILE_DB=build/gme_tile/6_final.odb OWN_TOP_DB=build/gme_top/6_final.odb
 

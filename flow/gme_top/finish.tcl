@@ -24,6 +24,15 @@ if {[check_antennas -report_file build/gme_top/6_final_antennas.rpt] != 0} {
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# insert_buffer names each new net after its buffer, and a Verilog netlist
+# cannot hold a wire and an instance of one name
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 write_db build/gme_top/6_final.odb
 write_def build/gme_top/6_final.def
 

@@ -21,6 +21,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis"
 
+# The tile's clock gates take scan_en as their test enable, and test_mode
+# stays a port so that every level has the same test pins.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is a test pin of every level; the tile's clock gates are enabled in shift by scan_en alone"
+
 # the top's corner-turn and Gram SRAMs, which the tile's bench simulates around it
 [[macro]]
 name = "fakeram_256x64"

@@ -25,6 +25,16 @@ set_global_routing_layer_adjustment M4 $route_adjustment(M4)
 set_global_routing_layer_adjustment M5 $route_adjustment(M5)
 set_global_routing_layer_adjustment M6 $route_adjustment(M6)
 set_global_routing_layer_adjustment M7 $route_adjustment(M7)
+
+# The tile tree's wires take double width and spacing, which keeps their
+# coupling, unseen before extraction, from moving the tile pins apart.
+create_ndr -name tile_clock -spacing {M4:M7 *2} -width {M4:M7 *2}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {tile_clock_*} [$inst getName]]} {
+    assign_ndr -ndr tile_clock -net [[[$inst findITerm Y] getNet] getName]
+  }
+}
+
 pin_access
 global_route -congestion_report_file build/gme_top/6_2_global_route_congestion.rpt -verbose
 

@@ -1,6 +1,6 @@
 source flow/gme_tile/libraries.tcl
 
-read_db build/gme_tile/7_2_eco.odb
+read_db build/gme_tile/7_route.odb
 read_libraries {ss}
 
 # Plain fillers close every row. They have no metal above the M1 rails, so

@@ -43,8 +43,7 @@ $(TILE)/stamps/cts.sha256: $(TILE)/5_place.odb flow/gme_tile/cts.tcl flow/gme_ti
                            $(TILE_COMMON) $(TILE_SDC) constraints/gme_tile/func.sdc
 $(TILE)/stamps/global_route.sha256: $(TILE)/6_cts.odb flow/gme_tile/route.tcl $(TILE_COMMON) $(TILE_SDC) constraints/gme_tile/func.sdc
 $(TILE)/stamps/route.sha256: $(TILE)/7_1_global_route.odb flow/gme_tile/detail_route.tcl flow/gme_tile/settings.tcl
-$(TILE)/stamps/eco.sha256: $(TILE)/7_route.odb flow/gme_tile/eco_extract.tcl flow/gme_tile/eco.tcl $(TILE_COMMON) constraints/gme_tile/func.sdc $(TILE_SDC)
-$(TILE)/stamps/final.sha256: $(TILE)/7_2_eco.odb flow/gme_tile/finish.tcl flow/gme_tile/libraries.tcl
+$(TILE)/stamps/final.sha256: $(TILE)/7_route.odb flow/gme_tile/finish.tcl flow/gme_tile/libraries.tcl
 $(TILE)/stamps/stream.sha256: $(TILE)/6_final.def
 $(TILE)/stamps/abstract.sha256: $(TILE)/6_final.odb flow/gme_tile/abstract.tcl
 $(TILE)/stamps/timing_model.sha256: $(TILE)/6_final.odb flow/gme_tile/timing_model.tcl flow/gme_tile/libraries.tcl $(TILE_SDC)
@@ -82,11 +81,6 @@ $(TILE)/7_1_global_route.odb: $(TILE)/stamps/global_route.sha256
 
 $(TILE)/7_route.odb: $(TILE)/stamps/route.sha256
 	$(TILE_OPENROAD) -log $(TILE)/7_route.log flow/gme_tile/detail_route.tcl
-
-# slew repair on the extracted routes, as a scripted change to the routed tile
-$(TILE)/7_2_eco.odb: $(TILE)/stamps/eco.sha256
-	$(TILE_OPENROAD) -log $(TILE)/7_2_eco_extract.log flow/gme_tile/eco_extract.tcl
-	$(TILE_OPENROAD) -log $(TILE)/7_2_eco.log flow/gme_tile/eco.tcl
 
 # The final database, DEF, netlist and parasitics come from one session.
 $(TILE)/6_final.odb: $(TILE)/stamps/final.sha256

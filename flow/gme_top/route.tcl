@@ -38,21 +38,18 @@ foreach inst [[ord::get_db_block] getInsts] {
 pin_access
 global_route -congestion_report_file build/gme_top/6_2_global_route_congestion.rpt -verbose
 
-# repair on the routes' parasitics
+# Repair on the routes' parasitics, then route again from scratch. With the
+# tile tree's wide wires, the incremental router ran on one thread for over
+# 20 minutes after the first round of repair.
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
-estimate_parasitics -global_routing
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 }
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file build/gme_top/6_2_global_route_congestion_repaired.rpt
+check_placement -verbose
+global_route -congestion_report_file build/gme_top/6_2_global_route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 
 set report [open build/gme_top/6_2_global_route.rpt w]

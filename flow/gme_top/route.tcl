@@ -38,10 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 pin_access
 global_route -congestion_report_file build/gme_top/6_2_global_route_congestion.rpt -verbose
 
-# Repair on the routes' parasitics, then route again from scratch. With the
-# tile tree's wide wires, the incremental router ran on one thread for over
-# 20 minutes after the first round of repair.
-estimate_parasitics -global_routing
+# Repair on placement parasitics, then route again from scratch. With the
+# tile tree's wide wires, the incremental router behind repair on the
+# routes' parasitics ran on one thread for over 20 minutes in each round.
+estimate_parasitics -placement
 repair_design
 foreach round {1 2} {
   repair_timing -setup -setup_margin $setup_margin

@@ -24,7 +24,7 @@ help:
 # sign-off at both levels, the four-state run, the tile placed and held to its
 # floorplan, and early sign-off at both levels
 CI_STEPS := ci-model ci-function-top ci-function-tile ci-fourstate ci-tile-place ci-floorplan \
-            ci-targets ci-early-tile ci-early-top
+            ci-targets ci-own-bad ci-early-tile ci-early-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -80,6 +80,9 @@ ci-function-tile:
 ci-fourstate: fourstate fourstate-bad
 
 ci-targets: tile-place targets-bad
+
+# the project's other checks, each on the input that must make it fail
+ci-own-bad: hierarchy-bad tile-views-merge-bad scan-shift-bad
 
 ci-tile-place: tile-place
 

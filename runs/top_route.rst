@@ -41,3 +41,46 @@ After repair, the incremental global router ran on one thread for over 20
 minutes with the wide tile-tree wires, both at the end of each repair round
 and inside repair on the routes' parasitics.  The stage now repairs on
 placement parasitics and routes globally once more from scratch.
+
+Final top on the final tile views (U1)
+--------------------------------------
+
+Run U1 (the flow as of commit b2fcaad) placed the top on the views
+of the tile after its clock tree, checked that their abstract equals the
+final one, and took the tree, routing and GDS on the final views.
+
+.. image:: img/top_final_u1.png
+   :width: 700
+
+The tree, with estimated wires (``6_1_cts.rpt``)::
+
+    corner top flops min mean max   tile pins min mean max   SRAM clocks      flops less tile pins
+    ss       460.3   478.7   496.1    228.9   229.7   230.6    470.9   484.6    249.1
+    ff       287.2   300.6   323.9    156.5   157.2   158.1    294.0   300.2    143.3
+    ss  setup wns     8.0 ps          ff  hold  wns     3.4 ps
+
+Global routing had no overflow (M2 16.5%, M3 11.8%, M4 16.7%, M6 10.5%,
+M7 0.0%, 377,733 um).  Repair on placement parasitics left, with the
+routes' parasitics, setup at SS at -41.4 ps on the flow's constraints (-16.3
+ps in mode func, on the configuration counters re_count and rb_count behind
+the estimate input) and hold at FF at -11.4 ps (collector data and a RE FIFO
+scan input).  Detailed routing took 46.5 minutes and ended with three
+Rect Only markers on M5 of one tile-tree net, where the double width meets a
+via.
+
+Extracted, the tile pins arrive at 156.0 to 174.0 ps at SS (late edge 160.2
+to 174.0 ps), 18 ps apart against the trial's 42 ps and the target of 15 ps.
+The wide wires also made the tile tree about 65 ps faster than the tree
+stage estimated, while the top's flops stayed where the tree put them
+(390.7 to 474.9 ps, mean 435.0 ps), so the top's flops now come about 24 ps
+after the tiles' flops instead of with them.  The project's clock script
+(``make targets-top``) reads::
+
+    clock_insertion  474.9 ps       at most 600.0 ps   PASS  (7789 top flops and 8 x 3522 tile flops, rise at SS, extracted)
+    clock_skew       140.7 ps       at most 100.0 ps   FAIL  (arrivals 334.1 to 474.9 ps)
+    channels         4.32 um        at most 10.0 um    PASS
+    slvt             0.0%           at most 28.0%      PASS
+
+The fix for the next run is to estimate the tile tree's nets with the wide
+rule's resistance when the tree is balanced, and to keep the double width off
+M5, where it breaks the Rect Only rule.

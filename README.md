@@ -15,11 +15,12 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 *gme_top after placement (run T3): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: not signed off.** Both levels are placed at 1.0 GHz with setup met
-at SS, and the tile has its clock tree.  Routing, GDS, the hand-off views
-from the routed tile and a whole `signoff` run are the next stages; the
-scripts for them are committed but have not yet run to the end.  Every open
-item is listed below and in `signoff/pending`.
+**Status: not signed off.**  Both levels have been taken to GDS and through a
+whole `signoff` run.  gme_tile reaches SIGNOFF OPEN: 25 checks pass, and the
+one open item, the slew of a single register net, stands in
+`signoff/pending`.  The verdict of gme_top and the misses that keep it from
+SIGNOFF PASS are in `runs/top_route.rst` and `signoff/pending`.  The RTL is
+frozen (`runs/rtl_freeze.rst`).
 
 ## Targets
 
@@ -27,24 +28,24 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile WNS +17.9 ps, top +4.6 ps, after placement | P6 7306db6, T3 9b13b53 |
-| Hold at FF, 10 ps uncertainty | met | tile +8.0 ps after its clock tree (estimated wires); top open | K1 470f91e |
-| Sample input and tready budget | 650 ps | in the flow and sign-off SDC; met at placement | T3 |
-| Estimate input budget | 450 ps | in the SDC; met at placement | T3 |
-| MF and Gram output budgets | 400 ps | in the SDC; met at placement | T3 |
-| Tile utilization | 58% | 58.6% after the clock tree | K1 |
-| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | P6 |
-| Channels between tiles | at most 10 um | 4.32 um | T3 |
-| Tile clock pin to any flop, skew | 350 ps, 80 ps | 260.7 ps, 37.0 ps at SS (estimated wires); chain registers 7.2 ps apart | K1 |
-| Top clock pin to any flop, skew | 600 ps, 100 ps | not yet (no clock tree) | open |
-| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on P6 |
-| SLVT share | at most 28% | tile 0.2%, top 0% | P6, T3 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.44% estimate (placed, default activity); top not run | P6 |
-| Tile Liberty at SS, TT and FF | written | from the placed tile only; routed views open | P6 |
-| Top on tile models against flat timing | within 10 ps | not run | open |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile WNS +4.4 ps (extracted, final); top TOPSETUP | R4 373b070, U1 TOPCOMMIT |
+| Hold at FF, 10 ps uncertainty | met | tile +3.3 ps (extracted, final); top TOPHOLD | R4, U1 |
+| Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U1 |
+| Estimate input budget | 450 ps | in the SDC | U1 |
+| MF and Gram output budgets | 400 ps | in the SDC | U1 |
+| Tile utilization | 58% | 58.7% (final, taps counted) | R4 |
+| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | R4 |
+| Channels between tiles | at most 10 um | 4.32 um | U1 |
+| Tile clock pin to any flop, skew | 350 ps, 80 ps | 272.9 ps, 56.5 ps at SS (mid arrivals, extracted); own script 251.5 ps and 73.3 ps; chain registers 17.3 ps apart | R4 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | TOPCLOCK | U1 |
+| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on R4 |
+| SLVT share | at most 28% | tile 0.8%, top TOPSLVT | R4, U1 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top TOPIR | R4, U1 |
+| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner and input transition, no driving cell; checks as tables over 5 to 320 ps | R4 |
+| Top on tile models against flat timing | within 10 ps | TOPHIER | U1 |
 | Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | B2 364495c |
 | Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 23,846 | S4, T3 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% | B2 |
+| Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (tile, sign-off of R4) | B2, R4 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | B2 |
 
 ## Layout of the repository
@@ -76,29 +77,44 @@ The test command is
     make ci
 
 which runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the four-state simulation, the tile's flow through global
-placement with its floorplan and scan check (and that check's failing case),
-the project's target checks' failing case, and `signoff run --early` on the
-placed tile and the synthesized top.  CI calls it through `.ci/run`, which
-installs the packages first.
+at both levels, the four-state simulation, the tile's flow through placement
+with its floorplan and scan check, the project's target, hierarchy, view-merge
+and scan-shift checks on the inputs that must make them fail, and
+`signoff run --early` on the placed tile and the synthesized top.  CI calls it
+through `.ci/run`, which installs the packages first.  A run from a clean
+clone with an empty HOME took 993 s (9 passed, 0 failed, commit a9041d4).
 
 ## Building
 
 | Target | What it builds |
 |---|---|
-| `make tile-place`, `make tile-views` | the tile through placement, and its LEF and Liberty views |
-| `make top-place` | the top through placement, against the tile's views |
+| `make signoff` | both levels from a clean checkout to GDS, the tile's hand-off views, `signoff run` on each level, then the project's own checks on the final databases |
+| `make tile-route`, `make tile-final`, `make tile-views` | the tile through detailed routing, to GDS, and its LEF and Liberty views (one session a corner and input transition) |
+| `make top-place`, `make top-final` | the top through placement on the tile's views after its clock tree, and to GDS on the final views |
 | `make bench`, `make tile-bench` | the two testbenches with Verilator |
-| `make fourstate`, `make scan-shift-tile`, `make targets-tile`, `make targets-top` | the project's own checks |
+| `make fourstate`, `make scan-shift-tile`, `make scan-shift-top`, `make targets-tile`, `make targets-top`, `make hierarchy` | the project's own checks |
 
 Every stage writes its database under `build/`, and a stage is redone when
-the content of one of its inputs changes.
+the content of one of its inputs changes.  Runs repeat with the thread counts
+that the make files pin (8 for the tile, 6 for the top), though detailed
+routing of the tile came out 34 um of wire apart between two runs of the same
+commit.
 
 ## Open items
 
-- Clock trees, hold repair, routing, fill and GDS at both levels; the routed
-  tile's views; a whole `signoff` run at each level; the model-against-flat
-  timing comparison; `make signoff` from a clean checkout; RTL freeze.
+Every miss of the last runs stands in `signoff/pending` with its figure.  The
+main ones:
+
+- gme_tile: one register net (full.operands/mask[0], 40 loads) reaches
+  355.6 ps of slew at SS against 320 ps.  A scripted ECO on the routed tile
+  rerouted every net and stopped, so the fix is repair with a slew margin
+  before detailed routing, in the next full run.
+- gme_top: TOPOPEN
+- `make signoff` ran once from a clean checkout (commit 373b070, 7,358 s).
+  The tile was rebuilt to GDS and judged (SIGNOFF FAIL on three items fixed
+  since: the unread test_mode, the slew above and the missing record), but the
+  top's global routing was stopped by a kill meant for another run, so the top
+  has no verdict from that run (see `runs/signoff_clean.rst`).
 - The locked limits plan 52,000 cells for the tile and 28,000 for the top,
   twice the specification's 26,000 and 14,000.  The size check is held to the
   locked figures, and the run table records the synthesized counts against the

@@ -5,25 +5,28 @@ One row a run that decided something.  Slack is at SS for setup and at FF for
 hold, in ps.  Area is the standard-cell area in um2.  A dash is a figure the
 stage does not give.
 
-===  ========  ================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
-Run  Level     Stage reached     WNS     TNS       Hold   Overflow  DRC  Area   Cells   Commit   Record
-===  ========  ================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
-S1   gme_tile  synthesis         +78.3   0         --     --        --   3,781  29,656  earlier  tile_synthesis
-S4   gme_tile  synthesis         +59.6   0         --     --        --   3,702  28,969  8a6524f  tile_synthesis
-P1   gme_tile  placement         -59.5   --        --     --        --   --     --      earlier  tile_placement
-P2   gme_tile  placement         -690.8  -1137852  --     --        --   --     --      earlier  tile_placement
-P5   gme_tile  placement         -8.4    -26.0     --     --        --   --     --      earlier  tile_placement
-P6   gme_tile  placement         +17.9   0         -23.1  --        --   4,087  30,965  7306db6  tile_placement
-T1   gme_top   placement         +2.4    0         --     --        --   --     25,826  earlier  top_placement
-T2   gme_top   placement         -477.5  -139893   --     --        --   --     24,538  earlier  top_placement
-T3   gme_top   placement         +4.6    0         --     --        --   4,229  24,677  9b13b53  top_placement
-B1   gme_top   bench (sign-off)  --      --        --     --        --   --     --      1bba5a1  bench_signoff
-B2   gme_top   mutants           --      --        --     --        --   --     --      364495c  mutants
-K1   gme_tile  clock tree        -8.6    -13.9     +8.0   --        --   4,365  33,232  470f91e  tile_cts
-C1   gme_tile  placement (CI)    --      --        --     --        --   --     --      64bef9c  ci_checks
-K2   gme_tile  clock tree        +14.1   0         +7.8   --        --   --     --      373b070  tile_route
-R4   gme_tile  final (GDS)       +4.4    0         +3.3   0         0    --     --      373b070  tile_route
-===  ========  ================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
+===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
+Run  Level     Stage reached         WNS     TNS       Hold   Overflow  DRC  Area   Cells   Commit   Record
+===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
+S1   gme_tile  synthesis             +78.3   0         --     --        --   3,781  29,656  earlier  tile_synthesis
+S4   gme_tile  synthesis             +59.6   0         --     --        --   3,702  28,969  8a6524f  tile_synthesis
+P1   gme_tile  placement             -59.5   --        --     --        --   --     --      earlier  tile_placement
+P2   gme_tile  placement             -690.8  -1137852  --     --        --   --     --      earlier  tile_placement
+P5   gme_tile  placement             -8.4    -26.0     --     --        --   --     --      earlier  tile_placement
+P6   gme_tile  placement             +17.9   0         -23.1  --        --   4,087  30,965  7306db6  tile_placement
+T1   gme_top   placement             +2.4    0         --     --        --   --     25,826  earlier  top_placement
+T2   gme_top   placement             -477.5  -139893   --     --        --   --     24,538  earlier  top_placement
+T3   gme_top   placement             +4.6    0         --     --        --   4,229  24,677  9b13b53  top_placement
+B1   gme_top   bench (sign-off)      --      --        --     --        --   --     --      1bba5a1  bench_signoff
+B2   gme_top   mutants               --      --        --     --        --   --     --      364495c  mutants
+K1   gme_tile  clock tree            -8.6    -13.9     +8.0   --        --   4,365  33,232  470f91e  tile_cts
+C1   gme_tile  placement (CI)        --      --        --     --        --   --     --      64bef9c  ci_checks
+K2   gme_tile  clock tree            +14.1   0         +7.8   --        --   --     --      373b070  tile_route
+R4   gme_tile  final (GDS)           +4.4    0         +3.3   0         0    4,335  31,970  373b070  tile_route
+U0   gme_top   final (trial views)   +9.3    0         -12.3  0         0    --     --      53581cf  top_route
+U1   gme_top   final (GDS)           -10.5   -12.6     -45.9  0         3    --     --      b2fcaad  top_route
+M1   both      make signoff (clean)  --      --        --     --        --   --     --      373b070  signoff_clean
+===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
 exclude its 5,856 taps.  The hold figure of P6 is the chain_in miss that
@@ -40,3 +43,6 @@ the clock-tree stage repairs by design.
    ci_checks
    tile_cts
    tile_route
+   top_route
+   signoff_clean
+   rtl_freeze

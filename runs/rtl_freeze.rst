@@ -3,10 +3,14 @@ RTL freeze
 
 The RTL is frozen as it stands in commit 1bba5a1, the last commit that
 changed ``rtl/``.  The first full pass through clock trees, routing and
-sign-off at both levels (runs R4 and U1) called for no RTL change: the tile
-and the top close setup at SS on the frozen RTL, and the misses that remain
-are in the layout and its views (see the run table and ``signoff/pending``).
-From now on an RTL change needs a reason from a report, a review or a failing
+sign-off at both levels (runs R4 and U1) made no RTL change.  The tile closes
+setup at SS on the frozen RTL.  The top's misses are in its clock tree,
+routing and views (see Top clock tree and routing), except that its setup at
+SS misses by 10.5 ps on three paths from m_mf_tready to the MF queue's read
+pointer, and the configuration counters behind the estimate input had 16 ps
+to find after global routing.  A register stage there would relieve both, and
+it needs that report as its reason if the next run still shows them.  From
+now on an RTL change needs a reason from a report, a review or a failing
 test, and the outlines below are held.
 
 =========  ========================  ==============================================

@@ -84,3 +84,24 @@ after the tiles' flops instead of with them.  The project's clock script
 The fix for the next run is to estimate the tile tree's nets with the wide
 rule's resistance when the tree is balanced, and to keep the double width off
 M5, where it breaks the Rect Only rule.
+
+Model against flat timing
+-------------------------
+
+``make hierarchy`` timed the final top flat, with the tile's final netlist
+and SPEF under each of the eight instances, and again on the tile views::
+
+    ss setup  paths  2788  worst gap  +33.09 ps  mean gap  +10.55 ps  over 10 ps  1475  FAIL
+    ff hold   paths  2788  worst gap  +36.02 ps  mean gap  +23.06 ps  over 10 ps  2688  FAIL
+    ss setup input  pins  2238  mean gap   +9.71 ps  worst  +24.90 ps  range  -24.14 to  +24.90 ps
+    ff hold  input  pins  2238  mean gap  +22.47 ps  worst  +36.02 ps  range  -17.99 to  +36.02 ps
+    chain hops 455 of 455 expected, worst hold 84.33 ps, 0 below 0 ps  PASS
+    chain register spread at ff, widest 16.43 ps, at most 20 ps  PASS
+
+The chain hops of R5 hold at FF with 84 ps to spare.  The model gap of R6 is
+there and is not uniform, so a clock uncertainty on the tile clock pins, the
+plan's fix, cannot bring every pin within 10 ps, and none was added.  The
+views carry the checks as tables over the input transition, which removed the
+largest gaps of the first scalar views (up to 60 ps at SS); the rest comes
+from the clock side of the arcs, where the views hold the tile's insertion
+as fixed values outside the top's OCV.

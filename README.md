@@ -10,16 +10,16 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 (gme_top) with the stream interfaces, a corner-turn buffer of four
 256x64 SRAMs and a Gram buffer of two.
 
-![gme_top after placement](runs/img/top_place_run3_small.png)
+![gme_top after routing](runs/img/top_final_u1.png)
 
-*gme_top after placement (run T3): eight tiles in a west-to-east row, the
+*gme_top after routing (run U1): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
 **Status: not signed off.**  Both levels have been taken to GDS and through a
 whole `signoff` run.  gme_tile reaches SIGNOFF OPEN: 25 checks pass, and the
 one open item, the slew of a single register net, stands in
-`signoff/pending`.  The verdict of gme_top and the misses that keep it from
-SIGNOFF PASS are in `runs/top_route.rst` and `signoff/pending`.  The RTL is
+`signoff/pending`.  gme_top reaches GDS with its clock tree, routing and views, and
+fails sign-off on hold, clock skew and the items listed under Open items.  The RTL is
 frozen (`runs/rtl_freeze.rst`).
 
 ## Targets
@@ -28,8 +28,8 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile WNS +4.4 ps (extracted, final); top TOPSETUP | R4 373b070, U1 TOPCOMMIT |
-| Hold at FF, 10 ps uncertainty | met | tile +3.3 ps (extracted, final); top TOPHOLD | R4, U1 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile WNS +4.4 ps (extracted, final); top top -10.5 ps on 3 endpoints (sign-off, mode func) | R4 373b070, U1 b2fcaad |
+| Hold at FF, 10 ps uncertainty | met | tile +3.3 ps (extracted, final); top top -45.9 ps on 468 endpoints (sign-off) | R4, U1 |
 | Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U1 |
 | Estimate input budget | 450 ps | in the SDC | U1 |
 | MF and Gram output budgets | 400 ps | in the SDC | U1 |
@@ -37,12 +37,12 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 | Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | R4 |
 | Channels between tiles | at most 10 um | 4.32 um | U1 |
 | Tile clock pin to any flop, skew | 350 ps, 80 ps | 272.9 ps, 56.5 ps at SS (mid arrivals, extracted); own script 251.5 ps and 73.3 ps; chain registers 17.3 ps apart | R4 |
-| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | TOPCLOCK | U1 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 474.9 ps; skew 140.7 ps (own script, fails); tile pins 156.0 to 174.0 ps, 18 ps apart | U1 |
 | Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on R4 |
-| SLVT share | at most 28% | tile 0.8%, top TOPSLVT | R4, U1 |
+| SLVT share | at most 28% | tile 0.8%, top 0.0% | R4, U1 |
 | Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top TOPIR | R4, U1 |
 | Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner and input transition, no driving cell; checks as tables over 5 to 320 ps | R4 |
-| Top on tile models against flat timing | within 10 ps | TOPHIER | U1 |
+| Top on tile models against flat timing | within 10 ps | chain hops hold +84.3 ps at FF; model kinder than flat by up to 33.1 ps (SS setup) and 36.0 ps (FF hold), 1,475 and 2,688 of 2,788 pins over 10 ps | U1 |
 | Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | B2 364495c |
 | Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 23,846 | S4, T3 |
 | Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (tile, sign-off of R4) | B2, R4 |
@@ -109,7 +109,13 @@ main ones:
   355.6 ps of slew at SS against 320 ps.  A scripted ECO on the routed tile
   rerouted every net and stopped, so the fix is repair with a slew margin
   before detailed routing, in the next full run.
-- gme_top: TOPOPEN
+- gme_top: the final top (run U1) misses hold at FF by up to 45.9 ps on 468
+  endpoints and setup at SS by 10.5 ps on 3, its clock skew is 140.7 ps and
+  its tile pins 18 ps apart, three Rect Only markers sit on one tile-tree
+  net, the tile views read up to 36 ps kinder than flat timing, and the
+  equivalence, RTL, structure and LVS checks have open items.  The causes and
+  the fixes for the next run are in `runs/top_route.rst`, and each item has
+  its row in `signoff/pending`.
 - `make signoff` ran once from a clean checkout (commit 373b070, 7,358 s).
   The tile was rebuilt to GDS and judged (SIGNOFF FAIL on three items fixed
   since: the unread test_mode, the slew above and the missing record), but the

@@ -105,3 +105,15 @@ views carry the checks as tables over the input transition, which removed the
 largest gaps of the first scalar views (up to 60 ps at SS); the rest comes
 from the clock side of the arcs, where the views hold the tile's insertion
 as fixed values outside the top's OCV.
+
+Scan shift
+----------
+
+``make scan-shift-top`` traced the 16 top chains (2,247 to 2,248 flops each,
+the tiles' chains included) and shifted a pattern through all of them in
+Icarus, in 4,592 cycles at 100 MHz: ``SCAN SHIFT PASS``.  It read the top's
+database after global routing (the copy taken before detailed routing,
+whose netlist detailed routing and finishing leave as it is apart from fill
+and net names) and the final tile.  ``make scan-shift-tile`` on the final
+tile passed its four chains of 880 and 881 flops.  The four-state run from
+reset (``make fourstate``) passed in CI and in the clean-checkout run.

@@ -40,7 +40,7 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 | Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 474.9 ps; skew 140.7 ps (own script, fails); tile pins 156.0 to 174.0 ps, 18 ps apart | U1 |
 | Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on R4 |
 | SLVT share | at most 28% | tile 0.8%, top 0.0% | R4, U1 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top TOPIR | R4, U1 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top 2.81% VDD, 2.69% VSS (sign-off, at the SRAMs) | R4, U1 |
 | Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner and input transition, no driving cell; checks as tables over 5 to 320 ps | R4 |
 | Top on tile models against flat timing | within 10 ps | chain hops hold +84.3 ps at FF; model kinder than flat by up to 33.1 ps (SS setup) and 36.0 ps (FF hold), 1,475 and 2,688 of 2,788 pins over 10 ps | U1 |
 | Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | B2 364495c |

@@ -112,8 +112,9 @@ main ones:
 - gme_top: the final top (run U1) misses hold at FF by up to 45.9 ps on 468
   endpoints and setup at SS by 10.5 ps on 3, its clock skew is 140.7 ps and
   its tile pins 18 ps apart, three Rect Only markers sit on one tile-tree
-  net, the tile views read up to 36 ps kinder than flat timing, and the
-  equivalence, RTL, structure and LVS checks have open items.  The causes and
+  net, the static drop reaches 2.81% against 2.5% at the SRAMs, the tile
+  views read up to 36 ps kinder than flat timing, and the equivalence, RTL,
+  structure and LVS checks have open items.  The causes and
   the fixes for the next run are in `runs/top_route.rst`, and each item has
   its row in `signoff/pending`.
 - `make signoff` ran once from a clean checkout (commit 373b070, 7,358 s).

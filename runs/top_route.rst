@@ -117,3 +117,22 @@ whose netlist detailed routing and finishing leave as it is apart from fill
 and net names) and the final tile.  ``make scan-shift-tile`` on the final
 tile passed its four chains of 880 and 881 flops.  The four-state run from
 reset (``make fourstate``) passed in CI and in the clean-checkout run.
+
+Sign-off
+--------
+
+``signoff run signoff/gme_top.toml`` on U1 ended in SIGNOFF FAIL after
+1,801 s, with 18 checks passed.  Besides the timing, clock and drop misses
+above, the deck found the tile tree's double-width wires illegal: ASAP7
+forbids a width that is an even multiple of the minimum (M4.W.3, 25,390
+markers), and M4.S.1 and M4.AUX.3 follow around them.  The next run takes an
+odd multiple or spacing alone.  Every failing item has its row in
+``signoff/pending``::
+
+    FAIL  slack        setup/func/SS -10.5 ps (3 endpoints); hold/func/FF -45.9 ps (468 endpoints)
+    FAIL  ir           drop/VDD 2.81 %, drop/VSS 2.69 % (at most 2.5)
+    FAIL  clocks       slew/func/TT 64.1 ps (at most 60), 9 of 7789 pins
+    FAIL  routing      rules/Rect_Only/M5: 3
+    FAIL  drc          rule/M4.W.3: 25390, rule/M4.S.1: 7960, rule/M4.AUX.3: 701
+    FAIL  lvs          gds/cells: gme_tile is not drawn as in its library
+    PASS  bench, coverage, mutants, gatesim, crossings, placement, grid, macros, power, corners, parasitics

@@ -19,7 +19,8 @@ corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 whole `signoff` run.  gme_tile reaches SIGNOFF OPEN: 25 checks pass, and the
 one open item, the slew of a single register net, stands in
 `signoff/pending`.  gme_top reaches GDS with its clock tree, routing and views, and
-fails sign-off on hold, clock skew and the items listed under Open items.  The RTL is
+ends in SIGNOFF FAIL (18 checks pass) on hold, clock skew, drop, the
+tile tree's wide wires and the items listed under Open items.  The RTL is
 frozen (`runs/rtl_freeze.rst`).
 
 ## Targets
@@ -112,7 +113,7 @@ main ones:
 - gme_top: the final top (run U1) misses hold at FF by up to 45.9 ps on 468
   endpoints and setup at SS by 10.5 ps on 3, its clock skew is 140.7 ps and
   its tile pins 18 ps apart, three Rect Only markers sit on one tile-tree
-  net, the static drop reaches 2.81% against 2.5% at the SRAMs, the tile
+  net, the deck forbids its double width (M4.W.3), the static drop reaches 2.81% against 2.5% at the SRAMs, the tile
   views read up to 36 ps kinder than flat timing, and the equivalence, RTL,
   structure and LVS checks have open items.  The causes and
   the fixes for the next run are in `runs/top_route.rst`, and each item has

@@ -24,8 +24,11 @@ global_route -congestion_report_file build/gme_tile/7_route_congestion.rpt -verb
 # Repair on the routes' parasitics, then route again from scratch. The
 # incremental router took over 20 minutes on one thread to reroute the nets
 # of 128 hold buffers, where a whole global route takes half a minute.
+# Extraction after detailed routing read one 40-load net at 355.6 ps where
+# this estimate kept it under the kit's 320 ps, so slews are repaired to 75%
+# of the limit here.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]

@@ -33,6 +33,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis"
 
+# The stitched chains drive every tile's scan_in, which the RTL ties to 0.
+# [[inserted]] ports takes only top ports, so these pins are held at 0 instead.
+# Nothing of mode func is lost: the tile's own equiv and rtl prove its outputs
+# and registers independent of scan_in while scan_en and test_mode are 0, and
+# this level proves the tiles' scan_en and test_mode pins equal to those ports.
+[[inserted]]
+hold = { "gme_tile/scan_in*" = 0 }
+stage = "layout"
+reason = "scan stitching drives the tile scan_in pins, which the tile reads only while scan_en is 1"
+
+[[allow]]
+what = "constant_output"
+names = ["m_mf_tdata[56]", "m_mf_tdata[57]", "m_mf_tdata[58]", "m_mf_tdata[59]",
+         "m_mf_tdata[60]", "m_mf_tdata[61]", "m_mf_tdata[62]", "m_mf_tdata[63]"]
+reason = "the interface gives these bits as 0 on every m_mf beat: 'tdata[63:56] 0' for a result (Interface, Matched-filter output) and 'tdata[63:48] 0 in a response' (Interface, Configuration)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]

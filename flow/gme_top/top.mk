@@ -43,7 +43,7 @@ TOP_EARLY_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_EARLY_LIB_SS) DONT_USE_
                  TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=$(TOP_EARLY_INSERTION) \
                  QT_QPA_PLATFORM=offscreen
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-final FORCE
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-eco top-final FORCE
 
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -53,6 +53,7 @@ top-place: $(TOP)/5_place.odb
 top-cts: $(TOP)/6_1_cts.odb
 top-global-route: $(TOP)/6_2_global_route.odb $(TOP)/6_2_global_route_congestion.png
 top-route: $(TOP)/6_2_route.odb
+top-eco: $(TOP)/6_3_eco.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 # A stage reruns when the content of one of its inputs, or a figure that it
@@ -73,8 +74,9 @@ $(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) 
                           $(TOP_EARLY_LEF) $(TOP_TILE_LEF)
 $(TOP)/stamps/global_route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
 $(TOP)/stamps/route.sha256: $(TOP)/6_2_global_route.odb flow/gme_top/detail_route.tcl flow/gme_top/settings.tcl
-$(TOP)/stamps/final.sha256: $(TOP)/6_2_route.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
-$(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS)
+$(TOP)/stamps/eco.sha256: $(TOP)/6_2_route.odb flow/gme_top/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/final.sha256: $(TOP)/6_3_eco.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
+$(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/gme_top/tile_cells.py
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)
 TOP_STAMP_place = tile insertion $(TOP_EARLY_INSERTION), dont use $(TOP_DONT_USE)
 TOP_STAMP_cts = tile insertion $(TOP_TILE_INSERTION), dont use $(TOP_DONT_USE)
@@ -117,6 +119,10 @@ $(TOP)/6_2_global_route_congestion.png: $(TOP)/6_2_global_route.odb flow/gme_top
 $(TOP)/6_2_route.odb: $(TOP)/stamps/route.sha256
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_2_route.log flow/gme_top/detail_route.tcl
 
+# Timing repair on the extracted routes, with the changed nets routed again
+$(TOP)/6_3_eco.odb: $(TOP)/stamps/eco.sha256
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_3_eco.log flow/gme_top/eco.tcl
+
 # The final database, DEF, netlist and picture come from one session.
 $(TOP)/6_final.odb: $(TOP)/stamps/final.sha256
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_final.log flow/gme_top/finish.tcl
@@ -126,15 +132,40 @@ $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.png: $(TOP)/6_final.odb
 # map. The KLayout technology is a run-time copy whose LEF paths count from
 # the DEF's folder, as the reader takes them. The kit ships fakeram_256x64 as
 # an abstract with no layout, so its cell stays empty.
+#
+# def2stream reads all files into one layout and adds together the shapes of
+# cells that share a name. The tile's GDS carries its own copy of every kit
+# cell that it uses, and its DEF names some vias as the top's DEF does but
+# draws them differently (VIA45_1_2_58_58). The tile's kit cells are therefore
+# passed on as references only, once shown to equal the kit's, and the top's
+# vias get a prefix of their own. Every cell below gme_tile is then drawn once,
+# as in the tile's GDS.
 TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_KIT_GDS := $(foreach flavour,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
 $(TOP)/6_final.gds: $(TOP)/stamps/stream.sha256
+	$(PYTHON_EXE) flow/gme_top/tile_cells.py $(TOP_TILE_GDS) $(TOP)/gme_tile_cells.gds $(TOP_KIT_GDS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_KIT)/KLayout/asap7.lyt \
 	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) \
 	  --lef-files $(TOP_KIT)/lef/asap7_tech_1x_201209.lef \
 	  $(foreach flavour,L R SL,$(TOP_KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	  $(TOP_KIT)/lef/fakeram_256x64.lef $(abspath $(TOP_TILE_LEF))
+	sed -i 's|<lefdef>|<lefdef><via-cellname-prefix>VIA_gme_top_</via-cellname-prefix>|' $(TOP)/klayout.lyt
 	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=gme_top -rd in_def=$(TOP)/6_final.def \
-	  -rd in_files="$(foreach flavour,L R SL,$(TOP_KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(TOP_TILE_GDS)" \
+	  -rd in_files="$(TOP_KIT_GDS) $(TOP)/gme_tile_cells.gds" \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_final_stream.log 2>&1 || { tail -n 20 $(TOP)/6_final_stream.log; exit 1; }
 	! grep -q ERROR $(TOP)/6_final_stream.log
+
+# The kit-cell comparison must stop on a tile GDS whose copy of a kit cell
+# has one shape more than the kit's.
+.PHONY: top-tile-cells-bad
+top-tile-cells-bad:
+	mkdir -p $(TOP)/tile_cells_bad
+	$(PYTHON_EXE) -c "import klayout.db as db; kit = db.Layout(); kit.read('$(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds'); \
+	  cell = kit.cell('INVx1_ASAP7_75t_R'); cell.shapes(kit.layer(30, 0)).insert(db.Box(0, 0, 100, 100)); \
+	  kit.write('$(TOP)/tile_cells_bad/tile.gds', db.SaveLayoutOptions())"
+	! $(PYTHON_EXE) flow/gme_top/tile_cells.py $(TOP)/tile_cells_bad/tile.gds $(TOP)/tile_cells_bad/out.gds $(TOP_KIT_GDS) \
+	  2> $(TOP)/tile_cells_bad/log.txt
+	grep -q '^INVx1_ASAP7_75t_R in .* differs from the kit' $(TOP)/tile_cells_bad/log.txt
+	cat $(TOP)/tile_cells_bad/log.txt

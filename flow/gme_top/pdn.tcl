@@ -14,10 +14,13 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01
 
 # Rails under every row, M7 straps over rows and tiles alike, and the M8 and
 # M9 mesh that the bumps feed. The M9 straps are the top's supply pins.
+# M7 runs at 5.4 um a net because the rows beside each SRAM end 2 um short
+# of it, and at 10.8 um a rail there could hang 10 um off a single strap. It
+# also puts three straps of each net over every SRAM.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7 -snap_to_grid
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7 -snap_to_grid
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid top -layers {M1 M2}
@@ -33,9 +36,12 @@ define_pdn_grid -macro -cells $tile_master -name tile -voltage_domains CORE -hal
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMs: M5 across the M4 supply pins, kept clear of the signal pins on the
-# pin edge, and M6 under the M7 straps, since M5 and M7 run the same way
+# pin edge, and M6 under the M7 straps, since M5 and M7 run the same way.
+# M5 is 0.216 um wide so that a net's M5 straps (about 0.3 ohm per um) share
+# an SRAM's current with its three M7 straps (0.25 ohm per um) on the way up
+# to the first M8 strap, as much as 16 um away. Wider M5 gains little.
 define_pdn_grid -macro -cells $sram_master -name sram -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 1.08
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

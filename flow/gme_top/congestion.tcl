@@ -3,7 +3,7 @@ source flow/gme_top/settings.tcl
 # The heat map takes its figures from the global router of this session, so
 # the saved routes are routed again, with the stage's layers and adjustments.
 read_db build/gme_top/6_2_global_route.odb
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
 foreach layer [array names route_adjustment] {
   set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }

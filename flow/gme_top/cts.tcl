@@ -26,6 +26,32 @@ proc location {inst} {
 
 # Halves a list of {item x y} across its wider spread until no part holds
 # more than limit items or spreads over more than span um.
+# Nets made by insert_buffer are signal nets, for which the estimate and the
+# global router take the data wires' RC and layers. Every net of the tree is
+# marked as a clock net before the tree is timed.
+proc estimate_tree {} {
+  set queue [list $::clock_net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [$inst findITerm Y]
+      } elseif {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      } else {
+        continue
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  estimate_parasitics -placement
+}
+
 proc groups {items limit {span inf}} {
   set spread {}
   foreach axis {1 2} {
@@ -338,7 +364,7 @@ global_connect
 detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+estimate_tree
 
 # Arrivals of clock pins, midway between early and late, in ps for each corner.
 proc arrivals {pins} {
@@ -432,7 +458,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set branch_sinks $next
   if {!$changed} break
   detailed_placement
-  estimate_parasitics -placement
+  estimate_tree
 }
 set balance_cells $delay_cells
 
@@ -459,14 +485,14 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set register_root $pin
   }
   detailed_placement
-  estimate_parasitics -placement
+  estimate_tree
 }
 
 set top [expr {$offset > 0 ? $tile_top : $register_top}]
 set best [list [expr {abs($offset)}] [$top getMaster]]
 foreach size $trim_cells {
   $top swapMaster [$db findMaster [cell $size]]
-  estimate_parasitics -placement
+  estimate_tree
   set trimmed [offset]
   if {abs($trimmed) < [lindex $best 0]} {
     set best [list [expr {abs($trimmed)}] [$top getMaster]]
@@ -474,7 +500,7 @@ foreach size $trim_cells {
 }
 $top swapMaster [lindex $best 1]
 detailed_placement
-estimate_parasitics -placement
+estimate_tree
 set offset [offset]
 if {abs($offset) > $alignment_tolerance} {
   error [format "top flops stay %.1f ps off the tiles" $offset]
@@ -508,14 +534,14 @@ close $report
 # Port budgets now count from the registers' mean arrival, so the SDC is read
 # again before timing repair.
 read_sdc constraints/gme_top/flow.sdc
-estimate_parasitics -placement
+estimate_tree
 
 # Long nets are buffered before setup repair. The worst path at placement
 # crossed 92 um from the west skid buffer to the sample input on one
 # AOI21x1, and setup repair alone left it at -28 ps once the tree's skew
 # came in.
 repair_design -max_wire_length $max_wire_length
-estimate_parasitics -placement
+estimate_tree
 
 # Setup at the slow corner and hold at all three, in two rounds. The first
 # setup repair stops about 10 ps short on the configuration counters, and a
@@ -527,7 +553,7 @@ foreach round {1 2} {
 detailed_placement
 check_placement -verbose
 global_connect
-estimate_parasitics -placement
+estimate_tree
 
 set report [open build/gme_top/6_1_cts.rpt a]
 puts $report ""

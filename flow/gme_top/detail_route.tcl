@@ -1,7 +1,7 @@
 source flow/gme_top/settings.tcl
 
 read_db build/gme_top/6_2_global_route.odb
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
 
 detailed_route -output_drc build/gme_top/6_2_route_drc.rpt -verbose 1
 check_antennas -report_file build/gme_top/6_2_route_antennas.rpt

@@ -31,6 +31,7 @@ proc read_top_libraries {corners} {
 
   source $kit/setRC.tcl
   # The platform's average clock wire of 51 ohm/um fits the thin lower layers,
-  # so clock nets are estimated with M5 instead, where the tree is routed.
-  set_wire_rc -clock -layer M5
+  # so clock nets are estimated with M6 instead, where the tree's horizontal
+  # wires are routed.
+  set_wire_rc -clock -layer M6
 }

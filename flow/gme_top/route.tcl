@@ -13,12 +13,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc constraints/gme_top/flow.sdc
 
-# Signals on M2 to M7 and the clock on M4 to M7, where its estimate lies. M8
-# and M9 are the power mesh. M2 carries the rails and nearly every pin
-# access, so half of its tracks are kept from the global router, and M3
-# loses 30%. M7 also carries the power straps and is the only layer over the
-# tiles, so it keeps the platform's 25%.
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+# Signals on M2 to M7 and the clock on M5 to M7, so that every horizontal
+# clock wire lies on M6. M8 and M9 are the power mesh. M2 carries the rails
+# and nearly every pin access, so half of its tracks are kept from the global
+# router, and M3 loses 30%. M7 also carries the power straps and is the only
+# layer over the tiles, so it keeps the platform's 25%.
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
 set_global_routing_layer_adjustment M2 $route_adjustment(M2)
 set_global_routing_layer_adjustment M3 $route_adjustment(M3)
 set_global_routing_layer_adjustment M4 $route_adjustment(M4)
@@ -26,13 +26,20 @@ set_global_routing_layer_adjustment M5 $route_adjustment(M5)
 set_global_routing_layer_adjustment M6 $route_adjustment(M6)
 set_global_routing_layer_adjustment M7 $route_adjustment(M7)
 
-# The tile tree's wires take double width and spacing, which keeps their
-# coupling, unseen before extraction, from moving the tile pins apart.
-create_ndr -name tile_clock -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Extracted, the trunk's and the tile tree's long halves came out up to 38 ps
+# apart where the estimate had them equal, from their neighbours' coupling
+# and from one half on M4 and the other on M6. These nets keep double
+# spacing at the minimum width, since the deck forbids an even multiple of
+# it on M4 to M6.
+create_ndr -name clock_trunk -spacing "$clock_bottom_layer:$top_layer *2"
+set trunk_nets [list core_clk]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match {tile_clock_*} [$inst getName]]} {
-    assign_ndr -ndr tile_clock -net [[[$inst findITerm Y] getNet] getName]
+  if {[regexp {^(clock_trunk|clock_tap|clock_group|tile_clock_)} [$inst getName]]} {
+    lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }
+}
+foreach net [lsort -unique $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net $net
 }
 
 pin_access

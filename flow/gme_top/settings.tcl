@@ -13,6 +13,7 @@ set vertical_pin_layer M5
 
 # routing and power grid
 set top_layer M7
+set clock_bottom_layer M5
 array set route_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.25}
 
 # scan
@@ -56,6 +57,10 @@ set max_wire_length 60
 set setup_margin 10
 set hold_margin 5
 set hold_buffer_percent 40
+
+# repair on the routed and extracted top
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # fill
 set filler_cells {FILLER FILLERxp5}

@@ -1,0 +1,104 @@
+source flow/gme_top/settings.tcl
+source flow/gme_top/libraries.tcl
+
+read_db build/gme_top/6_2_route.odb
+read_top_libraries {ss ff}
+set ::clock_tree_built 1
+read_sdc constraints/gme_top/flow.sdc
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef build/gme_top/6_3_eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gme_top/6_3_eco_before.spef
+}
+read_sdc constraints/gme_top/flow.sdc
+
+proc slack_report {file title} {
+  set report [open $file a]
+  puts $report $title
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach side {max min} {
+      puts $report [format "%-3s %-5s wns %7.1f ps  tns %10.1f ps" $corner [dict get {max setup min hold} $side] \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+    }
+  }
+  close $report
+}
+file delete build/gme_top/6_3_eco.rpt
+slack_report build/gme_top/6_3_eco.rpt "routed, extracted"
+
+# cells and masters before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Only new and resized cells may move: the rest are locked while the placer
+# legalizes, then released.
+set moved {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend moved $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# every net on a new, resized or moved cell is routed again
+set nets {}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -end_incremental
+set report [open build/gme_top/6_3_eco.rpt a]
+puts $report [format "cells added or resized %d, nets rerouted %d" [llength $moved] [dict size $nets]]
+close $report
+
+detailed_route -output_drc build/gme_top/6_3_eco_drc.rpt -verbose 1
+set violations [llength [lsearch -all [split [read [open build/gme_top/6_3_eco_drc.rpt]] \n] violation*]]
+set report [open build/gme_top/6_3_eco.rpt a]
+puts $report "router violations $violations"
+close $report
+
+# slack on the new routes
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef build/gme_top/6_3_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gme_top/6_3_eco.spef
+}
+read_sdc constraints/gme_top/flow.sdc
+slack_report build/gme_top/6_3_eco.rpt "after repair, extracted"
+
+global_connect
+write_db build/gme_top/6_3_eco.odb

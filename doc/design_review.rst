@@ -87,9 +87,11 @@ reading of a figure is affected.
        beyond the 10 ps agreement.
      - Serious
      - Views are written per corner from the routed tile, each in a session of
-       its own, with no driving cell.  If the comparison shows the gap, the
-       top's SDC adds it back as clock uncertainty on each tile's core_clk pin,
-       with a written reason.
+       its own, with no driving cell.  Their checks are measured again with
+       the tile's derates, tabled over the clock pin's and the data pin's
+       transition, and the fast view's output arcs come from the early paths.
+       A gap left after that would be added to the top's SDC as clock
+       uncertainty on each tile's core_clk pin, with a written reason.
      - Model-versus-flat comparison on every tile-boundary path at SS and FF
    * - R7
      - Estimates that completed only as a group's first RB started held its

@@ -137,10 +137,10 @@ directly.  The top uses its views as follows.
        channel.  The tile blocks M1 to M6, and its power pins are its M6
        straps.
    * - Liberty at SS, TT and FF
-     - Timing of the top.  Each view is written from the routed tile in a
-       session of its own, with no driving cell on the clock.  Where the
-       model-versus-flat comparison shows a gap, the top's SDC adds it as clock
-       uncertainty on each tile's core_clk pin.
+     - Timing of the top.  Each view is merged from scalar views of the routed
+       tile, each written in a session of its own with no driving cell.  Its
+       checks carry the tile's own OCV, so the top adds no clock uncertainty
+       on the tiles' core_clk pins.
    * - Netlist and parasitics
      - Flat timing of the whole engine, which the comparison is checked
        against, and gate-level simulation.
@@ -148,17 +148,50 @@ directly.  The top uses its views as follows.
      - Merged into the top's GDS for the layout checks and the hand-off.
 
 Setup and hold checks of every input pin in the Liberty views are tables over
-the constrained pin's transition, with points at 5, 20, 40, 80, 160 and
-320 ps, which must span the slews at the tile pins in the top.  Each
-point is the check of a scalar view written with that input transition on
-every input but core_clk, and ``flow/gme_tile/merge_views.py`` merges the six
-views of a corner into one.  The merge stops when the views differ in
-anything but their check values.  Output arcs and the clock tree paths of
-core_clk are the same at every point.  In the views of the tile after its
-clock tree (``build/gme_tile/6_cts.odb``), an input's setup check grows by
-58 to 62 ps at SS from 5 to 320 ps and its hold check falls by as much, and
-by 26 to 42 ps at FF.  scan_en changes less, by 29 to 43 ps at SS and 12 to
-34 ps at FF.
+the transition at core_clk, with points at 20, 50 and 100 ps, and the
+transition at the constrained pin, with points at 5, 20, 40, 80, 160 and
+320 ps.  Clock-to-output arcs are tables over the transition at core_clk and
+the output load, and the clock tree paths of core_clk are tables over its
+transition.  Each point is a scalar view written with one transition on
+core_clk and one on every other input, and ``flow/gme_tile/merge_views.py``
+merges the 18 views of a corner into one.  The merge stops when the views
+differ in anything but these tables, or when two views with the same
+transition at core_clk differ in anything but their checks.
+
+The points must span the slews at the tile pins in the top.  The top's clock
+tree drives the tiles' core_clk pins with 55 to 90 ps at SS and 41 to 81 ps
+at FF (top run U1), and the first buffer of the tile's tree is slower by
+about 15 ps at SS with such an edge than with an ideal one.  From 20 to
+100 ps at core_clk, an input's setup check at SS falls by about 13 ps and its
+hold check rises by as much.  From 5 to 320 ps at the constrained pin, the
+setup check grows by about 60 ps at SS and the hold check falls by as much.
+
+``write_timing_model`` takes no derate into any value of the view, while the
+top derates the view's clock-to-output arcs as it does its own cells but
+leaves every check as written.  Without further steps, the tile's 5% OCV on
+its own clock tree and input paths would be lost at the top, about 21 ps at
+SS on a typical input.  ``flow/gme_tile/timing_model.tcl`` therefore
+measures every check again from the required times at the input, with the
+inputs launched at the clock edge and no clock uncertainty, first with the
+derates and then without.  The value measured without derates must equal the
+model's own within 0.01 ps for every check, which ties each measurement to
+its arc, and the value with derates replaces it.  For a rising
+feed_data[50] at SS, with 20 ps at core_clk and 40 ps at the pin, the setup
+check goes from -17.2 ps to 3.3 ps and the hold check from 47.0 ps to
+67.8 ps.
+
+The clock-to-output arcs of ``write_timing_model`` come from the late paths,
+and the top times hold with the same arcs.  ASAP7's Liberty gives each pin a
+smaller capacitance for early paths, so the tile's early clock-to-output at
+FF is about 4% shorter than the late one (206.1 ps against 214.7 ps for a
+falling chain_out_data[12] with 50 ps at core_clk).  The arcs as written
+also read up to 5 ps (FF) and 11 ps (SS) slower than the late arrival that
+the tile's own timing gives.  Each table of the fast view is therefore moved
+to the early arrival at the SDC's output load, and each table of the slow
+and typical views to the late arrival, both without derates.  The fast view
+then reads setup at FF a few ps kind, where the tile-boundary paths have
+more than 300 ps of slack, and the slow view reads hold at SS a few ps
+pessimistic.
 
 The tile closes hold on its chain inputs itself, and the channels between
 tiles hold no cells.
@@ -207,13 +240,19 @@ nets stay partly unannotated in the flat view, as they were in the session
 that wrote the tile's view.  The report gives that count.
 
 For every tile pin but the clock, the worst slack of any path through the
-pin is taken in both views.  In the model view it is the slack at the
-Liberty pin.  In the flat view the tile pin is a hierarchical pin with no
-timing node, so its slack is the worst of the leaf pins beyond it, which are
-the loads on the tile's inner net for an input and every other load of the
-net for an output.  A scan chain that leaves a tile and enters it again is
-thus timed through both pins.  The gap is the model's slack less the flat
-slack, so a positive gap is a model that reads kinder than flat timing.
+pin is taken in both views, setup at SS and hold at FF, path by path with
+``find_timing_paths -through`` on the Liberty pin or on the hierarchical
+pin.  The slack that the timing graph keeps at a pin is not used, because it
+carries the clock reconvergence credit of the worst path to the endpoint
+beyond.  In a flat tile that path can start at a register of the same tile,
+and its credit then appears on every path from the top (37 ps at FF from
+rst_n_q to rf_we_q).  A pin with no load beyond it, inside the tile for an
+input and outside the tile or in another tile for an output, has no slack.
+A scan chain that leaves a tile and enters it again is thus timed through
+both pins.  The gap is the model's slack less the flat slack, so a positive
+gap is a model that reads kinder than flat timing.  The search path by path
+takes about 15 minutes in each flat session and 5 in each model session at
+four threads.
 
 .. list-table::
    :header-rows: 1
@@ -251,18 +290,69 @@ ideal clock, which a top without a clock tree has, the model view sets each
 tile's clock pin early by the tile's insertion as the top's placement does,
 and the chain register spread is not measured, which fails that check.
 
-The view writes each input check as one value, taken at the tile's pin with
-an ideal edge, since the view is written without a driving cell.  A pin
-driven with a slow edge therefore reads kinder on the view than flat.  In
-the two-tile case below, run by ``make hierarchy-bad``, this is 7.7 ps at SS
-on the input that both tiles share.
+Result on the final views
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table gives the gap on tile run R4 and top run U1, with the views as the
+flow wrote them before and as it writes them now, both compared by the
+path-by-path check above.  Of the 2,788 compared tile pins, 2,716 carry
+functional paths and 72 are scan ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Views, corner
+     - Mean gap
+     - Worst gap
+     - Pins over 10 ps
+     - Functional pins over 10 ps
+   * - Before, SS setup
+     - +10.6 ps
+     - +33.1 ps
+     - 1,475
+     - 1,417
+   * - Before, FF hold
+     - +23.2 ps
+     - +36.0 ps
+     - 2,695
+     - 2,653
+   * - Now, SS setup
+     - +2.1 ps
+     - -35.8 ps
+     - 40
+     - 0
+   * - Now, FF hold
+     - +1.0 ps
+     - -18.7 ps
+     - 16
+     - 0
+
+The functional pins now agree within -2.4 to +3.3 ps at SS and -0.4 to
++3.1 ps at FF.  Two kinds of scan path remain over 10 ps, and neither comes
+from the view's values.
+
+- Scan chain 2 of each tile leaves on scan_out[2] and enters scan_in[3] of
+  the same tile on one top net.  Flat timing removes the reconvergence
+  pessimism of the tile's own clock tree, which both ends share, while a
+  Liberty view ends every clock path at its core_clk pin.  The view is
+  pessimistic by 35 ps at SS and 19 ps at FF on these 16 pins.
+- scan_en, scan_out[1] and scan_out[3] of each tile reach top ports, whose
+  delays count from the register nearest the mean clock arrival.  The flat
+  view counts the tiles' registers into that mean (421.0 ps at SS) and the
+  model view cannot (445.6 ps), so the top's port delays move by about
+  24 ps between the views at SS and 6 ps at FF.  These 24 pins differ by
+  20 to 24 ps at SS.
 
 ``make hierarchy-bad`` runs the comparison on a hand-written case of two
-tiles in ``tests/cases/own/``, whose view is written in the target in the
-same way as the tile's.  With the view as written the case must pass.  With
-the setup and hold checks of chain_in_data[0] moved 30 ps kinder it must
-fail at both corners on that pin of both tiles and on chain_out_data[0] of
-the first tile, whose worst path ends there, and on no other pin.
+tiles in ``tests/cases/own/``, whose view is written in the target by
+``write_timing_model`` alone, with one value for each check at an ideal
+edge and no derate in it.  Its clock tree is one buffer, so the view stays
+within 7.7 ps (SS) and 4.1 ps (FF) of flat timing.  With the view as
+written the case must pass.  With the setup and hold checks of
+chain_in_data[0] moved 30 ps kinder it must fail at both corners on that
+pin of both tiles and on chain_out_data[0] of the first tile, whose worst
+path ends there, and on no other pin.
 
 Hand-off
 --------

@@ -123,19 +123,24 @@ $(TILE)/views/gme_tile.lef: $(TILE)/stamps/abstract.sha256
 	mkdir -p $(@D)
 	$(TILE_OPENROAD) -log $(TILE)/views/abstract.log flow/gme_tile/abstract.tcl
 
-# Each corner's view is merged from scalar views written at several input
-# transitions (ps), so that its setup and hold checks are tables over the
-# constrained pin's transition. The points must span the slews at the tile
-# pins in the top. The scalar views are sessions of their own at two threads
-# and may run in parallel.
+# Each corner's view is merged from scalar views written at several clock
+# pin and input transitions (ps), so that its setup and hold checks are
+# tables over both, and its clock-to-output arcs tables over the clock pin's.
+# The points must span the slews at the tile pins in the top, where the
+# clock pins see 41 to 90 ps on the top's tree (top run U1). The scalar views
+# are sessions of their own and may run in parallel.
 TILE_VIEW_TRANSITIONS := 5 20 40 80 160 320
-TILE_VIEW_OPENROAD := openroad -exit -no_init -threads 2
-TILE_SCALAR_VIEWS = $(foreach corner,ss tt ff,$(foreach transition,$(TILE_VIEW_TRANSITIONS),$(1)/gme_tile_$(corner)_t$(transition).lib))
+TILE_VIEW_CLOCK_TRANSITIONS := 20 50 100
+TILE_VIEW_OPENROAD := openroad -exit -no_init -threads 1
+TILE_VIEW_POINTS := $(foreach clock,$(TILE_VIEW_CLOCK_TRANSITIONS),$(foreach transition,$(TILE_VIEW_TRANSITIONS),c$(clock)_t$(transition)))
+TILE_SCALAR_VIEWS = $(foreach corner,ss tt ff,$(foreach point,$(TILE_VIEW_POINTS),$(1)/gme_tile_$(corner)_$(point).lib))
 TILE_MERGED_VIEWS = $(foreach corner,ss tt ff,$(1)/gme_tile_$(corner).lib)
-TILE_VIEW_ENV = VIEW_CORNER=$(word 1,$(subst _t, ,$*)) VIEW_TRANSITION=$(word 2,$(subst _t, ,$*))
+TILE_VIEW_ENV = VIEW_CORNER=$(word 1,$(subst _, ,$*)) VIEW_CLOCK_TRANSITION=$(patsubst c%,%,$(word 2,$(subst _, ,$*))) \
+                VIEW_TRANSITION=$(patsubst t%,%,$(word 3,$(subst _, ,$*)))
 TILE_VIEW_MERGE = python3 flow/gme_tile/merge_views.py --output $@ \
-                  $(foreach transition,$(TILE_VIEW_TRANSITIONS),--view $(transition) $(@:.lib=_t$(transition).lib))
-TILE_VIEW_INPUTS = $(foreach transition,$(TILE_VIEW_TRANSITIONS),$(1)/gme_tile_%_t$(transition).lib) flow/gme_tile/merge_views.py
+                  $(foreach clock,$(TILE_VIEW_CLOCK_TRANSITIONS),$(foreach transition,$(TILE_VIEW_TRANSITIONS),\
+                    --view $(clock) $(transition) $(@:.lib=_c$(clock)_t$(transition).lib)))
+TILE_VIEW_INPUTS = $(foreach point,$(TILE_VIEW_POINTS),$(1)/gme_tile_%_$(point).lib) flow/gme_tile/merge_views.py
 
 $(call TILE_SCALAR_VIEWS,$(TILE)/views): $(TILE)/views/gme_tile_%.lib: $(TILE)/stamps/timing_model.sha256
 	mkdir -p $(@D)
@@ -185,20 +190,27 @@ $(call TILE_SCALAR_VIEWS,$(TILE_CTS_VIEWS)): $(TILE_CTS_VIEWS)/gme_tile_%.lib: $
 $(call TILE_MERGED_VIEWS,$(TILE_CTS_VIEWS)): $(TILE_CTS_VIEWS)/gme_tile_%.lib: $(call TILE_VIEW_INPUTS,$(TILE_CTS_VIEWS))
 	$(TILE_VIEW_MERGE)
 
-# The merge must refuse views that differ in a pin or an arc, and for that
-# reason. The hand-made views of one pin are merged once as they are.
+# The merge must refuse views that differ in a pin or an arc, and views of
+# one clock transition that differ in an output arc, and for that reason.
+# The hand-made views of one pin are merged once as they are.
 TILE_VIEW_CASES ?= $(TILE)/views_merge_cases
+TILE_VIEW_CASE := tests/cases/own/views
 tile-views-merge-bad: flow/gme_tile/merge_views.py
 	mkdir -p $(TILE_VIEW_CASES)
 	python3 flow/gme_tile/merge_views.py --output $(TILE_VIEW_CASES)/good.lib \
-	  --view 5 tests/cases/own/views_t5.lib --view 80 tests/cases/own/views_t80.lib
-	grep -q 'values("-12.50000, -4.25000")' $(TILE_VIEW_CASES)/good.lib
-	for difference in pin arc; do \
+	  --view 20 5 $(TILE_VIEW_CASE)_c20_t5.lib --view 20 80 $(TILE_VIEW_CASE)_c20_t80.lib \
+	  --view 80 5 $(TILE_VIEW_CASE)_c80_t5.lib --view 80 80 $(TILE_VIEW_CASE)_c80_t80.lib
+	grep -q 'values("-12.50000, -4.25000", "-20.50000, -12.25000")' $(TILE_VIEW_CASES)/good.lib
+	grep -q 'values("60.00000,70.00000", "66.00000,76.00000")' $(TILE_VIEW_CASES)/good.lib
+	grep -q 'values("40.00000, 52.00000")' $(TILE_VIEW_CASES)/good.lib
+	for case in pin:table arc:table output:check; do \
+	  difference=$${case%:*}; \
 	  if python3 flow/gme_tile/merge_views.py --output $(TILE_VIEW_CASES)/$$difference.lib \
-	       --view 5 tests/cases/own/views_t5.lib --view 80 tests/cases/own/views_$${difference}_t80.lib \
+	       --view 20 5 $(TILE_VIEW_CASE)_c20_t5.lib --view 20 80 $(TILE_VIEW_CASE)_$${difference}_c20_t80.lib \
+	       --view 80 5 $(TILE_VIEW_CASE)_c80_t5.lib --view 80 80 $(TILE_VIEW_CASE)_c80_t80.lib \
 	       2> $(TILE_VIEW_CASES)/$$difference.log; then exit 1; fi; \
 	  cat $(TILE_VIEW_CASES)/$$difference.log; \
-	  grep -q "differs from .* in more than check values" $(TILE_VIEW_CASES)/$$difference.log || exit 1; \
+	  grep -q "differs from .* in more than $${case#*:} values" $(TILE_VIEW_CASES)/$$difference.log || exit 1; \
 	done
 
 # floorplan and scan targets of the placed tile

@@ -359,6 +359,15 @@ proc slack {pin side} {
   expr {[string is double -strict $value] && abs($value) < 1e6 ? [format %.2f $value] : "none"}
 }
 
+# worst slack in ps of any path through a pin, or none
+proc path_slack {pin side} {
+  set paths [find_timing_paths -path_delay [expr {$side eq "setup" ? "max" : "min"}] -through $pin -group_path_count 1]
+  worst [lmap path $paths {
+    set value [get_property $path slack]
+    expr {[string is double -strict $value] && abs($value) < 1e6 ? [format %.2f $value] : "none"}
+  }]
+}
+
 proc worst {values} {
   set found none
   foreach value $values {
@@ -554,10 +563,19 @@ puts $table [list view $view corner $corner clock $clocking \
   "[llength $tiles] tiles, $partial drivers with some loads unannotated, mean register clock arrival $mean_arrival"]
 
 # Worst slack through each tile pin. In the flat view a tile pin is a
-# hierarchical pin without a timing vertex, so its slack is the worst of the
-# leaf pins beyond it: the loads on the net inside the tile for an input, and
-# for an output every other load, which can be in the same tile (a scan
-# chain that leaves and enters the tile).
+# hierarchical pin without a timing vertex, so its leaf pins beyond it are
+# found: the loads on the net inside the tile for an input, and for an
+# output every other load, which can be in the same tile (a scan chain that
+# leaves and enters the tile). A pin with none has no slack.
+#
+# The slack of the side that the corner is judged on (setup at ss, hold at
+# ff) is that of the worst path through the pin, found path by path. The
+# slack that the timing graph keeps at a pin carries the clock
+# reconvergence credit of the worst path to its endpoint, and inside a flat
+# tile that path can start at a register of the tile (rst_n_q to rf_we_q,
+# 37 ps at ff), whose credit then appears on every path from the top. The
+# other side keeps the graph's slack, for information.
+set judged [expr {$corner eq "ss" ? "setup" : "hold"}]
 foreach tile $tiles {
   set tile_name [get_full_name $tile]
   foreach pin [items [$tile pin_iterator]] {
@@ -576,10 +594,17 @@ foreach tile $tiles {
         expr {([$leaf is_load] || [$leaf is_top_level_port]) && $leaf ni $own ? $leaf : [continue]}
       }]
     }
-    set setup [worst [lmap leaf $beyond {slack $leaf setup}]]
-    set hold [worst [lmap leaf $beyond {slack $leaf hold}]]
+    foreach side {setup hold} {
+      if {![llength $beyond]} {
+        set found($side) none
+      } elseif {$side eq $judged} {
+        set found($side) [path_slack $pin $side]
+      } else {
+        set found($side) [worst [lmap leaf $beyond {slack $leaf $side}]]
+      }
+    }
     set constant [expr {[llength $beyond] ? [sta::pin_sim_logic_value [lindex $beyond 0]] : "X"}]
-    puts $table [list pin $tile_name $name $direction $setup $hold [llength $beyond] $constant]
+    puts $table [list pin $tile_name $name $direction $found(setup) $found(hold) [llength $beyond] $constant]
   }
 }
 

@@ -33,20 +33,20 @@ library (views_case) {
         related_pin : "clock";
         timing_type : hold_rising;
         rise_constraint(scalar) {
-          values("30.00000");
+          values("22.00000");
         }
         fall_constraint(scalar) {
-          values("28.00000");
+          values("20.00000");
         }
       }
       timing() {
         related_pin : "clock";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("-12.50000");
+          values("-20.50000");
         }
         fall_constraint(scalar) {
-          values("-10.00000");
+          values("-18.00000");
         }
       }
     }
@@ -58,7 +58,7 @@ library (views_case) {
         timing_type : rising_edge;
         cell_rise(template_1) {
           index_1("1.44000,  5.76000");
-          values("60.00000,70.00000");
+          values("66.00000,76.00000");
         }
         rise_transition(template_1) {
           index_1("1.44000,  5.76000");
@@ -66,7 +66,7 @@ library (views_case) {
         }
         cell_fall(template_1) {
           index_1("1.44000,  5.76000");
-          values("58.00000,68.00000");
+          values("64.00000,74.00000");
         }
         fall_transition(template_1) {
           index_1("1.44000,  5.76000");
@@ -78,6 +78,26 @@ library (views_case) {
       direction : input;
       clock : true;
       capacitance : 2.0;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("52.00000");
+        }
+        cell_fall(scalar) {
+          values("53.00000");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("57.00000");
+        }
+        cell_fall(scalar) {
+          values("58.00000");
+        }
+      }
     }
   }
 }

@@ -26,19 +26,9 @@ library (views_case) {
   cell ("views_case") {
     area : 10.0
     is_macro_cell : true;
-    pin("data_in_late") {
+    pin("data_in") {
       direction : input;
       capacitance : 1.0;
-      timing() {
-        related_pin : "clock";
-        timing_type : hold_rising;
-        rise_constraint(scalar) {
-          values("24.50000");
-        }
-        fall_constraint(scalar) {
-          values("23.00000");
-        }
-      }
       timing() {
         related_pin : "clock";
         timing_type : setup_rising;
@@ -78,6 +68,26 @@ library (views_case) {
       direction : input;
       clock : true;
       capacitance : 2.0;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : min_clock_tree_path;
+        cell_rise(scalar) {
+          values("40.00000");
+        }
+        cell_fall(scalar) {
+          values("41.00000");
+        }
+      }
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(scalar) {
+          values("44.00000");
+        }
+        cell_fall(scalar) {
+          values("45.00000");
+        }
+      }
     }
   }
 }

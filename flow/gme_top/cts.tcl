@@ -24,34 +24,25 @@ proc location {inst} {
   list [expr {$x / $::micron}] [expr {$y / $::micron}]
 }
 
-# Halves a list of {item x y} across its wider spread until no part holds
-# more than limit items or spreads over more than span um.
 # Nets made by insert_buffer are signal nets, for which the estimate and the
-# global router take the data wires' RC and layers. Every net of the tree is
-# marked as a clock net before the tree is timed.
+# global router take the data wires' RC and layers. The trunk's and the tile
+# tree's long nets are marked as clock nets before the tree is timed, so that
+# they are estimated and routed as the clock. The leaf nets stay signal nets:
+# held to the clock's layers, the via stacks down to their pins left M3
+# spacing violations that cost detailed routing over an hour of extra
+# iterations.
 proc estimate_tree {} {
-  set queue [list $::clock_net]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    $net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        set output [$inst findITerm Y]
-      } elseif {[$inst findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output [$inst findITerm GCLK]
-      } else {
-        continue
-      }
-      if {[$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
+  $::clock_net setSigType CLOCK
+  foreach inst [$::block getInsts] {
+    if {[regexp {^(clock_trunk|clock_tap|clock_group|tile_clock_)} [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
     }
   }
   estimate_parasitics -placement
 }
 
+# Halves a list of {item x y} across its wider spread until no part holds
+# more than limit items or spreads over more than span um.
 proc groups {items limit {span inf}} {
   set spread {}
   foreach axis {1 2} {

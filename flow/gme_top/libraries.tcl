@@ -31,7 +31,7 @@ proc read_top_libraries {corners} {
 
   source $kit/setRC.tcl
   # The platform's average clock wire of 51 ohm/um fits the thin lower layers,
-  # so clock nets are estimated with M6 instead, where the tree's horizontal
+  # so clock nets are estimated with M6 instead, where the trunk's horizontal
   # wires are routed.
   set_wire_rc -clock -layer M6
 }

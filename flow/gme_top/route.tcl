@@ -13,11 +13,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_sdc constraints/gme_top/flow.sdc
 
-# Signals on M2 to M7 and the clock on M5 to M7, so that every horizontal
-# clock wire lies on M6. M8 and M9 are the power mesh. M2 carries the rails
-# and nearly every pin access, so half of its tracks are kept from the global
-# router, and M3 loses 30%. M7 also carries the power straps and is the only
-# layer over the tiles, so it keeps the platform's 25%.
+# Signals on M2 to M7, and the trunk and tile tree (the clock nets) on M5 to
+# M7, so that their horizontal wires all lie on M6. M8 and M9 are the power
+# mesh. M2 carries the rails and nearly every pin access, so half of its
+# tracks are kept from the global router, and M3 loses 30%. M7 also carries
+# the power straps and is the only layer over the tiles, so it keeps the
+# platform's 25%.
 set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
 set_global_routing_layer_adjustment M2 $route_adjustment(M2)
 set_global_routing_layer_adjustment M3 $route_adjustment(M3)

@@ -23,6 +23,7 @@ K1   gme_tile  clock tree            -8.6    -13.9     +8.0   --        --   4,3
 C1   gme_tile  placement (CI)        --      --        --     --        --   --     --      64bef9c  ci_checks
 K2   gme_tile  clock tree            +14.1   0         +7.8   --        --   --     --      373b070  tile_route
 R4   gme_tile  final (GDS)           +4.4    0         +3.3   0         0    4,335  31,970  373b070  tile_route
+R5   gme_tile  final (GDS)           +18.7   0         +3.5   0         0    4,335  31,976  405247a  tile_route
 U0   gme_top   final (trial views)   +9.3    0         -12.3  0         0    --     --      53581cf  top_route
 U1   gme_top   final (GDS)           -10.5   -12.6     -45.9  0         3    --     --      b2fcaad  top_route
 M1   both      make signoff (clean)  --      --        --     --        --   --     --      373b070  signoff_clean

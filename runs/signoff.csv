@@ -2,15 +2,15 @@ name,figure,value
 gme_tile,bench_workload_cycles,9504
 gme_tile,bench_workload_rbs,8
 gme_tile,bench_workload_res,1152
-gme_tile,cell_area_um2,4334.53
+gme_tile,cell_area_um2,4335.28
 gme_tile,core_area_um2,7446.3
 gme_tile,die_area_um2,7847.54
 gme_tile,excepted_endpoints,0
 gme_tile,exceptions,4
-gme_tile,hold_slack_ns,0.003296
+gme_tile,hold_slack_ns,0.00355
 gme_tile,period_ns,1
-gme_tile,power_mw,11.6431
-gme_tile,setup_slack_ns,0.004351
+gme_tile,power_mw,11.6405
+gme_tile,setup_slack_ns,0.018659
 gme_tile,synth_cells,28969
 gme_tile,timed_endpoints,14314
-gme_tile,wire_length_um,165321
+gme_tile,wire_length_um,165213

@@ -91,3 +91,42 @@ The abstract equals the one written after the clock tree, on which the top was
 placed.  The first sign-off run stopped in yosys on the final netlist, where
 each net that insert_buffer had named after its buffer clashed with the
 instance, so finishing now renames those nets; the layout did not change.
+
+Slew margin (R5)
+----------------
+
+R4's one slew miss was a 40-load register net (full.operands/mask[0]) that
+the estimate after global routing kept under 320 ps and extraction read at
+355.6 ps.  Run R5 (commit 405247a) repairs slews after global routing to 75%
+of the kit's limit (``repair_design -slew_margin 25 -cap_margin 10``).  That
+found four slew violations and added six buffers on three nets, beside the
+same 79 hold buffers as R4.  A first attempt also raised the hold margin at
+that stage from 10 to 15 ps: it found 1,426 endpoints below the margin, added
+1,441 hold buffers, and the second global route went into overflow
+iterations, so it was stopped and the margin stays at 10 ps.  Detailed
+routing ended clean after 11 iterations::
+
+    iteration   0      1      2      3     4    5    6    7    8   9   10  11
+    violations  10940  2829   2366   195   51   25   24   24   2   2   2   0
+    Total wire length = 165212 um.
+    Total number of vias = 336019.
+
+.. image:: img/tile_final_r5.png
+   :width: 300
+
+===================================  ========================  ========================
+Figure (extracted)                   R4                        R5
+===================================  ========================  ========================
+setup WNS at SS, mode func           +4.4 ps                   +18.7 ps
+hold WNS at FF, mode func            +3.3 ps                   +3.5 ps
+hold WNS at FF, mode shift           +12.3 ps                  +10.1 ps
+clock insertion at SS, mean and max  246.3, 272.9 ps           246.7, 273.8 ps
+clock skew at SS                     56.5 ps                   56.5 ps
+chain registers apart at SS          17.3 ps                   16.4 ps
+slew over 320 ps at SS (sign-off)    10 pins                   none
+===================================  ========================  ========================
+
+``signoff run signoff/gme_tile.toml --record`` on R5 (commit c871457, with
+the tile's slew rows gone from the pending list)::
+
+    SIGNOFF PASS gme_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record

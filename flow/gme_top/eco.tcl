@@ -9,6 +9,14 @@ set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# insert_buffer names each new net after its buffer, which a SPEF reader
+# takes for an instance pin, so those nets would lose their parasitics
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -40,9 +48,28 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# The whole top is routed again once repaired. Global routing from the
+# routed top and detailed routing of the changed nets alone left hundreds of
+# nets with pins outside their guides and open connections. The wires go
+# first, because the global router takes them for blockages, and the
+# extracted parasitics stay with the timer.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Setup repair on extracted parasitics crashed in its buffering moves
+# (getPinGridPositions, without a global route in the session and with one),
+# so it only sizes and swaps cells here. Hold repair inserts its buffers and
+# routes them in the session's global route.
 set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+global_route
+
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Only new and resized cells may move: the rest are locked while the placer
@@ -64,27 +91,13 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# every net on a new, resized or moved cell is routed again
-set nets {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_connect
-global_route -end_incremental
 set report [open build/gme_top/6_3_eco.rpt a]
-puts $report [format "cells added or resized %d, nets rerouted %d" [llength $moved] [dict size $nets]]
+puts $report [format "cells added or resized %d" [llength $moved]]
 close $report
 
+global_connect
+pin_access
+global_route -congestion_report_file build/gme_top/6_3_eco_congestion.rpt -verbose
 detailed_route -output_drc build/gme_top/6_3_eco_drc.rpt -verbose 1
 set violations [llength [lsearch -all [split [read [open build/gme_top/6_3_eco_drc.rpt]] \n] violation*]]
 set report [open build/gme_top/6_3_eco.rpt a]

@@ -25,3 +25,12 @@ while two other flows were running, gave::
 
 in about 25 minutes, most of it the tile's synthesis and placement and the
 mutant runs at both levels.
+
+At commit fcd0e12, which adds the GDS kit-cell check's failing input
+(``make top-tile-cells-bad``) to the failing-input group, ``.ci/run`` from a
+fresh clone with an empty HOME gave::
+
+    ci: 10 passed, 0 failed
+    real 19m32.006s
+
+while the top's detailed routing ran beside it on six threads.

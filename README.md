@@ -79,19 +79,19 @@ The test command is
 
 which runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the four-state simulation, the tile's flow through placement
-with its floorplan and scan check, the project's target, hierarchy, view-merge
-and scan-shift checks on the inputs that must make them fail, and
+with its floorplan and scan check, the project's target, hierarchy, view-merge,
+scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
 through `.ci/run`, which installs the packages first.  A run from a clean
-clone with an empty HOME took 993 s (9 passed, 0 failed, commit a9041d4).
+clone with an empty HOME took 1,172 s (10 passed, 0 failed, commit fcd0e12).
 
 ## Building
 
 | Target | What it builds |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, the tile's hand-off views, `signoff run` on each level, then the project's own checks on the final databases |
-| `make tile-route`, `make tile-final`, `make tile-views` | the tile through detailed routing, to GDS, and its LEF and Liberty views (one session a corner and input transition) |
-| `make top-place`, `make top-final` | the top through placement on the tile's views after its clock tree, and to GDS on the final views |
+| `make tile-route`, `make tile-final`, `make tile-views` | the tile through detailed routing, to GDS, and its LEF and Liberty views (one session a corner, clock transition and input transition) |
+| `make top-place`, `make top-route`, `make top-eco`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, and to GDS |
 | `make bench`, `make tile-bench` | the two testbenches with Verilator |
 | `make fourstate`, `make scan-shift-tile`, `make scan-shift-top`, `make targets-tile`, `make targets-top`, `make hierarchy` | the project's own checks |
 

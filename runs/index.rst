@@ -26,12 +26,17 @@ R4   gme_tile  final (GDS)           +4.4    0         +3.3   0         0    4,3
 R5   gme_tile  final (GDS)           +18.7   0         +3.5   0         0    4,335  31,976  405247a  tile_route
 U0   gme_top   final (trial views)   +9.3    0         -12.3  0         0    --     --      53581cf  top_route
 U1   gme_top   final (GDS)           -10.5   -12.6     -45.9  0         3    --     --      b2fcaad  top_route
+U2   gme_top   detailed route        -5.1    -10.2     -9.0   0         0    --     --      0f89c09  top_route
+U3   gme_top   final (GDS)           -3.9    -8.6      -30.3  0         0    4,791  29,232  03e8ba2  top_route
 M1   both      make signoff (clean)  --      --        --     --        --   --     --      373b070  signoff_clean
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
 exclude its 5,856 taps.  The hold figure of P6 is the chain_in miss that
-the clock-tree stage repairs by design.
+the clock-tree stage repairs by design.  U2's figures are from the flow's
+constraints on its extracted routes.  U3's router ended clean, but its final
+database lost the router's patches, which sign-off's routing and DRC checks
+count (see its record).
 
 .. toctree::
    :maxdepth: 1

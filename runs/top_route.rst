@@ -136,3 +136,135 @@ odd multiple or spacing alone.  Every failing item has its row in
     FAIL  drc          rule/M4.W.3: 25390, rule/M4.S.1: 7960, rule/M4.AUX.3: 701
     FAIL  lvs          gds/cells: gme_tile is not drawn as in its library
     PASS  bench, coverage, mutants, gatesim, crossings, placement, grid, macros, power, corners, parasitics
+
+Clock nets, grid and repair on the extracted routes (U2, U3)
+------------------------------------------------------------
+
+U1's extracted clock came apart for a reason that the estimate could not
+see.  The nets that the tree script makes with insert_buffer are signal nets,
+so neither the clock's wire RC (``set_wire_rc -clock``) nor the clock's
+routing layers applied to them.  A session on U1's tree gave the same tile
+pin arrival (229.2 ps at SS) with the clock RC of M5, of M6 and of a ten
+times larger value, and 730 ps with a larger signal RC.  The router then put
+the two 139 um halves of the trunk's root net on different layers (one on
+M4, the other on M6), and so on down the trunk, which moved the trunk's taps
+by -38 to +30 ps against the estimate once extracted, and the top's flops by
+84 ps where the estimate had 36 ps.
+
+The tree script now marks the trunk's and the tile tree's nets as clock
+nets, which routes them on M5 to M7 (every horizontal run on M6) and
+estimates them with M6's RC.  They take double spacing at the minimum width,
+in place of U1's double width, which the deck forbids.  The leaf nets stay
+signal nets.  A trial that also moved the leaves to the clock layers (U2,
+commit 0f89c09, on R4's views) routed clean, but detailed routing spent 30
+iterations and 68 minutes at four threads on M3 violations at the leaves'
+pin via stacks.  U2's trunk, extracted against its estimate::
+
+    figure at SS (ps)               U1              U2
+    trunk and tap buffers           -38.0 to +30.2  -30.6 to -13.3
+    clock leaves                    -38.7 to +32.8  -33.3 to -15.3
+    tile pins, extracted            178.8 to 192.0  177.7 to 182.8
+    tile pins apart                 13.2            5.1
+
+The grid also changed (commit 8d3b23d): the top's M7 straps are at 5.4 um a
+net instead of 10.8 um, and the SRAMs' M5 straps are 0.216 um wide instead of
+0.12 um.  On U1's database with only the grid rebuilt, sign-off read a drop
+of 1.81% on VDD and 1.68% on VSS, from 2.81% and 2.69%.  The worst point
+outside the SRAMs had been a row end beside an SRAM, 10 um from the nearest
+M7 strap of its net.
+
+Run U3 (commit fcd0e12 with the repair stage as committed after it) took the
+top through the flow on tile R5's views, written in the way described in the
+integration notes.  The tree, estimated::
+
+    corner top flops min mean max   tile pins min mean max   SRAM clocks      flops less tile pins
+    ss       411.8   437.3   454.1    187.5   188.6   189.4    428.9   440.2    248.8
+    ff       240.5   258.9   279.8    115.3   116.5   117.4    251.2   257.6    142.4
+
+Global routing had no overflow (M2 16.5%, M4 16.5%, M6 11.7%), and left
+setup at -15.0 ps and hold at -12.6 ps on the flow's constraints.  Detailed
+routing ended clean after 15 iterations in 37.9 minutes at six threads
+(322,871 um, 339,850 vias).
+
+The repair stage (``flow/gme_top/eco.tcl``, commit 03e8ba2) extracted the
+routed top and timed it on the flow's constraints::
+
+    routed, extracted
+    ss  setup wns    -4.4 ps  tns      -11.3 ps
+    ff  hold  wns   -27.8 ps  tns     -379.8 ps
+
+It resized one cell for setup and inserted 281 hold buffers on 248
+endpoints.  Its first two versions failed, and the stage now routes the
+whole top again from fresh guides:
+
+- Global routing started incrementally on the routed top, with detailed
+  routing of the changed nets alone (U2), left hundreds of nets whose pins
+  lay outside their guides, and open connections.
+- Setup repair on extracted parasitics crashed in its buffering moves
+  (getPinGridPositions), with and without a global route in the session, so
+  it only sizes and swaps cells.
+- A global route over the routed top took the existing wires for
+  blockages, and hold repair stopped on GRT-0232.  The wires now go before
+  it.
+- Nets named after their buffers lost their parasitics when the SPEF was
+  read back (the reader takes ``name:pin`` for an instance pin), so the
+  stage renames them first, as finishing does.
+
+Detailed routing after the repair ended clean in 45.7 minutes at six threads
+(322,915 um, 342,328 vias).  Extracted again, the hold repair had mostly
+been undone::
+
+    after repair, extracted
+    ss  setup wns    -3.9 ps  tns       -8.6 ps
+    ff  hold  wns   -28.3 ps  tns     -237.5 ps
+
+Routing everything again also reroutes the clock, whose new wires move the
+registers' arrivals that the hold buffers were sized against.  The next
+version of the stage keeps the clock nets' wires and reroutes the signal
+nets alone.
+
+``make targets-top`` on the final top::
+
+    channels         4.32 um        at most 10.0 um    PASS  (8 tiles in 1 row, channels 4.32 to 4.32 um)
+    slvt             0.0%           at most 28.0%      PASS  (0 of 29232 standard cells of this level, fill, tap and decap cells left out)
+    clock_insertion  446.3 ps       at most 600.0 ps   PASS  (7789 top flops and 8 x 3522 tile flops, rise at SS, extracted)
+    clock_skew       109.9 ps       at most 100.0 ps   FAIL  (arrivals 336.4 to 446.3 ps)
+
+U1 read 474.9 ps and 140.7 ps.  The tile's own flops span 179.2 to
+252.6 ps from its pin, so the tile pins arrive at about 157 ps, some 31 ps
+earlier than the tree stage estimated (188.6 ps), while the top's flops
+reach 446.3 ps.  The likely reason is that the tile tree, now on M6 at the
+clock's RC, runs faster than its estimate by more than the register tree,
+whose leaves are still estimated as signal nets.  This was not measured net
+by net on U3.
+
+.. image:: img/top_final_u3.png
+   :width: 700
+
+``signoff run signoff/gme_top.toml --record`` on U3 ended in SIGNOFF FAIL
+after 1,356 s of its longest check, with 18 checks passed and the figures
+recorded in ``runs/signoff.csv``.  Against U1:
+
+==========================  =============================  ==================================
+Item                        U1                             U3
+==========================  =============================  ==================================
+setup at SS, mode func      -10.5 ps on 3 endpoints        -3.9 ps on 4 endpoints
+hold at FF                  -45.9 ps on 468 endpoints      -30.3 ps on 30 endpoints
+static drop VDD, VSS        2.81%, 2.69%                   1.81%, 1.68% (pass)
+clock slew at TT            64.1 ps on 9 pins              83.8 ps on 36 pins
+data slew at SS             5 pins over                    pass
+equiv, rtl, structure       fail                           pass
+lvs                         tile cell differs              7 M2 shapes missing from the GDS
+routing rules               3 Rect Only                    Min_Area and Corner_Spacing, lost patches
+drc (judged rules)          M4.W.3 25,390 and others       V1.M2.EN.2 20,975 and others
+==========================  =============================  ==================================
+
+The routing and DRC markers come from the repair stage, which extracted its
+routes before it wrote its database, and extraction drops the router's
+patches.  The detailed routing before the repair had ended clean.  The stage
+now writes its database first; that change has not been run.  The clock
+slew at TT sits on one RE FIFO leaf and was not looked into further.  The
+seven M2 shapes missing from the GDS lie near the west edge and were not
+traced.  ``make hierarchy`` and ``make scan-shift-top`` on U3 were started
+beside the sign-off run and had not finished when this record was written.
+Each failing item has its row in ``signoff/pending``.

@@ -104,6 +104,10 @@ set report [open build/gme_top/6_3_eco.rpt a]
 puts $report "router violations $violations"
 close $report
 
+# Extraction drops the router's patches, so the database is written first.
+global_connect
+write_db build/gme_top/6_3_eco.odb
+
 # slack on the new routes
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef build/gme_top/6_3_eco.spef
@@ -112,6 +116,3 @@ foreach corner {ss ff} {
 }
 read_sdc constraints/gme_top/flow.sdc
 slack_report build/gme_top/6_3_eco.rpt "after repair, extracted"
-
-global_connect
-write_db build/gme_top/6_3_eco.odb

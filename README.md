@@ -10,18 +10,18 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 (gme_top) with the stream interfaces, a corner-turn buffer of four
 256x64 SRAMs and a Gram buffer of two.
 
-![gme_top after routing](runs/img/top_final_u1.png)
+![gme_top after routing](runs/img/top_final_u3.png)
 
-*gme_top after routing (run U1): eight tiles in a west-to-east row, the
+*gme_top after routing (run U3): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: not signed off.**  Both levels have been taken to GDS and through a
-whole `signoff` run.  gme_tile reaches SIGNOFF OPEN: 25 checks pass, and the
-one open item, the slew of a single register net, stands in
-`signoff/pending`.  gme_top reaches GDS with its clock tree, routing and views, and
-ends in SIGNOFF FAIL (18 checks pass) on hold, clock skew, drop, the
-tile tree's wide wires and the items listed under Open items.  The RTL is
-frozen (`runs/rtl_freeze.rst`).
+**Status: not signed off.**  gme_tile is signed off: `signoff run` on its
+final layout (run R5) ends in SIGNOFF PASS with 26 checks passed.  gme_top
+reaches GDS on the tile's final views (run U3) and ends in SIGNOFF FAIL.  Its
+remaining misses are small hold and setup misses, the clock skew, the clock
+slew of one RE FIFO leaf, seven wires missing from the GDS, and the items
+under Open items, each with its row in `signoff/pending`.  The RTL is frozen
+(`runs/rtl_freeze.rst`).
 
 ## Targets
 
@@ -29,24 +29,24 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile WNS +4.4 ps (extracted, final); top top -10.5 ps on 3 endpoints (sign-off, mode func) | R4 373b070, U1 b2fcaad |
-| Hold at FF, 10 ps uncertainty | met | tile +3.3 ps (extracted, final); top top -45.9 ps on 468 endpoints (sign-off) | R4, U1 |
-| Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U1 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +18.7 ps (sign-off); top -3.9 ps on 4 endpoints (sign-off, mode func) | R5 405247a, U3 03e8ba2 |
+| Hold at FF, 10 ps uncertainty | met | tile +3.5 ps (sign-off); top -30.3 ps on 30 endpoints (sign-off) | R5, U3 |
+| Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U3 |
 | Estimate input budget | 450 ps | in the SDC | U1 |
 | MF and Gram output budgets | 400 ps | in the SDC | U1 |
-| Tile utilization | 58% | 58.7% (final, taps counted) | R4 |
-| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | R4 |
-| Channels between tiles | at most 10 um | 4.32 um | U1 |
-| Tile clock pin to any flop, skew | 350 ps, 80 ps | 272.9 ps, 56.5 ps at SS (mid arrivals, extracted); own script 251.5 ps and 73.3 ps; chain registers 17.3 ps apart | R4 |
-| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 474.9 ps; skew 140.7 ps (own script, fails); tile pins 156.0 to 174.0 ps, 18 ps apart | U1 |
-| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on R4 |
-| SLVT share | at most 28% | tile 0.8%, top 0.0% | R4, U1 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top 2.81% VDD, 2.69% VSS (sign-off, at the SRAMs) | R4, U1 |
-| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner and input transition, no driving cell; checks as tables over 5 to 320 ps | R4 |
-| Top on tile models against flat timing | within 10 ps | chain hops hold +84.3 ps at FF; model kinder than flat by up to 33.1 ps (SS setup) and 36.0 ps (FF hold), 1,475 and 2,688 of 2,788 pins over 10 ps | U1 |
+| Tile utilization | 58% | 58.8% (final, taps counted) | R5 |
+| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | R5 |
+| Channels between tiles | at most 10 um | 4.32 um | U3 |
+| Tile clock pin to any flop, skew | 350 ps, 80 ps | 273.8 ps, 56.5 ps at SS (mid arrivals, extracted); own script 252.6 ps and 73.5 ps; chain registers 16.4 ps apart | R5 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 446.3 ps; skew 109.9 ps (own script, fails); tile pins 5.1 ps apart on the trial U2, not measured on U3 | U3, U2 |
+| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on R5 |
+| SLVT share | at most 28% | tile 0.8%, top 0.0% | R5, U3 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity, R4); top 1.81% VDD, 1.68% VSS (sign-off, at the SRAMs) | R4, U3 |
+| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, clock transition and input transition, no driving cell; checks with the tile's derates, as tables over clock and data transition | R5 |
+| Top on tile models against flat timing | within 10 ps | on R4 and U1 with the views as now written: 2,716 functional tile pins within 3.3 ps; 56 scan pins over 10 ps; chain hops hold +84.3 ps at FF (U1) | U1 |
 | Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | B2 364495c |
 | Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 23,846 | S4, T3 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (tile, sign-off of R4) | B2, R4 |
+| Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (sign-off of R5 and U3) | R5, U3 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | B2 |
 
 ## Layout of the repository
@@ -106,23 +106,32 @@ commit.
 Every miss of the last runs stands in `signoff/pending` with its figure.  The
 main ones:
 
-- gme_tile: one register net (full.operands/mask[0], 40 loads) reaches
-  355.6 ps of slew at SS against 320 ps.  A scripted ECO on the routed tile
-  rerouted every net and stopped, so the fix is repair with a slew margin
-  before detailed routing, in the next full run.
-- gme_top: the final top (run U1) misses hold at FF by up to 45.9 ps on 468
-  endpoints and setup at SS by 10.5 ps on 3, its clock skew is 140.7 ps and
-  its tile pins 18 ps apart, three Rect Only markers sit on one tile-tree
-  net, the deck forbids its double width (M4.W.3), the static drop reaches 2.81% against 2.5% at the SRAMs, the tile
-  views read up to 36 ps kinder than flat timing, and the equivalence, RTL,
-  structure and LVS checks have open items.  The causes and
-  the fixes for the next run are in `runs/top_route.rst`, and each item has
-  its row in `signoff/pending`.
-- `make signoff` ran once from a clean checkout (commit 373b070, 7,358 s).
-  The tile was rebuilt to GDS and judged (SIGNOFF FAIL on three items fixed
-  since: the unread test_mode, the slew above and the missing record), but the
-  top's global routing was stopped by a kill meant for another run, so the top
-  has no verdict from that run (see `runs/signoff_clean.rst`).
+- gme_top (run U3) misses hold at FF by up to 30.3 ps on 30 endpoints and
+  setup at SS by 3.9 ps on 4.  The repair stage on the extracted routes
+  inserted 281 hold buffers, then routed the whole top again, clock included,
+  which moved the arrivals they had been sized for.  The next version keeps
+  the clock's wires.
+- The same stage extracted its routes before writing its database, which
+  drops the router's patches, so sign-off counts thousands of Min_Area and
+  corner-spacing markers (routing and DRC) on a top whose detailed routing
+  had ended clean.  The stage now writes its database first; this has not
+  been run.
+- The top's clock skew is 109.9 ps against 100 ps (own script), because the
+  tile pins arrive about 31 ps earlier than the tree stage estimated.  One
+  RE FIFO leaf has a clock slew of 83.8 ps at TT against 60 ps.
+- Seven M2 shapes near the top's west edge are in the database but not in
+  its GDS (lvs and drc gds/wires).
+- With the tile views as now written, every functional tile pin agrees with
+  flat timing within 3.3 ps (on R4 and U1), but 56 scan pins do not: a
+  tile's scan_out[2] feeds its own scan_in[3], and the top's scan port
+  budgets hang from different registers in the two views.  The comparison
+  on U3 and the scan shift through U3's chains were not finished at this
+  record.
+- The comparisons in equiv and rtl hold the tiles' scan_in pins at 0, since
+  `[[inserted]]` takes only top ports.  The tile's own comparisons show that
+  it reads scan_in only while scan_en is 1.
+- `make signoff` last ran from a clean checkout at commit 373b070, before
+  this session's flow changes.
 - The locked limits plan 52,000 cells for the tile and 28,000 for the top,
   twice the specification's 26,000 and 14,000.  The size check is held to the
   locked figures, and the run table records the synthesized counts against the

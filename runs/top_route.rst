@@ -265,6 +265,20 @@ patches.  The detailed routing before the repair had ended clean.  The stage
 now writes its database first; that change has not been run.  The clock
 slew at TT sits on one RE FIFO leaf and was not looked into further.  The
 seven M2 shapes missing from the GDS lie near the west edge and were not
-traced.  ``make hierarchy`` and ``make scan-shift-top`` on U3 were started
-beside the sign-off run and had not finished when this record was written.
-Each failing item has its row in ``signoff/pending``.
+traced.  Each failing item has its row in ``signoff/pending``.
+
+``make hierarchy`` on R5 and U3, with the views as the flow now writes
+them::
+
+    ss setup  paths  2788  worst gap  -34.86 ps  mean gap   +1.78 ps  over 10 ps    16  FAIL
+    ff hold   paths  2788  worst gap  -19.00 ps  mean gap   +1.00 ps  over 10 ps    16  FAIL
+    chain hops 455 of 455 expected, worst hold 80.13 ps, 0 below 0 ps  PASS
+    chain register spread at ff, widest 15.88 ps, at most 20 ps  PASS
+
+The kindest gap is +8.39 ps (SS) and +5.52 ps (FF).  The 16 pins over
+10 ps are each tile's scan_out[2] and scan_in[3], which the top's scan
+stitching joins inside one tile.  Flat timing gives that loop the credit of
+the tile's own clock path, which a Liberty view cannot, so the views read it
+up to 34.9 ps more pessimistic.  ``make scan-shift-top`` traced 16 chains of
+2,247 and 2,248 flops (7,789 of 7,789 top scan flops with the tiles'
+chains); its shift in Icarus had not finished when this record was written.

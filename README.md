@@ -43,7 +43,7 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 | SLVT share | at most 28% | tile 0.8%, top 0.0% | R5, U3 |
 | Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity, R4); top 1.81% VDD, 1.68% VSS (sign-off, at the SRAMs) | R4, U3 |
 | Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, clock transition and input transition, no driving cell; checks with the tile's derates, as tables over clock and data transition | R5 |
-| Top on tile models against flat timing | within 10 ps | on R4 and U1 with the views as now written: 2,716 functional tile pins within 3.3 ps; 56 scan pins over 10 ps; chain hops hold +84.3 ps at FF (U1) | U1 |
+| Top on tile models against flat timing | within 10 ps | 2,772 of 2,788 tile pins within 10 ps (mean +1.8 ps SS setup, +1.0 ps FF hold); the 16 others are the same-tile scan loop, up to 34.9 ps pessimistic; chain hops hold +80.1 ps at FF | R5, U3 |
 | Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | B2 364495c |
 | Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 23,846 | S4, T3 |
 | Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (sign-off of R5 and U3) | R5, U3 |
@@ -121,12 +121,11 @@ main ones:
   RE FIFO leaf has a clock slew of 83.8 ps at TT against 60 ps.
 - Seven M2 shapes near the top's west edge are in the database but not in
   its GDS (lvs and drc gds/wires).
-- With the tile views as now written, every functional tile pin agrees with
-  flat timing within 3.3 ps (on R4 and U1), but 56 scan pins do not: a
-  tile's scan_out[2] feeds its own scan_in[3], and the top's scan port
-  budgets hang from different registers in the two views.  The comparison
-  on U3 and the scan shift through U3's chains were not finished at this
-  record.
+- The hierarchy comparison on R5 and U3 puts 2,772 of the 2,788 tile pins
+  within 10 ps of flat timing.  The 16 others are each tile's scan_out[2]
+  and scan_in[3], which the top's scan stitching joins inside one tile, and
+  which the views read up to 34.9 ps more pessimistic than flat timing.
+  The scan shift through U3's chains was not finished at this record.
 - The comparisons in equiv and rtl hold the tiles' scan_in pins at 0, since
   `[[inserted]]` takes only top ports.  The tile's own comparisons show that
   it reads scan_in only while scan_en is 1.

@@ -281,4 +281,5 @@ stitching joins inside one tile.  Flat timing gives that loop the credit of
 the tile's own clock path, which a Liberty view cannot, so the views read it
 up to 34.9 ps more pessimistic.  ``make scan-shift-top`` traced 16 chains of
 2,247 and 2,248 flops (7,789 of 7,789 top scan flops with the tiles'
-chains); its shift in Icarus had not finished when this record was written.
+chains) and shifted a pattern through all of them in Icarus in 4,592 cycles
+at 100 MHz: ``SCAN SHIFT PASS``.

@@ -125,7 +125,7 @@ main ones:
   within 10 ps of flat timing.  The 16 others are each tile's scan_out[2]
   and scan_in[3], which the top's scan stitching joins inside one tile, and
   which the views read up to 34.9 ps more pessimistic than flat timing.
-  The scan shift through U3's chains was not finished at this record.
+  The scan shift through U3's 16 chains passes.
 - The comparisons in equiv and rtl hold the tiles' scan_in pins at 0, since
   `[[inserted]]` takes only top ports.  The tile's own comparisons show that
   it reads scan_in only while scan_en is 1.

@@ -583,7 +583,10 @@ plus the spread of the tile pins, plus the offset of the top's own flops from
 the tiles' flops.  At the aim this is 60 + 15 ps, which leaves 25 ps for the
 top's flops.  They are aligned to the mean flop arrival of the tiles.  A tile
 at its 80 ps limit would leave 5 ps, which is why the tile aims at 60 ps.  The
-top's tree takes the tile's insertion from the tile's views.  SRAM clock pins
+top's tree takes the tile's insertion as the views time it: the mean flop
+arrival of the final tile at SS from an undriven clock pin, at about the
+transition that the top's tile tree gives that pin, without the driving cell
+that the tile's own constraints put on core_clk.  SRAM clock pins
 are balanced with the top flops that drive and read them.
 
 Timing budgets

@@ -102,7 +102,7 @@ scan-shift-top     netlist (the top's through the tiles' netlists) and
                    flops
 targets-tile,      Tile utilization and aspect, channels between tiles, SLVT
 targets-top        share, chain hop in register stages, clock insertion and
-                   skew
+                   skew, and at the top the spread of the tile clock pins
 tile-check-        Placed tile against the floorplan and scan targets: pin
 floorplan          sides, layers and tracks, routing layers, chain balance
 =================  ==========================================================

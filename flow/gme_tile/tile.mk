@@ -108,7 +108,7 @@ $(TILE)/6_final.png: $(TILE)/6_final.def flow/gme_tile/picture.py
 # Timing and clock figures of a stage, one session for each mode and corner:
 # $(TILE)/STAGE_MODE_CORNER.rpt
 TILE_REPORTS := $(foreach stage,6_cts 6_final,$(foreach view,func_ss func_tt func_ff shift_ss shift_ff,$(TILE)/$(stage)_$(view).rpt))
-tile-reports: $(TILE_REPORTS)
+tile-reports: $(TILE_REPORTS) $(TILE)/6_final_clock_pin.rpt
 
 $(TILE)/6_cts_%.rpt: $(TILE)/6_cts.odb flow/gme_tile/report.tcl
 	REPORT_STAGE=6_cts REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -117,6 +117,15 @@ $(TILE)/6_cts_%.rpt: $(TILE)/6_cts.odb flow/gme_tile/report.tcl
 $(TILE)/6_final_%.rpt: $(TILE)/6_final.odb flow/gme_tile/report.tcl
 	REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  openroad -exit -no_init -threads 2 -log $(@:.rpt=.log) flow/gme_tile/report.tcl > /dev/null
+
+# Clock insertion from an undriven core_clk, as the views time the tile, at
+# about the transition that the top's tile tree gives its pins (65.8 to
+# 85.3 ps at SS in top run U3). The top's tree aligns its registers to it.
+TILE_CLOCK_PIN_TRANSITION := 75
+$(TILE)/6_final_clock_pin.rpt: $(TILE)/6_final.odb $(TILE)/views/gme_tile_ss.spef flow/gme_tile/clock_pin.tcl \
+                               flow/gme_tile/libraries.tcl constraints/gme_tile/flow.sdc
+	CLOCK_PIN_TRANSITION=$(TILE_CLOCK_PIN_TRANSITION) \
+	  openroad -exit -no_init -threads 2 -log $(@:.rpt=.log) flow/gme_tile/clock_pin.tcl > /dev/null
 
 # abstract and timing views for the top, one session a corner
 $(TILE)/views/gme_tile.lef: $(TILE)/stamps/abstract.sha256

@@ -51,8 +51,10 @@ foreach inst [$block getInsts] {
 # The whole top is routed again once repaired. Global routing from the
 # routed top and detailed routing of the changed nets alone left hundreds of
 # nets with pins outside their guides and open connections. The wires go
-# first, because the global router takes them for blockages, and the
-# extracted parasitics stay with the timer.
+# first, because the global router takes them for blockages. Keeping the
+# clock network's wires and routing the signal nets alone stopped detailed
+# routing on a connectivity error (DRT-0206) after 121,628 violations in its
+# first pass, so the clock is routed again too.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -69,8 +71,20 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
 }
 global_route
 
+# Without their wires and after the global route, the nets no longer time
+# on their extracted parasitics: in run U3, repair started from setup at
+# -1.1 ps and hold at -23.2 ps where the extracted routes gave -4.4 ps and
+# -27.8 ps. The parasitics are read again.
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gme_top/6_3_eco_before.spef
+}
+read_sdc constraints/gme_top/flow.sdc
+slack_report build/gme_top/6_3_eco.rpt "extracted, before repair"
+
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+# The clock's new routes move the arrivals that the hold buffers are sized
+# against, so hold is repaired to twice the stage's margin.
+repair_timing -hold -hold_margin [expr {2 * $eco_hold_margin}] -max_buffer_percent $hold_buffer_percent
 
 # Only new and resized cells may move: the rest are locked while the placer
 # legalizes, then released.

@@ -30,7 +30,10 @@ set place_density 0.60
 # clock tree
 set leaf_cell BUFx12f
 set leaf_size 32
-set leaf_span 25.0
+# A leaf's registers lie within this many um in x and in y. At 25 um, one RE
+# FIFO leaf spread over 15.6 x 22.1 um reached 83.8 ps of clock slew at TT on
+# its farthest pins, against the limit of 60 (run U3).
+set leaf_span 18.0
 set gate_cell ICGx8DC
 set gate_load 24
 set gate_span 20.0

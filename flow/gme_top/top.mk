@@ -12,8 +12,9 @@ TOP_DONT_USE = $(shell $(TOP_ORFS) -s print-DONT_USE_CELLS | sed -n 's/^DONT_USE
 
 # The hardened tile's views, and the figures of its flow that the top needs.
 # The clock insertion is what the tile's timing model carries inside its arcs,
-# the mean flop arrival of the final tile at SS from its report. Views of the
-# placed tile, whose clock is ideal, carry none (TOP_TILE_INSERTION=0).
+# the mean flop arrival of the final tile at SS from an undriven clock pin, as
+# the views are timed. Views of the placed tile, whose clock is ideal, carry
+# none (TOP_TILE_INSERTION=0).
 TOP_TILE_LEF ?= build/gme_tile/views/gme_tile.lef
 TOP_TILE_LIB_SS ?= build/gme_tile/views/gme_tile_ss.lib
 TOP_TILE_LIB_TT ?= build/gme_tile/views/gme_tile_tt.lib
@@ -21,8 +22,8 @@ TOP_TILE_LIB_FF ?= build/gme_tile/views/gme_tile_ff.lib
 TOP_TILE_GDS ?= build/gme_tile/6_final.gds
 TOP_TILE_REPORT ?= build/gme_tile/5_place.rpt
 TOP_TILE_CHAINS ?= $(shell sed -n 's/^scan chains *//p' $(TOP_TILE_REPORT) | tr -d ,)
-TOP_TILE_CLOCK_REPORT ?= build/gme_tile/6_final_func_ss.rpt
-TOP_TILE_INSERTION ?= $(shell sed -n 's/^clock insertion .* mean *\([0-9.]*\) .*/\1/p' $(TOP_TILE_CLOCK_REPORT))
+TOP_TILE_CLOCK_REPORT ?= build/gme_tile/6_final_clock_pin.rpt
+TOP_TILE_INSERTION ?= $(shell sed -n 's/^pin clock insertion .* mean *\([0-9.]*\) .*/\1/p' $(TOP_TILE_CLOCK_REPORT))
 
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_TILE_LIB_SS) TILE_LIB_TT=$(TOP_TILE_LIB_TT) \
            TILE_LIB_FF=$(TOP_TILE_LIB_FF) DONT_USE_CELLS="$(TOP_DONT_USE)" \

@@ -10,3 +10,4 @@ set limit(tile_insertion_ps) 350.0
 set limit(tile_skew_ps) 80.0
 set limit(top_insertion_ps) 600.0
 set limit(top_skew_ps) 100.0
+set limit(tile_pin_spread_ps) 15.0

@@ -53,7 +53,7 @@ OWN_TILE_LIB ?= build/gme_tile/views/gme_tile_ss.lib
 OWN_CELL_MODELS := $(addprefix $(OWN_KIT)/verilog/stdcell/asap7sc7p5t_, \
   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 
-.PHONY: scan-shift-tile scan-shift-top scan-shift-bad targets-tile targets-top targets-bad
+.PHONY: scan-shift-tile scan-shift-top scan-shift-bad targets-tile targets-top targets-bad targets-top-bad
 
 # The kit models only its RVT cells, so each flavour gets a renamed copy.
 # Flop outputs get 10 ps, so that a flop behind a clock gate or buffer, whose
@@ -134,6 +134,19 @@ targets-top:
 	  $(OWN_OPENROAD) -log $(OWN)/gme_top/targets.log signoff/own/targets.tcl > /dev/null; \
 	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_top/targets.log | grep . || tail -n 20 $(OWN)/gme_top/targets.log; \
 	test $$status -eq 0
+
+# A hand-written top whose fourth stand-in tile is clocked three buffers
+# later than the others must fail the tile pins' spread (tests/cases/own:
+# tile_pins_bad.v with its abstract and view; the tile's flop range in
+# tile_pins_bad_clock.txt is the own script's figure for tile run R5).
+targets-top-bad:
+	mkdir -p $(OWN)/targets_top_bad
+	! OWN_LEVEL=top OWN_ONLY=clock OWN_NETLIST=tests/cases/own/tile_pins_bad.v OWN_TOP=gme_top \
+	  OWN_LEF=tests/cases/own/tile_pins_bad.lef OWN_TILE_LIB=tests/cases/own/tile_pins_bad.lib \
+	  OWN_TILE_CLOCK=tests/cases/own/tile_pins_bad_clock.txt OWN_OUT=$(OWN)/targets_top_bad \
+	  $(OWN_OPENROAD) -log $(OWN)/targets_top_bad/targets.log signoff/own/targets.tcl > /dev/null
+	sed -n '/^target /,$$p' $(OWN)/targets_top_bad/targets.log
+	grep -q '^tile_pins  *[0-9.]* ps .*FAIL' $(OWN)/targets_top_bad/targets.log
 
 # a hand-written tile whose chain takes four register stages on one bit
 targets-bad:

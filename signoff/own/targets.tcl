@@ -232,9 +232,13 @@ if {"clock" in $targets} {
     if {$level eq "top"} {
       lassign $tile_clock tile_flops tile_earliest tile_latest
       set tiles 0
+      set pin_earliest inf
+      set pin_latest -inf
       foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "gme_tile"} continue
         set pin [get_pins [$inst getName]/core_clk]
+        set pin_earliest [expr {min($pin_earliest, [get_property $pin arrival_min_rise])}]
+        set pin_latest [expr {max($pin_latest, [get_property $pin arrival_max_rise])}]
         set earliest [expr {min($earliest, [get_property $pin arrival_min_rise] + $tile_earliest)}]
         set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $tile_latest)}]
         incr tiles
@@ -245,10 +249,25 @@ if {"clock" in $targets} {
     judge clock_insertion [format "%.1f ps" $latest] "at most $limit_insertion ps" [expr {$latest <= $limit_insertion}] $note
     judge clock_skew [format "%.1f ps" $skew] "at most $limit_skew ps" [expr {$skew <= $limit_skew}] \
       [format "arrivals %.1f to %.1f ps" $earliest $latest]
+    # the tile pins' own spread, the latest late arrival less the earliest
+    # early one, as for the skew
+    if {$level eq "top"} {
+      set limit_pins $limit(tile_pin_spread_ps)
+      if {$tiles < 2} {
+        judge tile_pins N/A "at most $limit_pins ps" 0 "$tiles gme_tile instances"
+      } else {
+        set spread [expr {$pin_latest - $pin_earliest}]
+        judge tile_pins [format "%.1f ps" $spread] "at most $limit_pins ps" [expr {$spread <= $limit_pins}] \
+          [format "%d tile clock pins at %.1f to %.1f ps" $tiles $pin_earliest $pin_latest]
+      }
+    }
   }
   if {$reason ne ""} {
     judge clock_insertion N/A "at most $limit_insertion ps" 0 $reason
     judge clock_skew N/A "at most $limit_skew ps" 0 $reason
+    if {$level eq "top"} {
+      judge tile_pins N/A "at most $limit(tile_pin_spread_ps) ps" 0 $reason
+    }
   }
 }
 

@@ -202,6 +202,15 @@ if {"clock" in $targets} {
       }
     }
     if {$routed} {
+      # A net named after an instance loses its parasitics when the SPEF is
+      # read back (the reader takes name:pin for an instance pin), which the
+      # flow's repair stage and finishing avoid by renaming such nets. A
+      # database from before them is renamed here, in this session only.
+      foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+          $net rename [$net getName]_net
+        }
+      }
       define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $kit/rcx_patterns.rules
       write_spef $::env(OWN_OUT)/$level.spef

@@ -329,11 +329,21 @@ set register_top [[sta::sta_to_db_pin $register_root] getInst]
 
 # Tile tree. The tile clock pins sit in a row at one pitch, so the tree pairs
 # neighbours level by level and puts each buffer at the middle of its pair,
-# just below the tiles. Every pin then sees the same wires and cells.
-set level [lsort -real -index 1 [lmap pin $tile_clocks {
+# just below the tiles. Every pin then sees the same wires and cells. Each
+# pin has a buffer of its own just below it: when the lowest pair buffers
+# drove the pins over half a tile pitch each, the two wires of one pair
+# routed differently, and the pins came 10 ps apart inside a pair and up to
+# 14.9 ps apart in all, with slews of 65 to 98 ps at SS (run U4, routed).
+set level {}
+foreach pin $tile_clocks {
   set box [[sta::sta_to_db_pin $pin] getBBox]
-  list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {[$box yMin] / $micron - $tile_tree_drop}]
-}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {[$box yMin] / $micron - $tile_tree_drop}]
+  set buffer [insert_buffer -buffer_cell [cell $tile_clock_cell] -load_pins $pin -location [list $x $y] \
+    -buffer_name tile_clock_pin -net_name tile_clock_pin]
+  lappend level [list [get_pins [get_full_name $buffer]/A] $x $y]
+}
+set level [lsort -real -index 1 $level]
 set depth 0
 while {[llength $level] > 1} {
   set next {}

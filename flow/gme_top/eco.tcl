@@ -81,9 +81,14 @@ foreach corner {ss ff} {
 read_sdc constraints/gme_top/flow.sdc
 slack_report build/gme_top/6_3_eco.rpt "extracted, before repair"
 
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal
-# The clock's new routes move the arrivals that the hold buffers are sized
-# against, so hold is repaired to twice the stage's margin.
+# Slews on the extracted routes: 12 data pins of run U4 reached 320.6 to
+# 335.3 ps at SS against the limit of 320 ps.
+repair_design -slew_margin 10
+
+# The new routes move the arrivals that the repairs are sized against: in
+# run U4 a clock gate enable repaired to +7.5 ps came out at -1.5 ps. Setup
+# and hold are repaired to twice the stage's margins.
+repair_timing -setup -setup_margin [expr {2 * $eco_setup_margin}] -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin [expr {2 * $eco_hold_margin}] -max_buffer_percent $hold_buffer_percent
 
 # Only new and resized cells may move: the rest are locked while the placer

@@ -40,33 +40,51 @@ ci:
 
 # Sign-off from a clean checkout: both levels to GDS, the tile's hand-off
 # views, `signoff run` on each level, then the project's own checks on the
-# final databases. Every step runs and the summary counts the failures.
-SIGNOFF_STEPS := signoff-build signoff-tile signoff-top targets-tile targets-top hierarchy fourstate \
-                 scan-shift-tile scan-shift-top
+# final databases. After the build, the checks run in four lanes side by side
+# (each lane's steps one after another), since the longest of them, the top's
+# sign-off, the hierarchy comparison and the top's scan shift, take 35 to 70
+# minutes each. Every step runs and the summary counts the failures.
+SIGNOFF_LANES := signoff-top hierarchy scan-shift-top \
+                 signoff-tile,targets-tile,targets-top,fourstate,scan-shift-tile
+comma := ,
+SIGNOFF_STEPS := signoff-build $(subst $(comma), ,$(SIGNOFF_LANES))
 SIGNOFF_LOG := $(BUILD)/signoff_steps
 SIGNOFF_DBS := OWN_TILE_DB=build/gme_tile/6_final.odb OWN_TOP_DB=build/gme_top/6_final.odb
 
 .PHONY: signoff $(addprefix signoff-,build tile top)
 
 signoff:
-	@mkdir -p $(SIGNOFF_LOG); passed=0; failed=0; \
+	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/*.status; \
+	echo "=== signoff-build"; \
+	$(MAKE) --no-print-directory signoff-build $(SIGNOFF_DBS) > $(SIGNOFF_LOG)/signoff-build.log 2>&1; \
+	echo $$? > $(SIGNOFF_LOG)/signoff-build.status; \
+	for lane in $(SIGNOFF_LANES); do \
+	  ( for step in $$(echo $$lane | tr , ' '); do \
+	      $(MAKE) --no-print-directory $$step $(SIGNOFF_DBS) > $(SIGNOFF_LOG)/$$step.log 2>&1; \
+	      echo $$? > $(SIGNOFF_LOG)/$$step.status; \
+	    done ) & \
+	done; \
+	wait; passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_DBS) 2>&1 | tee $(SIGNOFF_LOG)/$$step.log; test $${PIPESTATUS[0]} -eq 0; \
+	  echo "=== $$step"; tail -n 25 $(SIGNOFF_LOG)/$$step.log; \
+	  if test "$$(cat $(SIGNOFF_LOG)/$$step.status 2>/dev/null)" = 0; \
 	  then passed=$$((passed+1)); else failed=$$((failed+1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The cell models that several lanes' checks share are made here, before
+# the lanes start.
 signoff-build:
 	$(MAKE) --no-print-directory -j6 tile-views tile-final tile-reports
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory $(OWN)/cells/asap7_cells.v $(OWN)/fourstate/fakeram_256x64.v
 
 signoff-tile:
-	signoff run signoff/gme_tile.toml
+	signoff run signoff/gme_tile.toml -j 4
 
 signoff-top:
-	signoff run signoff/gme_top.toml
+	signoff run signoff/gme_top.toml -j 6
 
 ci-model:
 	/usr/bin/python3 -m pytest -q model/tests

@@ -1,6 +1,6 @@
 source flow/gme_top/settings.tcl
 
-read_db build/gme_top/6_3_eco.odb
+read_db build/gme_top/6_4_hold.odb
 # Plain fillers close every row. They have no metal above the M1 rails, so
 # they can follow the routing. The placer fills next to each cell with the
 # filler of its threshold flavour, so every flavour in the database is named.

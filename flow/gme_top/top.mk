@@ -44,7 +44,7 @@ TOP_EARLY_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_EARLY_LIB_SS) DONT_USE_
                  TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=$(TOP_EARLY_INSERTION) \
                  QT_QPA_PLATFORM=offscreen
 
-.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-eco top-final FORCE
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place top-cts top-global-route top-route top-eco top-hold top-final FORCE
 
 top-synth: $(TOP)/1_synth.odb
 top-floorplan: $(TOP)/2_floorplan.odb
@@ -55,6 +55,7 @@ top-cts: $(TOP)/6_1_cts.odb
 top-global-route: $(TOP)/6_2_global_route.odb $(TOP)/6_2_global_route_congestion.png
 top-route: $(TOP)/6_2_route.odb
 top-eco: $(TOP)/6_3_eco.odb
+top-hold: $(TOP)/6_4_hold.odb
 top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 # A stage reruns when the content of one of its inputs, or a figure that it
@@ -76,7 +77,8 @@ $(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) 
 $(TOP)/stamps/global_route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
 $(TOP)/stamps/route.sha256: $(TOP)/6_2_global_route.odb flow/gme_top/detail_route.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/eco.sha256: $(TOP)/6_2_route.odb flow/gme_top/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
-$(TOP)/stamps/final.sha256: $(TOP)/6_3_eco.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
+$(TOP)/stamps/hold.sha256: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef flow/gme_top/eco_hold.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/final.sha256: $(TOP)/6_4_hold.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/gme_top/tile_cells.py
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)
 TOP_STAMP_place = tile insertion $(TOP_EARLY_INSERTION), dont use $(TOP_DONT_USE)
@@ -123,6 +125,12 @@ $(TOP)/6_2_route.odb: $(TOP)/stamps/route.sha256
 # Timing repair on the extracted routes, with the changed nets routed again
 $(TOP)/6_3_eco.odb: $(TOP)/stamps/eco.sha256
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_3_eco.log flow/gme_top/eco.tcl
+$(TOP)/6_3_eco.spef: $(TOP)/6_3_eco.odb
+
+# Delay cells in front of the register inputs that still miss hold, with
+# only their nets routed again
+$(TOP)/6_4_hold.odb: $(TOP)/stamps/hold.sha256
+	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_4_hold.log flow/gme_top/eco_hold.tcl
 
 # The final database, DEF, netlist and picture come from one session.
 $(TOP)/6_final.odb: $(TOP)/stamps/final.sha256

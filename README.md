@@ -89,9 +89,9 @@ clone with an empty HOME took 1,172 s (10 passed, 0 failed, commit fcd0e12).
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the tile's hand-off views, `signoff run` on each level, then the project's own checks on the final databases |
+| `make signoff` | both levels from a clean checkout to GDS, the tile's hand-off views, `signoff run` on each level, then the project's own checks on the final databases, in four lanes side by side |
 | `make tile-route`, `make tile-final`, `make tile-views` | the tile through detailed routing, to GDS, and its LEF and Liberty views (one session a corner, clock transition and input transition) |
-| `make top-place`, `make top-route`, `make top-eco`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, and to GDS |
+| `make top-place`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, a threshold swap of the registers that launch the last hold misses, and to GDS |
 | `make bench`, `make tile-bench` | the two testbenches with Verilator |
 | `make fourstate`, `make scan-shift-tile`, `make scan-shift-top`, `make targets-tile`, `make targets-top`, `make hierarchy` | the project's own checks |
 

@@ -34,3 +34,13 @@ fresh clone with an empty HOME gave::
     real 19m32.006s
 
 while the top's detailed routing ran beside it on six threads.
+
+At commit f79a77a, which adds the top's tile-pin spread check and its
+failing input (``make targets-top-bad``, 76.6 ps against 15 ps) to the
+failing-input group, ``.ci/run`` from a fresh clone with an empty HOME
+gave::
+
+    ci: 10 passed, 0 failed
+    real 19m35.673s
+
+while the top's repair stage and two project checks ran beside it.

@@ -28,6 +28,8 @@ U0   gme_top   final (trial views)   +9.3    0         -12.3  0         0    -- 
 U1   gme_top   final (GDS)           -10.5   -12.6     -45.9  0         3    --     --      b2fcaad  top_route
 U2   gme_top   detailed route        -5.1    -10.2     -9.0   0         0    --     --      0f89c09  top_route
 U3   gme_top   final (GDS)           -3.9    -8.6      -30.3  0         0    4,791  29,232  03e8ba2  top_route
+U4   gme_top   final (GDS)           -1.5    -1.5      +4.2   0         0    4,896  30,197  a93af80  top_route
+U5   gme_top   signed off (GDS)      +13.1   0         +0.7   0         0    4,899  30,205  d6299e7  top_route
 M1   both      make signoff (clean)  --      --        --     --        --   --     --      373b070  signoff_clean
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 

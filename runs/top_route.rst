@@ -236,7 +236,7 @@ earlier than the tree stage estimated (188.6 ps), while the top's flops
 reach 446.3 ps.  The likely reason is that the tile tree, now on M6 at the
 clock's RC, runs faster than its estimate by more than the register tree,
 whose leaves are still estimated as signal nets.  This was not measured net
-by net on U3.
+by net on U3.  Measured net by net afterwards, it is not so (next section).
 
 .. image:: img/top_final_u3.png
    :width: 700
@@ -283,3 +283,196 @@ up to 34.9 ps more pessimistic.  ``make scan-shift-top`` traced 16 chains of
 2,247 and 2,248 flops (7,789 of 7,789 top scan flops with the tiles'
 chains) and shifted a pattern through all of them in Icarus in 4,592 cycles
 at 100 MHz: ``SCAN SHIFT PASS``.
+
+Clock alignment, slews and the repair stage (U4, U5)
+----------------------------------------------------
+
+U3's own skew of 109.9 ps was read above as the tile pins arriving 31 ps
+earlier than the tree stage estimated.  Measured net by net on U3's
+extracted routes, at SS and on the flow's constraints, that is not so: the
+tile pins came 179.4 to 185.0 ps against an estimate of 187.5 to 189.4 ps,
+and the top's flops 12 ps earlier than estimated on average (425.5 ps
+against 437.6 ps), most of it in the first stages, where the estimate put
+12.5 fF on core_clk's own net against 6.8 fF extracted.  The two figures
+that did not agree were these:
+
+- The tree stage aligned the top's flops to the tiles' with the tile's mean
+  insertion from the tile's own report, 246.7 ps.  That report times the
+  tile on its constraints, which drive core_clk with a cell, while the views
+  that the top is timed with leave the driving cell out.  From an undriven
+  pin at 75 ps of transition, about what the top's tile tree gives the pins
+  (65.8 to 85.3 ps at SS on U3), the mean is 230.8 ps
+  (``build/gme_tile/6_final_clock_pin.rpt``, ``flow/gme_tile/clock_pin.tcl``).
+  The top's flops were therefore clocked about 16 ps late against the tiles'.
+- The project's clock script times with no OCV and from an ideal edge at
+  core_clk, and takes the latest late arrival less the earliest early one.
+  Even without OCV, OpenSTA's early and late arrivals at one flop differ:
+  by about 27 ps at the top's flops, behind a dozen clock stages or more,
+  and by about 4 ps at the tile pins, behind 4.  So the script's figures sit below
+  the flow's, and its skew includes that split.
+
+The top's tree now takes the tile's insertion from the undriven pin
+(``TOP_TILE_INSERTION``).  The RE FIFO leaf whose farthest pins reached
+83.8 ps of clock slew at TT spread over 15.6 x 22.1 um; leaves now keep
+their registers within 18 um in x and y (695 leaves, from 523).
+
+Run U4 (commit a93af80) took the top from the same placement through the
+tree, routing and the repair stage.  The tree, estimated::
+
+    corner top flops min mean max   tile pins min mean max   SRAM clocks      flops less tile pins
+    ss       397.3   419.9   442.3    188.9   190.0   190.8    414.9   426.8    229.9
+    ff       229.6   247.0   271.8    116.1   117.4   118.2    240.9   248.1    129.7
+
+Global routing had no overflow (M2 16.7%, M4 16.4%, M6 11.6%) and left
+setup at -9.4 ps and hold at -9.8 ps; detailed routing ended clean in 37.3
+minutes at six threads (323,214 um, 345,127 vias).
+
+The repair stage had timed its hold repair on the wrong parasitics.  Once
+the wires go and the global route runs, the nets no longer time on their
+extracted parasitics: on U3, repair started from setup at -1.1 ps and hold
+at -23.2 ps where the extracted routes gave -4.4 ps and -27.8 ps, and the
+port path scan_in[5] to a feed-stage scan input, the worst, was not seen at
+all.  The stage now reads the extracted parasitics again after its global
+route, and repairs hold to 10 ps.  A version that kept the clock network's
+wires (1,327 nets) and routed only the signal nets again, tried on U3's
+routed database, stopped detailed routing on a connectivity error
+(DRT-0206) after 121,628 violations in its first pass, so the clock is
+routed again with the rest.  On U4::
+
+    routed, extracted
+    ss  setup wns   -12.7 ps  tns      -38.0 ps
+    ff  hold  wns   -35.2 ps  tns      -78.8 ps
+    cells added or resized 602          (6 resized for setup, 596 hold buffers)
+    router violations 0                 (42.7 minutes at six threads)
+    after repair, extracted
+    ss  setup wns    -1.5 ps  tns       -1.5 ps
+    ss  hold  wns    20.1 ps  tns        0.0 ps
+    ff  setup wns   174.0 ps  tns        0.0 ps
+    ff  hold  wns     4.2 ps  tns        0.0 ps
+
+``make targets-top`` on U4's final database::
+
+    clock_insertion  420.5 ps       at most 600.0 ps   PASS  (7789 top flops and 8 x 3522 tile flops, rise at SS, extracted)
+    clock_skew       84.4 ps        at most 100.0 ps   PASS  (arrivals 336.0 to 420.5 ps)
+    tile_pins        10.9 ps        at most 15.0 ps    PASS  (8 tile clock pins at 156.9 to 167.8 ps)
+
+The tile pins' spread is a new item of the script (limit 15 ps, from the
+specification's clock targets); a hand-made top whose fourth tile sits three
+buffers later fails it in CI (``make targets-top-bad``: 76.6 ps).  On U4's
+routed database before the repair stage, the pins were 14.9 ps apart, 10 ps
+of it inside one pair: the lowest tile-tree buffers drove two pins half a
+tile pitch away each, and the two wires routed differently.
+
+.. image:: img/top_final_u4.png
+   :width: 700
+
+``signoff run signoff/gme_top.toml`` on U4 (not recorded) ended in SIGNOFF
+FAIL with 23 checks passed, after 2,188 s of its longest check (drc).
+Hold, clock slew, routing, the judged DRC rules and lvs now pass, the GDS's
+wires included: no shape of U4's database is missing from its GDS.  The
+cause of U3's seven missing M2 shapes was not traced.  What failed::
+
+    FAIL  slack        setup/func/SS: -1.5 ps, sample_skid/read_select to context_queue/entries[1].gate/icg/ENA; 1 of 18318 endpoints
+    FAIL  electrical   slew/func/SS: 12 pins over; worst place4569/A 335.3 ps (at most 320), gram_buffer/sram_write_data[35] D 333.9 ps
+    FAIL  routing, drc, lvs, clocks: their pending rows from U3, under which nothing fails any more
+
+The repair stage now repairs slews on the extracted routes before setup
+and hold (``repair_design -slew_margin 10``, tried on U4's final database:
+4 nets, 6 buffers and 2 resized cells, no slew left) and repairs setup to
+10 ps, since the enable above, repaired to +7.5 ps, came out of the new
+routes at -1.5 ps.  The tile tree gets one buffer of its own below each
+tile pin.
+
+Run U5 (commit f79a77a, with the hold stage of commit d6299e7) took the top
+from the same placement again.  Its stages ran the flow's scripts with the
+environment that ``flow/gme_top/top.mk`` gives them, but by hand in a second
+build folder that held a copy of the tile's build, so that U4's checks could
+go on in the first; the GDS was streamed by the make file's recipe in the
+same way.  The tree, estimated::
+
+    corner top flops min mean max   tile pins min mean max   SRAM clocks      flops less tile pins
+    ss       405.2   428.2   450.6    198.6   199.3   199.8    423.0   434.9    228.9
+    ff       236.5   254.2   278.8    118.1   118.8   119.2    248.0   255.1    135.4
+
+Global routing left setup at -4.4 ps and hold at -13.7 ps; detailed routing
+ended clean in 35.5 minutes at six threads (322,861 um, 346,268 vias).  The
+repair stage::
+
+    routed, extracted
+    ss  setup wns    -5.2 ps  tns       -6.3 ps
+    ff  hold  wns   -33.3 ps  tns      -69.4 ps
+    slews: 7 nets, 10 buffers, 1 cell resized; setup: 8 cells resized, 2 pin swaps; hold: 534 buffers
+    router violations 0                 (40.8 minutes at six threads)
+    after repair, extracted
+    ss  setup wns    13.1 ps  tns        0.0 ps
+    ss  hold  wns    14.8 ps  tns        0.0 ps
+    ff  setup wns   176.1 ps  tns        0.0 ps
+    ff  hold  wns    -3.3 ps  tns       -3.3 ps
+
+The one miss, collector/data[35] through an inverter to
+mf_queue/entries[39].entry_data[35], sits on a net that the slew repair had
+split; sign-off on U5's final database as it was read the same -3.3 ps, and
+nothing else failed in the checks that had finished (slack, electrical,
+clocks, lvs, routing, ir among them).  A last stage (``flow/gme_top/eco_hold.tcl``,
+6_4_hold) first put delay cells in front of the four inputs under 5 ps and
+routed only their nets and their neighbours' again; detailed routing stopped
+both times on DRT-1231, a scan-enable pin without an access point on a
+register some 480 um from the new cells.  The stage now swaps the register that
+launches each remaining miss to the slower threshold flavour of the same
+cell, whose outline and pins are the same, so no wire moves::
+
+    mf_queue/entries[39].entry_data[35]$_DFF_P_/D at -3.3 ps: collector/data\[35\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, now 5.1 ps
+    after the swaps, on the same parasitics
+    ss  setup wns    13.1 ps       ff  hold  wns     0.6 ps
+
+``make targets-top`` on U5's final database (before the swap, which moves no
+clock pin)::
+
+    clock_insertion  431.5 ps       at most 600.0 ps   PASS  (7789 top flops and 8 x 3522 tile flops, rise at SS, extracted)
+    clock_skew       85.2 ps        at most 100.0 ps   PASS  (arrivals 346.3 to 431.5 ps)
+    tile_pins        11.7 ps        at most 15.0 ps    PASS  (8 tile clock pins at 167.2 to 178.8 ps)
+
+The buffer of its own below each tile pin left the pins 11.7 ps apart (U4:
+10.9 ps), so the spread between tiles does not come from the last wire alone;
+it was not traced further.
+
+``make hierarchy`` on R5 and U5's final database (before the swap, which
+touches no path across a tile pin)::
+
+    ss setup  paths  2788  worst gap  -33.66 ps  mean gap   +1.19 ps  over 10 ps    16  FAIL
+    ff hold   paths  2788  worst gap  -18.45 ps  mean gap   -0.76 ps  over 10 ps    16  FAIL
+    chain hops 455 of 455 expected, worst hold 86.26 ps, 0 below 0 ps  PASS
+    chain register spread at ff, widest 15.88 ps, at most 20 ps  PASS
+
+The 16 pins over 10 ps are again each tile's scan_out[2] and scan_in[3],
+joined inside one tile by the top's scan stitching.  On U4 the same check
+also put eight tiles' scan_out[1] between +12.86 and +12.96 ps at FF hold
+(the views kinder than flat timing) and one at -10.48 ps at SS; on U5 the
+next worst are scan_en at -4.90 ps (SS) and scan_out[1] at +6.26 ps (FF).
+The U4 case was not traced.
+``make scan-shift-top`` on U4 shifted a pattern through all 16 chains
+(2,247 and 2,248 flops) in 4,592 cycles: ``SCAN SHIFT PASS``.
+``make scan-shift-top`` on U5 (before the swap) shifted a pattern through
+all 16 chains (13 of 2,248 flops, 3 of 2,247) in 4,592 cycles:
+``SCAN SHIFT PASS``.
+
+.. image:: img/top_final_u5.png
+   :width: 700
+
+``signoff run signoff/gme_top.toml --record`` on U5 with the swap ended in
+SIGNOFF PASS with 29 checks passed (faults, frozen, antenna, rebuilt and
+record not applicable), after 1,251 s of its longest check (drc), and wrote
+its figures to ``runs/signoff.csv``::
+
+    PASS  slack        setup/func/SS +13.1 ps, sample_skid/read_select to configuration/rb_count[15]
+                       hold/func/FF +0.65 ps, hold/func/TT +10.3 ps, collector/data[37] to mf_queue/entries[39].entry_data[37]
+    PASS  electrical   slew/func/SS worst 284.9 ps (at most 320)
+    PASS  clocks       slew/func/TT worst 35.5 ps (at most 60); port skew at SS 14.2 ps (at most 50)
+    PASS  ir           drop/VDD 1.82 %, drop/VSS 1.68 % (at most 2.5)
+    PASS  lvs, drc, routing, equiv, rtl, structure, levels, power (142.4 mW), coverage (100 % lines, 99.6 % branches)
+
+Hold at FF passes by 0.65 ps, on the input next to the one that the swap
+mended.  The same run before the swap (U5 as routed) failed only on that
+one hold miss, and on the levels check, since that build folder had no copy
+of the tile's own sign-off report (its power check then counted the tiles
+at 0 mW: 49.3 mW).

@@ -10,18 +10,21 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 (gme_top) with the stream interfaces, a corner-turn buffer of four
 256x64 SRAMs and a Gram buffer of two.
 
-![gme_top after routing](runs/img/top_final_u3.png)
+![gme_top after routing](runs/img/top_final_u5.png)
 
-*gme_top after routing (run U3): eight tiles in a west-to-east row, the
+*gme_top after routing (run U5): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: not signed off.**  gme_tile is signed off: `signoff run` on its
-final layout (run R5) ends in SIGNOFF PASS with 26 checks passed.  gme_top
-reaches GDS on the tile's final views (run U3) and ends in SIGNOFF FAIL.  Its
-remaining misses are small hold and setup misses, the clock skew, the clock
-slew of one RE FIFO leaf, seven wires missing from the GDS, and the items
-under Open items, each with its row in `signoff/pending`.  The RTL is frozen
-(`runs/rtl_freeze.rst`).
+**Status: both levels signed off; the clean-checkout run is still open.**
+gme_tile is signed off: `signoff run` on its final layout (run R5) ends in
+SIGNOFF PASS with 26 checks passed.  gme_top is signed off on the tile's
+final views: `signoff run` on its final layout (run U5, commit d6299e7) ends
+in SIGNOFF PASS with 29 checks passed.  Both came from incremental builds;
+`make signoff` has not yet reached a verdict on gme_top from a clean
+checkout (see Open items).  The project's own target
+scripts pass at both levels; the hierarchy comparison leaves 16 scan pins of
+a same-tile scan loop over its 10 ps bound (`signoff/pending`).  The RTL is
+frozen (`runs/rtl_freeze.rst`).
 
 ## Targets
 
@@ -29,24 +32,24 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +18.7 ps (sign-off); top -3.9 ps on 4 endpoints (sign-off, mode func) | R5 405247a, U3 03e8ba2 |
-| Hold at FF, 10 ps uncertainty | met | tile +3.5 ps (sign-off); top -30.3 ps on 30 endpoints (sign-off) | R5, U3 |
-| Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U3 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +18.7 ps (sign-off); top +13.1 ps (sign-off, mode func) | R5 405247a, U5 d6299e7 |
+| Hold at FF, 10 ps uncertainty | met | tile +3.5 ps (sign-off); top +0.65 ps (sign-off; TT +10.3 ps) | R5, U5 |
+| Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U5 |
 | Estimate input budget | 450 ps | in the SDC | U1 |
 | MF and Gram output budgets | 400 ps | in the SDC | U1 |
 | Tile utilization | 58% | 58.8% (final, taps counted) | R5 |
 | Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | R5 |
-| Channels between tiles | at most 10 um | 4.32 um | U3 |
+| Channels between tiles | at most 10 um | 4.32 um | U5 |
 | Tile clock pin to any flop, skew | 350 ps, 80 ps | 273.8 ps, 56.5 ps at SS (mid arrivals, extracted); own script 252.6 ps and 73.5 ps; chain registers 16.4 ps apart | R5 |
-| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 446.3 ps; skew 109.9 ps (own script, fails); tile pins 5.1 ps apart on the trial U2, not measured on U3 | U3, U2 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 431.5 ps, skew 85.2 ps, tile pins 11.7 ps apart (own script, extracted, SS) | U5 |
 | Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on R5 |
-| SLVT share | at most 28% | tile 0.8%, top 0.0% | R5, U3 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity, R4); top 1.81% VDD, 1.68% VSS (sign-off, at the SRAMs) | R4, U3 |
+| SLVT share | at most 28% | tile 0.8%, top 0.0% | R5, U5 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity, R4); top 1.82% VDD, 1.68% VSS (sign-off, at the SRAMs) | R4, U5 |
 | Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, clock transition and input transition, no driving cell; checks with the tile's derates, as tables over clock and data transition | R5 |
-| Top on tile models against flat timing | within 10 ps | 2,772 of 2,788 tile pins within 10 ps (mean +1.8 ps SS setup, +1.0 ps FF hold); the 16 others are the same-tile scan loop, up to 34.9 ps pessimistic; chain hops hold +80.1 ps at FF | R5, U3 |
+| Top on tile models against flat timing | within 10 ps | 2,772 of 2,788 tile pins within 10 ps (mean +1.2 ps SS setup, -0.8 ps FF hold); the 16 others are the same-tile scan loop, up to 33.7 ps pessimistic; chain hops hold +86.3 ps at FF | R5, U5 |
 | Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | B2 364495c |
 | Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 23,846 | S4, T3 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (sign-off of R5 and U3) | R5, U3 |
+| Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (sign-off of R5 and U5) | R5, U5 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | B2 |
 
 ## Layout of the repository
@@ -106,31 +109,27 @@ commit.
 Every miss of the last runs stands in `signoff/pending` with its figure.  The
 main ones:
 
-- gme_top (run U3) misses hold at FF by up to 30.3 ps on 30 endpoints and
-  setup at SS by 3.9 ps on 4.  The repair stage on the extracted routes
-  inserted 281 hold buffers, then routed the whole top again, clock included,
-  which moved the arrivals they had been sized for.  The next version keeps
-  the clock's wires.
-- The same stage extracted its routes before writing its database, which
-  drops the router's patches, so sign-off counts thousands of Min_Area and
-  corner-spacing markers (routing and DRC) on a top whose detailed routing
-  had ended clean.  The stage now writes its database first; this has not
-  been run.
-- The top's clock skew is 109.9 ps against 100 ps (own script), because the
-  tile pins arrive about 31 ps earlier than the tree stage estimated.  One
-  RE FIFO leaf has a clock slew of 83.8 ps at TT against 60 ps.
-- Seven M2 shapes near the top's west edge are in the database but not in
-  its GDS (lvs and drc gds/wires).
-- The hierarchy comparison on R5 and U3 puts 2,772 of the 2,788 tile pins
+- gme_top's hold at FF passes by 0.65 ps (run U5).  The repair stage routes
+  the whole top again after its repair, which moves arrivals by up to about
+  10 ps; the hold stage after it swaps threshold flavours only, and has no
+  move for a miss whose launching register is already at the slowest
+  flavour.
+- The hierarchy comparison on R5 and U5 puts 2,772 of the 2,788 tile pins
   within 10 ps of flat timing.  The 16 others are each tile's scan_out[2]
   and scan_in[3], which the top's scan stitching joins inside one tile, and
-  which the views read up to 34.9 ps more pessimistic than flat timing.
-  The scan shift through U3's 16 chains passes.
+  which the views read up to 33.7 ps more pessimistic than flat timing.
+  On U4, eight scan_out[1] pins also read up to 12.96 ps kinder than flat
+  timing at FF hold; not traced.
+- Sign-off of the top reads the tile's own sign-off report: without
+  `build/signoff/gme_tile`, its levels check fails and its power check
+  counts the tiles at 0 mW (a run of U5 in a second build folder read
+  49.3 mW for 142.4 mW).
 - The comparisons in equiv and rtl hold the tiles' scan_in pins at 0, since
   `[[inserted]]` takes only top ports.  The tile's own comparisons show that
   it reads scan_in only while scan_en is 1.
-- `make signoff` last ran from a clean checkout at commit 373b070, before
-  this session's flow changes.
+- `make signoff` last ran from a clean checkout at commit 373b070, and has
+  not reached a verdict on gme_top from a clean checkout.  Its checks now run
+  in four lanes side by side after the build; that order has not been run.
 - The locked limits plan 52,000 cells for the tile and 28,000 for the top,
   twice the specification's 26,000 and 14,000.  The size check is held to the
   locked figures, and the run table records the synthesized counts against the

@@ -44,3 +44,10 @@ gave::
     real 19m35.673s
 
 while the top's repair stage and two project checks ran beside it.
+
+At commit bf5360a, with the top's hold stage and the lane order of
+``make signoff`` in the make files, ``.ci/run`` from a fresh clone with an
+empty HOME gave::
+
+    ci: 10 passed, 0 failed
+    real 18m6.394s

@@ -40,28 +40,35 @@ ci:
 
 # Sign-off from a clean checkout: both levels to GDS, the tile's hand-off
 # views, `signoff run` on each level, then the project's own checks on the
-# final databases. After the build, the checks run in four lanes side by side
-# (each lane's steps one after another), since the longest of them, the top's
-# sign-off, the hierarchy comparison and the top's scan shift, take 35 to 70
-# minutes each. Every step runs and the summary counts the failures.
+# final databases. The tile's sign-off runs while the top is built, since the
+# top's check of its levels reads the tile's finished run. After the build,
+# the checks run in four lanes side by side (each lane's steps one after
+# another), since the longest of them, the top's sign-off, the hierarchy
+# comparison and the top's scan shift, take 35 to 70 minutes each. Every step
+# runs and the summary counts the failures.
 SIGNOFF_LANES := signoff-top hierarchy scan-shift-top \
-                 signoff-tile,targets-tile,targets-top,fourstate,scan-shift-tile
+                 targets-tile,targets-top,fourstate,scan-shift-tile
 comma := ,
-SIGNOFF_STEPS := signoff-build $(subst $(comma), ,$(SIGNOFF_LANES))
+SIGNOFF_STEPS := signoff-build-tile signoff-tile signoff-build-top $(subst $(comma), ,$(SIGNOFF_LANES))
 SIGNOFF_LOG := $(BUILD)/signoff_steps
 SIGNOFF_DBS := OWN_TILE_DB=build/gme_tile/6_final.odb OWN_TOP_DB=build/gme_top/6_final.odb
+SIGNOFF_STEP = $(MAKE) --no-print-directory $(1) $(SIGNOFF_DBS) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
+               echo $$? > $(SIGNOFF_LOG)/$(1).status
 
-.PHONY: signoff $(addprefix signoff-,build tile top)
+.PHONY: signoff $(addprefix signoff-,build-tile build-top tile top)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/*.status; \
-	echo "=== signoff-build"; \
-	$(MAKE) --no-print-directory signoff-build $(SIGNOFF_DBS) > $(SIGNOFF_LOG)/signoff-build.log 2>&1; \
-	echo $$? > $(SIGNOFF_LOG)/signoff-build.status; \
+	echo "=== signoff-build-tile"; \
+	$(call SIGNOFF_STEP,signoff-build-tile); \
+	echo "=== signoff-tile, while signoff-build-top"; \
+	( $(call SIGNOFF_STEP,signoff-tile) ) & \
+	$(call SIGNOFF_STEP,signoff-build-top); \
+	wait; \
+	echo "=== checks in lanes: $(SIGNOFF_LANES)"; \
 	for lane in $(SIGNOFF_LANES); do \
 	  ( for step in $$(echo $$lane | tr , ' '); do \
-	      $(MAKE) --no-print-directory $$step $(SIGNOFF_DBS) > $(SIGNOFF_LOG)/$$step.log 2>&1; \
-	      echo $$? > $(SIGNOFF_LOG)/$$step.status; \
+	      $(call SIGNOFF_STEP,$$step); \
 	    done ) & \
 	done; \
 	wait; passed=0; failed=0; \
@@ -73,10 +80,12 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The cell models that several lanes' checks share are made here, before
-# the lanes start.
-signoff-build:
+# The tile to its views and reports; then the top, and the cell models that
+# several lanes' checks share, before the lanes start.
+signoff-build-tile:
 	$(MAKE) --no-print-directory -j6 tile-views tile-final tile-reports
+
+signoff-build-top:
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory $(OWN)/cells/asap7_cells.v $(OWN)/fourstate/fakeram_256x64.v
 

@@ -1,7 +1,9 @@
 source flow/gme_top/settings.tcl
 source flow/gme_top/libraries.tcl
 
-# The last hold misses, mended on the routed top without new wires. The
+# Threshold swaps on the routed top, without new wires: first the buffers
+# below the tile clock pins, to balance the pins (see below), then the
+# registers that launch the last hold misses. The
 # repair stage routes the whole top again after its repair, which moves a
 # few arrivals: in run U5 one register input came out at -3.3 ps at FF where
 # the stage had repaired it to +10 ps. The register that launches the worst
@@ -36,6 +38,94 @@ proc slack_report {file title} {
 }
 file delete build/gme_top/6_4_hold.rpt
 slack_report build/gme_top/6_4_hold.rpt "repaired top, extracted"
+
+# The tiles' clock pins, balanced at SS on the extracted routes. The clock
+# tree stage balances them on estimated wires, within 0.5 ps; after routing
+# they came out 15.8 ps apart at the late arrival (make signoff at 8bd09e6,
+# tiles 0 and 1 latest), against 15 ps for the whole spread of early and
+# late arrivals in the specification's clock targets. The buffer below each
+# tile pin drives that pin alone, so its threshold flavour moves one tile's
+# arrival and no wire: each flavour is timed in turn, and the set with the
+# least spread is kept, with the fewest changes among equal ones.
+proc tile_pin_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "gme_tile"} continue
+    set net [[$inst findITerm core_clk] getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set loads [llength [$net getITerms]]
+    if {$driver eq "NULL" || $loads != 2} {
+      error "tile [$inst getName]: core_clk is not driven by a buffer of its own ($loads pins on its net)"
+    }
+    lappend buffers [list [get_pins [$inst getName]/core_clk] $driver]
+  }
+  return $buffers
+}
+proc tile_pin_arrivals {buffers} {
+  lmap entry $buffers { get_property [lindex $entry 0] arrival_max_rise }
+}
+set buffers [tile_pin_buffers]
+set before [tile_pin_arrivals $buffers]
+set options {}
+foreach entry $buffers {
+  lassign $entry pin inst
+  set original [$inst getMaster]
+  if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$original getName] -> stem]} {
+    error "tile pin buffer [$inst getName] is a [$original getName], which has no flavours"
+  }
+  set choices {}
+  foreach flavour {L R SL} {
+    set master [$db findMaster $stem$flavour]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    lappend choices [list $master [get_property $pin arrival_max_rise]]
+  }
+  $inst swapMaster $original
+  lappend options [list $original $choices]
+}
+set best_spread inf
+set best_changes 0
+set best {}
+proc search {options chosen} {
+  global best_spread best_changes best
+  if {[llength $chosen] == [llength $options]} {
+    set arrivals [lmap choice $chosen { lindex $choice 1 }]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set changes 0
+    foreach choice $chosen option $options {
+      if {[lindex $choice 0] ne [lindex $option 0]} { incr changes }
+    }
+    if {$spread < $best_spread - 0.05 || (abs($spread - $best_spread) <= 0.05 && $changes < $best_changes)} {
+      set best_spread $spread
+      set best_changes $changes
+      set best $chosen
+    }
+    return
+  }
+  foreach choice [lindex $options [llength $chosen] 1] {
+    search $options [concat $chosen [list $choice]]
+  }
+}
+search $options {}
+foreach entry $buffers choice $best {
+  [lindex $entry 1] swapMaster [lindex $choice 0]
+}
+set after [tile_pin_arrivals $buffers]
+set report [open build/gme_top/6_4_hold.rpt a]
+puts $report "tile clock pins at SS, late arrival"
+foreach entry $buffers old $before new $after option $options {
+  lassign $entry pin inst
+  puts $report [format "  %-28s %-22s %6.1f ps  %-22s %6.1f ps" [get_full_name $pin] \
+    [[lindex $option 0] getName] $old [[$inst getMaster] getName] $new]
+}
+puts $report [format "  spread %.1f ps before, %.1f ps after (%d buffers changed)" \
+  [expr {[tcl::mathfunc::max {*}$before] - [tcl::mathfunc::min {*}$before]}] \
+  [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}] $best_changes]
+close $report
+slack_report build/gme_top/6_4_hold.rpt "after the tile pins' buffers, on the same parasitics"
 
 # slower flavour of each flavour
 set slower {SL L L R}

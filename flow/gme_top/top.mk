@@ -127,8 +127,9 @@ $(TOP)/6_3_eco.odb: $(TOP)/stamps/eco.sha256
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_3_eco.log flow/gme_top/eco.tcl
 $(TOP)/6_3_eco.spef: $(TOP)/6_3_eco.odb
 
-# Delay cells in front of the register inputs that still miss hold, with
-# only their nets routed again
+# Threshold swaps on the routed top, which move no wire: the buffers below
+# the tile clock pins, to balance the pins, then the registers that launch
+# the last hold misses
 $(TOP)/6_4_hold.odb: $(TOP)/stamps/hold.sha256
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_4_hold.log flow/gme_top/eco_hold.tcl
 

@@ -31,10 +31,14 @@ U3   gme_top   final (GDS)           -3.9    -8.6      -30.3  0         0    4,7
 U4   gme_top   final (GDS)           -1.5    -1.5      +4.2   0         0    4,896  30,197  a93af80  top_route
 U5   gme_top   signed off (GDS)      +13.1   0         +0.7   0         0    4,899  30,205  d6299e7  top_route
 M1   both      make signoff (clean)  --      --        --     --        --   --     --      373b070  signoff_clean
+M2   both      make signoff (clean)  +10.7   0         +3.2   0         0    4,905  30,297  8bd09e6  signoff_clean
+U6   gme_top   tile pins balanced    +10.7   0         +3.2   0         0    4,905  30,297  ef5a43a  top_route
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
-exclude its 5,856 taps.  The hold figure of P6 is the chain_in miss that
+exclude its 5,856 taps.  M2's figures are the top's (the tile's: +17.5 ps, +3.8 ps,
+4,335 um2); U6 is M2's top with the hold stage's tile pin balance, run by
+hand on a copy of its build.  The hold figure of P6 is the chain_in miss that
 the clock-tree stage repairs by design.  U2's figures are from the flow's
 constraints on its extracted routes.  U3's router ended clean, but its final
 database lost the router's patches, which sign-off's routing and DRC checks

@@ -476,3 +476,75 @@ mended.  The same run before the swap (U5 as routed) failed only on that
 one hold miss, and on the levels check, since that build folder had no copy
 of the tile's own sign-off report (its power check then counted the tiles
 at 0 mW: 49.3 mW).
+
+Run U6: tile clock pins balanced on the routed top
+--------------------------------------------------
+
+``make signoff`` from a clean checkout (run M2, ``signoff_clean``) signed
+the top off, but the project's target script put its tile clock pins 21.0 ps
+apart at SS, against 15 ps (U5: 11.7 ps).  Traced buffer by buffer on the
+script's extracted parasitics, the tile tree's root (x = 277 um) reaches two
+first-level buffers (143 and 412 um), four second-level ones (77, 211, 345
+and 479 um) and the buffer below each tile pin::
+
+    tile  level 2 out  pin buffer out  pin (late)   last wire and buffer
+    0     151.6        187.9           189.3        36.3 ps
+    1     151.6        188.9           190.1        37.3 ps
+    2     151.0        180.4           181.6        29.4 ps
+    3     151.0        180.1           181.5        29.1 ps
+    4     143.8        176.6           178.3        32.8 ps
+    5     143.8        172.8           174.3        29.0 ps
+    6     150.0        182.7           184.1        32.7 ps
+    7     150.0        179.8           181.1        29.8 ps
+
+The tree stage had the pins within 0.5 ps on estimated wires.  After
+routing, the last wire to the pins of tiles 0 and 1, over the corner-turn
+SRAMs, is 4 to 8 ps slower than the others, and the second-level buffer of
+tiles 4 and 5 is 7 ps earlier than the other three.  Each pin's early
+arrival is 5.2 to 5.8 ps below its late one, and the script measures the
+latest late against the earliest early arrival.
+
+The hold stage (``flow/gme_top/eco_hold.tcl``) now balances the pins before
+its register swaps: the buffer below each tile pin drives that pin alone, so
+its threshold flavour moves one tile's arrival and no wire.  Each flavour
+(L, R, SL) of each buffer is timed in turn on the stage's extracted
+parasitics, and the set with the least spread of late arrivals at SS is
+kept, with the fewest changes among equal ones.  Run U6 ran that stage (commit ef5a43a), with
+the code as committed (its comments were reworded after the run), then the
+finishing stage and GDS, on a copy of M2's build, by ``make top-hold`` and
+``make top-final`` in a second build folder::
+
+    tile clock pins at SS, late arrival
+      tiles[0].tile_instance/core_clk BUFx12f_ASAP7_75t_L     222.0 ps  BUFx12f_ASAP7_75t_L     222.0 ps
+      tiles[1].tile_instance/core_clk BUFx12f_ASAP7_75t_L     222.8 ps  BUFx12f_ASAP7_75t_L     222.8 ps
+      tiles[2].tile_instance/core_clk BUFx12f_ASAP7_75t_L     213.9 ps  BUFx12f_ASAP7_75t_L     213.9 ps
+      tiles[3].tile_instance/core_clk BUFx12f_ASAP7_75t_L     213.8 ps  BUFx12f_ASAP7_75t_R     221.5 ps
+      tiles[4].tile_instance/core_clk BUFx12f_ASAP7_75t_L     210.4 ps  BUFx12f_ASAP7_75t_R     218.5 ps
+      tiles[5].tile_instance/core_clk BUFx12f_ASAP7_75t_L     206.3 ps  BUFx12f_ASAP7_75t_R     213.9 ps
+      tiles[6].tile_instance/core_clk BUFx12f_ASAP7_75t_L     216.5 ps  BUFx12f_ASAP7_75t_L     216.5 ps
+      tiles[7].tile_instance/core_clk BUFx12f_ASAP7_75t_L     213.4 ps  BUFx12f_ASAP7_75t_R     221.4 ps
+      spread 16.6 ps before, 8.9 ps after (4 buffers changed)
+    after the tile pins' buffers, on the same parasitics
+    ss  setup wns    10.7 ps  tns        0.0 ps       ff  hold  wns    -2.5 ps  tns       -3.8 ps
+    registers swapped 1 (collector/data[37], -2.5 ps to +5.3 ps)
+    after the swaps, on the same parasitics
+    ss  setup wns    10.7 ps       ff  hold  wns     3.2 ps
+
+The stage's arrivals carry the flow constraints' latency and derates, so
+they stand above the script's.  The R flavour slowed a pin by 7.6 to 8.1 ps;
+no set of flavours, SL below tiles 0 and 1 among them, gave a smaller spread.  ``make
+targets-top`` on U6's final database::
+
+    clock_insertion  442.7 ps       at most 600.0 ps   PASS  (7789 top flops and 8 x 3522 tile flops, rise at SS, extracted)
+    clock_skew       96.4 ps        at most 100.0 ps   PASS  (arrivals 346.3 to 442.7 ps)
+    tile_pins        14.2 ps        at most 15.0 ps    PASS  (8 tile clock pins at 175.9 to 190.1 ps)
+
+The skew and insertion stay where the latest pin (tile 1) puts them.
+``signoff run signoff/gme_top.toml`` on U6 ended in SIGNOFF PASS with 30
+checks passed (frozen, antenna, rebuilt and faults not applicable; drc took
+3,282 s): setup at SS +10.7 ps, hold at FF +3.2 ps (TT +10.8 ps), clock slew
+37.0 ps, port skew 16.6 ps, drop 1.82%, power 142.5 mW, the same as M2's
+but for power (142.516 against 142.518 mW).  The hierarchy comparison and
+the scan shift were not run on U6; the swaps change no net, and its layout
+looks as M2's (``img/top_final_m2.png``), since the swapped cells keep their
+outlines.

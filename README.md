@@ -87,7 +87,7 @@ with its floorplan and scan check, the project's target, hierarchy, view-merge,
 scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
 through `.ci/run`, which installs the packages first.  A run from a clean
-clone with an empty HOME took 1,172 s (10 passed, 0 failed, commit fcd0e12).
+clone with an empty HOME took 1,170 s (10 passed, 0 failed, commit 68bb7b8).
 
 ## Building
 

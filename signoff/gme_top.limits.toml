@@ -67,3 +67,7 @@ load_ff = 5.0
 figure = "workload_cycles_per_schedule"
 value = "bench_workload_cycles / (8 * bench_workload_res + 36 * bench_workload_rbs)"
 max = 1.01
+
+[[goal]]
+figure = "die_area_um2"
+max = 104562

@@ -14,11 +14,13 @@ export BUILD
 -include tb/tile_bench.mk
 -include signoff/own/own.mk
 -include signoff/own/hierarchy.mk
+-include flow/handoff.mk
 
 .PHONY: help
 
 help:
 	@echo "targets: ci signoff tile-place top-place bench tile-bench model-test"
+	@echo "after make signoff, make handoff copies the hand-off views to build/handoff"
 
 # continuous integration: model tests, bench, coverage and mutants through
 # sign-off at both levels, the four-state run, the tile placed and held to its

@@ -1,14 +1,21 @@
 Integration notes
 =================
 
-gme_top is one Junco-GME engine, about 530 by 180 um, and the chip places four
-of them, one for each 100 MHz carrier.  Each engine takes samples and channel
-estimates from the receive buffer on its west edge and delivers matched-filter
-and Gram results to the detector on its east edge.  It has one clock, one
-reset and four AXI4-Stream ports, and it is configured through its own sample
-stream.  Fields, registers and the edge-by-edge behaviour are defined in the
-Interface document.  Figures marked as estimates are the plan's until a run
-gives them.
+gme_top is one Junco-GME engine, and the chip places four of them, one for
+each 100 MHz carrier.  Each engine takes samples and channel estimates from
+the receive buffer on its west edge and delivers matched-filter and Gram
+results to the detector on its east edge.  It has one clock, one reset and
+four AXI4-Stream ports, and it is configured through its own sample stream.
+Inside, eight instances of the hardened tile gme_tile sit in a west-to-east
+row and pass partial sums east on the chain.  A chip team either drops in
+the whole top or arrays the tile in a product of its own, and this document
+serves both.  Fields, registers and the edge-by-edge behaviour are defined in
+the Interface document.
+
+Measured figures stand in tables, and each table names the run that made
+them.  They come from run M2, commit 8bd09e6, the last ``make signoff`` from a
+clean checkout, unless a table says otherwise.  Figures marked as estimates
+are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 
 Streams
 -------
@@ -90,60 +97,548 @@ exact 24-bit I and Q with a 5-bit exponent.
 With both outputs ready, the first m_mf beat of an RE follows the last sample
 beat of that RE by about 26 cycles (estimate).
 
+Outlines and pins
+-----------------
+
+Both levels are rectangles with the origin at the south-west corner.  Signal
+pins sit on the die edge, horizontal pins on M4 on the west and east edges and
+vertical pins on M5 on the south edge.  No pin is placed on the north edge.
+The pin order of each level is set in its floorplan script,
+``flow/gme_top/floorplan.tcl`` and ``flow/gme_tile/floorplan.tcl``, which
+find the ports by name, sort each bus in bit order and spread the pins evenly
+over the free tracks of their span.  The tile's LEF holds its pin shapes.  No
+abstract of the top is shipped, so the top's table below, read from its final
+DEF, is its pin map.
+
+Top
+^^^
+
+.. list-table:: gme_top outline and macros, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 556.416 x 187.920 um
+   * - Core
+     - 552.096 x 183.600 um, 2.16 um from each edge
+   * - Tiles
+     - tile k at x = 12.528 + 66.960 k um, y = 60.480 um, orientation R0
+   * - Channels between tiles
+     - 4.32 um
+   * - Corner-turn SRAMs
+     - four fakeram_256x64 (16.72 x 42.0 um) at x = 28.188, 60.588, 92.988
+       and 125.388 um, y = 2.160 um, orientation R0
+   * - Gram SRAMs
+     - two fakeram_256x64 at x = 481.248 and 512.568 um, y = 2.160 um,
+       orientation MY
+   * - Routing layers
+     - M1 to M7 for signals, M8 and M9 for the power mesh
+   * - Power pins
+     - VDD and VSS as vertical M9 straps over the height of the core
+
+.. list-table:: gme_top pins, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Edge
+     - Layer
+     - Ports, in order from south to north or from west to east
+     - Span (um)
+   * - West
+     - M4
+     - s_est_tdata[0] to [63], s_est_tlast, s_est_tready, s_est_tuser[0] to
+       [7], s_est_tvalid
+     - y = 3.132 to 43.116
+   * - West
+     - M4
+     - s_sample_tdata[0] to [127], s_sample_tlast, s_sample_tready,
+       s_sample_tuser[0] to [7], s_sample_tvalid
+     - y = 45.132 to 123.084
+   * - East
+     - M4
+     - m_gram_tdata[0] to [63], m_gram_tlast, m_gram_tready, m_gram_tvalid
+     - y = 3.132 to 43.116
+   * - East
+     - M4
+     - m_mf_tdata[0] to [63], m_mf_tlast, m_mf_tready, m_mf_tuser,
+       m_mf_tvalid
+     - y = 45.132 to 123.084
+   * - South
+     - M5
+     - scan_en, rst_n, core_clk, test_mode
+     - x = 276.684 to 279.708 (core_clk at 278.700)
+   * - South
+     - M5
+     - scan_in[c] and scan_out[c], 1 um apart, under tile c/2 (rounded
+       down), in its west half for even c and its east half for odd c
+     - x = 27.660 (scan_in[0]) to 528.684 (scan_out[15])
+
+The estimate pins face the corner-turn SRAMs that they write, and the sample
+pins the feeder band and the foot of tile 0, where the skid buffer and the RE
+assembly FIFO sit.  On the east edge the Gram pins face the Gram SRAMs and
+the MF pins the collector at the foot of tile 7.  The clock is at the middle
+of the south edge, where the top's tree reaches both ends of the row over the
+same distance.
+
+Tile
+^^^^
+
+.. list-table:: gme_tile outline, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Die
+     - 62.64 x 125.28 um
+   * - Core
+     - 60.48 x 123.12 um, 1.08 um from each edge
+   * - Routing layers
+     - M1 to M6, all blocked in the LEF
+   * - Power pins
+     - VDD and VSS as horizontal M6 straps across the core, 5.4 um apart
+       for each net
+
+.. list-table:: gme_tile pins, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Edge
+     - Layer
+     - Ports, in order from south to north or from west to east
+     - Span (um)
+   * - West
+     - M4
+     - chain_in_data[0] to [47], chain_in_tag[0] to [15], chain_in_valid,
+       one pin on every third track (0.144 um)
+     - y = 5.964 to 15.180
+   * - East
+     - M4
+     - chain_out_data[0] to [47], chain_out_tag[0] to [15],
+       chain_out_valid, each at the y of its chain_in bit
+     - y = 5.964 to 15.180
+   * - South
+     - M5
+     - feed_valid, feed_gram, feed_bank, feed_data[0] to [127],
+       feed_mask[0] to [7], with scan_in[0] and scan_out[0] after
+       feed_data[31] and scan_in[1] and scan_out[1] after feed_data[100]
+     - x = 1.980 to 31.212
+   * - South
+     - M5
+     - core_clk
+     - x = 31.308
+   * - South
+     - M5
+     - rst_n, rf_we, rf_bank, rf_addr[0] to [3], rf_wdata[0] to [63],
+       scan_en, test_mode, with scan_in[2] and scan_out[2] after
+       rf_wdata[10] and scan_in[3] and scan_out[3] after rf_wdata[46]
+     - x = 31.404 to 60.636
+
+The tile's pins follow its data flow.  The chain crosses the tile low, so the
+chain pins start 6 um above the south edge, next to the chain adder.  They
+take every third M4 track, because with two tracks from 3 um the chain_in hold
+buffers and the feeder pins crowded the south-west corner and global routing
+overflowed there.  On the south edge the feeder inputs take the west half and
+the register-file writes, reset and test pins the east half, with core_clk
+between them.  Scan pins k sit at the foot of
+the k-th quarter of the edge, where chain k is stitched.  The south pins keep
+off the M5 tracks of the power straps and their neighbours, because pins on
+the straps had to leave on another layer below the rail vias and detailed
+routing stalled there.
+
+Chain pins and channels
+^^^^^^^^^^^^^^^^^^^^^^^
+
+chain_out of tile k feeds chain_in of tile k+1, bit for bit.  Each chain_out
+bit lies on the M4 track of its own chain_in bit, so two tiles placed side by
+side in the same orientation join every chain bit with a straight M4 wire
+across the channel.  A row of tiles must therefore be placed unmirrored (R0)
+and at one y, with tile origins on the top's M4 tracks in y and on its site
+and M5 pitch in x.  The top places its origins on multiples of 2.16 um in y
+and 0.432 um in x for this reason.
+
+The channel between two tiles is at most 10 um wide and holds no cells.  The
+top blocks placement there, so chain hold is fixed inside the tile.  The
+tile's constraints give chain_in a minimum input delay of -21 ps, which is
+the tile's own fastest chain_out clock-to-output at FF less 20 ps between the
+chain registers of one tile, 15 ps between neighbouring tile clock pins and
+34 ps of OCV on the unshared clock path.  Hold repair then puts the delay at
+chain_in.  A product that arrays the tile must keep its channels free of
+cells, and its neighbouring tile clock pins within those 15 ps.
+
+.. list-table:: Chain figures, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Channel between tiles
+     - 4.32 um
+   * - Fastest chain_out clock-to-output at FF, placed tile
+     - 47.8 ps
+   * - Chain hops found in flat timing, worst hold slack at FF
+     - 455 of 455, +82.9 ps
+   * - Spread of the chain register clocks in one tile, flat, SS and FF
+     - 17.0 ps and 16.2 ps
+   * - Register stages from chain_in to chain_out
+     - 2
+
 Clock and reset
 ---------------
 
 core_clk runs at 1.0 GHz in mode func and 100 MHz in mode shift.  Its pin is
-at the middle of the south edge.  The block's insertion from that pin to any
-flop is at most 600 ps, tiles included, and the chip tree balances the four
-engines against it.
+at the middle of the south edge of both levels.  The top's insertion from
+that pin to any flop is at most 600 ps, tiles included, with at most 100 ps
+of skew, and the chip tree balances the four engines against it.  Port budgets
+count from the register whose clock arrival is nearest the mean of the
+level's registers, so the chip's timing of a port path must include the
+block's insertion.
 
-rst_n is active low and asynchronous, and it can be asserted and released in
-any cycle.  It must stay low for at least one clock period, or it may be
-missed.  Inside, it passes a two-stage synchronizer and a registered tree.  The
-ports close a few edges after rst_n falls, before any logic enters reset, and
-reopen only after every register has left reset.  The Interface document,
-section Reset, gives these edges.  Output beats not taken before the ports
-close are lost.  After release both inputs drop beats up to the next slot
-start.  In test_mode the synchronizer is bypassed, and rst_n is then a
-synchronous input driven by the tester.
+.. list-table:: gme_top clock, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 50 16 16 18
 
-Scan and test
--------------
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean register clock arrival, the top's own registers (sign-off)
+     - 413.8 ps
+     - 309.3 ps
+     - 250.8 ps
+   * - Latest flop, tiles included (target script, ideal edge at the pin)
+     - 442.7 ps
+     -
+     -
+   * - Skew, tiles included (target script), limit 100 ps
+     - 96.4 ps
+     -
+     -
+   * - Tile clock pins, earliest to latest (target script), limit 15 ps apart
+     - 169.1 to 190.1 ps
+     -
+     -
+   * - Clock slew at the flops, at most (sign-off), limit 60 ps
+     -
+     - 37.0 ps
+     -
 
-The block has 16 scan chains on scan_in[15:0] and scan_out[15:0], of about
-2,180 flops each (estimate), shifted at 100 MHz.  In mode shift, scan_en and
-test_mode are 1.  In mode func both must be held at 0.  Clock gates pass the
-clock while scan_en is 1, and every register shifts.  The chains are stitched
-in the layout, and the RTL leaves scan_in unread and scan_out at 0.  The chain
-order comes from the layout flow, and a shift simulation through every chain
-checks it on the final netlist.
+The tile pins missed their 15 ps in run M2.  Since commit 8bd09e6 the top's
+hold stage balances them (Top clock tree and routing, section Run U6), which
+a clean build has not yet confirmed.
 
-Hardened tile
--------------
+A tile is clocked from an undriven core_clk pin in the views, and its
+insertion depends on the transition at that pin.  The top's tree aligns its
+own registers to the tile's mean flop arrival at SS from an undriven pin at a
+transition of 75 ps.  An integrator that arrays the tile must do the same,
+and must bring the tile clock pins of a row within 15 ps of each other, or
+the chain hops lose the hold margin above.  The tile's own reports drive
+core_clk with the BUFx4 cell of its constraints, so their arrivals include
+that cell's delay.  The tile's limits are 350 ps of insertion and 80 ps of
+skew.
 
-The eight tiles are one hardened block, gme_tile, which the chip never sees
-directly.  The top uses its views as follows.
+.. list-table:: gme_tile clock, pin to flops, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Measurement
+     - Earliest
+     - Mean
+     - Latest
+     - Skew
+   * - SS, undriven pin at 75 ps (6_final_clock_pin.rpt)
+     - 201.2 ps
+     - 230.8 ps
+     - 257.8 ps
+     - 56.6 ps
+   * - SS, BUFx4 driver (6_final_func_ss.rpt)
+     - 217.2 ps
+     - 246.7 ps
+     - 273.8 ps
+     - 56.6 ps
+   * - TT, BUFx4 driver (6_final_func_tt.rpt)
+     - 158.0 ps
+     - 181.1 ps
+     - 200.9 ps
+     - 42.9 ps
+   * - FF, BUFx4 driver (6_final_func_ff.rpt)
+     - 125.7 ps
+     - 145.3 ps
+     - 161.2 ps
+     - 35.5 ps
+   * - SS, ideal edge, latest late less earliest early (target script)
+     - 179.0 ps
+     -
+     - 252.6 ps
+     - 73.5 ps
+
+Arrivals are midway between the early and late arrival of each flop, with the
+tile's extracted parasitics, except in the last row.  The insertion from an
+undriven pin was measured at SS only, so no figure of it exists at TT or FF.
+
+Reset
+^^^^^
+
+rst_n of the top is active low and asynchronous, and it can be asserted and
+released in any cycle.  It must stay low for at least one clock period, or it
+may be missed.  Inside, it passes a two-stage synchronizer and a registered
+tree, and the ports close before any logic enters reset.  In test_mode the
+synchronizer is bypassed, and rst_n is then a synchronous input driven by the
+tester.  The edges below are defined in the Interface document, section Reset,
+where A1 is the first rising edge of core_clk at which rst_n is low and R1 the
+first at which it is high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Edges
+     - Ports
+   * - A1 to A3
+     - A transfer on any port can still complete.  Output beats not taken by
+       A3 are lost.
+   * - A4 to R5
+     - Both treadys and both output tvalids are low, and no port transfers.
+   * - After R5
+     - s_sample_tready and s_est_tready are high, so a beat offered in the
+       cycle after R5 is taken at R6.  Both inputs drop beats up to the next
+       slot start, and configuration packets are answered.
+
+A tile's rst_n is synchronous and registered at the pin.  When it is sampled
+low at edge r, the job control, the pipeline's valid bits and
+chain_out_valid are clear from edge r+1, and the first slot after release can
+be sampled at the edge after the one that samples rst_n high (Tile interface,
+section Reset).  The register file, the datapath and the chain's tag and data
+are not reset.  In the top, each tile's rst_n comes from the registered reset
+tree.
+
+Port budgets
+------------
+
+Each port budget is the delay allowed outside the block, counted from the
+register nearest the mean clock arrival of the level.  Both modes are signed
+off for setup at SS (0.63 V, 100 C) and for hold at FF (0.77 V, 0 C), with 5%
+OCV early and late on cells and nets and 30 ps (setup) and 10 ps (hold) of
+clock uncertainty.  The SRAMs have only a typical view and are derated by 10%.
+Case analysis stands only in the sign-off SDC of each mode, and the flow's own
+SDC leaves scan_en and test_mode free.
+
+.. list-table:: gme_top budgets (constraints/gme_top)
+   :header-rows: 1
+
+   * - Ports
+     - func, max
+     - func, min
+     - shift, max and min
+   * - core_clk period
+     - 1.0 ns
+     -
+     - 10 ns
+   * - s_sample_* inputs and s_sample_tready
+     - 650 ps
+     - 0
+     - 5.0 ns and 0
+   * - s_est_* inputs and s_est_tready
+     - 450 ps
+     - 0
+     - 5.0 ns and 0
+   * - m_mf_*, m_gram_* and their treadys
+     - 400 ps
+     - 0
+     - 5.0 ns and 0
+   * - scan_in, scan_out
+     - 500 ps
+     - 0
+     - 5.0 ns and 0
+   * - scan_en, test_mode
+     - 0, held at 0
+     - 0
+     - 5.0 ns and 0, held at 1
+   * - rst_n
+     - paths bounded to 1 ns plus the mean clock arrival, no hold check
+     -
+     - the same
+   * - Driver and load of every port
+     - BUFx4_ASAP7_75t_R, 5 fF
+     -
+     - the same
+
+.. list-table:: gme_tile budgets (constraints/gme_tile)
+   :header-rows: 1
+
+   * - Ports
+     - func, max
+     - func, min
+     - shift, max and min
+   * - core_clk period
+     - 1.0 ns
+     -
+     - 10 ns
+   * - rst_n, feed_*, rf_*
+     - 600 ps
+     - 0
+     - 5.0 ns and 0
+   * - chain_in_*
+     - 300 ps
+     - -21 ps
+     - 5.0 ns and 0
+   * - chain_out_*
+     - 670 ps
+     - 0
+     - 5.0 ns and 0
+   * - scan_in, scan_out, scan_en, test_mode
+     - 600 ps, scan_en and test_mode held at 0
+     - 0
+     - 5.0 ns and 0, scan_en and test_mode held at 1
+   * - Driver and load of every port
+     - BUFx4_ASAP7_75t_R, 4 fF
+     -
+     - the same
+
+The top's feeder stage under a tile gets 600 ps of the period and the tile
+370 ps after setup uncertainty for its pin register.  A chain hop is split
+unevenly, 300 ps for the launching tile and the rest for the capturing one,
+because the chain_in paths hold the hold buffers.
+
+Scan chains
+-----------
+
+The design has full scan, shifted at 100 MHz with scan_en and test_mode at 1.
+In mode func both must be held at 0.  Clock gates pass the clock while
+scan_en is 1, so every register shifts.  The chains exist only in the layout.
+In the RTL scan_in is unread and scan_out is 0, and a shift simulation through
+every chain checks the final netlists of both levels.
+
+The tile has four chains, stitched by location after global placement.  The
+top has 16.  Top chain c, with c = 2k + h for tile k (0 to 7) and h (0 or 1),
+runs from scan_in[c] through its segment of top flops, then through chain 2h
+of tile k and chain 2h+1 of tile k xor 1, to scan_out[c].  No chain therefore
+leaves a tile and enters the same tile again, which the tile's Liberty view
+cannot time (see Model against flat timing).  Tiles 0 and 1 share chains 0 to
+3, tiles 2 and 3 chains 4 to 7, and so on.
+
+.. list-table:: Tile chains, run M2, commit 8bd09e6
+   :header-rows: 1
+
+   * - Tile chain
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Flops
+     - 880
+     - 881
+     - 880
+     - 881
+
+.. list-table:: Top chains, run M2, commit 8bd09e6 (4_scan.rpt)
+   :header-rows: 1
+
+   * - Chain c
+     - Tile chains
+     - Segment
+     - Tile part
+     - Length
+   * - 0, 1, 3 to 7, 9 to 12, 14, 15
+     - 880 + 881
+     - 487
+     - 1,761
+     - 2,248
+   * - 2, 8, 13
+     - 880 + 881
+     - 486
+     - 1,761
+     - 2,247
+
+Run M2 still took both tile chains of top chain c from tile k.  Every tile
+has the same chains, so the tile part stays 1,761 flops in the order above,
+and the segments of the next run will replace these lengths.  A full load
+takes as many shift cycles as the longest chain.
+
+Power and IR drop
+-----------------
+
+The block has one supply, VDD, and ground, VSS.  The chip feeds the top's M8
+and M9 mesh from bumps over the block, and the mesh reaches the tiles' M6
+pins through M7 straps and the SRAMs' M4 pins through M5 straps.  The
+static IR-drop limit of 3% of the supply is shared, 0.5% in the tiles and
+2.5% in the top, since their drops add.  The tile is analysed fed at its M6
+pins.  The top is analysed fed at three points along the M9 strap under each
+bump, at the positions listed in the top's sign-off configuration, and the
+chip's bump map must match them or the analysis must be run again.
+
+Power is taken from the top testbench's workload run in mode func at TT.
+Its activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+.. list-table:: Power at the workload, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Power
+   * - Length of the workload run
+     - 11,672.5 ns
+   * - gme_tile, each (internal 6.78, switching 4.84, leakage 0.03 mW)
+     - 11.64 mW
+   * - gme_top, total (estimate)
+     - 142.5 mW
+   * - Eight tiles
+     - 93.1 mW
+   * - Six SRAMs, 2.82 mW each from the typical Liberty plus the 3 mW each
+       that the top's limits state (estimate)
+     - 34.9 mW
+   * - The top's own cells
+     - 14.5 mW
+
+.. list-table:: Static IR drop, run M2, commit 8bd09e6
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Worst point
+   * - gme_tile
+     - 0.5%
+     - 0.12% (0.83 mV)
+     - 0.11% (0.75 mV)
+     - clock tree buffers of the tile
+   * - gme_top (estimate)
+     - 2.5%
+     - 1.82% (12.7 mV)
+     - 1.68% (11.8 mV)
+     - corner_turn/srams[0] (VDD), gram_buffer/srams[1] (VSS)
+
+Hardened tile views
+-------------------
+
+The tile's views serve the level above as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
    * - View
-     - Use at the top
+     - Use
    * - LEF
-     - Placement of the eight instances in an unmirrored west-to-east row, so
-       that chain_out and chain_in meet on the same M4 tracks across each
-       channel.  The tile blocks M1 to M6, and its power pins are its M6
-       straps.
+     - Placement of the instances in an unmirrored west-to-east row, so that
+       chain_out and chain_in meet on the same M4 tracks across each channel.
+       The tile blocks M1 to M6, and its power pins are its M6 straps.
    * - Liberty at SS, TT and FF
-     - Timing of the top.  Each view is merged from scalar views of the routed
-       tile, each written in a session of its own with no driving cell.  Its
-       checks carry the tile's own OCV, so the top adds no clock uncertainty
-       on the tiles' core_clk pins.
-   * - Netlist and parasitics
-     - Flat timing of the whole engine, which the comparison is checked
+     - Timing of the level above.  Each view is merged from scalar views of
+       the routed tile, each written in a session of its own with no driving
+       cell.  Its checks carry the tile's own OCV, so the level above adds no
+       clock uncertainty on the tiles' core_clk pins.
+   * - Netlist and SPEF
+     - Flat timing of the whole engine, which the comparison below is checked
        against, and gate-level simulation.
+   * - Black box
+     - The port declaration of the final netlist with an empty body, for
+       simulation and synthesis of the level above.
    * - GDS
      - Merged into the top's GDS for the layout checks and the hand-off.
 
@@ -156,45 +651,55 @@ transition.  Each point is a scalar view written with one transition on
 core_clk and one on every other input, and ``flow/gme_tile/merge_views.py``
 merges the 18 views of a corner into one.  The merge stops when the views
 differ in anything but these tables, or when two views with the same
-transition at core_clk differ in anything but their checks.
-
-The points must span the slews at the tile pins in the top.  The top's clock
-tree drives the tiles' core_clk pins with 55 to 90 ps at SS and 41 to 81 ps
-at FF (top run U1), and the first buffer of the tile's tree is slower by
-about 15 ps at SS with such an edge than with an ideal one.  From 20 to
-100 ps at core_clk, an input's setup check at SS falls by about 13 ps and its
-hold check rises by as much.  From 5 to 320 ps at the constrained pin, the
-setup check grows by about 60 ps at SS and the hold check falls by as much.
+transition at core_clk differ in anything but their checks.  The points must
+span the transitions at the tile pins in the level above.
 
 ``write_timing_model`` takes no derate into any value of the view, while the
-top derates the view's clock-to-output arcs as it does its own cells but
-leaves every check as written.  Without further steps, the tile's 5% OCV on
-its own clock tree and input paths would be lost at the top, about 21 ps at
-SS on a typical input.  ``flow/gme_tile/timing_model.tcl`` therefore
-measures every check again from the required times at the input, with the
-inputs launched at the clock edge and no clock uncertainty, first with the
-derates and then without.  The value measured without derates must equal the
-model's own within 0.01 ps for every check, which ties each measurement to
-its arc, and the value with derates replaces it.  For a rising
-feed_data[50] at SS, with 20 ps at core_clk and 40 ps at the pin, the setup
-check goes from -17.2 ps to 3.3 ps and the hold check from 47.0 ps to
-67.8 ps.
+level above derates the view's clock-to-output arcs as it does its own cells
+but leaves every check as written.  Without further steps, the tile's 5% OCV
+on its own clock tree and input paths would be lost.
+``flow/gme_tile/timing_model.tcl`` therefore measures every check again from
+the required times at the input, with the inputs launched at the clock edge
+and no clock uncertainty, first with the derates and then without.  The value
+measured without derates must equal the model's own within 0.01 ps for every
+check, which ties each measurement to its arc, and the value with derates
+replaces it.
+
+.. list-table:: Checks of a rising feed_data[50] in the SS view, run M2, commit 8bd09e6
+   :header-rows: 1
+
+   * - Transition at core_clk and at the pin
+     - Setup
+     - Hold
+   * - 20 ps and 40 ps, as written by write_timing_model
+     - -15.9 ps
+     - 45.7 ps
+   * - 20 ps and 40 ps, with the tile's derates
+     - 4.7 ps
+     - 66.6 ps
+   * - 100 ps and 40 ps, with derates
+     - -8.4 ps
+     - 81.1 ps
+   * - 20 ps and 5 ps, with derates
+     - -8.2 ps
+     - 78.4 ps
+   * - 20 ps and 320 ps, with derates
+     - 54.3 ps
+     - 21.8 ps
 
 The clock-to-output arcs of ``write_timing_model`` come from the late paths,
-and the top times hold with the same arcs.  ASAP7's Liberty gives each pin a
-smaller capacitance for early paths, so the tile's early clock-to-output at
-FF is about 4% shorter than the late one (206.1 ps against 214.7 ps for a
-falling chain_out_data[12] with 50 ps at core_clk).  The arcs as written
-also read up to 5 ps (FF) and 11 ps (SS) slower than the late arrival that
-the tile's own timing gives.  Each table of the fast view is therefore moved
-to the early arrival at the SDC's output load, and each table of the slow
-and typical views to the late arrival, both without derates.  The fast view
-then reads setup at FF a few ps kind, where the tile-boundary paths have
-more than 300 ps of slack, and the slow view reads hold at SS a few ps
+and the level above times hold with the same arcs.  ASAP7's Liberty gives each
+pin a smaller capacitance for early paths, so the tile's early
+clock-to-output at FF is shorter than the late one, and the arcs as written
+also read slower than the late arrival that the tile's own timing gives.
+Each table of the fast view is therefore moved to the early arrival at the
+SDC's output load, and each table of the slow and typical views to the late
+arrival, both without derates.  The fast view then reads setup at FF a few ps
+kind, which matters little at FF, and the slow view reads hold at SS a few ps
 pessimistic.
 
-The tile closes hold on its chain inputs itself, and the channels between
-tiles hold no cells.
+The Liberty views list VDD and VSS as input pins with no arcs, beside the 351
+signal pins.
 
 Model against flat timing
 -------------------------
@@ -231,13 +736,10 @@ The top's flow writes no SPEF, so the top is extracted from its final
 database with the platform's rules in a separate session, and its netlist
 is written in that session too.  The platform has one set of extraction
 rules, so one SPEF serves both corners.  ``insert_buffer`` gives a new net
-the name of its buffer, and the SPEF reader then takes the net's inner nodes for
-pins of that buffer and loses them.  Such nets are renamed before the SPEF
-and the netlist are written, which changes no connection.  The top's scan
-enable tree is built this way, and so is its clock tree.  The tile's SPEF
-comes from the tile's flow and is read as it is, so the tile's scan enable
-nets stay partly unannotated in the flat view, as they were in the session
-that wrote the tile's view.  The report gives that count.
+the name of its buffer, and the SPEF reader then takes the net's inner nodes
+for pins of that buffer and loses them.  Such nets are renamed before the
+SPEF and the netlist are written, which changes no connection.  The tile's
+SPEF comes from the tile's flow and is read as it is.
 
 For every tile pin but the clock, the worst slack of any path through the
 pin is taken in both views, setup at SS and hold at FF, path by path with
@@ -245,14 +747,12 @@ pin is taken in both views, setup at SS and hold at FF, path by path with
 pin.  The slack that the timing graph keeps at a pin is not used, because it
 carries the clock reconvergence credit of the worst path to the endpoint
 beyond.  In a flat tile that path can start at a register of the same tile,
-and its credit then appears on every path from the top (37 ps at FF from
-rst_n_q to rf_we_q).  A pin with no load beyond it, inside the tile for an
-input and outside the tile or in another tile for an output, has no slack.
-A scan chain that leaves a tile and enters it again is thus timed through
-both pins.  The gap is the model's slack less the flat slack, so a positive
-gap is a model that reads kinder than flat timing.  The search path by path
-takes about 15 minutes in each flat session and 5 in each model session at
-four threads.
+and its credit then appears on every path from the top (at FF, from rst_n_q
+to rf_we_q).  A pin with no load beyond it, inside the tile for an input and
+outside the tile or in another tile for an output, has no slack.  A scan
+chain that leaves a tile and enters it again is thus timed through both pins.
+The gap is the model's slack less the flat slack, so a positive gap is a
+model that reads kinder than flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -293,138 +793,172 @@ and the chain register spread is not measured, which fails that check.
 Result on the final views
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The table gives the gap on tile run R4 and top run U1, with the views as the
-flow wrote them before and as it writes them now, both compared by the
-path-by-path check above.  Of the 2,788 compared tile pins, 2,716 carry
-functional paths and 72 are scan ports.
+Of the 2,788 compared tile pins, 2,716 carry functional paths and 72 are scan
+ports.  The chain figures of the same comparison stand in Chain pins and
+channels.
 
-.. list-table::
+.. list-table:: Model against flat timing, run M2, commit 8bd09e6
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 16 12 12 12 12 18 18
 
-   * - Views, corner
+   * - Corner
      - Mean gap
      - Worst gap
      - Pins over 10 ps
-     - Functional pins over 10 ps
-   * - Before, SS setup
-     - +10.6 ps
-     - +33.1 ps
-     - 1,475
-     - 1,417
-   * - Before, FF hold
-     - +23.2 ps
-     - +36.0 ps
-     - 2,695
-     - 2,653
-   * - Now, SS setup
-     - +2.1 ps
-     - -35.8 ps
+     - Scan pins over 10 ps
+     - Gap of the functional pins
+     - Mean register clock arrival, flat and model
+   * - SS setup
+     - +1.15 ps
+     - -33.75 ps
+     - 24
+     - 24
+     - -3.01 to +2.86 ps
+     - 418.9 and 413.6 ps
+   * - FF hold
+     - -0.73 ps
+     - -18.73 ps
      - 40
-     - 0
-   * - Now, FF hold
-     - +1.0 ps
-     - -18.7 ps
-     - 16
-     - 0
+     - 40
+     - -2.35 to +2.77 ps
+     - 263.2 and 250.7 ps
 
-The functional pins now agree within -2.4 to +3.3 ps at SS and -0.4 to
-+3.1 ps at FF.  Two kinds of scan path remain over 10 ps, and neither comes
-from the view's values.
+Every functional pin agrees within 10 ps.  Two kinds of scan path exceed it,
+and neither comes from the functional checks of the view.
 
-- Scan chain 2 of each tile leaves on scan_out[2] and enters scan_in[3] of
-  the same tile on one top net.  Flat timing removes the reconvergence
-  pessimism of the tile's own clock tree, which both ends share, while a
-  Liberty view ends every clock path at its core_clk pin.  The view is
-  pessimistic by 35 ps at SS and 19 ps at FF on these 16 pins.
-- scan_en, scan_out[1] and scan_out[3] of each tile reach top ports, whose
-  delays count from the register nearest the mean clock arrival.  The flat
-  view counts the tiles' registers into that mean (421.0 ps at SS) and the
-  model view cannot (445.6 ps), so the top's port delays move by about
-  24 ps between the views at SS and 6 ps at FF.  These 24 pins differ by
-  20 to 24 ps at SS.
+- In run M2 scan chain 2 of each tile leaves on scan_out[2] and enters
+  scan_in[3] of the same tile on one top net.  Flat timing removes the
+  reconvergence pessimism of the tile's own clock tree, which both ends share,
+  while a Liberty view ends every clock path at its core_clk pin, so the view
+  is the more pessimistic on these 16 pins at both corners.  The stitching
+  in Scan chains removes this loop.
+- scan_out[1], scan_out[3] and scan_en of each tile reach top ports, whose
+  delays count from the register nearest the mean clock arrival, and that
+  mean differs between the views.  In run M2 these pins differed by 10.3 to
+  15.6 ps, and at FF the views read scan_out[1] and scan_out[3] kinder than
+  flat timing, with at least 86 ps of flat hold slack.  The cause has not
+  been traced.
 
 ``make hierarchy-bad`` runs the comparison on a hand-written case of two
 tiles in ``tests/cases/own/``, whose view is written in the target by
 ``write_timing_model`` alone, with one value for each check at an ideal
 edge and no derate in it.  Its clock tree is one buffer, so the view stays
-within 7.7 ps (SS) and 4.1 ps (FF) of flat timing.  With the view as
-written the case must pass.  With the setup and hold checks of
-chain_in_data[0] moved 30 ps kinder it must fail at both corners on that
-pin of both tiles and on chain_out_data[0] of the first tile, whose worst
-path ends there, and on no other pin.
+within 10 ps of flat timing.  With the view as written the case must pass.
+With the setup and hold checks of chain_in_data[0] moved 30 ps kinder it must
+fail at both corners on that pin of both tiles and on chain_out_data[0] of the
+first tile, whose worst path ends there, and on no other pin.
 
-Hand-off
---------
+Hand-off views
+--------------
 
-The hand-off holds the GDS, LEF, netlist, SPEF and SDC of gme_top, the tile's
-GDS, LEF, netlist and Liberty at three corners, and the model-versus-flat
-timing comparison.  The Makefile builds every view from a clean checkout.
-
-Constraints by mode
--------------------
+``make handoff`` writes the hand-off views of both levels into
+``build/handoff/`` from the final databases of a finished ``make signoff``.
+It copies the files that the flow and sign-off already wrote and makes the
+rest, and it writes ``MANIFEST`` last, with each file, the file that it comes
+from and its SHA-256.  It depends on no flow stage and reads the databases as
+files, so it rebuilds nothing, runs no sign-off and routes nothing.  It stops
+with a message naming the file when an input is missing, and when a level's
+sign-off run judged another netlist than the level's final one.  The logs of
+its sessions stay in ``build/handoff/logs/``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 35 35
 
-   * - Item
-     - func
-     - shift
-   * - core_clk period
-     - 1.0 ns
-     - 10 ns
-   * - Clock uncertainty, setup and hold
-     - 30 ps and 10 ps
-     - 30 ps and 10 ps
-   * - Case analysis on scan_en and test_mode
-     - 0 and 0
-     - 1 and 1
-   * - s_sample_* and s_sample_tready, outside
-     - 650 ps
-     - 5.0 ns
-   * - s_est_*, outside
-     - 450 ps
-     - 5.0 ns
-   * - m_mf_* and m_gram_*, outside
-     - 400 ps
-     - 5.0 ns
-   * - Scan ports, outside
-     - not used
-     - 5.0 ns
-   * - Minimum port delays
-     - 0
-     - 0
-   * - Port driver and load
-     - BUFx4_ASAP7_75t_R, 5 fF
-     - BUFx4_ASAP7_75t_R, 5 fF
+   * - File
+     - Contents
+     - Source
+   * - gme_tile.gds
+     - Tile layout, with the kit's cells
+     - build/gme_tile/6_final.gds
+   * - gme_tile.lef
+     - Tile abstract
+     - build/gme_tile/views/gme_tile.lef
+   * - gme_tile.v
+     - Final netlist, scan stitched
+     - build/gme_tile/6_final.v
+   * - gme_tile_blackbox.v
+     - Port declaration of gme_tile, empty body
+     - made from build/gme_tile/6_final.v
+   * - gme_tile_ss.lib, _tt.lib, _ff.lib
+     - Liberty views
+     - build/gme_tile/views/
+   * - gme_tile_ss.spef, _tt.spef, _ff.spef
+     - Tile parasitics
+     - build/gme_tile/views/
+   * - gme_tile_MODE_CORNER.sdc
+     - Constraints of mode func or shift at SS, TT or FF
+     - made from build/signoff/gme_tile/timing/
+   * - gme_top.gds
+     - Top layout, with the tile and the kit's cells
+     - build/gme_top/6_final.gds
+   * - gme_top.v
+     - Final netlist, scan stitched, tiles as gme_tile instances
+     - build/gme_top/6_final.v
+   * - gme_top_ss.spef, _tt.spef, _ff.spef
+     - Top parasitics, the tiles as instances
+     - extracted from build/gme_top/6_final.odb
+   * - gme_top_MODE_CORNER.sdc
+     - Constraints of mode func or shift at SS, TT or FF
+     - made from build/signoff/gme_top/timing/
 
-Port budgets count from the mean arrival of core_clk at the block's port
-registers, so the chip's timing of a port path must include the block's clock
-insertion.
-Both modes are signed off for setup at SS (0.63 V, 100 C) and for hold at FF
-(0.77 V, 0 C), with 5% OCV early and late on cells and nets.  The SRAMs have
-only a typical view and are derated by 10%.  Case analysis stands only in the
-sign-off SDC of each mode.  The flow's own SDC leaves scan_en and test_mode
-free.
+The three SPEF files of a level hold the same parasitics, because the kit has
+one set of extraction rules.  The top's flow writes no SPEF of its final
+database, so ``make handoff`` extracts it with the step that the hierarchy
+comparison uses, and it stops unless the netlist of that session equals the
+shipped one.  The tile's SPEF files are those that the comparison reads.
 
-Power
------
+The constraints of a mode source the level's ``flow.sdc``, whose port delays
+come from the sign-off command's helper for the mean clock arrival.  The
+shipped SDC is therefore the one that sign-off wrote after reading the mode's
+constraints, with every delay as a number and a reference register for each
+corner, written again in ps and fF, the units of the kit's Liberty.
+Sign-off also times with on-chip-variation analysis and with recovery,
+removal and clock-gating checks, which no SDC command carries.  Read by
+OpenSTA with the kit's Liberty of the corner (and for the top the tile's view
+and the SRAM's Liberty), the hand-off netlist, SPEF and SDC of mode func of
+each level gave sign-off's worst setup and hold slacks at SS and FF on the
+build of run M2.
 
-The block has one supply, VDD, and ground, VSS, on an M8 and M9 mesh.  The chip
-feeds the mesh from bumps over the block.  The block keeps its static IR drop
-within 3% of the supply, 0.5% in the tiles and 2.5% in the top, measured with
-the bumps as feed points along the M9 straps.  The bump positions that the
-analysis assumes are listed in the top's sign-off configuration, and the chip's
-bump map must match them or the analysis must be run again.  Each SRAM is taken
-at 3 mW.
+The black box is made by ``flow/gme_tile/port_declaration.tcl`` from the
+final netlist, in its port order.  ``make handoff`` reads it with Icarus
+Verilog and Yosys and stops when its ports, bit by bit and with their
+directions, differ from the pins of the shipped LEF or of any Liberty view.
+``make handoff-ports HANDOFF_BLACKBOX=FILE`` runs the same check on another
+file.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from a clean checkout with the installed tools, with
+``FLOW_HOME`` set to OpenROAD-flow-scripts and ``PYTHON_EXE`` to its Python.
+
+::
+
+    make signoff
+    make handoff
+
+``make signoff`` builds both levels to GDS with the tile's views, runs
+sign-off on both and the project's own checks, and leaves every input of
+``make handoff`` under ``build/``.
+
+.. list-table:: Build times
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - make signoff from a clean clone (run M2, commit 8bd09e6)
+     - 281 min
+   * - make handoff on the build of run M2
+     - 46 s
 
 What the chip provides
 ----------------------
 
 - A receive buffer that frames both input streams as the Interface document
   defines, alternates the slot parity and keeps the lead rule.
-- Port paths within the outside budgets above, timed to the mean clock arrival
-  at the block's port registers.
+- Port paths within the budgets above, timed to the register nearest the mean
+  clock arrival of the block.
 - core_clk at 1.0 GHz, and 100 MHz in shift, balanced against the block's
   insertion.
 - rst_n low for at least one clock period.
@@ -433,14 +967,25 @@ What the chip provides
 - Connections for the 16 scan chains, with scan_en and test_mode held at 0 in
   mode func.
 
+A product that arrays the tile also provides the tile's feeder and collector
+registers, unmirrored placement with channels free of cells, and tile clock
+pins within 15 ps of each other.
+
 Known limits
 ------------
 
 - The SRAMs are fakeram_256x64 abstracts with a typical-only Liberty (0.70 V,
-  25 C).  Their timing at SS and FF and their 3 mW are estimates, and so is
-  every figure that rests on them.
+  25 C) and no layout, so their cells in the top's GDS are empty.  Their
+  timing at SS and FF rests on a 10% derate, and their power on the typical
+  Liberty and the stated 3 mW each.  Every figure that rests on them, the
+  top's power and IR drop among them, is an estimate.
+- No LEF or Liberty view of gme_top is written.  The chip takes the top as
+  GDS, netlist, SPEF and SDC.
 - Only the modes func and shift are signed off.  Capture with test_mode at 1
   is not a mode of its own, and no test patterns are part of the hand-off.
+- In run M2 the tile clock pins missed their 15 ps (see Clock and reset), and
+  the hierarchy comparison left scan pins over 10 ps (see Model against flat
+  timing).
 - Throughput drops, and results stay correct, when estimates break the lead
   rule, when an RB has fewer than about 12 REs, when an output applies
   backpressure, and when m_gram lags the engine by more than eight RBs.

@@ -14,4 +14,5 @@ hardened tiles under one top level.
    top_design
    verification
    integration
+   model_against_flat
    design_review

@@ -52,10 +52,12 @@ if {[llength $plain]} {
 # cell locations for stitching by place
 global_placement -density $place_density
 
-# Tile chains, one length a chain, from the tile's scan report. Each top
-# chain takes two chains of one tile, so top chains 2k and 2k+1 run through
-# tile k, and a segment of top flops sized so that every top chain comes out
-# at the mean length.
+# Tile chains, one length a chain, from the tile's scan report. Top chain
+# 2k+h takes chain 2h of tile k and chain 2h+1 of its neighbour (k xor 1),
+# and a segment of top flops sized so that every top chain comes out at the
+# mean length. A chain that left a tile and entered the same tile again
+# would time on the tile's common clock path in flat timing, which the
+# tile's Liberty view cannot credit.
 set tile_chain_lengths $::env(TILE_CHAIN_LENGTHS)
 if {[llength $tile_chain_lengths] != $tile_chains} {
   error "expected $tile_chains tile chain lengths, got '$tile_chain_lengths'"
@@ -119,12 +121,14 @@ proc reconnect {iterm net} {
 }
 
 # Each chain: scan_in, its segment in nearest-neighbour order from the pin,
-# then the tile's two chains and scan_out. Ending on a tile chain keeps every
+# then the two tile chains and scan_out. Ending on a tile chain keeps every
 # chain off the reset synchronizer's first stage.
 puts $report [format "\n%-6s %8s %8s %8s" chain segment tile total]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set tile [$block findInst [lindex $tiles [expr {$chain / $pairs_per_tile}]]]
+  set tile_index [expr {$chain / $pairs_per_tile}]
+  set tile [$block findInst [lindex $tiles $tile_index]]
+  set neighbour [$block findInst [lindex $tiles [expr {$tile_index ^ 1}]]]
   set half [expr {$chain % $pairs_per_tile}]
   set first [expr {2 * $half}]
   set second [expr {2 * $half + 1}]
@@ -162,7 +166,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   reconnect [$tile findITerm "scan_in\[$first\]"] $net
   set net [pin_net [$tile findITerm "scan_out\[$first\]"]]
-  reconnect [$tile findITerm "scan_in\[$second\]"] $net
+  reconnect [$neighbour findITerm "scan_in\[$second\]"] $net
 
   set port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$port getNet]
@@ -175,7 +179,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
   }
-  set tile_out [$tile findITerm "scan_out\[$second\]"]
+  set tile_out [$neighbour findITerm "scan_out\[$second\]"]
   if {[$tile_out getNet] ne "NULL"} {
     set dangling [$tile_out getNet]
     $tile_out disconnect

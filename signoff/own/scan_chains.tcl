@@ -2,6 +2,8 @@
 # and writes the netlist and the chain table for the shift simulation. At the
 # top, a chain enters a gme_tile instance at scan_in[k] and leaves it at
 # scan_out[k], with the length and inversions that the tile's own table gives.
+# A chain must not enter a tile that it has passed already, since flat timing
+# and the tile's Liberty view disagree on such a path.
 source [file dirname [info script]]/load.tcl
 set out $::env(OWN_OUT)
 file mkdir $out
@@ -70,6 +72,7 @@ foreach name $chains {
   set length 0
   set inversions 0
   set end ""
+  set tiles_passed {}
   while {$end eq "" && $net ne "NULL"} {
     set loads [chain_loads $net 0]
     if {[llength $loads] != 1} {
@@ -96,6 +99,12 @@ foreach name $chains {
         set net [[$flop findITerm Q] getNet]
       }
     } else {
+      set tile [[$term getInst] getName]
+      if {$tile in $tiles_passed} {
+        set end "$tile again, at [[$term getMTerm] getName]"
+        break
+      }
+      lappend tiles_passed $tile
       lassign [dict get $tile_chains [[$term getMTerm] getName]] tile_length tile_inversions tile_end
       incr length $tile_length
       incr inversions $tile_inversions

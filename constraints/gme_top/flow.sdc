@@ -16,8 +16,16 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Port budgets count from the register nearest the mean clock arrival. A
+# flat analysis with the tiles' netlists would take their registers into
+# the mean as well, so the comparison with the tile models names the
+# register and the mean of its model view in port_reference.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+if {[info exists ::port_reference]} {
+  set outside [list -clock core_clk -reference_pin [sta::find_pin [dict get $::port_reference pin]]]
+} else {
+  set outside [at_mean_arrival core_clk]
+}
 
 # samples in
 set sample_inputs [get_ports {s_sample_tdata[*] s_sample_tuser[*] s_sample_tlast s_sample_tvalid}]
@@ -72,6 +80,9 @@ set_input_delay {*}$outside 0 [get_ports rst_n]
 set reset_pin_arrival 0.0
 foreach scene [sta::scenes] {
   set reset_pin_arrival [expr {max($reset_pin_arrival, [mean_clock_arrival core_clk $scene])}]
+}
+if {[info exists ::port_reference]} {
+  set reset_pin_arrival [dict get $::port_reference mean]
 }
 set_max_delay [expr {1000 + $reset_pin_arrival}] -ignore_clock_latency -from [get_ports rst_n]
 # rst_n is asynchronous, so it has no hold check.

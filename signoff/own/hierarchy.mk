@@ -28,11 +28,12 @@ HIERARCHY_CASE_DESIGN = HIERARCHY_TOP=hierarchy_top HIERARCHY_BLOCK=hierarchy_bl
   HIERARCHY_SDC=$(HIERARCHY_CASE)/hierarchy_top.sdc HIERARCHY_LIBS= HIERARCHY_CLOCK=propagated HIERARCHY_CLOCK_PIN=core_clk
 
 # $(call hierarchy_timing,environment,folder): both views at both corners,
-# one session each, one at a time
+# one session each, one at a time, the model first, whose port reference the
+# flat view takes
 define hierarchy_timing
 	rm -f $(2)/flat_*.txt $(2)/model_*.txt $(2)/hierarchy.rpt
 	for corner in ss ff; do \
-	  for view in flat model; do \
+	  for view in model flat; do \
 	    $(1) HIERARCHY_OUT=$(2) HIERARCHY_STEP=$$view HIERARCHY_CORNER=$$corner \
 	      $(HIERARCHY_STA) $(HIERARCHY_SCRIPT) > $(2)/$${view}_$$corner.log 2>&1 \
 	      || { grep -v '^Warning' $(2)/$${view}_$$corner.log | tail -n 20; echo "HIERARCHY FAIL"; exit 1; }; \

@@ -123,6 +123,7 @@ if {$step eq "compare"} {
 
   # tables of both views
   set unreached [dict create]
+  set references [dict create]
   foreach view {flat model} {
     foreach {corner side} $checks {
       set name [table_file $view $corner]
@@ -151,12 +152,32 @@ if {$step eq "compare"} {
           registers {
             dict set registers $corner [lindex $line 1] [lrange $line 2 end]
           }
+          reference {
+            dict set references $corner $view [lrange $line 1 end]
+          }
           unreached {
             dict set unreached $corner [lindex $line 1] [lrange $line 2 end]
           }
         }
       }
       close $file
+    }
+  }
+
+  # both views count port budgets from one register
+  foreach {corner side} $checks {
+    if {![dict exists $references $corner flat] || ![dict exists $references $corner model]} {
+      say "error: no port reference at $corner in both views"
+      say "HIERARCHY FAIL"
+      exit 1
+    }
+    set flat_reference [dict get $references $corner flat]
+    set model_reference [dict get $references $corner model]
+    say "ports at $corner count from [lindex $model_reference 0] (model), [lindex $flat_reference 0] (flat)"
+    if {[lindex $flat_reference 0] ne [lindex $model_reference 0]} {
+      say "error: the views count port budgets from different registers at $corner"
+      say "HIERARCHY FAIL"
+      exit 1
     }
   }
 
@@ -539,6 +560,28 @@ set clock_pin $::env(HIERARCHY_CLOCK_PIN)
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
 }
+
+# Port budgets count from the register nearest the mean clock arrival (the
+# SDC's at_mean_arrival). Here the flat view would take the tiles' registers
+# into that mean, the model view only the top's, which moved every path from
+# or to a port by the difference (12.5 ps at ff in run M2). The flat view
+# therefore counts from the register and mean of the model view, which the
+# SDC takes from port_reference.
+if {$view eq "flat"} {
+  set model_table [table_file model $corner]
+  if {![file isfile $model_table]} {
+    error "the flat view needs the model view's port reference: no $model_table"
+  }
+  set file [open $model_table]
+  set reference [lsearch -inline -index 0 [split [read $file] \n] reference]
+  close $file
+  if {$reference eq ""} {
+    error "no port reference in $model_table"
+  }
+  if {[lindex $reference 1] ne "none"} {
+    set ::port_reference [dict create pin [lindex $reference 1] mean [lindex $reference 2]]
+  }
+}
 read_sdc $sdc
 if {$clocking eq "propagated"} {
   set_propagated_clock [all_clocks]
@@ -561,6 +604,22 @@ if {[info commands mean_clock_arrival] ne ""} {
 }
 puts $table [list view $view corner $corner clock $clocking \
   "[llength $tiles] tiles, $partial drivers with some loads unannotated, mean register clock arrival $mean_arrival"]
+if {$view eq "model"} {
+  set chosen [array names ::clock_arrival::chosen -glob [get_name [lindex [all_clocks] 0]],*]
+  if {[llength $chosen] > 1} {
+    error "several port reference registers: $chosen"
+  }
+  if {[llength $chosen]} {
+    set label [string range [lindex $chosen 0] [expr {[string first , [lindex $chosen 0]] + 1}] end]
+    puts $table [list reference $label [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]]
+  } else {
+    puts $table [list reference none]
+  }
+} elseif {[info exists ::port_reference]} {
+  puts $table [list reference [dict get $::port_reference pin] [dict get $::port_reference mean]]
+} else {
+  puts $table [list reference none]
+}
 
 # Worst slack through each tile pin. In the flat view a tile pin is a
 # hierarchical pin without a timing vertex, so its leaf pins beyond it are

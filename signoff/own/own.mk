@@ -50,6 +50,7 @@ OWN_OPENROAD := openroad -exit -no_init -threads 2
 OWN_TILE_DB ?= $(lastword $(wildcard build/gme_tile/5_place.odb build/gme_tile/6_final.odb))
 OWN_TOP_DB ?= $(lastword $(wildcard build/gme_top/5_place.odb build/gme_top/6_final.odb))
 OWN_TILE_LIB ?= build/gme_tile/views/gme_tile_ss.lib
+OWN_TILE_LIB_FF ?= build/gme_tile/views/gme_tile_ff.lib
 OWN_CELL_MODELS := $(addprefix $(OWN_KIT)/verilog/stdcell/asap7sc7p5t_, \
   AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
 
@@ -119,21 +120,33 @@ targets-tile:
 	@echo "targets of gme_tile from $(OWN_TILE_DB)"
 	OWN_LEVEL=tile OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(OWN)/gme_tile $(OWN_OPENROAD) -log $(OWN)/gme_tile/targets.log signoff/own/targets.tcl > /dev/null; \
 	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_tile/targets.log | grep . || tail -n 20 $(OWN)/gme_tile/targets.log; \
-	test $$status -eq 0
+	OWN_LEVEL=tile OWN_ONLY=clock OWN_CORNER=ff OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(OWN)/gme_tile \
+	  $(OWN_OPENROAD) -log $(OWN)/gme_tile/targets_ff.log signoff/own/targets.tcl > /dev/null; \
+	status_ff=$$?; sed -n '/^target /,$$p' $(OWN)/gme_tile/targets_ff.log | grep . || tail -n 20 $(OWN)/gme_tile/targets_ff.log; \
+	test $$status -eq 0 -a $$status_ff -eq 0
 
 # The top's clock figures take the tile's own pin-to-flop range from the
-# tile's database, which a failing tile target does not withhold.
+# tile's database, which a failing tile target does not withhold. The clock
+# targets are judged at SS and again at FF, where the tile pins' threshold
+# flavours do not track the slow corner's.
 targets-top:
 	@test -f "$(OWN_TOP_DB)" || { echo "no database of gme_top"; exit 1; }
 	mkdir -p $(OWN)/gme_top
-	rm -f $(OWN)/gme_top/tile_clock.txt
-	-OWN_LEVEL=tile OWN_ONLY=clock OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(OWN)/gme_top OWN_CLOCK_OUT=$(OWN)/gme_top/tile_clock.txt \
-	  $(OWN_OPENROAD) -log $(OWN)/gme_top/tile_clock.log signoff/own/targets.tcl > /dev/null
+	rm -f $(OWN)/gme_top/tile_clock_ss.txt $(OWN)/gme_top/tile_clock_ff.txt
+	-for corner in ss ff; do \
+	  OWN_LEVEL=tile OWN_ONLY=clock OWN_CORNER=$$corner OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(OWN)/gme_top \
+	    OWN_CLOCK_OUT=$(OWN)/gme_top/tile_clock_$$corner.txt \
+	    $(OWN_OPENROAD) -log $(OWN)/gme_top/tile_clock_$$corner.log signoff/own/targets.tcl > /dev/null; \
+	done
 	@echo "targets of gme_top from $(OWN_TOP_DB), tiles from $(OWN_TILE_DB)"
-	OWN_LEVEL=top OWN_DB=$(OWN_TOP_DB) OWN_OUT=$(OWN)/gme_top OWN_TILE_CLOCK=$(OWN)/gme_top/tile_clock.txt OWN_TILE_LIB=$(OWN_TILE_LIB) \
+	OWN_LEVEL=top OWN_DB=$(OWN_TOP_DB) OWN_OUT=$(OWN)/gme_top OWN_TILE_CLOCK=$(OWN)/gme_top/tile_clock_ss.txt OWN_TILE_LIB=$(OWN_TILE_LIB) \
 	  $(OWN_OPENROAD) -log $(OWN)/gme_top/targets.log signoff/own/targets.tcl > /dev/null; \
 	status=$$?; sed -n '/^target /,$$p' $(OWN)/gme_top/targets.log | grep . || tail -n 20 $(OWN)/gme_top/targets.log; \
-	test $$status -eq 0
+	OWN_LEVEL=top OWN_ONLY=clock OWN_CORNER=ff OWN_DB=$(OWN_TOP_DB) OWN_OUT=$(OWN)/gme_top \
+	  OWN_TILE_CLOCK=$(OWN)/gme_top/tile_clock_ff.txt OWN_TILE_LIB=$(OWN_TILE_LIB_FF) \
+	  $(OWN_OPENROAD) -log $(OWN)/gme_top/targets_ff.log signoff/own/targets.tcl > /dev/null; \
+	status_ff=$$?; sed -n '/^target /,$$p' $(OWN)/gme_top/targets_ff.log | grep . || tail -n 20 $(OWN)/gme_top/targets_ff.log; \
+	test $$status -eq 0 -a $$status_ff -eq 0
 
 # A hand-written top whose fourth stand-in tile is clocked three buffers
 # later than the others must fail the tile pins' spread (tests/cases/own:

@@ -176,10 +176,14 @@ if {"clock" in $targets} {
     set reason ""
     set kit $::env(FLOW_HOME)/platforms/asap7
     source $kit/liberty_suppressions.tcl
+    set corner [expr {[info exists ::env(OWN_CORNER)] ? $::env(OWN_CORNER) : "ss"}]
+    set process [string toupper $corner]
     foreach lib [[ord::get_db] getLibs] {
       if {[regexp {^asap7sc7p5t_28_([A-Z]+)_} [$lib getName] -> tag]} {
-        foreach file [glob $kit/lib/NLDM/asap7sc7p5t_*_${tag}VT_SS_nldm_*] {
-          read_liberty $file
+        foreach file [list AO_${tag}VT_${process}_nldm_211120.lib.gz INVBUF_${tag}VT_${process}_nldm_220122.lib.gz \
+            OA_${tag}VT_${process}_nldm_211120.lib.gz SEQ_${tag}VT_${process}_nldm_220123.lib \
+            SIMPLE_${tag}VT_${process}_nldm_211120.lib.gz] {
+          read_liberty $kit/lib/NLDM/asap7sc7p5t_$file
         }
       }
     }
@@ -232,7 +236,7 @@ if {"clock" in $targets} {
     set flops [llength $pins]
     set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_min_rise}]]
     set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-    set note "$flops flops, rise at SS, $parasitics"
+    set note "$flops flops, rise at $process, $parasitics"
     if {[info exists ::env(OWN_CLOCK_OUT)]} {
       set file [open $::env(OWN_CLOCK_OUT) w]
       puts $file "$flops $earliest $latest"
@@ -252,7 +256,7 @@ if {"clock" in $targets} {
         set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $tile_latest)}]
         incr tiles
       }
-      set note "$flops top flops and $tiles x $tile_flops tile flops, rise at SS, $parasitics"
+      set note "$flops top flops and $tiles x $tile_flops tile flops, rise at $process, $parasitics"
     }
     set skew [expr {$latest - $earliest}]
     judge clock_insertion [format "%.1f ps" $latest] "at most $limit_insertion ps" [expr {$latest <= $limit_insertion}] $note

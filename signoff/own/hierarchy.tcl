@@ -604,17 +604,14 @@ if {[info commands mean_clock_arrival] ne ""} {
 }
 puts $table [list view $view corner $corner clock $clocking \
   "[llength $tiles] tiles, $partial drivers with some loads unannotated, mean register clock arrival $mean_arrival"]
-if {$view eq "model"} {
-  set chosen [array names ::clock_arrival::chosen -glob [get_name [lindex [all_clocks] 0]],*]
-  if {[llength $chosen] > 1} {
-    error "several port reference registers: $chosen"
-  }
-  if {[llength $chosen]} {
-    set label [string range [lindex $chosen 0] [expr {[string first , [lindex $chosen 0]] + 1}] end]
-    puts $table [list reference $label [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]]
-  } else {
-    puts $table [list reference none]
-  }
+# the register that the port budgets count from in this view
+set chosen [array names ::clock_arrival::chosen -glob [get_name [lindex [all_clocks] 0]],*]
+if {[llength $chosen] > 1} {
+  error "several port reference registers: $chosen"
+}
+if {[llength $chosen]} {
+  set label [string range [lindex $chosen 0] [expr {[string first , [lindex $chosen 0]] + 1}] end]
+  puts $table [list reference $label [mean_clock_arrival [get_name [lindex [all_clocks] 0]]]]
 } elseif {[info exists ::port_reference]} {
   puts $table [list reference [dict get $::port_reference pin] [dict get $::port_reference mean]]
 } else {

@@ -13,7 +13,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 2 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+if {[info exists ::port_reference]} {
+  set outside [list -clock core_clk -reference_pin [sta::find_pin [dict get $::port_reference pin]]]
+} else {
+  set outside [at_mean_arrival core_clk]
+}
 set_input_delay {*}$outside -max 100 [get_ports {feed in_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {feed in_data[*]}]
 set_output_delay {*}$outside -max 100 [get_ports out_data[*]]

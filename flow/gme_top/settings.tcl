@@ -64,6 +64,7 @@ set hold_buffer_percent 40
 # repair on the routed and extracted top
 set eco_setup_margin 5
 set eco_hold_margin 5
+set eco_swap_hold_margin 5
 
 # fill
 set filler_cells {FILLER FILLERxp5}

@@ -51,18 +51,23 @@ ci:
 SIGNOFF_LANES := signoff-top hierarchy scan-shift-top \
                  targets-tile,targets-top,fourstate,scan-shift-tile
 comma := ,
-SIGNOFF_STEPS := signoff-build-tile signoff-tile signoff-build-top $(subst $(comma), ,$(SIGNOFF_LANES))
+SIGNOFF_STEPS := signoff-build-tile-cts signoff-build-tile signoff-build-top-place signoff-tile signoff-build-top \
+                 $(subst $(comma), ,$(SIGNOFF_LANES))
 SIGNOFF_LOG := $(BUILD)/signoff_steps
 SIGNOFF_DBS := OWN_TILE_DB=build/gme_tile/6_final.odb OWN_TOP_DB=build/gme_top/6_final.odb
 SIGNOFF_STEP = $(MAKE) --no-print-directory $(1) $(SIGNOFF_DBS) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
                echo $$? > $(SIGNOFF_LOG)/$(1).status
 
-.PHONY: signoff $(addprefix signoff-,build-tile build-top tile top)
+.PHONY: signoff $(addprefix signoff-,build-tile-cts build-tile build-top-place build-top tile top)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/*.status; \
-	echo "=== signoff-build-tile"; \
+	echo "=== signoff-build-tile-cts"; \
+	$(call SIGNOFF_STEP,signoff-build-tile-cts); \
+	echo "=== signoff-build-tile, while signoff-build-top-place"; \
+	( $(call SIGNOFF_STEP,signoff-build-top-place) ) & \
 	$(call SIGNOFF_STEP,signoff-build-tile); \
+	wait; \
 	echo "=== signoff-tile, while signoff-build-top"; \
 	( $(call SIGNOFF_STEP,signoff-tile) ) & \
 	$(call SIGNOFF_STEP,signoff-build-top); \
@@ -82,10 +87,18 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The tile to its views and reports; then the top, and the cell models that
-# several lanes' checks share, before the lanes start.
+# The tile through its clock tree and the views of that stage. The top is
+# then placed on those views while the tile is routed, and built on to the
+# end on the final views. The cell models that several lanes' checks share
+# are made before the lanes start.
+signoff-build-tile-cts:
+	$(MAKE) --no-print-directory -j6 tile-views-cts build/gme_tile/6_cts_func_ss.rpt
+
 signoff-build-tile:
 	$(MAKE) --no-print-directory -j6 tile-views tile-final tile-reports
+
+signoff-build-top-place:
+	$(MAKE) --no-print-directory top-place
 
 signoff-build-top:
 	$(MAKE) --no-print-directory top-final

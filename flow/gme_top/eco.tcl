@@ -50,11 +50,17 @@ foreach inst [$block getInsts] {
 
 # The whole top is routed again once repaired. Global routing from the
 # routed top and detailed routing of the changed nets alone left hundreds of
-# nets with pins outside their guides and open connections. The wires go
-# first, because the global router takes them for blockages. Keeping the
-# clock network's wires and routing the signal nets alone stopped detailed
-# routing on a connectivity error (DRT-0206) after 121,628 violations in its
-# first pass, so the clock is routed again too.
+# nets with pins outside their guides and open connections. Incremental
+# global routing (-start_incremental, the repairs, the changed nets' wires
+# removed, -end_incremental) routed the 1,098 changed nets, but detailed
+# routing then crashed in the same session and, in a session of its own,
+# routed the whole top anew (628,380 violations at half of its first pass).
+# The wires go first, because the global router takes them for blockages.
+# Keeping the clock network's wires and routing the signal nets alone
+# stopped detailed routing on a connectivity error (DRT-0206) after 121,628
+# violations in its first pass, so the clock is routed again too. The
+# arrivals that the new routes move are left to the hold stage, which
+# repairs to a margin without moving a wire.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -1,5 +1,7 @@
 TOP := build/gme_top
 TOP_OPENROAD := openroad -exit -no_init -threads 6
+# Routing runs alone once the tile is finished, so it takes more threads.
+TOP_ROUTE_OPENROAD := openroad -exit -no_init -threads 10
 TOP_RTL := $(sort $(wildcard rtl/lib/*.sv rtl/top/*.sv))
 TOP_SDC := constraints/gme_top/flow.sdc
 TOP_COMMON := flow/gme_top/settings.tcl flow/gme_top/libraries.tcl
@@ -113,18 +115,18 @@ $(TOP)/6_1_cts.odb: $(TOP)/stamps/cts.sha256
 # Global routing and its repair save their own database, so that detailed
 # routing can start again alone.
 $(TOP)/6_2_global_route.odb: $(TOP)/stamps/global_route.sha256
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_2_global_route.log flow/gme_top/route.tcl
+	$(TOP_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP)/6_2_global_route.log flow/gme_top/route.tcl
 
 $(TOP)/6_2_global_route_congestion.png: $(TOP)/6_2_global_route.odb flow/gme_top/congestion.tcl flow/gme_top/settings.tcl
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads 6 -log $(TOP)/6_2_global_route_congestion.log \
 	  flow/gme_top/congestion.tcl > /dev/null
 
 $(TOP)/6_2_route.odb: $(TOP)/stamps/route.sha256
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_2_route.log flow/gme_top/detail_route.tcl
+	$(TOP_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP)/6_2_route.log flow/gme_top/detail_route.tcl
 
 # Timing repair on the extracted routes, with the changed nets routed again
 $(TOP)/6_3_eco.odb: $(TOP)/stamps/eco.sha256
-	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_3_eco.log flow/gme_top/eco.tcl
+	$(TOP_ENV) $(TOP_ROUTE_OPENROAD) -log $(TOP)/6_3_eco.log flow/gme_top/eco.tcl
 $(TOP)/6_3_eco.spef: $(TOP)/6_3_eco.odb
 
 # Threshold swaps on the routed top, which move no wire: the buffers below

@@ -533,8 +533,33 @@ the 12.1 to 13.1 ps on scan_en at FF.  At SS it gives 5.23 of the 10.2 to
 11.0 ps on scan_out[1], which crosses 10 ps only with the 5 ps of its path.
 Without the reference's shift, by subtraction, scan_out[1] and scan_out[3]
 would read about -3 to -5 ps at SS and +3 to +4 ps at FF, and scan_en about
--1.5 ps at FF.  A comparison with one reference for both views has
-not been run.  The flow and sign-off time the top in OpenROAD with its
+-1.5 ps at FF.
+
+The comparison therefore counts both views from one register.  The model
+view runs first and writes its reference register and mean arrival into
+its table, and the flat view hands them to the top's SDC as
+``port_reference``, which sign-off never sets.  The compare step prints the
+register of each view and fails when they differ.  Run again this way on
+the inputs of run M2 (run Q2), the scan pins read as follows, and 16 pins
+stay over 10 ps at each corner, the scan chains that re-enter their tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Gap at SS setup
+     - Gap at FF hold
+   * - scan_out[1]
+     - -5.78 to -4.94
+     - +3.48 to +4.17
+   * - scan_out[3]
+     - -3.39 to -2.77
+     - +2.69 to +3.21
+   * - scan_en
+     - +0.89 to +3.19
+     - -1.67 to -0.64
+
+The flow and sign-off time the top in OpenROAD with its
 database, where the SRAMs and the tiles are block masters and
 ``at_mean_arrival`` leaves them out.  Their reference is then one of the
 top's registers, as in the model view.  Sign-off of run M2 took

@@ -420,20 +420,42 @@ Size
    * - Level
      - Flops (estimate)
      - Cells (estimate)
+     - Cells after synthesis
+     - Logic cells placed (run M2)
    * - gme_tile
      - 3,400
      - 26,000
+     - 28,969
+     - 27,471
    * - gme_top, own logic
      - 7,700
      - 14,000
+     - 23,846
+     - 22,144
    * - Engine, 8 tiles and the top
      - 34,900
      - 222,000
+     -
+     - 241,912
 
 Besides its flops, the tile's cells are mostly the 32 multipliers, the two
-read muxes and the adders.  The top's own logic is about 13,000 cells after
-synthesis and nearer 20,000 once hold buffers at the SRAM pins, scan and port
-registers are placed.  The size check reads the synthesized count.
+read muxes and the adders.  The tile synthesizes to 28,969 cells at 8 lanes,
+11% above the estimate, and the top to 23,846, 70% above.  The top's excess
+is the MF FIFO (40 entries of 65 bits) and the RE assembly FIFO (12 beats of
+136 bits), which are built in flops.  Their 4,200 flops are in the flop
+estimate, but each flop needs a write-enable mux and every bit a 40-way or
+12-way read mux, about 8,000 cells that the cell estimate did not allow for.
+The planned size is therefore the
+measured one: about 29,000 cells a tile and 24,000 at the top after
+synthesis, and about 242,000 logic cells placed in the engine.  The placed
+counts are sign-off's, after the scan swap, clock trees, repair and hold
+buffers, without fill, tap and decap cells.  The engine's 241,912 count the
+tile once for each of its eight instances.
+
+The cells figure in the limits is not the planned size.  It is a ceiling on
+synthesis, set at twice each level's estimate (52,000 for gme_tile and 28,000
+for gme_top) because synthesis settings alone move the count by about half,
+and the size check allows up to 1.5 times it.
 
 Floorplan
 ---------

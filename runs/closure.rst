@@ -1,0 +1,123 @@
+Closure of gme_top after run M2
+===============================
+
+Run M2 (``make signoff`` from a clean clone of 8bd09e6) signed off both
+levels, and two of the project's own checks missed: the tile clock pins
+were 21.0 ps apart against 15 ps, and 24 tile pins at SS and 40 at FF
+disagreed with flat timing by more than 10 ps.  Hold at FF passed by only
+3.2 ps.  The runs below took M2's databases as their input, each in a build
+folder of its own, and decided the changes that the closing run carries.
+
+Scan stitching (run Q1)
+-----------------------
+
+The top joined each tile's scan_out[2] to the same tile's scan_in[3] (and
+scan_out[0] to scan_in[1]).  Flat timing credits such a path with the
+tile's common clock path, down to one leaf buffer for chains 2 and 3, which a
+Liberty view cannot do, so the views read it up to 33.8 ps pessimistic at SS
+and 18.7 ps at FF.  Top chain 2k+h now takes chain 2h of tile k and chain
+2h+1 of tile k xor 1.  The scan stage on M2's power-grid database (commit
+934ecd5) gave the same lengths as before::
+
+    top flops 7789, tile chains 880 881 880 881, longest 2248, shortest 2247, spread 0.0%
+
+The chain trace now fails a chain that enters a tile it has already
+passed.  On M2's own stitched database all 16 chains fail it, for example::
+
+    chain 0 FAIL: from scan_in[0] over 1367 flops to tiles\[0\].tile_instance again, at scan_in[1]
+
+and on the new stitching all 16 reach their scan_out over 2,247 or 2,248
+flops.  The shift simulation of the new chains runs in the closing run.
+
+Port reference in the hierarchy check (run Q2)
+----------------------------------------------
+
+The rest of M2's disagreement was on scan_out[1], scan_out[3] and scan_en,
+the only tile pins whose worst paths start or end at a top port.  Port
+budgets count from the register nearest the mean clock arrival.  The
+comparison runs in sta without a database, so the flat view's mean took in
+the tiles' 28,176 flops as well as the top's 7,789 and 6 SRAMs, while the
+model view's took only the top's (mean 263.17 against 250.71 ps at FF, 418.91
+against 413.56 ps at SS).  Every path to or from a port moved by the
+difference.  The model view now runs first and names its register and mean,
+and the flat view takes them through ``port_reference`` in the top's SDC,
+which sign-off never sets (commits a2bbc19 and a8ff364).  The views of M2
+compared again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Gap on M2
+     - Gap with one reference (Q2)
+   * - scan_en, FF hold
+     - -12.1 to -13.1 ps
+     - -0.6 to -1.7 ps
+   * - scan_out[1], FF hold
+     - +14.9 to +15.6 ps
+     - +3.5 to +4.2 ps
+   * - pins over 10 ps, SS / FF
+     - 24 / 40
+     - 16 / 16
+   * - mean gap, SS / FF
+     - +1.15 / -0.73 ps
+     - +1.16 / -0.77 ps
+
+The 16 left at each corner are the same-tile join of run Q1.  The compare
+step fails when the two views name different registers.  On the two-tile
+case it failed that way before the case's SDC took ``port_reference``,
+and it fails on a table whose reference line was changed by hand.  The
+remaining +3.5 to +4.2 ps on scan_out[1] at FF, kinder on the view, was
+not traced.
+
+Clock targets at FF (run Q3)
+----------------------------
+
+The own targets timed the clock at SS only.  They now run again at FF
+(commit 9f9f1f2).  On U6's final database, whose tile pin buffers had been
+chosen at SS::
+
+    tile_pins        14.2 ps        at most 15.0 ps    PASS  (8 tile clock pins at 175.9 to 190.1 ps)     SS
+    clock_skew       64.9 ps        at most 100.0 ps   PASS  (arrivals 223.1 to 288.0 ps)                 FF
+    tile_pins        16.0 ps        at most 15.0 ps    FAIL  (8 tile clock pins at 117.5 to 133.5 ps)     FF
+
+Hold stage on the routed top (run Q4)
+-------------------------------------
+
+The stage now balances the tile pins at SS and FF together over the three
+lowest levels of the tile tree, and then repairs hold to 5 ps by threshold
+swaps on the cells of each remaining path (commit a79b783).  On M2's
+repaired database, early and late arrivals without derates::
+
+    spread before: ss 22.2 ps, ff 19.0 ps
+    spread after:  ss 13.2 ps, ff 15.1 ps (expected 15.08 ps at the worse corner)
+    pass 1: 15 register inputs under 5 ps
+    pass 2: 0 register inputs under 5 ps
+    cells swapped 14
+    ss  setup wns    10.7 ps       ff  hold  wns     5.1 ps
+
+Only the L and R flavours are in the top's database.  Tiles 0 and 1 lag
+the others by about 15 ps at both corners, since their pair's route dropped
+8 to 10 um below the buffers and changed layer at each M7 strap (104 vias,
+against 25 on the straight M6 route of tiles 2 and 3).  A wire delay is the
+same in ps at both corners, while an R buffer slows SS 2.4 times as much
+as FF, so no set of flavours brings both corners within 15 ps.  The swaps
+repaired hold from -2.5 ps to +5.1 ps with setup unchanged.
+
+Incremental repair (run E1)
+---------------------------
+
+The repair stage routes the whole top again after its repair, which moved
+FF arrivals by up to 13.3 ps (U5: +10 to -3.3 ps, M2: +10 to -2.5 ps).  An
+incremental version on M2's routed database repaired as before (612 cells
+added or resized), removed the wires of the 1,230 nets on those cells and
+routed 1,098 nets globally in incremental mode.  Detailed routing then
+crashed (segmentation fault) in the same session.  In a session of its
+own it began a route of the whole top instead of the changed nets::
+
+    Completing 20% with 286778 violations.
+    Completing 50% with 628380 violations.
+
+It was stopped there.  The stage keeps its full route, and the hold stage's
+swaps, which move no wire, now carry the margin.
+

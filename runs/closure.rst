@@ -121,3 +121,49 @@ own it began a route of the whole top instead of the changed nets::
 It was stopped there.  The stage keeps its full route, and the hold stage's
 swaps, which move no wire, now carry the margin.
 
+Tile tree without its non-default rule (run N1)
+-----------------------------------------------
+
+The tile tree's nets carry the clock trunk's rule of double spacing on M5
+to M7, and M6, the only horizontal clock layer, meets a column of via pads
+of the power grid at every M7 strap (5.4 um pitch).  Run N1 routed M2's
+clock-tree database again with the tile tree's nets left on the default
+rule, by global and detailed routing at 8 threads (clean, 0 violations),
+in a build folder of its own.  Tile clock pin arrivals after detailed
+routing, extracted, without derates, early and late in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - M2, SS
+     - N1, SS
+     - M2, FF
+     - N1, FF
+   * - 0, 1
+     - 199.1 to 207.3
+     - 201.2 to 207.8
+     - 131.9 to 137.3
+     - 131.5 to 135.4
+   * - 2, 3
+     - 190.6 to 197.6
+     - 196.6 to 203.4
+     - 125.1 to 129.3
+     - 128.2 to 132.4
+   * - 4, 5
+     - 189.9 to 199.5
+     - 210.3 to 216.9
+     - 122.7 to 129.4
+     - 137.2 to 141.0
+   * - 6, 7
+     - 196.4 to 204.5
+     - 221.5 to 228.7
+     - 128.2 to 133.5
+     - 146.8 to 151.4
+
+Without the rule the two pins of each pair came within 0.6 ps of each
+other (M2: up to 2.7 ps), but the long nets of the upper levels routed
+unevenly, and tiles 6 and 7 came 25 ps after tiles 2 and 3.  The next
+trial is the rule on the upper levels only.  The closing run keeps the
+rule on the whole tile tree.
+

@@ -93,15 +93,17 @@ clone with an empty HOME took 1,170 s (10 passed, 0 failed, commit 68bb7b8).
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | the tile from a clean checkout to GDS and its hand-off views; `signoff run` on the tile while the top is built to GDS; then `signoff run` on the top and the project's own checks on the final databases, in four lanes side by side |
+| `make signoff` | the tile from a clean checkout through its clock tree; the tile to GDS and its hand-off views while the top is synthesized and placed on the clock-tree views; `signoff run` on the tile while the top is built to GDS; then `signoff run` on the top and the project's own checks on the final databases, in four lanes side by side |
+| `make handoff` | after `make signoff`, the hand-off views of both levels in `build/handoff` with a MANIFEST (GDS, LEF, netlists, the tile's Liberty at SS, TT and FF and black-box port declaration, SPEF and SDC of each mode); see the Integration notes |
 | `make tile-route`, `make tile-final`, `make tile-views` | the tile through detailed routing, to GDS, and its LEF and Liberty views (one session a corner, clock transition and input transition) |
-| `make top-place`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, threshold swaps of the buffers below the tile clock pins (to balance them) and of the registers that launch the last hold misses, and to GDS |
+| `make top-place`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, threshold swaps of the tile clock tree's buffers (to balance the tile pins at SS and FF) and of the cells on the paths under the hold margin, and to GDS |
 | `make bench`, `make tile-bench` | the two testbenches with Verilator |
 | `make fourstate`, `make scan-shift-tile`, `make scan-shift-top`, `make targets-tile`, `make targets-top`, `make hierarchy` | the project's own checks |
 
 Every stage writes its database under `build/`, and a stage is redone when
 the content of one of its inputs changes.  Runs repeat with the thread counts
-that the make files pin (8 for the tile, 6 for the top), though detailed
+that the make files pin (8 for the tile; 6 for the top, 10 for its routing
+and repair stages), though detailed
 routing of the tile came out 34 um of wire apart between two runs of the same
 commit.
 

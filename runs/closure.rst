@@ -163,7 +163,35 @@ routing, extracted, without derates, early and late in ps:
 
 Without the rule the two pins of each pair came within 0.6 ps of each
 other (M2: up to 2.7 ps), but the long nets of the upper levels routed
-unevenly, and tiles 6 and 7 came 25 ps after tiles 2 and 3.  The next
-trial is the rule on the upper levels only.  The closing run keeps the
-rule on the whole tile tree.
+unevenly, and tiles 6 and 7 came 25 ps after tiles 2 and 3.
+
+Run N2 kept the rule on the two upper levels (the nets driven by the
+buffers tile_clock_1* and tile_clock_2*) and left the pairs' nets and the
+pins' own nets on the default rule, otherwise as N1 (clean, 0 violations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Early to late, all pins
+     - M2
+     - N1
+     - N2
+   * - SS
+     - 189.9 to 207.3 ps (17.4)
+     - 196.6 to 228.7 ps (32.1)
+     - 194.0 to 208.4 ps (14.4)
+   * - FF
+     - 122.7 to 137.3 ps (14.6)
+     - 128.2 to 151.4 ps (23.2)
+     - 125.7 to 136.8 ps (11.1)
+   * - Late arrivals only, SS and FF
+     - 11.0 and 11.1 ps
+     - 25.3 and 19.4 ps
+     - 7.7 and 7.2 ps
+
+N2 is the better wiring before any flavour is chosen, at both corners.
+These figures are from detailed routing, before the repair stage routes the
+top again, and N2 ran after the closing run had started from commit
+54de250, which keeps the rule on the whole tile tree.  The change is not in
+the flow.
 

@@ -3,7 +3,8 @@ source flow/gme_top/libraries.tcl
 
 # Threshold swaps on the routed top, which move no wire, since each flavour
 # of a cell has the same outline and pins: the tile clock pins' buffers, then
-# the cells on the paths left under the hold margin. Delay cells with only
+# the cells on the paths left under the setup margin and under the hold
+# margin. Delay cells with only
 # their nets routed again were tried first: detailed routing on the routed
 # top stopped on a pin without an access point, far from the new cells
 # (DRT-1231), twice.
@@ -166,6 +167,56 @@ read_sdc constraints/gme_top/flow.sdc
 
 slack_report build/gme_top/6_4_hold.rpt "after the tile pins' buffers, on the same parasitics"
 
+# The cell outputs along a path, taken before any swap, since a swap leaves
+# the path's points stale.
+proc path_outputs {path} {
+  lmap point [get_property $path points] {
+    set pin [get_property $point pin]
+    expr {[get_property $pin direction] eq "output" ? $pin : [continue]}
+  }
+}
+
+# Setup to a margin on the final routes, by the faster flavour of the cells
+# on each path left under it, where hold through the cell keeps its margin.
+# The route after repair can cost setup as well as hold: in the closing run
+# (M3) two paths from the MF queue's read pointer came out at -2.2 ps, with
+# five R cells on them.
+set faster {R L L SL}
+set changes 0
+set report [open build/gme_top/6_4_hold.rpt a]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                     -slack_max $eco_setup_margin] {
+    lappend endpoints [get_property $path_end endpoint]
+  }
+  puts $report "setup pass $pass: [llength $endpoints] endpoints under $eco_setup_margin ps"
+  if {![llength $endpoints]} break
+  foreach pin $endpoints {
+    foreach output [path_outputs [lindex [find_timing_paths -to $pin -path_delay max] 0]] {
+      set slack [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]
+      if {$slack >= $eco_setup_margin} break
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $output]]
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem flavour] || ![dict exists $faster $flavour]} continue
+      set new [$db findMaster $stem[dict get $faster $flavour]]
+      if {$new eq "NULL" || $new eq $master} continue
+      $inst swapMaster $new
+      if {[get_property $output slack_min] < $eco_swap_hold_margin} {
+        $inst swapMaster $master
+        continue
+      }
+      incr changes
+      puts $report [format "  %s at %.1f ps: %s %s to %s, now %.1f ps" [get_full_name $pin] $slack \
+        [$inst getName] [$master getName] [$new getName] \
+        [get_property [lindex [find_timing_paths -to $pin -path_delay max] 0] slack]]
+    }
+  }
+}
+puts $report "cells swapped for setup $changes"
+close $report
+slack_report build/gme_top/6_4_hold.rpt "after the setup swaps, on the same parasitics"
+
 # Hold to a margin on the final routes. The repair stage routes the whole
 # top again after repairing hold to 10 ps, and that moved arrivals at FF by
 # up to 13.3 ps (runs U5 and M2). Here cells only change flavour, so no wire
@@ -184,12 +235,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {![llength $endpoints]} break
   foreach entry $endpoints {
     set pin [lindex $entry 1]
-    set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-    foreach point [get_property $path points] {
+    foreach output [path_outputs [lindex [find_timing_paths -to $pin -path_delay min] 0]] {
       set slack [get_property $pin slack_min]
       if {$slack >= $eco_swap_hold_margin} break
-      set output [get_property $point pin]
-      if {[get_property $output direction] ne "output"} continue
       set inst [sta::sta_to_db_inst [get_cells -of_objects $output]]
       set master [$inst getMaster]
       if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$master getName] -> stem flavour] || ![dict exists $slower $flavour]} continue
@@ -208,6 +256,12 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts $report "cells swapped $changes"
 close $report
-slack_report build/gme_top/6_4_hold.rpt "after the swaps, on the same parasitics"
+# timed again from the parasitics, since the incremental update after many
+# swaps once read a setup slack of -596 ps that a fresh timing did not
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gme_top/6_3_eco.spef
+}
+read_sdc constraints/gme_top/flow.sdc
+slack_report build/gme_top/6_4_hold.rpt "after the swaps, on the same parasitics, timed again"
 
 write_db build/gme_top/6_4_hold.odb

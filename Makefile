@@ -104,11 +104,15 @@ signoff-build-top:
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory $(OWN)/cells/asap7_cells.v $(OWN)/fourstate/fakeram_256x64.v
 
+# SIGNOFF_RUN_ARGS=--record makes the closing run write its figures to
+# runs/signoff.csv; CI and working runs leave it empty.
+SIGNOFF_RUN_ARGS ?=
+
 signoff-tile:
-	signoff run signoff/gme_tile.toml -j 4
+	signoff run signoff/gme_tile.toml -j 4 $(SIGNOFF_RUN_ARGS)
 
 signoff-top:
-	signoff run signoff/gme_top.toml -j 6
+	signoff run signoff/gme_top.toml -j 6 $(SIGNOFF_RUN_ARGS)
 
 ci-model:
 	/usr/bin/python3 -m pytest -q model/tests

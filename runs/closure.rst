@@ -195,3 +195,95 @@ top again, and N2 ran after the closing run had started from commit
 54de250, which keeps the rule on the whole tile tree.  The change is not in
 the flow.
 
+
+Clean run at 54de250 (run M3)
+-----------------------------
+
+``make signoff`` from a fresh clone of commit 54de250, with an empty HOME
+and a build folder of its own, started at 07:29.  It carried the
+stitching, the port reference, the targets at FF and the hold stage above,
+but not N2's wiring.  The machine was shut down at about 10:45, while the
+top's sign-off, the hierarchy comparison and the top's scan shift were
+still running; their results and the build folder were lost with it, and
+the figures below are those read from the logs before then.
+
+The tile came out bit for bit as in M2 (the same DEF, views and reports),
+and its ``signoff run`` ended in SIGNOFF PASS with 28 checks, the new
+``die_area_um2`` goal among them: setup +17.48 ps at SS, hold +3.78 ps at
+FF, 165,215 um of wire.
+
+The top's repair stage found -25.6 ps of setup on the routed database and
+repaired it (553 cells, 522 of them hold buffers), but the full reroute
+that follows moved the arrivals, and the stage ended at -2.2 ps setup and
+-2.0 ps hold.  The hold stage then balanced the tile pins (18.7 and 14.7 ps
+early to late at SS and FF before, 13.0 and 10.7 ps after, one buffer
+swapped) and repaired hold to +5.2 ps, but it only slowed paths, so setup
+stayed at -2.2 ps.  The two failing endpoints::
+
+    startpoint  mf_queue/read_pointer[1] (register)
+    endpoint    mf_port/tdata[24] (register)
+    slack       -2.2 ps, setup, func, SS; five R-flavour cells on the path
+
+Checks read before the shutdown:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - signoff, gme_tile
+     - SIGNOFF PASS, 28 checks
+   * - signoff, gme_top
+     - slack FAIL: setup, func, SS, -2.2 ps on 2 endpoints; every other
+       check that had ended passed; drc had not ended
+   * - targets-tile
+     - PASS at SS and FF (FF: insertion 154.5 ps, skew 44.0 ps)
+   * - targets-top
+     - PASS; SS: insertion 440.6 ps, skew 96.0 ps, tile pins 11.7 ps;
+       FF: 276.1 ps, 57.4 ps, 10.5 ps
+   * - fourstate, scan-shift-tile
+     - PASS
+   * - hierarchy, scan-shift-top
+     - still running at the shutdown; no result
+
+Setup repair in the hold stage (run U7)
+---------------------------------------
+
+The hold stage now also repairs setup to 5 ps, by the faster flavour (R to
+L) of the cells on each path under it where hold through the cell keeps
+5 ps, before its hold swaps; it reads the path's cells before any swap, and
+takes its final figures from a fresh timing of the parasitics, since an
+incremental update after swaps read -596 ps on one path where a new timing
+read none (commit ca94bed).  Run U7 ran ``make top-final`` at ca94bed on a
+copy of M3's build, so only the hold stage ran again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, extracted)
+     - M3
+     - U7
+   * - setup, SS
+     - -2.2 ps
+     - +9.3 ps
+   * - hold, FF
+     - +5.2 ps
+     - +5.2 ps
+   * - swaps, setup / hold
+     - none / count not read before the shutdown
+     - 6 / 25
+   * - tile pins early to late, SS / FF
+     - 13.0 / 10.7 ps
+     - 13.0 / 10.7 ps
+
+``make targets-top`` on U7 gave the same figures as M3 (PASS).  Its
+``signoff run --record`` on the top had passed slack (36 of 36 items) and
+every other check up to ir when the machine was shut down; drc, routing
+and mutants had not ended, and its record was lost.  The closing run
+below starts from a commit that includes ca94bed.
+
+.. figure:: img/top_final_m3.png
+   :width: 100%
+
+   Final top of run U7 (M3's database after the hold stage of commit
+   ca94bed).

@@ -33,12 +33,23 @@ U5   gme_top   signed off (GDS)      +13.1   0         +0.7   0         0    4,8
 M1   both      make signoff (clean)  --      --        --     --        --   --     --      373b070  signoff_clean
 M2   both      make signoff (clean)  +10.7   0         +3.2   0         0    4,905  30,297  8bd09e6  signoff_clean
 U6   gme_top   tile pins balanced    +10.7   0         +3.2   0         0    4,905  30,297  ef5a43a  top_route
+Q1   gme_top   scan stitching        --      --        --     --        --   --     --      934ecd5  closure
+Q2   gme_top   hierarchy (M2 views)  --      --        --     --        --   --     --      a8ff364  closure
+Q3   gme_top   targets at FF (U6)    --      --        --     --        --   --     --      9f9f1f2  closure
+Q4   gme_top   hold stage (M2)       +10.7   --        +5.1   --        --   --     --      a79b783  closure
+E1   gme_top   incremental repair    --      --        --     --        --   --     --      a282d51  closure
+N1   gme_top   detailed route        --      --        --     0         0    --     --      5d44644  closure
+N2   gme_top   detailed route        --      --        --     0         0    --     --      d00d2f3  closure
+M3   both      make signoff (clean)  -2.2    --        +5.2   0         --   --     --      54de250  closure
+U7   gme_top   hold stage (M3)       +9.3    --        +5.2   0         --   --     --      ca94bed  closure
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
 exclude its 5,856 taps.  M2's figures are the top's (the tile's: +17.5 ps, +3.8 ps,
 4,335 um2); U6 is M2's top with the hold stage's tile pin balance, run by
-hand on a copy of its build.  The hold figure of P6 is the chain_in miss that
+hand on a copy of its build.  M3's and U7's figures are the top's, from the
+flow's extracted timing after the hold stage (M3's tile as M2's); N1's and
+N2's DRC column is the router's violation count.  The hold figure of P6 is the chain_in miss that
 the clock-tree stage repairs by design.  U2's figures are from the flow's
 constraints on its extracted routes.  U3's router ended clean, but its final
 database lost the router's patches, which sign-off's routing and DRC checks
@@ -58,3 +69,4 @@ count (see its record).
    top_route
    signoff_clean
    rtl_freeze
+   closure

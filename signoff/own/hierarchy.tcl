@@ -300,6 +300,40 @@ if {$step eq "compare"} {
     }
   }
 
+  # the same gaps by pin group, a group being a bus or a single pin of the
+  # block, so that the groups of the specification read off the table
+  say ""
+  say "gap by pin group, ps"
+  say [format "  %-20s %-2s %-5s %6s %9s %9s %6s" group corner side paths worst mean over]
+  set groups {}
+  foreach {corner side} $checks {
+    foreach gap [dict get $compared $corner] {
+      dict lappend groups [regsub {\[[0-9]+\]$} [lindex $gap 0 1] {}] $corner [lindex $gap 4]
+    }
+  }
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    foreach {corner side} $checks {
+      set gaps {}
+      foreach {gap_corner difference} [dict get $groups $group] {
+        if {$gap_corner eq $corner} {
+          lappend gaps $difference
+        }
+      }
+      if {![llength $gaps]} continue
+      set worst_gap 0.0
+      set over 0
+      foreach difference $gaps {
+        if {abs($difference) > abs($worst_gap)} {
+          set worst_gap $difference
+        }
+        if {abs($difference) > $agreement_ps} {
+          incr over
+        }
+      }
+      say [format "  %-20s %-2s %-5s %6d %+9.2f %+9.2f %6d" $group $corner $side [llength $gaps] $worst_gap [mean $gaps] $over]
+    }
+  }
+
   # chain hops, hold at FF through every bit
   say ""
   set hop_list [expr {[dict exists $hops ff] ? [dict get $hops ff] : {}}]

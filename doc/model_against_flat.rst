@@ -172,11 +172,255 @@ of each other at FF.
 
 The report gives the paths compared, worst gap, mean gap and pins over
 10 ps at each corner, the 20 pins with the largest gap, the gap on paths into
-and out of the tiles, every chain hop and every tile's chain register
-arrivals.  Its last line is ``HIERARCHY PASS`` or ``HIERARCHY FAIL``.
+and out of the tiles, the same figures for each pin group (a bus or a single
+pin of the tile), every chain hop and every tile's chain register arrivals.
+Both views name the register that their port budgets count from, and the
+comparison fails when the registers differ.  Its last line is ``HIERARCHY PASS`` or ``HIERARCHY FAIL``.
+
+Results of the closing run M4
+-----------------------------
+
+The table below is the section "gap by pin group" of
+``build/own/hierarchy/hierarchy.rpt``, written by ``make hierarchy`` in run M4
+(``make signoff`` from a clean clone of commit 1e2e091), whose per-pin tables were then compared again by the compare step of the
+commit that added that section (the per-pin timing and the verdict are those
+of run M4).
+A group is a bus or a single pin of the tile, over all eight instances.  The
+comparison ended in ``HIERARCHY PASS`` after 79 minutes.
+
+.. list-table:: Gap by pin group, run M4, commit 1e2e091 (model less flat slack, ps)
+   :header-rows: 1
+   :widths: 22 8 10 10 8 8 10 10 8
+
+   * - Pin group
+     - SS paths
+     - SS worst gap
+     - SS mean gap
+     - SS over 10 ps
+     - FF paths
+     - FF worst gap
+     - FF mean gap
+     - FF over 10 ps
+   * - chain_in_data
+     - 384
+     - +2.46
+     - +0.08
+     - 0
+     - 384
+     - -1.97
+     - +0.55
+     - 0
+   * - chain_in_tag
+     - 126
+     - +2.51
+     - +0.18
+     - 0
+     - 126
+     - -1.86
+     - +0.52
+     - 0
+   * - chain_in_valid
+     - 8
+     - +2.47
+     - +0.34
+     - 0
+     - 8
+     - -1.79
+     - +0.41
+     - 0
+   * - chain_out_data
+     - 384
+     - -2.94
+     - -0.52
+     - 0
+     - 384
+     - +2.72
+     - +1.06
+     - 0
+   * - chain_out_tag
+     - 126
+     - -2.82
+     - -0.37
+     - 0
+     - 126
+     - +2.69
+     - +0.99
+     - 0
+   * - chain_out_valid
+     - 8
+     - -2.18
+     - -0.24
+     - 0
+     - 8
+     - +2.27
+     - +0.92
+     - 0
+   * - feed_bank
+     - 8
+     - +2.21
+     - +1.98
+     - 0
+     - 8
+     - -2.04
+     - -1.48
+     - 0
+   * - feed_data
+     - 1,024
+     - +2.99
+     - +2.38
+     - 0
+     - 1,024
+     - -2.39
+     - -1.64
+     - 0
+   * - feed_gram
+     - 8
+     - +2.65
+     - +2.30
+     - 0
+     - 8
+     - -2.20
+     - -1.86
+     - 0
+   * - feed_mask
+     - 64
+     - +2.76
+     - +2.50
+     - 0
+     - 64
+     - -2.11
+     - -1.67
+     - 0
+   * - feed_valid
+     - 8
+     - +2.76
+     - +2.05
+     - 0
+     - 8
+     - -2.33
+     - -1.40
+     - 0
+   * - rf_addr
+     - 32
+     - +2.78
+     - +2.51
+     - 0
+     - 32
+     - -2.04
+     - -1.64
+     - 0
+   * - rf_bank
+     - 8
+     - +2.72
+     - +2.50
+     - 0
+     - 8
+     - -1.91
+     - -1.67
+     - 0
+   * - rf_wdata
+     - 512
+     - +2.78
+     - +2.51
+     - 0
+     - 512
+     - -2.08
+     - -1.71
+     - 0
+   * - rf_we
+     - 8
+     - +2.77
+     - +2.50
+     - 0
+     - 8
+     - -1.83
+     - -1.63
+     - 0
+   * - rst_n
+     - 8
+     - +2.69
+     - +2.45
+     - 0
+     - 8
+     - -1.87
+     - -1.58
+     - 0
+   * - scan_en
+     - 8
+     - +3.61
+     - +2.47
+     - 0
+     - 8
+     - -1.61
+     - -1.30
+     - 0
+   * - scan_in
+     - 32
+     - -3.00
+     - +0.31
+     - 0
+     - 32
+     - -2.27
+     - -0.91
+     - 0
+   * - scan_out
+     - 32
+     - -6.06
+     - -3.16
+     - 0
+     - 32
+     - +4.47
+     - +1.82
+     - 0
+   * - All tile pins
+     - 2,788
+     - -6.06
+     - +1.37
+     - 0
+     - 2,788
+     - +4.47
+     - -0.70
+     - 0
+
+Every tile pin agrees with flat timing within 10 ps at both corners, in both
+directions and in every group, scan pins included: the worst gap is -6.06 ps
+at SS (a scan_out pin, the view more pessimistic) and +4.47 ps at FF (a
+scan_out pin, the view kinder).  The functional pins lie within 3.0 ps.  Both
+views counted the port budgets from one register at each corner
+(re_fifo/entries[3].entry_data[62] at SS, tiles[0].feed_stage/slot_mask[2] at
+FF); the views' mean clock arrivals were 419.73 and 418.28 ps (model and flat)
+at SS and 256.32 and 259.09 ps at FF.  The top chains no longer re-enter a
+tile (commit 934ecd5), so the same-tile scan join of run M2 is gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Other check
+     - Result
+     - Limit
+   * - Chain hops found, flat hold at FF
+     - 455 of 455, worst +82.44 ps
+     - 0 ps
+   * - Chain register spread in a tile at FF
+     - 15.88 ps (SS 16.45 ps)
+     - 20 ps
+
+The scan_out pins still read up to 4.47 ps kinder on the FF view, of which
+about 1.5 ps lies in the buffer below the tile pin (run Q2) and the rest in
+the view's clock-to-output arc; it was not traced further.  The command is
+``make hierarchy`` on a finished build (``make signoff`` runs it).
+
+Run M2, before the fixes
+------------------------
+
+The sections below are the results of run M2 (``make signoff`` from a clean
+checkout of commit 8bd09e6), which missed the 10 ps bound on scan pins, and
+the trace of their causes.  The stitching and the port reference that they
+led to are in run M4 above.
 
 Results of run M2
------------------
+^^^^^^^^^^^^^^^^^
 
 The tables come from the per-pin tables of run M2 (``make signoff`` from a
 clean checkout of commit 8bd09e6), with the tile and top as signed off.  The
@@ -358,14 +602,14 @@ The scan pins differ by bit.
      - 16.18 ps (SS 17.00 ps)
      - 20 ps
 
-Pins over 10 ps
----------------
+Pins over 10 ps in run M2
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every functional pin agrees within 3.1 ps at both corners.  The pins over
 10 ps are scan pins, and they fall into the two cases below.
 
 Scan chains that re-enter their tile
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+""""""""""""""""""""""""""""""""""""
 
 In run M2 the top's stitching sends each top chain through two chains of one
 tile, on one top net from the tile's scan_out[2h] to its own scan_in[2h+1].
@@ -385,14 +629,14 @@ register branch, so the two share only the clock pin's net.  The last
 register of chain 2 and the first of chain 3 (rf_wdata_q[0] and
 rf_wdata_q[1]) share the whole clock path down to one leaf buffer.
 
-The stitching is being changed so that each top chain runs from tile k's
-chain 2h to tile (k xor 1)'s chain 2h+1, and no chain re-enters the tile it
-left.  Tiles k and k xor 1 share a buffer of the top's tile tree, so the
-clock paths of such a hop part in the top, where both views give the same
-credit.  That is expected and has not been run.
+The stitching was changed so that each top chain runs from tile k's chain
+2h to tile (k xor 1)'s chain 2h+1, and no chain re-enters the tile it left
+(commit 934ecd5).  Tiles k and k xor 1 share a buffer of the top's tile tree,
+so the clock paths of such a hop part in the top, where both views give the
+same credit.  Run M4 above is the first comparison with it.
 
 Paths that start or end at top ports
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+""""""""""""""""""""""""""""""""""""
 
 scan_out[1] and scan_out[3] of every tile drive top ports (scan_out[2k] and
 scan_out[2k+1] for tile k) through two buffers, and every tile's scan_en

@@ -42,6 +42,7 @@ N1   gme_top   detailed route        --      --        --     0         0    -- 
 N2   gme_top   detailed route        --      --        --     0         0    --     --      d00d2f3  closure
 M3   both      make signoff (clean)  -2.2    --        +5.2   0         --   --     --      54de250  closure
 U7   gme_top   hold stage (M3)       +9.3    --        +5.2   0         --   --     --      ca94bed  closure
+M4   both      make signoff (clean)  +12.0   0         +5.5   0         0    4,912  30,362  1e2e091  closure
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -49,7 +50,8 @@ exclude its 5,856 taps.  M2's figures are the top's (the tile's: +17.5 ps, +3.8 
 4,335 um2); U6 is M2's top with the hold stage's tile pin balance, run by
 hand on a copy of its build.  M3's and U7's figures are the top's, from the
 flow's extracted timing after the hold stage (M3's tile as M2's); N1's and
-N2's DRC column is the router's violation count.  The hold figure of P6 is the chain_in miss that
+N2's DRC column is the router's violation count.  M4 is the closing run;
+its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  The hold figure of P6 is the chain_in miss that
 the clock-tree stage repairs by design.  U2's figures are from the flow's
 constraints on its extracted routes.  U3's router ended clean, but its final
 database lost the router's patches, which sign-off's routing and DRC checks

@@ -17,17 +17,17 @@ gme_tile,wire_length_um,165213
 gme_top,bench_workload_cycles,9504
 gme_top,bench_workload_rbs,8
 gme_top,bench_workload_res,1152
-gme_top,cell_area_um2,4898.98
+gme_top,cell_area_um2,4911.78
 gme_top,core_area_um2,101365
 gme_top,die_area_um2,104562
 gme_top,excepted_endpoints,16
 gme_top,exceptions,8
-gme_top,hold_slack_ns,0.00065
-gme_top,max_delays_ns,1.41753
+gme_top,hold_slack_ns,0.005468
+gme_top,max_delays_ns,1.41997
 gme_top,period_ns,1
-gme_top,power_mw,142.407
-gme_top,setup_slack_ns,0.013129
+gme_top,power_mw,142.488
+gme_top,setup_slack_ns,0.011977
 gme_top,synth_cells,23846
 gme_top,timed_endpoints,36921
-gme_top,wire_length_um,323256
+gme_top,wire_length_um,325112
 gme_top,workload_cycles_per_schedule,1

@@ -13,8 +13,8 @@ serves both.  Fields, registers and the edge-by-edge behaviour are defined in
 the Interface document.
 
 Measured figures stand in tables, and each table names the run that made
-them.  They come from run M2, commit 8bd09e6, the last ``make signoff`` from a
-clean checkout, unless a table says otherwise.  Figures marked as estimates
+them.  They come from run M4, commit 1e2e091, the closing ``make signoff``
+from a clean checkout, unless a table says otherwise.  Figures marked as estimates
 are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 
 Streams
@@ -113,7 +113,7 @@ DEF, is its pin map.
 Top
 ^^^
 
-.. list-table:: gme_top outline and macros, run M2, commit 8bd09e6
+.. list-table:: gme_top outline and macros, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 40 60
 
@@ -138,7 +138,7 @@ Top
    * - Power pins
      - VDD and VSS as vertical M9 straps over the height of the core
 
-.. list-table:: gme_top pins, run M2, commit 8bd09e6
+.. list-table:: gme_top pins, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -185,7 +185,7 @@ same distance.
 Tile
 ^^^^
 
-.. list-table:: gme_tile outline, run M2, commit 8bd09e6
+.. list-table:: gme_tile outline, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 40 60
 
@@ -201,7 +201,7 @@ Tile
      - VDD and VSS as horizontal M6 straps across the core, 5.4 um apart
        for each net
 
-.. list-table:: gme_tile pins, run M2, commit 8bd09e6
+.. list-table:: gme_tile pins, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -268,7 +268,7 @@ chain registers of one tile, 15 ps between neighbouring tile clock pins and
 chain_in.  A product that arrays the tile must keep its channels free of
 cells, and its neighbouring tile clock pins within those 15 ps.
 
-.. list-table:: Chain figures, run M2, commit 8bd09e6
+.. list-table:: Chain figures, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 60 40
 
@@ -276,12 +276,13 @@ cells, and its neighbouring tile clock pins within those 15 ps.
      - Value
    * - Channel between tiles
      - 4.32 um
-   * - Fastest chain_out clock-to-output at FF, placed tile
+   * - Fastest chain_out clock-to-output at FF, placed tile (the basis of
+       the chain_in constraint, from the tile's placement, not run M4)
      - 47.8 ps
    * - Chain hops found in flat timing, worst hold slack at FF
-     - 455 of 455, +82.9 ps
+     - 455 of 455, +82.4 ps
    * - Spread of the chain register clocks in one tile, flat, SS and FF
-     - 17.0 ps and 16.2 ps
+     - 16.45 ps and 15.88 ps
    * - Register stages from chain_in to chain_out
      - 2
 
@@ -296,7 +297,7 @@ count from the register whose clock arrival is nearest the mean of the
 level's registers, so the chip's timing of a port path must include the
 block's insertion.
 
-.. list-table:: gme_top clock, run M2, commit 8bd09e6
+.. list-table:: gme_top clock, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 50 16 16 18
 
@@ -305,29 +306,30 @@ block's insertion.
      - TT
      - FF
    * - Mean register clock arrival, the top's own registers (sign-off)
-     - 413.8 ps
-     - 309.3 ps
-     - 250.8 ps
+     - 420.0 ps
+     - 315.1 ps
+     - 256.5 ps
    * - Latest flop, tiles included (target script, ideal edge at the pin)
-     - 442.7 ps
+     - 436.9 ps
      -
-     -
+     - 279.5 ps
    * - Skew, tiles included (target script), limit 100 ps
-     - 96.4 ps
+     - 88.7 ps
      -
-     -
+     - 62.0 ps
    * - Tile clock pins, earliest to latest (target script), limit 15 ps apart
-     - 169.1 to 190.1 ps
+     - 171.4 to 184.3 ps
      -
-     -
+     - 111.8 to 124.8 ps
    * - Clock slew at the flops, at most (sign-off), limit 60 ps
      -
-     - 37.0 ps
+     - 42.4 ps
      -
 
-The tile pins missed their 15 ps in run M2.  Since commit 8bd09e6 the top's
-hold stage balances them (Top clock tree and routing, section Run U6), which
-a clean build has not yet confirmed.
+The top's hold stage balances the tile pins on the routed tree by the
+threshold flavour of the tile tree's lowest three levels, at SS and FF
+together; in run M4 it took them from 22.4 and 17.8 ps (SS and FF, early to
+late, without derates) to 14.2 and 13.2 ps with two buffers changed.
 
 A tile is clocked from an undriven core_clk pin in the views, and its
 insertion depends on the transition at that pin.  The top's tree aligns its
@@ -339,7 +341,7 @@ core_clk with the BUFx4 cell of its constraints, so their arrivals include
 that cell's delay.  The tile's limits are 350 ps of insertion and 80 ps of
 skew.
 
-.. list-table:: gme_tile clock, pin to flops, run M2, commit 8bd09e6
+.. list-table:: gme_tile clock, pin to flops, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 36 16 16 16 16
 
@@ -349,34 +351,40 @@ skew.
      - Latest
      - Skew
    * - SS, undriven pin at 75 ps (6_final_clock_pin.rpt)
-     - 201.2 ps
+     - 201.3 ps
      - 230.8 ps
      - 257.8 ps
-     - 56.6 ps
+     - 56.5 ps
    * - SS, BUFx4 driver (6_final_func_ss.rpt)
-     - 217.2 ps
+     - 217.3 ps
      - 246.7 ps
      - 273.8 ps
-     - 56.6 ps
+     - 56.5 ps
    * - TT, BUFx4 driver (6_final_func_tt.rpt)
      - 158.0 ps
      - 181.1 ps
-     - 200.9 ps
-     - 42.9 ps
+     - 201.1 ps
+     - 43.0 ps
    * - FF, BUFx4 driver (6_final_func_ff.rpt)
      - 125.7 ps
-     - 145.3 ps
-     - 161.2 ps
-     - 35.5 ps
+     - 145.4 ps
+     - 161.5 ps
+     - 35.8 ps
    * - SS, ideal edge, latest late less earliest early (target script)
-     - 179.0 ps
+     - 179.2 ps
      -
      - 252.6 ps
      - 73.5 ps
+   * - FF, ideal edge, latest late less earliest early (target script)
+     - 110.5 ps
+     -
+     - 154.8 ps
+     - 44.3 ps
 
 Arrivals are midway between the early and late arrival of each flop, with the
-tile's extracted parasitics, except in the last row.  The insertion from an
-undriven pin was measured at SS only, so no figure of it exists at TT or FF.
+tile's extracted parasitics, except in the last two rows.  The insertion
+from an undriven pin was measured at SS only, so no figure of it exists at TT
+or FF.
 
 Reset
 ^^^^^
@@ -519,7 +527,7 @@ leaves a tile and enters the same tile again, which the tile's Liberty view
 cannot time (see Model against flat timing).  Tiles 0 and 1 share chains 0 to
 3, tiles 2 and 3 chains 4 to 7, and so on.
 
-.. list-table:: Tile chains, run M2, commit 8bd09e6
+.. list-table:: Tile chains, run M4, commit 1e2e091
    :header-rows: 1
 
    * - Tile chain
@@ -533,7 +541,7 @@ cannot time (see Model against flat timing).  Tiles 0 and 1 share chains 0 to
      - 880
      - 881
 
-.. list-table:: Top chains, run M2, commit 8bd09e6 (4_scan.rpt)
+.. list-table:: Top chains, run M4, commit 1e2e091 (4_scan.rpt)
    :header-rows: 1
 
    * - Chain c
@@ -552,10 +560,9 @@ cannot time (see Model against flat timing).  Tiles 0 and 1 share chains 0 to
      - 1,761
      - 2,247
 
-Run M2 still took both tile chains of top chain c from tile k.  Every tile
-has the same chains, so the tile part stays 1,761 flops in the order above,
-and the segments of the next run will replace these lengths.  A full load
-takes as many shift cycles as the longest chain.
+The tile part of top chain c is chain 2h of tile k (880 or 881 flops) and
+chain 2h+1 of tile k xor 1, 1,761 flops in all.  A full load takes as many
+shift cycles as the longest chain, 2,248.  The shift simulation of run M4 (``make scan-shift-top``) loads and unloads every chain of the final netlist and passes.
 
 Power and IR drop
 -----------------
@@ -573,7 +580,7 @@ Power is taken from the top testbench's workload run in mode func at TT.
 Its activity comes from a simulation without cell delays, so glitch power is
 left out.
 
-.. list-table:: Power at the workload, run M2, commit 8bd09e6
+.. list-table:: Power at the workload, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 60 40
 
@@ -581,19 +588,21 @@ left out.
      - Power
    * - Length of the workload run
      - 11,672.5 ns
-   * - gme_tile, each (internal 6.78, switching 4.84, leakage 0.03 mW)
+   * - gme_tile, each (internal 6.78, switching 4.83, leakage 0.03 mW)
      - 11.64 mW
    * - gme_top, total (estimate)
      - 142.5 mW
+   * - Eight tiles and six SRAMs, as macros
+     - 128.0 mW
    * - Eight tiles
      - 93.1 mW
-   * - Six SRAMs, 2.82 mW each from the typical Liberty plus the 3 mW each
-       that the top's limits state (estimate)
+   * - Six SRAMs, from the typical Liberty plus the 3 mW each that the top's
+       limits state (estimate, by difference)
      - 34.9 mW
    * - The top's own cells
-     - 14.5 mW
+     - 14.4 mW
 
-.. list-table:: Static IR drop, run M2, commit 8bd09e6
+.. list-table:: Static IR drop, run M4, commit 1e2e091
    :header-rows: 1
    :widths: 16 14 20 20 30
 
@@ -704,149 +713,47 @@ signal pins.
 Model against flat timing
 -------------------------
 
-The top's sign-off times each tile by its Liberty view.  The comparison
-checks that view against flat timing of the whole engine, in which every
-tile instance is its final netlist with its own extracted parasitics.  It is
-run by ``make hierarchy`` on the final databases of both levels, and it
-writes ``build/own/hierarchy/hierarchy.rpt``.
+The top's sign-off times each tile by its Liberty view.  ``make hierarchy``,
+a step of ``make signoff``, times the top again flat, with the tile's final
+netlist and extracted parasitics under every instance, and compares the two
+views pin by pin: setup at SS and hold at FF, the worst path through each
+tile pin, under the top's flow constraints, which leave scan_en and
+test_mode free so that the paths of both modes are timed.  It
+writes ``build/own/hierarchy/hierarchy.rpt``, which ends in ``HIERARCHY
+PASS`` or ``HIERARCHY FAIL``.  How the views and the flat analysis are built,
+the checks, and the results by pin group with their causes are in the
+document Tile model against flat timing.
 
-Each corner is timed in two OpenSTA sessions of its own, setup at SS and
-hold at FF.
-
-.. list-table::
+.. list-table:: Model against flat timing, run M4, commit 1e2e091
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 30 35 35
 
-   * - Input
-     - Flat view
-     - Model view
-   * - Top
-     - Netlist and SPEF from the top's final database
-     - The same
-   * - Tiles
-     - The tile's final netlist under all eight instances, and the tile's SPEF
-       of the corner read with ``read_spef -path`` for each
-     - The tile's Liberty view of the corner
-   * - Constraints
-     - The top's flow SDC as it is read after the clock tree, with the clock
-       propagated
-     - The same
+   * - Figure
+     - SS setup
+     - FF hold
+   * - Tile pins compared
+     - 2,788
+     - 2,788
+   * - Mean gap, model less flat
+     - +1.37 ps
+     - -0.70 ps
+   * - Worst gap
+     - -6.06 ps
+     - +4.47 ps
+   * - Pins over 10 ps, limit 0
+     - 0
+     - 0
+   * - Chain hops found, worst flat hold
+     -
+     - 455 of 455, +82.4 ps
+   * - Chain register spread in a tile, limit 20 ps
+     - 16.45 ps
+     - 15.88 ps
 
-The top's flow writes no SPEF, so the top is extracted from its final
-database with the platform's rules in a separate session, and its netlist
-is written in that session too.  The platform has one set of extraction
-rules, so one SPEF serves both corners.  ``insert_buffer`` gives a new net
-the name of its buffer, and the SPEF reader then takes the net's inner nodes
-for pins of that buffer and loses them.  Such nets are renamed before the
-SPEF and the netlist are written, which changes no connection.  The tile's
-SPEF comes from the tile's flow and is read as it is.
-
-For every tile pin but the clock, the worst slack of any path through the
-pin is taken in both views, setup at SS and hold at FF, path by path with
-``find_timing_paths -through`` on the Liberty pin or on the hierarchical
-pin.  The slack that the timing graph keeps at a pin is not used, because it
-carries the clock reconvergence credit of the worst path to the endpoint
-beyond.  In a flat tile that path can start at a register of the same tile,
-and its credit then appears on every path from the top (at FF, from rst_n_q
-to rf_we_q).  A pin with no load beyond it, inside the tile for an input and
-outside the tile or in another tile for an output, has no slack.  A scan
-chain that leaves a tile and enters it again is thus timed through both pins.
-The gap is the model's slack less the flat slack, so a positive gap is a
-model that reads kinder than flat timing.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Check
-     - Passes when
-   * - Agreement at SS, setup
-     - Every tile pin has a gap of at most 10 ps either way
-   * - Agreement at FF, hold
-     - Every tile pin has a gap of at most 10 ps either way
-   * - Chain hops
-     - Every bit from one tile's chain_out to the next tile's chain_in is
-       found, and its flat hold slack at FF is not negative
-   * - Chain register clocks
-     - In each tile, the clock arrivals of the registers behind chain_in and
-       ahead of chain_out lie within 20 ps of each other at FF
-
-The report lists the 20 pins with the largest gap at each corner, every
-chain hop with its hold slack, and each tile's chain register arrivals at
-both corners.  It also gives the mean and range of the gap on paths into and
-out of the tiles.  A gap on paths into the tiles comes from the check values
-of the view, and the report gives the range of extra clock uncertainty on
-the tiles' core_clk pins that would bring every input within 10 ps.  A pin's
-uncertainty replaces the clock's, so the SDC value is the clock's 30 ps
-(setup) or 10 ps (hold) plus that amount.
-
-The last line is ``HIERARCHY PASS`` or ``HIERARCHY FAIL``.  The comparison
-also fails, and exits with an error, when an input file is missing, when
-there are not eight tile instances or one is not linked to its netlist or
-view, when a driver with loads has no parasitics, and when a pin that is
-neither constant nor left open has no slack in one of the views.  A chain
-pin with no register found behind it fails the chain register check.  With an
-ideal clock, which a top without a clock tree has, the model view sets each
-tile's clock pin early by the tile's insertion as the top's placement does,
-and the chain register spread is not measured, which fails that check.
-
-Result on the final views
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-Of the 2,788 compared tile pins, 2,716 carry functional paths and 72 are scan
-ports.  The chain figures of the same comparison stand in Chain pins and
-channels.
-
-.. list-table:: Model against flat timing, run M2, commit 8bd09e6
-   :header-rows: 1
-   :widths: 16 12 12 12 12 18 18
-
-   * - Corner
-     - Mean gap
-     - Worst gap
-     - Pins over 10 ps
-     - Scan pins over 10 ps
-     - Gap of the functional pins
-     - Mean register clock arrival, flat and model
-   * - SS setup
-     - +1.15 ps
-     - -33.75 ps
-     - 24
-     - 24
-     - -3.01 to +2.86 ps
-     - 418.9 and 413.6 ps
-   * - FF hold
-     - -0.73 ps
-     - -18.73 ps
-     - 40
-     - 40
-     - -2.35 to +2.77 ps
-     - 263.2 and 250.7 ps
-
-Every functional pin agrees within 10 ps.  Two kinds of scan path exceed it,
-and neither comes from the functional checks of the view.
-
-- In run M2 scan chain 2 of each tile leaves on scan_out[2] and enters
-  scan_in[3] of the same tile on one top net.  Flat timing removes the
-  reconvergence pessimism of the tile's own clock tree, which both ends share,
-  while a Liberty view ends every clock path at its core_clk pin, so the view
-  is the more pessimistic on these 16 pins at both corners.  The stitching
-  in Scan chains removes this loop.
-- scan_out[1], scan_out[3] and scan_en of each tile reach top ports, whose
-  delays count from the register nearest the mean clock arrival, and that
-  mean differs between the views.  In run M2 these pins differed by 10.3 to
-  15.6 ps, and at FF the views read scan_out[1] and scan_out[3] kinder than
-  flat timing, with at least 86 ps of flat hold slack.  The cause has not
-  been traced.
-
-``make hierarchy-bad`` runs the comparison on a hand-written case of two
-tiles in ``tests/cases/own/``, whose view is written in the target by
-``write_timing_model`` alone, with one value for each check at an ideal
-edge and no derate in it.  Its clock tree is one buffer, so the view stays
-within 10 ps of flat timing.  With the view as written the case must pass.
-With the setup and hold checks of chain_in_data[0] moved 30 ps kinder it must
-fail at both corners on that pin of both tiles and on chain_out_data[0] of the
-first tile, whose worst path ends there, and on no other pin.
+A positive gap is a view that reads kinder than flat timing.  An integrator
+who times the top on the tile views may count on them within 10 ps on every
+tile pin at these corners; the chain hops, which the views cannot credit with
+the tiles' shared clock path, are judged flat.
 
 Hand-off views
 --------------
@@ -947,10 +854,10 @@ sign-off on both and the project's own checks, and leaves every input of
 
    * - Step
      - Time
-   * - make signoff from a clean clone (run M2, commit 8bd09e6)
-     - 281 min
-   * - make handoff on the build of run M2
-     - 46 s
+   * - make signoff from a clean clone (run M4, commit 1e2e091)
+     - 434 min
+   * - make handoff on the build of run M4
+     - 122 s
 
 What the chip provides
 ----------------------
@@ -983,9 +890,9 @@ Known limits
   GDS, netlist, SPEF and SDC.
 - Only the modes func and shift are signed off.  Capture with test_mode at 1
   is not a mode of its own, and no test patterns are part of the hand-off.
-- In run M2 the tile clock pins missed their 15 ps (see Clock and reset), and
-  the hierarchy comparison left scan pins over 10 ps (see Model against flat
-  timing).
+- The top's database holds only the L and R threshold flavours, and the
+  hold stage's swaps, which set the final setup and hold margins of the top
+  (5 ps), have no slower cell on a path already at R.
 - Throughput drops, and results stay correct, when estimates break the lead
   rule, when an RB has fewer than about 12 REs, when an output applies
   backpressure, and when m_gram lags the engine by more than eight RBs.

@@ -287,3 +287,261 @@ below starts from a commit that includes ca94bed.
 
    Final top of run U7 (M3's database after the hold stage of commit
    ca94bed).
+
+Closing run (run M4)
+--------------------
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` from a fresh clone of commit
+1e2e091 (which carries every change above, ca94bed's setup repair among
+them, and not N2's wiring), with an empty HOME and a build folder of its
+own, started at 10:48 and ended at 18:02 (434 minutes) with
+``signoff: 12 passed, 0 failed``.  Each level's ``signoff run`` took ``--record``.
+The machine was a new one, on which the tile's detailed routing alone took
+1 h 55 min (M2's whole tile build: 1 h 14 min), and a CI run went on beside
+the tile's build for its first 36 minutes.
+
+.. list-table:: Steps of run M4
+   :header-rows: 1
+
+   * - Step
+     - Status
+     - Result
+   * - signoff-build-tile-cts
+     - 0
+     - the tile through its clock tree and views, 10:48 to 11:13
+   * - signoff-build-tile
+     - 0
+     - the tile to GDS, views and reports, to 13:33
+   * - signoff-build-top-place
+     - 0
+     - the top through placement, 11:13 to 11:27
+   * - signoff-tile
+     - 0
+     - SIGNOFF PASS gme_tile, 27 checks
+   * - signoff-build-top
+     - 0
+     - the top to GDS, 13:33 to 16:17
+   * - signoff-top
+     - 0
+     - SIGNOFF PASS gme_top, 29 checks, 16:17 to 17:36
+   * - hierarchy
+     - 0
+     - HIERARCHY PASS, 16:17 to 17:36
+   * - scan-shift-top
+     - 0
+     - SCAN SHIFT PASS
+   * - targets-tile
+     - 0
+     - PASS at SS and FF
+   * - targets-top
+     - 0
+     - PASS at SS and FF
+   * - fourstate
+     - 0
+     - FOURSTATE PASS
+   * - scan-shift-tile
+     - 0
+     - SCAN SHIFT PASS
+
+Tile
+^^^^
+
+The tile came out with the figures that run R5 had recorded (the
+``--record`` run left ``runs/signoff.csv`` unchanged for gme_tile), where M2
+and M3 had been 1.2 ps slower in setup: SIGNOFF PASS, 27 checks, setup
++18.7 ps at SS (sign-off +18.66 ps), hold +3.55 ps at FF, 165,213 um of wire,
+11.64 mW.  Its worst paths, from the flow's reports on the extracted
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Start
+     - End
+     - Slack
+     - What limits it
+   * - Setup, SS
+     - full.lanes[7].multiplier/product_ii[6]
+     - full.tree/pair_real[3][16]
+     - +18.7 ps
+     - logic from a multiplier product register to the adder tree's pair
+       register, about ten cells
+   * - Hold, FF
+     - regfile/banks[1].words[1].word[3]
+     - regfile/banks[0].words[5].word[27]
+     - +3.5 ps
+     - a scan hop between register-file words (SI pin), flop to flop
+   * - Hold, SS
+     - full.tree/pair_imag[2][11]
+     - full.lanes[7].multiplier/product_ii[3]
+     - +20.7 ps
+     - a scan hop (SI pin)
+   * - Setup, FF
+     - feed_data[33]
+     - feed_data_q[33]
+     - +212.3 ps
+     - the input budget
+
+Top
+^^^
+
+.. list-table:: Top timing by stage, run M4, flow figures on extracted parasitics
+   :header-rows: 1
+
+   * - Stage
+     - Setup, SS
+     - Hold, FF
+   * - Clock tree (estimated wires)
+     - +6.4 ps
+     - +3.9 ps
+   * - Global route
+     - -18.0 ps
+     - -2.5 ps
+   * - Detailed route (0 violations), extracted
+     - -8.0 ps
+     - -10.6 ps
+   * - Repair stage: 658 cells added or resized, whole top routed again
+     - -10.7 ps
+     - +5.5 ps
+   * - Hold stage: tile pins balanced, setup and hold repaired to 5 ps by
+       threshold swaps
+     - +12.0 ps
+     - +5.5 ps
+   * - Sign-off
+     - +12.0 ps
+     - +5.5 ps (TT +13.4 ps)
+
+The repair stage repaired the routed top (658 cells added or resized, router
+clean) and routed it whole again, after which setup read -10.7 ps at SS on
+18 endpoints, the worst at configuration/re_count[11] through the sample
+skid and sample input logic, and hold +5.5 ps at FF.  The hold stage then
+balanced the tile pins and swapped 5 cells from R to L on that path; no
+endpoint was left under 5 ps, and no hold swap was needed::
+
+    spread before: ss 22.4 ps, ff 17.8 ps
+    spread after:  ss 14.2 ps, ff 13.2 ps (expected 14.26 ps at the worse corner)
+    configuration/re_count[11]$_SDFF_PN0_/D at -10.7 ps: sample_skid/_476_ AND2x2_ASAP7_75t_R to AND2x2_ASAP7_75t_L, now -2.9 ps
+    ...
+    configuration/re_count[11]$_SDFF_PN0_/D at 4.3 ps: clone9764 BUFx2_ASAP7_75t_R to BUFx2_ASAP7_75t_L, now 20.3 ps
+    setup pass 2: 0 endpoints under 5 ps
+    after the swaps, on the same parasitics, timed again
+    ss  setup wns    12.0 ps  tns        0.0 ps
+    ff  hold  wns     5.5 ps  tns        0.0 ps
+
+Two buffers of the tile tree changed flavour (tile_clock_06023 and
+tile_clock_pin6018, L to R), which brought tiles 2, 3 and 4 later by 7 to
+11 ps at SS.
+
+The own targets on the final databases (``make targets-tile`` and ``make
+targets-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - SS
+     - FF
+   * - Tile insertion, skew
+     - 350 ps, 80 ps
+     - 252.6 ps, 73.5 ps
+     - 154.8 ps, 44.3 ps
+   * - Top insertion, tiles included
+     - 600 ps
+     - 436.9 ps
+     - 279.5 ps
+   * - Top skew, tiles included
+     - 100 ps
+     - 88.7 ps (arrivals 348.3 to 436.9 ps)
+     - 62.0 ps (217.5 to 279.5 ps)
+   * - Tile clock pins apart
+     - 15 ps
+     - 12.9 ps (171.4 to 184.3 ps)
+     - 12.9 ps (111.8 to 124.8 ps)
+   * - Channels, SLVT share
+     - 10 um, 28%
+     - 4.32 um, 0.0%
+     -
+
+Against the figures that opened this record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - M2
+     - M4
+   * - Tile clock pins apart, SS / FF
+     - 21.0 ps / not measured
+     - 12.9 ps / 12.9 ps
+   * - Top skew, SS / FF
+     - 96.4 ps / not measured
+     - 88.7 ps / 62.0 ps
+   * - Top hold at FF (sign-off)
+     - +3.2 ps
+     - +5.5 ps (TT +13.4 ps)
+   * - Top setup at SS (sign-off)
+     - +10.7 ps
+     - +12.0 ps
+   * - Tile pins over 10 ps from flat timing, SS / FF
+     - 24 / 40
+     - 0 / 0
+
+The top's ``signoff run --record`` ended in SIGNOFF PASS with 29 checks
+(setup +12.0 ps at SS, from sample_skid/read_select to
+configuration/re_count[13]; hold +5.5 ps at FF, a scan hop from
+re_fifo/entries[9].entry_data[82] to the SI pin of
+re_fifo/entries[10].entry_data[81]; TT hold +13.4 ps; drop 1.82% VDD and
+1.68% VSS at the SRAMs; clock slew 42.4 ps; power 142.5 mW; DRC 0).  Its
+figures are in ``runs/signoff.csv``.
+
+.. list-table:: Worst paths of the top, sign-off, mode func
+   :header-rows: 1
+
+   * - Check
+     - Start
+     - End
+     - Slack
+   * - Setup, SS
+     - sample_skid/read_select
+     - configuration/re_count[13]
+     - +12.0 ps
+   * - Hold, FF
+     - re_fifo/entries[9].entry_data[82]
+     - re_fifo/entries[10].entry_data[81] (SI)
+     - +5.5 ps
+   * - Hold, SS
+     - tiles[0].feed_stage/rf_data[45]
+     - re_fifo/entries[0].entry_data[117]
+     - +22.1 ps
+   * - Setup, FF
+     - s_sample_tvalid
+     - sample_skid/write_select
+     - +172.1 ps
+
+The setup path is the one that the hold stage's swaps set to its 5 ps
+margin and beyond (R to L on five cells); the hold path is a scan hop,
+which the hold stage left at the 5 ps to which the repair stage had brought
+it.
+
+The hierarchy comparison (79 minutes) ended in HIERARCHY PASS: no tile pin
+over 10 ps at either corner (worst -6.06 ps at SS and +4.47 ps at FF, both on
+scan_out pins), 455 of 455 chain hops with flat hold of at least +82.4 ps,
+chain registers 15.9 ps apart at FF.  The table by pin group is in the Tile
+model against flat timing document.
+
+``make scan-shift-top`` shifted patterns through all 16 chains of the final netlist (2,247 and 2,248 flops) and ended in SCAN SHIFT PASS.
+
+``make handoff`` on the build wrote 27 files with their MANIFEST in 122 s.
+``signoff run --release`` on both levels of the build, each in an output folder of its own, ended in SIGNOFF PASS (gme_tile 28 checks, gme_top 30).
+
+.. figure:: img/top_final_m4.png
+   :width: 100%
+
+   Final top of run M4.
+
+.. figure:: img/tile_final_m4.png
+   :width: 40%
+
+   Final tile of run M4.

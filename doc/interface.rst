@@ -206,14 +206,18 @@ Registers
 =======  ========  ======  ==========  ================================================
 Address  Name      Access  Reset       Contents
 =======  ========  ======  ==========  ================================================
-0x0      ID        RO      0x474D4501  identifier and version
+0x0      ID        RO      0x474D4502  identifier and version
 0x1      CONTROL   RW      0x00000001  bit 0 gram_enable; other bits read 0
 0x2      MASK_LO   RW      0x00000000  bit a set excludes antenna a (0..31)
 0x3      MASK_HI   RW      0x00000000  bit a set excludes antenna 32+a
 0x4      STATUS    RW1C    0x00000000  sticky error bits, below
 0x5      RE_COUNT  RO      0x00000000  REs completed on the sample stream, modulo 2^32
 0x6      RB_COUNT  RO      0x00000000  RBs ended on the sample stream, modulo 2^32
+0x7      ERRORS    RO      0x00000000  framing error counts, below (from release 1.1)
 =======  ========  ======  ==========  ================================================
+
+Addresses 0x8 to 0xF are unknown.  Release 1.0 reads 0x474D4501 from ID and
+has no ERRORS register, so that 0x7 is unknown there.
 
 The mask and gram_enable are latched into an RB at its first sample beat, so
 an RB never mixes two masks.  Estimates are stored unmasked.  RE_COUNT and
@@ -235,6 +239,23 @@ Bit  Name            Set by
 
 The order in which an estimate framing error and a STATUS read meet is free:
 the read may or may not show the bit.
+
+ERRORS (from release 1.1):
+
+=====  ===================  ==============================================
+Bits   Name                 Counts
+=====  ===================  ==============================================
+15:0   sample_framing       events that set STATUS.sample_framing
+31:16  est_framing          events that set STATUS.est_framing
+=====  ===================  ==============================================
+
+Each count goes up by one on every event that sets its STATUS bit, whether or
+not the bit is already set, and holds at 0xFFFF.  A write to STATUS does not
+clear the counts; only a reset does.  A read returns the counts of every error
+before the packet.  An estimate framing error and a read of ERRORS in the same
+cycle meet as they do for STATUS: the read may or may not count the error.
+ERRORS is read-only, so a write to 0x7 is refused with status 2 and, like
+every refused packet, changes nothing but STATUS.config_error, which it sets.
 
 Resynchronization
 -----------------

@@ -1,0 +1,20 @@
+include = ["signoff/gme_top_eco.limits.toml", "signoff/gme_top_common.toml", "signoff/gme_top_eco_frozen.toml"]
+design = "designs/gme_top_eco.json"
+patience = 4
+
+[vars]
+tile_views = "build/gme_tile/views"
+
+[files]
+synth = "build/gme_top_eco/1_synth.v"
+odb = "build/gme_top_eco/6_final.odb"
+gds = "build/gme_top_eco/6_final.gds"
+
+# no old cell moves, and only the nets of the patch and its repair are routed again
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1000

@@ -112,13 +112,18 @@ $(ECO)/6_final.gds: $(ECO)/6_final.def $(ECO_RELEASE_VIEW)/ready
 
 # The ECO stands on the released top only if that top, as make rebuilt it,
 # passed sign-off with its figures within the record's bounds.
-.PHONY: eco-base-check
+ECO_BASE_REPORT ?= build/signoff/gme_top/report.json
+.PHONY: eco-base-check eco-base-check-bad
 eco-base-check:
-	@test -f build/signoff/gme_top/report.json || { echo "no sign-off report of the released top"; exit 1; }
-	python3 -c 'import json, sys; report = json.load(open("build/signoff/gme_top/report.json")); \
+	@test -f $(ECO_BASE_REPORT) || { echo "no sign-off report of the released top"; exit 1; }
+	python3 -c 'import json, sys; report = json.load(open("$(ECO_BASE_REPORT)")); \
 	  record = report["checks"].get("record", {}); \
 	  print("released top:", report["verdict"], "record", record.get("status"), *record.get("notes", [])); \
 	  sys.exit(0 if report["verdict"] == "PASS" and record.get("status") == "pass" else 1)'
+
+# a released top whose figures left the record's bounds
+eco-base-check-bad:
+	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_REPORT=tests/cases/own/eco_base_report_bad.json
 
 # the project's own checks on the patched top
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gme_top_eco.json"))["files"]))')
@@ -141,7 +146,7 @@ fourstate-eco: eco-source
 # The [frozen] table names what the ECO changes. It is committed, and a
 # rebuild that changes other cells stops here.
 ECO_FROZEN := signoff/gme_top_eco_frozen.toml
-.PHONY: eco-frozen-table eco-frozen-check
+.PHONY: eco-frozen-table eco-frozen-check eco-frozen-check-bad
 
 $(ECO)/frozen.toml: $(ECO)/1_patch_cells.txt $(ECO)/6_4_hold.odb flow/gme_top_eco/frozen_table.py
 	python3 flow/gme_top_eco/frozen_table.py $(ECO)/1_patch_cells.txt $(ECO)/6_4_hold.rpt $@
@@ -149,5 +154,13 @@ $(ECO)/frozen.toml: $(ECO)/1_patch_cells.txt $(ECO)/6_4_hold.odb flow/gme_top_ec
 eco-frozen-table: $(ECO)/frozen.toml
 	cp $< $(ECO_FROZEN)
 
-eco-frozen-check: $(ECO)/frozen.toml
-	diff $(ECO_FROZEN) $< || { echo "the ECO's changes differ from $(ECO_FROZEN)"; exit 1; }
+ECO_FROZEN_BUILT ?= $(ECO)/frozen.toml
+eco-frozen-check: $(ECO_FROZEN_BUILT)
+	diff $(ECO_FROZEN) $(ECO_FROZEN_BUILT) || { echo "the ECO's changes differ from $(ECO_FROZEN)"; exit 1; }
+
+# an ECO that removed one cell more than the table names
+eco-frozen-check-bad:
+	mkdir -p $(ECO)/frozen_bad
+	python3 flow/gme_top_eco/frozen_table.py tests/cases/own/eco_cells_bad.txt tests/cases/own/eco_hold_bad.rpt \
+	  $(ECO)/frozen_bad/frozen.toml
+	! $(MAKE) --no-print-directory eco-frozen-check ECO_FROZEN_BUILT=$(ECO)/frozen_bad/frozen.toml

@@ -188,3 +188,75 @@ reading of a figure is affected.
        only at the tlast of a sample beat.  The packet is answered with status
        in_rb and is not applied.
      - Bench framing run with a packet between beats 3 and 4 of an RE
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds the ERRORS register at 0x7 and reads ID as 0x474D4502 (see
+the Interface document, section Registers).  It is made as an ECO on the
+routed and signed-off top of release 1.0.  The change and its ECO plan were
+reviewed by reading before the work.  The counting rule held: each framing
+error gives exactly one set pulse, beats dropped after an error give none, and
+a sample framing error cannot meet a packet in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Routing only the changed nets had never worked on this top.  The hold
+       stage's trial stopped twice on DRT-1231 far from its cells, run E1
+       crashed and then began a full route, and a route that kept the clock
+       wires stopped on DRT-0206.  The only route that worked, the whole top,
+       moved FF arrivals by up to 13.3 ps against a hold margin of 5.5 ps.
+     - Serious
+     - The bound on nets routed again comes from a trial route that includes
+       the DRT-1231 fallback (the wires of the nets without pin access are
+       removed too).  The release 1.0 hold stage may then run on the whole
+       top, and any clock buffer that it swaps is listed in the [frozen]
+       table.
+     - The ECO trial route and its record (ECO of release 1.1), and the goal
+       on nets_rerouted in sign-off
+   * - F2
+     - A name-by-name difference between the released netlist and a fresh
+       synthesis flags thousands of cells, since the released one has scan
+       flops, repair cells, clones and flavour swaps.  Applying it would undo
+       the repairs.
+     - Serious
+     - The ECO copies the fan-in cones of the changed registers (ERRORS, the
+       response data, STATUS.config_error) from the new synthesis into the
+       routed top and removes the old cells that are left without a load.
+       The removed cells are listed in the [frozen] table.
+     - Sign-off equiv against the patched RTL's synthesis, and frozen with
+       placement kept and the goal cells_moved at 0
+   * - F3
+     - A sign-off configuration of another name escapes the lock, which holds
+       only limits files of the configurations' names.
+     - Serious
+     - The lock holds gme_top_eco.limits.toml with the top's limits, and the
+       ECO's configuration includes it.
+     - ``signoff run signoff/gme_top_eco.toml --only lock``: fails when the
+       configuration includes the top's limits file instead, passes as
+       committed; CI runs it
+   * - F4
+     - New flops on existing clock leaves can break the clock slew.  A leaf
+       drives at most 32 flops within 18 um, and a 32-flop leaf spread over
+       22 um read 83.8 ps at TT against 60 ps (run U3).
+     - Minor
+     - A new register joins only a leaf that keeps at most 32 sinks within
+       the 18 um span, else one new leaf buffer, listed in the [frozen]
+       table.
+     - Sign-off clocks and the own targets on the patched top, at SS and FF
+   * - F5
+     - A write to 0x7 does change a register: every refused packet sets
+       STATUS.config_error.
+     - Minor
+     - The change states that a write to 0x7 is refused with status 2,
+       changes no other register and sets STATUS.config_error.
+     - Bench runs config and errors (refused writes to 0x7 between reads of
+       every register) and the model's tests

@@ -52,6 +52,55 @@ extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
 The workload run measured 9,504 cycles for 1,152 REs and 8 RBs, a ratio of
 1.0000 against 8 cycles an RE and 36 an RB (limit 1.01).
 
+Release 1.1
+-----------
+
+Release 1.1 adds the ERRORS register (Interface, Registers).  Its model,
+bench and cases are part of the change in ``eco/release_1_1.patch``, which
+make applies to a copy of the sources under ``build/gme_top_eco/source``; the
+sign-off configuration ``gme_top_eco`` runs the bench, coverage and mutants
+on that copy.  The bench reads its cases from the tree that holds it, so the
+copy reads its own.  ERRORS reads are added to the config, reset, framing and
+slot_resync cases, every expected ID reads 0x474D4502, and config ends with
+two refused writes to 0x7 between reads of all eight registers.  Two runs are
+new:
+
+=============  ==============================================================
+Run            Purpose
+=============  ==============================================================
+errors         Sample framing errors read right after the bad beat, one
+               followed at once by a STATUS clear; estimate framing errors
+               with the STATUS bit set and cleared; refused writes to 0x7
+               between reads of every register (review case F5); a read of
+               ERRORS, and a STATUS clear, offered against an estimate
+               framing error from 3 cycles before to 3 after; framing errors
+               on both inputs from 30 cycles apart to the same edge, each
+               followed by a reset; an estimate framing error while m_mf is
+               held and the response queue is full
+saturation     65,540 estimate framing errors, read at 0xFFFE and 0xFFFF, a
+               sample error on top (0xFFFF0001), a STATUS clear and a refused
+               write to 0x7, a reset in the middle of 600 more, then counting
+               from 0 again
+=============  ==============================================================
+
+Where the order of two events at the ports is free, the model gives the
+response for each order (estimate first, sample first, both at one edge), and
+the bench accepts any of them as long as every response after one race agrees
+on the same order.  The bench with these runs fails on the release 1.0 RTL in
+7 of its 11 runs (the ID, and ERRORS reads answered with status 2).
+
+Two weaknesses are known.  The sample count is not driven to 0xFFFF by the
+bench, since a sample framing error takes a whole estimate group, about
+8.4 million cycles in all; its saturation is checked by the model's tests
+only, so a mutant that stops only the sample count from saturating would not
+be caught.  The bench also found a fault of release 1.0 that release 1.1
+keeps: an rst_n pulse of one cycle while the ports are idle raises both
+tready outputs at edge A5, where the Interface document (section Reset) has
+them low from A4 to R5, and a packet taken at A5 is never answered.  The
+reset run passes only because its one-cycle pulse comes while traffic has
+closed the ports.  No run holds this case yet; it needs an RTL fix first, and
+the new runs use resets of two cycles or more.
+
 Tile testbench
 --------------
 

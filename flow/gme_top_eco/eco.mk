@@ -45,9 +45,9 @@ ECO_ENV = $(TOP_ENV)
 
 .PHONY: eco-patch eco-route eco-final
 
-eco-patch: $(ECO)/1_patch.odb
+eco-patch: $(ECO)/2_route.odb
 eco-route: $(ECO)/6_3_eco.odb
-eco-final: $(ECO)/6_final.odb $(ECO)/6_final.gds
+eco-final: $(ECO)/6_final.odb $(ECO)/6_final.gds $(ECO)/6_final_eco_cells.png
 
 $(ECO)/stamps/cones.sha256: $(ECO)/1_synth.v build/gme_top/1_synth.v build/gme_top/6_final.v \
                             flow/gme_top_eco/cones.py flow/gme_top_eco/roots.txt
@@ -55,32 +55,21 @@ $(ECO)/cones.txt: $(ECO)/stamps/cones.sha256
 	python3 flow/gme_top_eco/cones.py $(ECO)/1_synth.v build/gme_top/1_synth.v build/gme_top/6_final.v \
 	  configuration flow/gme_top_eco/roots.txt $@ | tee $(ECO)/cones.log
 
-$(ECO)/stamps/patch.sha256: $(ECO)/cones.txt build/gme_top/6_final.odb flow/gme_top_eco/patch.tcl flow/gme_top/settings.tcl
-$(ECO)/1_patch.odb: $(ECO)/stamps/patch.sha256
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/1_patch.log flow/gme_top_eco/patch.tcl
-$(ECO)/1_patch_nets.txt $(ECO)/1_patch_cells.txt: $(ECO)/1_patch.odb
-
-# The patch's nets are routed, the new logic is repaired on the extracted
-# routes with every old cell and net held, and the nets that repair changed
-# are routed again.
-ECO_ROUTE_INPUTS := flow/gme_top_eco/route.tcl flow/gme_top_eco/reroute.tcl flow/gme_top/settings.tcl \
+ECO_ROUTE_INPUTS := flow/gme_top_eco/reroute.tcl flow/gme_top_eco/settings.tcl flow/gme_top/settings.tcl \
                     $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
-$(ECO)/stamps/route.sha256: $(ECO)/1_patch.odb $(ECO)/1_patch_nets.txt $(ECO_ROUTE_INPUTS)
-$(ECO)/2_route.odb: $(ECO)/stamps/route.sha256
-	ECO_ROUTE_IN=$(ECO)/1_patch.odb ECO_ROUTE_NETS=$(ECO)/1_patch_nets.txt ECO_ROUTE_OUT=$(ECO)/2_route \
-	  $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/2_route.log flow/gme_top_eco/route.tcl
-$(ECO)/2_route.spef: $(ECO)/2_route.odb
 
-$(ECO)/stamps/repair.sha256: $(ECO)/2_route.odb $(ECO)/2_route.spef $(ECO)/1_patch_cells.txt \
-                             flow/gme_top_eco/repair.tcl flow/gme_top/settings.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
-$(ECO)/3_repair.odb: $(ECO)/stamps/repair.sha256
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/3_repair.log flow/gme_top_eco/repair.tcl
-$(ECO)/3_repair_nets.txt: $(ECO)/3_repair.odb
+# The patch is placed, clocked, stitched and routed in one session, since the
+# global router reroutes only the nets whose change it saw.
+$(ECO)/stamps/patch.sha256: $(ECO)/cones.txt build/gme_top/6_final.odb flow/gme_top_eco/patch.tcl $(ECO_ROUTE_INPUTS)
+$(ECO)/2_route.odb: $(ECO)/stamps/patch.sha256
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/2_route.log flow/gme_top_eco/patch.tcl
+$(ECO)/2_route.spef $(ECO)/1_patch_nets.txt $(ECO)/1_patch_cells.txt $(ECO)/1_patch_start.txt: $(ECO)/2_route.odb
 
-$(ECO)/stamps/eco.sha256: $(ECO)/3_repair.odb $(ECO)/3_repair_nets.txt $(ECO_ROUTE_INPUTS)
+# The new logic is repaired on the extracted routes with every old cell and
+# net held, and the nets that repair changed are routed again.
+$(ECO)/stamps/eco.sha256: $(ECO)/2_route.odb $(ECO)/2_route.spef flow/gme_top_eco/repair.tcl $(ECO_ROUTE_INPUTS)
 $(ECO)/6_3_eco.odb: $(ECO)/stamps/eco.sha256
-	ECO_ROUTE_IN=$(ECO)/3_repair.odb ECO_ROUTE_NETS=$(ECO)/3_repair_nets.txt ECO_ROUTE_OUT=$(ECO)/6_3_eco \
-	  $(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/6_3_eco.log flow/gme_top_eco/route.tcl
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/6_3_eco.log flow/gme_top_eco/repair.tcl
 $(ECO)/6_3_eco.spef: $(ECO)/6_3_eco.odb
 
 # Release 1.0's hold stage, finish and GDS stream run unchanged on the
@@ -164,3 +153,11 @@ eco-frozen-check-bad:
 	python3 flow/gme_top_eco/frozen_table.py tests/cases/own/eco_cells_bad.txt tests/cases/own/eco_hold_bad.rpt \
 	  $(ECO)/frozen_bad/frozen.toml
 	! $(MAKE) --no-print-directory eco-frozen-check ECO_FROZEN_BUILT=$(ECO)/frozen_bad/frozen.toml
+
+# the south strip with the ECO's cells marked
+ECO_PICTURE_AREA ?= 0 10 135 55
+$(ECO)/6_final_eco_cells.png: $(ECO)/6_final.odb $(ECO)/1_patch_cells.txt flow/gme_top_eco/picture.tcl flow/gme_top_eco/picture.py
+	ECO_PICTURE_DB=$(ECO)/6_final.odb ECO_PICTURE_CELLS=$(ECO)/1_patch_cells.txt ECO_PICTURE_START=$(ECO)/1_patch_start.txt \
+	  ECO_PICTURE_AREA="$(ECO_PICTURE_AREA)" ECO_PICTURE_OUT=$(ECO)/6_final_eco_cells.txt \
+	  $(ECO_OPENROAD) -log $(ECO)/6_final_eco_cells.log flow/gme_top_eco/picture.tcl > /dev/null
+	python3 flow/gme_top_eco/picture.py $(ECO)/6_final_eco_cells.txt $@ 2000

@@ -1,16 +1,36 @@
 source flow/gme_top/settings.tcl
+source flow/gme_top/libraries.tcl
+source flow/gme_top_eco/settings.tcl
+source flow/gme_top_eco/reroute.tcl
 
 read_db build/gme_top/6_final.odb
+read_top_libraries {ss ff}
+set ::clock_tree_built 1
+read_sdc constraints/gme_top/flow.sdc
+set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set report [open build/gme_top_eco/1_patch.rpt w]
 
 # Fill goes back in after the route. Every other cell keeps its place.
 remove_fillers
+
+# The global router sees the netlist change from here on, and routes again
+# only the nets whose pins change.
+set pins_before [net_pins]
+set signatures [wire_signatures]
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
+}
+global_route -start_incremental
 set start_status [dict create]
+set out [open build/gme_top_eco/1_patch_start.txt w]
 foreach inst [$block getInsts] {
   dict set start_status [$inst getName] [$inst getPlacementStatus]
+  puts $out [$inst getName]
 }
+close $out
 
 # the nets whose pins change, to be routed again
 set changed [dict create]
@@ -380,10 +400,7 @@ foreach inst $added {
 }
 global_connect
 
-# lists for the route and the sign-off's frozen table
-set out [open build/gme_top_eco/1_patch_nets.txt w]
-puts $out [join [lsort [dict keys $changed]] \n]
-close $out
+# the cell list for the records and the [frozen] table
 set out [open build/gme_top_eco/1_patch_cells.txt w]
 foreach inst $added {
   puts $out "added [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
@@ -395,3 +412,25 @@ close $out
 puts $report "nets with changed pins [dict size $changed]"
 close $report
 write_db build/gme_top_eco/1_patch.odb
+
+# route of the changed nets
+set changed_nets [changed_nets $pins_before]
+set out [open build/gme_top_eco/1_patch_nets.txt w]
+puts $out [join [lsort $changed_nets] \n]
+close $out
+if {[catch {reroute_nets $changed_nets $signatures [expr {$eco_reroute_factor * [llength $changed_nets]}] build/gme_top_eco/2_route} message]} {
+  write_db build/gme_top_eco/2_route_failed.odb
+  error $message
+}
+global_connect
+write_db build/gme_top_eco/2_route.odb
+
+# Extraction drops the router's patches, so the database is written first.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef build/gme_top_eco/2_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gme_top_eco/2_route.spef
+}
+read_sdc constraints/gme_top/flow.sdc
+eco_slack_report build/gme_top_eco/2_route.rpt "patched and routed, extracted"

@@ -1,5 +1,7 @@
 source flow/gme_top/settings.tcl
 source flow/gme_top/libraries.tcl
+source flow/gme_top_eco/settings.tcl
+source flow/gme_top_eco/reroute.tcl
 
 read_db build/gme_top_eco/2_route.odb
 read_top_libraries {ss ff}
@@ -12,7 +14,7 @@ foreach corner {ss ff} {
 }
 read_sdc constraints/gme_top/flow.sdc
 set block [ord::get_db_block]
-set report [open build/gme_top_eco/3_repair.rpt w]
+file delete build/gme_top_eco/6_3_eco.rpt
 
 # the patch's own cells and nets
 set patch_nets [dict create]
@@ -24,29 +26,20 @@ close $in
 set patch_cells [dict create]
 set in [open build/gme_top_eco/1_patch_cells.txt]
 while {[gets $in line] >= 0} {
-  if {[lindex $line 0] eq "added"} {
-    dict set patch_cells [lindex $line 1] 1
+  if {[lindex [split $line] 0] eq "added"} {
+    dict set patch_cells [lindex [split $line] 1] 1
   }
 }
 close $in
-
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-}
 set old_cells [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $patch_cells [$inst getName]]} {
     dict set old_cells [$inst getName] [$inst getPlacementStatus]
   }
 }
-set places_before [dict create]
-foreach inst [$block getInsts] {
-  dict set places_before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  dict set pins_before [$net getName] [net_pins $net]
-}
+
+set pins_before [net_pins]
+set signatures [wire_signatures]
 
 # Repair may size, buffer and clone only on the patch: every old cell, and
 # every old net whose pins the patch left alone, is held.
@@ -64,29 +57,24 @@ foreach net [$block getNets] {
     incr held_nets
   }
 }
+set report [open build/gme_top_eco/6_3_eco.rpt a]
 puts $report "held: $held_cells cells, $held_nets nets"
+close $report
 
-proc slack_report {title} {
-  puts $::report $title
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-      puts $::report [format "%-3s %-5s wns %7.1f ps  tns %10.1f ps" $corner [dict get {max setup min hold} $side] \
-        [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-    }
-  }
-  flush $::report
+set_routing_layers -signal M2-$top_layer -clock $clock_bottom_layer-$top_layer
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
+global_route -start_incremental
 
 # The patch's nets carry their first routes, extracted. Repair works to
 # twice the release's margins on the routed top, since the second route
 # moves the arrivals that it sizes against.
-slack_report "patched and routed, extracted"
+eco_slack_report build/gme_top_eco/6_3_eco.rpt "patched and routed, extracted"
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin [expr {2 * $eco_setup_margin}]
 repair_timing -hold -hold_margin [expr {2 * $eco_hold_margin}] -setup_margin [expr {2 * $eco_setup_margin}]
-slack_report "repaired, on the first routes and estimates for new nets"
+eco_slack_report build/gme_top_eco/6_3_eco.rpt "repaired, on the first routes and estimates for new nets"
 
 # new repair cells are legalized with the old ones locked
 foreach inst [$block getInsts] {
@@ -102,34 +90,35 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# nets to route again: those whose pins repair changed, moved or resized
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places_before $name] &&
-      [dict get $places_before $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-        dict set changed [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set changed $name 1
-  }
-}
+# route of the nets that repair changed
 set added 0
 foreach inst [$block getInsts] {
   if {![dict exists $old_cells [$inst getName]] && ![dict exists $patch_cells [$inst getName]]} {
     incr added
   }
 }
-puts $report "repair cells added $added, nets to route [dict size $changed]"
-set out [open build/gme_top_eco/3_repair_nets.txt w]
-puts $out [join [lsort [dict keys $changed]] \n]
+set changed_nets [changed_nets $pins_before]
+set out [open build/gme_top_eco/6_3_eco_nets.txt w]
+puts $out [join [lsort $changed_nets] \n]
 close $out
+set report [open build/gme_top_eco/6_3_eco.rpt a]
+puts $report "repair cells added $added, nets to route [llength $changed_nets]"
 close $report
-write_db build/gme_top_eco/3_repair.odb
+if {[llength $changed_nets]} {
+  if {[catch {reroute_nets $changed_nets $signatures [expr {$eco_reroute_factor * [llength $changed_nets]}] build/gme_top_eco/6_3_eco_route} message]} {
+    write_db build/gme_top_eco/6_3_eco_route_failed.odb
+    error $message
+  }
+}
+global_connect
+write_db build/gme_top_eco/6_3_eco.odb
+
+# Extraction drops the router's patches, so the database is written first.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef build/gme_top_eco/6_3_eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner build/gme_top_eco/6_3_eco.spef
+}
+read_sdc constraints/gme_top/flow.sdc
+eco_slack_report build/gme_top_eco/6_3_eco.rpt "repaired and routed, extracted"

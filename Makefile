@@ -43,16 +43,16 @@ ci:
 
 # Sign-off from a clean checkout: both levels of release 1.0 to GDS, the
 # tile's hand-off views, `signoff run` on the tile and on the released top,
-# whose figures must agree with the record, the release 1.1 ECO on the
-# released top, then `signoff run` and the project's own checks on the
-# patched top. The tile's sign-off runs while the top is built, and the
+# the release 1.1 ECO on the released top, then `signoff run` and the
+# project's own checks on the patched top, and the check that the released
+# top passed with figures within the record's bounds. The tile's sign-off runs while the top is built, and the
 # released top's sign-off while the ECO is made. After the build, the checks
 # run in four lanes side by side (each lane's steps one after another), since
 # the longest of them, the top's sign-off, the hierarchy comparison and the
 # top's scan shift, take 35 to 70 minutes each. Every step runs and the
 # summary counts the failures.
 SIGNOFF_LANES := signoff-top-eco hierarchy-eco scan-shift-top-eco \
-                 targets-tile,targets-top-eco,fourstate-eco,scan-shift-tile
+                 eco-base-check,targets-tile,targets-top-eco,fourstate-eco,scan-shift-tile
 comma := ,
 SIGNOFF_STEPS := signoff-build-tile-cts signoff-build-tile signoff-build-top-place signoff-tile signoff-build-top \
                  signoff-top signoff-build-eco $(subst $(comma), ,$(SIGNOFF_LANES))
@@ -126,7 +126,7 @@ signoff-top:
 signoff-build-eco:
 	$(MAKE) --no-print-directory eco-final eco-frozen-check
 
-signoff-top-eco: eco-base-check
+signoff-top-eco:
 	signoff run signoff/gme_top_eco.toml -j 6 $(SIGNOFF_RUN_ARGS)
 
 ci-model:

@@ -67,7 +67,8 @@ $(ECO)/2_route.spef $(ECO)/1_patch_nets.txt $(ECO)/1_patch_cells.txt $(ECO)/1_pa
 
 # The new logic is repaired on the extracted routes with every old cell and
 # net held, and the nets that repair changed are routed again.
-$(ECO)/stamps/eco.sha256: $(ECO)/2_route.odb $(ECO)/2_route.spef flow/gme_top_eco/repair.tcl $(ECO_ROUTE_INPUTS)
+$(ECO)/stamps/eco.sha256: $(ECO)/2_route.odb $(ECO)/2_route.spef $(ECO)/1_patch_cells.txt flow/gme_top_eco/repair.tcl \
+                          $(ECO_ROUTE_INPUTS)
 $(ECO)/6_3_eco.odb: $(ECO)/stamps/eco.sha256
 	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/6_3_eco.log flow/gme_top_eco/repair.tcl
 $(ECO)/6_3_eco.spef: $(ECO)/6_3_eco.odb
@@ -99,8 +100,9 @@ $(ECO)/6_final.gds: $(ECO)/6_final.def $(ECO_RELEASE_VIEW)/ready
 	  -o build/gme_top/6_final.def -o build/gme_top/6_final.odb \
 	  -o $(TOP_TILE_LEF) -o $(TOP_TILE_GDS) build/gme_top/6_final.gds
 
-# The ECO stands on the released top only if that top, as make rebuilt it,
-# passed sign-off with its figures within the record's bounds.
+# The released top, as make rebuilt it, must pass sign-off with its figures
+# within the record's bounds. Routing is not bit-exact between builds, so a
+# miss here is reported beside the ECO's sign-off and does not stop it.
 ECO_BASE_REPORT ?= build/signoff/gme_top/report.json
 .PHONY: eco-base-check eco-base-check-bad
 eco-base-check:

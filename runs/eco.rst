@@ -1,0 +1,125 @@
+ECO of release 1.1
+==================
+
+Release 1.1 adds the ERRORS register at 0x7 and reads ID as 0x474D4502
+(Interface, Registers).  It is made as an ECO on the routed top of release
+1.0 as make rebuilds it, and the tile does not change.
+
+Plan
+----
+
+The RTL, model, bench and cases of the change are one patch,
+``eco/release_1_1.patch``, which make applies to a copy of the sources in
+``build/gme_top_eco/source``.  The stages that follow read the released
+top's database and never change a file of release 1.0:
+
+=====================  ==========================================================
+Stage                  What it does
+=====================  ==========================================================
+synthesis              the patched RTL with release 1.0's synthesis settings
+                       (``build/gme_top_eco/1_synth.v``, the netlist that sign-off
+                       proves the patched top against)
+cones                  ``flow/gme_top_eco/cones.py``: the fan-in cones of the
+                       changed registers in the new netlist, back to registers
+                       and module inputs, each input found as a net of the
+                       routed top; the old cells left without a load
+patch and route        ``flow/gme_top_eco/patch.tcl``: cones in, old cells out,
+                       new cells placed with every old cell locked, new
+                       registers on clock leaves with room and in the scan
+                       chain of the nearest old register, then the changed
+                       nets routed by incremental global and detailed routing
+repair and route       ``flow/gme_top_eco/repair.tcl``: repair on the extracted
+                       routes with every old cell and every untouched net held,
+                       then the nets that repair changed routed again
+hold stage, finish     release 1.0's ``eco_hold.tcl`` and ``finish.tcl``, and
+and GDS                its GDS stream, unchanged, run in
+                       ``build/gme_top_eco/release_view`` where ``build/gme_top``
+                       is the ECO's folder
+=====================  ==========================================================
+
+The changed registers are the new ERRORS counts, the response data that the
+response queue stores (its entries take the configuration block's response
+output, status in bits 47 to 45 and data in bits 31 to 0) and
+STATUS.config_error, which a read of 0x7 no longer sets.  ``roots.txt`` names
+them.  Outputs of the configuration block that do not change (mask,
+gram_enable) are taken from the routed top as they are.  A difference by name
+against a fresh synthesis is never made: it would undo the scan flops, the
+repair cells and the flavour swaps of release 1.0.
+
+Sign-off of the ECO is ``signoff/gme_top_eco.toml``, with the top's locked
+limits and a [frozen] table that starts from the released top and keeps
+placement, pins, pin order, outline and clock tree.  Its except list is
+written by ``flow/gme_top_eco/frozen_table.py`` from the ECO's cell list and
+the hold stage's report, and the ECO build stops if a rebuild changes other
+cells.  The list holds the changes that the frozen check reports: the removed
+cells, the new registers (new clock tree sinks) and clock buffers of another
+flavour.  Cells that the ECO adds elsewhere are no change of a kept item, and
+the check refuses an except entry that matches nothing (item ``listed``).
+Two goals hold the ECO to no start cell moved and to the bound on nets routed
+again.
+
+Trial routes (runs T1 to T4)
+----------------------------
+
+Routing only the changed nets had never worked on this top (review case
+F1).  Before the ECO, a change of its size was routed on a copy of run M4's
+final top: 197 cells in the configuration logic (two 16-bit counters on two
+clock leaves, a scan enable buffer, a 16-cell multiplexer in front of
+configuration registers, 20 inserted buffers), placed with every other cell
+locked.  Each run was one OpenROAD session at 4 threads: ``read_db``,
+``remove_fillers``, snapshots of every net's pins and wire,
+``global_route -start_incremental``, the change, ``detailed_placement``, then
+the wires of the changed nets destroyed, ``global_route -end_incremental``
+and ``detailed_route``.  The machine was shared with a tile build, so the
+times are upper bounds.
+
+=====  ==========================================  =======  ==============  ==========  ==========
+Run    Change                                      Changed  New wires       Detailed    Router
+                                                   nets     (not changed)   routing     violations
+=====  ==========================================  =======  ==============  ==========  ==========
+T1     the trial change                            250      314 (64)        38 min      0
+T2     as T1 with the old cells unlocked           651      664 (14)        37 min      0
+       (244 moved)
+T3     T1's change through ``reroute.tcl``         250      312 (64)        39 min      0
+T4     T3 and 24 flavour swaps and 24 resized      298      470 (180)       43 min      0
+       buffers spread over the die
+=====  ==========================================  =======  ==============  ==========  ==========
+
+Nets with new wires were counted by comparing every net's wire with the
+start database, once as DEF text and once by a checksum in the session; both
+gave the same nets.  In T1 and T3 the 64 nets that were not changed lie
+inside the changed nets' bounding box.  The router rewrote the wires of 79
+clock nets with the double-spacing rule without a change of shape, dropping
+only the taper flag of their pin vias, which the checksum leaves out.  The
+first passes of detailed routing cover the whole die, so a route takes about
+40 minutes at 4 threads however small the change.
+
+At FF, the early arrivals at the 19,995 register inputs that the change did
+not touch moved by -0.09 to +1.67 ps (the full route of release 1.0 moved
+them by up to 13.3 ps).  Configuration registers on the two loaded leaves,
+or on leaves whose wires the router moved, were clocked up to 4.4 ps later at
+FF and 8.6 ps at SS, for up to 7.4 ps of hold slack; T1 read hold +4.5 ps at
+FF (M4: +5.5 ps).  Release 1.0's hold stage therefore runs again after the
+ECO.
+
+None of the four runs stopped on DRT-1231, crashed or began a route of the
+whole top, so the cause of the stops of release 1.0 was not found.  Every
+connected pin of the released database has an access point, and each run
+computed pin access again for all 36,429 instances with none left without
+one.  The message is raised in detailed routing's net setup, which reaches
+the whole die, so the distance of the pin from the change says nothing of
+the cause.  Sessions that ran ``repair_design`` or ``repair_timing`` inside
+the incremental global route, as run E1 did, were not repeated in the trial.
+``reroute_nets`` keeps the fallback: it reads the pins without access from
+the router's output, destroys their nets' wires and routes again, up to four
+times.  The fallback was tested on a stand-in error only.
+
+Bound.  An ECO route may give new wires to at most twice the nets whose pins
+changed (T3 1.25, T4 1.58 times), and ``reroute_nets`` fails above it.
+Unlocked old cells gave 2.6 times the changed nets (T2), so the old cells
+stay locked in every placement of the ECO.
+
+Not checked in the trial: removal of cells of the release, the TT corner and
+shift mode, the clock slew of the two loaded leaves, timing of T2 to T4, and
+other thread counts.  The kit's LEF has no antenna rules, so the antenna
+check found nothing by construction.

@@ -17,6 +17,23 @@ them.  They come from run M4, commit 1e2e091, the closing ``make signoff``
 from a clean checkout, unless a table says otherwise.  Figures marked as estimates
 are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the routed top of release 1.0.  It adds the
+read-only ERRORS register at 0x7 and reads ID as 0x474D4502 (Interface,
+Registers); the ports, every other register and the tile are unchanged.
+What an integrator sees differently:
+
+- Top scan chain 3 holds the 32 new registers: 2,280 flops against 2,247 or
+  2,248 on the other 15 chains, so a full load takes 2,280 shift cycles.
+- The top's netlist, GDS and SPEF are those of the patched top.
+  ``make handoff`` builds release 1.1's views, and ``make handoff RELEASE=1.0``
+  those of release 1.0 (both need the sign-off folders of ``make signoff``).
+
+The tables below give release 1.0's figures (run M4) unless they name
+another run.
+
 Streams
 -------
 

@@ -123,3 +123,81 @@ Not checked in the trial: removal of cells of the release, the TT corner and
 shift mode, the clock slew of the two loaded leaves, timing of T2 to T4, and
 other thread counts.  The kit's LEF has no antenna rules, so the antenna
 check found nothing by construction.
+
+The ECO on run M4's top (run X1)
+--------------------------------
+
+Run X1 made the ECO by hand, stage by stage with the committed scripts, on a
+copy of run M4's final top and tile views, in a build folder of its own, at
+8 threads (release 1.0's hold stage and finish at 6, as its make rules pin
+them).
+
+Cones.  The patched RTL synthesized in 1 min with release 1.0's settings
+(gme_config 1,071 cells, 904 in release 1.0).  ``cones.py`` found::
+
+    cone 358 cells and 32 new registers, 209 inputs (32 from new registers),
+    390 new nets, 141 pins moved, 163 old cells without a load
+
+The 141 pins are the D inputs of the four response queue entries for 35
+response bits and of STATUS.config_error.  The 163 old cells are 154 gates of
+the old read multiplexer and status decode, one clone and eight buffers of
+release 1.0's placement repair (six of them inside the configuration block).
+Equivalence (sign-off ``equiv``, and ``structure``) passed on the patched top
+before any route, in 37 s each.
+
+Patch and first route.  Legalization with every old cell locked moved the
+new cells by 3.07 um on average and at most 10.99 um from their start places
+(the mean of the pins that they share nets with).  All 32 registers joined
+existing leaves that keep their sinks within 18 um (8 leaves, now 3 to 32
+sinks, none new), and both counters went into scan chain 3, which grew from
+2,248 to 2,280 flops (1.4% above the other 15).  The route::
+
+    nets changed 613
+    nets without access 0
+    nets with new wires 636, of which neighbours 23, limit 1000
+    detailed routing 22.8 minutes, 1 attempts
+    router violations 0
+
+Repair and second route.  The new cones came out of synthesis unsized, and
+the first route read setup at -76.4 ps at SS on 106 endpoints, all into the
+response queue and the counters; the worst path runs from the sample skid
+buffer's read_select through an AO21x1 driving four queue entries at 180 ps
+of slew.  ``repair_timing`` stopped on this database in each form tried: with
+an incremental global route in the session on RSZ-0074 (a net of the RE FIFO
+that carries only detailed routes), the same with buffering skipped, and
+without a global route in the session with a segmentation fault.  The stage
+therefore sizes the patch's cells on the extracted routes itself: 21 cells,
+each to the drive or flavour of its function that gives its path the most
+slack without lowering the top's worst slack, for example
+``eco_1185 AO21x1_R to AO21x2_L`` (-39.8 to +16.9 ps on its path).  A
+sizing loop that took only the path's own slack lowered the top's worst slack
+to -1,078 ps through the larger cells' load on shared drivers, and was
+replaced by this one.  The 165 nets of the resized cells were routed again::
+
+    nets changed 165
+    nets with new wires 172, of which neighbours 7, limit 330
+    detailed routing 24.1 minutes, 1 attempts
+    router violations 0
+
+Hold stage.  Release 1.0's ``eco_hold.tcl`` changed no tile clock buffer
+(pins 14.2 ps apart at SS and 12.9 ps at FF before and after) and no cell for
+setup, and gave two new counter registers the R flavour for hold on their
+scan hops::
+
+    configuration/estimate_errors[1]$_SDFFE_PN0P_/SI at 1.4 ps: ... SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, now 9.3 ps
+    configuration/estimate_errors[13]$_SDFFE_PN0P_/SI at 2.7 ps: ... SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R, now 10.9 ps
+
+Flow timing (extracted, two corners in one session, as the stages report
+it):
+
+==========================  ============  ============
+Stage                       SS setup      FF hold
+==========================  ============  ============
+release 1.0, sign-off (M4)  +12.0         +5.5
+patch, first route          -76.4         +1.2
+sized, second route         +9.0          +1.4
+hold stage                  +9.0          +5.1
+==========================  ============  ============
+
+Finish placed the fill again (796,066 fillers), with no antenna violation and
+both supply nets connected, and the GDS streamed without error.

@@ -58,7 +58,7 @@ the check refuses an except entry that matches nothing (item ``listed``).
 Two goals hold the ECO to no start cell moved and to the bound on nets routed
 again.
 
-Trial routes (runs T1 to T4)
+Trial routes (runs V1 to V4)
 ----------------------------
 
 Routing only the changed nets had never worked on this top (review case
@@ -77,17 +77,17 @@ times are upper bounds.
 Run    Change                                      Changed  New wires       Detailed    Router
                                                    nets     (not changed)   routing     violations
 =====  ==========================================  =======  ==============  ==========  ==========
-T1     the trial change                            250      314 (64)        38 min      0
-T2     as T1 with the old cells unlocked           651      664 (14)        37 min      0
+V1     the trial change                            250      314 (64)        38 min      0
+V2     as V1 with the old cells unlocked           651      664 (14)        37 min      0
        (244 moved)
-T3     T1's change through ``reroute.tcl``         250      312 (64)        39 min      0
-T4     T3 and 24 flavour swaps and 24 resized      298      470 (180)       43 min      0
+V3     V1's change through ``reroute.tcl``         250      312 (64)        39 min      0
+V4     V3 and 24 flavour swaps and 24 resized      298      470 (180)       43 min      0
        buffers spread over the die
 =====  ==========================================  =======  ==============  ==========  ==========
 
 Nets with new wires were counted by comparing every net's wire with the
 start database, once as DEF text and once by a checksum in the session; both
-gave the same nets.  In T1 and T3 the 64 nets that were not changed lie
+gave the same nets.  In V1 and V3 the 64 nets that were not changed lie
 inside the changed nets' bounding box.  The router rewrote the wires of 79
 clock nets with the double-spacing rule without a change of shape, dropping
 only the taper flag of their pin vias, which the checksum leaves out.  The
@@ -98,7 +98,7 @@ At FF, the early arrivals at the 19,995 register inputs that the change did
 not touch moved by -0.09 to +1.67 ps (the full route of release 1.0 moved
 them by up to 13.3 ps).  Configuration registers on the two loaded leaves,
 or on leaves whose wires the router moved, were clocked up to 4.4 ps later at
-FF and 8.6 ps at SS, for up to 7.4 ps of hold slack; T1 read hold +4.5 ps at
+FF and 8.6 ps at SS, for up to 7.4 ps of hold slack; V1 read hold +4.5 ps at
 FF (M4: +5.5 ps).  Release 1.0's hold stage therefore runs again after the
 ECO.
 
@@ -115,12 +115,12 @@ the router's output, destroys their nets' wires and routes again, up to four
 times.  The fallback was tested on a stand-in error only.
 
 Bound.  An ECO route may give new wires to at most twice the nets whose pins
-changed (T3 1.25, T4 1.58 times), and ``reroute_nets`` fails above it.
-Unlocked old cells gave 2.6 times the changed nets (T2), so the old cells
+changed (V3 1.25, V4 1.58 times), and ``reroute_nets`` fails above it.
+Unlocked old cells gave 2.6 times the changed nets (V2), so the old cells
 stay locked in every placement of the ECO.
 
 Not checked in the trial: removal of cells of the release, the TT corner and
-shift mode, the clock slew of the two loaded leaves, timing of T2 to T4, and
+shift mode, the clock slew of the two loaded leaves, timing of V2 to V4, and
 other thread counts.  The kit's LEF has no antenna rules, so the antenna
 check found nothing by construction.
 

@@ -43,6 +43,11 @@ N2   gme_top   detailed route        --      --        --     0         0    -- 
 M3   both      make signoff (clean)  -2.2    --        +5.2   0         --   --     --      54de250  closure
 U7   gme_top   hold stage (M3)       +9.3    --        +5.2   0         --   --     --      ca94bed  closure
 M4   both      make signoff (clean)  +12.0   0         +5.5   0         0    4,912  30,362  1e2e091  closure
+V1   gme_top   ECO trial route       -20.4   --        +4.5   --        0    --     --      367fe04  eco
+V2   gme_top   ECO trial route       --      --        --     --        0    --     --      367fe04  eco
+V3   gme_top   ECO trial route       --      --        --     --        0    --     --      367fe04  eco
+V4   gme_top   ECO trial route       --      --        --     --        0    --     --      367fe04  eco
+X1   gme_top   ECO, signed off       +9.0    0         +5.1   0         0    4,943  30,589  25760e2  eco
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -51,7 +56,7 @@ exclude its 5,856 taps.  M2's figures are the top's (the tile's: +17.5 ps, +3.8 
 hand on a copy of its build.  M3's and U7's figures are the top's, from the
 flow's extracted timing after the hold stage (M3's tile as M2's); N1's and
 N2's DRC column is the router's violation count.  M4 is the closing run;
-its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  The hold figure of P6 is the chain_in miss that
+its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  V1 to V4 are trial routes on a copy of M4's top (V1's figures from the flow's extraction); X1 is the release 1.1 ECO on a copy of M4's top, with its sign-off figures.  The hold figure of P6 is the chain_in miss that
 the clock-tree stage repairs by design.  U2's figures are from the flow's
 constraints on its extracted routes.  U3's router ended clean, but its final
 database lost the router's patches, which sign-off's routing and DRC checks
@@ -72,3 +77,4 @@ count (see its record).
    signoff_clean
    rtl_freeze
    closure
+   eco

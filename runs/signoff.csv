@@ -31,3 +31,20 @@ gme_top,synth_cells,23846
 gme_top,timed_endpoints,36921
 gme_top,wire_length_um,325112
 gme_top,workload_cycles_per_schedule,1
+gme_top_eco,bench_workload_cycles,9504
+gme_top_eco,bench_workload_rbs,8
+gme_top_eco,bench_workload_res,1152
+gme_top_eco,cell_area_um2,4943.2
+gme_top_eco,core_area_um2,101365
+gme_top_eco,die_area_um2,104562
+gme_top_eco,excepted_endpoints,16
+gme_top_eco,exceptions,8
+gme_top_eco,hold_slack_ns,0.005147
+gme_top_eco,max_delays_ns,1.42019
+gme_top_eco,period_ns,1
+gme_top_eco,power_mw,142.561
+gme_top_eco,setup_slack_ns,0.00898
+gme_top_eco,synth_cells,24011
+gme_top_eco,timed_endpoints,37049
+gme_top_eco,wire_length_um,329246
+gme_top_eco,workload_cycles_per_schedule,1

@@ -15,14 +15,16 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 *gme_top after routing (run M4, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: both levels signed off from a clean checkout, every own check passing; release 1.0.**  `make signoff` from a fresh clone of commit
-1e2e091 (run M4, `runs/closure.rst`), with an empty HOME and a build folder
-of its own, rebuilt both levels to GDS and ended with SIGNOFF PASS on gme_tile (27 checks) and gme_top (29 checks, on the tile's final views), and every own check passing (targets at SS and FF, hierarchy, both scan shifts, four-state): `signoff: 12 passed, 0 failed`.
-`signoff run --record` ran inside it on both levels (`runs/signoff.csv`), and
-`signoff run --release` on both levels of the same build (separate runs,
-`--out build/signoff_release/`) ended in SIGNOFF PASS: gme_tile with 28
-checks, gme_top with 30.  The RTL is
-frozen (`runs/rtl_freeze.rst`).  Open items are listed below with their
+**Status: release 1.0 signed off from a clean checkout (run M4); release
+1.1, an ECO on it, signed off on run X1, with its closing run not yet
+complete.**  Release 1.1 adds the ERRORS register and reads ID as
+0x474D4502 (see Release 1.1 below).  Run X1 made the ECO stage by stage with
+the committed scripts on a copy of run M4's final top and ended with
+SIGNOFF PASS on gme_top_eco (30 checks, [frozen] and equiv against the patched RTL included; setup +9.0 ps at SS, hold +5.1 ps at FF), with the targets at SS and FF and the four-state run passing on the patched top.  The closing run of release 1.1, `make signoff` from a
+fresh clone with an empty HOME and a build folder of its own, has rebuilt
+release 1.0 (4 h 02 min on a shared machine) and is building the ECO on it;
+its sign-off steps have not run.  Release 1.0 stays as built and signed off
+by run M4 (section Release 1.0).  Open items are listed below with their
 figures.
 
 ## Targets
@@ -51,6 +53,53 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 | Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (sign-off) | M4 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | B2 |
 
+## Release 1.1
+
+Release 1.1 adds the read-only ERRORS register at 0x7, with the counts of
+sample framing errors in bits 15:0 and of estimate framing errors in bits
+31:16, each held at 0xFFFF, and reads ID as 0x474D4502 (Interface, section
+Registers).  The ports, every other register and the tile are unchanged.  It
+is an ECO on the routed top of release 1.0 as make rebuilds it:
+
+- The RTL, model, bench and cases of the change are one patch,
+  `eco/release_1_1.patch`, which make applies to a copy of the sources in
+  `build/gme_top_eco/source`.  Release 1.0's files are not changed.
+- `flow/gme_top_eco/` copies the fan-in cones of the changed registers
+  (ERRORS, the response data, STATUS.config_error) from the synthesized
+  patched RTL into the routed top and removes the old cells left without a
+  load, places the new cells with every old cell locked, puts the new
+  registers on clock leaves with room and into one scan chain, routes only
+  the changed nets, sizes the new cells on the extracted routes and routes
+  their nets again.  Release 1.0's hold stage, finish and GDS stream then run
+  unchanged on the patched top.
+- Sign-off is `signoff/gme_top_eco.toml`: the top's locked limits, a
+  [frozen] table that keeps placement, pins, pin order, outline and clock
+  tree of release 1.0's top, and goals of no start cell moved and a bound on
+  nets routed again.
+
+The record is `runs/eco.rst`.  Figures of the patched top, run X1 (the ECO on
+a copy of run M4's top, commit 25760e2 for its scripts), against release 1.0
+(run M4):
+
+| Figure | Limit | Release 1.1, run X1 | Release 1.0, run M4 |
+|---|---|---|---|
+| Setup at SS, sign-off | met | +8.98 ps | +12.0 ps |
+| Hold at FF and TT, sign-off | met | +5.15 ps, +13.1 ps | +5.5 ps, +13.4 ps |
+| Clock skew at SS and FF (own script) | 100 ps | 88.7 ps, 61.7 ps | 88.7 ps, 62.0 ps |
+| Tile pins at SS and FF (own script) | 15 ps | 12.9 ps, 12.6 ps | 12.9 ps, 12.9 ps |
+| Clock insertion at SS (own script) | 600 ps | 437.0 ps | 436.9 ps |
+| Static IR drop, VDD and VSS | 2.5% | 1.82%, 1.68% | 1.82%, 1.68% |
+| Power at the workload | -- | 142.56 mW | 142.49 mW |
+| Cells added, removed, moved (frozen) | no start cell moved | 390, 163, 0 | -- |
+| Nets with new wires (frozen) | goal | 860 | -- |
+| Scan chains | within 10% | 2,247 to 2,280 flops | 2,247 and 2,248 |
+| Coverage, mutants (sign-off, patched sources) | 90%, 26 of 30 | 100% lines, 99.6% branches, 29 of 30 and 20 of 20 | as X1 |
+| DRC, LVS | clean | 0, pass | 0, pass |
+
+The closing run of release 1.1 has not ended (see Status), so release 1.1
+has no run from a clean checkout, no `signoff run --release` and no hand-off
+views built yet.
+
 ## Release 1.0
 
 Release 1.0 is commit 1e2e091, as built by `make signoff` from a fresh clone
@@ -70,7 +119,9 @@ Hand-off views).  On run M4's build it wrote 27 files in 122 s.
 | `tb/` | Self-checking testbenches: gme_top (nine runs from model-generated cases) and gme_tile on its own |
 | `model/` | Bit-exact reference model in Python, its tests, and the case generator for `tests/cases/` |
 | `constraints/` | SDC by level and mode: `flow.sdc` for the flow, `func.sdc` and `shift.sdc` for sign-off |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages for each level |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages for each level; `flow/gme_top_eco/` the release 1.1 ECO |
+| `eco/` | The release 1.1 change as one patch (RTL, model, bench, cases) |
+| `designs/` | Design descriptions of the tile and of the patched top for sign-off |
 | `signoff/` | Sign-off configuration, locked limits, pending list, and the project's own checks (`signoff/own/`) |
 | `doc/` | Specification, interface, top design, integration notes, design review |
 | `runs/` | Run table and records with report excerpts and layout pictures |
@@ -91,7 +142,8 @@ The test command is
     make ci
 
 which runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the four-state simulation, the tile's flow through placement
+at both levels, the patched sources' model tests and `signoff run --only lock,design,bench`
+on the release 1.1 configuration, the four-state simulation, the tile's flow through placement
 with its floorplan and scan check, the project's target, hierarchy, view-merge,
 scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
@@ -104,8 +156,9 @@ a282d51).
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | the tile from a clean checkout through its clock tree; the tile to GDS and its hand-off views while the top is synthesized and placed on the clock-tree views; `signoff run` on the tile while the top is built to GDS; then `signoff run` on the top and the project's own checks on the final databases, in four lanes side by side; `SIGNOFF_RUN_ARGS=--record` passes `--record` to both levels' `signoff run` (the closing run) |
-| `make handoff` | after `make signoff`, the hand-off views of both levels in `build/handoff` with a MANIFEST (GDS, LEF, netlists, the tile's Liberty at SS, TT and FF and black-box port declaration, SPEF and SDC of each mode); see the Integration notes |
+| `make signoff` | the tile from a clean checkout through its clock tree; the tile to GDS and its hand-off views while the top is synthesized and placed on the clock-tree views; `signoff run` on the tile while the top is built to GDS; `signoff run` on the released top while the release 1.1 ECO is made on it; then `signoff run` on the patched top, the project's own checks on it and the check of the released top's record, in four lanes side by side; `SIGNOFF_RUN_ARGS=--record` passes `--record` to the tile's and the patched top's `signoff run` (the closing run) |
+| `make eco-final` | the release 1.1 ECO on the released top: patched sources, their synthesis, the cones, patch and route, sizing and second route, release 1.0's hold stage and finish, GDS and the picture of the ECO cells, in `build/gme_top_eco` |
+| `make handoff` | after `make signoff`, the hand-off views of both levels in `build/handoff` with a MANIFEST (GDS, LEF, netlists, the tile's Liberty at SS, TT and FF and black-box port declaration, SPEF and SDC of each mode), of release 1.1, or of release 1.0 with `RELEASE=1.0`; see the Integration notes |
 | `make tile-route`, `make tile-final`, `make tile-views` | the tile through detailed routing, to GDS, and its LEF and Liberty views (one session a corner, clock transition and input transition) |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, threshold swaps of the tile clock tree's buffers (to balance the tile pins at SS and FF) and of the cells on the paths under the hold margin, and to GDS |
 | `make bench`, `make tile-bench` | the two testbenches with Verilator |
@@ -121,8 +174,37 @@ commit.
 ## Open items
 
 Every check that misses stands in `signoff/pending` with its figure.
-After run M4 the list is empty: every sign-off check and every own check
-passed.  Weak points found by the runs and not changed:
+After runs M4 and X1 the list is empty: every sign-off check and every own
+check that ran passed.  Release 1.1 is open on these points:
+
+- Its closing run has not ended.  Run X1 made the ECO on a copy of run M4's
+  top; the clean rebuild of release 1.0 for the closing run differs from run
+  M4 from the tile's detailed route on (before its repair the rebuilt top
+  read -25.6 ps at SS where M4 read -8.0 ps), so the ECO there removed 165
+  old cells where X1 removed 163, and its [frozen] table must be written
+  from that build (`make eco-frozen-table`) before its sign-off.  Whether the
+  rebuilt release 1.0 signs off within the record's bounds of run M4 (step
+  `eco-base-check`) is not known yet.  `make signoff` in that build folder
+  redoes only the sign-off steps.
+- The first route of that ECO stopped on DRT-1231, on the scan enable pin of
+  mf_queue/entries[12].entry_data[21], far from the change, as in release
+  1.0's hold stage; the route retries with that net's wires removed.  The
+  trial routes V1 to V4 on run M4's top never met it, and its cause was not
+  found.
+- `repair_timing` stops on the routed top in every form tried (RSZ-0074 in an
+  incremental global route, a segmentation fault without one), so the ECO
+  sizes its cells with a loop of its own and inserts no buffer.
+- The bench drives only the estimate count of ERRORS to 0xFFFF; the sample
+  count's saturation is checked by the model's tests alone.
+- A one-cycle rst_n pulse while the ports are idle raises both tready
+  outputs at edge A5, where the Interface document has them low from A4 to
+  R5, and a packet taken then is never answered.  Release 1.0 has the same
+  fault; the reset run passes because its one-cycle pulse comes while
+  traffic holds the ports closed.  It needs an RTL fix, and no run holds it.
+- Clock leaf clock_leaf5281 drives 32 sinks after the ECO, the most a leaf
+  may take.
+
+Weak points of release 1.0 found by the runs and not changed:
 
 - The top's clock skew is 88.7 ps of 100 at SS (own script, run M4).
   The latest tile flops set it: the top's tree aligns its registers to the

@@ -201,3 +201,93 @@ hold stage                  +9.0          +5.1
 
 Finish placed the fill again (796,066 fillers), with no antenna violation and
 both supply nets connected, and the GDS streamed without error.
+
+Sign-off of run X1.  ``signoff run signoff/gme_top_eco.toml -j 6 --record``
+on X1's final top, with its [frozen] table (163 removed cells, 32 new clock
+sinks, no clock buffer changed) and the goal on nets routed again then at
+1,000::
+
+    PASS  equiv        6 of 6 items passed, 142 s
+    PASS  frozen       6 of 6 items passed, 349 s
+    PASS  slack        36 of 36 items passed, 764 s
+    PASS  clocks       10 of 10 items passed, 1059 s
+    PASS  drc          3 of 3 items passed, 3634 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS gme_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+==============================  ==================  ==================
+Figure                          X1                  M4 (release 1.0)
+==============================  ==================  ==================
+Setup at SS                     +8.98 ps            +12.0 ps
+Hold at FF, TT                  +5.15 ps, +13.1 ps  +5.5 ps, +13.4 ps
+Clock slew                      42.4 ps             42.4 ps
+IR drop, VDD and VSS            1.82%, 1.68%        1.82%, 1.68%
+Power at the workload           142.56 mW           142.49 mW
+Cell area                       4,943 um2           4,912 um2
+Wire length                     329,246 um          325,112 um
+Cells added, removed, resized   390, 163, 0         --
+Cells moved                     0 (goal 0)          --
+Nets with new wires             860                 --
+Coverage, lines and branches    100%, 99.6%         100%, 99.6%
+Mutants, all and control        29 of 30, 20 of 20  29 of 30, 20 of 20
+==============================  ==================  ==================
+
+Since the hold stage only swapped flavours, ``cells_resized`` counts no
+change of outline; the 21 sized cells are new ones.  The goal on nets routed
+again is now twice the 778 nets whose pins X1's two routes changed (1,560),
+from the trial routes' bound.
+
+Own checks on X1's final top:
+
+- targets at SS: insertion 437.0 ps, skew 88.7 ps (arrivals 348.3 to
+  437.0 ps), tile pins 12.9 ps; at FF: 279.3 ps, 61.7 ps and 12.6 ps; channels
+  4.32 um, SLVT 0.0% of 30,589 cells.  All pass, and the skew is that of
+  run M4, so the ECO spent none of its margin.
+- hierarchy: 0 of 2,788 tile pins over 10 ps, worst -6.07 ps at SS and
+  +4.47 ps at FF (scan_out[1] pins), chain hops 455 of 455 at +82.44 ps,
+  register spread 15.88 ps.  Pass.
+- four-state on the patched RTL, with release 1.0's config case as stimulus
+  (the bench takes no case that holds resets or framing errors): pass.
+- scan shift through the 16 chains of the patched netlist: SCAN_X1_RESULT
+
+The closing run
+---------------
+
+The closing run is ``make signoff SIGNOFF_RUN_ARGS=--record`` in a fresh
+clone with an empty HOME and the build folder
+``/var/cache/junco-gme/build_rel11``.  It began with release 1.0's build
+steps from commit 367fe04 (their inputs are those of 1e2e091), which took
+4 h 02 min on a machine shared with run X1 and the trials.  The rebuild is
+not bit-exact: the tile's final database differs from run M4's, and the top
+read -25.6 ps at SS and -10.8 ps at FF before its repair stage, where M4 read
+-8.0 ps and -10.6 ps.
+
+The ECO stages were then started in the same folder with ``make eco-final``
+at commit 25760e2.  The cones removed 165 old cells (X1: 163), since the
+rebuilt top's placement repair named its buffers differently.  The first
+route stopped on DRT-1231, at a pin far from the change::
+
+    [ERROR DRT-1231] Pin mf_queue/entries\[12\].entry_data\[21\]$_DFF_P_/SE does not have access point
+
+``reroute_nets`` removed the wires of that pin's net, scan_enable_leaf_206,
+and routed again.  The second route's first pass began at the 1,216
+violations that the stopped route had reached at 70% of its first pass, and
+after 65 iterations it ended there::
+
+    nets changed 613
+    nets without access 1 scan_enable_leaf_206_net
+    nets with new wires 708, of which neighbours 94, limit 1226
+    detailed routing 40.0 minutes, 2 attempts
+    router violations 1216
+
+So the fallback of the closing notes does not serve when the stop comes in
+the middle of a pass: the retry appears to start from the stopped route's
+partial wires.  A retry in a session of its own, from the database written
+before the route (``1_patch.odb``) with the wires of the nets without access
+removed as well, is the next attempt; it was not run.  The stage saved
+``2_route_failed.odb``.  The sign-off steps of the closing run have not run,
+and the [frozen] table of that build differs from X1's in its removed cells,
+so it must be written from that build (``make eco-frozen-table``) before its
+sign-off.
+After the failed stage, the build script's next make target started the
+stage again; that second attempt was stopped by hand before its route ended.

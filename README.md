@@ -20,10 +20,10 @@ corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 complete.**  Release 1.1 adds the ERRORS register and reads ID as
 0x474D4502 (see Release 1.1 below).  Run X1 made the ECO stage by stage with
 the committed scripts on a copy of run M4's final top and ended with
-SIGNOFF PASS on gme_top_eco (30 checks, [frozen] and equiv against the patched RTL included; setup +9.0 ps at SS, hold +5.1 ps at FF), with the targets at SS and FF and the four-state run passing on the patched top.  The closing run of release 1.1, `make signoff` from a
+SIGNOFF PASS on gme_top_eco (30 checks, [frozen] and equiv against the patched RTL included; setup +9.0 ps at SS, hold +5.1 ps at FF), with the targets at SS and FF, the hierarchy comparison and the four-state run passing on the patched top.  The closing run of release 1.1, `make signoff` from a
 fresh clone with an empty HOME and a build folder of its own, has rebuilt
-release 1.0 (4 h 02 min on a shared machine) and is building the ECO on it;
-its sign-off steps have not run.  Release 1.0 stays as built and signed off
+release 1.0 (4 h 02 min on a shared machine), but its first ECO route stopped on DRT-1231 and its fallback left 1,216 router
+violations, so its sign-off steps have not run.  Release 1.0 stays as built and signed off
 by run M4 (section Release 1.0).  Open items are listed below with their
 figures.
 
@@ -174,8 +174,9 @@ commit.
 ## Open items
 
 Every check that misses stands in `signoff/pending` with its figure.
-After runs M4 and X1 the list is empty: every sign-off check and every own
-check that ran passed.  Release 1.1 is open on these points:
+It holds one row, `eco_route`, the closing run's ECO route; on runs M4 and
+X1 every sign-off check and every own check that ran passed.  Release 1.1 is
+open on these points:
 
 - Its closing run has not ended.  Run X1 made the ECO on a copy of run M4's
   top; the clean rebuild of release 1.0 for the closing run differs from run
@@ -188,9 +189,13 @@ check that ran passed.  Release 1.1 is open on these points:
   redoes only the sign-off steps.
 - The first route of that ECO stopped on DRT-1231, on the scan enable pin of
   mf_queue/entries[12].entry_data[21], far from the change, as in release
-  1.0's hold stage; the route retries with that net's wires removed.  The
-  trial routes V1 to V4 on run M4's top never met it, and its cause was not
-  found.
+  1.0's hold stage.  The fallback (that net's wires removed, the route run
+  again in the same session) ended with 1,216 router violations, since the
+  retry appears to start from the stopped route's partial wires (row
+  `eco_route` in `signoff/pending`).  The trial routes V1 to V4 and run X1,
+  all on run M4's top, never met DRT-1231, and its cause was not found.  A
+  retry in a session of its own, from the database written before the route,
+  is the next attempt.
 - `repair_timing` stops on the routed top in every form tried (RSZ-0074 in an
   incremental global route, a segmentation fault without one), so the ECO
   sizes its cells with a loop of its own and inserts no buffer.

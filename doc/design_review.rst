@@ -220,8 +220,10 @@ a sample framing error cannot meet a packet in the same cycle.
        removed too).  The release 1.0 hold stage may then run on the whole
        top, and any clock buffer that it swaps is listed in the [frozen]
        table.
-     - The ECO trial route and its record (ECO of release 1.1), and the goal
-       on nets_rerouted in sign-off
+     - The trial routes V1 to V4 and their record, and the goal on
+       nets_rerouted in sign-off (run X1: 860 nets).  Open: the closing
+       run's route met DRT-1231, and the same-session fallback ended with
+       1,216 router violations
    * - F2
      - A name-by-name difference between the released netlist and a fresh
        synthesis flags thousands of cells, since the released one has scan

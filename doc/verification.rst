@@ -87,7 +87,11 @@ Where the order of two events at the ports is free, the model gives the
 response for each order (estimate first, sample first, both at one edge), and
 the bench accepts any of them as long as every response after one race agrees
 on the same order.  The bench with these runs fails on the release 1.0 RTL in
-7 of its 11 runs (the ID, and ERRORS reads answered with status 2).
+7 of its 11 runs (the ID, and ERRORS reads answered with status 2).  In the
+sign-off of run X1 the patched bench passed all 11 runs, with 100% of lines
+and 99.6% of branches covered and 29 of 30 mutants and 20 of 20 control
+mutants caught, the figures of release 1.0; the uncovered branch and the
+surviving mutant are those of release 1.0 below.
 
 Two weaknesses are known.  The sample count is not driven to 0xFFFF by the
 bench, since a sample framing error takes a whole estimate group, about

@@ -1,16 +1,7 @@
-"""Functional patch of the routed top from the fan-in cones of changed registers.
+"""usage: cones.py NEW_SYNTH OLD_SYNTH FINAL_NETLIST INSTANCE ROOTS PLAN
 
-usage: cones.py NEW_SYNTH OLD_SYNTH FINAL_NETLIST INSTANCE ROOTS PLAN
-
-NEW_SYNTH and OLD_SYNTH are the synthesized netlists of the changed and the
-released RTL, FINAL_NETLIST the released top's netlist as routed. INSTANCE is
-the changed module's instance (configuration). ROOTS names the changed
-registers and outputs of that module, one per line: 'new' for every register
-that only the changed RTL has, 'register NAME' for a register whose next state
-changes, 'output PORT[BIT]' for an output whose function changes.
-
-The plan lists the nets and cells to create, the pins to move onto the new
-cones and the old cells that are left without a load, for the ECO stage.
+ROOTS lines: 'new' (every register that only the new netlist has),
+'register NAME' or 'output PORT[BIT]' of INSTANCE whose function changes.
 """
 
 import re

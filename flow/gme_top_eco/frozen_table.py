@@ -1,12 +1,8 @@
-"""Writes the ECO's [frozen] table from its cell lists.
+"""usage: frozen_table.py PATCH_CELLS HOLD_REPORT OUT
 
-usage: frozen_table.py PATCH_CELLS HOLD_REPORT OUT
-
-The names are those that the frozen check reports as changes: the old cells
-that the patch removed, the new registers and any new clock buffer (clock
-tree sinks and cells), and the clock buffers whose flavour the hold stage
-changed. Cells that the patch or its repair added elsewhere are no change to
-a kept item, and the check refuses an except entry that matches nothing.
+The check refuses an except entry that matches no change, so only what it
+reports is listed: removed cells, new clock sinks and buffers, and clock
+buffers that the hold stage gives another flavour.
 """
 
 import re

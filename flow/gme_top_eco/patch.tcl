@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 close $out
 
-# the nets whose pins change, to be routed again
+# nets whose pins the patch touches
 set changed [dict create]
 proc mark_changed {net} {
   if {$net ne "NULL"} {
@@ -191,7 +191,7 @@ set distances [lmap inst $added {
 puts $report [format "legalized: mean move %.2f um, largest %.2f um" \
   [expr {[tcl::mathop::+ {*}$distances] / [llength $distances]}] [tcl::mathfunc::max {*}$distances]]
 
-# New registers
+# new registers
 set registers [lsort -dictionary [lmap inst $added {
   expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]]

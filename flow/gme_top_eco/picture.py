@@ -1,8 +1,4 @@
-"""Draws the outline dump of picture.tcl as a PNG: old cells grey, macros
-blue, the patch's cells red and its repair cells orange.
-
-usage: picture.py DUMP PNG WIDTH
-"""
+"""usage: picture.py DUMP PNG WIDTH"""
 
 import struct
 import sys

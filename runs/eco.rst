@@ -291,3 +291,8 @@ so it must be written from that build (``make eco-frozen-table``) before its
 sign-off.
 After the failed stage, the build script's next make target started the
 stage again; that second attempt was stopped by hand before its route ended.
+
+Hand-off.  ``make handoff`` on run X1's build (release 1.1 by default) wrote
+27 files, the top's GDS, netlist and SPEF from the patched top and its SDC
+from the sign-off folder of gme_top_eco, with the black box's 351 pins equal
+to those of the LEF and of each Liberty view.

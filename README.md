@@ -96,9 +96,10 @@ a copy of run M4's top, commit 25760e2 for its scripts), against release 1.0
 | Coverage, mutants (sign-off, patched sources) | 90%, 26 of 30 | 100% lines, 99.6% branches, 29 of 30 and 20 of 20 | as X1 |
 | DRC, LVS | clean | 0, pass | 0, pass |
 
-The closing run of release 1.1 has not ended (see Status), so release 1.1
-has no run from a clean checkout, no `signoff run --release` and no hand-off
-views built yet.
+`make handoff` on run X1's build wrote release 1.1's hand-off views (27
+files, the top's from the patched top and its sign-off folder).  The closing
+run of release 1.1 has not ended (see Status), so release 1.1 has no run from
+a clean checkout and no `signoff run --release` yet.
 
 ## Release 1.0
 

@@ -248,7 +248,9 @@ Own checks on X1's final top:
   register spread 15.88 ps.  Pass.
 - four-state on the patched RTL, with release 1.0's config case as stimulus
   (the bench takes no case that holds resets or framing errors): pass.
-- scan shift through the 16 chains of the patched netlist: SCAN_X1_RESULT
+- scan shift through the 16 chains of the patched netlist: every chain
+  passes, chain 3 with 2,280 flops (2,376 bits through it), in 4,656 cycles
+  at 100 MHz.
 
 The closing run
 ---------------

@@ -20,7 +20,7 @@ corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 complete.**  Release 1.1 adds the ERRORS register and reads ID as
 0x474D4502 (see Release 1.1 below).  Run X1 made the ECO stage by stage with
 the committed scripts on a copy of run M4's final top and ended with
-SIGNOFF PASS on gme_top_eco (30 checks, [frozen] and equiv against the patched RTL included; setup +9.0 ps at SS, hold +5.1 ps at FF), with the targets at SS and FF, the hierarchy comparison and the four-state run passing on the patched top.  The closing run of release 1.1, `make signoff` from a
+SIGNOFF PASS on gme_top_eco (30 checks, [frozen] and equiv against the patched RTL included; setup +9.0 ps at SS, hold +5.1 ps at FF), with the targets at SS and FF, the hierarchy comparison, the scan shift through all 16 chains and the four-state run passing on the patched top.  The closing run of release 1.1, `make signoff` from a
 fresh clone with an empty HOME and a build folder of its own, has rebuilt
 release 1.0 (4 h 02 min on a shared machine), but its first ECO route stopped on DRT-1231 and its fallback left 1,216 router
 violations, so its sign-off steps have not run.  Release 1.0 stays as built and signed off

@@ -284,9 +284,28 @@ after 65 iterations it ended there::
 
 So the fallback of the closing notes does not serve when the stop comes in
 the middle of a pass: the retry appears to start from the stopped route's
-partial wires.  A retry in a session of its own, from the database written
-before the route (``1_patch.odb``) with the wires of the nets without access
-removed as well, is the next attempt; it was not run.  The stage saved
+partial wires.
+
+A retry in a session of its own was then tried by hand on a copy of that
+build's ``1_patch.odb`` (the patched top before its route): the changed nets
+and scan_enable_leaf_206_net shown to the incremental global router by
+taking a pin off and back, their wires removed, and ``reroute_nets`` at 8
+threads.  Detailed routing met no DRT-1231 and ended clean, but 390 nets were
+left without a wire, as many as the patch's new nets::
+
+    nets changed 614
+    nets without access 0
+    nets with new wires 237, of which neighbours 13, limit 1228
+    detailed routing 20.6 minutes, 1 attempts
+    router violations 0
+    unrouted nets 390
+
+Taking a pin off and back shows a changed old net to the global router but
+not a net that the patch created before the router started.  The next
+attempt is the patch and route in one session again, with the wires of every
+changed net and of the nets without access removed before a second
+``global_route -start_incremental`` when the route stops on DRT-1231; it was
+not run.  The stage saved
 ``2_route_failed.odb``.  The sign-off steps of the closing run have not run,
 and the [frozen] table of that build differs from X1's in its removed cells,
 so it must be written from that build (``make eco-frozen-table``) before its

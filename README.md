@@ -195,8 +195,10 @@ open on these points:
   retry appears to start from the stopped route's partial wires (row
   `eco_route` in `signoff/pending`).  The trial routes V1 to V4 and run X1,
   all on run M4's top, never met DRT-1231, and its cause was not found.  A
-  retry in a session of its own, from the database written before the route,
-  is the next attempt.
+  retry by hand in a session of its own, from the database written before
+  the route, met no DRT-1231 and routed clean, but left the patch's 390 new
+  nets without wires, since taking a pin off and back does not show a new
+  net to the incremental global router.
 - `repair_timing` stops on the routed top in every form tried (RSZ-0074 in an
   incremental global route, a segmentation fault without one), so the ECO
   sizes its cells with a loop of its own and inserts no buffer.

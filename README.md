@@ -77,6 +77,12 @@ is an ECO on the routed top of release 1.0 as make rebuilds it:
   tree of release 1.0's top, and goals of no start cell moved and a bound on
   nets routed again.
 
+![ECO cells of run X1](runs/img/eco_x1_cells.png)
+
+*The south strip of the patched top, x 0 to 135 um and y 10 to 55 um (run
+X1): old cells grey, SRAMs blue, the ECO's cells red, most of them in the
+channel of the configuration logic between the first two corner-turn SRAMs.*
+
 The record is `runs/eco.rst`.  Figures of the patched top, run X1 (the ECO on
 a copy of run M4's top, commit 25760e2 for its scripts), against release 1.0
 (run M4):

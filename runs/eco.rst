@@ -282,7 +282,7 @@ after 65 iterations it ended there::
     detailed routing 40.0 minutes, 2 attempts
     router violations 1216
 
-So the fallback of the closing notes does not serve when the stop comes in
+So the fallback that `signoff help closing` gives does not serve when the stop comes in
 the middle of a pass: the retry appears to start from the stopped route's
 partial wires.
 

@@ -58,19 +58,35 @@ $(ECO)/cones.txt: $(ECO)/stamps/cones.sha256
 ECO_ROUTE_INPUTS := flow/gme_top_eco/reroute.tcl flow/gme_top_eco/settings.tcl flow/gme_top/settings.tcl \
                     $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
 
-# The patch is placed, clocked, stitched and routed in one session, since the
-# global router reroutes only the nets whose change it saw.
+# The patch is placed, clocked, stitched and globally routed in one session,
+# since the global router reroutes only the nets whose change it saw. The
+# detailed route runs on the database that it wrote, in sessions of their own
+# (droute.sh), so that an attempt that stops on DRT-1231 leaves nothing behind.
+ECO_DROUTE := flow/gme_top_eco/droute.sh flow/gme_top_eco/droute.tcl flow/gme_top/libraries.tcl
 $(ECO)/stamps/patch.sha256: $(ECO)/cones.txt build/gme_top/6_final.odb flow/gme_top_eco/patch.tcl $(ECO_ROUTE_INPUTS)
-$(ECO)/2_route.odb: $(ECO)/stamps/patch.sha256
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/2_route.log flow/gme_top_eco/patch.tcl
-$(ECO)/2_route.spef $(ECO)/1_patch_nets.txt $(ECO)/1_patch_cells.txt $(ECO)/1_patch_start.txt: $(ECO)/2_route.odb
+$(ECO)/2_route_groute.odb: $(ECO)/stamps/patch.sha256
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/1_patch.log flow/gme_top_eco/patch.tcl
+$(ECO)/1_patch_nets.txt $(ECO)/1_patch_cells.txt $(ECO)/1_patch_start.txt $(ECO)/2_route_nets.txt \
+$(ECO)/2_route_signatures.txt: $(ECO)/2_route_groute.odb
+
+$(ECO)/stamps/route.sha256: $(ECO)/2_route_groute.odb $(ECO)/2_route_nets.txt $(ECO)/2_route_signatures.txt \
+                            $(ECO_DROUTE) $(ECO_ROUTE_INPUTS)
+$(ECO)/2_route.odb: $(ECO)/stamps/route.sha256
+	$(ECO_ENV) flow/gme_top_eco/droute.sh $(ECO)/2_route $(ECO)/2_route "patched and routed, extracted" $(ECO_OPENROAD)
+$(ECO)/2_route.spef: $(ECO)/2_route.odb
 
 # The new logic is repaired on the extracted routes with every old cell and
 # net held, and the nets that repair changed are routed again.
-$(ECO)/stamps/eco.sha256: $(ECO)/2_route.odb $(ECO)/2_route.spef $(ECO)/1_patch_cells.txt flow/gme_top_eco/repair.tcl \
-                          $(ECO_ROUTE_INPUTS)
+$(ECO)/stamps/repair.sha256: $(ECO)/2_route.odb $(ECO)/2_route.spef $(ECO)/1_patch_cells.txt flow/gme_top_eco/repair.tcl \
+                             $(ECO_ROUTE_INPUTS)
+$(ECO)/6_3_eco_route_groute.odb: $(ECO)/stamps/repair.sha256
+	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/6_3_repair.log flow/gme_top_eco/repair.tcl
+$(ECO)/6_3_eco_route_nets.txt $(ECO)/6_3_eco_route_signatures.txt: $(ECO)/6_3_eco_route_groute.odb
+
+$(ECO)/stamps/eco.sha256: $(ECO)/6_3_eco_route_groute.odb $(ECO)/6_3_eco_route_nets.txt $(ECO)/6_3_eco_route_signatures.txt \
+                          $(ECO_DROUTE) $(ECO_ROUTE_INPUTS)
 $(ECO)/6_3_eco.odb: $(ECO)/stamps/eco.sha256
-	$(ECO_ENV) $(ECO_OPENROAD) -log $(ECO)/6_3_eco.log flow/gme_top_eco/repair.tcl
+	$(ECO_ENV) flow/gme_top_eco/droute.sh $(ECO)/6_3_eco_route $(ECO)/6_3_eco "repaired and routed, extracted" $(ECO_OPENROAD)
 $(ECO)/6_3_eco.spef: $(ECO)/6_3_eco.odb
 
 # Release 1.0's hold stage, finish and GDS stream run unchanged on the

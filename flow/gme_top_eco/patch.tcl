@@ -413,24 +413,9 @@ puts $report "nets with changed pins [dict size $changed]"
 close $report
 write_db build/gme_top_eco/1_patch.odb
 
-# route of the changed nets
+# global route of the changed nets; droute.sh routes them in detail
 set changed_nets [changed_nets $pins_before]
 set out [open build/gme_top_eco/1_patch_nets.txt w]
 puts $out [join [lsort $changed_nets] \n]
 close $out
-if {[catch {reroute_nets $changed_nets $signatures [expr {$eco_reroute_factor * [llength $changed_nets]}] build/gme_top_eco/2_route} message]} {
-  write_db build/gme_top_eco/2_route_failed.odb
-  error $message
-}
-global_connect
-write_db build/gme_top_eco/2_route.odb
-
-# Extraction drops the router's patches, so the database is written first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef build/gme_top_eco/2_route.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner build/gme_top_eco/2_route.spef
-}
-read_sdc constraints/gme_top/flow.sdc
-eco_slack_report build/gme_top_eco/2_route.rpt "patched and routed, extracted"
+global_route_changed $changed_nets $signatures build/gme_top_eco/2_route

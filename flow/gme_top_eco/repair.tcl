@@ -159,21 +159,4 @@ close $out
 set report [open build/gme_top_eco/6_3_eco.rpt a]
 puts $report "repair cells added $added, nets to route [llength $changed_nets]"
 close $report
-if {[llength $changed_nets]} {
-  if {[catch {reroute_nets $changed_nets $signatures [expr {$eco_reroute_factor * [llength $changed_nets]}] build/gme_top_eco/6_3_eco_route} message]} {
-    write_db build/gme_top_eco/6_3_eco_route_failed.odb
-    error $message
-  }
-}
-global_connect
-write_db build/gme_top_eco/6_3_eco.odb
-
-# Extraction drops the router's patches, so the database is written first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef build/gme_top_eco/6_3_eco.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner build/gme_top_eco/6_3_eco.spef
-}
-read_sdc constraints/gme_top/flow.sdc
-eco_slack_report build/gme_top_eco/6_3_eco.rpt "repaired and routed, extracted"
+global_route_changed $changed_nets $signatures build/gme_top_eco/6_3_eco_route

@@ -110,12 +110,13 @@ one.  The message is raised in detailed routing's net setup, which reaches
 the whole die, so the distance of the pin from the change says nothing of
 the cause.  Sessions that ran ``repair_design`` or ``repair_timing`` inside
 the incremental global route, as run E1 did, were not repeated in the trial.
-``reroute_nets`` keeps the fallback: it reads the pins without access from
-the router's output, destroys their nets' wires and routes again, up to four
-times.  The fallback was tested on a stand-in error only.
+The ECO route kept a fallback for it: read the pins without access from the
+router's output, destroy their nets' wires and route again.  The closing run
+met the stop and found its cause (section The closing run), and the fallback
+now starts a session of its own.
 
 Bound.  An ECO route may give new wires to at most twice the nets whose pins
-changed (V3 1.25, V4 1.58 times), and ``reroute_nets`` fails above it.
+changed (V3 1.25, V4 1.58 times), and ``droute.tcl`` fails above it.
 Unlocked old cells gave 2.6 times the changed nets (V2), so the old cells
 stay locked in every placement of the ECO.
 
@@ -264,17 +265,18 @@ not bit-exact: the tile's final database differs from run M4's, and the top
 read -25.6 ps at SS and -10.8 ps at FF before its repair stage, where M4 read
 -8.0 ps and -10.6 ps.
 
-The ECO stages were then started in the same folder with ``make eco-final``
-at commit 25760e2.  The cones removed 165 old cells (X1: 163), since the
-rebuilt top's placement repair named its buffers differently.  The first
-route stopped on DRT-1231, at a pin far from the change::
+First ECO route of the closing run (run X2).  The ECO stages were then
+started in the same folder with ``make eco-final`` at commit 25760e2.  The
+cones removed 165 old cells (X1: 163), since the rebuilt top's placement
+repair named its buffers differently.  The first route stopped on DRT-1231,
+at a pin far from the change::
 
     [ERROR DRT-1231] Pin mf_queue/entries\[12\].entry_data\[21\]$_DFF_P_/SE does not have access point
 
-``reroute_nets`` removed the wires of that pin's net, scan_enable_leaf_206,
-and routed again.  The second route's first pass began at the 1,216
-violations that the stopped route had reached at 70% of its first pass, and
-after 65 iterations it ended there::
+The fallback of that commit removed the wires of that pin's net,
+scan_enable_leaf_206_net, and routed again in the same session.  The second
+route's first pass began at the 1,216 violations that the stopped route had
+reached at 70% of its first pass, and after 65 iterations it ended there::
 
     nets changed 613
     nets without access 1 scan_enable_leaf_206_net
@@ -282,16 +284,15 @@ after 65 iterations it ended there::
     detailed routing 40.0 minutes, 2 attempts
     router violations 1216
 
-So the fallback that `signoff help closing` gives does not serve when the stop comes in
-the middle of a pass: the retry appears to start from the stopped route's
-partial wires.
+So a second ``detailed_route`` in the session of a stopped one starts from
+the stopped route's partial wires.
 
-A retry in a session of its own was then tried by hand on a copy of that
-build's ``1_patch.odb`` (the patched top before its route): the changed nets
-and scan_enable_leaf_206_net shown to the incremental global router by
-taking a pin off and back, their wires removed, and ``reroute_nets`` at 8
-threads.  Detailed routing met no DRT-1231 and ended clean, but 390 nets were
-left without a wire, as many as the patch's new nets::
+Retry by hand (run X3).  A retry in a session of its own, on a copy of that
+build's ``1_patch.odb`` (the patched top before its route), showed the
+changed nets and scan_enable_leaf_206_net to the incremental global router
+by taking a pin off and back, removed their wires and routed at 8 threads.
+Detailed routing met no DRT-1231 and ended clean, but 390 nets were left
+without a wire, as many as the patch's new nets::
 
     nets changed 614
     nets without access 0
@@ -300,18 +301,41 @@ left without a wire, as many as the patch's new nets::
     router violations 0
     unrouted nets 390
 
-Taking a pin off and back shows a changed old net to the global router but
-not a net that the patch created before the router started.  The next
-attempt is the patch and route in one session again, with the wires of every
-changed net and of the nets without access removed before a second
-``global_route -start_incremental`` when the route stops on DRT-1231; it was
-not run.  The stage saved
-``2_route_failed.odb``.  The sign-off steps of the closing run have not run,
-and the [frozen] table of that build differs from X1's in its removed cells,
-so it must be written from that build (``make eco-frozen-table``) before its
-sign-off.
-After the failed stage, the build script's next make target started the
-stage again; that second attempt was stopped by hand before its route ended.
+Taking a pin off and back shows a changed old net to the global router, but
+not a net that the patch created before the router started.
+
+Cause of the stop.  Two runs on the closing run's build located it:
+
+- ``detailed_route`` on the rebuilt release 1.0 top itself, with its fill
+  removed and nothing changed (one pass, 6 threads, a session of its own),
+  stopped at the same pin at 70% of its first pass, with 0 violations up to
+  then.  So the stop is a property of the rebuilt top's database, not of the
+  ECO: its pin, SE of a register of the MF queue at x 502.5 um, is 400 um
+  from the nearest ECO cell (x 103 um), no removed cell was near it and its
+  net gained no pin.
+- the detailed route of the ECO in a fresh session from the globally routed
+  database (below) stopped at the same pin at the same point, so the stop
+  repeats exactly on one database at 8 threads.
+
+The register's net was routed last by release 1.0's own ECO stage (its
+wire went from 848 to 827 um between ``6_2_route.odb`` and
+``6_3_eco.odb``); the register and its neighbours kept their masters and
+places.  Every pin had an access point when the router computed pin access
+(``#stdCellPinNoAp = 0`` for 36,411 instances), so the access point is lost
+later, in the net setup of the first pass for a net that is already
+routed.  On run M4's top (X1, V1 to V4) no route stopped.  Why this one net
+loses its access point in the router was not found.  What serves is the fix
+that the router's own state allows: a route in a session of its own, on a
+database where that net has no wires.
+
+Route in sessions of their own (closing run, from commit 6ff4fe3).  The
+patch's session and the repair's session now end with the incremental
+global route and write its guides into ``2_route_groute.odb`` and
+``6_3_eco_route_groute.odb``.  ``droute.sh`` runs detailed routing on that
+database in a session of its own (``droute.tcl``); a session that stops on
+DRT-1231 adds the pin's net to ``*_no_access.txt`` and exits with status 3,
+and the next session starts again from the globally routed database with
+that net's wires removed, at most four sessions.
 
 Hand-off.  ``make handoff`` on run X1's build (release 1.1 by default) wrote
 27 files, the top's GDS, netlist and SPEF from the patched top and its SDC

@@ -306,10 +306,12 @@ not a net that the patch created before the router started.
 
 Cause of the stop.  Two runs on the closing run's build located it:
 
-- ``detailed_route`` on the rebuilt release 1.0 top itself, with its fill
-  removed and nothing changed (one pass, 6 threads, a session of its own),
-  stopped at the same pin at 70% of its first pass, with 0 violations up to
-  then.  So the stop is a property of the rebuilt top's database, not of the
+- run V5: ``detailed_route`` on the rebuilt release 1.0 top itself, with
+  its fill removed and nothing changed (one pass, 6 threads, a session of
+  its own), stopped at the same pin at 70% of its first pass, with 0
+  violations up to then.  V5 was run by hand; ``make eco-base-route`` runs
+  the same commands and writes their outcome to
+  ``build/gme_top_eco/base_route.rpt``.  So the stop is a property of the rebuilt top's database, not of the
   ECO: its pin, SE of a register of the MF queue at x 502.5 um, is 400 um
   from the nearest ECO cell (x 103 um), no removed cell was near it and its
   net gained no pin.
@@ -336,6 +338,39 @@ database in a session of its own (``droute.tcl``); a session that stops on
 DRT-1231 adds the pin's net to ``*_no_access.txt`` and exits with status 3,
 and the next session starts again from the globally routed database with
 that net's wires removed, at most four sessions.
+
+The closing run's ECO build (run M5).  ``make eco-final`` then ran again in
+the same folder from 03:41 to 04:53 (73 min, 8 threads, beside run V5 and
+the tile's release run), and ``make eco-frozen-table`` wrote the [frozen]
+table of that build, committed as f287bf4.  Stage by stage:
+
+- patch (commit 6ff4fe3): 390 cells added, 165 removed, 141 register inputs
+  moved to new drivers; legalized with a mean move of 2.98 um and at most
+  10.91 um; the 32 new registers on eight existing clock leaves, 15 of them
+  on clock_leaf5261 and the most loaded leaf at 32 sinks; 16 sample_errors
+  and 16 estimate_errors registers stitched into the chain from scan_in[3].
+- first route: the first session stopped on DRT-1231 at the pin above, at
+  70% of the first pass; the second, from the same globally routed database
+  without the wires of scan_enable_leaf_206_net, ended clean::
+
+      nets changed 613
+      nets without access 1 scan_enable_leaf_206_net
+      nets with new wires 639, of which neighbours 25, limit 1226
+      detailed routing 21.8 minutes, attempt 2
+      router violations 0
+      antenna violations 0
+      unrouted nets 0
+
+  On its extracted routes with the flow's constraints: setup -48.3 ps at SS,
+  hold +2.8 ps at FF.
+- sizing of the patch's cells: 5 cells, setup +8.7 ps at SS; the route of
+  their 15 nets ended clean in one session (15 nets with new wires, none a
+  neighbour).
+- release 1.0's hold stage: no tile pin buffer changed (pins 13.0 ps apart at
+  SS, 10.7 ps at FF), four registers from L to R (three new ERRORS
+  registers and sample_skid/entries[1].entry_word[27]); setup +8.7 ps at
+  SS, hold +5.2 ps at FF.
+- fill, final database and GDS as for release 1.0.
 
 Hand-off.  ``make handoff`` on run X1's build (release 1.1 by default) wrote
 27 files, the top's GDS, netlist and SPEF from the patched top and its SDC

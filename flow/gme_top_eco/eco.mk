@@ -89,6 +89,14 @@ $(ECO)/6_3_eco.odb: $(ECO)/stamps/eco.sha256
 	$(ECO_ENV) flow/gme_top_eco/droute.sh $(ECO)/6_3_eco_route $(ECO)/6_3_eco "repaired and routed, extracted" $(ECO_OPENROAD)
 $(ECO)/6_3_eco.spef: $(ECO)/6_3_eco.odb
 
+# One pass of detailed routing on the released top with nothing changed
+# (run V5): whether the released database stops a route by itself.
+.PHONY: eco-base-route
+eco-base-route: build/gme_top/6_final.odb flow/gme_top_eco/base_route.tcl
+	mkdir -p $(ECO)
+	$(ECO_ENV) openroad -exit -no_init -threads 6 -log $(ECO)/base_route.log flow/gme_top_eco/base_route.tcl
+	cat $(ECO)/base_route.rpt
+
 # Release 1.0's hold stage, finish and GDS stream run unchanged on the
 # patched top: they read and write build/gme_top, which in this folder is
 # the ECO's own.

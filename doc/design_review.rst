@@ -221,9 +221,14 @@ a sample framing error cannot meet a packet in the same cycle.
        top, and any clock buffer that it swaps is listed in the [frozen]
        table.
      - The trial routes V1 to V4 and their record, and the goal on
-       nets_rerouted in sign-off (run X1: 860 nets).  Open: the closing
-       run's route met DRT-1231, and the same-session fallback ended with
-       1,216 router violations
+       nets_rerouted in sign-off (run X1: 860 nets).  The closing run's
+       first route met DRT-1231 and its same-session retry ended with 1,216
+       router violations (run X2).  A route of the rebuilt release 1.0 top
+       with nothing changed stops at the same pin (run V5), so the stop comes
+       from the released database.  The route now runs in sessions of its
+       own from the globally routed database, the next one with the wires of
+       the stopped pin's net removed; in run M5 the second session ended
+       clean (639 nets with new wires)
    * - F2
      - A name-by-name difference between the released netlist and a fresh
        synthesis flags thousands of cells, since the released one has scan

@@ -309,9 +309,13 @@ Cause of the stop.  Two runs on the closing run's build located it:
 - run V5: ``detailed_route`` on the rebuilt release 1.0 top itself, with
   its fill removed and nothing changed (one pass, 6 threads, a session of
   its own), stopped at the same pin at 70% of its first pass, with 0
-  violations up to then.  V5 was run by hand; ``make eco-base-route`` runs
-  the same commands and writes their outcome to
-  ``build/gme_top_eco/base_route.rpt``.  So the stop is a property of the rebuilt top's database, not of the
+  violations up to then.  V5 was run by hand; the script of ``make eco-base-route``
+  (commit 9ebea65), which runs the same commands and writes their outcome
+  to ``build/gme_top_eco/base_route.rpt``, was then run on the same build
+  and stopped there too::
+
+      stopped: DRT-1231
+      pin without access point: mf_queue/entries\[12\].entry_data\[21\]$_DFF_P_/SE  So the stop is a property of the rebuilt top's database, not of the
   ECO: its pin, SE of a register of the MF queue at x 502.5 um, is 400 um
   from the nearest ECO cell (x 103 um), no removed cell was near it and its
   net gained no pin.

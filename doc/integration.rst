@@ -30,6 +30,11 @@ What an integrator sees differently:
 - The top's netlist, GDS and SPEF are those of the patched top.
   ``make handoff`` builds release 1.1's views, and ``make handoff RELEASE=1.0``
   those of release 1.0 (both need the sign-off folders of ``make signoff``).
+- Timing and power of the patched top, signed off in run M5: setup +8.75 ps
+  at SS, hold +5.16 ps at FF and +12.7 ps at TT, 142.52 mW at the workload,
+  clock skew 96.0 ps at SS and 57.4 ps at FF, tile clock pins 11.7 and
+  10.5 ps apart, the same clock figures as the rebuilt release 1.0 top of
+  that build.
 
 The tables below give release 1.0's figures (run M4) unless they name
 another run.

@@ -88,7 +88,7 @@ response for each order (estimate first, sample first, both at one edge), and
 the bench accepts any of them as long as every response after one race agrees
 on the same order.  The bench with these runs fails on the release 1.0 RTL in
 7 of its 11 runs (the ID, and ERRORS reads answered with status 2).  In the
-sign-off of run X1 the patched bench passed all 11 runs, with 100% of lines
+sign-offs of runs X1 and M5 the patched bench passed all 11 runs, with 100% of lines
 and 99.6% of branches covered and 29 of 30 mutants and 20 of 20 control
 mutants caught, the figures of release 1.0; the uncovered branch and the
 surviving mutant are those of release 1.0 below.
@@ -160,9 +160,11 @@ tile-check-        Placed tile against the floorplan and scan targets: pin
 floorplan          sides, layers and tracks, routing layers, chain balance
 =================  ==========================================================
 
-Not yet run
------------
+Where the checks ran
+--------------------
 
-Gate-level simulation, equivalence and the RTL-to-layout comparison need the
-final netlists, and were not run.  The scan shift at the top and the clock
-figures of the target checks wait for the clock trees.
+Every sign-off check and every own check above ran on the final databases of
+both levels in the closing runs: run M4 for release 1.0 and run M5 for
+release 1.1, whose ``make signoff`` signs off gme_tile and the patched top
+and runs the own checks on the patched top (see the run records, sections
+Closure and ECO of release 1.1).

@@ -376,7 +376,68 @@ table of that build, committed as f287bf4.  Stage by stage:
   SS, hold +5.2 ps at FF.
 - fill, final database and GDS as for release 1.0.
 
+Sign-off steps of run M5.  ``make signoff SIGNOFF_RUN_ARGS=--record`` then
+ran in the same folder at commit f287bf4, from 04:56 to 07:42 (166
+min).  The build steps found nothing to do; the tile's sign-off, release
+1.0's sign-off and the four lanes ran, and it ended::
+
+    signoff: 15 passed, 0 failed
+
+The release runs, ``signoff run --release`` on gme_tile (commit 6ff4fe3,
+whose tile inputs are those of f287bf4) and on gme_top_eco (f287bf4), each
+with an output folder of its own and beside the steps above, ended in
+SIGNOFF PASS (gme_tile 28 checks, gme_top_eco 31).
+
+==============================  ==================  ==================  ==================
+Figure                          M5, release 1.1     M5, release 1.0     X1
+==============================  ==================  ==================  ==================
+Setup at SS                     +8.75 ps            +9.26 ps            +8.98 ps
+Hold at FF, TT                  +5.16 ps, +12.7 ps  +5.16 ps, +12.7 ps  +5.15 ps, +13.1 ps
+Clock slew at TT                47.5 ps             47.5 ps             42.4 ps
+IR drop, VDD and VSS            1.82%, 1.68%        1.82%, 1.68%        1.82%, 1.68%
+Power at the workload           142.52 mW           142.45 mW           142.56 mW
+Cell area                       4,939 um2           4,909 um2           4,943 um2
+Wire length                     328,560 um          324,614 um          329,246 um
+Cells added, removed, resized   390, 165, 1         --                  390, 163, 0
+Cells moved                     0 (goal 0)          --                  0
+Nets with new wires             860 (goal 1,560)    --                  860
+Coverage, lines and branches    100%, 99.6%         100%, 99.6%         100%, 99.6%
+Mutants, all and control        29 of 30, 20 of 20  29 of 30, 20 of 20  29 of 30, 20 of 20
+==============================  ==================  ==================  ==================
+
+The one resized cell is sample_skid/entries[1].entry_word[27], which the
+hold stage gave the R flavour; its outline and place are unchanged.
+
+Own checks of run M5 (the step logs in ``build/signoff_steps``):
+
+- eco-base-check: the rebuilt release 1.0 top passes sign-off with its
+  figures within the record's bounds of run M4 (``released top: PASS
+  record pass``).
+- targets on the patched top at SS: insertion 440.6 ps, skew 96.0 ps
+  (arrivals 344.6 to 440.6 ps), tile pins 11.7 ps; at FF: 276.1 ps, 57.4 ps
+  and 10.5 ps; channels 4.32 um, SLVT 0.0% of 30,541 cells.  The same
+  script on the rebuilt release 1.0 top of that build (``make targets-top``
+  by hand, OWN=build/own_base10) read 440.6 ps, 96.0 ps and 11.7 ps at SS
+  and 276.1 ps, 57.4 ps and 10.5 ps at FF: the ECO spent none of the skew
+  margin, which is 4.0 ps at SS on this build.
+- targets of the tile: 252.6 ps and 73.5 ps at SS, 154.5 ps and 44.0 ps at
+  FF, utilization 58.8%, chain hop 2.
+- hierarchy: 0 of 2,788 tile pins over 10 ps, worst -5.42 ps at SS and
+  +4.13 ps at FF, chain hops 455 of 455 at +86.4 ps, register spread
+  16.18 ps.
+- four-state on the patched RTL: pass (3,773 cycles).
+- scan shift of the tile: pass.
+- scan shift of the patched top: every one of the 16 chains passes, 2,247 to 2,280 flops (chain 3 with the 32 new registers), 4,656 cycles at 100 MHz.
+
 Hand-off.  ``make handoff`` on run X1's build (release 1.1 by default) wrote
 27 files, the top's GDS, netlist and SPEF from the patched top and its SDC
 from the sign-off folder of gme_top_eco, with the black box's 351 pins equal
 to those of the LEF and of each Liberty view.
+
+How run M5 ran: release 1.0's build steps 4 h 02 min (commit 367fe04's
+inputs, in the session before), the failed first ECO build (X2), the ECO
+build in sessions of their own 73 min, then the sign-off steps 166 min, all
+in the build folder ``/var/cache/junco-gme/build_rel11`` with an empty HOME.
+``make handoff`` on that build then wrote release 1.1's views: 27 files,
+with the black box's 351 pins equal to those of the LEF and each Liberty
+view.

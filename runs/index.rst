@@ -51,6 +51,7 @@ X1   gme_top   ECO, signed off       +9.0    0         +5.1   0         0    4,9
 X2   gme_top   ECO route, stopped    --      --        --     --        --   --     --      25760e2  eco
 X3   gme_top   ECO route by hand     --      --        --     --        0    --     --      16f2ee9  eco
 V5   gme_top   1.0 route, stopped    --      --        --     --        --   --     --      6ff4fe3  eco
+M5   both      make signoff (clean)  +8.75   0         +5.16  0         0    4,939  30,541  f287bf4  eco
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -59,7 +60,7 @@ exclude its 5,856 taps.  M2's figures are the top's (the tile's: +17.5 ps, +3.8 
 hand on a copy of its build.  M3's and U7's figures are the top's, from the
 flow's extracted timing after the hold stage (M3's tile as M2's); N1's and
 N2's DRC column is the router's violation count.  M4 is the closing run;
-its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  V1 to V4 are trial routes on a copy of M4's top (V1's figures from the flow's extraction); X1 is the release 1.1 ECO on a copy of M4's top, with its sign-off figures.  X2 is the closing run's first ECO route (stopped on DRT-1231, its same-session retry ended at 1,216 router violations), X3 a retry by hand that left the 390 new nets unrouted, and V5 one pass of detailed routing on the closing run's rebuilt release 1.0 top with nothing changed, which stopped on DRT-1231 at the same pin.  The hold figure of P6 is the chain_in miss that
+its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  V1 to V4 are trial routes on a copy of M4's top (V1's figures from the flow's extraction); X1 is the release 1.1 ECO on a copy of M4's top, with its sign-off figures.  X2 is the closing run's first ECO route (stopped on DRT-1231, its same-session retry ended at 1,216 router violations), X3 a retry by hand that left the 390 new nets unrouted, M5 is the closing run of release 1.1 (release 1.0 rebuilt from a fresh clone, the ECO made on it and make signoff, its figures the patched top's sign-off; the tile's: +17.5 ps, +3.78 ps), and V5 one pass of detailed routing on the closing run's rebuilt release 1.0 top with nothing changed, which stopped on DRT-1231 at the same pin.  The hold figure of P6 is the chain_in miss that
 the clock-tree stage repairs by design.  U2's figures are from the flow's
 constraints on its extracted routes.  U3's router ended clean, but its final
 database lost the router's patches, which sign-off's routing and DRC checks

@@ -10,22 +10,24 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 (gme_top) with the stream interfaces, a corner-turn buffer of four
 256x64 SRAMs and a Gram buffer of two.
 
-![gme_top after routing](runs/img/top_final_m4.png)
+![gme_top after routing](runs/img/top_final_m5.png)
 
-*gme_top after routing (run M4, the closing run): eight tiles in a west-to-east row, the
+*The patched top of release 1.1 after routing (run M5, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: release 1.0 signed off from a clean checkout (run M4); release
-1.1, an ECO on it, signed off on run X1, with its closing run not yet
-complete.**  Release 1.1 adds the ERRORS register and reads ID as
-0x474D4502 (see Release 1.1 below).  Run X1 made the ECO stage by stage with
-the committed scripts on a copy of run M4's final top and ended with
-SIGNOFF PASS on gme_top_eco (30 checks, [frozen] and equiv against the patched RTL included; setup +9.0 ps at SS, hold +5.1 ps at FF), with the targets at SS and FF, the hierarchy comparison, the scan shift through all 16 chains and the four-state run passing on the patched top.  The closing run of release 1.1, `make signoff` from a
-fresh clone with an empty HOME and a build folder of its own, has rebuilt
-release 1.0 (4 h 02 min on a shared machine), but its first ECO route stopped on DRT-1231 and its fallback left 1,216 router
-violations, so its sign-off steps have not run.  Release 1.0 stays as built and signed off
-by run M4 (section Release 1.0).  Open items are listed below with their
-figures.
+**Status: release 1.1 signed off from a clean checkout (run M5, commit
+f287bf4); release 1.0 signed off (run M4, commit 1e2e091).**  Release 1.1
+adds the ERRORS register and reads ID as 0x474D4502 (see Release 1.1
+below); it is an ECO on the routed top of release 1.0 as make rebuilds it.
+Run M5 is `make signoff` in a fresh clone with an empty HOME and a build
+folder of its own: it rebuilt release 1.0, made the ECO on it and ended
+`signoff: 15 passed, 0 failed`, with SIGNOFF PASS on gme_tile (28 checks) and gme_top_eco (30
+checks, [frozen] and equiv against the patched RTL included; setup +8.75 ps
+at SS, hold +5.16 ps at FF), release 1.0's top passing within its record's
+bounds, and every own check passing on the patched top.  `signoff run
+--release` passed on gme_tile and gme_top_eco of that build.  The hand-off
+views that `make handoff` builds are release 1.1's.  Open items are listed
+below with their figures.
 
 ## Targets
 
@@ -33,25 +35,25 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +18.7 ps (sign-off); top +12.0 ps (sign-off, both modes) | M4 1e2e091 |
-| Hold at FF, 10 ps uncertainty | met | tile +3.55 ps (sign-off); top +5.5 ps (sign-off, both modes; TT +13.4 ps) | M4 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +17.5 ps (sign-off); top +8.75 ps (sign-off, both modes) | M5 f287bf4 |
+| Hold at FF, 10 ps uncertainty | met | tile +3.78 ps (sign-off); top +5.16 ps (sign-off, both modes; TT +12.7 ps) | M5 |
 | Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U5 |
 | Estimate input budget | 450 ps | in the SDC | U1 |
 | MF and Gram output budgets | 400 ps | in the SDC | U1 |
 | Tile utilization | 58% | 58.8% (final, taps counted) | R5 |
 | Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | R5 |
-| Channels between tiles | at most 10 um | 4.32 um | M4 |
-| Tile clock pin to any flop, skew | 350 ps, 80 ps | 273.8 ps, 56.5 ps at SS (mid arrivals, extracted); own script 252.6 ps and 73.5 ps at SS, 154.8 ps and 44.3 ps at FF; chain registers 16.4 ps apart | M4 |
-| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 436.9 ps, skew 88.7 ps, tile pins 12.9 ps apart at SS; 279.5 ps, 62.0 ps and 12.9 ps at FF (own script, extracted, ideal edge at the pin) | M4 |
+| Channels between tiles | at most 10 um | 4.32 um | M5 |
+| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 252.6 ps and 73.5 ps at SS, 154.5 ps and 44.0 ps at FF; chain registers 16.2 ps apart | M5 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 440.6 ps, skew 96.0 ps, tile pins 11.7 ps apart at SS; 276.1 ps, 57.4 ps and 10.5 ps at FF (own script, extracted, ideal edge at the pin; the same on the rebuilt release 1.0 top) | M5 |
 | Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on R5 |
-| SLVT share | at most 28% | tile 0.8%, top 0.0% | R5 (the tile of M4), M4 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top 1.82% VDD and 1.68% VSS (sign-off, at the SRAMs) | M4 |
-| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, clock transition and input transition, no driving cell; checks with the tile's derates, as tables over clock and data transition | M4 |
-| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps at SS setup and at FF hold (worst -6.06 ps and +4.47 ps, scan_out pins; functional pins within 3.0 ps); chain hops hold +82.4 ps at FF (own check, Tile model against flat timing) | M4 |
+| SLVT share | at most 28% | tile 0.8%, top 0.0% | M5 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top 1.82% VDD and 1.68% VSS (sign-off, at the SRAMs) | M5 |
+| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, clock transition and input transition, no driving cell; checks with the tile's derates, as tables over clock and data transition | M5 |
+| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps at SS setup and at FF hold (worst -5.42 ps and +4.13 ps); chain hops hold +86.4 ps at FF (own check, Tile model against flat timing) | M5 |
 | Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | B2 364495c |
-| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 23,846 | S4, T3 |
-| Coverage, lines and branches | 90% | top 100% and 99.6%, tile 100% and 100% (sign-off) | M4 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | B2 |
+| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 23,846 (release 1.0) and 24,011 (release 1.1) | S4, T3, M5 |
+| Coverage, lines and branches | 90% | top 100% and 99.6% (patched sources), tile 100% and 100% (sign-off) | M5 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (patched sources), tile 30 and 20 | M5 |
 
 ## Release 1.1
 
@@ -77,43 +79,52 @@ is an ECO on the routed top of release 1.0 as make rebuilds it:
   tree of release 1.0's top, and goals of no start cell moved and a bound on
   nets routed again.
 
-![ECO cells of run X1](runs/img/eco_x1_cells.png)
+![ECO cells of run M5](runs/img/eco_m5_cells.png)
 
 *The south strip of the patched top, x 0 to 135 um and y 10 to 55 um (run
-X1): old cells grey, SRAMs blue, the ECO's cells red, most of them in the
+M5): old cells grey, SRAMs blue, the ECO's cells red, most of them in the
 channel of the configuration logic between the first two corner-turn SRAMs.*
 
-The record is `runs/eco.rst`.  Figures of the patched top, run X1 (the ECO on
-a copy of run M4's top, commit 25760e2 for its scripts), against release 1.0
-(run M4):
+The record is `runs/eco.rst`.  Figures of the patched top in the closing run
+M5 (commit f287bf4), against the rebuilt release 1.0 top of the same build
+and against run M4:
 
-| Figure | Limit | Release 1.1, run X1 | Release 1.0, run M4 |
-|---|---|---|---|
-| Setup at SS, sign-off | met | +8.98 ps | +12.0 ps |
-| Hold at FF and TT, sign-off | met | +5.15 ps, +13.1 ps | +5.5 ps, +13.4 ps |
-| Clock skew at SS and FF (own script) | 100 ps | 88.7 ps, 61.7 ps | 88.7 ps, 62.0 ps |
-| Tile pins at SS and FF (own script) | 15 ps | 12.9 ps, 12.6 ps | 12.9 ps, 12.9 ps |
-| Clock insertion at SS (own script) | 600 ps | 437.0 ps | 436.9 ps |
-| Static IR drop, VDD and VSS | 2.5% | 1.82%, 1.68% | 1.82%, 1.68% |
-| Power at the workload | -- | 142.56 mW | 142.49 mW |
-| Cells added, removed, moved (frozen) | no start cell moved | 390, 163, 0 | -- |
-| Nets with new wires (frozen) | goal | 860 | -- |
-| Scan chains | within 10% | 2,247 to 2,280 flops | 2,247 and 2,248 |
-| Coverage, mutants (sign-off, patched sources) | 90%, 26 of 30 | 100% lines, 99.6% branches, 29 of 30 and 20 of 20 | as X1 |
-| DRC, LVS | clean | 0, pass | 0, pass |
+| Figure | Limit | Release 1.1, run M5 | Release 1.0, run M5 | Release 1.0, run M4 |
+|---|---|---|---|---|
+| Setup at SS, sign-off | met | +8.75 ps | +9.26 ps | +12.0 ps |
+| Hold at FF and TT, sign-off | met | +5.16 ps, +12.7 ps | +5.16 ps, +12.7 ps | +5.5 ps, +13.4 ps |
+| Clock skew at SS and FF (own script) | 100 ps | 96.0 ps, 57.4 ps | 96.0 ps, 57.4 ps | 88.7 ps, 62.0 ps |
+| Tile pins at SS and FF (own script) | 15 ps | 11.7 ps, 10.5 ps | 11.7 ps, 10.5 ps | 12.9 ps, 12.9 ps |
+| Clock insertion at SS (own script) | 600 ps | 440.6 ps | 440.6 ps | 436.9 ps |
+| Static IR drop, VDD and VSS | 2.5% | 1.82%, 1.68% | 1.82%, 1.68% | 1.82%, 1.68% |
+| Power at the workload | -- | 142.52 mW | 142.45 mW | 142.49 mW |
+| Cells added, removed, moved (frozen) | no start cell moved | 390, 165, 0 | -- | -- |
+| Nets with new wires (frozen) | goal 1,560 | 860 | -- | -- |
+| Scan chains | within 10% | 2,247 to 2,280 flops (chain 3 with the 32 new registers) | 2,247 and 2,248 flops | 2,247 and 2,248 |
+| Coverage, mutants (sign-off) | 90%, 26 of 30 | 100% lines, 99.6% branches, 29 of 30 and 20 of 20 | the same | the same |
+| DRC, LVS | clean | 0, pass | 0, pass | 0, pass |
 
-`make handoff` on run X1's build wrote release 1.1's hand-off views (27
-files, the top's from the patched top and its sign-off folder).  The closing
-run of release 1.1 has not ended (see Status), so release 1.1 has no run from
-a clean checkout and no `signoff run --release` yet.
+The ECO was first made stage by stage on a copy of run M4's top (run X1,
+SIGNOFF PASS on gme_top_eco with setup +8.98 ps and hold +5.15 ps).  In the
+closing run's build the first detailed route stopped on DRT-1231 at a pin
+400 um from the change; one pass of detailed routing on the rebuilt release
+1.0 top with nothing changed stops at the same pin (run V5), so the stop
+comes from the released database.  The ECO now routes in sessions of their
+own from the globally routed database, and the session after a stop runs
+with the wires of that pin's net removed; in run M5 that second session
+ended clean.
+
+`make handoff` on run M5's build wrote release 1.1's hand-off views
+(27 files, the top's from the patched top and its SDC from the sign-off folder of gme_top_eco).
 
 ## Release 1.0
 
 Release 1.0 is commit 1e2e091, as built by `make signoff` from a fresh clone
-in run M4 (`runs/closure.rst`).  `signoff run --release` passed on both levels of its build (SIGNOFF PASS, gme_tile 28 checks, gme_top 30).  The hand-off views
-are built from that build by
+in run M4 (`runs/closure.rst`); run M5 rebuilt it from commit f287bf4 and
+signed it off within run M4's record (SIGNOFF PASS, gme_top 30 checks).  On run M4's build `signoff run --release` passed on both levels (SIGNOFF PASS, gme_tile 28 checks, gme_top 30).  The hand-off views
+of release 1.0 are built from such a build by
 
-    make handoff
+    make handoff RELEASE=1.0
 
 into `build/handoff/` with a MANIFEST (see the Integration notes, section
 Hand-off views).  On run M4's build it wrote 27 files in 122 s.
@@ -180,31 +191,25 @@ commit.
 
 ## Open items
 
-Every check that misses stands in `signoff/pending` with its figure.
-It holds one row, `eco_route`, the closing run's ECO route; on runs M4 and
-X1 every sign-off check and every own check that ran passed.  Release 1.1 is
-open on these points:
+Every check that misses stands in `signoff/pending` with its figure.  It is
+empty: in run M5 every sign-off check and every own check passed.  Release
+1.1 is open on these points:
 
-- Its closing run has not ended.  Run X1 made the ECO on a copy of run M4's
-  top; the clean rebuild of release 1.0 for the closing run differs from run
-  M4 from the tile's detailed route on (before its repair the rebuilt top
-  read -25.6 ps at SS where M4 read -8.0 ps), so the ECO there removed 165
-  old cells where X1 removed 163, and its [frozen] table must be written
-  from that build (`make eco-frozen-table`) before its sign-off.  Whether the
-  rebuilt release 1.0 signs off within the record's bounds of run M4 (step
-  `eco-base-check`) is not known yet.  `make signoff` in that build folder
-  redoes only the sign-off steps.
-- The first route of that ECO stopped on DRT-1231, on the scan enable pin of
-  mf_queue/entries[12].entry_data[21], far from the change, as in release
-  1.0's hold stage.  The fallback (that net's wires removed, the route run
-  again in the same session) ended with 1,216 router violations, since the
-  retry appears to start from the stopped route's partial wires (row
-  `eco_route` in `signoff/pending`).  The trial routes V1 to V4 and run X1,
-  all on run M4's top, never met DRT-1231, and its cause was not found.  A
-  retry by hand in a session of its own, from the database written before
-  the route, met no DRT-1231 and routed clean, but left the patch's 390 new
-  nets without wires, since taking a pin off and back does not show a new
-  net to the incremental global router.
+- The [frozen] table (`signoff/gme_top_eco_frozen.toml`) names the cells
+  that the ECO removed in run M5's build.  The rebuild of release 1.0 does
+  not repeat exactly from one machine to another (run M5's differs from run
+  M4's from the tile's detailed route on), and the removed repair buffers'
+  names follow it: on run M4's top the same ECO removed 163 cells, on run
+  M5's 165.  On a build whose removed cells differ, `eco-frozen-check` stops
+  the ECO build and the table must be written again from it (`make
+  eco-frozen-table`) and reviewed against the patch's cell list.
+- DRT-1231 stops detailed routing on run M5's rebuilt release 1.0 top with
+  nothing changed, at the scan enable pin of mf_queue/entries[12].entry_data[21]
+  (run V5), although every pin had an access point when the router computed
+  pin access.  Why the router loses it was not found.  The ECO's route works
+  round it in a fresh session with that net's wires removed (`droute.sh`),
+  which routed it clean in run M5; release 1.0's own hold-stage trials
+  stopped the same way.
 - `repair_timing` stops on the routed top in every form tried (RSZ-0074 in an
   incremental global route, a segmentation fault without one), so the ECO
   sizes its cells with a loop of its own and inserts no buffer.
@@ -215,12 +220,13 @@ open on these points:
   R5, and a packet taken then is never answered.  Release 1.0 has the same
   fault; the reset run passes because its one-cycle pulse comes while
   traffic holds the ports closed.  It needs an RTL fix, and no run holds it.
-- Clock leaf clock_leaf5281 drives 32 sinks after the ECO, the most a leaf
-  may take.
+- Clock leaf clock_leaf5260 drives 32 sinks after the ECO in run M5
+  (clock_leaf5281 in run X1), the most a leaf may take.
 
 Weak points of release 1.0 found by the runs and not changed:
 
-- The top's clock skew is 88.7 ps of 100 at SS (own script, run M4).
+- The top's clock skew is 96.0 ps of 100 at SS on run M5's build, before
+  and after the ECO (88.7 ps in run M4; own script).
   The latest tile flops set it: the top's tree aligns its registers to the
   tile's mean flop arrival measured from an undriven pin at a 75 ps
   transition, while the buffer below each tile pin drives it at about 20 ps
@@ -256,6 +262,13 @@ Weak points of release 1.0 found by the runs and not changed:
   tile of run M4 signed off at +18.7 ps setup and +3.55 ps hold, the figures
   that run R5 had recorded, while the tile of runs M2 and M3 (bit-identical
   to each other, on another machine) signed off at +17.5 ps and +3.8 ps.
+  Run M5 gave the tile +17.5 ps and +3.78 ps again, and release 1.0's top
+  +9.26 ps setup and +5.16 ps hold at FF, 142.45 mW, skew 96.0 ps at SS and
+  57.4 ps at FF, tile pins 11.7 and 10.5 ps (M4: +12.0 ps, +5.5 ps,
+  142.49 mW, 88.7 ps, 62.0 ps, 12.9 and 12.9 ps; M2: +10.7 ps and +3.2 ps).
+  The top's skew margin at SS is thus 4.0 ps on run M5's build; it is left
+  for the next base revision (the top tree's alignment to the tile pins'
+  real drive, above).
 - The tile is 62.64 x 125.28 um and the top 556.4 x 187.9 um, larger than the
   specification's 57 x 114 um and 530 x 180 um, because the synthesized tile
   is about 11% above its estimate (Specification, section Size).

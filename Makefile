@@ -14,7 +14,6 @@ export BUILD
 -include tb/tile_bench.mk
 -include signoff/own/own.mk
 -include signoff/own/hierarchy.mk
--include flow/gme_top_eco/eco.mk
 -include flow/handoff.mk
 
 .PHONY: help
@@ -26,7 +25,7 @@ help:
 # continuous integration: model tests, bench, coverage and mutants through
 # sign-off at both levels, the four-state run, the tile placed and held to its
 # floorplan, and early sign-off at both levels
-CI_STEPS := ci-model ci-function-top ci-function-eco ci-function-tile ci-fourstate ci-tile-place ci-floorplan \
+CI_STEPS := ci-model ci-function-top ci-function-tile ci-fourstate ci-tile-place ci-floorplan \
             ci-targets ci-own-bad ci-early-tile ci-early-top
 
 .PHONY: ci $(CI_STEPS)
@@ -41,27 +40,25 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off from a clean checkout: both levels of release 1.0 to GDS, the
-# tile's hand-off views, `signoff run` on the tile and on the released top,
-# the release 1.1 ECO on the released top, then `signoff run` and the
-# project's own checks on the patched top, and the check that the released
-# top passed with figures within the record's bounds. The tile's sign-off runs while the top is built, and the
-# released top's sign-off while the ECO is made. After the build, the checks
-# run in four lanes side by side (each lane's steps one after another), since
-# the longest of them, the top's sign-off, the hierarchy comparison and the
-# top's scan shift, take 35 to 70 minutes each. Every step runs and the
-# summary counts the failures.
-SIGNOFF_LANES := signoff-top-eco hierarchy-eco scan-shift-top-eco \
-                 eco-base-check,targets-tile,targets-top-eco,fourstate-eco,scan-shift-tile
+# Sign-off from a clean checkout: both levels to GDS, the tile's hand-off
+# views, `signoff run` on each level, then the project's own checks on the
+# final databases. The tile's sign-off runs while the top is built, since the
+# top's check of its levels reads the tile's finished run. After the build,
+# the checks run in four lanes side by side (each lane's steps one after
+# another), since the longest of them, the top's sign-off, the hierarchy
+# comparison and the top's scan shift, take 35 to 70 minutes each. Every step
+# runs and the summary counts the failures.
+SIGNOFF_LANES := signoff-top hierarchy scan-shift-top \
+                 targets-tile,targets-top,fourstate,scan-shift-tile
 comma := ,
 SIGNOFF_STEPS := signoff-build-tile-cts signoff-build-tile signoff-build-top-place signoff-tile signoff-build-top \
-                 signoff-top signoff-build-eco $(subst $(comma), ,$(SIGNOFF_LANES))
+                 $(subst $(comma), ,$(SIGNOFF_LANES))
 SIGNOFF_LOG := $(BUILD)/signoff_steps
 SIGNOFF_DBS := OWN_TILE_DB=build/gme_tile/6_final.odb OWN_TOP_DB=build/gme_top/6_final.odb
 SIGNOFF_STEP = $(MAKE) --no-print-directory $(1) $(SIGNOFF_DBS) > $(SIGNOFF_LOG)/$(1).log 2>&1; \
                echo $$? > $(SIGNOFF_LOG)/$(1).status
 
-.PHONY: signoff $(addprefix signoff-,build-tile-cts build-tile build-top-place build-top build-eco tile top top-eco)
+.PHONY: signoff $(addprefix signoff-,build-tile-cts build-tile build-top-place build-top tile top)
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG)/*.status; \
@@ -74,10 +71,6 @@ signoff:
 	echo "=== signoff-tile, while signoff-build-top"; \
 	( $(call SIGNOFF_STEP,signoff-tile) ) & \
 	$(call SIGNOFF_STEP,signoff-build-top); \
-	wait; \
-	echo "=== signoff-top, while signoff-build-eco"; \
-	( $(call SIGNOFF_STEP,signoff-top) ) & \
-	$(call SIGNOFF_STEP,signoff-build-eco); \
 	wait; \
 	echo "=== checks in lanes: $(SIGNOFF_LANES)"; \
 	for lane in $(SIGNOFF_LANES); do \
@@ -118,16 +111,8 @@ SIGNOFF_RUN_ARGS ?=
 signoff-tile:
 	signoff run signoff/gme_tile.toml -j 4 $(SIGNOFF_RUN_ARGS)
 
-# The released top is judged against its recorded figures, never recorded
-# again: the ECO starts from it.
 signoff-top:
-	signoff run signoff/gme_top.toml -j 6
-
-signoff-build-eco:
-	$(MAKE) --no-print-directory eco-final eco-frozen-check
-
-signoff-top-eco:
-	signoff run signoff/gme_top_eco.toml -j 6 $(SIGNOFF_RUN_ARGS)
+	signoff run signoff/gme_top.toml -j 6 $(SIGNOFF_RUN_ARGS)
 
 ci-model:
 	/usr/bin/python3 -m pytest -q model/tests
@@ -138,18 +123,12 @@ ci-function-top:
 ci-function-tile:
 	signoff run signoff/gme_tile.toml --only lock,design,bench,coverage,mutants
 
-# release 1.1 on the patched sources; its coverage and mutants run in make signoff
-ci-function-eco: eco-source
-	cd $(ECO_SOURCE) && /usr/bin/python3 -m pytest -q model/tests
-	signoff run signoff/gme_top_eco.toml --only lock,design,bench
-
 ci-fourstate: fourstate fourstate-bad
 
 ci-targets: tile-place targets-bad
 
 # the project's other checks, each on the input that must make it fail
-ci-own-bad: hierarchy-bad tile-views-merge-bad scan-shift-bad top-tile-cells-bad targets-top-bad \
-            eco-base-check-bad eco-frozen-check-bad
+ci-own-bad: hierarchy-bad tile-views-merge-bad scan-shift-bad top-tile-cells-bad targets-top-bad
 
 ci-tile-place: tile-place
 

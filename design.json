@@ -62,7 +62,9 @@
       "+test=framing",
       "+test=slot",
       "+test=slot_resync",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=errors",
+      "+test=saturation"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,11 +3,6 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_SIGNOFF := $(BUILD)/signoff
 HANDOFF_OPENROAD := openroad -exit -no_init -threads 2
 HANDOFF_CORNERS := ss tt ff
-
-# Release 1.1, the patched top, unless RELEASE=1.0 names the released one.
-RELEASE ?= 1.1
-HANDOFF_TOP := $(if $(filter 1.0,$(RELEASE)),$(TOP),$(ECO))
-HANDOFF_TOP_SIGNOFF := $(if $(filter 1.0,$(RELEASE)),gme_top,gme_top_eco)
 HANDOFF_MODES := func shift
 handoff_upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
@@ -18,39 +13,39 @@ HANDOFF_COPIES := \
   gme_tile.v=$(TILE)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS),gme_tile_$(corner).lib=$(TILE)/views/gme_tile_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),gme_tile_$(corner).spef=$(TILE)/views/gme_tile_$(corner).spef) \
-  gme_top.gds=$(HANDOFF_TOP)/6_final.gds \
-  gme_top.v=$(HANDOFF_TOP)/6_final.v
+  gme_top.gds=$(TOP)/6_final.gds \
+  gme_top.v=$(TOP)/6_final.v
 
-# hand-off file=file that it is made from; $(call handoff_sdc,level,sign-off name)
+# hand-off file=file that it is made from
 handoff_sdc = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(1)_$(mode)_$(corner).sdc=$(HANDOFF_SIGNOFF)/$(2)/timing/$(mode)/$(call handoff_upper,$(corner))/effective.sdc))
+  $(1)_$(mode)_$(corner).sdc=$(HANDOFF_SIGNOFF)/$(1)/timing/$(mode)/$(call handoff_upper,$(corner))/effective.sdc))
 HANDOFF_BUILT := \
-  $(foreach corner,$(HANDOFF_CORNERS),gme_top_$(corner).spef=$(HANDOFF_TOP)/6_final.odb) \
-  $(call handoff_sdc,gme_tile,gme_tile) \
-  $(call handoff_sdc,gme_top,$(HANDOFF_TOP_SIGNOFF)) \
+  $(foreach corner,$(HANDOFF_CORNERS),gme_top_$(corner).spef=$(TOP)/6_final.odb) \
+  $(call handoff_sdc,gme_tile) \
+  $(call handoff_sdc,gme_top) \
   gme_tile_blackbox.v=$(TILE)/6_final.v
 
 # Sign-off must have judged the same netlists, or its SDC names registers
 # that the shipped netlists may not have.
-HANDOFF_SIGNOFF_NETLISTS := $(foreach level,gme_tile $(HANDOFF_TOP_SIGNOFF),$(HANDOFF_SIGNOFF)/$(level)/layout/final.v)
+HANDOFF_SIGNOFF_NETLISTS := $(foreach level,gme_tile gme_top,$(HANDOFF_SIGNOFF)/$(level)/layout/final.v)
 handoff_same_netlist = cmp -s $(HANDOFF_SIGNOFF)/$(1)/layout/final.v $(2) \
   || { echo "handoff: $(HANDOFF_SIGNOFF)/$(1) was signed off on another netlist than $(2)"; exit 1; }
 HANDOFF_INPUTS := $(sort $(foreach pair,$(HANDOFF_COPIES) $(HANDOFF_BUILT),$(lastword $(subst =, ,$(pair))))) \
                   $(HANDOFF_SIGNOFF_NETLISTS) $(HIERARCHY_SCRIPT)
 
-# $(call handoff_units,level,sign-off name,libraries beside the kit's)
+# $(call handoff_units,level,libraries beside the kit's)
 HANDOFF_STA := sta -no_init -exit -threads 2
 HANDOFF_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 handoff_units = $(HANDOFF_STA) <(echo 'suppress_msg 1212; \
-  foreach lib [concat [glob $(HANDOFF_KIT_LIBS)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*] {$(3)}] { \
+  foreach lib [concat [glob $(HANDOFF_KIT_LIBS)/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{R,L,SL}VT_SS_nldm_*] {$(2)}] { \
     read_liberty $$lib }; \
-  foreach {to from} {$(subst =, ,$(call handoff_sdc,$(1),$(2)))} { \
+  foreach {to from} {$(subst =, ,$(call handoff_sdc,$(1)))} { \
     read_verilog $(HANDOFF)/$(1).v; link_design $(1); \
     set_cmd_units -time ns -capacitance fF; read_sdc $$from; \
     set_cmd_units -time ps -capacitance fF; write_sdc -no_timestamp $(HANDOFF)/$$to }') \
   > $(HANDOFF_LOGS)/$(1)_sdc.log 2>&1; \
   ! grep -A 3 '^Error' $(HANDOFF_LOGS)/$(1)_sdc.log || { echo "handoff: the SDC files of $(1) were not written"; exit 1; }; \
-  for file in $(foreach pair,$(call handoff_sdc,$(1),$(2)),$(HANDOFF)/$(firstword $(subst =, ,$(pair)))); do \
+  for file in $(foreach pair,$(call handoff_sdc,$(1)),$(HANDOFF)/$(firstword $(subst =, ,$(pair)))); do \
     test -s $$file || { echo "handoff: $$file was not written"; exit 1; }; \
   done; \
   echo "handoff: SDC files of $(1) written in ps and fF"
@@ -66,7 +61,7 @@ handoff:
 	done; \
 	test $$missing -eq 0 || { echo "handoff: build the final databases and run sign-off with make signoff first"; exit 1; }
 	@$(call handoff_same_netlist,gme_tile,$(TILE)/6_final.v)
-	@$(call handoff_same_netlist,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP)/6_final.v)
+	@$(call handoff_same_netlist,gme_top,$(TOP)/6_final.v)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_LOGS)
 
@@ -80,14 +75,14 @@ handoff:
 # gme_top.spef that the check judged. The netlist of that session must equal
 # the shipped one, or the SPEF could name nets that the netlist lacks. The
 # kit has one set of extraction rules, so one file serves every corner.
-	HIERARCHY_STEP=parasitics HIERARCHY_OUT=$(HANDOFF_LOGS) HIERARCHY_DB=$(HANDOFF_TOP)/6_final.odb HIERARCHY_LIBS= \
+	HIERARCHY_STEP=parasitics HIERARCHY_OUT=$(HANDOFF_LOGS) HIERARCHY_DB=$(TOP)/6_final.odb HIERARCHY_LIBS= \
 	  HIERARCHY_SPEF_OUT=$(HANDOFF)/gme_top_ss.spef HIERARCHY_NETLIST_OUT=$(HANDOFF_LOGS)/gme_top_extracted.v \
 	  $(HANDOFF_OPENROAD) $(HIERARCHY_SCRIPT) > $(HANDOFF_LOGS)/gme_top_extract.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF_LOGS)/gme_top_extract.log; echo "handoff: extraction of $(HANDOFF_TOP)/6_final.odb failed"; exit 1; }
+	  || { tail -n 20 $(HANDOFF_LOGS)/gme_top_extract.log; echo "handoff: extraction of $(TOP)/6_final.odb failed"; exit 1; }
 	@grep -q '^parasitics of gme_top extracted' $(HANDOFF_LOGS)/gme_top_extract.log \
-	  || { echo "handoff: $(HANDOFF_TOP)/6_final.odb has no routes to extract"; exit 1; }
-	@cmp -s $(HANDOFF_LOGS)/gme_top_extracted.v $(HANDOFF_TOP)/6_final.v \
-	  || { echo "handoff: the extraction renamed nets of $(HANDOFF_TOP)/6_final.v, so its SPEF would not match that netlist"; exit 1; }
+	  || { echo "handoff: $(TOP)/6_final.odb has no routes to extract"; exit 1; }
+	@cmp -s $(HANDOFF_LOGS)/gme_top_extracted.v $(TOP)/6_final.v \
+	  || { echo "handoff: the extraction renamed nets of $(TOP)/6_final.v, so its SPEF would not match that netlist"; exit 1; }
 	rm $(HANDOFF_LOGS)/gme_top_extracted.v
 	cp $(HANDOFF)/gme_top_ss.spef $(HANDOFF)/gme_top_tt.spef
 	cp $(HANDOFF)/gme_top_ss.spef $(HANDOFF)/gme_top_ff.spef
@@ -96,8 +91,8 @@ handoff:
 # delays that flow.sdc takes from /opt/signoff/sdc.tcl as numbers and one
 # reference register for each corner. It writes them in ns and names no unit,
 # so they are written again here in ps and fF, the units of the kit's Liberty.
-	@$(call handoff_units,gme_tile,gme_tile,)
-	@$(call handoff_units,gme_top,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_KIT_LIBS)/fakeram_256x64.lib $(HANDOFF)/gme_tile_ss.lib)
+	@$(call handoff_units,gme_tile,)
+	@$(call handoff_units,gme_top,$(HANDOFF_KIT_LIBS)/fakeram_256x64.lib $(HANDOFF)/gme_tile_ss.lib)
 
 # black box of the tile
 	tclsh flow/gme_tile/port_declaration.tcl $(TILE)/6_final.v gme_tile $(HANDOFF)/gme_tile_blackbox.v

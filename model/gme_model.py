@@ -19,8 +19,10 @@ ADDR_MASK_HI = 0x3
 ADDR_STATUS = 0x4
 ADDR_RE_COUNT = 0x5
 ADDR_RB_COUNT = 0x6
-ID_VALUE = 0x474D4501
-READ_ONLY = (ADDR_ID, ADDR_RE_COUNT, ADDR_RB_COUNT)
+ADDR_ERRORS = 0x7
+ID_VALUE = 0x474D4503
+READ_ONLY = (ADDR_ID, ADDR_RE_COUNT, ADDR_RB_COUNT, ADDR_ERRORS)
+ERROR_COUNT_MAX = 0xFFFF
 
 # response status
 STATUS_OK = 0
@@ -319,6 +321,8 @@ class Engine:
         self.status = 0
         self.re_count = 0
         self.rb_count = 0
+        self.sample_errors = 0
+        self.est_errors = 0
         self._lose_sync()
 
     def _lose_sync(self):
@@ -358,6 +362,10 @@ class Engine:
 
     def _framing_error(self, bit, reason):
         self.status |= bit
+        if bit == SAMPLE_FRAMING:
+            self.sample_errors = min(self.sample_errors + 1, ERROR_COUNT_MAX)
+        else:
+            self.est_errors = min(self.est_errors + 1, ERROR_COUNT_MAX)
         self.events.append(("framing", reason))
         self._mark_run()
         self._lose_sync()
@@ -473,12 +481,36 @@ class Engine:
             self.mf.append([0, int(layer == LAYERS - 1), mf_word(layer, real, imag, exponent), 0])
         self.re_count = (self.re_count + 1) & 0xFFFFFFFF
 
+    # both inputs at one edge
+
+    def beats_together(self, sample, estimate):
+        """Takes a sample and an estimate beat that meet, and returns which of them were framing errors."""
+        # A packet goes first, so that an error in the cycle of a STATUS clear
+        # leaves its bit set. Otherwise each input is judged on the state that
+        # both had before the edge, and an error on either drops both.
+        if sample[1] & USER_CONFIG:
+            self.sample_beat(*sample)
+            return False, self._framing_in(self.est_beat, estimate)
+        held = (self.est_sync, self.est_parity, self.est_current, deque(self.est_groups))
+        sample_error = self._framing_in(self.sample_beat, sample)
+        if sample_error:
+            self.est_sync, self.est_parity, self.est_current, self.est_groups = held
+        est_error = self._framing_in(self.est_beat, estimate)
+        if sample_error:
+            self._lose_sync()
+        return sample_error, est_error
+
+    def _framing_in(self, take, beat):
+        count = len(self.events)
+        take(*beat)
+        return any(event[0] == "framing" for event in self.events[count:])
+
     # configuration
 
     def register(self, address):
         return {ADDR_ID: ID_VALUE, ADDR_CONTROL: self.control, ADDR_MASK_LO: self.mask & 0xFFFFFFFF,
                 ADDR_MASK_HI: self.mask >> 32, ADDR_STATUS: self.status, ADDR_RE_COUNT: self.re_count,
-                ADDR_RB_COUNT: self.rb_count}[address]
+                ADDR_RB_COUNT: self.rb_count, ADDR_ERRORS: (self.est_errors << 16) | self.sample_errors}[address]
 
     def _packet(self, tdata, tlast):
         data = tdata & 0xFFFFFFFF
@@ -490,7 +522,7 @@ class Engine:
             status = STATUS_FORMAT
         elif self.sample_sync and self.rb is not None:
             status = STATUS_IN_RB
-        elif address > ADDR_RB_COUNT or (write and address in READ_ONLY):
+        elif address > ADDR_ERRORS or (write and address in READ_ONLY):
             status = STATUS_ADDRESS
         else:
             status = STATUS_OK

@@ -9,6 +9,12 @@ import gme_model as gm
 SEED = 20240611
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 ORDER_GAP = 200
+OTHER_ORDERS = ("sample", "together")
+READ_OFFSETS = range(-3, 4)
+BOTH_OFFSETS = (-30, -3, -2, -1, 0, 1, 2, 3, 30)
+BAD_EST_BEAT = 10
+HELD_GAP = 100
+HELD_RESPONSES = 42
 
 
 class Case:
@@ -33,6 +39,8 @@ class Case:
         self.noise = False
         self.groups = []
         self.section_groups = 0
+        self.races = []
+        self.est_repeats = {}
 
     # random data
 
@@ -105,10 +113,62 @@ class Case:
         if drain:
             self.drains.add(("est", index))
 
-    def reset(self, sample=0, est=0, mf=0, gram=0, delay=0, low=6):
-        self.resets.append({"trigger": [sample, est, mf, gram], "delay": delay, "low": low,
+    def reset(self, sample=0, est=0, mf=0, gram=0, delay=0, low=6, drained=False):
+        self.resets.append({"trigger": [sample, est, mf, gram], "delay": delay, "low": low, "drained": drained,
                             "post_sample": len(self.samples), "post_est": len(self.ests)})
         self.section_groups = len(self.groups)
+
+    # races between the two inputs
+
+    def race(self, sample, est, offset=0):
+        """Offers a sample and an estimate beat together, the sample beat offset cycles after the estimate beat."""
+        self.wait_sample(sample, est=est, gap=ORDER_GAP + max(offset, 0))
+        self.wait_est(est, sample=sample, gap=ORDER_GAP + max(-offset, 0))
+        self.races.append((sample, est))
+
+    def est_error(self, copies=1, fence=True):
+        """An estimate beat with slot start and tlast, an estimate framing error in any state of the input."""
+        index = len(self.ests)
+        self.ests.append([0, gm.USER_SLOT_START, 1, 0])
+        if copies > 1:
+            self.est_repeats[index] = copies - 1
+        if fence:
+            self.wait_est(index, sample=len(self.samples), gap=ORDER_GAP)
+        return index
+
+    def settled(self, address, write=False, data=0, tag=None):
+        """A packet sent once every estimate beat so far has had time to act."""
+        index = self.packet(address, write, data, tag)
+        self.wait_sample(index, est=len(self.ests), gap=ORDER_GAP)
+        return index
+
+    def both_framing(self, parity, offset):
+        """A sample framing error offered with an early estimate tlast in the group after the slot's first."""
+        bad_sample = self.framing_slot(parity)
+        h_real, h_imag = self.channel()
+        beats = gm.estimate_group_beats([(h_real, h_imag, 0)])[:BAD_EST_BEAT + 1]
+        beats[-1] = beats[-1][:2] + (1,)
+        _, bad_est = self.add_ests(beats)
+        self.race(bad_sample, bad_est, offset)
+
+    def fenced_slot(self, parity, rbs, count=None):
+        """Lays a slot of one group once every beat before it has been taken, and returns the group."""
+        fence = len(self.samples)
+        first_est = (self.resets[-1]["post_est"] if self.resets else 0) == len(self.ests)
+        spec = group(rbs, est="free")
+        if count is not None:
+            spec["count"] = count
+        laid = self.lay([slot(parity, [spec])])[0]
+        if not first_est:
+            self.wait_est(laid["est"][0], sample=fence, gap=ORDER_GAP)
+        self.wait_sample(laid["rbs"][0][0], est=laid["est"][1] + 1, gap=ORDER_GAP)
+        return laid
+
+    def framing_slot(self, parity, after_error=()):
+        """A slot of one 1-RB group whose second RB comes without a group start, with packets right after
+        the beat that is the sample framing error."""
+        laid = self.fenced_slot(parity, [rb(0, extra=1), rb(0, extra=2, inside={1: list(after_error)})], count=1)
+        return laid["rbs"][1][0]
 
     # slots, groups and RBs
 
@@ -193,13 +253,21 @@ class Case:
 
     # expected outputs
 
-    def simulate(self, est_first):
+    def simulate(self, est_first=True, flips=None):
+        """Runs the model over the case. A race goes estimate first unless flips gives it another order."""
+        flips = flips or {}
+        races = {pair: number for number, pair in enumerate(self.races)}
+        met = set()
         engine = gm.Engine()
         bounds = [(0, 0)] + [(r["post_sample"], r["post_est"]) for r in self.resets]
         bounds.append((len(self.samples), len(self.ests)))
         drains = {}
         posts = []
         errors = []
+
+        def framing_since(count):
+            return any(event[0] == "framing" for event in engine.events[count:])
+
         for section in range(len(bounds) - 1):
             s, e = bounds[section]
             s_end, e_end = bounds[section + 1]
@@ -215,32 +283,88 @@ class Case:
                     take_est = s >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
                 if not take_sample and not take_est:
                     raise RuntimeError("%s: streams wait on each other at sample %d, estimate %d" % (self.name, s, e))
-                if take_est and (est_first or not take_sample):
+                race = races.get((s, e)) if take_sample and take_est else None
+                together = False
+                est_goes_first = est_first
+                if race is not None:
+                    met.add(race)
+                    together = flips.get(race) == "together"
+                    est_goes_first = flips.get(race) != "sample"
+                if together:
+                    for stream, index in (("sample", s), ("est", e)):
+                        if (stream, index) in self.drains:
+                            drains[(stream, index)] = (len(engine.mf), len(engine.gram))
+                    sample_error, est_error = engine.beats_together(self.samples[s][:3], self.ests[e][:3])
+                    if sample_error:
+                        errors.append((len(engine.mf), len(engine.gram), 0, s))
+                    if est_error:
+                        errors.append((len(engine.mf), len(engine.gram), 1, e))
+                    s += 1
+                    e += 1
+                elif take_est and (est_goes_first or not take_sample):
                     if ("est", e) in self.drains:
                         drains[("est", e)] = (len(engine.mf), len(engine.gram))
-                    before = len(engine.events)
-                    engine.est_beat(*self.ests[e][:3])
-                    if any(event[0] == "framing" for event in engine.events[before:]):
-                        errors.append((len(engine.mf), len(engine.gram), 1, e))
+                    for _ in range(1 + self.est_repeats.get(e, 0)):
+                        before = len(engine.events)
+                        engine.est_beat(*self.ests[e][:3])
+                        if framing_since(before):
+                            errors.append((len(engine.mf), len(engine.gram), 1, e))
                     e += 1
                 else:
                     if ("sample", s) in self.drains:
                         drains[("sample", s)] = (len(engine.mf), len(engine.gram))
                     before = len(engine.events)
                     engine.sample_beat(*self.samples[s][:3])
-                    if any(event[0] == "framing" for event in engine.events[before:]):
+                    if framing_since(before):
                         errors.append((len(engine.mf), len(engine.gram), 0, s))
                     s += 1
             if section < len(self.resets):
                 posts.append(engine.reset())
+        if len(met) != len(self.races):
+            raise RuntimeError("%s: races %s never offer both beats at once" % (
+                self.name, sorted(set(range(len(self.races))) - met)))
         return engine, drains, posts, errors
+
+    def cut_points(self, engine, errors):
+        """Where errors cut the outputs, counting MF results only, since responses are never lost."""
+        points = []
+        for mf, gram, _, _ in errors:
+            point = (sum(1 for entry in engine.mf[:mf] if not entry[0]), gram)
+            if not points or points[-1] != point:
+                points.append(point)
+        return points
 
     def expected(self):
         engine, drains, posts, errors = self.simulate(est_first=True)
         other, other_drains, other_posts, other_errors = self.simulate(est_first=False)
         if (engine.mf != other.mf or engine.gram != other.gram or posts != other_posts or drains != other_drains
-                or errors != other_errors):
+                or self.cut_points(engine, errors) != self.cut_points(other, other_errors)):
             raise RuntimeError("%s: outputs depend on how the two inputs interleave" % self.name)
+
+        # a race may change the data of responses and nothing else
+        self.alternatives = []
+        races_of = {}
+        for race, (sample, _) in enumerate(self.races):
+            for number, order in enumerate(OTHER_ORDERS, 1):
+                # a packet goes first at one edge, as it does when sample first
+                if order != "together" or not self.samples[sample][1] & gm.USER_CONFIG:
+                    other, other_drains, other_posts, other_errors = self.simulate(flips={race: order})
+                if (other.gram != engine.gram or other_posts != posts or other_drains != drains
+                        or len(other.mf) != len(engine.mf)
+                        or self.cut_points(other, other_errors) != self.cut_points(engine, errors)):
+                    raise RuntimeError("%s: race %d in the order %s changes more than responses" % (
+                        self.name, race, order))
+                for index, (mine, theirs) in enumerate(zip(engine.mf, other.mf)):
+                    if mine == theirs:
+                        continue
+                    if not mine[0] or mine[:2] != theirs[:2] or mine[3] != theirs[3] or (mine[2] ^ theirs[2]) >> 32:
+                        raise RuntimeError("%s: race %d changes m_mf beat %d beyond its data" % (self.name, race, index))
+                    if races_of.setdefault(index, race) != race:
+                        raise RuntimeError("%s: races %d and %d both change m_mf beat %d" % (
+                            self.name, races_of[index], race, index))
+                    self.alternatives.append((index, race, number, theirs[2] & 0xFFFFFFFF))
+        self.alternatives.sort()
+
         for (stream, index), (mf, gram) in drains.items():
             if stream == "sample":
                 self.wait_sample(index, mf=mf, gram=gram)
@@ -249,8 +373,11 @@ class Case:
         for reset, (mf, gram) in zip(self.resets, posts):
             reset["post_mf"] = mf
             reset["post_gram"] = gram
+            if reset["drained"]:
+                reset["trigger"][2:] = [mf, gram]
         self.engine = engine
-        self.errors = errors
+        # later errors that cut the outputs at the same place add nothing
+        self.errors = [error for number, error in enumerate(errors) if number == 0 or error[:2] != errors[number - 1][:2]]
         return engine
 
     # files
@@ -280,15 +407,21 @@ class Case:
             waits.append(["%06x%06x%06x%06x" % (index, *table[index]) for index in sorted(table)])
         dump("_sample_waits.hex", waits[0])
         dump("_est_waits.hex", waits[1])
-        cycles = self.watchdog or 20000 + 4 * (len(self.samples) + len(self.ests) + len(engine.mf) + len(engine.gram))
+        est_beats = len(self.ests) + sum(self.est_repeats.values())
+        cycles = self.watchdog or 20000 + 4 * (len(self.samples) + est_beats + len(engine.mf) + len(engine.gram))
         control = [len(self.samples), len(self.ests), len(engine.mf), len(engine.gram), len(self.resets),
                    len(waits[0]), len(waits[1]), cycles, self.mf_ready, self.gram_ready,
-                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, len(self.errors), *self.mf_hold]
+                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, len(self.errors), *self.mf_hold,
+                   len(self.alternatives), len(self.est_repeats)]
         for reset in self.resets:
             control += [*reset["trigger"], reset["delay"], reset["low"], reset["post_sample"], reset["post_est"],
                         reset["post_mf"], reset["post_gram"], 0, 0]
         for error in self.errors:
             control += list(error)
+        for index, race, order, data in self.alternatives:
+            control += [index, (race << 4) | order, data]
+        for index in sorted(self.est_repeats):
+            control += [index, self.est_repeats[index]]
         dump("_control.hex", ["%08x" % word for word in control])
         return {"name": self.name, "samples": len(self.samples), "est": len(self.ests), "mf": len(engine.mf),
                 "gram": len(engine.gram), "resets": len(self.resets), "events": engine.events}
@@ -398,8 +531,12 @@ def case_config(seed):
                    rb(1, before=[(gm.ADDR_MASK_LO, True, 0x7FFFFFFF, 0x70)])]),
             group([rb(1, before=[(gm.ADDR_MASK_LO, True, 0, 0x71), gram_off], after=reads)])]),
         slot(1, [group([rb(2, before=[gram_on, (gm.ADDR_MASK_HI, True, 0x00000100, 0x72)]), rb(1)])])])
-    for address in range(7):
+    for address in range(8):
         case.packet(address, tag=0x80 + address)
+    case.packet(gm.ADDR_ERRORS, True, 0xFFFFFFFF, tag=0x88)
+    case.packet(gm.ADDR_ERRORS, True, 0x00010001, tag=0x89)
+    for address in range(8):
+        case.packet(address, tag=0x90 + address)
     return case
 
 
@@ -469,7 +606,7 @@ def case_reset(seed):
                                      for i, n in enumerate(sizes)]) for _ in range(3)])])
     rb_first = laid[1]["rbs"][2][0]
     case.reset(sample=rb_first + 40, est=laid[2]["est"][0] + 300, delay=3, low=6)
-    reads = [(gm.ADDR_CONTROL,), (gm.ADDR_MASK_LO,), (gm.ADDR_STATUS,), (gm.ADDR_RE_COUNT,)]
+    reads = [(gm.ADDR_CONTROL,), (gm.ADDR_MASK_LO,), (gm.ADDR_STATUS,), (gm.ADDR_RE_COUNT,), (gm.ADDR_ERRORS, False, 0, 0x70)]
     for packet in reads:
         case.packet(*packet)
     laid = case.lay([slot(0, [group([rb(12)] * 2, est="none")], start=False),
@@ -477,10 +614,12 @@ def case_reset(seed):
     case.reset(sample=laid[1]["rbs"][0][0] + 3, est=laid[2]["est"][0] + 5, delay=0, low=1)
     case.packet(gm.ADDR_RB_COUNT)
     case.packet(gm.ADDR_STATUS)
+    case.packet(gm.ADDR_ERRORS, tag=0x71)
     laid = case.lay([slot(1, [group([rb(12)] * 4)], start=False),
                      slot(0, [group([rb(12)] * 4), group([rb(14), rb(10)])])])
     case.reset(sample=laid[2]["rbs"][1][0] + 60, est=laid[2]["est"][1], delay=17, low=25)
     case.packet(gm.ADDR_MASK_HI)
+    case.packet(gm.ADDR_ERRORS, tag=0x72)
     case.packet(gm.ADDR_CONTROL, True, 0)
     laid = case.lay([slot(0, [group([rb(12)] * 2, est="none")], start=False),
                      slot(1, [group([rb(12), rb(13)]), group([rb(11)])])])
@@ -499,7 +638,7 @@ def case_framing(seed):
     laid = case.lay([slot(0, [
         group([rb(2), rb(1, extra=5), rb(3)]),
         group([rb(3, inside={12: between_beats}), rb(2, inside={15: [(gm.ADDR_ID, False, 0, 0x33)]}),
-               rb(2, before=[(gm.ADDR_STATUS, False, 0, 0x34)])]),
+               rb(2, before=[(gm.ADDR_STATUS, False, 0, 0x34)], inside={1: [(gm.ADDR_ERRORS, False, 0, 0x60)]})]),
         group([rb(2), rb(2)])]),
         slot(1, [group([rb(2), rb(2)]), group([rb(1)])])])
 
@@ -509,14 +648,19 @@ def case_framing(seed):
     case.wait_sample(early, drain=True)
     case.wait_est(laid[3]["est"][0], sample=early + 1, gap=ORDER_GAP)
     case.packet(gm.ADDR_STATUS, tag=0x40)
+    case.packet(gm.ADDR_ERRORS, tag=0x61)
     case.packet(gm.ADDR_STATUS, True, gm.SAMPLE_FRAMING | gm.PARTIAL_RE | gm.CONFIG_ERROR, tag=0x41)
+    case.packet(gm.ADDR_ERRORS, tag=0x62)
 
     # an RB beyond its group, with outputs still in flight
-    laid = case.lay([slot(0, [group([rb(3), rb(2), rb(2, no_group_start=True)], count=2), group([rb(2), rb(2)])]),
+    cleared_at_once = [(gm.ADDR_STATUS, True, 0xFF, 0x63), (gm.ADDR_STATUS, False, 0, 0x64), (gm.ADDR_ERRORS, False, 0, 0x65)]
+    laid = case.lay([slot(0, [group([rb(3), rb(2), rb(2, no_group_start=True, inside={1: cleared_at_once})], count=2),
+                              group([rb(2), rb(2)])]),
                      slot(1, [group([rb(2)] * 3)])])
     extra_rb = laid[0]["rbs"][2][0]
     case.wait_est(laid[2]["est"][0], sample=extra_rb + 1, gap=ORDER_GAP)
     case.packet(gm.ADDR_STATUS, tag=0x42)
+    case.packet(gm.ADDR_ERRORS, tag=0x66)
     case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x43)
 
     # slot parity different from its estimate group
@@ -527,6 +671,7 @@ def case_framing(seed):
     case.wait_sample(wrong, drain=True)
     case.wait_est(laid[3]["est"][0], sample=wrong + 1, gap=ORDER_GAP)
     case.packet(gm.ADDR_STATUS, tag=0x44)
+    case.packet(gm.ADDR_ERRORS, tag=0x67)
     case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x45)
 
     # estimate tlast early in the first group of a slot
@@ -539,6 +684,7 @@ def case_framing(seed):
     case.wait_sample(last_rb, est=bad + 1, gap=ORDER_GAP)
     case.wait_est(laid[2]["est"][0], sample=laid[1]["rbs"][0][0] + 1, gap=ORDER_GAP)
     case.packet(gm.ADDR_STATUS, tag=0x46)
+    case.packet(gm.ADDR_ERRORS, tag=0x68)
     case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x47)
 
     # estimate group without tlast on its last beat
@@ -547,6 +693,7 @@ def case_framing(seed):
     case.ests[bad][2] = 0
     case.wait_est(bad, sample=laid[0]["rbs"][1][0], gap=ORDER_GAP, drain=True)
     case.packet(gm.ADDR_STATUS, tag=0x48)
+    case.packet(gm.ADDR_ERRORS, tag=0x69)
     case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x49)
 
     # a group start without slot start, paired with the first group of a slot
@@ -556,6 +703,7 @@ def case_framing(seed):
     case.wait_sample(plain, drain=True)
     case.wait_est(laid[2]["est"][0], sample=plain + 1, gap=ORDER_GAP)
     case.packet(gm.ADDR_STATUS, tag=0x4A)
+    case.packet(gm.ADDR_ERRORS, tag=0x6A)
     case.packet(gm.ADDR_RE_COUNT, tag=0x4B)
     case.packet(gm.ADDR_RB_COUNT, tag=0x4C)
 
@@ -574,6 +722,7 @@ def case_framing(seed):
     case.mf_hold = (first, laid[0]["rbs"][1][1])
     case.wait_est(laid[2]["est"][0], sample=early + 1, gap=ORDER_GAP)
     case.packet(gm.ADDR_STATUS, tag=0x50)
+    case.packet(gm.ADDR_ERRORS, tag=0x6B)
     case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x51)
 
     # An estimate tlast comes early while RB 1 of the group before waits for
@@ -593,6 +742,7 @@ def case_framing(seed):
     case.wait_est(bad, sample=packet + 1)
     case.wait_sample(packet + 1, est=bad + 1)
     case.packet(gm.ADDR_STATUS, tag=0x53)
+    case.packet(gm.ADDR_ERRORS, tag=0x6C)
     case.packet(gm.ADDR_STATUS, True, 0xFF, tag=0x54)
     case.packet(gm.ADDR_RE_COUNT, tag=0x55)
     case.packet(gm.ADDR_RB_COUNT, tag=0x56)
@@ -612,6 +762,7 @@ def case_slot_resync(seed):
     laid = case.lay([slot(0, pattern), slot(1, [next_first])])
     case.reset(sample=laid[2]["rbs"][0][0] + 5, est=laid[3]["est"][1] + 1, delay=2, low=4)
     case.packet(gm.ADDR_STATUS, tag=1)
+    case.packet(gm.ADDR_ERRORS, tag=5)
     laid = case.lay([slot(1, [delivered] + pattern[1:]), slot(0, pattern), slot(1, [next_first])])
     case.wait_est(laid[3]["est"][0], sample=laid[0]["rbs"][0][0] + 1, gap=ORDER_GAP)
 
@@ -624,11 +775,113 @@ def case_slot_resync(seed):
     case.wait_est(laid[3]["est"][0], sample=laid[0]["rbs"][0][0] + 1, gap=ORDER_GAP)
     case.packet(gm.ADDR_STATUS, tag=3)
     case.packet(gm.ADDR_RB_COUNT, tag=4)
+    case.packet(gm.ADDR_ERRORS, tag=6)
+    return case
+
+
+def case_errors(seed):
+    case = Case("errors", seed)
+    tags = iter(range(1, 256))
+    case.packet(gm.ADDR_ERRORS, tag=next(tags))
+    case.packet(gm.ADDR_ID, tag=next(tags))
+
+    # sample framing errors, read at once, the last one cleared at once
+    case.framing_slot(0, [(gm.ADDR_ERRORS, False, 0, next(tags)), (gm.ADDR_STATUS, False, 0, next(tags))])
+    case.framing_slot(1, [(gm.ADDR_ERRORS, False, 0, next(tags))])
+    case.framing_slot(0, [(gm.ADDR_STATUS, True, 0xFFFFFFFF, next(tags)), (gm.ADDR_STATUS, False, 0, next(tags)),
+                          (gm.ADDR_ERRORS, False, 0, next(tags))])
+
+    # estimate framing errors, with the STATUS bit set and after a clear
+    case.est_error()
+    case.settled(gm.ADDR_ERRORS, tag=next(tags))
+    case.est_error()
+    case.settled(gm.ADDR_STATUS, tag=next(tags))
+    case.packet(gm.ADDR_STATUS, True, gm.EST_FRAMING | gm.SAMPLE_FRAMING, tag=next(tags))
+    case.packet(gm.ADDR_ERRORS, tag=next(tags))
+    case.est_error()
+    case.settled(gm.ADDR_STATUS, tag=next(tags))
+    case.packet(gm.ADDR_ERRORS, tag=next(tags))
+
+    # An estimate framing error while m_mf is held and its FIFO is full of
+    # responses, with more responses waiting for credits. Those must wait
+    # through the flush, since each would overwrite one in the full FIFO.
+    first = len(case.samples)
+    for number in range(HELD_RESPONSES):
+        case.packet(number % 7, tag=0x80 | number)
+    bad = case.est_error(fence=False)
+    case.wait_est(bad, sample=len(case.samples), gap=HELD_GAP)
+    release = case.settled(gm.ADDR_ERRORS, tag=next(tags))
+    case.mf_hold = (first, release)
+
+    # a write to ERRORS is refused and leaves every register as it was
+    case.packet(gm.ADDR_CONTROL, True, 0, tag=next(tags))
+    case.packet(gm.ADDR_MASK_LO, True, 0x89ABCDEF, tag=next(tags))
+    case.packet(gm.ADDR_MASK_HI, True, 0x01234567, tag=next(tags))
+    case.packet(gm.ADDR_STATUS, True, gm.CONFIG_ERROR, tag=next(tags))
+    for address in range(8):
+        case.packet(address, tag=next(tags))
+    case.packet(gm.ADDR_ERRORS, True, 0xFFFFFFFF, tag=next(tags))
+    case.packet(gm.ADDR_ERRORS, True, 0, tag=next(tags))
+    for address in range(8):
+        case.packet(address, tag=next(tags))
+
+    # a read of ERRORS and an estimate framing error offered together
+    for offset in READ_OFFSETS:
+        read = case.packet(gm.ADDR_ERRORS, tag=next(tags))
+        case.race(read, case.est_error(fence=False), offset)
+        case.settled(gm.ADDR_ERRORS, tag=next(tags))
+
+    # a STATUS clear and an estimate framing error offered together
+    for offset in READ_OFFSETS:
+        clear = case.packet(gm.ADDR_STATUS, True, 0xFFFFFFFF, tag=next(tags))
+        case.race(clear, case.est_error(fence=False), offset)
+        case.settled(gm.ADDR_STATUS, tag=next(tags))
+        case.packet(gm.ADDR_ERRORS, tag=next(tags))
+    case.settled(gm.ADDR_STATUS, True, 0xFFFFFFFF, tag=next(tags))
+
+    # a framing error on each input offered together, then a reset
+    tags = iter(range(0x80, 0x100))
+    for number, offset in enumerate(BOTH_OFFSETS):
+        case.both_framing(number & 1, offset)
+        case.settled(gm.ADDR_STATUS, tag=next(tags))
+        case.packet(gm.ADDR_ERRORS, tag=next(tags))
+        case.reset(sample=len(case.samples), est=len(case.ests), drained=True, delay=number % 4, low=2 + number % 5)
+        case.packet(gm.ADDR_ERRORS, tag=next(tags))
+    case.packet(gm.ADDR_STATUS, tag=next(tags))
+    return case
+
+
+def case_saturation(seed):
+    case = Case("saturation", seed)
+    case.packet(gm.ADDR_ID, tag=1)
+
+    # estimate framing errors at one a cycle up to the count's limit and past it
+    case.est_error(copies=gm.ERROR_COUNT_MAX - 1, fence=False)
+    case.settled(gm.ADDR_ERRORS, tag=2)
+    case.est_error()
+    case.settled(gm.ADDR_ERRORS, tag=3)
+    case.est_error(copies=5)
+    case.settled(gm.ADDR_ERRORS, tag=4)
+    case.framing_slot(1, [(gm.ADDR_ERRORS, False, 0, 5)])
+    case.packet(gm.ADDR_STATUS, True, 0xFFFFFFFF, tag=6)
+    case.packet(gm.ADDR_ERRORS, True, 0, tag=7)
+    case.packet(gm.ADDR_ERRORS, tag=8)
+    case.packet(gm.ADDR_STATUS, tag=9)
+
+    # reset in the middle of a run of errors
+    case.est_error(copies=300)
+    case.est_error(copies=300, fence=False)
+    case.reset(est=len(case.ests) - 1, delay=40, low=3, drained=True)
+    case.packet(gm.ADDR_ERRORS, tag=10)
+    case.packet(gm.ADDR_STATUS, tag=11)
+    case.framing_slot(0, [(gm.ADDR_ERRORS, False, 0, 12)])
+    case.est_error(copies=2)
+    case.settled(gm.ADDR_ERRORS, tag=13)
     return case
 
 
 CASES = [case_workload, case_backpressure, case_config, case_late, case_reset, case_framing, case_slot,
-         case_slot_resync, case_extremes]
+         case_slot_resync, case_extremes, case_errors, case_saturation]
 
 
 def main():

@@ -7,8 +7,11 @@ module gme_top_tb;
   localparam int MF_DEPTH = 16384;
   localparam int GRAM_DEPTH = 16384;
   localparam int WAIT_DEPTH = 512;
-  localparam int CONTROL_DEPTH = 256;
+  localparam int CONTROL_DEPTH = 2048;
+  localparam int HEADER_WORDS = 18;
   localparam int RESET_WORDS = 12;
+  localparam int RACE_LIMIT = 256;
+  localparam int ORDERS = 3;
   localparam int FAIL_LIMIT = 10;
   localparam int IDLE_LIMIT = 20000;
   localparam int QUIET_CYCLES = 300;
@@ -99,6 +102,8 @@ module gme_top_tb;
   int power_on_low = 8;
   int mf_hold_from = 0;
   int mf_hold_to = 0;
+  int alternative_count = 0;
+  int repeat_count = 0;
 
   // run state
   int cycle = 0;
@@ -115,6 +120,7 @@ module gme_top_tb;
   int est_limit = 0;
   int est_wait = 0;
   int est_idle = 0;
+  int est_copy = 0;
   logic est_valid = 1'b0;
   logic frozen = 1'b1;
 
@@ -152,6 +158,10 @@ module gme_top_tb;
     logic ready;
   } readiness_t;
 
+  // orders that each race can still have taken: estimate first, sample
+  // first, and both at one edge
+  logic [ORDERS-1:0] race_orders [RACE_LIMIT];
+
   readiness_t mf_readiness = '0;
   readiness_t gram_readiness = '0;
   logic [31:0] junk_random = 32'h3;
@@ -173,8 +183,15 @@ module gme_top_tb;
   int measure_rbs = 0;
 
   // case loading
+  // The cases are taken from the tree that holds this file, so that a
+  // patched copy of the project reads its own cases and not the checkout's.
+  localparam string BENCH_FILE = `__FILE__;
+  localparam string BENCH_NAME = "tb/gme_top_tb.sv";
+
   function automatic string case_path(input string suffix);
-    return $sformatf("tests/cases/%s_%s.hex", test_name, suffix);
+    string root;
+    root = BENCH_FILE.substr(0, BENCH_FILE.len() - BENCH_NAME.len() - 1);
+    return $sformatf("%stests/cases/%s_%s.hex", root, test_name, suffix);
   endfunction
 
   function automatic bit case_file_exists(input string suffix);
@@ -220,9 +237,11 @@ module gme_top_tb;
     error_count = control[13];
     mf_hold_from = control[14];
     mf_hold_to = control[15];
+    alternative_count = control[16];
+    repeat_count = control[17];
     if (sample_count == 0 || sample_count > SAMPLE_DEPTH || est_count > EST_DEPTH || mf_count > MF_DEPTH
         || gram_count > GRAM_DEPTH || sample_wait_count > WAIT_DEPTH || est_wait_count > WAIT_DEPTH
-        || 16 + RESET_WORDS * reset_count + 4 * error_count > CONTROL_DEPTH || power_on_low < 1 || cycle_limit < 1
+        || repeat_base(repeat_count) > CONTROL_DEPTH || power_on_low < 1 || cycle_limit < 1
         || mf_hold_to > sample_count) begin
       abort($sformatf("control file %s holds sizes that the testbench cannot take", case_path("control")));
     end
@@ -232,16 +251,46 @@ module gme_top_tb;
     if (gram_count > 0) $readmemh(case_path("gram"), gram_expected, 0, gram_count - 1);
     if (sample_wait_count > 0) $readmemh(case_path("sample_waits"), sample_waits, 0, sample_wait_count - 1);
     if (est_wait_count > 0) $readmemh(case_path("est_waits"), est_waits, 0, est_wait_count - 1);
+    foreach (race_orders[race]) race_orders[race] = '1;
+    for (int number = 0; number < alternative_count; number++) begin
+      if (control[alternative_base(number) + 1][31:4] >= RACE_LIMIT || control[alternative_base(number) + 1][3:0] >= ORDERS) begin
+        abort($sformatf("control file %s names a race or an order that the testbench cannot take", case_path("control")));
+      end
+    end
   endtask
+
+  // control words after the header
+  function automatic int reset_base(input int number);
+    return HEADER_WORDS + RESET_WORDS * number;
+  endfunction
+
+  function automatic int error_base(input int number);
+    return reset_base(reset_count) + 4 * number;
+  endfunction
+
+  function automatic int alternative_base(input int number);
+    return error_base(error_count) + 3 * number;
+  endfunction
+
+  function automatic int repeat_base(input int number);
+    return alternative_base(alternative_count) + 2 * number;
+  endfunction
+
+  function automatic int est_copies(input int index);
+    for (int number = 0; number < repeat_count; number++) begin
+      if (int'(control[repeat_base(number)]) == index) return control[repeat_base(number) + 1] + 1;
+    end
+    return 1;
+  endfunction
 
   // sections between resets
   function automatic int section_start(input int kind, input int number);
     if (number == 0) return 0;
-    return control[16 + RESET_WORDS * (number - 1) + 6 + kind];
+    return control[reset_base(number - 1) + 6 + kind];
   endfunction
 
   function automatic int section_end(input int kind, input int number);
-    if (number < reset_count) return control[16 + RESET_WORDS * number + 6 + kind];
+    if (number < reset_count) return control[reset_base(number) + 6 + kind];
     case (kind)
       0: return sample_count;
       1: return est_count;
@@ -251,7 +300,7 @@ module gme_top_tb;
   endfunction
 
   function automatic int reset_word(input int number, input int word);
-    return control[16 + RESET_WORDS * number + word];
+    return control[reset_base(number) + word];
   endfunction
 
   // messages
@@ -278,9 +327,20 @@ module gme_top_tb;
   task automatic finish_run(input bit completed = 1'b0);
     int span;
     int schedule;
+    int race;
+    int last_race;
+    last_race = -1;
     $display("SUMMARY test=%s cycles=%0d sample_beats=%0d est_beats=%0d mf_beats=%0d responses=%0d gram_beats=%0d resets=%0d lost_after_framing=%0d mf_stall_cycles=%0d gram_stall_cycles=%0d failures=%0d",
              test_name, cycle, sample_beats_taken, est_beats_taken, mf_beats_checked, responses_checked,
              gram_beats_checked, reset_number, beats_lost_after_framing, mf_stalls, gram_stalls, failures);
+    for (int number = 0; number < alternative_count; number++) begin
+      race = int'(control[alternative_base(number) + 1][31:4]);
+      if (race != last_race) begin
+        $display("RACE %0d: orders still possible %03b (bit 0 estimate first, 1 sample first, 2 both at one edge)",
+                 race, race_orders[race]);
+      end
+      last_race = race;
+    end
     if (measure && completed) begin
       span = measure_end - measure_start + 1;
       schedule = 8 * measure_res + 36 * measure_rbs;
@@ -354,11 +414,42 @@ module gme_top_tb;
   endfunction
 
   // output checks
+  function automatic logic [ORDERS-1:0] orders_shown(input int index, output int race);
+    logic [31:0] data [ORDERS];
+    logic [ORDERS-1:0] shown;
+    int base;
+    race = -1;
+    for (int order = 0; order < ORDERS; order++) data[order] = mf_expected[index][31:0];
+    for (int number = 0; number < alternative_count; number++) begin
+      base = alternative_base(number);
+      if (int'(control[base]) == index) begin
+        race = int'(control[base + 1][31:4]);
+        data[control[base + 1][3:0]] = control[base + 2];
+      end
+    end
+    for (int order = 0; order < ORDERS; order++) shown[order] = m_mf_tdata[31:0] == data[order];
+    return shown;
+  endfunction
+
+  // a response after a race may show any order that the race can still have
+  // taken, and every later response of that race must agree with it
   function automatic bit mf_matches(input int index);
     logic [75:0] expected;
+    logic [ORDERS-1:0] shown;
+    int race;
     expected = mf_expected[index];
-    return {m_mf_tuser, m_mf_tlast, m_mf_tdata} == {expected[68], expected[64], expected[63:0]};
+    if ({m_mf_tuser, m_mf_tlast, m_mf_tdata[63:32]} != {expected[68], expected[64], expected[63:32]}) return 1'b0;
+    shown = orders_shown(index, race);
+    if (race < 0) return shown[0];
+    return (shown & race_orders[race]) != '0;
   endfunction
+
+  task automatic settle_race(input int index);
+    logic [ORDERS-1:0] shown;
+    int race;
+    shown = orders_shown(index, race);
+    if (race >= 0) race_orders[race] &= shown;
+  endtask
 
   function automatic bit gram_matches(input int index);
     logic [71:0] expected;
@@ -369,7 +460,7 @@ module gme_top_tb;
   function automatic bit error_beat_taken(input int kind, input int run_end);
     int base;
     for (int number = 0; number < error_count; number++) begin
-      base = 16 + RESET_WORDS * reset_count + 4 * number;
+      base = error_base(number);
       if (int'(control[base + kind]) == run_end) begin
         if (control[base + 2] == 0) return sample_index > int'(control[base + 3]);
         return est_index > int'(control[base + 3]);
@@ -382,7 +473,7 @@ module gme_top_tb;
   function automatic int mf_run_end(input int index);
     int base;
     for (int number = 0; number < error_count; number++) begin
-      base = 16 + RESET_WORDS * reset_count + 4 * number;
+      base = error_base(number);
       if (int'(control[base]) > index) return control[base];
     end
     return -1;
@@ -445,6 +536,7 @@ module gme_top_tb;
         mf_cut_end = cut_end;
       end
     end
+    if (mf_matches(next)) settle_race(next);
     beats_lost_after_framing += next - mf_index;
     mf_index = next + 1;
     mf_beats_checked++;
@@ -501,6 +593,7 @@ module gme_top_tb;
     est_valid = 1'b0;
     sample_idle = 0;
     est_idle = 0;
+    est_copy = 0;
     mf_cut_end = 0;
     mf_held = 1'b0;
     gram_held = 1'b0;
@@ -601,7 +694,11 @@ module gme_top_tb;
     end
     if (s_est_tvalid && s_est_tready === 1'b1) begin
       est_beats_taken++;
-      est_index++;
+      est_copy++;
+      if (est_copy >= est_copies(est_index)) begin
+        est_index++;
+        est_copy = 0;
+      end
       est_valid = 1'b0;
       est_idle = 0;
       last_progress = cycle;
@@ -671,7 +768,7 @@ module gme_top_tb;
       else sample_idle++;
     end
     if (!frozen && !est_valid && est_index < est_limit && est_wait_met()) begin
-      if (est_idle >= int'(est_beats[est_index][83:76])) est_valid = 1'b1;
+      if (est_idle >= int'(est_beats[est_index][83:76]) || est_copy > 0) est_valid = 1'b1;
       else est_idle++;
     end
     junk_random = next_random(junk_random);

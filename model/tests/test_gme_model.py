@@ -391,3 +391,139 @@ def test_slot_boundary_resync_skips_one_slot():
     feed(engine, slot2 + [gm.packet_beat(gm.ADDR_STATUS)], "sample_beat")
     assert responses(engine)[0]["data"] == gm.RESYNC
     assert engine.re_count == 1 and engine.rb_count == 1
+
+
+# framing error counts
+
+def est_error_beat():
+    # slot start with tlast on beat 0 of 128, an error whether or not the input is in sync
+    return (0, gm.USER_SLOT_START, 1)
+
+
+def sample_error(engine, rng):
+    _, est = make_group(rng, 1, slot_start=True)
+    feed(engine, est, "est_beat")
+    _, first = make_rb(rng, 1, 0, slot_start=True)
+    _, beyond = make_rb(rng, 1, 0)
+    feed(engine, first + beyond, "sample_beat")
+
+
+def read(engine, address):
+    engine.sample_beat(*gm.packet_beat(address))
+    return responses(engine)[-1]
+
+
+def registers(engine):
+    return [engine.register(address) for address in range(8)]
+
+
+def test_id_of_this_release():
+    assert read(gm.Engine(), gm.ADDR_ID) == {"data": 0x474D4503, "tag": 0, "address": 0, "write": 0, "status": 0,
+                                              "spare": 0}
+
+
+def test_errors_counts_each_input_in_its_half():
+    rng = np.random.default_rng(20)
+    engine = gm.Engine()
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0
+    sample_error(engine, rng)
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0x0000_0001
+    feed(engine, [est_error_beat()] * 3, "est_beat")
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0x0003_0001
+    sample_error(engine, rng)
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0x0003_0002
+    assert engine.status & (gm.SAMPLE_FRAMING | gm.EST_FRAMING) == gm.SAMPLE_FRAMING | gm.EST_FRAMING
+
+
+def test_every_kind_of_estimate_framing_error_counts():
+    rng = np.random.default_rng(21)
+    engine = gm.Engine()
+    _, est = make_group(rng, 1, slot_start=True)
+    early = est[:50] + [est[50][:2] + (1,)]
+    missing = est[:-1] + [est[-1][:2] + (0,)]
+    feed(engine, early + missing, "est_beat")
+    assert engine.est_errors == 2 and engine.sample_errors == 0
+
+
+def test_beats_dropped_after_an_error_are_not_counted():
+    rng = np.random.default_rng(22)
+    engine = gm.Engine()
+    _, est = make_group(rng, 2, slot_start=True)
+    feed(engine, est[:10] + [est[10][:2] + (1,)] + est[11:], "est_beat")
+    _, stray = make_rb(rng, 1, 0, group_start=True)
+    feed(engine, stray, "sample_beat")
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0x0001_0000
+
+
+def test_status_write_leaves_the_counts():
+    rng = np.random.default_rng(23)
+    engine = gm.Engine()
+    sample_error(engine, rng)
+    feed(engine, [est_error_beat()], "est_beat")
+    engine.sample_beat(*gm.packet_beat(gm.ADDR_STATUS, write=True, data=0xFFFFFFFF))
+    assert engine.status == 0
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0x0001_0001
+    engine.reset()
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0
+
+
+def test_counts_hold_at_their_limit():
+    rng = np.random.default_rng(24)
+    engine = gm.Engine()
+    feed(engine, [est_error_beat()] * (gm.ERROR_COUNT_MAX - 1), "est_beat")
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0xFFFE_0000
+    feed(engine, [est_error_beat()] * 3, "est_beat")
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0xFFFF_0000
+    # a sample framing error costs a whole estimate group, so the sample half starts near its limit
+    engine.sample_errors = gm.ERROR_COUNT_MAX - 1
+    for _ in range(2):
+        sample_error(engine, rng)
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0xFFFF_FFFF
+
+
+def test_write_to_errors_is_refused_and_changes_nothing_else():
+    rng = np.random.default_rng(25)
+    engine = gm.Engine()
+    sample_error(engine, rng)
+    feed(engine, [est_error_beat()] * 2, "est_beat")
+    for address, data in ((gm.ADDR_CONTROL, 0), (gm.ADDR_MASK_LO, 0x89ABCDEF), (gm.ADDR_MASK_HI, 0x01234567)):
+        engine.sample_beat(*gm.packet_beat(address, write=True, data=data))
+    before = registers(engine)
+    for data in (0xFFFFFFFF, 0):
+        engine.sample_beat(*gm.packet_beat(gm.ADDR_ERRORS, write=True, data=data, tag=0x77))
+        assert responses(engine)[-1] == {"data": 0, "tag": 0x77, "address": 7, "write": 1,
+                                         "status": gm.STATUS_ADDRESS, "spare": 0}
+    after = registers(engine)
+    assert after[gm.ADDR_STATUS] == before[gm.ADDR_STATUS] | gm.CONFIG_ERROR
+    assert after[:gm.ADDR_STATUS] + after[gm.ADDR_STATUS + 1:] == before[:gm.ADDR_STATUS] + before[gm.ADDR_STATUS + 1:]
+    assert after[gm.ADDR_ERRORS] == 0x0002_0001
+
+
+@pytest.mark.parametrize("address", [0x8, 0xF])
+def test_addresses_above_errors_stay_unknown(address):
+    engine = gm.Engine()
+    assert read(engine, address)["status"] == gm.STATUS_ADDRESS
+    engine.sample_beat(*gm.packet_beat(address, write=True, data=1))
+    assert responses(engine)[-1]["status"] == gm.STATUS_ADDRESS
+
+
+def test_errors_on_both_inputs_at_one_edge_both_count():
+    rng = np.random.default_rng(26)
+    engine = gm.Engine()
+    _, est = make_group(rng, 1, slot_start=True)
+    _, following = make_group(rng, 1)
+    feed(engine, est + following[:10], "est_beat")
+    _, first = make_rb(rng, 1, 0, slot_start=True)
+    _, beyond = make_rb(rng, 1, 0)
+    feed(engine, first, "sample_beat")
+    assert engine.beats_together(beyond[0], following[10][:2] + (1,)) == (True, True)
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0x0001_0001
+    assert not engine.sample_sync and not engine.est_sync
+
+
+def test_error_at_the_edge_of_a_status_clear_stays_set():
+    engine = gm.Engine()
+    clear = gm.packet_beat(gm.ADDR_STATUS, write=True, data=0xFFFFFFFF)
+    assert engine.beats_together(clear, est_error_beat()) == (False, True)
+    assert engine.status == gm.EST_FRAMING
+    assert read(engine, gm.ADDR_ERRORS)["data"] == 0x0001_0000

@@ -16,7 +16,7 @@ module gme_config (
   output logic        gram_enable
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h474D4501;
+  localparam logic [31:0] IDENTIFIER = 32'h474D4503;
 
   localparam logic [3:0] ADDRESS_ID = 4'h0;
   localparam logic [3:0] ADDRESS_CONTROL = 4'h1;
@@ -25,6 +25,7 @@ module gme_config (
   localparam logic [3:0] ADDRESS_STATUS = 4'h4;
   localparam logic [3:0] ADDRESS_RE_COUNT = 4'h5;
   localparam logic [3:0] ADDRESS_RB_COUNT = 4'h6;
+  localparam logic [3:0] ADDRESS_ERRORS = 4'h7;
 
   localparam logic [2:0] STATUS_OK = 3'd0;
   localparam logic [2:0] STATUS_IN_RB = 3'd1;
@@ -48,6 +49,8 @@ module gme_config (
   logic [31:0] rb_count;
   logic [31:0] mask_low;
   logic [31:0] mask_high;
+  logic [15:0] sample_errors;
+  logic [15:0] estimate_errors;
 
   assign write_data = packet_data[31:0];
   assign tag = packet_data[39:32];
@@ -55,7 +58,7 @@ module gme_config (
   assign write = packet_data[44];
 
   // decode
-  assign known = address <= ADDRESS_RB_COUNT;
+  assign known = address <= ADDRESS_ERRORS;
   assign writable = address == ADDRESS_CONTROL || address == ADDRESS_MASK_LO || address == ADDRESS_MASK_HI || address == ADDRESS_STATUS;
 
   always_comb begin
@@ -82,6 +85,7 @@ module gme_config (
       ADDRESS_STATUS: read_data = {27'd0, sticky};
       ADDRESS_RE_COUNT: read_data = re_count;
       ADDRESS_RB_COUNT: read_data = rb_count;
+      ADDRESS_ERRORS: read_data = {estimate_errors, sample_errors};
       default: read_data = 32'd0;
     endcase
   end
@@ -133,6 +137,22 @@ module gme_config (
     end else begin
       re_count <= re_count + 32'(count_re);
       rb_count <= rb_count + 32'(count_rb);
+    end
+  end
+
+  // framing error counts, held at their maximum
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_errors <= 16'd0;
+      estimate_errors <= 16'd0;
+    end else begin
+      if (set_sample_framing && sample_errors != 16'hFFFF) begin
+        sample_errors <= sample_errors + 16'd1;
+      end
+
+      if (set_est_framing && estimate_errors != 16'hFFFF) begin
+        estimate_errors <= estimate_errors + 16'd1;
+      end
     end
   end
 

@@ -281,9 +281,12 @@ among the lost ones.
 Reset
 -----
 
-rst_n passes a two-stage synchronizer (bypassed when test_mode is 1) and a
-registered distribution tree.  Let A1 be the first rising edge of core_clk at
-which rst_n is low, and R1 the first at which it is high again.
+rst_n passes a two-stage synchronizer (bypassed when test_mode is 1), is
+stretched to at least four cycles and then passes a registered distribution
+tree.  Let A1 be the first rising edge of core_clk at which rst_n is low, and
+R1 the first at which it is high again, or edge A5 if that comes later.  A
+pulse of one to three cycles therefore acts as a pulse of four.  With
+test_mode 0:
 
 - A transfer on any port can still complete at edges A1, A2 and A3.
 - From edge A4 on, and until edge R5, both treadys and both output tvalids are
@@ -294,9 +297,17 @@ which rst_n is low, and R1 the first at which it is high again.
   the next slot start, apart from configuration packets, which are answered.
 - All registers are at their reset values, STATUS is 0, both outputs are
   empty, and m_mf_tlast, m_mf_tuser and m_gram_tlast are 0.
+- Every unit of the top takes its reset values at each edge from A5 to R4,
+  and every tile at each edge from A6 to R5, so nothing that was in flight at
+  edge A4 reaches an output, and no credit or result of it is kept.
 
-Output beats not taken by edge A3 are lost.  A reset pulse shorter than one
-clock period may be missed.
+With test_mode 1 the synchronizer is bypassed and every edge above comes two
+edges earlier: a transfer can complete at edge A1, the ports are closed from
+edge A2 to edge R3, and the input treadys are high in the cycle after edge
+R3.  R1 is still at least edge A5.
+
+Output beats not taken by the last edge at which transfers complete are lost.
+A reset pulse shorter than one clock period may be missed.
 
 Throughput
 ----------

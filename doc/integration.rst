@@ -354,11 +354,13 @@ together; in run M4 it took them from 22.4 and 17.8 ps (SS and FF, early to
 late, without derates) to 14.2 and 13.2 ps with two buffers changed.
 
 A tile is clocked from an undriven core_clk pin in the views, and its
-insertion depends on the transition at that pin.  The top's tree aligns its
-own registers to the tile's mean flop arrival at SS from an undriven pin at a
-transition of 75 ps.  An integrator that arrays the tile must do the same,
-and must bring the tile clock pins of a row within 15 ps of each other, or
-the chain hops lose the hold margin above.  The tile's own reports drive
+insertion depends on the transition at that pin.  From release 1.2 the
+top's tree puts its own registers inside the tiles' flop range, taken at SS
+from an undriven pin at the 20 ps that the buffer below each tile pin gives
+it (release 1.0 aligned them to the tile's mean arrival at 75 ps).  An
+integrator that arrays the tile must do the same, and must bring the tile
+clock pins of a row within 15 ps of each other, or the chain hops lose the
+hold margin above.  The tile's own reports drive
 core_clk with the BUFx4 cell of its constraints, so their arrivals include
 that cell's delay.  The tile's limits are 350 ps of insertion and 80 ps of
 skew.

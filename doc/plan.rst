@@ -603,13 +603,18 @@ The top tree reaches the tile pins within 250 ps at the tile's limit, and
 within 300 ps at its aim.  The skew at the top is the spread inside a tile,
 plus the spread of the tile pins, plus the offset of the top's own flops from
 the tiles' flops.  At the aim this is 60 + 15 ps, which leaves 25 ps for the
-top's flops.  They are aligned to the mean flop arrival of the tiles.  A tile
-at its 80 ps limit would leave 5 ps, which is why the tile aims at 60 ps.  The
-top's tree takes the tile's insertion as the views time it: the mean flop
-arrival of the final tile at SS from an undriven clock pin, at about the
-transition that the top's tile tree gives that pin, without the driving cell
-that the tile's own constraints put on core_clk.  SRAM clock pins
-are balanced with the top flops that drive and read them.
+top's flops.  A tile at its 80 ps limit would leave 5 ps, which is why the
+tile aims at 60 ps.  The tiles alone therefore set a floor of tile skew plus
+tile pin spread, and the top's own flops must lie inside the tiles' flop
+range, so that the top skew stays within 2 ps of that floor and never above
+90 ps at SS.  The top's tree takes the tile's flop range as the views time
+it: from an undriven clock pin, without the driving cell that the tile's own
+constraints put on core_clk, at the transition that the buffer below each
+tile pin gives it (20 ps at SS, 12 ps at FF).  The tree brings the middle of
+its own flops' range to the middle of the tiles' range at SS, both taken from
+the earliest early to the latest late arrival without derates, as the
+project's clock targets take them.  SRAM clock pins are balanced with the top
+flops that drive and read them.
 
 Timing budgets
 --------------

@@ -108,7 +108,8 @@ $(TILE)/6_final.png: $(TILE)/6_final.def flow/gme_tile/picture.py
 # Timing and clock figures of a stage, one session for each mode and corner:
 # $(TILE)/STAGE_MODE_CORNER.rpt
 TILE_REPORTS := $(foreach stage,6_cts 6_final,$(foreach view,func_ss func_tt func_ff shift_ss shift_ff,$(TILE)/$(stage)_$(view).rpt))
-tile-reports: $(TILE_REPORTS) $(TILE)/6_final_clock_pin.rpt
+TILE_CLOCK_PIN_REPORTS := $(TILE)/6_final_clock_pin_ss.rpt $(TILE)/6_final_clock_pin_ff.rpt
+tile-reports: $(TILE_REPORTS) $(TILE_CLOCK_PIN_REPORTS)
 
 $(TILE)/6_cts_%.rpt: $(TILE)/6_cts.odb flow/gme_tile/report.tcl
 	REPORT_STAGE=6_cts REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
@@ -118,13 +119,16 @@ $(TILE)/6_final_%.rpt: $(TILE)/6_final.odb flow/gme_tile/report.tcl
 	REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  openroad -exit -no_init -threads 2 -log $(@:.rpt=.log) flow/gme_tile/report.tcl > /dev/null
 
-# Clock insertion from an undriven core_clk, as the views time the tile, at
-# about the transition that the top's tile tree gives its pins (65.8 to
-# 85.3 ps at SS in top run U3). The top's tree aligns its registers to it.
-TILE_CLOCK_PIN_TRANSITION := 75
-$(TILE)/6_final_clock_pin.rpt: $(TILE)/6_final.odb $(TILE)/views/gme_tile_ss.spef flow/gme_tile/clock_pin.tcl \
-                               flow/gme_tile/libraries.tcl constraints/gme_tile/flow.sdc
-	CLOCK_PIN_TRANSITION=$(TILE_CLOCK_PIN_TRANSITION) \
+# Clock arrival at the flops from an undriven core_clk, as the views time the
+# tile, at the transition that the top's pin buffers (one BUFx12f below each
+# tile pin) give the pins: about 20 ps at SS and 12 ps at FF. The top's tree
+# puts its registers inside that range, and the top's targets time each
+# tile's flops at the same transitions.
+TILE_CLOCK_PIN_TRANSITION_ss := 20
+TILE_CLOCK_PIN_TRANSITION_ff := 12
+$(TILE_CLOCK_PIN_REPORTS): $(TILE)/6_final_clock_pin_%.rpt: $(TILE)/6_final.odb $(TILE)/views/gme_tile_%.spef \
+                           flow/gme_tile/clock_pin.tcl flow/gme_tile/libraries.tcl constraints/gme_tile/flow.sdc
+	CLOCK_PIN_CORNER=$* CLOCK_PIN_TRANSITION=$(TILE_CLOCK_PIN_TRANSITION_$*) \
 	  openroad -exit -no_init -threads 2 -log $(@:.rpt=.log) flow/gme_tile/clock_pin.tcl > /dev/null
 
 # abstract and timing views for the top, one session a corner

@@ -463,18 +463,62 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 }
 set balance_cells $delay_cells
 
-# The top flops must meet the tiles' flops, which the tile model clocks at
-# the tile pin plus the tile's insertion. While the two means are a delay
-# step or more apart at the slow corner, the earlier tree gets delay cells at
-# its root. A cell adds about 25 ps, so the rest is closed by a weaker top
+# The top flops must lie inside the tiles' flop range, which the targets take
+# as each tile's pin arrival plus the tile's own range, timed from an
+# undriven pin at the transition that the pin buffers give it. Both ranges
+# run from the earliest early arrival to the latest late one without
+# derates, as the targets time them, and the middle of the top flops' range
+# is brought to the middle of the tiles' at the slow corner. While the two
+# middles are a delay step or more apart, the earlier tree gets delay cells
+# at its root. A cell adds about 25 ps, so the rest is closed by a weaker top
 # buffer in that tree, the one that drives its longest wires.
-set tile_insertion $::env(TILE_CLOCK_INSERTION)
+set tile_range [dict create ss $::env(TILE_CLOCK_SS) ff $::env(TILE_CLOCK_FF)]
+dict for {corner figures} $tile_range {
+  if {[llength $figures] != 3} {
+    error "no flop arrival range of the tile at $corner (early min, mean, late max): '$figures'"
+  }
+}
 set flop_pins [lmap pin [all_registers -edge_triggered -clock_pins] {
   expr {[get_property [get_cells -of_objects $pin] ref_name] in [list $tile_master $sram_master] ? [continue] : $pin}
 }]
-proc offset {} {
-  expr {[mean [dict get [arrivals $::flop_pins] ss]] - [mean [dict get [arrivals $::tile_clocks] ss]] - $::tile_insertion}
+foreach side {-early -late} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate $side $kind 1.0
+  }
 }
+
+# earliest early and latest late arrival of pins at a corner, in ps
+proc span {pins corner} {
+  sta::worst_slack_cmd max
+  set early inf
+  set late -inf
+  foreach pin $pins {
+    set vertex [lindex [[sta::get_pin_error pin $pin] vertices] 0]
+    foreach side {min max} {
+      set found [::clock_arrival::edges $vertex rise $side]
+      if {![dict exists $found [list core_clk $corner rise]]} {
+        error "no clock reaches [get_full_name $pin] at $corner"
+      }
+      set time [sta::time_sta_ui [dict get $found [list core_clk $corner rise]]]
+      set early [expr {min($early, $time)}]
+      set late [expr {max($late, $time)}]
+    }
+  }
+  list $early $late
+}
+
+# top flops and tile flops, each as {early late}
+proc ranges {corner} {
+  lassign [dict get $::tile_range $corner] tile_early tile_mean tile_late
+  lassign [span $::tile_clocks $corner] pin_early pin_late
+  list [span $::flop_pins $corner] [list [expr {$pin_early + $tile_early}] [expr {$pin_late + $tile_late}]]
+}
+
+proc offset {} {
+  lassign [ranges ss] top tiles
+  expr {([tcl::mathop::+ {*}$top] - [tcl::mathop::+ {*}$tiles]) / 2.0}
+}
+
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set offset [offset]
   if {abs($offset) < $delay_step} break
@@ -504,12 +548,15 @@ detailed_placement
 estimate_tree
 set offset [offset]
 if {abs($offset) > $alignment_tolerance} {
-  error [format "top flops stay %.1f ps off the tiles" $offset]
+  error [format "the top flops' range stays %.1f ps off the middle of the tiles'" $offset]
 }
 
 # insertion and skew at each corner
 set report [open build/gme_top/6_1_cts.rpt w]
-puts $report [format "tile insertion from its view   %.1f ps" $tile_insertion]
+foreach corner {ss ff} {
+  puts $report [format "tile flops from an undriven pin %s %.1f to %.1f ps, mean %.1f ps" $corner \
+    {*}[lmap index {0 2 1} {lindex [dict get $tile_range $corner] $index}]]
+}
 puts $report [format "leaf buffers                   %d" $leaves]
 puts $report [format "scan chains in clock leaves    %s" [join $chain_leaves {, }]]
 puts $report [format "branch points                  %d (%d clock gates, %d free-running leaves, %d SRAMs)" \
@@ -529,6 +576,18 @@ foreach corner {ss tt ff} {
     [tcl::mathfunc::min {*}$tiles] [mean $tiles] [tcl::mathfunc::max {*}$tiles] \
     [tcl::mathfunc::min {*}$srams] [tcl::mathfunc::max {*}$srams] \
     [expr {[mean $flops] - [mean $tiles]}]]
+}
+
+# The ranges as the targets take them. A top flop range within the tiles'
+# leaves the top skew at the tiles' floor of tile skew plus pin spread.
+puts $report [format "\n%-6s %-17s %-17s %-13s %-13s %s" corner "top flops" "tile flops" "tile pins" "inside by" "top skew"]
+foreach corner {ss ff} {
+  lassign [ranges $corner] top tiles
+  lassign [span $tile_clocks $corner] pin_early pin_late
+  puts $report [format "%-6s %7.1f %7.1f  %7.1f %7.1f  %5.1f %5.1f  %5.1f %5.1f    %5.1f (floor %.1f)" $corner {*}$top {*}$tiles \
+    $pin_early $pin_late [expr {[lindex $top 0] - [lindex $tiles 0]}] [expr {[lindex $tiles 1] - [lindex $top 1]}] \
+    [expr {max([lindex $top 1], [lindex $tiles 1]) - min([lindex $top 0], [lindex $tiles 0])}] \
+    [expr {[lindex $tiles 1] - [lindex $tiles 0]}]]
 }
 close $report
 

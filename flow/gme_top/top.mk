@@ -13,10 +13,9 @@ TOP_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/gme_top/config.
 TOP_DONT_USE = $(shell $(TOP_ORFS) -s print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')
 
 # The hardened tile's views, and the figures of its flow that the top needs.
-# The clock insertion is what the tile's timing model carries inside its arcs,
-# the mean flop arrival of the final tile at SS from an undriven clock pin, as
-# the views are timed. Views of the placed tile, whose clock is ideal, carry
-# none (TOP_TILE_INSERTION=0).
+# The tile's clock is its flops' arrival range and mean at SS and FF from an
+# undriven clock pin at the transition that the top's pin buffers give it,
+# as the views are timed and the targets take each tile's flops.
 TOP_TILE_LEF ?= build/gme_tile/views/gme_tile.lef
 TOP_TILE_LIB_SS ?= build/gme_tile/views/gme_tile_ss.lib
 TOP_TILE_LIB_TT ?= build/gme_tile/views/gme_tile_tt.lib
@@ -24,13 +23,16 @@ TOP_TILE_LIB_FF ?= build/gme_tile/views/gme_tile_ff.lib
 TOP_TILE_GDS ?= build/gme_tile/6_final.gds
 TOP_TILE_REPORT ?= build/gme_tile/5_place.rpt
 TOP_TILE_CHAINS ?= $(shell sed -n 's/^scan chains *//p' $(TOP_TILE_REPORT) | tr -d ,)
-TOP_TILE_CLOCK_REPORT ?= build/gme_tile/6_final_clock_pin.rpt
-TOP_TILE_INSERTION ?= $(shell sed -n 's/^pin clock insertion .* mean *\([0-9.]*\) .*/\1/p' $(TOP_TILE_CLOCK_REPORT))
+TOP_TILE_CLOCK_REPORT_SS ?= build/gme_tile/6_final_clock_pin_ss.rpt
+TOP_TILE_CLOCK_REPORT_FF ?= build/gme_tile/6_final_clock_pin_ff.rpt
+top_tile_clock = $(shell sed -n 's/^flop clock arrival *early min *\([0-9.]*\) *mean *\([0-9.]*\) *late max *\([0-9.]*\) .*/\1 \2 \3/p' $(1))
+TOP_TILE_CLOCK_SS ?= $(call top_tile_clock,$(TOP_TILE_CLOCK_REPORT_SS))
+TOP_TILE_CLOCK_FF ?= $(call top_tile_clock,$(TOP_TILE_CLOCK_REPORT_FF))
 
 TOP_ENV = FLOW_HOME=$(FLOW_HOME) TILE_LIB_SS=$(TOP_TILE_LIB_SS) TILE_LIB_TT=$(TOP_TILE_LIB_TT) \
            TILE_LIB_FF=$(TOP_TILE_LIB_FF) DONT_USE_CELLS="$(TOP_DONT_USE)" \
-           TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_INSERTION=$(TOP_TILE_INSERTION) \
-           QT_QPA_PLATFORM=offscreen
+           TILE_CHAIN_LENGTHS="$(TOP_TILE_CHAINS)" TILE_CLOCK_SS="$(TOP_TILE_CLOCK_SS)" \
+           TILE_CLOCK_FF="$(TOP_TILE_CLOCK_FF)" QT_QPA_PLATFORM=offscreen
 
 # Synthesis, floorplan, scan and placement take the views of the tile after
 # its clock tree, so that the top need not wait for the tile's routing. Their
@@ -75,7 +77,7 @@ $(TOP)/stamps/scan.sha256: $(TOP)/3_pdn.odb flow/gme_top/scan.tcl flow/gme_top/s
 $(TOP)/stamps/place.sha256: $(TOP)/4_scan.odb flow/gme_top/place.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_EARLY_LIB_SS) $(TOP_EARLY_CLOCK_REPORT)
 TOP_TILE_LIBS := $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF)
 $(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS) \
-                          $(TOP_EARLY_LEF) $(TOP_TILE_LEF)
+                          $(TOP_EARLY_LEF) $(TOP_TILE_LEF) $(TOP_TILE_CLOCK_REPORT_SS) $(TOP_TILE_CLOCK_REPORT_FF)
 $(TOP)/stamps/global_route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
 $(TOP)/stamps/route.sha256: $(TOP)/6_2_global_route.odb flow/gme_top/detail_route.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/eco.sha256: $(TOP)/6_2_route.odb flow/gme_top/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
@@ -84,7 +86,7 @@ $(TOP)/stamps/final.sha256: $(TOP)/6_4_hold.odb flow/gme_top/finish.tcl flow/gme
 $(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/gme_top/tile_cells.py
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)
 TOP_STAMP_place = tile insertion $(TOP_EARLY_INSERTION), dont use $(TOP_DONT_USE)
-TOP_STAMP_cts = tile insertion $(TOP_TILE_INSERTION), dont use $(TOP_DONT_USE)
+TOP_STAMP_cts = tile clock $(TOP_TILE_CLOCK_SS) at SS, $(TOP_TILE_CLOCK_FF) at FF, dont use $(TOP_DONT_USE)
 TOP_STAMP_global_route = dont use $(TOP_DONT_USE)
 
 # synthesis in ORFS, at the slow corner, with the tile as a black box

@@ -32,10 +32,20 @@ set_global_routing_layer_adjustment M7 $route_adjustment(M7)
 # and from one half on M4 and the other on M6. These nets keep double
 # spacing at the minimum width, since the deck forbids an even multiple of
 # it on M4 to M6.
+#
+# In the tile tree only the two upper levels keep the rule (the nets of the
+# buffers tile_clock_1* and tile_clock_2*). The pairs' nets and the pins' own
+# nets take the default rule: with the rule, their M6 runs met a column of
+# the grid's via pads at every M7 strap, and one pair's route dropped below
+# its buffers and changed layer at each strap. Without the rule on the upper
+# levels too, those long nets routed unevenly (run N1: pins 32.1 ps apart at
+# SS). Wired so, the pins came 14.4 ps (SS) and 11.1 ps (FF) apart after
+# detailed routing, against 17.4 and 14.6 ps with the rule on the whole tile
+# tree (run N2 against M2).
 create_ndr -name clock_trunk -spacing "$clock_bottom_layer:$top_layer *2"
 set trunk_nets [list core_clk]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^(clock_trunk|clock_tap|clock_group|tile_clock_)} [$inst getName]]} {
+  if {[regexp {^(clock_trunk|clock_tap|clock_group|tile_clock_[12])} [$inst getName]]} {
     lappend trunk_nets [[[$inst findITerm Y] getNet] getName]
   }
 }

@@ -126,16 +126,19 @@ targets-tile:
 	test $$status -eq 0 -a $$status_ff -eq 0
 
 # The top's clock figures take the tile's own pin-to-flop range from the
-# tile's database, which a failing tile target does not withhold. The clock
-# targets are judged at SS and again at FF, where the tile pins' threshold
-# flavours do not track the slow corner's.
+# tile's database, which a failing tile target does not withhold, at the
+# clock pin transition that the top's pin buffers give at each corner (the
+# tile flow's TILE_CLOCK_PIN_TRANSITION_ss and _ff, to which the top's tree
+# aligns its registers). The clock targets are judged at SS and again at FF,
+# where the tile pins' threshold flavours do not track the slow corner's.
 targets-top:
 	@test -f "$(OWN_TOP_DB)" || { echo "no database of gme_top"; exit 1; }
 	mkdir -p $(OWN)/gme_top
 	rm -f $(OWN)/gme_top/tile_clock_ss.txt $(OWN)/gme_top/tile_clock_ff.txt
-	-for corner in ss ff; do \
+	-for point in ss:$(TILE_CLOCK_PIN_TRANSITION_ss) ff:$(TILE_CLOCK_PIN_TRANSITION_ff); do \
+	  corner=$${point%:*}; \
 	  OWN_LEVEL=tile OWN_ONLY=clock OWN_CORNER=$$corner OWN_DB=$(OWN_TILE_DB) OWN_OUT=$(OWN)/gme_top \
-	    OWN_CLOCK_OUT=$(OWN)/gme_top/tile_clock_$$corner.txt \
+	    OWN_CLOCK_OUT=$(OWN)/gme_top/tile_clock_$$corner.txt OWN_CLOCK_TRANSITION=$${point#*:} \
 	    $(OWN_OPENROAD) -log $(OWN)/gme_top/tile_clock_$$corner.log signoff/own/targets.tcl > /dev/null; \
 	done
 	@echo "targets of gme_top from $(OWN_TOP_DB), tiles from $(OWN_TILE_DB)"
@@ -149,9 +152,11 @@ targets-top:
 	test $$status -eq 0 -a $$status_ff -eq 0
 
 # A hand-written top whose fourth stand-in tile is clocked three buffers
-# later than the others must fail the tile pins' spread (tests/cases/own:
-# tile_pins_bad.v with its abstract and view; the tile's flop range in
-# tile_pins_bad_clock.txt is the own script's figure for tile run R5).
+# later than the others must fail the tile pins' spread, and its one flop,
+# clocked at the root far ahead of the tiles' flops, the skew's bound over
+# the tiles' floor and its cap (tests/cases/own: tile_pins_bad.v with its
+# abstract and view; the tile's flop range in tile_pins_bad_clock.txt is the
+# own script's figure for tile run R5).
 targets-top-bad:
 	mkdir -p $(OWN)/targets_top_bad
 	! OWN_LEVEL=top OWN_ONLY=clock OWN_NETLIST=tests/cases/own/tile_pins_bad.v OWN_TOP=gme_top \
@@ -160,6 +165,8 @@ targets-top-bad:
 	  $(OWN_OPENROAD) -log $(OWN)/targets_top_bad/targets.log signoff/own/targets.tcl > /dev/null
 	sed -n '/^target /,$$p' $(OWN)/targets_top_bad/targets.log
 	grep -q '^tile_pins  *[0-9.]* ps .*FAIL' $(OWN)/targets_top_bad/targets.log
+	grep -q '^skew_tile_floor  *[0-9.]* ps  *at most [0-9.]* ps  *FAIL' $(OWN)/targets_top_bad/targets.log
+	grep -q '^skew_cap  *[0-9.]* ps .*FAIL' $(OWN)/targets_top_bad/targets.log
 
 # a hand-written tile whose chain takes four register stages on one bit
 targets-bad:

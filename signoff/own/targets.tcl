@@ -197,6 +197,11 @@ if {"clock" in $targets} {
     }
     create_clock -name core_clk -period 1000 [get_ports core_clk]
     set_propagated_clock [all_clocks]
+    # the tile's own range for the top, at the transition that the top's pin
+    # buffers give its clock pin
+    if {[info exists ::env(OWN_CLOCK_TRANSITION)]} {
+      set_input_transition $::env(OWN_CLOCK_TRANSITION) [get_ports core_clk]
+    }
 
     set routed 0
     foreach net [$block getNets] {
@@ -244,6 +249,9 @@ if {"clock" in $targets} {
     }
     if {$level eq "top"} {
       lassign $tile_clock tile_flops tile_earliest tile_latest
+      set top_earliest $earliest
+      set top_latest $latest
+      set pin_slew 0.0
       set tiles 0
       set pin_earliest inf
       set pin_latest -inf
@@ -254,6 +262,7 @@ if {"clock" in $targets} {
         set pin_latest [expr {max($pin_latest, [get_property $pin arrival_max_rise])}]
         set earliest [expr {min($earliest, [get_property $pin arrival_min_rise] + $tile_earliest)}]
         set latest [expr {max($latest, [get_property $pin arrival_max_rise] + $tile_latest)}]
+        set pin_slew [expr {max($pin_slew, [get_property $pin slew_max_rise])}]
         incr tiles
       }
       set note "$flops top flops and $tiles x $tile_flops tile flops, rise at $process, $parasitics"
@@ -268,10 +277,27 @@ if {"clock" in $targets} {
       set limit_pins $limit(tile_pin_spread_ps)
       if {$tiles < 2} {
         judge tile_pins N/A "at most $limit_pins ps" 0 "$tiles gme_tile instances"
+        judge skew_tile_floor N/A "tile skew + tile pins + $limit(top_skew_tile_margin_ps) ps" 0 "$tiles gme_tile instances"
       } else {
         set spread [expr {$pin_latest - $pin_earliest}]
         judge tile_pins [format "%.1f ps" $spread] "at most $limit_pins ps" [expr {$spread <= $limit_pins}] \
-          [format "%d tile clock pins at %.1f to %.1f ps" $tiles $pin_earliest $pin_latest]
+          [format "%d tile clock pins at %.1f to %.1f ps, slew up to %.1f ps" $tiles $pin_earliest $pin_latest $pin_slew]
+
+        # The tiles alone set a floor of tile skew plus pin spread. The top
+        # flops must lie inside the tiles' flop range, which leaves the skew
+        # within the margin of that floor and under the cap at SS.
+        set tile_skew [expr {$tile_latest - $tile_earliest}]
+        set bound [expr {$tile_skew + $spread + $limit(top_skew_tile_margin_ps)}]
+        set note [format "tile skew %.1f ps + tile pins %.1f ps + %.1f ps; top flops %.1f to %.1f ps, tile flops %.1f to %.1f ps" \
+          $tile_skew $spread $limit(top_skew_tile_margin_ps) $top_earliest $top_latest \
+          [expr {$pin_earliest + $tile_earliest}] [expr {$pin_latest + $tile_latest}]]
+        if {$corner eq "ss"} {
+          judge skew_tile_floor [format "%.1f ps" $skew] [format "at most %.1f ps" $bound] [expr {$skew <= $bound}] $note
+          judge skew_cap [format "%.1f ps" $skew] "at most $limit(top_skew_cap_ps) ps" [expr {$skew <= $limit(top_skew_cap_ps)}]
+        } else {
+          puts [format "%-16s %-14s %-18s %s" skew_tile_floor [format "%.1f ps" $skew] [format "(%.1f ps)" $bound] \
+            "judged at SS only  ($note)"]
+        }
       }
     }
   }
@@ -280,6 +306,8 @@ if {"clock" in $targets} {
     judge clock_skew N/A "at most $limit_skew ps" 0 $reason
     if {$level eq "top"} {
       judge tile_pins N/A "at most $limit(tile_pin_spread_ps) ps" 0 $reason
+      judge skew_tile_floor N/A "tile skew + tile pins + $limit(top_skew_tile_margin_ps) ps" 0 $reason
+      judge skew_cap N/A "at most $limit(top_skew_cap_ps) ps" 0 $reason
     }
   }
 }

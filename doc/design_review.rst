@@ -267,3 +267,83 @@ a sample framing error cannot meet a packet in the same cycle.
        changes no other register and sets STATUS.config_error.
      - Bench runs config and errors (refused writes to 0x7 between reads of
        every register) and the model's tests
+
+Review of release 1.2
+---------------------
+
+Release 1.2 is a new base of both levels built from RTL.  It carries release
+1.1's function, reads ID as 0x474D4503, stretches every reset to at least
+four cycles (Interface, section Reset), aligns the top's own registers to the
+tiles' flops, keeps the double-spacing rule on the tile clock tree's two
+upper levels only, and writes the tile views with supply pins and a clock
+transition index from 8 ps.  The plan was reviewed by reading before the
+work.  Release 1.2 has no ECO, so the ECO's configuration, its limits and the
+rows F1 to F5 above no longer run in CI or in ``make signoff``; releases 1.0
+and 1.1 are rebuilt from their commits as the README states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A one-cycle rst_n pulse in mid-traffic puts the top's leaves low at A4
+       to A5 only, so the collector, the MF FIFO and the sequencer's credits
+       are reset at A5, while each tile, which registers rst_n at its pin,
+       clears its chain registers at A6.  Tile 7 still loads chain_out_valid
+       at A5, and the collector, out of reset at A6, takes a stale result
+       into the empty FIFO.  Its pop returns a credit that was never taken
+       (41 credits against 40 entries until the next reset).
+     - Serious
+     - The reset block stretches the synchronized reset to at least four
+       cycles before the distribution tree, so every unit and every tile
+       sees one reset interval, and the port enable has no gap.
+     - Bench runs with pulses of 1, 2 and 3 cycles while idle and with tile
+       7's chain_out_valid high at A5, in func and with test_mode 1, the
+       credit count and both outputs checked after each (runs B3 on release
+       1.1's reset, failing, and B4)
+   * - G2
+     - The plan's top skew of 85 ps lies below the floor that the tiles set.
+       The targets script times each tile flop as its pin arrival plus the
+       tile's own range, so the top skew is at least the tile skew plus the
+       pin spread (85.2 ps on run M5).
+     - Serious
+     - The top's tree aligns its own registers inside the tiles' flop range,
+       with the tile's range taken at the transition that the pin buffers
+       give (20 ps at SS, 12 ps at FF).  The figure is the tile skew plus the
+       pin spread plus 2 ps, never above 90 ps.
+     - The targets script at SS and FF, which now judges both bounds and
+       fails its bad input in CI.  Estimated at the clock tree stage of run
+       D1: 79.7 ps at SS, at its floor.  Measured in the closing run
+   * - G3
+     - Routing only the repaired nets is run E1, which failed: detailed
+       routing crashed in the repair's session, and a session of its own
+       began a whole-top route.  Even a 250-net change moved FF clock
+       arrivals by 4.4 ps (trial V1) against a hold margin of 5.16 ps.
+     - Serious
+     - The whole-top route and the hold stage stay in the flow until a trial
+       on a copy meets the figure (FF arrivals of untouched paths moved less
+       than 2 ps), with the repair in a session that is thrown away, its
+       cell list applied as release 1.1's patch stage did, and a route
+       session that runs no repair command.
+     - Not yet run; the flow keeps the whole-top route
+   * - G4
+     - Old releases would fail the lock once it holds release 1.2's RTL, and
+       deleting the ECO's limits would fail it while they stay locked.
+     - Minor
+     - The ECO's limits left the lock and the project.  Releases 1.0 and 1.1
+       are rebuilt each in a clone of its own with no lock beside it.
+     - ``signoff lock`` after the deletion (LOCK PASS, 2 of 2 files); the
+       README's commands for the old releases
+   * - G5
+     - Run N2's wiring is a setting of the top's route stage.  A change in
+       the tile flow would leave the pre-swap spread at run M2's 17.4 ps.
+     - Minor
+     - The top's route stage puts the double-spacing rule on the tile clock
+       tree's two upper levels only.
+     - The tile pin spread before the hold stage's swaps in the closing run,
+       against run N2's 14.4 ps (SS) and 11.1 ps (FF)

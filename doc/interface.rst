@@ -206,7 +206,7 @@ Registers
 =======  ========  ======  ==========  ================================================
 Address  Name      Access  Reset       Contents
 =======  ========  ======  ==========  ================================================
-0x0      ID        RO      0x474D4502  identifier and version
+0x0      ID        RO      0x474D4503  identifier and version
 0x1      CONTROL   RW      0x00000001  bit 0 gram_enable; other bits read 0
 0x2      MASK_LO   RW      0x00000000  bit a set excludes antenna a (0..31)
 0x3      MASK_HI   RW      0x00000000  bit a set excludes antenna 32+a

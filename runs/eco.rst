@@ -5,6 +5,10 @@ Release 1.1 adds the ERRORS register at 0x7 and reads ID as 0x474D4502
 (Interface, Registers).  It is made as an ECO on the routed top of release
 1.0 as make rebuilds it, and the tile does not change.
 
+The files that this record names (``eco/``, ``flow/gme_top_eco/``, the
+configuration ``gme_top_eco``) were removed in release 1.2, which carries the
+change in its RTL.  They are in commit f287bf4.
+
 Plan
 ----
 

@@ -64,7 +64,8 @@
       "+test=slot_resync",
       "+test=extremes",
       "+test=errors",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=reset_pulse"
     ],
     "timescale": "1ns/1ps"
   },

@@ -26,7 +26,8 @@ Top-level testbench
 compares every output beat with the model's.  It also checks the AXI4-Stream
 rules at both outputs, that no control output is unknown after reset, and
 the reset edges of the Interface document (transfers at A1 to A3, none from
-A4 to R5, the first at R6).  The tile is tested where it stands, in all eight
+A4 to R5, the first at R6, with R1 never before A5 and every edge two earlier
+with test_mode 1).  The tile is tested where it stands, in all eight
 copies.
 
 =============  ==============================================================
@@ -102,8 +103,73 @@ keeps: an rst_n pulse of one cycle while the ports are idle raises both
 tready outputs at edge A5, where the Interface document (section Reset) has
 them low from A4 to R5, and a packet taken at A5 is never answered.  The
 reset run passes only because its one-cycle pulse comes while traffic has
-closed the ports.  No run holds this case yet; it needs an RTL fix first, and
-the new runs use resets of two cycles or more.
+closed the ports.  Release 1.2 fixes this, and its run reset_pulse holds the
+case (below).
+
+Release 1.2
+-----------
+
+Release 1.2 makes every reset act as one of at least four cycles (Interface,
+section Reset).  The bench now takes R1 as edge A5 when rst_n rises earlier,
+and with test_mode 1 it moves every reset edge two earlier, so the ports must
+be closed from A2 to R3.  Both treadys must be high at R6 (R4 with test_mode 1)
+whether or not a beat is offered.  After a reset that finds the ports idle,
+both treadys must also be high at every edge up to A3 (A1), so that the ports
+close neither early nor late.  A reset given in full traffic must find the
+sample input and m_mf moving at each of the 32 edges before the ports close.
+The chain is then never empty, so tile 7 still sends a result at the edge
+where the top's units first take their reset (A5, or A3 with test_mode 1).
+A case can set test_mode for each reset and hold m_mf_tready low for a given
+number of cycles after it.  One run is new:
+
+=============  ==============================================================
+Run            Purpose
+=============  ==============================================================
+reset_pulse    rst_n pulses of 1, 2 and 3 cycles, in func and with test_mode
+               1, each once while idle and once in the middle of a 40-RE RB at
+               full rate (review case G1); after each, a packet and a sample
+               beat offered at the first edge that tready allows, beside the
+               next slot's first estimate beat, and m_mf held while a
+               response and 5 REs take all 40 credits
+=============  ==============================================================
+
+The bench reaches only the ports, so the sequencer's credit count is checked
+where a surplus would show.  The mask write that follows the 5 REs waits for a
+credit while m_mf is held, so one credit too many would push it into the full
+MF FIFO over the oldest result.  A copy of the RTL whose sequencer starts with
+41 credits fails reset_pulse at every reset in this way, and also fails
+backpressure and errors.
+
+On release 1.1's RTL four runs fail, each at its first reset shorter than
+four cycles: reset, errors, saturation and reset_pulse.  Each of the twelve
+pulses of reset_pulse, made into a case of its own by the same generator,
+fails there alone and passes on release 1.2's RTL:
+
+===========  ========  ====================================================
+Pulse        Traffic   First failure on release 1.1's RTL
+===========  ========  ====================================================
+1, func      full      port open at A5 with a result taken, then a layer of
+                       the cut RE on m_mf at A9 (G1's stale chain result)
+1, func      idle      both treadys high at A5 and at A7 to A9, and the
+                       packet taken at A5 is never answered
+1, test      full      port open at A3 with a result taken, then a layer
+                       of the cut RE on m_mf at A7
+1, test      idle      both treadys high at A3 and at A5 to A7
+2, func      both      both treadys high at A8 and A9
+2, test      both      both treadys high at A6 and A7
+3, func      both      both treadys high at A9
+3, test      both      both treadys high at A7
+===========  ========  ====================================================
+
+The sample count of ERRORS is still not driven to 0xFFFF, although the plan
+of release 1.2 asks for it.  That takes 65,535 sample framing errors.  Each
+error drops both inputs to the next slot start, and a slot-start sample beat
+waits for its estimate group to close, so every error needs a new group of at
+least 128 beats.  That is at least 8.39 million cycles, about five minutes at
+the bench's 27,000 cycles a second (a build with four threads is no faster),
+against the 40 seconds that the sign-off command allows all runs together and
+its limit of twelve runs, which reset_pulse has reached.  The model's tests
+still cover the count's saturation.
 
 Tile testbench
 --------------

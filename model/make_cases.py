@@ -15,6 +15,15 @@ BOTH_OFFSETS = (-30, -3, -2, -1, 0, 1, 2, 3, 30)
 BAD_EST_BEAT = 10
 HELD_GAP = 100
 HELD_RESPONSES = 42
+PULSE_LOWS = (1, 2, 3)
+PULSE_LONG_RES = 40
+PULSE_STREAM_BEATS = 24 * gm.RE_BEATS
+PULSE_HOLD = 1000
+
+# words of a reset's mode
+MODE_TEST = 1 << 0
+MODE_IDLE = 1 << 1
+MODE_STREAMING = 1 << 2
 
 
 class Case:
@@ -113,9 +122,9 @@ class Case:
         if drain:
             self.drains.add(("est", index))
 
-    def reset(self, sample=0, est=0, mf=0, gram=0, delay=0, low=6, drained=False):
+    def reset(self, sample=0, est=0, mf=0, gram=0, delay=0, low=6, drained=False, mode=0, hold=0):
         self.resets.append({"trigger": [sample, est, mf, gram], "delay": delay, "low": low, "drained": drained,
-                            "post_sample": len(self.samples), "post_est": len(self.ests)})
+                            "post_sample": len(self.samples), "post_est": len(self.ests), "mode": mode, "hold": hold})
         self.section_groups = len(self.groups)
 
     # races between the two inputs
@@ -415,7 +424,7 @@ class Case:
                    len(self.alternatives), len(self.est_repeats)]
         for reset in self.resets:
             control += [*reset["trigger"], reset["delay"], reset["low"], reset["post_sample"], reset["post_est"],
-                        reset["post_mf"], reset["post_gram"], 0, 0]
+                        reset["post_mf"], reset["post_gram"], reset["mode"], reset["hold"]]
         for error in self.errors:
             control += list(error)
         for index, race, order, data in self.alternatives:
@@ -880,8 +889,55 @@ def case_saturation(seed):
     return case
 
 
+def case_reset_pulse(seed):
+    case = Case("reset_pulse", seed)
+    tags = iter(range(1, 256))
+    case.packet(gm.ADDR_ID, tag=next(tags))
+    pulses = [(low, test, idle) for low in PULSE_LOWS for test in (False, True) for idle in (False, True)]
+    reads = [gm.ADDR_MASK_HI, gm.ADDR_RE_COUNT, gm.ADDR_RB_COUNT]
+
+    # After a reset m_mf is held while a response and 5 REs take the 40
+    # credits, and the FIFO with them. The mask write after those REs then
+    # waits for a credit, and one credit too many would overwrite a result.
+    def traffic(parity, long_rb):
+        mask = int(case.rng.integers(1, 1 << 32))
+        groups = [group([rb(5, after=[(gm.ADDR_MASK_HI, True, mask, next(tags))])])]
+        if long_rb:
+            groups.append(group([rb(PULSE_LONG_RES)]))
+        laid = case.lay([slot(parity, groups)])
+        if long_rb:
+            case.wait_sample(laid[1]["rbs"][0][0], drain=True)
+        return laid
+
+    laid = traffic(0, not pulses[0][2])
+    for number, (low, test, idle) in enumerate(pulses):
+        mode = (MODE_TEST if test else 0) | (MODE_IDLE if idle else MODE_STREAMING)
+        if idle:
+            case.reset(sample=len(case.samples), est=len(case.ests), drained=True, delay=20 + number, low=low,
+                       mode=mode, hold=PULSE_HOLD)
+        else:
+            case.reset(sample=laid[1]["rbs"][0][0] + PULSE_STREAM_BEATS, est=len(case.ests), delay=number % 3,
+                       low=low, mode=mode, hold=PULSE_HOLD)
+
+        # a beat and a packet offered at once, the packet first after an idle reset
+        read = (reads[number % len(reads)], False, 0, next(tags))
+        stray = (int(case.rng.integers(0, 1 << 63)) << 64 | int(case.rng.integers(0, 1 << 63)), 0, 0)
+        if idle:
+            case.packet(*read)
+            case.add_samples([stray])
+        else:
+            case.add_samples([stray])
+            case.packet(*read)
+        last = number + 1 == len(pulses)
+        laid = traffic((number + 1) & 1, not last and not pulses[number + 1][2])
+    case.packet(gm.ADDR_STATUS, tag=next(tags))
+    case.packet(gm.ADDR_ERRORS, tag=next(tags))
+    case.packet(gm.ADDR_RE_COUNT, tag=next(tags))
+    return case
+
+
 CASES = [case_workload, case_backpressure, case_config, case_late, case_reset, case_framing, case_slot,
-         case_slot_resync, case_extremes, case_errors, case_saturation]
+         case_slot_resync, case_extremes, case_errors, case_saturation, case_reset_pulse]
 
 
 def main():

@@ -15,11 +15,16 @@ module gme_top_tb;
   localparam int FAIL_LIMIT = 10;
   localparam int IDLE_LIMIT = 20000;
   localparam int QUIET_CYCLES = 300;
+  localparam int STREAM_EDGES = 32;
 
   localparam int PHASE_IDLE = 0;
   localparam int PHASE_ARMED = 1;
   localparam int PHASE_LOW = 2;
   localparam int PHASE_RELEASED = 3;
+
+  localparam int MODE_TEST = 0;
+  localparam int MODE_IDLE = 1;
+  localparam int MODE_STREAMING = 2;
 
   // ports
   logic core_clk = 1'b0;
@@ -139,6 +144,12 @@ module gme_top_tb;
   int section = 0;
   int a1 = 1;
   int r1 = 0;
+  int release_edge = 0;
+  int early = 0;
+  logic [31:0] reset_mode = '0;
+  int mf_held_until = 0;
+  int sample_run = 0;
+  int mf_run = 0;
   int low_cycles = 8;
   int delay_left = 0;
   logic force_ready = 1'b0;
@@ -625,24 +636,35 @@ module gme_top_tb;
     logic done;
 
     cycle++;
-    closed = (phase == PHASE_LOW && cycle >= a1 + 3) || (phase == PHASE_RELEASED && cycle >= a1 + 3 && cycle <= r1 + 4);
+    closed = (phase == PHASE_LOW && cycle >= a1 + 3 - early)
+             || (phase == PHASE_RELEASED && cycle >= a1 + 3 - early && cycle <= release_edge + 4 - early);
 
-    // ports closed from A4 to R5, and open at R6
+    // ports closed from A4 to R5, and open at R6, where R1 is never before A5
+    // and test_mode 1 brings every edge two earlier
+    if (phase == PHASE_LOW && reset_mode[MODE_IDLE] && cycle >= a1 && cycle <= a1 + 2 - early
+        && (s_sample_tready !== 1'b1 || s_est_tready !== 1'b1 || m_mf_tvalid !== 1'b0 || m_gram_tvalid !== 1'b0)) begin
+      fail($sformatf("ports not open and empty at edge A%0d of reset %0d, which comes while idle: s_sample_tready %b s_est_tready %b m_mf_tvalid %b m_gram_tvalid %b",
+                     cycle - a1 + 1, reset_number, s_sample_tready, s_est_tready, m_mf_tvalid, m_gram_tvalid));
+    end
     if (closed && (s_sample_tready !== 1'b0 || s_est_tready !== 1'b0 || m_mf_tvalid !== 1'b0 || m_gram_tvalid !== 1'b0)) begin
       fail($sformatf("port open at edge A%0d of reset %0d: s_sample_tready %b s_est_tready %b m_mf_tvalid %b m_gram_tvalid %b",
                      cycle - a1 + 1, reset_number, s_sample_tready, s_est_tready, m_mf_tvalid, m_gram_tvalid));
     end
-    if (phase == PHASE_RELEASED && cycle == r1 + 5) begin
-      if (s_sample_tvalid && s_sample_tready !== 1'b1) fail($sformatf("s_sample_tready low at R6 of reset %0d", reset_number));
-      if (s_est_tvalid && s_est_tready !== 1'b1) fail($sformatf("s_est_tready low at R6 of reset %0d", reset_number));
-      if (m_mf_tvalid !== 1'b0 || m_gram_tvalid !== 1'b0) fail($sformatf("an output is valid at R6 of reset %0d", reset_number));
+    if (phase == PHASE_RELEASED && cycle == release_edge + 5 - early) begin
+      if (s_sample_tready !== 1'b1 || s_est_tready !== 1'b1) begin
+        fail($sformatf("s_sample_tready %b s_est_tready %b at R%0d of reset %0d, not both high", s_sample_tready, s_est_tready,
+                       6 - early, reset_number));
+      end
+      if (m_mf_tvalid !== 1'b0 || m_gram_tvalid !== 1'b0) fail($sformatf("an output is valid at R%0d of reset %0d", 6 - early, reset_number));
       if (m_mf_tlast !== 1'b0 || m_mf_tuser !== 1'b0 || m_gram_tlast !== 1'b0) begin
-        fail($sformatf("m_mf_tlast %b m_mf_tuser %b m_gram_tlast %b at R6 of reset %0d, not their reset values",
-                       m_mf_tlast, m_mf_tuser, m_gram_tlast, reset_number));
+        fail($sformatf("m_mf_tlast %b m_mf_tuser %b m_gram_tlast %b at R%0d of reset %0d, not their reset values",
+                       m_mf_tlast, m_mf_tuser, m_gram_tlast, 6 - early, reset_number));
       end
       if (!power_on) begin
-        $display("RESET %0d: rst_n low at edges %0d to %0d, transfers at A1 to A3: sample %0d estimate %0d m_mf %0d m_gram %0d, first beats taken at R6 (edge %0d)",
-                 reset_number, a1, r1 - 1, window_sample, window_est, window_mf, window_gram, cycle);
+        $display("RESET %0d: test_mode %0d, rst_n low at edges %0d to %0d, R1 at edge %0d, ports closed from edge %0d to %0d, transfers at A1 to A%0d: sample %0d estimate %0d m_mf %0d m_gram %0d, first beats taken at R%0d (edge %0d)",
+                 reset_number, reset_mode[MODE_TEST], a1, r1 - 1, release_edge, a1 + 3 - early, release_edge + 4 - early,
+                 3 - early, window_sample, window_est, window_mf, window_gram, 6 - early, cycle);
+        mf_held_until = cycle + reset_word(reset_number, 11);
         reset_number++;
       end
       power_on = 1'b0;
@@ -664,7 +686,7 @@ module gme_top_tb;
     end
 
     // a valid output beat stays, unchanged, until it is taken or the ports close
-    if (!power_on && !closed && !(phase == PHASE_RELEASED && cycle == r1 + 5)) begin
+    if (!power_on && !closed && !(phase == PHASE_RELEASED && cycle == release_edge + 5 - early)) begin
       if (mf_held && (m_mf_tvalid !== 1'b1 || {m_mf_tuser, m_mf_tlast, m_mf_tdata} !== mf_held_beat)) begin
         fail($sformatf("m_mf changed before it was taken: held %s, now valid %b %s", describe_mf(mf_held_beat[65],
                        mf_held_beat[64], mf_held_beat[63:0]), m_mf_tvalid, describe_mf(m_mf_tuser, m_mf_tlast, m_mf_tdata)));
@@ -690,7 +712,7 @@ module gme_top_tb;
       sample_valid = 1'b0;
       sample_idle = 0;
       last_progress = cycle;
-      if (phase == PHASE_LOW && cycle < a1 + 3) window_sample++;
+      if (phase == PHASE_LOW && cycle < a1 + 3 - early) window_sample++;
     end
     if (s_est_tvalid && s_est_tready === 1'b1) begin
       est_beats_taken++;
@@ -702,17 +724,19 @@ module gme_top_tb;
       est_valid = 1'b0;
       est_idle = 0;
       last_progress = cycle;
-      if (phase == PHASE_LOW && cycle < a1 + 3) window_est++;
+      if (phase == PHASE_LOW && cycle < a1 + 3 - early) window_est++;
     end
     if (m_mf_tvalid === 1'b1 && m_mf_tready) begin
       if (!power_on || cycle >= a1 + 3) check_mf();
       last_progress = cycle;
-      if (phase == PHASE_LOW && cycle < a1 + 3) window_mf++;
+      if (phase == PHASE_LOW && cycle < a1 + 3 - early) window_mf++;
     end
+    sample_run = s_sample_tvalid && s_sample_tready === 1'b1 ? sample_run + 1 : 0;
+    mf_run = m_mf_tvalid === 1'b1 && m_mf_tready ? mf_run + 1 : 0;
     if (m_gram_tvalid === 1'b1 && m_gram_tready) begin
       if (!power_on || cycle >= a1 + 3) check_gram();
       last_progress = cycle;
-      if (phase == PHASE_LOW && cycle < a1 + 3) window_gram++;
+      if (phase == PHASE_LOW && cycle < a1 + 3 - early) window_gram++;
     end
 
     // reset sequence
@@ -724,6 +748,9 @@ module gme_top_tb;
           phase = PHASE_ARMED;
           delay_left = reset_word(reset_number, 4);
           low_cycles = reset_word(reset_number, 5);
+          reset_mode = reset_word(reset_number, 10);
+          early = reset_mode[MODE_TEST] ? 2 : 0;
+          test_mode <= reset_mode[MODE_TEST];
           force_ready = 1'b1;
         end
       end
@@ -745,8 +772,18 @@ module gme_top_tb;
     end else if (phase == PHASE_LOW && cycle == a1 + low_cycles - 1) begin
       rst_n <= 1'b1;
       r1 = cycle + 1;
+      release_edge = r1 > a1 + 4 ? r1 : a1 + 4;
     end
-    if (phase == PHASE_LOW && cycle == a1 + 2) begin
+
+    // a reset in full traffic must find both the sample input and m_mf
+    // moving at every edge before the ports close, so that tile 7 still
+    // sends results while the units behind the ports take their reset
+    if (phase == PHASE_LOW && cycle == a1 + 2 - early && reset_mode[MODE_STREAMING]
+        && (sample_run < STREAM_EDGES || mf_run < STREAM_EDGES)) begin
+      fail($sformatf("reset %0d is to come in full traffic, but at edge A%0d the sample input had moved at the last %0d edges and m_mf at the last %0d, not %0d",
+                     reset_number, 3 - early, sample_run, mf_run, STREAM_EDGES));
+    end
+    if (phase == PHASE_LOW && cycle == a1 + 2 - early) begin
       frozen = 1'b1;
       section = power_on ? 0 : reset_number + 1;
       if (!power_on && (mf_index > section_start(2, section) || gram_index > section_start(3, section))) begin
@@ -784,13 +821,15 @@ module gme_top_tb;
     s_est_tdata <= est_beat[63:0];
 
     // output readiness, with m_mf held from one sample transfer to another
+    // and for the cycles that a reset gives after R6
     mf_readiness = next_readiness(mf_pattern, mf_readiness);
     gram_readiness = next_readiness(gram_pattern, gram_readiness);
     if (power_on) begin
       m_mf_tready <= force_ready;
       m_gram_tready <= force_ready;
     end else begin
-      m_mf_tready <= force_ready || (mf_readiness.ready && !(sample_index > mf_hold_from && sample_index <= mf_hold_to));
+      m_mf_tready <= force_ready || (mf_readiness.ready && !(sample_index > mf_hold_from && sample_index <= mf_hold_to)
+                                     && cycle >= mf_held_until);
       m_gram_tready <= force_ready || gram_readiness.ready;
     end
 

@@ -171,6 +171,23 @@ against the 40 seconds that the sign-off command allows all runs together and
 its limit of twelve runs, which reset_pulse has reached.  The model's tests
 still cover the count's saturation.
 
+With release 1.2's RTL every run passes.  ``signoff run signoff/gme_top.toml
+--only lock,design,bench,coverage,mutants`` gave:
+
+====================  ===============================================
+Check                 Result
+====================  ===============================================
+bench                 12 of 12 runs pass, 30 s with the build
+coverage              100% of 579 lines, 100% of 260 branches
+mutants               29 of 30, and 20 of 20 in control logic
+====================  ===============================================
+
+The surviving mutant is the one of release 1.0 (section Coverage and
+mutants).  Alone, reset_pulse takes 15,118 cycles and about 0.5 s, and the
+twelve runs together about 7 s.  The reset stretcher's registers have no
+reset, and the four-state run's 8 cycles of rst_n low at power-on clear them
+(4 would do, 3 leave the sidebands unknown), so that run passes unchanged.
+
 Tile testbench
 --------------
 
@@ -187,13 +204,14 @@ Coverage and mutants
 Figure                   gme_top       gme_tile
 =======================  ============  ============
 lines covered            100%          100%
-branches covered         99.6%         100%
+branches covered         100%          100%
 mutants caught (30)      29            30
 control mutants (20)     20            20
 =======================  ============  ============
 
-The uncovered branch of gme_top is the test_mode bypass of the reset
-synchronizer, which no functional run selects.
+The figures of gme_top are those of release 1.2.  Before it, the one
+uncovered branch (99.6%) was the test_mode bypass of the reset synchronizer,
+which reset_pulse now selects.
 
 One mutant of gme_top survives: the write enable of corner-turn SRAM 1 stuck
 at 1.  It is not visible at the ports.  During a register-file load the SRAM

@@ -10,6 +10,9 @@ module gme_reset #(
 
   logic synchronized_rst_n;
   logic source_rst_n;
+  logic previous_rst_n;
+  logic [2:0] since_fall;
+  logic stretched_rst_n;
   logic root_rst_n;
   logic port_rst_n;
 
@@ -21,9 +24,19 @@ module gme_reset #(
 
   assign source_rst_n = test_mode ? rst_n : synchronized_rst_n;
 
+  // Every reset lasts at least four cycles. A shorter one would reach the
+  // port registers as two pulses and the tiles, which register rst_n once
+  // more, a cycle after the collector, which could then take a stale result.
+  always_ff @(posedge clk) begin
+    previous_rst_n <= source_rst_n;
+    since_fall <= {since_fall[1:0], previous_rst_n && !source_rst_n};
+  end
+
+  assign stretched_rst_n = source_rst_n && !(|since_fall);
+
   // distribution tree, one leaf register per unit
   always_ff @(posedge clk) begin
-    root_rst_n <= source_rst_n;
+    root_rst_n <= stretched_rst_n;
   end
 
   // keep stops synthesis from merging the leaves, which share their input
@@ -41,6 +54,6 @@ module gme_reset #(
 
   // the port registers take this in their next state, so the handshakes stop
   // two edges before the logic behind them enters reset and resume with it
-  assign port_enable = source_rst_n && port_rst_n;
+  assign port_enable = stretched_rst_n && port_rst_n;
 
 endmodule

@@ -135,11 +135,13 @@ $(TILE)/views/gme_tile.lef: $(TILE)/stamps/abstract.sha256
 # Each corner's view is merged from scalar views written at several clock
 # pin and input transitions (ps), so that its setup and hold checks are
 # tables over both, and its clock-to-output arcs tables over the clock pin's.
-# The points must span the slews at the tile pins in the top, where the
-# clock pins see 41 to 90 ps on the top's tree (top run U1). The scalar views
-# are sessions of their own and may run in parallel.
+# The points must span the slews at the tile pins in the top. The buffers
+# that drive the tile clock pins give about 20 ps at SS and 12 ps at FF, so
+# the clock axis starts at 10 ps, where a slew of 12 ps is interpolated
+# rather than extrapolated. The scalar views are sessions of their own and
+# may run in parallel.
 TILE_VIEW_TRANSITIONS := 5 20 40 80 160 320
-TILE_VIEW_CLOCK_TRANSITIONS := 20 50 100
+TILE_VIEW_CLOCK_TRANSITIONS := 10 20 50 100
 TILE_VIEW_OPENROAD := openroad -exit -no_init -threads 1
 TILE_VIEW_POINTS := $(foreach clock,$(TILE_VIEW_CLOCK_TRANSITIONS),$(foreach transition,$(TILE_VIEW_TRANSITIONS),c$(clock)_t$(transition)))
 TILE_SCALAR_VIEWS = $(foreach corner,ss tt ff,$(foreach point,$(TILE_VIEW_POINTS),$(1)/gme_tile_$(corner)_$(point).lib))

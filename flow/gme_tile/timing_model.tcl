@@ -200,8 +200,63 @@ set timed [llength [concat {*}[dict values $arrivals]]]
 if {$moved != $timed / 2} {
   error "$plain_view: $moved clock-to-output tables found and [expr {$timed / 2}] output edges timed"
 }
+
+# supply pins of the database
+set supplies [dict create primary_power {} primary_ground {}]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  switch [$bterm getSigType] {
+    POWER {dict lappend supplies primary_power [$bterm getName]}
+    GROUND {dict lappend supplies primary_ground [$bterm getName]}
+  }
+}
+if {[llength [dict get $supplies primary_power]] != 1 || [llength [dict get $supplies primary_ground]] != 1} {
+  error "the tile must have one power and one ground pin, and has: $supplies"
+}
+set power [dict get $supplies primary_power]
+set ground [dict get $supplies primary_ground]
+
+# write_timing_model lists the supplies as plain inputs, so they become
+# pg_pin groups here, with a voltage each and every signal pin related to
+# them. The writer also leaves the cell's area without its semicolon.
+set voltage ""
+set converted {}
+set related 0
+set pg_written {}
+for {set index 0} {$index < [llength $written]} {incr index} {
+  set line [lindex $written $index]
+  if {[regexp {^\s*nom_voltage\s*:\s*([0-9.]+);$} $line -> voltage]} {
+    lappend pg_written $line "  voltage_map($power, $voltage);" "  voltage_map($ground, 0);"
+    continue
+  }
+  if {[regexp {^(\s*area : [0-9.]+)\s*$} $line -> area]} {
+    lappend pg_written $area\;
+    continue
+  }
+  if {![regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent pin]} {
+    lappend pg_written $line
+    continue
+  }
+  if {$pin ni [list $power $ground]} {
+    lappend pg_written $line "$indent  related_power_pin : \"$power\";" "$indent  related_ground_pin : \"$ground\";"
+    incr related
+    continue
+  }
+  set body [lmap text [lrange $written [expr {$index + 1}] [expr {$index + 3}]] {string trim $text}]
+  if {$body ne [list "direction : input;" "capacitance : 0.0000;" "\}"]} {
+    error "$plain_view: supply pin $pin is not a plain input: $body"
+  }
+  set type [expr {$pin eq $power ? "primary_power" : "primary_ground"}]
+  lappend pg_written "${indent}pg_pin(\"$pin\") \{" "$indent  pg_type : $type;" "$indent  voltage_name : \"$pin\";" "$indent\}"
+  lappend converted $pin
+  incr index 3
+}
+if {$voltage eq "" || [lsort $converted] ne [lsort [list $power $ground]]} {
+  error "$plain_view: supply pins converted: $converted, nominal voltage: $voltage"
+}
+
 set file [open $scalar w]
-puts -nonewline $file [join $written \n]
+puts -nonewline $file [join $pg_written \n]
 close $file
 puts [format "%s: %d checks with derates, %d clock-to-output tables at the %s arrival, moved by at most %.2f ps" \
   $scalar $replaced $moved [expr {$side eq "min" ? "early" : "late"}] $largest]
+puts "$scalar: $power and $ground as pg_pin at $voltage V, $related signal pins related to them"

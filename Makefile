@@ -128,7 +128,7 @@ ci-fourstate: fourstate fourstate-bad
 ci-targets: tile-place targets-bad
 
 # the project's other checks, each on the input that must make it fail
-ci-own-bad: hierarchy-bad tile-views-merge-bad scan-shift-bad top-tile-cells-bad targets-top-bad
+ci-own-bad: hierarchy-bad tile-views-merge-bad tile-views-agreement-bad scan-shift-bad top-tile-cells-bad targets-top-bad
 
 ci-tile-place: tile-place
 

@@ -106,43 +106,18 @@ handoff:
 	  done; } > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 	@echo "handoff: $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 1)) files in $(HANDOFF), listed in $(HANDOFF)/MANIFEST"
 
-# The black box must parse, and its ports must be the pins of the shipped
-# LEF and of each Liberty view, bit by bit and with their directions. VDD
-# and VSS, which the Liberty views list as inputs, are left out.
+# The black box must parse, and must agree with the shipped LEF and each
+# Liberty view by the views' own check: signal pins bit by bit with their
+# directions, VDD and VSS as supplies and pg_pin groups, and the clock axis.
 HANDOFF_BLACKBOX ?= $(HANDOFF)/gme_tile_blackbox.v
 HANDOFF_PORTS_LEF ?= $(HANDOFF)/gme_tile.lef
 HANDOFF_PORTS_LIBS ?= $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/gme_tile_$(corner).lib)
 HANDOFF_PORTS := $(HANDOFF_LOGS)/ports
-HANDOFF_BITS := .modules.gme_tile as $$module | $$module.ports | to_entries[] | .key as $$name \
-  | .value.direction as $$direction | (.value.bits | length) as $$width \
-  | ($$module.netnames[$$name].offset // 0) as $$offset | ($$module.netnames[$$name].upto // 0) as $$upto \
-  | range($$width) | (if $$width == 1 then $$name elif $$upto == 1 then "\($$name)[\($$offset + $$width - 1 - .)]" \
-    else "\($$name)[\($$offset + .)]" end) + " " + $$direction
 
 handoff-ports:
 	mkdir -p $(HANDOFF_PORTS)
 	iverilog -o /dev/null $(HANDOFF_BLACKBOX)
-	yosys -q -p 'read_verilog $(HANDOFF_BLACKBOX); hierarchy -check -top gme_tile; write_json $(HANDOFF_PORTS)/blackbox.json'
-	jq -r '$(HANDOFF_BITS)' $(HANDOFF_PORTS)/blackbox.json | sort > $(HANDOFF_PORTS)/blackbox.txt
-	awk '/^ *PIN /{name=$$2; direction=""; use="signal"} /^ *DIRECTION /{direction=tolower($$2)} \
-	  /^ *USE /{use=tolower($$2)} /^ *END / && $$2==name {print name, direction, use; name=""}' \
-	  $(HANDOFF_PORTS_LEF) > $(HANDOFF_PORTS)/lef_all.txt
-	awk '$$3=="power" || $$3=="ground" {print $$1}' $(HANDOFF_PORTS)/lef_all.txt > $(HANDOFF_PORTS)/supplies.txt
-	awk '$$3!="power" && $$3!="ground" {print $$1, $$2}' $(HANDOFF_PORTS)/lef_all.txt | sort > $(HANDOFF_PORTS)/lef.txt
-	@status=0; \
-	for view in $(HANDOFF_PORTS_LEF) $(HANDOFF_PORTS_LIBS); do \
-	  pins=$(HANDOFF_PORTS)/$$(basename $$view).txt; \
-	  case $$view in \
-	    *.lef) cp $(HANDOFF_PORTS)/lef.txt $$pins ;; \
-	    *) awk '/^ *bus *\(/{name=""} /^ *pin *\(/{name=$$0; sub(/^ *pin *\( *"?/, "", name); sub(/"? *\).*/, "", name)} \
-	         /^ *direction *:/ && name!="" {direction=$$3; sub(/;/, "", direction); print name, direction; name=""}' $$view \
-	         | awk 'NR==FNR {supply[$$1]=1; next} !($$1 in supply)' $(HANDOFF_PORTS)/supplies.txt - | sort > $$pins ;; \
-	  esac; \
-	  if diff $(HANDOFF_PORTS)/blackbox.txt $$pins > $$pins.diff; then \
-	    echo "handoff: $(HANDOFF_BLACKBOX) has the $$(wc -l < $$pins) pins of $$view"; \
-	  else \
-	    echo "handoff: ports of $(HANDOFF_BLACKBOX) differ from the pins of $$view (< black box, > view)"; \
-	    grep '^[<>]' $$pins.diff | head -n 10; status=1; \
-	  fi; \
-	done; \
-	test $$status -eq 0
+	$(call TILE_VIEW_CHECK,gme_tile,$(HANDOFF_BLACKBOX),$(HANDOFF_PORTS_LEF),$(HANDOFF_PORTS_LIBS)) \
+	  > $(HANDOFF_PORTS)/agreement.log 2>&1; status=$$?; \
+	  grep '^views \|^  \|^VIEWS' $(HANDOFF_PORTS)/agreement.log || tail -n 20 $(HANDOFF_PORTS)/agreement.log; \
+	  test $$status -eq 0 && grep -q '^VIEWS PASS$$' $(HANDOFF_PORTS)/agreement.log

@@ -11,7 +11,7 @@ close $source
 # the module's header and body, up to its endmodule
 set start [string first "module $module " $text]
 if {$start < 0} {
-  set start [string first "module $module(" $text]
+  set start [string first "module ${module}(" $text]
 }
 if {$start < 0} {
   puts stderr "port_declaration: no module $module in $netlist"
@@ -23,6 +23,9 @@ if {$end < 0} {
   exit 1
 }
 set body [string range $text $start [expr {$end - 1}]]
+
+# synthesis netlists put attributes in front of the declarations
+regsub -all {\(\*.*?\*\)} $body {} body
 if {![regexp {^module\s+[^\s(]+\s*\(([^;]*)\)\s*;} $body header list]} {
   puts stderr "port_declaration: cannot read the port list of $module in $netlist"
   exit 1

@@ -10,7 +10,7 @@ TILE_COMMON := flow/gme_tile/settings.tcl flow/gme_tile/libraries.tcl
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-cts tile-global-route tile-route tile-final \
-        tile-views tile-views-placed tile-views-cts tile-views-merge-bad tile-reports tile-check-floorplan tile-check-floorplan-bad tile-early FORCE
+        tile-views tile-views-placed tile-views-cts tile-views-merge-bad tile-views-agreement-bad tile-reports tile-check-floorplan tile-check-floorplan-bad tile-early FORCE
 
 tile-synth: $(TILE)/1_synth.odb
 tile-floorplan: $(TILE)/2_floorplan.odb
@@ -22,7 +22,7 @@ tile-global-route: $(TILE)/7_1_global_route.odb
 tile-route: $(TILE)/7_route.odb
 tile-final: $(TILE)/6_final.odb $(TILE)/6_final.gds $(TILE)/6_final.png
 tile-views: $(TILE)/views/gme_tile.lef $(TILE)/views/gme_tile_ss.lib \
-            $(TILE)/views/gme_tile_tt.lib $(TILE)/views/gme_tile_ff.lib $(TILE)/6_final.gds
+            $(TILE)/views/gme_tile_tt.lib $(TILE)/views/gme_tile_ff.lib $(TILE)/views/agreement.rpt $(TILE)/6_final.gds
 
 # A stage reruns when the content of one of its inputs changes: its stamp
 # holds their hashes and is rewritten only when they differ. Each make writes
@@ -55,6 +55,7 @@ $(TILE)/1_synth.odb: $(TILE)/stamps/synth.sha256
 	  WORK_HOME=$(abspath $(TILE)/orfs) NUM_CORES=8 DONT_USE_CELLS="$(TILE_DONT_USE)" synth
 	cp $(TILE)/orfs/results/asap7/gme_tile/base/1_2_yosys.v $(TILE)/1_synth.v
 	cp $(TILE)/orfs/results/asap7/gme_tile/base/1_synth.odb $@
+$(TILE)/1_synth.v: $(TILE)/1_synth.odb
 
 # the team's own stages
 $(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan.sha256
@@ -160,10 +161,32 @@ $(call TILE_SCALAR_VIEWS,$(TILE)/views): $(TILE)/views/gme_tile_%.lib: $(TILE)/s
 $(call TILE_MERGED_VIEWS,$(TILE)/views): $(TILE)/views/gme_tile_%.lib: $(call TILE_VIEW_INPUTS,$(TILE)/views)
 	$(TILE_VIEW_MERGE)
 
+# The views must agree with the black box of their stage's netlist: the same
+# signal pins bit by bit with their directions, VDD and VSS as supplies in
+# the LEF and as pg_pin groups in Liberty with every signal pin related to
+# them, and a clock axis that starts at or below 10 ps. Views before routing
+# take the synthesized netlist, whose ports the later stages keep.
+TILE_VIEW_CLOCK_START := 10
+TILE_VIEW_CHECK = VIEWS_CELL=$(1) VIEWS_BLACKBOX=$(2) VIEWS_LEF=$(3) VIEWS_LIBS="$(4)" \
+                  VIEWS_CLOCK_START=$(TILE_VIEW_CLOCK_START) sta -no_init -exit -threads 1 flow/gme_tile/check_views.tcl
+TILE_VIEW_AGREEMENT = $(call TILE_VIEW_CHECK,gme_tile,$(@D)/gme_tile_blackbox.v,$(@D)/gme_tile.lef,$(call TILE_MERGED_VIEWS,$(@D))) \
+                        > $(@:.rpt=.log) 2>&1; status=$$?; \
+                      grep '^views \|^  \|^VIEWS' $(@:.rpt=.log) || tail -n 20 $(@:.rpt=.log); \
+                      test $$status -eq 0 && grep -q '^VIEWS PASS$$' $(@:.rpt=.log) && mv $(@:.rpt=.log) $@
+TILE_VIEW_AGREEMENT_INPUTS = $(1)/gme_tile_blackbox.v $(1)/gme_tile.lef $(call TILE_MERGED_VIEWS,$(1)) flow/gme_tile/check_views.tcl
+
+$(TILE)/views/gme_tile_blackbox.v: $(TILE)/6_final.v flow/gme_tile/port_declaration.tcl
+	mkdir -p $(@D)
+	tclsh flow/gme_tile/port_declaration.tcl $< gme_tile $@
+
+$(TILE)/views/agreement.rpt: $(call TILE_VIEW_AGREEMENT_INPUTS,$(TILE)/views)
+	$(TILE_VIEW_AGREEMENT)
+
 # Views of the placed tile, for CI's early run of the top, which must not wait
 # for the tile's clock tree and routing.
 TILE_PLACED_VIEWS := $(TILE)/views_placed
-tile-views-placed: $(TILE_PLACED_VIEWS)/gme_tile.lef $(foreach corner,ss tt ff,$(TILE_PLACED_VIEWS)/gme_tile_$(corner).lib)
+tile-views-placed: $(TILE_PLACED_VIEWS)/gme_tile.lef $(foreach corner,ss tt ff,$(TILE_PLACED_VIEWS)/gme_tile_$(corner).lib) \
+                   $(TILE_PLACED_VIEWS)/agreement.rpt
 
 $(TILE)/stamps/views_placed.sha256: $(TILE)/5_place.odb flow/gme_tile/abstract.tcl flow/gme_tile/timing_model.tcl \
                                     flow/gme_tile/libraries.tcl $(TILE_SDC)
@@ -180,11 +203,19 @@ $(call TILE_SCALAR_VIEWS,$(TILE_PLACED_VIEWS)): $(TILE_PLACED_VIEWS)/gme_tile_%.
 $(call TILE_MERGED_VIEWS,$(TILE_PLACED_VIEWS)): $(TILE_PLACED_VIEWS)/gme_tile_%.lib: $(call TILE_VIEW_INPUTS,$(TILE_PLACED_VIEWS))
 	$(TILE_VIEW_MERGE)
 
+$(TILE_PLACED_VIEWS)/gme_tile_blackbox.v: $(TILE)/1_synth.v flow/gme_tile/port_declaration.tcl
+	mkdir -p $(@D)
+	tclsh flow/gme_tile/port_declaration.tcl $< gme_tile $@
+
+$(TILE_PLACED_VIEWS)/agreement.rpt: $(call TILE_VIEW_AGREEMENT_INPUTS,$(TILE_PLACED_VIEWS))
+	$(TILE_VIEW_AGREEMENT)
+
 # Views of the tile after its clock tree, on which the top is placed, so that
 # it need not wait for the tile's routing. Views of the placed tile carry the
 # unbuffered clock net's delay as clock insertion (1.4 ns at SS).
 TILE_CTS_VIEWS := $(TILE)/views_cts
-tile-views-cts: $(TILE_CTS_VIEWS)/gme_tile.lef $(foreach corner,ss tt ff,$(TILE_CTS_VIEWS)/gme_tile_$(corner).lib)
+tile-views-cts: $(TILE_CTS_VIEWS)/gme_tile.lef $(foreach corner,ss tt ff,$(TILE_CTS_VIEWS)/gme_tile_$(corner).lib) \
+                $(TILE_CTS_VIEWS)/agreement.rpt
 
 $(TILE)/stamps/views_cts.sha256: $(TILE)/6_cts.odb flow/gme_tile/abstract.tcl flow/gme_tile/timing_model.tcl \
                                  flow/gme_tile/libraries.tcl $(TILE_SDC)
@@ -200,6 +231,13 @@ $(call TILE_SCALAR_VIEWS,$(TILE_CTS_VIEWS)): $(TILE_CTS_VIEWS)/gme_tile_%.lib: $
 
 $(call TILE_MERGED_VIEWS,$(TILE_CTS_VIEWS)): $(TILE_CTS_VIEWS)/gme_tile_%.lib: $(call TILE_VIEW_INPUTS,$(TILE_CTS_VIEWS))
 	$(TILE_VIEW_MERGE)
+
+$(TILE_CTS_VIEWS)/gme_tile_blackbox.v: $(TILE)/1_synth.v flow/gme_tile/port_declaration.tcl
+	mkdir -p $(@D)
+	tclsh flow/gme_tile/port_declaration.tcl $< gme_tile $@
+
+$(TILE_CTS_VIEWS)/agreement.rpt: $(call TILE_VIEW_AGREEMENT_INPUTS,$(TILE_CTS_VIEWS))
+	$(TILE_VIEW_AGREEMENT)
 
 # The merge must refuse views that differ in a pin or an arc, and views of
 # one clock transition that differ in an output arc, and for that reason.
@@ -222,6 +260,26 @@ tile-views-merge-bad: flow/gme_tile/merge_views.py
 	       2> $(TILE_VIEW_CASES)/$$difference.log; then exit 1; fi; \
 	  cat $(TILE_VIEW_CASES)/$$difference.log; \
 	  grep -q "differs from .* in more than $${case#*:} values" $(TILE_VIEW_CASES)/$$difference.log || exit 1; \
+	done
+
+# The agreement check must pass on a hand-made view of a small cell and fail
+# on each variant for its own reason: supplies as plain Liberty pins, one
+# signal pin without its related ground, a clock axis from 20 ps, a bus one
+# bit narrower in the black box, and an output that the LEF calls an input.
+TILE_VIEW_AGREEMENT_CASE := tests/cases/own/views_agreement
+tile-views-agreement-bad: flow/gme_tile/check_views.tcl
+	mkdir -p $(TILE_VIEW_CASES)
+	$(call TILE_VIEW_CHECK,views_agreement,$(TILE_VIEW_AGREEMENT_CASE).v,$(TILE_VIEW_AGREEMENT_CASE).lef,$(TILE_VIEW_AGREEMENT_CASE).lib) \
+	  > $(TILE_VIEW_CASES)/agreement.log 2>&1; status=$$?; grep '^views \|^  \|^VIEWS' $(TILE_VIEW_CASES)/agreement.log; \
+	  test $$status -eq 0 && grep -q '^VIEWS PASS$$' $(TILE_VIEW_CASES)/agreement.log
+	for case in supply.lib:pg_pins related.lib:related.pins clock.lib:clock.axis width.v:buses direction.lef:LEF.pins; do \
+	  file=$(TILE_VIEW_AGREEMENT_CASE)_$${case%:*}; item=$${case#*:}; \
+	  blackbox=$(TILE_VIEW_AGREEMENT_CASE).v; lef=$(TILE_VIEW_AGREEMENT_CASE).lef; lib=$(TILE_VIEW_AGREEMENT_CASE).lib; \
+	  case $$file in *.v) blackbox=$$file ;; *.lef) lef=$$file ;; *.lib) lib=$$file ;; esac; \
+	  log=$(TILE_VIEW_CASES)/agreement_$${case%%.*}.log; \
+	  if $(call TILE_VIEW_CHECK,views_agreement,$$blackbox,$$lef,$$lib) > $$log 2>&1; then exit 1; fi; \
+	  echo "=== $$file"; grep 'FAIL\|^  ' $$log; \
+	  grep -q "^views \(.*\.lib \)\?$$item .*FAIL$$" $$log && grep -q '^VIEWS FAIL$$' $$log || exit 1; \
 	done
 
 # floorplan and scan targets of the placed tile

@@ -674,16 +674,18 @@ The tile's views serve the level above as follows.
      - Merged into the top's GDS for the layout checks and the hand-off.
 
 Setup and hold checks of every input pin in the Liberty views are tables over
-the transition at core_clk, with points at 20, 50 and 100 ps, and the
+the transition at core_clk, with points at 10, 20, 50 and 100 ps, and the
 transition at the constrained pin, with points at 5, 20, 40, 80, 160 and
 320 ps.  Clock-to-output arcs are tables over the transition at core_clk and
 the output load, and the clock tree paths of core_clk are tables over its
 transition.  Each point is a scalar view written with one transition on
 core_clk and one on every other input, and ``flow/gme_tile/merge_views.py``
-merges the 18 views of a corner into one.  The merge stops when the views
+merges the 24 views of a corner into one.  The merge stops when the views
 differ in anything but these tables, or when two views with the same
 transition at core_clk differ in anything but their checks.  The points must
-span the transitions at the tile pins in the level above.
+span the transitions at the tile pins in the level above.  The top's buffers
+drive the tile clock pins with about 20 ps at SS and 12 ps at FF, so the
+clock axis starts at 10 ps and both lie inside it.
 
 ``write_timing_model`` takes no derate into any value of the view, while the
 level above derates the view's clock-to-output arcs as it does its own cells
@@ -729,8 +731,50 @@ arrival, both without derates.  The fast view then reads setup at FF a few ps
 kind, which matters little at FF, and the slow view reads hold at SS a few ps
 pessimistic.
 
-The Liberty views list VDD and VSS as input pins with no arcs, beside the 351
-signal pins.
+VDD and VSS are pg_pin groups in the Liberty views, of type primary_power
+and primary_ground, with the corner's supply in the library's voltage_map
+(0.63 V at SS, 0.70 V at TT and 0.77 V at FF).  Each of the 351 signal pins
+names VDD as its related_power_pin and VSS as its related_ground_pin.  The
+LEF gives VDD and VSS as power and ground pins on the M6 straps, and the
+black box has neither, so a netlist of the level above connects no supply
+to a tile instance.  ``write_timing_model`` writes the supplies as plain
+input pins, and ``flow/gme_tile/timing_model.tcl`` rewrites them as pg_pin
+groups, taking the supply names from the database.
+
+Every set of views is checked against its black box when it is built
+(``agreement.rpt`` beside the views), and ``make handoff`` checks the
+shipped files in the same way.  The check, ``flow/gme_tile/check_views.tcl``,
+reads the black box and each Liberty view with OpenSTA and fails on any
+warning.  The final views take the black box of the final netlist, and the
+views of the placed tile and of the tile after its clock tree take that of
+the synthesized netlist, whose ports the later stages keep.
+
+.. list-table:: Agreement check of the tile views
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Passes when
+   * - Pins
+     - The LEF's signal pins and each Liberty view's pins are the black
+       box's ports, bit by bit and with their directions.
+   * - Buses
+     - Each Liberty bus has the width of the black box's port.
+   * - Supplies
+     - The LEF has one power and one ground pin, and each Liberty view has
+       them as its primary_power and primary_ground pg_pin groups, with a
+       voltage_map entry for each.
+   * - Related pins
+     - Every signal pin of each Liberty view is related to both supplies.
+   * - Clock axis
+     - Every table over the clock transition starts at or below 10 ps.
+
+``make tile-views-agreement-bad``, a step of CI, runs the check on a
+hand-made view of a small cell, which must pass, and on five variants of it,
+each of which must fail for its own reason: supplies as plain Liberty pins
+(the form of releases 1.0 and 1.1), a pin without its related ground, a
+clock axis from 20 ps, a bus one bit narrower in the black box, and an
+output that the LEF gives as an input.
 
 Model against flat timing
 -------------------------
@@ -851,10 +895,9 @@ build of run M2.
 
 The black box is made by ``flow/gme_tile/port_declaration.tcl`` from the
 final netlist, in its port order.  ``make handoff`` reads it with Icarus
-Verilog and Yosys and stops when its ports, bit by bit and with their
-directions, differ from the pins of the shipped LEF or of any Liberty view.
-``make handoff-ports HANDOFF_BLACKBOX=FILE`` runs the same check on another
-file.
+Verilog and stops when the views' agreement check (see Hardened tile views)
+fails on it and the shipped LEF and Liberty views.  ``make handoff-ports
+HANDOFF_BLACKBOX=FILE`` runs the same check on another file.
 
 Rebuilding the views
 --------------------

@@ -18,11 +18,13 @@ Sessions and constraints
 
 The tile has a view at each of the corners SS, TT and FF.  The top times
 setup on the SS view and hold on the FF view, and sign-off also reads the TT
-view.  Each corner's view is merged from 18 scalar views.  Every scalar view
+view.  Each corner's view is merged from 24 scalar views.  Every scalar view
 is written by ``flow/gme_tile/timing_model.tcl`` in an OpenROAD session of its
 own, on one thread and with only that corner's libraries loaded, from the
 final tile database and the tile's extracted SPEF of the corner.  ``make
-tile-views`` builds them, and the 54 sessions may run side by side.
+tile-views`` builds them, and the 72 sessions may run side by side.  Three at
+a time, they took 14 minutes on the final tile of a working build of release
+1.2.
 
 The session reads a copy of the tile's flow constraints from which every
 ``set_driving_cell`` and ``set_input_delay`` line is removed.
@@ -49,7 +51,7 @@ other input.
      - Transitions
      - Axis of the merged view
    * - core_clk
-     - 20, 50 and 100 ps
+     - 10, 20, 50 and 100 ps
      - Related pin transition of every check, input transition of every
        clock-to-output arc and of the clock tree paths
    * - Every other input
@@ -90,7 +92,7 @@ run M2 each scalar view had 138 tables moved, by at most 11.06 ps (SS),
 Merge
 ^^^^^
 
-``flow/gme_tile/merge_views.py`` merges the 18 scalar views of a corner into
+``flow/gme_tile/merge_views.py`` merges the 24 scalar views of a corner into
 ``gme_tile_CORNER.lib``.  Each check becomes a table over the clock pin's
 transition and the constrained pin's transition.  Each clock-to-output arc
 becomes a table over the clock pin's transition and the output load, and each
@@ -100,10 +102,12 @@ views with the same clock transition differ in anything but their checks.
 
 The points must span the transitions that the top gives the tile pins.  In
 run M2 the buffer below each tile pin drives it with 19.5 to 20.4 ps at SS
-and 11.8 to 12.6 ps at FF.  At FF the views are therefore extrapolated about
-8 ps below their lowest clock point.  Between 20 and 50 ps the FF checks and
-clock-to-output arcs change by about 0.12 ps for each ps of clock transition,
-so the extrapolation moves them by about 1 ps.
+and 11.8 to 12.6 ps at FF, so the clock axis starts at 10 ps and both lie
+inside it.  Views whose axis started at 20 ps were extrapolated about 8 ps
+at FF.  On the routed tile of a working build of release 1.2, a clock pin at
+12 ps reads the FF view's checks and clock-to-output arcs 0.31 to 0.60 ps
+apart between the two axes (hold checks and arcs lower, setup checks
+higher).
 
 Flat analysis
 -------------

@@ -28,8 +28,10 @@ What an integrator sees differently:
 - Top scan chain 3 holds the 32 new registers: 2,280 flops against 2,247 or
   2,248 on the other 15 chains, so a full load takes 2,280 shift cycles.
 - The top's netlist, GDS and SPEF are those of the patched top.
-  ``make handoff`` builds release 1.1's views, and ``make handoff RELEASE=1.0``
-  those of release 1.0 (both need the sign-off folders of ``make signoff``).
+  In release 1.1's commit (f287bf4) ``make handoff`` builds release 1.1's
+  views, and ``make handoff RELEASE=1.0`` those of release 1.0 (both need the
+  sign-off folders of ``make signoff``).  From release 1.2 on, ``make handoff``
+  builds the views of the top that make builds from RTL.
 - Timing and power of the patched top, signed off in run M5: setup +8.75 ps
   at SS, hold +5.16 ps at FF and +12.7 ps at TT, 142.52 mW at the workload,
   clock skew 96.0 ps at SS and 57.4 ps at FF, tile clock pins 11.7 and

@@ -56,8 +56,8 @@ The workload run measured 9,504 cycles for 1,152 REs and 8 RBs, a ratio of
 Release 1.1
 -----------
 
-Release 1.1 adds the ERRORS register (Interface, Registers).  Its model,
-bench and cases are part of the change in ``eco/release_1_1.patch``, which
+Release 1.1 adds the ERRORS register (Interface, Registers).  In release 1.1
+(commit f287bf4) its model, bench and cases are part of the change in ``eco/release_1_1.patch``, which
 make applies to a copy of the sources under ``build/gme_top_eco/source``; the
 sign-off configuration ``gme_top_eco`` runs the bench, coverage and mutants
 on that copy.  The bench reads its cases from the tree that holds it, so the

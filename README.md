@@ -15,19 +15,16 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 *The patched top of release 1.1 after routing (run M5, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: release 1.1 signed off from a clean checkout (run M5, commit
-f287bf4); release 1.0 signed off (run M4, commit 1e2e091).**  Release 1.1
-adds the ERRORS register and reads ID as 0x474D4502 (see Release 1.1
-below); it is an ECO on the routed top of release 1.0 as make rebuilds it.
-Run M5 is `make signoff` in a fresh clone with an empty HOME and a build
-folder of its own: it rebuilt release 1.0, made the ECO on it and ended
-`signoff: 15 passed, 0 failed`, with SIGNOFF PASS on gme_tile (28 checks) and gme_top_eco (30
-checks, [frozen] and equiv against the patched RTL included; setup +8.75 ps
-at SS, hold +5.16 ps at FF), release 1.0's top passing within its record's
-bounds, and every own check passing on the patched top.  `signoff run
---release` passed on gme_tile and gme_top_eco of that build.  The hand-off
-views that `make handoff` builds are release 1.1's.  Open items are listed
-below with their figures.
+**Status: release 1.2 in progress, not signed off; release 1.1 signed off
+from a clean checkout (run M5, commit f287bf4); release 1.0 signed off (run
+M4, commit 1e2e091).**  Release 1.2 is the next base of both levels, built
+from RTL: release 1.1's ERRORS register in the RTL, ID 0x474D4503, the reset
+fix for short pulses, the top's clock aligned to the tiles' flops, and tile
+views with supply pins (see Release 1.2 below).  No closing run of it has
+been made.  Its working build D1 routed clean with setup +5.5 ps and hold
++5.0 ps in the flow, but misses the top skew (117.4 ps at SS) and the tile pin
+spread (18.8 ps); both stand in `signoff/pending`.  The target table below
+still gives release 1.1's figures from run M5.
 
 ## Targets
 
@@ -55,6 +52,39 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 | Coverage, lines and branches | 90% | top 100% and 99.6% (patched sources), tile 100% and 100% (sign-off) | M5 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (patched sources), tile 30 and 20 | M5 |
 
+## Release 1.2
+
+Release 1.2 changes, against release 1.1:
+
+- ERRORS and every register as in release 1.1, now in `rtl/`, the model,
+  the bench and the cases; ID reads 0x474D4503.  There is no ECO: `eco/`,
+  `flow/gme_top_eco/` and the gme_top_eco configuration are gone.
+- Every rst_n pulse acts as one of at least four cycles, so the ports close
+  from A4 to R5 and every unit and tile sees one reset interval (Interface,
+  section Reset).  The bench run reset_pulse fails on release 1.1's reset
+  block (run B3) and passes on release 1.2's (run B4).
+- The top's clock tree centres its own registers on the tiles' flop range,
+  taken at the transition that the tile pin buffers give (20 ps at SS,
+  12 ps at FF), and the route stage keeps the double-spacing rule on the tile
+  tree's two upper levels only.  On run D1 both missed after routing
+  (`runs/release_1_2.rst`).
+- The tile views carry VDD and VSS as pg_pin groups with every signal pin
+  related to them, a clock transition axis of 10, 20, 50 and 100 ps, and a
+  check that views, LEF and black box agree.
+
+Not yet done: the closing run, the hierarchy comparison on the new views,
+the repair trial of the design review's G3, and the bench run that drives
+the sample count of ERRORS to 0xFFFF (pending, with its reason).
+
+## Older releases
+
+Each older release is rebuilt from its commit in a clone of its own, in a
+folder with no `../shared/lock` beside it, since the lock now holds only
+release 1.2's limits:
+
+    git clone <repository> rel11 && cd rel11 && git checkout f287bf4 && make signoff    # release 1.1
+    git clone <repository> rel10 && cd rel10 && git checkout 1e2e091 && make signoff    # release 1.0
+
 ## Release 1.1
 
 Release 1.1 adds the read-only ERRORS register at 0x7, with the counts of
@@ -63,7 +93,7 @@ sample framing errors in bits 15:0 and of estimate framing errors in bits
 Registers).  The ports, every other register and the tile are unchanged.  It
 is an ECO on the routed top of release 1.0 as make rebuilds it:
 
-- The RTL, model, bench and cases of the change are one patch,
+- In release 1.1 (commit f287bf4) the RTL, model, bench and cases of the change are one patch,
   `eco/release_1_1.patch`, which make applies to a copy of the sources in
   `build/gme_top_eco/source`.  Release 1.0's files are not changed.
 - `flow/gme_top_eco/` copies the fan-in cones of the changed registers
@@ -122,9 +152,9 @@ ended clean.
 Release 1.0 is commit 1e2e091, as built by `make signoff` from a fresh clone
 in run M4 (`runs/closure.rst`); run M5 rebuilt it from commit f287bf4 and
 signed it off within run M4's record (SIGNOFF PASS, gme_top 30 checks).  On run M4's build `signoff run --release` passed on both levels (SIGNOFF PASS, gme_tile 28 checks, gme_top 30).  The hand-off views
-of release 1.0 are built from such a build by
+of release 1.0 are built from such a build, in a clone of commit 1e2e091, by
 
-    make handoff RELEASE=1.0
+    make handoff
 
 into `build/handoff/` with a MANIFEST (see the Integration notes, section
 Hand-off views).  On run M4's build it wrote 27 files in 122 s.
@@ -137,9 +167,8 @@ Hand-off views).  On run M4's build it wrote 27 files in 122 s.
 | `tb/` | Self-checking testbenches: gme_top (nine runs from model-generated cases) and gme_tile on its own |
 | `model/` | Bit-exact reference model in Python, its tests, and the case generator for `tests/cases/` |
 | `constraints/` | SDC by level and mode: `flow.sdc` for the flow, `func.sdc` and `shift.sdc` for sign-off |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages for each level; `flow/gme_top_eco/` the release 1.1 ECO |
-| `eco/` | The release 1.1 change as one patch (RTL, model, bench, cases) |
-| `designs/` | Design descriptions of the tile and of the patched top for sign-off |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages for each level |
+| `designs/` | Design description of the tile for sign-off |
 | `signoff/` | Sign-off configuration, locked limits, pending list, and the project's own checks (`signoff/own/`) |
 | `doc/` | Specification, interface, top design, integration notes, design review |
 | `runs/` | Run table and records with report excerpts and layout pictures |
@@ -160,8 +189,7 @@ The test command is
     make ci
 
 which runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the patched sources' model tests and `signoff run --only lock,design,bench`
-on the release 1.1 configuration, the four-state simulation, the tile's flow through placement
+at both levels, the four-state simulation, the tile's flow through placement
 with its floorplan and scan check, the project's target, hierarchy, view-merge,
 scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
@@ -174,9 +202,8 @@ a282d51).
 
 | Target | What it builds |
 |---|---|
-| `make signoff` | the tile from a clean checkout through its clock tree; the tile to GDS and its hand-off views while the top is synthesized and placed on the clock-tree views; `signoff run` on the tile while the top is built to GDS; `signoff run` on the released top while the release 1.1 ECO is made on it; then `signoff run` on the patched top, the project's own checks on it and the check of the released top's record, in four lanes side by side; `SIGNOFF_RUN_ARGS=--record` passes `--record` to the tile's and the patched top's `signoff run` (the closing run) |
-| `make eco-final` | the release 1.1 ECO on the released top: patched sources, their synthesis, the cones, patch and route, sizing and second route, release 1.0's hold stage and finish, GDS and the picture of the ECO cells, in `build/gme_top_eco` |
-| `make handoff` | after `make signoff`, the hand-off views of both levels in `build/handoff` with a MANIFEST (GDS, LEF, netlists, the tile's Liberty at SS, TT and FF and black-box port declaration, SPEF and SDC of each mode), of release 1.1, or of release 1.0 with `RELEASE=1.0`; see the Integration notes |
+| `make signoff` | the tile from a clean checkout through its clock tree; the tile to GDS and its hand-off views while the top is synthesized and placed on the clock-tree views; `signoff run` on the tile while the top is built to GDS; then `signoff run` on the top and the project's own checks, in four lanes side by side; `SIGNOFF_RUN_ARGS=--record` passes `--record` to both levels' `signoff run` (the closing run) |
+| `make handoff` | after `make signoff`, the hand-off views of both levels in `build/handoff` with a MANIFEST (GDS, LEF, netlists, the tile's Liberty at SS, TT and FF and black-box port declaration, SPEF and SDC of each mode); see the Integration notes |
 | `make tile-route`, `make tile-final`, `make tile-views` | the tile through detailed routing, to GDS, and its LEF and Liberty views (one session a corner, clock transition and input transition) |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, threshold swaps of the tile clock tree's buffers (to balance the tile pins at SS and FF) and of the cells on the paths under the hold margin, and to GDS |
 | `make bench`, `make tile-bench` | the two testbenches with Verilator |
@@ -191,9 +218,9 @@ commit.
 
 ## Open items
 
-Every check that misses stands in `signoff/pending` with its figure.  It is
-empty: in run M5 every sign-off check and every own check passed.  Release
-1.1 is open on these points:
+Every check that misses stands in `signoff/pending` with its figure.  It
+holds run D1's misses of release 1.2 (top skew, tile pins) and the bench's
+sample count saturation.  Release 1.1 (run M5) was open on these points:
 
 - The [frozen] table (`signoff/gme_top_eco_frozen.toml`) names the cells
   that the ECO removed in run M5's build.  The rebuild of release 1.0 does
@@ -246,10 +273,6 @@ Weak points of release 1.0 found by the runs and not changed:
   on the views than flat at FF hold (run Q2; within the 10 ps bound); about
   1.5 ps of it lies in the buffer below the tile pin and the rest in the
   view's clock-to-output arc, which was not traced further.
-- The tile views' clock transition tables start at 20 ps, and the top drives
-  the tile pins at about 12 ps at FF, so the FF view is extrapolated by about
-  8 ps of transition (about 1 ps of arc).
-- The Liberty views list VDD and VSS as input pins with no arcs.
 - Sign-off counts each SRAM at its typical Liberty power plus the 3 mW that
   the top's limits state (5.82 mW each), which may count part of it twice;
   the SRAM figures are estimates in any case (typical-only abstract).

@@ -27,14 +27,18 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # LVT first gives the flops their flavour, and RVT stays loaded for the clock
-# gate wrapper and the port drivers. Unlike the tile, the top leaves SLVT out:
-# it meets the period at placement without it.
-export ASAP7_USE_VT = LVT RVT
+# gate wrapper and the port drivers. SLVT is loaded but left out of synthesis
+# and repair (DONT_USE_CELLS below), since the top meets the period at
+# placement without it. It is there for the clock tree's flavour swaps on the
+# routed top: with L and R alone a tree buffer can only be slowed, and the
+# tile pins of run D1 (33.9 ps apart on the routes) kept 18.8 ps after the
+# swaps, with the latest pins already on L.
+export ASAP7_USE_VT = LVT RVT SLVT
 
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN. The platform
 # assigns this list after the design's settings, hence the override.
-override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 export DONT_USE_CELLS

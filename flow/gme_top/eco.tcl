@@ -42,6 +42,17 @@ proc slack_report {file title} {
 file delete build/gme_top/6_3_eco.rpt
 slack_report build/gme_top/6_3_eco.rpt "routed, extracted"
 
+# The clock on the extracted routes before the repair: the tile pins'
+# buffers, then the top registers against the tiles' flop range, both by
+# flavour alone (clock_balance.tcl), so that the repair sees the clock as it
+# stays. On run D1 the routes had put the top registers 25 ps early of the
+# tiles' range, and the repair fixed hold and setup against that clock.
+source flow/gme_top/clock_balance.tcl
+balance_tile_pins build/gme_top/6_3_eco_tile_pins.txt build/gme_top/6_3_eco.rpt
+align_registers build/gme_top/6_3_eco.rpt
+read_sdc constraints/gme_top/flow.sdc
+slack_report build/gme_top/6_3_eco.rpt "after the clock tree swaps, on the same parasitics"
+
 # cells and masters before repair
 set before [dict create]
 foreach inst [$block getInsts] {

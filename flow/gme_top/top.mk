@@ -80,14 +80,17 @@ $(TOP)/stamps/cts.sha256: $(TOP)/5_place.odb flow/gme_top/cts.tcl $(TOP_COMMON) 
                           $(TOP_EARLY_LEF) $(TOP_TILE_LEF) $(TOP_TILE_CLOCK_REPORT_SS) $(TOP_TILE_CLOCK_REPORT_FF)
 $(TOP)/stamps/global_route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
 $(TOP)/stamps/route.sha256: $(TOP)/6_2_global_route.odb flow/gme_top/detail_route.tcl flow/gme_top/settings.tcl
-$(TOP)/stamps/eco.sha256: $(TOP)/6_2_route.odb flow/gme_top/eco.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
-$(TOP)/stamps/hold.sha256: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef flow/gme_top/eco_hold.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+TOP_CLOCK_BALANCE := flow/gme_top/clock_balance.tcl flow/gme_top/tile_pin_balance.py
+$(TOP)/stamps/eco.sha256: $(TOP)/6_2_route.odb flow/gme_top/eco.tcl $(TOP_CLOCK_BALANCE) $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/hold.sha256: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef flow/gme_top/eco_hold.tcl $(TOP_CLOCK_BALANCE) $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
 $(TOP)/stamps/final.sha256: $(TOP)/6_4_hold.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/gme_top/tile_cells.py
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)
 TOP_STAMP_place = tile insertion $(TOP_EARLY_INSERTION), dont use $(TOP_DONT_USE)
 TOP_STAMP_cts = tile clock $(TOP_TILE_CLOCK_SS) at SS, $(TOP_TILE_CLOCK_FF) at FF, dont use $(TOP_DONT_USE)
 TOP_STAMP_global_route = dont use $(TOP_DONT_USE)
+TOP_STAMP_eco = tile clock $(TOP_TILE_CLOCK_SS) at SS, $(TOP_TILE_CLOCK_FF) at FF, dont use $(TOP_DONT_USE)
+TOP_STAMP_hold = tile clock $(TOP_TILE_CLOCK_SS) at SS, $(TOP_TILE_CLOCK_FF) at FF
 
 # synthesis in ORFS, at the slow corner, with the tile as a black box
 $(TOP)/1_synth.odb: $(TOP)/stamps/synth.sha256
@@ -132,8 +135,9 @@ $(TOP)/6_3_eco.odb: $(TOP)/stamps/eco.sha256
 $(TOP)/6_3_eco.spef: $(TOP)/6_3_eco.odb
 
 # Threshold swaps on the routed top, which move no wire: the buffers below
-# the tile clock pins, to balance the pins, then the registers that launch
-# the last hold misses
+# the tile clock pins, to balance the pins, and the register tree's levels,
+# to keep the top registers inside the tiles' flop range, then the cells on
+# the last setup and hold misses
 $(TOP)/6_4_hold.odb: $(TOP)/stamps/hold.sha256
 	$(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/6_4_hold.log flow/gme_top/eco_hold.tcl
 

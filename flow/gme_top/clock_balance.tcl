@@ -54,7 +54,6 @@ proc flavour_stem {master_name} {
   return $stem
 }
 
-# ---------------------------------------------------------------------------
 # Tile clock pins. The clock tree stage balances them on estimated wires,
 # within 0.5 ps. After routing, the wires from the pairs' buffers to the
 # pins' own buffers took 29.0 to 37.3 ps, longest at tiles 0 and 1, and one
@@ -179,7 +178,6 @@ proc balance_tile_pins {table_name report_name} {
   close $report
 }
 
-# ---------------------------------------------------------------------------
 # The top registers inside the tiles' flop range. The clock tree stage puts
 # the middle of the top flops' range on the middle of the tiles' flop range
 # at SS on estimated wires, each tile's flops being its pin arrival plus the

@@ -350,10 +350,19 @@ block's insertion.
      - 42.4 ps
      -
 
-The top's hold stage balances the tile pins on the routed tree by the
-threshold flavour of the tile tree's lowest three levels, at SS and FF
-together; in run M4 it took them from 22.4 and 17.8 ps (SS and FF, early to
-late, without derates) to 14.2 and 13.2 ps with two buffers changed.
+The top balances its tree on the routed wires by threshold flavour, which
+moves no wire.  The repair stage does it on the extracted routes before its
+repair, and the hold stage again on the final routes.  First the tile tree's
+lowest three levels are set so that the tile pins lie closest together at
+SS and FF.  Then each equal level of the register tree (trunk, taps, groups
+and the delay cells at one depth) and the tile tree's root are given one
+flavour each, so that the top's own registers lie inside the tiles' flop
+range.  The top loads SLVT for these swaps only, since synthesis and repair
+may not use it.  In the closing run of release 1.2 (M6) the routes left the
+tile pins 24.7 and 20.4 ps apart (SS and FF, early to late, without derates)
+and the middle of the top registers 17 ps early of the middle of the tiles' range.  The repair stage's
+swaps took the pins to 10.9 and 11.6 ps and the skew at SS from 97.3 to
+85.4 ps, and the final targets read 13.1 and 13.6 ps and 86.5 ps.
 
 A tile is clocked from an undriven core_clk pin in the views, and its
 insertion depends on the transition at that pin.  From release 1.2 the
@@ -959,9 +968,10 @@ Known limits
   GDS, netlist, SPEF and SDC.
 - Only the modes func and shift are signed off.  Capture with test_mode at 1
   is not a mode of its own, and no test patterns are part of the hand-off.
-- The top's database holds only the L and R threshold flavours, and the
-  hold stage's swaps, which set the final setup and hold margins of the top
-  (5 ps), have no slower cell on a path already at R.
+- The top's logic uses only the L and R threshold flavours (SLVT is loaded
+  for the clock tree's swaps), and the hold stage's swaps, which set the
+  final setup and hold margins of the top (5 ps), have no slower cell on a
+  path already at R.
 - Throughput drops, and results stay correct, when estimates break the lead
   rule, when an RB has fewer than about 12 REs, when an output applies
   backpressure, and when m_gram lags the engine by more than eight RBs.

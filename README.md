@@ -78,9 +78,9 @@ the sample count of ERRORS to 0xFFFF (pending, with its reason).
 
 ## Older releases
 
-Each older release is rebuilt from its commit in a clone of its own, in a
-folder with no `../shared/lock` beside it, since the lock now holds only
-release 1.2's limits:
+Each older release is rebuilt from its commit in a clone of its own, outside
+the project's work area, where `signoff lock` finds no lock of a newer
+release (the lock holds only the current release's limits):
 
     git clone <repository> rel11 && cd rel11 && git checkout f287bf4 && make signoff    # release 1.1
     git clone <repository> rel10 && cd rel10 && git checkout 1e2e091 && make signoff    # release 1.0

@@ -317,8 +317,12 @@ and 1.1 are rebuilt from their commits as the README states.
        give (20 ps at SS, 12 ps at FF).  The figure is the tile skew plus the
        pin spread plus 2 ps, never above 90 ps.
      - The targets script at SS and FF, which now judges both bounds and
-       fails its bad input in CI.  Estimated at the clock tree stage of run
-       D1: 79.7 ps at SS, at its floor.  Measured in the closing run
+       fails its bad input in CI.  Run D1 missed on the routes (117.4 ps,
+       top registers 25 ps early), so the repair and hold stages align the
+       top registers again on the extracted wires by flavour.  Closing run
+       M6: 86.5 ps at SS against a floor of 88.5 ps and the cap of 90 ps,
+       top registers inside the tiles' range at SS; 60.3 ps at FF, where
+       they start 2.5 ps before it
    * - G3
      - Routing only the repaired nets is run E1, which failed: detailed
        routing crashed in the repair's session, and a session of its own
@@ -345,5 +349,8 @@ and 1.1 are rebuilt from their commits as the README states.
      - Minor
      - The top's route stage puts the double-spacing rule on the tile clock
        tree's two upper levels only.
-     - The tile pin spread before the hold stage's swaps in the closing run,
-       against run N2's 14.4 ps (SS) and 11.1 ps (FF)
+     - The tile pin spread in the closing run M6.  Not met on the routes
+       alone: 24.7 ps (SS) and 20.4 ps (FF) after the first route, against
+       run N2's 14.4 and 11.1 ps, and 10.6 and 14.9 ps before the hold
+       stage's swaps, after the repair stage's flavour balance and its new
+       route.  The final pins are 13.1 and 13.6 ps apart (limit 15 ps)

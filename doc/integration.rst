@@ -17,6 +17,25 @@ them.  They come from run M4, commit 1e2e091, the closing ``make signoff``
 from a clean checkout, unless a table says otherwise.  Figures marked as estimates
 are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 
+Release 1.2
+-----------
+
+Release 1.2 is built from RTL again (run M6, commit 9c0f93e).  The ports and
+every register but ID are those of release 1.1; ID reads 0x474D4503.  What
+an integrator sees differently:
+
+- A reset pulse of any length acts as one of at least four cycles: both
+  treadys and both output tvalids are low from A4 to R5, R1 no earlier than
+  A5 (Interface, section Reset).
+- The tile views carry VDD and VSS as pg_pin groups with every signal pin
+  related to both, and clock transition tables from 10 ps.
+- Timing and power, signed off in run M6: setup +11.2 ps at SS, hold
+  +5.11 ps at FF and +14.3 ps at TT, 142.90 mW at the workload, clock skew
+  86.5 ps at SS and 60.3 ps at FF, tile clock pins 13.1 and 13.6 ps apart,
+  insertion 457.1 ps at SS.
+- The top's scan chains hold 2,250 or 2,251 flops each, so a full load takes
+  2,251 shift cycles.
+
 Release 1.1
 -----------
 

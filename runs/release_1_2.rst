@@ -4,12 +4,10 @@ Release 1.2, base revision
 Release 1.2 builds both levels from RTL again.  It carries release 1.1's
 ERRORS register in the RTL, reads ID as 0x474D4503, stretches every reset to
 at least four cycles (Interface, section Reset), aligns the top's own
-registers to the tiles' flop range at the transition that the tile pin
-buffers give, keeps the tile clock tree's double-spacing rule on its two
-upper levels only, and writes the tile views with VDD and VSS as pg_pin
-groups and a clock transition axis from 10 ps.  Release 1.2 is not signed
-off: no closing run has been made, and the working build D1 misses the top's
-skew and tile pin targets.
+registers to the tiles' flop range, keeps the tile clock tree's
+double-spacing rule on its two upper levels only, and writes the tile views
+with VDD and VSS as pg_pin groups and a clock transition axis from 10 ps.
+The closing run M6 signed off both levels with every own check passing.
 
 Reset runs (B3, B4)
 -------------------
@@ -137,3 +135,120 @@ database and routed alone) has not been made.
 
 .. image:: img/top_d1.png
    :width: 600
+
+Clock balance on the routed top
+-------------------------------
+
+D1 showed two drifts from the clock tree stage's estimate to the routes:
+the tile pins spread (6.3 ps estimated, 33.9 ps routed) and the top
+registers came out early of the tiles' flop range (25 ps).  Both are now
+corrected on the routed wires by threshold flavour, which moves no wire
+(``flow/gme_top/clock_balance.tcl``).  The tile pin balance of the hold
+stage is unchanged in method, but the top now loads SLVT (kept out of
+synthesis and repair), so a buffer can be made faster as well as slower.
+The new alignment gives each equal level of the register tree (trunk, taps,
+groups, and the delay cells at one depth), and the tile tree's root, one
+flavour.  Each level is timed in each flavour at SS and FF, and the set is
+chosen that keeps the top registers inside the tiles' range at SS first,
+then at FF, then nearest the middle at SS.  Both steps run in the repair
+stage on the extracted routes before its repair, so that the repair sees
+the final clock, and again in the hold stage on the final routes.
+
+A scratch run on the placed top of M6 with estimated wires, before the
+closing run, gave predicted and timed ranges within 0.3 ps of each other.
+
+Closing run M6
+--------------
+
+Run M6 is ``make signoff SIGNOFF_RUN_ARGS=--record`` in a clean clone at
+commit 9c0f93e, with its build folder under /var/cache.  The build steps of
+the tile and the top's placement had run first in that folder by the same
+make targets (``signoff-build-tile-cts``, then ``signoff-build-tile`` beside
+``signoff-build-top-place``) at commits 0862150 to a5c9bf4, whose tile and
+placement inputs equal those of 9c0f93e, and ``make signoff`` found them up
+to date.  It built the top from the clock tree on, signed off both levels
+and ran the own checks.  No other build or trial ran beside it (the
+scratch run above ran during the build steps before it).  It ended::
+
+    signoff: 12 passed, 0 failed
+
+The build steps before it took 65 min and ``make signoff`` 101 min (6,089 s),
+166 min in all.
+
+The top's clock on the routes, from the repair stage's report (tile pins
+early and late at SS and FF, without derates)::
+
+    spread before: ss 24.7 ps, ff 20.4 ps
+    spread after:  ss 10.9 ps, ff 11.6 ps (expected 11.66 ps at the worse corner)
+    before    ss top 369.1 to 445.7, tiles 382.1 to 466.4, skew 97.3; ff top 223.9 to 273.9, tiles 236.3 to 292.1, skew 68.2
+    after     ss top 401.0 to 475.8, tiles 393.7 to 479.1, skew 85.4; ff top 237.9 to 287.3, tiles 239.9 to 296.0, skew 58.1
+    levels changed 10
+
+and from the hold stage's, after the repair stage's new route::
+
+    spread before: ss 10.6 ps, ff 14.9 ps
+    spread after:  ss 14.4 ps, ff 13.9 ps (expected 14.21 ps at the worse corner)
+    after     ss top 402.8 to 480.3, tiles 393.3 to 481.1, skew 87.8; ff top 237.7 to 289.3, tiles 239.9 to 297.9, skew 60.2
+
+The tile pin balance minimizes the spread at the worse corner only, so the
+hold stage traded 3.8 ps at SS for 1.0 ps at FF.  That is a weakness of its
+objective, left as it is in this release.  The targets script on the final
+top, with its own extraction:
+
+.. code-block:: text
+
+    clock_skew       86.5 ps        at most 100.0 ps   PASS  (arrivals 370.6 to 457.1 ps)
+    tile_pins        13.1 ps        at most 15.0 ps    PASS  (8 tile clock pins at 186.1 to 199.2 ps, slew up to 20.8 ps)
+    skew_tile_floor  86.5 ps        at most 88.5 ps    PASS  (tile skew 73.4 ps + tile pins 13.1 ps + 2.0 ps; top flops 379.6 to 455.7 ps, tile flops 370.6 to 457.1 ps)
+    skew_cap         86.5 ps        at most 90.0 ps    PASS
+    clock_skew       60.3 ps        at most 100.0 ps   PASS  (arrivals 229.2 to 289.5 ps)     [FF]
+    tile_pins        13.6 ps        at most 15.0 ps    PASS  (8 tile clock pins at 119.4 to 133.0 ps)     [FF]
+
+At FF the top registers start 2.5 ps before the tiles' range (229.2 against
+231.7 ps), so the FF skew is 0.5 ps above its floor of 59.8 ps.  The floor
+and the cap are judged at SS.
+
+Against release 1.1's closing run:
+
+==============================  ===================  ===================
+Figure                          M5, release 1.1      M6, release 1.2
+==============================  ===================  ===================
+Setup at SS (sign-off)          tile +17.5, top      tile +18.7, top
+                                +8.75 ps             +11.2 ps
+Hold at FF, top at TT           tile +3.78, top      tile +3.55, top
+                                +5.16 ps; +12.7 ps   +5.11 ps; +14.3 ps
+Top skew at SS, FF              96.0 ps, 57.4 ps     86.5 ps, 60.3 ps
+Tile pins at SS, FF             11.7 ps, 10.5 ps     13.1 ps, 13.6 ps
+Top insertion at SS             440.6 ps             457.1 ps
+Hierarchy worst, SS setup and   -5.42 ps, +4.13 ps   -6.32 ps, +3.78 ps
+FF hold (0 of 2,788 over 10)
+Chain hops, hold at FF          +86.4 ps             +79.8 ps
+IR drop, VDD and VSS            1.82%, 1.68%         1.82%, 1.68%
+Power at the workload           142.52 mW            142.90 mW
+Top cells, synthesized, placed  24,011, 30,541       24,027, 30,738
+Top cell area                   4,939 um2            4,987 um2
+Top SLVT share                  0.0%                 0.8% (247 clock cells)
+Top scan chains                 2,247 to 2,280       2,250 to 2,251
+Build and sign-off time         4 h 02 min, 73 min   65 min build steps,
+                                ECO, 166 min         then 101 min
+                                sign-off steps       make signoff
+==============================  ===================  ===================
+
+The IR analysis takes each of the six fakeram_256x64 instances at 5.82 mW:
+2.82 mW from its typical Liberty at the workload and the 3 mW that the
+top's limits add to each instance (macro_mw), 34.9 mW of the 142.90 mW.
+The worst drop is at corner_turn/srams[0] (VDD, 12.8 mV) and
+gram_buffer/srams[1] (VSS, 11.8 mV).
+
+Own checks of M6 (step logs in ``build/signoff_steps``): targets of the tile
+(252.6 ps and 73.5 ps at SS, 154.8 ps and 44.3 ps at FF, utilization 58.8%,
+chain hop 2) and of the top as above, channels 4.32 um; hierarchy on the
+new views, 0 of 2,788 tile pins over 10 ps (mean gaps +1.27 ps and -0.22
+ps), chain hops 455 of 455; four-state, 3,773 cycles; scan shift of the
+tile's 4 chains and of the top's 16 chains (4,598 cycles at 100 MHz).
+
+.. image:: img/top_final_m6.png
+   :width: 600
+
+.. image:: img/tile_final_m6.png
+   :width: 200

@@ -10,21 +10,20 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 (gme_top) with the stream interfaces, a corner-turn buffer of four
 256x64 SRAMs and a Gram buffer of two.
 
-![gme_top after routing](runs/img/top_final_m5.png)
+![gme_top after routing](runs/img/top_final_m6.png)
 
-*The patched top of release 1.1 after routing (run M5, the closing run): eight tiles in a west-to-east row, the
+*The top of release 1.2 after routing (run M6, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: release 1.2 in progress, not signed off; release 1.1 signed off
-from a clean checkout (run M5, commit f287bf4); release 1.0 signed off (run
-M4, commit 1e2e091).**  Release 1.2 is the next base of both levels, built
-from RTL: release 1.1's ERRORS register in the RTL, ID 0x474D4503, the reset
-fix for short pulses, the top's clock aligned to the tiles' flops, and tile
-views with supply pins (see Release 1.2 below).  No closing run of it has
-been made.  Its working build D1 routed clean with setup +5.5 ps and hold
-+5.0 ps in the flow, but misses the top skew (117.4 ps at SS) and the tile pin
-spread (18.8 ps); both stand in `signoff/pending`.  The target table below
-still gives release 1.1's figures from run M5.
+**Status: release 1.2 signed off from a clean checkout (run M6, commit
+9c0f93e, `signoff: 12 passed, 0 failed`, SIGNOFF PASS on gme_tile and
+gme_top); release 1.1 signed off (run M5, commit f287bf4); release 1.0
+signed off (run M4, commit 1e2e091).**  Release 1.2 is the next base of both
+levels, built from RTL: release 1.1's ERRORS register in the RTL, ID
+0x474D4503, the reset fix for short pulses, the top's clock aligned to the
+tiles' flops on the routed wires, and tile views with supply pins (see
+Release 1.2 below).  One item stays open in `signoff/pending`: the bench does
+not drive the sample count of ERRORS to 0xFFFF.
 
 ## Targets
 
@@ -32,29 +31,32 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +17.5 ps (sign-off); top +8.75 ps (sign-off, both modes) | M5 f287bf4 |
-| Hold at FF, 10 ps uncertainty | met | tile +3.78 ps (sign-off); top +5.16 ps (sign-off, both modes; TT +12.7 ps) | M5 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +18.7 ps (sign-off); top +11.2 ps (sign-off, func; shift +280.8 ps) | M6 9c0f93e |
+| Hold at FF, 10 ps uncertainty | met | tile +3.55 ps (sign-off); top +5.11 ps (sign-off, both modes; TT +14.3 ps) | M6 |
 | Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U5 |
 | Estimate input budget | 450 ps | in the SDC | U1 |
 | MF and Gram output budgets | 400 ps | in the SDC | U1 |
-| Tile utilization | 58% | 58.8% (final, taps counted) | R5 |
-| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | R5 |
-| Channels between tiles | at most 10 um | 4.32 um | M5 |
-| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 252.6 ps and 73.5 ps at SS, 154.5 ps and 44.0 ps at FF; chain registers 16.2 ps apart | M5 |
-| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 440.6 ps, skew 96.0 ps, tile pins 11.7 ps apart at SS; 276.1 ps, 57.4 ps and 10.5 ps at FF (own script, extracted, ideal edge at the pin; the same on the rebuilt release 1.0 top) | M5 |
-| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | own check on R5 |
-| SLVT share | at most 28% | tile 0.8%, top 0.0% | M5 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top 1.82% VDD and 1.68% VSS (sign-off, at the SRAMs) | M5 |
-| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, clock transition and input transition, no driving cell; checks with the tile's derates, as tables over clock and data transition | M5 |
-| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps at SS setup and at FF hold (worst -5.42 ps and +4.13 ps); chain hops hold +86.4 ps at FF (own check, Tile model against flat timing) | M5 |
-| Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | B2 364495c |
-| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 23,846 (release 1.0) and 24,011 (release 1.1) | S4, T3, M5 |
-| Coverage, lines and branches | 90% | top 100% and 99.6% (patched sources), tile 100% and 100% (sign-off) | M5 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (patched sources), tile 30 and 20 | M5 |
+| Tile utilization | 58% | 58.8% (final, taps counted) | M6 |
+| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | M6 |
+| Channels between tiles | at most 10 um | 4.32 um | M6 |
+| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 252.6 ps and 73.5 ps at SS, 154.8 ps and 44.3 ps at FF; chain registers 16.4 ps apart | M6 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 457.1 ps, skew 86.5 ps, tile pins 13.1 ps apart at SS; 289.5 ps, 60.3 ps and 13.6 ps at FF (own script, extracted, ideal edge at the pin) | M6 |
+| Top skew against the tiles' floor (design review G2) | tile skew + tile pins + 2 ps, and 90 ps, at SS | 86.5 ps against 88.5 ps; top registers at 379.6 to 455.7 ps inside the tiles' 370.6 to 457.1 ps | M6 |
+| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | M6 |
+| SLVT share | at most 28% | tile 0.8%, top 0.8% (clock tree buffers) | M6 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top 1.82% VDD and 1.68% VSS (sign-off, at the SRAMs, each taken at 2.82 mW from its Liberty plus the 3 mW that the top's limits add) | M6 |
+| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, no driving cell; VDD and VSS as pg_pin groups, every signal pin related to both; tables over clock transition (10 to 100 ps) and data transition; views, LEF and black box agree | M6 |
+| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps at SS setup and at FF hold (worst -6.32 ps and +3.78 ps); chain hops hold +79.8 ps at FF (own check, Tile model against flat timing) | M6 |
+| Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | M6 |
+| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 24,027 | M6 |
+| Coverage, lines and branches | 90% | top 100% and 100% (579 lines, 260 branches), tile 100% and 100% | M6 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | M6 |
+| Power at the workload | reported | top 142.90 mW with the tiles and SRAMs, tile 11.64 mW | M6 |
 
 ## Release 1.2
 
-Release 1.2 changes, against release 1.1:
+Release 1.2 is signed off from commit 9c0f93e by run M6
+(`runs/release_1_2.rst`).  It changes, against release 1.1:
 
 - ERRORS and every register as in release 1.1, now in `rtl/`, the model,
   the bench and the cases; ID reads 0x474D4503.  There is no ECO: `eco/`,
@@ -66,15 +68,30 @@ Release 1.2 changes, against release 1.1:
 - The top's clock tree centres its own registers on the tiles' flop range,
   taken at the transition that the tile pin buffers give (20 ps at SS,
   12 ps at FF), and the route stage keeps the double-spacing rule on the tile
-  tree's two upper levels only.  On run D1 both missed after routing
-  (`runs/release_1_2.rst`).
+  tree's two upper levels only.  The routes move both, so the repair stage
+  (before its repair) and the hold stage balance the tile pins and align
+  the top registers again on the extracted wires, by threshold flavour.  The
+  top loads SLVT for these swaps only.
 - The tile views carry VDD and VSS as pg_pin groups with every signal pin
   related to them, a clock transition axis of 10, 20, 50 and 100 ps, and a
   check that views, LEF and black box agree.
 
-Not yet done: the closing run, the hierarchy comparison on the new views,
-the repair trial of the design review's G3, and the bench run that drives
-the sample count of ERRORS to 0xFFFF (pending, with its reason).
+Against release 1.1 (run M5) the top skew at SS fell from 96.0 to 86.5 ps,
+under the tiles' floor of 88.5 ps and the cap of 90 ps, and setup at SS rose
+from +8.75 to +11.2 ps; the tile pins are 13.1 ps apart at SS against 11.7 ps.
+`make handoff` after `make signoff` writes the views of release 1.2.
+
+Open or not met in release 1.2:
+
+- The bench does not drive the sample count of ERRORS to 0xFFFF
+  (`signoff/pending`, with its reason).
+- The routes alone leave the tile pins 24.7 ps (SS) and 20.4 ps (FF) apart,
+  above run N2's 14.4 and 11.1 ps (design review G5); the flavour balance
+  brings them within the limit.
+- At FF the top registers start 2.5 ps before the tiles' flop range (the
+  floor and cap are judged at SS).
+- The repair trial of the design review's G3 is recorded in
+  `runs/release_1_2.rst`; the flow keeps the whole-top route after repair.
 
 ## Older releases
 

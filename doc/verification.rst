@@ -248,7 +248,8 @@ Where the checks ran
 --------------------
 
 Every sign-off check and every own check above ran on the final databases of
-both levels in the closing runs: run M4 for release 1.0 and run M5 for
+both levels in the closing runs: run M4 for release 1.0, run M5 for
 release 1.1, whose ``make signoff`` signs off gme_tile and the patched top
 and runs the own checks on the patched top (see the run records, sections
-Closure and ECO of release 1.1).
+Closure and ECO of release 1.1), and run M6 for release 1.2 (run record of
+release 1.2, section Closing run M6).

@@ -247,6 +247,14 @@ new views, 0 of 2,788 tile pins over 10 ps (mean gaps +1.27 ps and -0.22
 ps), chain hops 455 of 455; four-state, 3,773 cycles; scan shift of the
 tile's 4 chains and of the top's 16 chains (4,598 cycles at 100 MHz).
 
+Release runs.  ``signoff run --release`` on gme_tile and on gme_top, each
+with an output folder of its own, ran after ``make signoff`` in the same
+folder at commit 3a4dbc0, whose flow inputs are those of 9c0f93e (it adds
+the record's figures and removes the two pending rows that M6 met).  Both
+ended in SIGNOFF PASS (gme_tile 28 checks, gme_top 30).  ``make handoff``
+then wrote 27 files, with the black box's 351 pins equal to those of the
+LEF and of each Liberty view.
+
 .. image:: img/top_final_m6.png
    :width: 600
 

@@ -255,6 +255,9 @@ ended in SIGNOFF PASS (gme_tile 28 checks, gme_top 30).  ``make handoff``
 then wrote 27 files, with the black box's 351 pins equal to those of the
 LEF and of each Liberty view.
 
+CI (``.ci/run``, which calls ``make ci``) in a fresh clone at commit a2c2d52
+with an empty HOME: ``ci: 10 passed, 0 failed`` in 1,112 s.
+
 .. image:: img/top_final_m6.png
    :width: 600
 

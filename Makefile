@@ -10,6 +10,7 @@ export BUILD
 
 -include flow/gme_tile/tile.mk
 -include flow/gme_top/top.mk
+-include flow/gme_top/repair_trial/trial.mk
 -include tb/bench.mk
 -include tb/tile_bench.mk
 -include signoff/own/own.mk

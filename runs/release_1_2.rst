@@ -263,3 +263,36 @@ with an empty HOME: ``ci: 10 passed, 0 failed`` in 1,112 s.
 
 .. image:: img/tile_final_m6.png
    :width: 200
+
+Repair trial E2 (design review G3)
+----------------------------------
+
+Run E2 tried routing only the repaired nets on a copy of M6's routed top
+(``make top-repair-trial``, scripts in ``flow/gme_top/repair_trial``, inputs
+from M6's build folder, 8 threads, after M6 had ended).  The repair ran in a
+session that wrote only a change list (243 s): the clock balance swaps (458
+buffers), 627 new cells on 627 new nets, 4 resized cells and 628 moved pins,
+as in M6's repair stage.  A second session applied the list to the routed
+top with its wires (no new cell moved by legalization, 1,256 nets with
+changed pins) and ran the incremental global route, and a third ran
+detailed routing alone, with no repair command.
+
+The first route stopped on DRT-1231 (scan_en pin of
+mf_queue/entries[8].entry_data[24], on scan_enable_leaf_154_net, a net the
+patch had not touched).  With that net's wires removed, release 1.1's
+work-round, the route ended with 0 violations in 11.4 min, 1,324 nets with
+new wires, 67 of them neighbours.  The FF data arrivals were then compared
+with the routed top with the clock swaps alone, both extracted::
+
+    register input transitions in the base 52318, compared 49629 at 24821 inputs, crossing a changed cell or net 2637
+    FF arrival moves -2.688 to +2.896 ps, largest 2.896 ps, 8450 at 1 ps or more, 34 at 2 ps or more at 18 inputs
+      rerouted     534 compared, largest 2.896 ps, 24 at 2 ps or more
+      untouched  49095 compared, largest 2.688 ps, 10 at 2 ps or more
+    arrival figure FAIL: every compared arrival moved less than 2 ps
+
+The trial misses the figure of 2 ps, so the flow keeps the whole-top route
+after repair and the hold stage after it.  An earlier pass of the same
+trial, whose comparison did not yet hold the clock swaps equal in the base,
+read a largest move of 13.8 ps; its figures are not used.  The scripts were
+refined between the two passes, and only the second pass's versions are
+committed.

@@ -334,10 +334,12 @@ and 1.1 are rebuilt from their commits as the README states.
        than 2 ps), with the repair in a session that is thrown away, its
        cell list applied as release 1.1's patch stage did, and a route
        session that runs no repair command.
-     - Trial E2 on a copy of run M6's routed top: the route of the changed
+     - Trial T1 on a copy of run M6's routed top: the route of the changed
        nets alone ended clean after release 1.1's DRT-1231 work-round, but
-       FF arrivals of untouched paths moved up to 2.7 ps (10 transitions
-       at 2 ps or more), so the figure is missed and the flow keeps the
+       FF arrivals of untouched paths moved up to 4.1 ps (3,116 transitions
+       at 2 ps or more, all but 2 from input ports, whose reference register
+       changed; register paths up to 2.55 ps against 19.5 ps for the
+       whole-top route), so the figure is missed and the flow keeps the
        whole-top route
    * - G4
      - Old releases would fail the lock once it holds release 1.2's RTL, and

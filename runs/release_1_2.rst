@@ -264,35 +264,150 @@ with an empty HOME: ``ci: 10 passed, 0 failed`` in 1,112 s.
 .. image:: img/tile_final_m6.png
    :width: 200
 
-Repair trial E2 (design review G3)
+Repair trial T1 (design review G3)
 ----------------------------------
 
-Run E2 tried routing only the repaired nets on a copy of M6's routed top
-(``make top-repair-trial``, scripts in ``flow/gme_top/repair_trial``, inputs
-from M6's build folder, 8 threads, after M6 had ended).  The repair ran in a
-session that wrote only a change list (243 s): the clock balance swaps (458
-buffers), 627 new cells on 627 new nets, 4 resized cells and 628 moved pins,
-as in M6's repair stage.  A second session applied the list to the routed
-top with its wires (no new cell moved by legalization, 1,256 nets with
-changed pins) and ran the incremental global route, and a third ran
-detailed routing alone, with no repair command.
+Run T1 tried routing only the repaired nets on a copy of M6's routed top,
+with ``make top-repair-trial TRIAL_SOURCE=<M6's build folder>`` (scripts in
+``flow/gme_top/repair_trial``, output in ``build/gme_top_trial``, 8
+threads), after M6 had ended and with nothing else on the machine.  The
+routed top, the final tile views and the tile's clock figures were copied
+into the trial's folder first.  Five sessions ran in turn:
 
-The first route stopped on DRT-1231 (scan_en pin of
-mf_queue/entries[8].entry_data[24], on scan_enable_leaf_154_net, a net the
-patch had not touched).  With that net's wires removed, release 1.1's
-work-round, the route ended with 0 violations in 11.4 min, 1,324 nets with
-new wires, 67 of them neighbours.  The FF data arrivals were then compared
-with the routed top with the clock swaps alone, both extracted::
+==========  ==================================================================
+Session     What it does
+==========  ==================================================================
+repair      the repair stage's commands up to its legalization, clock tree
+            swaps included; writes the change list and no database
+patch       the list on the routed top with its wires: clock swaps, then
+            ``global_route -start_incremental``, new cells at their recorded
+            places (the rest locked), the wires of the 1,256 nets whose pins
+            changed removed, ``-end_incremental``
+route       ``detailed_route`` alone, no repair command
+base        the routed top with the clock swaps only, extracted as the repair
+            stage extracts, and the worst FF hold path of every register
+            input, rise and fall apart
+result      the routed trial, extracted, timed on the base's paths
+==========  ==================================================================
+
+The repair session repeated M6's repair stage exactly: the same slack before
+repair, 458 clock tree swaps and 631 cells added or resized (627 hold
+buffers, 2 cells sized up and 2 of another threshold)::
+
+    change list: clock 458, net 627, resize 4, cell 627, rewire 628
+    new cells moved by legalization 0 of 627
+    nets with changed pins 1256
+
+The first patch applied the clock swaps after the incremental router had
+started.  The router took them for changes and removed the wires of the
+swapped buffers' nets, so the route gave new wires to 275 untouched clock
+nets (334 neighbours in all).  The patch now swaps them before the router
+starts, and only the nets of the 2 threshold swaps of the repair lose their
+wires besides the changed nets.  The figures below are from that second
+patch.
+
+DRT-1231.  Each route stopped in its third pass, at a pin of a net that the
+patch did not touch::
+
+    [INFO DRT-0199]   Number of violations = 1104.
+    [INFO DRT-0199]   Number of violations = 121.
+    [ERROR DRT-1231] Pin mf_queue/entries\[8\].entry_data\[24\]$_DFF_P_/SE does not have access point
+
+Its cause was looked for on copies before any work-round:
+
+- V5's commands (``make top-repair-trial-base-route``, one pass of
+  detailed routing on the copy of M6's routed top with nothing changed)
+  ended with 0 violations and no stop, in 368 s.  Unlike release 1.1's
+  rebuilt top, this database does not stop a route by itself.
+- A second route of the same patched database, in a session of its own,
+  stopped at the same pin in the same pass with the same counts, so the stop
+  repeats on one database.
+- The router's report after the second pass holds one violation on that
+  pin's net, scan_enable_leaf_154_net: a short on M2 at (453.13, 27.04) um
+  with net10479, the output of a new hold buffer 1.9 um from the pin.  The
+  third pass routes that untouched net again to clear the short, and stops
+  on its pin.
+- The pin had its access point when the router computed pin access
+  (``#stdCellPinNoAp = 0``), and a fresh ``pin_access`` on the copy gives
+  the same one, at the west end of the 1.04 um SE pin (455.013, 26.505 um,
+  M1).
+
+So the stop comes from an untouched net that the router rips up next to a
+new cell, as in release 1.1 on the SE pin of another MF queue register.
+Why the router then finds no access point for the pin was not found.  The
+route then ran with release 1.1's work-round, the wires of
+scan_enable_leaf_154_net removed first (``TRIAL_NO_ACCESS``)::
+
+    nets changed 1256
+    nets without access 1 scan_enable_leaf_154_net
+    nets with new wires 1324, of which neighbours 67
+    detailed routing 11.4 minutes
+    router violations 0
+    unrouted nets 0
+
+Arrivals.  The FF data arrival is compared on the same path in both
+databases: the base's worst path of each register input and transition,
+and in the trial the path from the same startpoint through the same
+launching pin.  Paths that cross a changed cell or net in either database
+are left out.  Comparing each input's worst path alone read moves of up to
+24.7 ps that were a change of the worst path, not of an arrival: the rise
+and fall checks of an SE pin lie 0.0004 ps of slack apart and their
+arrivals 7 ps apart.  The result (``5_arrivals.rpt``)::
 
     register input transitions in the base 52318, compared 49629 at 24821 inputs, crossing a changed cell or net 2637
-    FF arrival moves -2.688 to +2.896 ps, largest 2.896 ps, 8450 at 1 ps or more, 34 at 2 ps or more at 18 inputs
-      rerouted     534 compared, largest 2.896 ps, 24 at 2 ps or more
-      untouched  49095 compared, largest 2.688 ps, 10 at 2 ps or more
+    FF arrival moves -2.549 to +4.093 ps, largest 4.093 ps, 16031 at 1 ps or more, 3116 at 2 ps or more at 1775 inputs
+      port       15981 compared, largest 4.093 ps, 3114 at 2 ps or more
+      register   33648 compared, largest 2.549 ps, 2 at 2 ps or more
+       -2.549  mf_queue/entries[17].entry_data[4]$_DFF_P_/SI rise  register  from mf_queue/entries[12].entry_data[32]$_DFF_P_/QN  298.048 -> 295.499  launch -1.726
     arrival figure FAIL: every compared arrival moved less than 2 ps
 
-The trial misses the figure of 2 ps, so the flow keeps the whole-top route
-after repair and the hold stage after it.  An earlier pass of the same
-trial, whose comparison did not yet hold the clock swaps equal in the base,
-read a largest move of 13.8 ps; its figures are not used.  The scripts were
-refined between the two passes, and only the second pass's versions are
-committed.
+3,114 of the 3,116 transitions over the limit start at an input port.  The
+flow's constraints count input delays from the register nearest the mean
+clock arrival, and the mean moved by 0.10 ps at SS and 0.07 ps at FF, enough
+to change that register from tiles[0].feed_stage/slot_data[2] to
+event_queue/kind[7].  Every port path then arrives 1.74 ps later at FF.
+The registers on scan_enable_leaf_154_net, whose wires the work-round
+replaced, add up to 2.35 ps to that (largest +4.09 ps).  Paths from a
+register or a tile moved by at most 2.55 ps, and only the two transitions of
+one scan input reached 2 ps, launched by a register whose output came
+1.73 ps earlier, a move that was not traced further.  The median launch move of register paths was
++0.07 ps.
+
+``make top-repair-trial-flow`` timed M6's own repair stage result
+(``6_3_eco.odb``, the whole top routed again after the same repair) on the
+same paths: moves of -30.0 to +24.0 ps, 31,592 transitions at 2 ps or more,
+register paths up to 19.5 ps (16,155 at 2 ps or more).
+
+===============================  ======================  ======================
+Figure                           M6 repair stage         T1
+===============================  ======================  ======================
+Cells added or resized           631                     631 (the same list)
+Nets routed                      the whole top           1,256 changed and 1
+                                                         work-round net; 1,324
+                                                         with new wires
+Router violations                0                       0
+Setup at SS (flow extraction)    +9.8 ps                 +11.8 ps
+Hold at SS, at FF                +20.5 ps, +4.7 ps       +24.1 ps, +6.9 ps
+FF arrival moves, all compared   -30.0 to +24.0 ps       -2.55 to +4.09 ps
+Register paths at 2 ps or more   16,155 of 33,648        2 of 33,648
+Port paths at 2 ps or more       15,437 of 15,981        3,114 of 15,981
+Time                             27.5 min at 10 threads  16.3 min at 8 threads
+                                 (one session)           (repair 243 s, patch
+                                                         33 s, route 695 s),
+                                                         25.6 min with the
+                                                         stopped route (561 s)
+===============================  ======================  ======================
+
+The trial misses the figure, so the flow keeps the whole-top route after
+repair and the hold stage after it.  Most of the miss is the port reference,
+which the trial does not control; on register paths the trial moved arrivals
+a tenth as far as the whole-top route.  The figure sessions took 66 s for
+the base and 1,915 s for the result, which times 49,629 paths one by one.
+
+Not run or not checked: the hold stage on the trial's result, sign-off, the
+TT corner and shift mode, and another repair than M6's.  The kit's LEF has
+no antenna rules, so the antenna check found nothing by construction.  The
+first patch's route and figures (setup +12.2 ps, hold +7.2 ps at FF,
+largest register path move 2.69 ps) are superseded by the second.  The
+diagnosis sessions (the repeated route, about 10 min, and ``pin_access``,
+about 5 min) ran by hand on copies in the trial's folder.

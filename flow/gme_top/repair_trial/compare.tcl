@@ -55,11 +55,19 @@ set over_one 0
 set earliest 0.0
 set latest 0.0
 set groups [dict create]
-foreach group {rerouted untouched} {
+foreach group {rerouted untouched port register} {
   dict set groups $group [dict create group_count 0 group_largest 0.0 group_over 0 group_switched 0]
 }
 foreach move $moves {
-  lassign $move shift pin - - - - - - launch_shift rerouted
+  lassign $move shift pin - - base_start - - - launch_shift rerouted
+  set launch_group [expr {[string first / $base_start] < 0 ? "port" : "register"}]
+  dict with groups $launch_group {
+    incr group_count
+    set group_largest [expr {max($group_largest, abs($shift))}]
+    if {abs($shift) >= $limit} {
+      incr group_over
+    }
+  }
   set earliest [expr {min($earliest, $shift)}]
   set latest [expr {max($latest, $shift)}]
   if {abs($shift) >= $limit} {
@@ -95,6 +103,12 @@ foreach group {rerouted untouched} {
       $group $group_count $group_largest $group_over $limit $group_switched]
   }
 }
+puts $report "paths from an input port, whose input delay counts from the register nearest the mean clock arrival, and paths from a register or tile:"
+foreach group {port register} {
+  dict with groups $group {
+    puts $report [format "  %-9s %6d compared, largest %.3f ps, %d at %s ps or more" $group $group_count $group_largest $group_over $limit]
+  }
+}
 puts $report "largest moves (move, pin, transition, kind, startpoint, base, routed, move at the launching pin, first rerouted net)"
 foreach move [lrange $moves 0 19] {
   lassign $move shift pin edge kind base_start routed_start base_arrival routed_arrival launch_shift rerouted
@@ -102,6 +116,16 @@ foreach move [lrange $moves 0 19] {
   set launch [expr {$launch_shift eq "-" ? "-" : [format %+.3f $launch_shift]}]
   puts $report [format "  %+8.3f  %s %s  %s  from %s  %s -> %s  launch %s  %s" $shift $pin $edge $kind $start \
     $base_arrival $routed_arrival $launch [expr {$rerouted eq "" ? "-" : $rerouted}]]
+}
+puts $report "largest moves on paths from a register or tile"
+set shown 0
+foreach move $moves {
+  lassign $move shift pin edge kind base_start routed_start base_arrival routed_arrival launch_shift rerouted
+  if {[string first / $base_start] < 0} continue
+  set launch [expr {$launch_shift eq "-" ? "-" : [format %+.3f $launch_shift]}]
+  puts $report [format "  %+8.3f  %s %s  %s  from %s  %s -> %s  launch %s  %s" $shift $pin $edge $kind $base_start \
+    $base_arrival $routed_arrival $launch [expr {$rerouted eq "" ? "-" : $rerouted}]]
+  if {[incr shown] == 10} break
 }
 puts $report "arrival figure [expr {$over == 0 ? "PASS" : "FAIL"}]: every compared arrival moved less than $limit ps"
 close $report

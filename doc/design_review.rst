@@ -334,7 +334,7 @@ and 1.1 are rebuilt from their commits as the README states.
        than 2 ps), with the repair in a session that is thrown away, its
        cell list applied as release 1.1's patch stage did, and a route
        session that runs no repair command.
-     - Trial T1 on a copy of run M6's routed top: the route of the changed
+     - Trial E2 on a copy of run M6's routed top: the route of the changed
        nets alone ended clean after release 1.1's DRT-1231 work-round, but
        FF arrivals of untouched paths moved up to 4.1 ps (3,116 transitions
        at 2 ps or more, all but 2 from input ports, whose reference register

@@ -264,10 +264,10 @@ with an empty HOME: ``ci: 10 passed, 0 failed`` in 1,112 s.
 .. image:: img/tile_final_m6.png
    :width: 200
 
-Repair trial T1 (design review G3)
+Repair trial E2 (design review G3)
 ----------------------------------
 
-Run T1 tried routing only the repaired nets on a copy of M6's routed top,
+Run E2 tried routing only the repaired nets on a copy of M6's routed top,
 with ``make top-repair-trial TRIAL_SOURCE=<M6's build folder>`` (scripts in
 ``flow/gme_top/repair_trial``, output in ``build/gme_top_trial``, 8
 threads), after M6 had ended and with nothing else on the machine.  The
@@ -379,7 +379,7 @@ same paths: moves of -30.0 to +24.0 ps, 31,592 transitions at 2 ps or more,
 register paths up to 19.5 ps (16,155 at 2 ps or more).
 
 ===============================  ======================  ======================
-Figure                           M6 repair stage         T1
+Figure                           M6 repair stage         E2
 ===============================  ======================  ======================
 Cells added or resized           631                     631 (the same list)
 Nets routed                      the whole top           1,256 changed and 1

@@ -92,7 +92,7 @@ Open or not met in release 1.2:
   brings them within the limit.
 - At FF the top registers start 2.5 ps before the tiles' flop range (the
   floor and cap are judged at SS).
-- The repair trial of the design review's G3 (run T1) routed clean but
+- The repair trial of the design review's G3 (run E2) routed clean but
   moved FF arrivals of untouched paths by up to 4.1 ps against 2 ps, so the
   flow keeps the whole-top route after repair (`runs/release_1_2.rst`).
 

@@ -459,14 +459,21 @@ class Engine:
         elif self.group is None or self.group_rbs_ended >= self.group.rbs:
             self._framing_error(SAMPLE_FRAMING, "RB beyond its group without a group start")
             return False
-        h_real, h_imag, est_exponent = self.group.channel(self.group_rbs_ended)
-        self.rb = {"h_real": h_real, "h_imag": h_imag, "est_exponent": est_exponent,
-                   "exponent": tuser & 0xF, "mask": self.mask, "gram": self.control & 1, "beats": []}
+        self.rb = {"group": self.group, "number": self.group_rbs_ended, "exponent": tuser & 0xF, "mask": self.mask,
+                   "gram": self.control & 1, "beats": []}
         if self.rb["gram"]:
+            h_real, h_imag, est_exponent = self._channel(self.rb)
             for index, (i, j, real, imag) in enumerate(gram(h_real, h_imag, self.mask)):
                 word = gram_word(i, j, real, imag, 2 * est_exponent)
                 self.gram.append([int(index == len(GRAM_ENTRIES) - 1), word, 0])
         return True
+
+    # estimates are unpacked when an RB first needs them, since an RB of no
+    # RE without Gram never does
+    def _channel(self, rb):
+        if "h_real" not in rb:
+            rb["h_real"], rb["h_imag"], rb["est_exponent"] = rb["group"].channel(rb["number"])
+        return rb["h_real"], rb["h_imag"], rb["est_exponent"]
 
     def _finish_re(self, rb):
         y_real = np.zeros(ANTENNAS, dtype=np.int64)
@@ -475,8 +482,9 @@ class Engine:
             for lane, (real, imag) in enumerate(unpack_lanes(tdata, TILE_ANTENNAS)):
                 y_real[TILE_ANTENNAS * beat + lane] = real
                 y_imag[TILE_ANTENNAS * beat + lane] = imag
-        exponent = rb["exponent"] + rb["est_exponent"]
-        z = matched_filter(rb["h_real"], rb["h_imag"], y_real, y_imag, rb["mask"])
+        h_real, h_imag, est_exponent = self._channel(rb)
+        exponent = rb["exponent"] + est_exponent
+        z = matched_filter(h_real, h_imag, y_real, y_imag, rb["mask"])
         for layer, (real, imag) in enumerate(z):
             self.mf.append([0, int(layer == LAYERS - 1), mf_word(layer, real, imag, exponent), 0])
         self.re_count = (self.re_count + 1) & 0xFFFFFFFF

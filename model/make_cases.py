@@ -9,6 +9,7 @@ import gme_model as gm
 SEED = 20240611
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 ORDER_GAP = 200
+NO_WAIT = (0, 0, 0)
 OTHER_ORDERS = ("sample", "together")
 READ_OFFSETS = range(-3, 4)
 BOTH_OFFSETS = (-30, -3, -2, -1, 0, 1, 2, 3, 30)
@@ -50,6 +51,7 @@ class Case:
         self.section_groups = 0
         self.races = []
         self.est_repeats = {}
+        self.blocks = []
 
     # random data
 
@@ -122,10 +124,105 @@ class Case:
         if drain:
             self.drains.add(("est", index))
 
-    def reset(self, sample=0, est=0, mf=0, gram=0, delay=0, low=6, drained=False, mode=0, hold=0):
+    def reset(self, sample=0, est=0, mf=0, gram=0, delay=0, low=6, drained=False, mode=0, hold=0, beats=False):
+        """A reset once the inputs have taken the given numbers of lines, or of beats where beats is set."""
         self.resets.append({"trigger": [sample, est, mf, gram], "delay": delay, "low": low, "drained": drained,
-                            "post_sample": len(self.samples), "post_est": len(self.ests), "mode": mode, "hold": hold})
+                            "post_sample": len(self.samples), "post_est": len(self.ests), "mode": mode, "hold": hold,
+                            "beats": beats})
         self.section_groups = len(self.groups)
+
+    # repeated blocks
+
+    def repeat(self, sample_first, est_first, rounds):
+        """Offers the lines of each input from the given one to the last, rounds times in all."""
+        self.blocks.append({"lines": ((sample_first, len(self.samples) - sample_first),
+                                      (est_first, len(self.ests) - est_first)), "rounds": rounds})
+        return len(self.blocks) - 1
+
+    def block_at(self, kind, line):
+        for number, block in enumerate(self.blocks):
+            first, lines = block["lines"][kind]
+            if first <= line < first + lines:
+                return number
+        return None
+
+    def shift(self, kind, count, own=None):
+        """Beat number of a count of lines of one input (0 samples, 1 estimates), which adds the later rounds of
+        every block that it passes. A line of block own counts the other input's part of that block in its round."""
+        beats = count
+        for number, block in enumerate(self.blocks):
+            first, lines = block["lines"][kind]
+            end = first + lines
+            if number == own:
+                if count > end:
+                    raise ValueError("%s: a line of a repeated block waits for beats after it" % self.name)
+            elif end <= count:
+                beats += (block["rounds"] - 1) * lines
+            elif first < count:
+                raise ValueError("%s: a count outside a repeated block ends inside it" % self.name)
+        return beats
+
+    def beat_number(self, kind, line):
+        """Beat number of a line, in the first round where it belongs to a block."""
+        return self.shift(kind, line, self.block_at(kind, line))
+
+    def block_starts(self):
+        return [[self.shift(kind, block["lines"][kind][0]) for block in self.blocks] for kind in (0, 1)]
+
+    def locate(self, kind, beat, starts):
+        """Line, block and round of a beat number."""
+        added = 0
+        for number, block in enumerate(self.blocks):
+            first, lines = block["lines"][kind]
+            start = starts[kind][number]
+            if beat < start:
+                break
+            span = lines * block["rounds"]
+            if beat < start + span:
+                round_, position = divmod(beat - start, lines)
+                return first + position, number, round_
+            added += span - lines
+        return beat - added, None, 0
+
+    def beat_waits(self, kind):
+        """Waits by beat number, in the first round for a block's lines."""
+        table = self.est_waits if kind else self.sample_waits
+        waits = {}
+        for line, (other, mf, gram) in table.items():
+            own = self.block_at(kind, line)
+            if own is not None and (mf or gram):
+                raise ValueError("%s: a line of a repeated block waits for outputs" % self.name)
+            waits[self.beat_number(kind, line)] = [self.shift(1 - kind, other, own), mf, gram]
+        return waits
+
+    def check_blocks(self, errors):
+        """The testbench skips the estimate lines of a block that a met wait of a later line passes over. That is
+        safe where each such wait follows a sample framing error, since the skipped beats would then be dropped,
+        and where no skipped line has a slot start. A block gives no outputs, so its outputs cannot be cut."""
+        sample_errors = set()
+        for _, _, kind, beat in errors:
+            if kind == 0:
+                sample_errors.add(beat)
+            elif self.locate(1, beat, self.block_starts())[1] is not None:
+                raise ValueError("%s: an estimate framing error inside a repeated block" % self.name)
+        waits = self.beat_waits(1)
+        starts = self.block_starts()
+        for number, block in enumerate(self.blocks):
+            (sample_first, sample_lines), (est_first, est_lines) = block["lines"]
+            waiting = [position for position in range(est_lines) if starts[1][number] + position in waits]
+            for position in range(est_lines):
+                if position not in waiting and self.ests[est_first + position][1] & gm.USER_SLOT_START:
+                    raise ValueError("%s: a skippable estimate line has a slot start" % self.name)
+            for round_ in range(block["rounds"]):
+                for position in waiting:
+                    if round_ == 0 and position == 0:
+                        continue
+                    target = waits[starts[1][number] + position][0]
+                    if target >= starts[0][number]:
+                        target += round_ * sample_lines
+                    if target - 1 < starts[0][number] or target - 1 not in sample_errors:
+                        raise ValueError("%s: estimate line %d of block %d waits for a beat that is no sample framing "
+                                         "error in round %d" % (self.name, est_first + position, number, round_))
 
     # races between the two inputs
 
@@ -263,32 +360,72 @@ class Case:
     # expected outputs
 
     def simulate(self, est_first=True, flips=None):
-        """Runs the model over the case. A race goes estimate first unless flips gives it another order."""
+        """Runs the model over the case, every round of each block. A race goes estimate first unless flips gives
+        it another order."""
         flips = flips or {}
-        races = {pair: number for number, pair in enumerate(self.races)}
+        races = {(self.beat_number(0, sample), self.beat_number(1, est)): number
+                 for number, (sample, est) in enumerate(self.races)}
+        if any(self.block_at(0, sample) is not None or self.block_at(1, est) is not None for sample, est in self.races):
+            raise ValueError("%s: a race inside a repeated block" % self.name)
+        if any(self.block_at(stream == "est", index) is not None for stream, index in self.drains):
+            raise ValueError("%s: a beat of a repeated block waits for outputs to drain" % self.name)
         met = set()
         engine = gm.Engine()
-        bounds = [(0, 0)] + [(r["post_sample"], r["post_est"]) for r in self.resets]
-        bounds.append((len(self.samples), len(self.ests)))
+        waits = (self.beat_waits(0), self.beat_waits(1))
+        starts = self.block_starts()
+        bounds = [(0, 0)] + [(self.shift(0, r["post_sample"]), self.shift(1, r["post_est"])) for r in self.resets]
+        bounds.append((self.shift(0, len(self.samples)), self.shift(1, len(self.ests))))
         drains = {}
         posts = []
         errors = []
+        beats = ([tuple(beat[:3]) for beat in self.samples], [tuple(beat[:3]) for beat in self.ests])
+        drained = [{index for stream, index in self.drains if stream == name} for name in ("sample", "est")]
+
+        # waits of each block's lines by their place in a round
+        block_waits = [[[waits[kind].get(starts[kind][number] + position, NO_WAIT)
+                         for position in range(block["lines"][kind][1])]
+                        for number, block in enumerate(self.blocks)] for kind in (0, 1)]
 
         def framing_since(count):
-            return any(event[0] == "framing" for event in engine.events[count:])
+            return len(engine.events) > count and any(event[0] == "framing" for event in engine.events[count:])
+
+        def place_of(kind, beat, before=None):
+            """Line, block, round and wait of a beat, found from the beat before it inside a block."""
+            if before is not None and before[1] is not None:
+                line, number, round_, _ = before
+                first, lines = self.blocks[number]["lines"][kind]
+                line += 1
+                if line == first + lines:
+                    line = first
+                    round_ += 1
+                if round_ == self.blocks[number]["rounds"]:
+                    line, number, round_ = self.locate(kind, beat, starts)
+            else:
+                line, number, round_ = self.locate(kind, beat, starts)
+            if number is None:
+                return line, number, round_, waits[kind].get(beat, NO_WAIT)
+            wait = block_waits[kind][number][line - self.blocks[number]["lines"][kind][0]]
+            if round_ and wait[0] >= starts[1 - kind][number]:
+                wait = [wait[0] + round_ * self.blocks[number]["lines"][1 - kind][1], wait[1], wait[2]]
+            return line, number, round_, wait
 
         for section in range(len(bounds) - 1):
             s, e = bounds[section]
             s_end, e_end = bounds[section + 1]
+            s_place = e_place = None
             while s < s_end or e < e_end:
                 take_sample = False
                 if s < s_end:
-                    wait = self.sample_waits.get(s, [0, 0, 0])
+                    if s_place is None:
+                        s_place = place_of(0, s)
+                    wait = s_place[3]
                     take_sample = (e >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
-                                   and not engine.sample_blocked(self.samples[s][1]))
+                                   and not engine.sample_blocked(beats[0][s_place[0]][1]))
                 take_est = False
                 if e < e_end:
-                    wait = self.est_waits.get(e, [0, 0, 0])
+                    if e_place is None:
+                        e_place = place_of(1, e)
+                    wait = e_place[3]
                     take_est = s >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
                 if not take_sample and not take_est:
                     raise RuntimeError("%s: streams wait on each other at sample %d, estimate %d" % (self.name, s, e))
@@ -299,34 +436,46 @@ class Case:
                     met.add(race)
                     together = flips.get(race) == "together"
                     est_goes_first = flips.get(race) != "sample"
+                outputs = len(engine.mf), len(engine.gram)
                 if together:
-                    for stream, index in (("sample", s), ("est", e)):
-                        if (stream, index) in self.drains:
-                            drains[(stream, index)] = (len(engine.mf), len(engine.gram))
-                    sample_error, est_error = engine.beats_together(self.samples[s][:3], self.ests[e][:3])
+                    for stream, place in enumerate((s_place, e_place)):
+                        if place[0] in drained[stream]:
+                            drains[(("sample", "est")[stream], place[0])] = outputs
+                    sample_error, est_error = engine.beats_together(beats[0][s_place[0]], beats[1][e_place[0]])
                     if sample_error:
                         errors.append((len(engine.mf), len(engine.gram), 0, s))
                     if est_error:
                         errors.append((len(engine.mf), len(engine.gram), 1, e))
+                    in_block = s_place[1] is not None or e_place[1] is not None
                     s += 1
                     e += 1
+                    s_place = place_of(0, s, s_place)
+                    e_place = place_of(1, e, e_place)
                 elif take_est and (est_goes_first or not take_sample):
-                    if ("est", e) in self.drains:
-                        drains[("est", e)] = (len(engine.mf), len(engine.gram))
-                    for _ in range(1 + self.est_repeats.get(e, 0)):
+                    line = e_place[0]
+                    if line in drained[1]:
+                        drains[("est", line)] = outputs
+                    for _ in range(1 + self.est_repeats.get(line, 0)):
                         before = len(engine.events)
-                        engine.est_beat(*self.ests[e][:3])
+                        engine.est_beat(*beats[1][line])
                         if framing_since(before):
                             errors.append((len(engine.mf), len(engine.gram), 1, e))
+                    in_block = e_place[1] is not None
                     e += 1
+                    e_place = place_of(1, e, e_place)
                 else:
-                    if ("sample", s) in self.drains:
-                        drains[("sample", s)] = (len(engine.mf), len(engine.gram))
+                    line = s_place[0]
+                    if line in drained[0]:
+                        drains[("sample", line)] = outputs
                     before = len(engine.events)
-                    engine.sample_beat(*self.samples[s][:3])
+                    engine.sample_beat(*beats[0][line])
                     if framing_since(before):
                         errors.append((len(engine.mf), len(engine.gram), 0, s))
+                    in_block = s_place[1] is not None
                     s += 1
+                    s_place = place_of(0, s, s_place)
+                if in_block and outputs != (len(engine.mf), len(engine.gram)):
+                    raise ValueError("%s: a repeated block gives outputs" % self.name)
             if section < len(self.resets):
                 posts.append(engine.reset())
         if len(met) != len(self.races):
@@ -345,6 +494,7 @@ class Case:
 
     def expected(self):
         engine, drains, posts, errors = self.simulate(est_first=True)
+        self.check_blocks(errors)
         other, other_drains, other_posts, other_errors = self.simulate(est_first=False)
         if (engine.mf != other.mf or engine.gram != other.gram or posts != other_posts or drains != other_drains
                 or self.cut_points(engine, errors) != self.cut_points(other, other_errors)):
@@ -412,25 +562,39 @@ class Case:
         dump("_mf.hex", ["%x%x%x%016x" % (flags, tuser, tlast, word) for tuser, tlast, word, flags in engine.mf])
         dump("_gram.hex", ["%x%x%016x" % (flags, tlast, word) for tlast, word, flags in engine.gram])
         waits = []
-        for stream, table in (("sample", self.sample_waits), ("est", self.est_waits)):
-            waits.append(["%06x%06x%06x%06x" % (index, *table[index]) for index in sorted(table)])
+        for kind in (0, 1):
+            table = self.beat_waits(kind)
+            waits.append(["%06x%06x%06x%06x" % (beat, *table[beat]) for beat in sorted(table)])
         dump("_sample_waits.hex", waits[0])
         dump("_est_waits.hex", waits[1])
-        est_beats = len(self.ests) + sum(self.est_repeats.values())
-        cycles = self.watchdog or 20000 + 4 * (len(self.samples) + est_beats + len(engine.mf) + len(engine.gram))
+
+        # every round of a block counts towards the watchdog
+        sample_beats = self.shift(0, len(self.samples))
+        est_beats = self.shift(1, len(self.ests))
+        for line, copies in self.est_repeats.items():
+            number = self.block_at(1, line)
+            est_beats += copies * (1 if number is None else self.blocks[number]["rounds"])
+        cycles = self.watchdog or 20000 + 4 * (sample_beats + est_beats + len(engine.mf) + len(engine.gram))
         control = [len(self.samples), len(self.ests), len(engine.mf), len(engine.gram), len(self.resets),
                    len(waits[0]), len(waits[1]), cycles, self.mf_ready, self.gram_ready,
-                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, len(self.errors), *self.mf_hold,
-                   len(self.alternatives), len(self.est_repeats)]
+                   int(self.rng.integers(1, 1 << 32)), int(self.measure), self.power_on_low, len(self.errors),
+                   *[self.shift(0, count) for count in self.mf_hold], len(self.alternatives), len(self.est_repeats),
+                   len(self.blocks)]
         for reset in self.resets:
-            control += [*reset["trigger"], reset["delay"], reset["low"], reset["post_sample"], reset["post_est"],
-                        reset["post_mf"], reset["post_gram"], reset["mode"], reset["hold"]]
+            trigger = reset["trigger"]
+            if not reset["beats"]:
+                trigger = [self.shift(0, trigger[0]), self.shift(1, trigger[1]), *trigger[2:]]
+            control += [*trigger, reset["delay"], reset["low"], self.shift(0, reset["post_sample"]),
+                        self.shift(1, reset["post_est"]), reset["post_mf"], reset["post_gram"], reset["mode"],
+                        reset["hold"]]
         for error in self.errors:
             control += list(error)
         for index, race, order, data in self.alternatives:
             control += [index, (race << 4) | order, data]
         for index in sorted(self.est_repeats):
             control += [index, self.est_repeats[index]]
+        for block in self.blocks:
+            control += [*block["lines"][0], *block["lines"][1], block["rounds"]]
         dump("_control.hex", ["%08x" % word for word in control])
         return {"name": self.name, "samples": len(self.samples), "est": len(self.ests), "mf": len(engine.mf),
                 "gram": len(engine.gram), "resets": len(self.resets), "events": engine.events}

@@ -8,8 +8,10 @@ module gme_top_tb;
   localparam int GRAM_DEPTH = 16384;
   localparam int WAIT_DEPTH = 512;
   localparam int CONTROL_DEPTH = 2048;
-  localparam int HEADER_WORDS = 18;
+  localparam int HEADER_WORDS = 19;
   localparam int RESET_WORDS = 12;
+  localparam int BLOCK_WORDS = 5;
+  localparam int BLOCK_LIMIT = 16;
   localparam int RACE_LIMIT = 256;
   localparam int ORDERS = 3;
   localparam int FAIL_LIMIT = 10;
@@ -109,6 +111,16 @@ module gme_top_tb;
   int mf_hold_to = 0;
   int alternative_count = 0;
   int repeat_count = 0;
+  int block_count = 0;
+  int sample_total = 0;
+  int est_total = 0;
+
+  // repeated blocks: the first beat number of each input's part, the wait
+  // entries of its lines by first-round beat number, and the estimate lines
+  // that wait, by place in the round
+  int block_start [2][BLOCK_LIMIT];
+  int block_waits [2][int];
+  int block_waiting [BLOCK_LIMIT][$];
 
   // run state
   int cycle = 0;
@@ -184,6 +196,7 @@ module gme_top_tb;
   int responses_checked = 0;
   int gram_beats_checked = 0;
   int beats_lost_after_framing = 0;
+  int est_beats_skipped = 0;
   int mf_stalls = 0;
   int gram_stalls = 0;
   int rb_number = 0;
@@ -250,11 +263,16 @@ module gme_top_tb;
     mf_hold_to = control[15];
     alternative_count = control[16];
     repeat_count = control[17];
+    block_count = control[18];
     if (sample_count == 0 || sample_count > SAMPLE_DEPTH || est_count > EST_DEPTH || mf_count > MF_DEPTH
         || gram_count > GRAM_DEPTH || sample_wait_count > WAIT_DEPTH || est_wait_count > WAIT_DEPTH
-        || repeat_base(repeat_count) > CONTROL_DEPTH || power_on_low < 1 || cycle_limit < 1
-        || mf_hold_to > sample_count) begin
+        || block_count > BLOCK_LIMIT || block_base(block_count) > CONTROL_DEPTH || power_on_low < 1
+        || cycle_limit < 1) begin
       abort($sformatf("control file %s holds sizes that the testbench cannot take", case_path("control")));
+    end
+    load_blocks();
+    if (mf_hold_to > sample_total) begin
+      abort($sformatf("control file %s holds m_mf beyond the sample beats", case_path("control")));
     end
     $readmemh(case_path("samples"), sample_beats, 0, sample_count - 1);
     if (est_count > 0) $readmemh(case_path("est"), est_beats, 0, est_count - 1);
@@ -262,6 +280,8 @@ module gme_top_tb;
     if (gram_count > 0) $readmemh(case_path("gram"), gram_expected, 0, gram_count - 1);
     if (sample_wait_count > 0) $readmemh(case_path("sample_waits"), sample_waits, 0, sample_wait_count - 1);
     if (est_wait_count > 0) $readmemh(case_path("est_waits"), est_waits, 0, est_wait_count - 1);
+    for (int entry = 0; entry < sample_wait_count; entry++) note_block_wait(0, int'(sample_waits[entry][95:72]), entry);
+    for (int entry = 0; entry < est_wait_count; entry++) note_block_wait(1, int'(est_waits[entry][95:72]), entry);
     foreach (race_orders[race]) race_orders[race] = '1;
     for (int number = 0; number < alternative_count; number++) begin
       if (control[alternative_base(number) + 1][31:4] >= RACE_LIMIT || control[alternative_base(number) + 1][3:0] >= ORDERS) begin
@@ -287,6 +307,132 @@ module gme_top_tb;
     return alternative_base(alternative_count) + 2 * number;
   endfunction
 
+  function automatic int block_base(input int number);
+    return repeat_base(repeat_count) + BLOCK_WORDS * number;
+  endfunction
+
+  // kind 0 is the sample input and kind 1 the estimate input
+  function automatic int block_first_line(input int kind, input int number);
+    return control[block_base(number) + 2 * kind];
+  endfunction
+
+  function automatic int block_lines(input int kind, input int number);
+    return control[block_base(number) + 2 * kind + 1];
+  endfunction
+
+  function automatic int block_rounds(input int number);
+    return control[block_base(number) + 4];
+  endfunction
+
+  // beat numbers count every round of every block, so a line after a block
+  // is offered as a later beat number than its line number
+  task automatic load_blocks();
+    int line_end [2];
+    int shift [2];
+    line_end = '{0, 0};
+    shift = '{0, 0};
+    for (int number = 0; number < block_count; number++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        if (block_rounds(number) < 1 || block_first_line(kind, number) < line_end[kind]
+            || block_first_line(kind, number) + block_lines(kind, number) > (kind == 0 ? sample_count : est_count)) begin
+          abort($sformatf("control file %s holds a repeated block that the testbench cannot take", case_path("control")));
+        end
+        block_start[kind][number] = block_first_line(kind, number) + shift[kind];
+        line_end[kind] = block_first_line(kind, number) + block_lines(kind, number);
+        shift[kind] += (block_rounds(number) - 1) * block_lines(kind, number);
+      end
+    end
+    sample_total = sample_count + shift[0];
+    est_total = est_count + shift[1];
+  endtask
+
+  task automatic note_block_wait(input int kind, input int index, input int entry);
+    int number;
+    number = block_of(kind, index);
+    if (number < 0) return;
+    block_waits[kind][index] = entry;
+    if (kind == 1) block_waiting[number].push_back(index - block_start[kind][number]);
+  endtask
+
+  function automatic int block_of(input int kind, input int index);
+    for (int number = 0; number < block_count; number++) begin
+      if (index >= block_start[kind][number]
+          && index < block_start[kind][number] + block_lines(kind, number) * block_rounds(number)) begin
+        return number;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int line_of(input int kind, input int index);
+    int shift;
+    int span;
+    shift = 0;
+    for (int number = 0; number < block_count; number++) begin
+      if (index < block_start[kind][number]) break;
+      span = block_lines(kind, number) * block_rounds(number);
+      if (index < block_start[kind][number] + span) begin
+        return block_first_line(kind, number) + (index - block_start[kind][number]) % block_lines(kind, number);
+      end
+      shift += span - block_lines(kind, number);
+    end
+    return index - shift;
+  endfunction
+
+  // a block line's wait holds in every round, and a count inside the other
+  // input's part of the block counts in the same round
+  function automatic bit block_wait_met(input int kind, input int number, input int index);
+    logic [95:0] entry;
+    int round;
+    int first;
+    int target;
+    round = (index - block_start[kind][number]) / block_lines(kind, number);
+    first = index - round * block_lines(kind, number);
+    if (!block_waits[kind].exists(first)) return 1'b1;
+    entry = kind == 0 ? sample_waits[block_waits[kind][first]] : est_waits[block_waits[kind][first]];
+    target = int'(entry[71:48]);
+    if (target >= block_start[1 - kind][number]) target += round * block_lines(1 - kind, number);
+    return (kind == 0 ? est_index : sample_index) >= target && mf_index >= int'(entry[47:24])
+           && gram_index >= int'(entry[23:0]);
+  endfunction
+
+  // Estimate lines of a block that a met wait of a later line passes over
+  // are skipped. Such a wait follows a sample framing error, which drops
+  // them anyway, and the skip lets a design take the error's sample beats
+  // before their estimate group has closed.
+  task automatic skip_estimates();
+    int number;
+    int lines;
+    int round;
+    int position;
+    int next;
+    number = block_of(1, est_index);
+    if (number < 0 || est_valid) return;
+    lines = block_lines(1, number);
+    round = (est_index - block_start[1][number]) / lines;
+    position = est_index - block_start[1][number] - round * lines;
+    next = -1;
+    foreach (block_waiting[number][entry]) begin
+      if (block_waiting[number][entry] > position && (next < 0 || block_waiting[number][entry] < next)) begin
+        next = block_waiting[number][entry];
+      end
+    end
+    if (next < 0) begin
+      if (round + 1 >= block_rounds(number)) return;
+      foreach (block_waiting[number][entry]) begin
+        if (next < 0 || block_waiting[number][entry] < next) next = block_waiting[number][entry];
+      end
+      if (next < 0) return;
+      next += lines;
+    end
+    next += block_start[1][number] + round * lines;
+    if (!block_wait_met(1, number, next)) return;
+    est_beats_skipped += next - est_index;
+    est_index = next;
+    est_copy = 0;
+    est_idle = 0;
+  endtask
+
   function automatic int est_copies(input int index);
     for (int number = 0; number < repeat_count; number++) begin
       if (int'(control[repeat_base(number)]) == index) return control[repeat_base(number) + 1] + 1;
@@ -303,8 +449,8 @@ module gme_top_tb;
   function automatic int section_end(input int kind, input int number);
     if (number < reset_count) return control[reset_base(number) + 6 + kind];
     case (kind)
-      0: return sample_count;
-      1: return est_count;
+      0: return sample_total;
+      1: return est_total;
       2: return mf_count;
       default: return gram_count;
     endcase
@@ -341,9 +487,10 @@ module gme_top_tb;
     int race;
     int last_race;
     last_race = -1;
-    $display("SUMMARY test=%s cycles=%0d sample_beats=%0d est_beats=%0d mf_beats=%0d responses=%0d gram_beats=%0d resets=%0d lost_after_framing=%0d mf_stall_cycles=%0d gram_stall_cycles=%0d failures=%0d",
+    $display("SUMMARY test=%s cycles=%0d sample_beats=%0d est_beats=%0d mf_beats=%0d responses=%0d gram_beats=%0d resets=%0d lost_after_framing=%0d est_beats_skipped=%0d mf_stall_cycles=%0d gram_stall_cycles=%0d failures=%0d",
              test_name, cycle, sample_beats_taken, est_beats_taken, mf_beats_checked, responses_checked,
-             gram_beats_checked, reset_number, beats_lost_after_framing, mf_stalls, gram_stalls, failures);
+             gram_beats_checked, reset_number, beats_lost_after_framing, est_beats_skipped, mf_stalls, gram_stalls,
+             failures);
     for (int number = 0; number < alternative_count; number++) begin
       race = int'(control[alternative_base(number) + 1][31:4]);
       if (race != last_race) begin
@@ -408,6 +555,9 @@ module gme_top_tb;
   // wait conditions of the next beat
   function automatic bit sample_wait_met();
     logic [95:0] entry;
+    int number;
+    number = block_of(0, sample_index);
+    if (number >= 0) return block_wait_met(0, number, sample_index);
     while (sample_wait < sample_wait_count && int'(sample_waits[sample_wait][95:72]) < sample_index) sample_wait++;
     if (sample_wait >= sample_wait_count) return 1'b1;
     entry = sample_waits[sample_wait];
@@ -417,6 +567,9 @@ module gme_top_tb;
 
   function automatic bit est_wait_met();
     logic [95:0] entry;
+    int number;
+    number = block_of(1, est_index);
+    if (number >= 0) return block_wait_met(1, number, est_index);
     while (est_wait < est_wait_count && int'(est_waits[est_wait][95:72]) < est_index) est_wait++;
     if (est_wait >= est_wait_count) return 1'b1;
     entry = est_waits[est_wait];
@@ -625,7 +778,7 @@ module gme_top_tb;
     low_cycles = power_on_low;
     start_section(0);
     $display("BENCH %s: period %0d ps, %0d sample beats, %0d estimate beats, %0d m_mf beats, %0d m_gram beats, %0d resets",
-             test_name, $rtoi(period_ns * 1000.0 + 0.5), sample_count, est_count, mf_count, gram_count, reset_count);
+             test_name, $rtoi(period_ns * 1000.0 + 0.5), sample_total, est_total, mf_count, gram_count, reset_count);
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
@@ -705,7 +858,7 @@ module gme_top_tb;
 
     // transfers
     if (s_sample_tvalid && s_sample_tready === 1'b1) begin
-      sample_beat = sample_beats[sample_index];
+      sample_beat = sample_beats[line_of(0, sample_index)];
       sample_beats_taken++;
       if (measure) count_sample_beat(sample_beat);
       sample_index++;
@@ -717,7 +870,7 @@ module gme_top_tb;
     if (s_est_tvalid && s_est_tready === 1'b1) begin
       est_beats_taken++;
       est_copy++;
-      if (est_copy >= est_copies(est_index)) begin
+      if (est_copy >= est_copies(line_of(1, est_index))) begin
         est_index++;
         est_copy = 0;
       end
@@ -800,17 +953,18 @@ module gme_top_tb;
     if (phase == PHASE_RELEASED && power_on) force_ready = cycle >= r1;
 
     // input drivers
+    if (!frozen) skip_estimates();
     if (!frozen && !sample_valid && sample_index < sample_limit && sample_wait_met()) begin
-      if (sample_idle >= int'(sample_beats[sample_index][147:140])) sample_valid = 1'b1;
+      if (sample_idle >= int'(sample_beats[line_of(0, sample_index)][147:140])) sample_valid = 1'b1;
       else sample_idle++;
     end
     if (!frozen && !est_valid && est_index < est_limit && est_wait_met()) begin
-      if (est_idle >= int'(est_beats[est_index][83:76]) || est_copy > 0) est_valid = 1'b1;
+      if (est_idle >= int'(est_beats[line_of(1, est_index)][83:76]) || est_copy > 0) est_valid = 1'b1;
       else est_idle++;
     end
     junk_random = next_random(junk_random);
-    sample_beat = sample_valid ? sample_beats[sample_index] : {20'h0, {4{junk_random}}};
-    est_beat = est_valid ? est_beats[est_index] : {20'h0, {2{junk_random}}};
+    sample_beat = sample_valid ? sample_beats[line_of(0, sample_index)] : {20'h0, {4{junk_random}}};
+    est_beat = est_valid ? est_beats[line_of(1, est_index)] : {20'h0, {2{junk_random}}};
     s_sample_tvalid <= sample_valid;
     s_sample_tlast <= sample_valid ? sample_beat[136] : junk_random[0];
     s_sample_tuser <= sample_valid ? sample_beat[135:128] : junk_random[15:8];
@@ -834,14 +988,14 @@ module gme_top_tb;
     end
 
     // end of the run, and watchdogs
-    done = phase == PHASE_IDLE && reset_number == reset_count && sample_index == sample_count
-           && est_index == est_count && mf_index == mf_count && gram_index == gram_count;
+    done = phase == PHASE_IDLE && reset_number == reset_count && sample_index == sample_total
+           && est_index == est_total && mf_index == mf_count && gram_index == gram_count;
     quiet = done ? quiet + 1 : 0;
     if (quiet >= QUIET_CYCLES) finish_run(1'b1);
     if (cycle - last_progress > IDLE_LIMIT || cycle >= cycle_limit) begin
       fail($sformatf("watchdog: %s, sample beat %0d of %0d, estimate beat %0d of %0d, m_mf beat %0d of %0d, m_gram beat %0d of %0d, reset %0d of %0d",
-                     cycle >= cycle_limit ? "cycle limit" : "no transfer for too long", sample_index, sample_count,
-                     est_index, est_count, mf_index, mf_count, gram_index, gram_count, reset_number, reset_count));
+                     cycle >= cycle_limit ? "cycle limit" : "no transfer for too long", sample_index, sample_total,
+                     est_index, est_total, mf_index, mf_count, gram_index, gram_count, reset_number, reset_count));
       finish_run();
     end
   end

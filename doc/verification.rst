@@ -161,15 +161,19 @@ Pulse        Traffic   First failure on release 1.1's RTL
 3, test      both      both treadys high at A7
 ===========  ========  ====================================================
 
-The sample count of ERRORS is still not driven to 0xFFFF, although the plan
-of release 1.2 asks for it.  That takes 65,535 sample framing errors.  Each
-error drops both inputs to the next slot start, and a slot-start sample beat
-waits for its estimate group to close, so every error needs a new group of at
-least 128 beats.  That is at least 8.39 million cycles, about five minutes at
-the bench's 27,000 cycles a second (a build with four threads is no faster),
-against the 40 seconds that the sign-off command allows all runs together and
-its limit of twelve runs, which reset_pulse has reached.  The model's tests
-still cover the count's saturation.
+The saturation run drives the sample count of ERRORS to 0xFFFF, as the plan
+of release 1.2 asks, and reads it at 0xFFFE, at the limit and after one more
+error, with the estimate count in the same words.  Each sample framing error
+drops both inputs to the next slot start, so each needs a new slot on both
+inputs: the slot-start beat of a 1-RB estimate group, a slot-start RB of one
+beat and a beat beyond the group.  The Interface document lets the sample
+input wait until the group is complete, which would cost 128 estimate beats
+an error, about 8.4 million cycles in all.  The run offers every beat of each
+group, but a repeated block of the case files skips the beats still to come
+once the sample input has taken the error, which drops them (see the
+description of the case files in ``tests/cases/``).  The RTL takes both
+sample beats once the group has opened, so an error takes three cycles.  With
+Gram off, the RBs give no output.
 
 With release 1.2's RTL every run passes.  ``signoff run signoff/gme_top.toml
 --only lock,design,bench,coverage,mutants`` gave:

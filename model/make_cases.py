@@ -20,6 +20,7 @@ PULSE_LOWS = (1, 2, 3)
 PULSE_LONG_RES = 40
 PULSE_STREAM_BEATS = 24 * gm.RE_BEATS
 PULSE_HOLD = 1000
+SATURATION_RESET_ROUNDS = 300
 
 # words of a reset's mode
 MODE_TEST = 1 << 0
@@ -223,6 +224,20 @@ class Case:
                     if target - 1 < starts[0][number] or target - 1 not in sample_errors:
                         raise ValueError("%s: estimate line %d of block %d waits for a beat that is no sample framing "
                                          "error in round %d" % (self.name, est_first + position, number, round_))
+
+    def sample_error_block(self, rounds):
+        """Two slots a round, each a 1-RB estimate group and an RB of one beat followed by a beat without group
+        start, so each slot is one sample framing error. A slot-start sample beat waits only for its estimate group
+        to open, and the next estimate group for the error."""
+        sample_first, est_first = len(self.samples), len(self.ests)
+        zero = self.channel((0, 0))
+        for parity in (0, 1):
+            est, _ = self.add_ests(gm.estimate_group_beats([(*zero, 0)], True, parity), gaps=False)
+            self.wait_est(est, sample=len(self.samples))
+            first, _ = self.add_samples(self.rb_beats(rb(0, extra=1, exponent=0), True, True, parity), gaps=False)
+            self.add_samples(self.rb_beats(rb(0, extra=1, exponent=0), False, False, parity), gaps=False)
+            self.wait_sample(first, est=est + 1)
+        return self.repeat(sample_first, est_first, rounds)
 
     # races between the two inputs
 
@@ -1035,21 +1050,38 @@ def case_saturation(seed):
     case.settled(gm.ADDR_ERRORS, tag=3)
     case.est_error(copies=5)
     case.settled(gm.ADDR_ERRORS, tag=4)
-    case.framing_slot(1, [(gm.ADDR_ERRORS, False, 0, 5)])
-    case.packet(gm.ADDR_STATUS, True, 0xFFFFFFFF, tag=6)
-    case.packet(gm.ADDR_ERRORS, True, 0, tag=7)
-    case.packet(gm.ADDR_ERRORS, tag=8)
-    case.packet(gm.ADDR_STATUS, tag=9)
 
-    # reset in the middle of a run of errors
+    # sample framing errors in a repeated block up to the limit and past it,
+    # with Gram off so that the RBs without estimates give no output
+    case.packet(gm.ADDR_CONTROL, True, 0, tag=5)
+    case.sample_error_block((gm.ERROR_COUNT_MAX - 1) // 2)
+    case.settled(gm.ADDR_ERRORS, tag=6)
+    case.framing_slot(0, [(gm.ADDR_ERRORS, False, 0, 7)])
+    case.framing_slot(1, [(gm.ADDR_ERRORS, False, 0, 8)])
+    case.packet(gm.ADDR_STATUS, True, 0xFFFFFFFF, tag=9)
+    case.packet(gm.ADDR_ERRORS, True, 0, tag=10)
+    case.packet(gm.ADDR_ERRORS, tag=11)
+    case.packet(gm.ADDR_STATUS, tag=12)
+
+    # resets in the middle of runs of errors on each input
     case.est_error(copies=300)
     case.est_error(copies=300, fence=False)
     case.reset(est=len(case.ests) - 1, delay=40, low=3, drained=True)
-    case.packet(gm.ADDR_ERRORS, tag=10)
-    case.packet(gm.ADDR_STATUS, tag=11)
-    case.framing_slot(0, [(gm.ADDR_ERRORS, False, 0, 12)])
+    case.packet(gm.ADDR_ERRORS, tag=13)
+    case.packet(gm.ADDR_STATUS, tag=14)
+    case.packet(gm.ADDR_CONTROL, True, 0, tag=15)
+    case.add_ests([(0, 0, 0)], gaps=False)
+    block = case.sample_error_block(SATURATION_RESET_ROUNDS)
+    sample_start = case.block_starts()[0][block]
+    case.reset(sample=sample_start + SATURATION_RESET_ROUNDS * 2, delay=40, low=3, drained=True, beats=True)
+    case.packet(gm.ADDR_ERRORS, tag=16)
+    case.packet(gm.ADDR_STATUS, tag=17)
+    case.packet(gm.ADDR_CONTROL, tag=18)
+
+    # counting from zero again
+    case.framing_slot(0, [(gm.ADDR_ERRORS, False, 0, 19)])
     case.est_error(copies=2)
-    case.settled(gm.ADDR_ERRORS, tag=13)
+    case.settled(gm.ADDR_ERRORS, tag=20)
     return case
 
 

@@ -50,9 +50,53 @@ at 1).  A copy of the RTL whose sequencer starts with 41 credits fails
 reset_pulse at every reset.  The four-state run passes with its 8 power-on
 cycles (the stretcher has no reset of its own; 3 cycles fail, 4 pass).
 
-The bench does not drive ERRORS.sample_framing to 0xFFFF: each sample
-framing error drops both inputs up to the next slot start, so the count
-needs at least 8.4 million cycles.  It stands in ``signoff/pending``.
+At the time of B4 the bench did not drive ERRORS.sample_framing to 0xFFFF,
+which stood in ``signoff/pending`` until run B5 below.
+
+Sample count saturation (B5)
+----------------------------
+
+Each sample framing error drops both inputs up to the next slot start, so
+every error needs a new slot on both inputs.  The Interface document lets the
+sample input wait until the estimate group of the slot is complete, so a
+case written beat by beat would need 128 estimate beats an error, about
+8.4 million cycles for the count, against the 40 s that the sign-off bench
+allows all runs together.
+
+The case files now describe a repeated block: a run of sample lines and a
+run of estimate lines offered together for a given number of rounds, with
+waits that hold in every round (control word 18).  The saturation run repeats
+a block of two slots, one of each parity, 32,767 times with Gram off.  Each
+slot is a 1-RB estimate group, a slot-start RB of one beat and a beat beyond
+the group, which is the error.  The testbench offers every estimate beat of
+the group, but skips those still to come once the sample input has taken the
+error beat, since the error drops them.  On the RTL of release 1.2 the
+sample input takes both beats once the group has opened, so an error takes
+three cycles.  ERRORS is read at 0xFFFFFFFE, at 0xFFFFFFFF and after one
+more error, then a STATUS clear and a refused write leave it, and a reset in
+the middle of 600 more errors on each input clears both counts.
+
+Run B5 is ``signoff run signoff/gme_top.toml --only
+lock,design,bench,coverage,mutants -j 4`` at the bench's commit 884173f::
+
+    SUMMARY test=saturation cycles=267116 sample_beats=131725 est_beats=263940 mf_beats=20 responses=20 gram_beats=36 resets=2 lost_after_framing=0 est_beats_skipped=8230875 ...
+
+=========================  ======================  ======================
+Figure                     B4                      B5
+=========================  ======================  ======================
+saturation run, cycles     68,703                  267,116
+all 12 runs, cycles        233,852                 432,265
+RTL simulation (sign-off)  about 3.5 s             8.3 s
+coverage                   100% and 100%           100% and 100%
+mutants                    29 of 30, 20 of 20      29 of 30, 20 of 20
+=========================  ======================  ======================
+
+None of the 50 drawn mutants lies in the counts.  Two copies of the RTL with
+a faulty sample count, one that holds at 0xFFFE and one that wraps, each fail
+the saturation run (the first with ``expected ... data 0xffffffff ..., got
+... data 0xfffffffe``), and the bench before this change passes both.  The
+model's tests now take about 40 s (5 s before), most of it in modelling the
+block's 8.4 million estimate beats, all of which the model takes in full.
 
 Working build D1
 ----------------

@@ -7,7 +7,9 @@ at least four cycles (Interface, section Reset), aligns the top's own
 registers to the tiles' flop range, keeps the tile clock tree's
 double-spacing rule on its two upper levels only, and writes the tile views
 with VDD and VSS as pg_pin groups and a clock transition axis from 10 ps.
-The closing run M6 signed off both levels with every own check passing.
+Run M6 built both levels from a clean checkout and signed them off with
+every own check passing.  Run M7 signed off the release commit, which adds
+the bench's saturation of the sample count (run B5), on M6's layout.
 
 Reset runs (B3, B4)
 -------------------
@@ -455,3 +457,34 @@ first patch's route and figures (setup +12.2 ps, hold +7.2 ps at FF,
 largest register path move 2.69 ps) are superseded by the second.  The
 diagnosis sessions (the repeated route, about 10 min, and ``pin_access``,
 about 5 min) ran by hand on copies in the trial's folder.
+
+Closing run M7
+--------------
+
+Commit 9ed98e1 adds run B5's bench and cases to run M6's commit and empties
+``signoff/pending``; no RTL, constraint or flow file differs from 9c0f93e.
+Run M7 is ``make signoff SIGNOFF_RUN_ARGS=--record`` at that commit, in the
+clean clone and build folder of run M6, with an empty HOME.  Every build step
+found its inputs unchanged and stayed as M6 left it, and every sign-off step
+and own check ran again.  Release 1.1's rebuild (run L1 below) ran beside
+it.  It ended::
+
+    SIGNOFF PASS gme_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 12 passed, 0 failed
+
+``make signoff`` took 58 min (04:22 to 05:20): 12 min for the tile's
+sign-off, then the lanes, in which the top's sign-off took 33 min, the
+hierarchy comparison 36 min and the top's scan shift 45 min.  Every figure equals run M6's: setup
++18.7 ps (tile) and +11.2 ps (top) at SS, hold +3.55 ps and +5.11 ps at FF,
+142.9 mW, top skew 86.5 ps at SS against the floor of 88.5 ps, tile pins
+13.1 ps and 13.6 ps, hierarchy worst -6.32 ps and +3.78 ps with 0 of 2,788
+pins over 10 ps, chain hops +79.82 ps, and scan shift through all 16 top
+chains (7,825 flops) and the tile's 4.  ``--record`` wrote the same figures
+to ``runs/signoff.csv``, which therefore did not change.  The top's bench
+item ran the 12 runs with the saturation run of B5 (coverage and mutants
+29 of 30 and 20 of 20, the survivor as in B4).
+
+CI (``.ci/run``) in a fresh clone at commit 0ef00ec, which differs from
+9ed98e1 only in records, with an empty HOME and runs L1 and the release
+runs beside it: ``ci: 10 passed, 0 failed`` in 20 min 54 s.

@@ -15,19 +15,20 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 *The top of release 1.2 after routing (run M6, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: release 1.2 signed off from a clean checkout (run M6, commit
-9c0f93e, `signoff: 12 passed, 0 failed`, SIGNOFF PASS on gme_tile and
-gme_top); release 1.1 signed off (run M5, commit f287bf4); release 1.0
-signed off (run M4, commit 1e2e091).**  Release 1.2 is the next base of both
+**Status: release 1.2 signed off (run M7, commit 9ed98e1,
+`signoff: 12 passed, 0 failed`, SIGNOFF PASS on gme_tile and gme_top, on the
+layout that run M6 built from a clean checkout of 9c0f93e); release 1.1
+signed off (run M5, commit f287bf4); release 1.0 signed off (run M4, commit
+1e2e091).**  Release 1.2 is the next base of both
 levels, built from RTL: release 1.1's ERRORS register in the RTL, ID
 0x474D4503, the reset fix for short pulses, the top's clock aligned to the
 tiles' flops on the routed wires, and tile views with supply pins (see
-Release 1.2 below).  One item stays open in `signoff/pending`: the bench does
-not drive the sample count of ERRORS to 0xFFFF.
+Release 1.2 below).  `signoff/pending` is empty.
 
 ## Targets
 
-Figures name the run (see `runs/index.rst`) and the commit that made them.
+Figures name the run (see `runs/index.rst`) and the commit that made them.  Run M7, on
+run M6's layout, gave every figure of run M6 again.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -49,17 +50,23 @@ Figures name the run (see `runs/index.rst`) and the commit that made them.
 | Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps at SS setup and at FF hold (worst -6.32 ps and +3.78 ps); chain hops hold +79.8 ps at FF (own check, Tile model against flat timing) | M6 |
 | Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | M6 |
 | Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 24,027 | M6 |
-| Coverage, lines and branches | 90% | top 100% and 100% (579 lines, 260 branches), tile 100% and 100% | M6 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | M6 |
+| Coverage, lines and branches | 90% | top 100% and 100% (579 lines, 260 branches), tile 100% and 100% | M7 9ed98e1 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | M7 |
 | Power at the workload | reported | top 142.90 mW with the tiles and SRAMs, tile 11.64 mW | M6 |
 
 ## Release 1.2
 
-Release 1.2 is signed off from commit 9c0f93e by run M6
-(`runs/release_1_2.rst`).  It changes, against release 1.1:
+Release 1.2 is commit 9ed98e1, signed off by run M7 (`runs/release_1_2.rst`).
+Run M6 built both levels by `make signoff` from a clean checkout of commit
+9c0f93e and signed them off.  Commit 9ed98e1 changes only the bench, its
+cases and the model (the sample count of ERRORS driven to 0xFFFF, run B5),
+and run M7 is `make signoff` at that commit in M6's build folder, whose
+build steps were up to date; it ran every sign-off step and own check again.
+Release 1.2 changes, against release 1.1:
 
 - ERRORS and every register as in release 1.1, now in `rtl/`, the model,
-  the bench and the cases; ID reads 0x474D4503.  There is no ECO: `eco/`,
+  the bench and the cases; ID reads 0x474D4503.  The bench drives both
+  counts of ERRORS to 0xFFFF.  There is no ECO: `eco/`,
   `flow/gme_top_eco/` and the gme_top_eco configuration are gone.
 - Every rst_n pulse acts as one of at least four cycles, so the ports close
   from A4 to R5 and every unit and tile sees one reset interval (Interface,
@@ -85,8 +92,6 @@ of release 1.2 (27 files).
 
 Open or not met in release 1.2:
 
-- The bench does not drive the sample count of ERRORS to 0xFFFF
-  (`signoff/pending`, with its reason).
 - The routes alone leave the tile pins 24.7 ps (SS) and 20.4 ps (FF) apart,
   above run N2's 14.4 and 11.1 ps (design review G5); the flavour balance
   brings them within the limit.
@@ -184,7 +189,7 @@ Hand-off views).  On run M4's build it wrote 27 files in 122 s.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `tile/` (gme_tile), `top/` (gme_top), `lib/` (clock gate, SRAM and synchronizer wrappers) |
-| `tb/` | Self-checking testbenches: gme_top (nine runs from model-generated cases) and gme_tile on its own |
+| `tb/` | Self-checking testbenches: gme_top (twelve runs from model-generated cases) and gme_tile on its own |
 | `model/` | Bit-exact reference model in Python, its tests, and the case generator for `tests/cases/` |
 | `constraints/` | SDC by level and mode: `flow.sdc` for the flow, `func.sdc` and `shift.sdc` for sign-off |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages for each level |
@@ -238,9 +243,9 @@ commit.
 
 ## Open items
 
-Every check that misses stands in `signoff/pending` with its figure.  It
-holds run D1's misses of release 1.2 (top skew, tile pins) and the bench's
-sample count saturation.  Release 1.1 (run M5) was open on these points:
+Every check that misses stands in `signoff/pending` with its figure.  It is
+empty for release 1.2 (run M7), whose open points are listed in its section
+above.  Release 1.1 (run M5) was open on these points:
 
 - The [frozen] table (`signoff/gme_top_eco_frozen.toml`) names the cells
   that the ECO removed in run M5's build.  The rebuild of release 1.0 does

@@ -20,7 +20,9 @@ are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 Release 1.2
 -----------
 
-Release 1.2 is built from RTL again (run M6, commit 9c0f93e).  The ports and
+Release 1.2 is commit 9ed98e1.  It is built from RTL again in run M6
+(commit 9c0f93e, the same RTL, constraints and flow) and signed off on that
+build in run M7.  The ports and
 every register but ID are those of release 1.1; ID reads 0x474D4503.  What
 an integrator sees differently:
 
@@ -29,7 +31,7 @@ an integrator sees differently:
   A5 (Interface, section Reset).
 - The tile views carry VDD and VSS as pg_pin groups with every signal pin
   related to both, and clock transition tables from 10 ps.
-- Timing and power, signed off in run M6: setup +11.2 ps at SS, hold
+- Timing and power, signed off in runs M6 and M7: setup +11.2 ps at SS, hold
   +5.11 ps at FF and +14.3 ps at TT, 142.90 mW at the workload, clock skew
   86.5 ps at SS and 60.3 ps at FF, tile clock pins 13.1 and 13.6 ps apart,
   insertion 457.1 ps at SS.

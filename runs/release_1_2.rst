@@ -488,3 +488,13 @@ item ran the 12 runs with the saturation run of B5 (coverage and mutants
 CI (``.ci/run``) in a fresh clone at commit 0ef00ec, which differs from
 9ed98e1 only in records, with an empty HOME and runs L1 and the release
 runs beside it: ``ci: 10 passed, 0 failed`` in 20 min 54 s.
+
+Release runs on M7's build, at commit 0ef00ec (records only beyond
+9ed98e1), each with an output folder of its own::
+
+    signoff run signoff/gme_tile.toml --release -j 4    SIGNOFF PASS gme_tile: 28 passed (record 17 of 17)
+    signoff run signoff/gme_top.toml --release -j 6     SIGNOFF PASS gme_top: 30 passed (record 19 of 19)
+
+``make handoff`` then wrote release 1.2's 27 files in 41 s, with the views
+check passing (black box, LEF and the three Liberty views agree; clock axis
+from 10 ps).

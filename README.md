@@ -86,9 +86,9 @@ Release 1.2 changes, against release 1.1:
 Against release 1.1 (run M5) the top skew at SS fell from 96.0 to 86.5 ps,
 under the tiles' floor of 88.5 ps and the cap of 90 ps, and setup at SS rose
 from +8.75 to +11.2 ps; the tile pins are 13.1 ps apart at SS against 11.7 ps.
-`signoff run --release` passed on both levels on that build (gme_tile 28
-checks, gme_top 30), and `make handoff` after `make signoff` writes the views
-of release 1.2 (27 files).
+`signoff run --release` passed on both levels on the build of run M7 at the
+release commit's records (gme_tile 28 checks, gme_top 30), and `make handoff`
+after `make signoff` writes the views of release 1.2 (27 files).
 
 Open or not met in release 1.2:
 

@@ -498,3 +498,60 @@ Release runs on M7's build, at commit 0ef00ec (records only beyond
 ``make handoff`` then wrote release 1.2's 27 files in 41 s, with the views
 check passing (black box, LEF and the three Liberty views agree; clock axis
 from 10 ps).
+
+Release 1.1 rebuilt from its commit (L1)
+----------------------------------------
+
+Run L1 rebuilt release 1.1, and with it release 1.0, as the README says for
+old releases (design review G4): ``git clone`` of the repository into a
+folder under /var/cache, ``git checkout f287bf4`` and ``make signoff``, with
+an empty HOME and no lock folder beside the clone.  It ran beside runs M7
+and the release runs.  Both levels' lock check reads::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+
+Release 1.0's tile and top, rebuilt from RTL, signed off with run M4's
+figures (tile +18.7 ps and +3.55 ps; top +12.0 ps setup at SS and +5.47 ps
+hold at FF, 142.49 mW), where run M5's build had given +17.5 ps and +3.78 ps
+on the tile and +9.26 ps on the top.  The ECO on that top removed 163 old
+cells, as in run X1 on M4's top, while the committed [frozen] table lists
+the 165 of run M5's build, so the first ``make signoff`` stopped at
+``eco-frozen-check``::
+
+    < # 165 removed cells, 32 new clock sinks or buffers, 0 clock buffers of another flavour
+    > # 163 removed cells, 32 new clock sinks or buffers, 0 clock buffers of another flavour
+    the ECO's changes differ from signoff/gme_top_eco_frozen.toml
+
+The difference is in the names of removed repair buffers only (for example
+configuration.place2554 against configuration.place2559), which follow the
+rebuilt top, as release 1.1's README states under its open items.  The lanes
+were stopped, the table was written from the build by ``make
+eco-frozen-table`` (a change to the clone's copy of
+``signoff/gme_top_eco_frozen.toml``, not committed), and ``make signoff``
+ran again in the same folder, where every build step was up to date.
+DRT-1231 did not stop any route of this build.
+
+=============================  ==================  ==================
+Figure                         Release 1.1, M5     Release 1.1, L1
+=============================  ==================  ==================
+Setup at SS, hold at FF        +8.75 ps, +5.16 ps  +8.98 ps, +5.15 ps
+Top skew, tile pins at SS      96.0 ps, 11.7 ps    88.7 ps, 12.9 ps
+Power at the workload          142.52 mW           142.56 mW
+Removed cells (frozen)         165                 163
+=============================  ==================  ==================
+
+The second ``make signoff`` ended::
+
+    SIGNOFF PASS gme_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS gme_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: 15 passed, 0 failed
+
+with eco-base-check passing (release 1.0's top within run M4's record), the
+hierarchy comparison on the patched top at 0 of 2,788 pins over 10 ps (worst
+-6.07 ps and +4.47 ps), and scan shift through all 16 chains of the patched
+top.  The first ``make signoff`` took 3 h 04 min up to the stop, the second
+89 min.  Release 1.0 was not rebuilt from its own commit 1e2e091 in this
+session; L1 rebuilt it from f287bf4, whose release 1.0 sources are those of
+1e2e091.  A rebuild of release 1.1 is thus not complete from its commit
+alone whenever the rebuilt top differs from run M5's: the [frozen] table
+has to be written from the build first.

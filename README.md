@@ -110,6 +110,15 @@ release (the lock holds only the current release's limits):
     git clone <repository> rel11 && cd rel11 && git checkout f287bf4 && make signoff    # release 1.1
     git clone <repository> rel10 && cd rel10 && git checkout 1e2e091 && make signoff    # release 1.0
 
+Run L1 rebuilt release 1.1 so, with release 1.0's top inside it
+(`runs/release_1_2.rst`).  Release 1.0's tile and top signed off with run
+M4's figures.  The ECO on that top removed 163 cells where the committed
+[frozen] table lists run M5's 165, so the first `make signoff` stopped at
+`eco-frozen-check`.  After `make eco-frozen-table` (which rewrites the
+clone's copy of `signoff/gme_top_eco_frozen.toml` from the build) and
+`make signoff` again in the same folder, it ended `signoff: 15 passed,
+0 failed`.
+
 ## Release 1.1
 
 Release 1.1 adds the read-only ERRORS register at 0x7, with the counts of

@@ -506,9 +506,8 @@ Run L1 rebuilt release 1.1, and with it release 1.0, as the README says for
 old releases (design review G4): ``git clone`` of the repository into a
 folder under /var/cache, ``git checkout f287bf4`` and ``make signoff``, with
 an empty HOME and no lock folder beside the clone.  It ran beside runs M7
-and the release runs.  Both levels' lock check reads::
-
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+and the release runs.  Every configuration's lock check reported N/A, since
+there was no lock to compare with.
 
 Release 1.0's tile and top, rebuilt from RTL, signed off with run M4's
 figures (tile +18.7 ps and +3.55 ps; top +12.0 ps setup at SS and +5.47 ps

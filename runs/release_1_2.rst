@@ -550,7 +550,8 @@ hierarchy comparison on the patched top at 0 of 2,788 pins over 10 ps (worst
 -6.07 ps and +4.47 ps), and scan shift through all 16 chains of the patched
 top.  The first ``make signoff`` took 3 h 04 min up to the stop, the second
 89 min.  Release 1.0 was not rebuilt from its own commit 1e2e091 in this
-session; L1 rebuilt it from f287bf4, whose release 1.0 sources are those of
-1e2e091.  A rebuild of release 1.1 is thus not complete from its commit
+session; L1 rebuilt it from f287bf4, whose RTL, constraints and flow of
+both levels are those of 1e2e091 (its sign-off configuration of the top is
+split into an included file).  A rebuild of release 1.1 is thus not complete from its commit
 alone whenever the rebuilt top differs from run M5's: the [frozen] table
 has to be written from the build first.

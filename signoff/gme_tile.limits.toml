@@ -24,3 +24,12 @@ uncertainty_ns = [0.010, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max = 7848
+
+[[goal]]
+figure = "power_mw"
+max = 10.47
+
+[[goal]]
+figure = "workload_extra_cycles"
+value = "bench_workload_cycles - (8 * bench_workload_res + 36 * bench_workload_rbs)"
+max = 0

@@ -71,3 +71,12 @@ max = 1.01
 [[goal]]
 figure = "die_area_um2"
 max = 104562
+
+[[goal]]
+figure = "power_mw"
+max = 130.0
+
+[[goal]]
+figure = "workload_extra_cycles"
+value = "bench_workload_cycles - (8 * bench_workload_res + 36 * bench_workload_rbs)"
+max = 0

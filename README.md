@@ -23,7 +23,8 @@ signed off (run M5, commit f287bf4); release 1.0 signed off (run M4, commit
 levels, built from RTL: release 1.1's ERRORS register in the RTL, ID
 0x474D4503, the reset fix for short pulses, the top's clock aligned to the
 tiles' flops on the routed wires, and tile views with supply pins (see
-Release 1.2 below).  `signoff/pending` is empty.
+Release 1.2 below).  Release 1.3, power recovery at the workload, is
+under way; its open items stand in `tb/pending`.
 
 ## Targets
 
@@ -198,12 +199,12 @@ Hand-off views).  On run M4's build it wrote 27 files in 122 s.
 | Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `tile/` (gme_tile), `top/` (gme_top), `lib/` (clock gate, SRAM and synchronizer wrappers) |
-| `tb/` | Self-checking testbenches: gme_top (twelve runs from model-generated cases) and gme_tile on its own |
+| `tb/` | Self-checking testbenches: gme_top (twelve runs from model-generated cases) and gme_tile on its own, and the list of open items (`tb/pending`) |
 | `model/` | Bit-exact reference model in Python, its tests, and the case generator for `tests/cases/` |
 | `constraints/` | SDC by level and mode: `flow.sdc` for the flow, `func.sdc` and `shift.sdc` for sign-off |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages for each level |
 | `designs/` | Design description of the tile for sign-off |
-| `signoff/` | Sign-off configuration, locked limits, pending list, and the project's own checks (`signoff/own/`) |
+| `signoff/` | Sign-off configuration, locked limits and the project's own checks (`signoff/own/`) |
 | `doc/` | Specification, interface, top design, integration notes, design review |
 | `runs/` | Run table and records with report excerpts and layout pictures |
 
@@ -252,8 +253,8 @@ commit.
 
 ## Open items
 
-Every check that misses stands in `signoff/pending` with its figure.  It is
-empty for release 1.2 (run M7), whose open points are listed in its section
+Every check that misses stands in `tb/pending` with its figure.  The list
+was empty for release 1.2 (run M7), whose open points are listed in its section
 above.  Release 1.1 (run M5) was open on these points:
 
 - The [frozen] table (`signoff/gme_top_eco_frozen.toml`) names the cells

@@ -32,6 +32,8 @@ module gme_tile #(
   end
 
   logic               rst_n_q;
+  logic               feed_clk;
+  logic               write_clk;
   logic               feed_valid_q;
   logic               feed_gram_q;
   logic               feed_bank_q;
@@ -66,11 +68,30 @@ module gme_tile #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The job and write fields are read only with their valid, so their pin
+  // registers load only in cycles that carry one.
+  gme_clock_gate feed_gate (
+    .clk(core_clk),
+    .enable(feed_valid),
+    .scan_en(scan_en),
+    .clk_gated(feed_clk)
+  );
+
+  always_ff @(posedge feed_clk) begin
     feed_gram_q <= feed_gram;
     feed_bank_q <= feed_bank;
     feed_mask_q <= feed_mask;
     feed_data_q <= feed_data;
+  end
+
+  gme_clock_gate write_gate (
+    .clk(core_clk),
+    .enable(rf_we),
+    .scan_en(scan_en),
+    .clk_gated(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     rf_bank_q <= rf_bank;
     rf_addr_q <= rf_addr;
     rf_wdata_q <= rf_wdata;
@@ -93,6 +114,7 @@ module gme_tile #(
   if (LANES == 8) begin : full
     logic               read_valid;
     logic               read_sample;
+    logic               read_load_b;
     logic               operand_valid;
     logic               product_valid;
     logic               tree_valid;
@@ -112,6 +134,7 @@ module gme_tile #(
       .start_bank(feed_bank_q),
       .read_valid(read_valid),
       .read_sample(read_sample),
+      .read_load_b(read_load_b),
       .read_select_a(read_select_a),
       .read_select_b(read_select_b),
       .operand_valid(operand_valid),
@@ -125,11 +148,11 @@ module gme_tile #(
       .clk(core_clk),
       .scan_en(scan_en),
       .start(feed_valid_q),
-      .start_gram(feed_gram_q),
       .start_mask(feed_mask_q),
       .start_sample(feed_data_q),
       .read_valid(read_valid),
       .read_sample(read_sample),
+      .read_load_b(read_load_b),
       .read_data_a(read_data_a),
       .read_data_b(read_data_b),
       .operand_a(operand_a),

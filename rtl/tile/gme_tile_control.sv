@@ -6,6 +6,7 @@ module gme_tile_control (
   input  logic        start_bank,
   output logic        read_valid,
   output logic        read_sample,
+  output logic        read_load_b,
   output logic [15:0] read_select_a,
   output logic [15:0] read_select_b,
   output logic        operand_valid,
@@ -54,7 +55,8 @@ module gme_tile_control (
   end
 
   // The row selects are registered one-hot, bit 8*bank+layer, because the
-  // read mux fans each select out to 128 bits.
+  // read mux fans each select out to 128 bits. The load flag lets operand b
+  // take the sample at the first matched-filter step and hold it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -63,6 +65,7 @@ module gme_tile_control (
       read_layer_a <= 3'd0;
       read_layer_b <= 3'd0;
       read_sample <= 1'b0;
+      read_load_b <= 1'b0;
       read_select_a <= 16'd0;
       read_select_b <= 16'd0;
     end else begin
@@ -72,6 +75,7 @@ module gme_tile_control (
       read_layer_a <= next_layer_a;
       read_layer_b <= next_layer_b;
       read_sample <= next_valid && !next_gram;
+      read_load_b <= next_valid && (next_gram || start);
       read_select_a <= next_valid ? 16'd1 << {next_bank, next_layer_a} : 16'd0;
       read_select_b <= next_valid && next_gram ? 16'd1 << {next_bank, next_layer_b} : 16'd0;
     end

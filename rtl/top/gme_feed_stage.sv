@@ -18,6 +18,10 @@ module gme_feed_stage #(
   output logic         slot_bank,
   output logic [7:0]   slot_mask,
   output logic [127:0] slot_data,
+  output logic         tile_gram,
+  output logic         tile_bank,
+  output logic [7:0]   tile_mask,
+  output logic [127:0] tile_data,
   output logic         rf_write,
   output logic         rf_bank,
   output logic [3:0]   rf_address,
@@ -29,6 +33,7 @@ module gme_feed_stage #(
   logic [7:0] slot_select;
   logic [7:0] rf_select;
   logic       slot_clk;
+  logic       tile_clk;
   logic       rf_clk;
 
   // valid bits
@@ -61,6 +66,22 @@ module gme_feed_stage #(
     slot_bank <= in_slot_bank;
     slot_mask <= in_slot_mask;
     slot_data <= in_slot_data;
+  end
+
+  // The tile's own copy of its slot changes only with the tile's own slots,
+  // so that the slots passing to tiles further east do not toggle its pins.
+  gme_clock_gate tile_gate (
+    .clk(clk),
+    .enable(in_slot_select[INDEX]),
+    .scan_en(scan_en),
+    .clk_gated(tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    tile_gram <= in_slot_gram;
+    tile_bank <= in_slot_bank;
+    tile_mask <= in_slot_mask;
+    tile_data <= in_slot_data;
   end
 
   // register-file write

@@ -401,8 +401,12 @@ module gme_top (
   assign chain_data[0] = token_data;
 
   for (genvar tile = 0; tile < TILES; tile++) begin : tiles
-    logic stage_slot_valid;
-    logic stage_rf_write;
+    logic         stage_slot_valid;
+    logic         stage_rf_write;
+    logic         tile_gram;
+    logic         tile_bank;
+    logic [7:0]   tile_mask;
+    logic [127:0] tile_data;
 
     gme_feed_stage #(
       .INDEX(tile)
@@ -424,6 +428,10 @@ module gme_top (
       .slot_bank(slot_bank[tile+1]),
       .slot_mask(slot_mask[tile+1]),
       .slot_data(slot_data[tile+1]),
+      .tile_gram(tile_gram),
+      .tile_bank(tile_bank),
+      .tile_mask(tile_mask),
+      .tile_data(tile_data),
       .rf_write(stage_rf_write),
       .rf_bank(rf_bank[tile+1]),
       .rf_address(rf_address[tile+1]),
@@ -436,10 +444,10 @@ module gme_top (
       .core_clk(core_clk),
       .rst_n(leaf_rst_n[LEAF_TILE+tile]),
       .feed_valid(stage_slot_valid),
-      .feed_gram(slot_gram[tile+1]),
-      .feed_bank(slot_bank[tile+1]),
-      .feed_mask(slot_mask[tile+1]),
-      .feed_data(slot_data[tile+1]),
+      .feed_gram(tile_gram),
+      .feed_bank(tile_bank),
+      .feed_mask(tile_mask),
+      .feed_data(tile_data),
       .rf_we(stage_rf_write),
       .rf_bank(rf_bank[tile+1]),
       .rf_addr(rf_address[tile+1]),

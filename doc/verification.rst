@@ -217,14 +217,31 @@ The figures of gme_top are those of release 1.2.  Before it, the one
 uncovered branch (99.6%) was the test_mode bypass of the reset synchronizer,
 which reset_pulse now selects.
 
-One mutant of gme_top survives: the write enable of corner-turn SRAM 1 stuck
-at 1.  It is not visible at the ports.  During a register-file load the SRAM
-then also writes each word it reads with the content of the write-data
-register, while the read returns the old word, so the loaded data are right.
-SRAM 1 is loaded only for RB 1 of a closed group of 2 to 4 RBs, once a group,
-and a group closes only after all 128 n beats, which rewrite every word of its
-slot before the next load.  A flush or reset clears both group slots, so a cut
-load is never resumed.  All nine runs pass with this mutant built in.
+One mutant of gme_top survives in release 1.2: the write enable of
+corner-turn SRAM 1 stuck at 1 (pin we_in of corner_turn.srams[1], through
+the SRAM wrapper).  It is equivalent at the ports from reset, so no run of
+the bench can catch it.  The SRAM's chip enable is high only in cycles that
+write an estimate beat or read a word for a register-file load, and the
+stuck enable changes only the reads.  In a load of RB 1 the SRAM then also
+writes each word it reads with whatever the write-data register holds, and
+returns the old word, because the fakeram_256x64 model reads before it
+writes.  The loaded data are right, and only the word just read is lost.
+That word is never read again before it is written anew.  A load reads each
+word of its RB once, SRAM 1 holds only RB 1 of a group of 2 to 4 RBs, and a
+group slot is loaded again only after it has been released (loaded and
+paired) and a new group has closed in it.  The estimate input writes a slot
+only from a group's first beat to its closing beat, never during the slot's
+load, and a group closes only on its last beat in order, after all 128 words
+of each of its RBs have been written.  A flush or reset clears both slots,
+so a load that it cuts short is never resumed.  The sign-off command's proof
+of equivalence cuts the SRAMs out and takes their read data as free inputs,
+and it was still undecided at its time limit, so the mutant counts as a
+survivor (run M7, every run of the bench passing with it built in).  The
+argument rests on the model's read-before-write order.  An SRAM that
+returned the written word would load wrong estimates for RB 1 of every group
+of two or more RBs, and the mutant would then be caught.  The design itself
+never reads and writes one SRAM in the same cycle, so its function does not
+depend on that order.
 
 Own checks
 ----------

@@ -604,10 +604,13 @@ within 300 ps at its aim.  The skew at the top is the spread inside a tile,
 plus the spread of the tile pins, plus the offset of the top's own flops from
 the tiles' flops.  At the aim this is 60 + 15 ps, which leaves 25 ps for the
 top's flops.  A tile at its 80 ps limit would leave 5 ps, which is why the
-tile aims at 60 ps.  The tiles alone therefore set a floor of tile skew plus
-tile pin spread, and the top's own flops must lie inside the tiles' flop
-range, so that the top skew stays within 2 ps of that floor and never above
-90 ps at SS.  The top's tree takes the tile's flop range as the views time
+tile aims at 60 ps.  The top skew has two floors: the tiles' floor of tile
+skew plus tile pin spread, and the span of the top's own flops.  At SS it must
+stay within 2 ps of the larger floor and never exceed 90 ps.  With the tile
+skew of release 1.2 (73.5 ps at SS) the tiles' floor is the larger, and the
+top's own flops lie inside the tiles' flop range.  The top's own flops span
+76.1 ps at SS in run M6, so a tile skew below about 61 ps (with the tile pins
+15 ps apart) leaves them to set the figure.  The top's tree takes the tile's flop range as the views time
 it: from an undriven clock pin, without the driving cell that the tile's own
 constraints put on core_clk, at the transition that the buffer below each
 tile pin gives it (20 ps at SS, 12 ps at FF).  The tree brings the middle of

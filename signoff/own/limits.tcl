@@ -11,7 +11,8 @@ set limit(tile_skew_ps) 80.0
 set limit(top_insertion_ps) 600.0
 set limit(top_skew_ps) 100.0
 set limit(tile_pin_spread_ps) 15.0
-# The top's skew may exceed the floor that the tiles set (tile skew plus tile
-# pin spread) by this margin, and never the cap, at SS.
-set limit(top_skew_tile_margin_ps) 2.0
+# At SS the top's skew may exceed the larger of two floors by this margin,
+# and never the cap: the floor that the tiles set (tile skew plus tile pin
+# spread) and the span of the top's own registers.
+set limit(top_skew_floor_margin_ps) 2.0
 set limit(top_skew_cap_ps) 90.0

@@ -154,9 +154,9 @@ targets-top:
 # A hand-written top whose fourth stand-in tile is clocked three buffers
 # later than the others must fail the tile pins' spread, and its one flop,
 # clocked at the root far ahead of the tiles' flops, the skew's bound over
-# the tiles' floor and its cap (tests/cases/own: tile_pins_bad.v with its
-# abstract and view; the tile's flop range in tile_pins_bad_clock.txt is the
-# own script's figure for tile run R5).
+# the larger of its two floors and its cap (tests/cases/own: tile_pins_bad.v
+# with its abstract and view; the tile's flop range in tile_pins_bad_clock.txt
+# is the own script's figure for tile run R5). The note must give both floors.
 targets-top-bad:
 	mkdir -p $(OWN)/targets_top_bad
 	! OWN_LEVEL=top OWN_ONLY=clock OWN_NETLIST=tests/cases/own/tile_pins_bad.v OWN_TOP=gme_top \
@@ -165,7 +165,8 @@ targets-top-bad:
 	  $(OWN_OPENROAD) -log $(OWN)/targets_top_bad/targets.log signoff/own/targets.tcl > /dev/null
 	sed -n '/^target /,$$p' $(OWN)/targets_top_bad/targets.log
 	grep -q '^tile_pins  *[0-9.]* ps .*FAIL' $(OWN)/targets_top_bad/targets.log
-	grep -q '^skew_tile_floor  *[0-9.]* ps  *at most [0-9.]* ps  *FAIL' $(OWN)/targets_top_bad/targets.log
+	grep -q '^skew_floor  *[0-9.]* ps  *at most [0-9.]* ps  *FAIL  (tile floor [0-9.]* ps: .*; top floor [0-9.]* ps: ' \
+	  $(OWN)/targets_top_bad/targets.log
 	grep -q '^skew_cap  *[0-9.]* ps .*FAIL' $(OWN)/targets_top_bad/targets.log
 
 # a hand-written tile whose chain takes four register stages on one bit

@@ -277,25 +277,30 @@ if {"clock" in $targets} {
       set limit_pins $limit(tile_pin_spread_ps)
       if {$tiles < 2} {
         judge tile_pins N/A "at most $limit_pins ps" 0 "$tiles gme_tile instances"
-        judge skew_tile_floor N/A "tile skew + tile pins + $limit(top_skew_tile_margin_ps) ps" 0 "$tiles gme_tile instances"
+        judge skew_floor N/A "floor + $limit(top_skew_floor_margin_ps) ps" 0 "$tiles gme_tile instances"
       } else {
         set spread [expr {$pin_latest - $pin_earliest}]
         judge tile_pins [format "%.1f ps" $spread] "at most $limit_pins ps" [expr {$spread <= $limit_pins}] \
           [format "%d tile clock pins at %.1f to %.1f ps, slew up to %.1f ps" $tiles $pin_earliest $pin_latest $pin_slew]
 
-        # The tiles alone set a floor of tile skew plus pin spread. The top
-        # flops must lie inside the tiles' flop range, which leaves the skew
-        # within the margin of that floor and under the cap at SS.
+        # The skew has two floors, the tiles' (tile skew plus pin spread) and
+        # the span of the top's own registers, which sets the figure once the
+        # tile tree is tight. At SS the skew must stay within the margin of
+        # the larger floor and under the cap.
+        set margin $limit(top_skew_floor_margin_ps)
         set tile_skew [expr {$tile_latest - $tile_earliest}]
-        set bound [expr {$tile_skew + $spread + $limit(top_skew_tile_margin_ps)}]
-        set note [format "tile skew %.1f ps + tile pins %.1f ps + %.1f ps; top flops %.1f to %.1f ps, tile flops %.1f to %.1f ps" \
-          $tile_skew $spread $limit(top_skew_tile_margin_ps) $top_earliest $top_latest \
+        set top_span [expr {$top_latest - $top_earliest}]
+        set tile_floor [expr {$tile_skew + $spread + $margin}]
+        set top_floor [expr {$top_span + $margin}]
+        set bound [expr {max($tile_floor, $top_floor)}]
+        set note [format "tile floor %.1f ps: tile skew %.1f ps + tile pins %.1f ps + %.1f ps; top floor %.1f ps: top flops %.1f to %.1f ps, %.1f ps + %.1f ps; tile flops %.1f to %.1f ps" \
+          $tile_floor $tile_skew $spread $margin $top_floor $top_earliest $top_latest $top_span $margin \
           [expr {$pin_earliest + $tile_earliest}] [expr {$pin_latest + $tile_latest}]]
         if {$corner eq "ss"} {
-          judge skew_tile_floor [format "%.1f ps" $skew] [format "at most %.1f ps" $bound] [expr {$skew <= $bound}] $note
+          judge skew_floor [format "%.1f ps" $skew] [format "at most %.1f ps" $bound] [expr {$skew <= $bound}] $note
           judge skew_cap [format "%.1f ps" $skew] "at most $limit(top_skew_cap_ps) ps" [expr {$skew <= $limit(top_skew_cap_ps)}]
         } else {
-          puts [format "%-16s %-14s %-18s %s" skew_tile_floor [format "%.1f ps" $skew] [format "(%.1f ps)" $bound] \
+          puts [format "%-16s %-14s %-18s %s" skew_floor [format "%.1f ps" $skew] [format "(%.1f ps)" $bound] \
             "judged at SS only  ($note)"]
         }
       }
@@ -306,7 +311,7 @@ if {"clock" in $targets} {
     judge clock_skew N/A "at most $limit_skew ps" 0 $reason
     if {$level eq "top"} {
       judge tile_pins N/A "at most $limit(tile_pin_spread_ps) ps" 0 $reason
-      judge skew_tile_floor N/A "tile skew + tile pins + $limit(top_skew_tile_margin_ps) ps" 0 $reason
+      judge skew_floor N/A "floor + $limit(top_skew_floor_margin_ps) ps" 0 $reason
       judge skew_cap N/A "at most $limit(top_skew_cap_ps) ps" 0 $reason
     }
   }

@@ -43,7 +43,7 @@ run M6's layout, gave every figure of run M6 again.
 | Channels between tiles | at most 10 um | 4.32 um | M6 |
 | Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 252.6 ps and 73.5 ps at SS, 154.8 ps and 44.3 ps at FF; chain registers 16.4 ps apart | M6 |
 | Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 457.1 ps, skew 86.5 ps, tile pins 13.1 ps apart at SS; 289.5 ps, 60.3 ps and 13.6 ps at FF (own script, extracted, ideal edge at the pin) | M6 |
-| Top skew against the tiles' floor (design review G2) | tile skew + tile pins + 2 ps, and 90 ps, at SS | 86.5 ps against 88.5 ps; top registers at 379.6 to 455.7 ps inside the tiles' 370.6 to 457.1 ps | M6 |
+| Top skew against its floors (design review G2, rule of release 1.3) | the larger of tile skew + tile pins + 2 ps and the top registers' span + 2 ps, and 90 ps, at SS | 86.5 ps against 88.5 ps (the tiles' floor; the top registers' floor is 78.1 ps); top registers at 379.6 to 455.7 ps inside the tiles' 370.6 to 457.1 ps | M6; J1 on M7's build |
 | Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | M6 |
 | SLVT share | at most 28% | tile 0.8%, top 0.8% (clock tree buffers) | M6 |
 | Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top 1.82% VDD and 1.68% VSS (sign-off, at the SRAMs, each taken at 2.82 mW from its Liberty plus the 3 mW that the top's limits add) | M6 |

@@ -24,7 +24,7 @@ levels, built from RTL: release 1.1's ERRORS register in the RTL, ID
 0x474D4503, the reset fix for short pulses, the top's clock aligned to the
 tiles' flops on the routed wires, and tile views with supply pins (see
 Release 1.2 below).  Release 1.3, power recovery at the workload, is
-under way; its open items stand in `tb/pending`.
+under way; its open items stand in `tb/pending` and under Open items below.
 
 ## Targets
 
@@ -54,6 +54,21 @@ run M6's layout, gave every figure of run M6 again.
 | Coverage, lines and branches | 90% | top 100% and 100% (579 lines, 260 branches), tile 100% and 100% | M7 9ed98e1 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | M7 |
 | Power at the workload | reported | top 142.90 mW with the tiles and SRAMs, tile 11.64 mW | M6 |
+
+## Open items
+
+Every check that misses stands in `tb/pending` with its figure, and is
+listed here.  Release 1.3, power recovery at the workload, is open on these
+points:
+
+- Tile power at the workload (`gme_tile:goals:power_mw`): 11.64 mW on
+  release 1.2's build (run M6) against the goal of 10.47 mW.  The power
+  recovery is not yet built.
+- Top power at the workload (`gme_top:goals:power_mw`): 142.90 mW on
+  release 1.2's build (run M6) against the goal of 130.0 mW, for the same
+  reason.
+
+The open points of older releases stand in their own sections below.
 
 ## Release 1.2
 
@@ -91,7 +106,7 @@ from +8.75 to +11.2 ps; the tile pins are 13.1 ps apart at SS against 11.7 ps.
 release commit's records (gme_tile 28 checks, gme_top 30), and `make handoff`
 after `make signoff` writes the views of release 1.2 (27 files).
 
-Open or not met in release 1.2:
+Its pending list was empty at run M7.  Open or not met in release 1.2:
 
 - The routes alone leave the tile pins 24.7 ps (SS) and 20.4 ps (FF) apart,
   above run N2's 14.4 and 11.1 ps (design review G5); the flavour balance
@@ -106,8 +121,10 @@ Open or not met in release 1.2:
 
 Each older release is rebuilt from its commit in a clone of its own, outside
 the project's work area, where `signoff lock` finds no lock of a newer
-release (the lock holds only the current release's limits):
+release (the lock holds only the current release's limits, and from release
+1.3 on its bench and cases):
 
+    git clone <repository> rel12 && cd rel12 && git checkout 9ed98e1 && make signoff    # release 1.2
     git clone <repository> rel11 && cd rel11 && git checkout f287bf4 && make signoff    # release 1.1
     git clone <repository> rel10 && cd rel10 && git checkout 1e2e091 && make signoff    # release 1.0
 
@@ -118,7 +135,8 @@ M4's figures.  The ECO on that top removed 163 cells where the committed
 `eco-frozen-check`.  After `make eco-frozen-table` (which rewrites the
 clone's copy of `signoff/gme_top_eco_frozen.toml` from the build) and
 `make signoff` again in the same folder, it ended `signoff: 15 passed,
-0 failed`.
+0 failed`.  Release 1.2 has not been rebuilt in such a clone yet.  Its
+closing runs M6 and M7 ran before release 1.3's lock.
 
 ## Release 1.1
 
@@ -182,6 +200,43 @@ ended clean.
 `make handoff` on run M5's build wrote release 1.1's hand-off views
 (27 files, the top's from the patched top and its SDC from the sign-off folder of gme_top_eco).
 
+Release 1.1 (run M5) was open on these points:
+
+- The [frozen] table (`signoff/gme_top_eco_frozen.toml`) names the cells
+  that the ECO removed in run M5's build.  The rebuild of release 1.0 does
+  not repeat exactly from one machine to another (run M5's differs from run
+  M4's from the tile's detailed route on), and the removed repair buffers'
+  names follow it: on run M4's top the same ECO removed 163 cells, on run
+  M5's 165.  On a build whose removed cells differ, `eco-frozen-check` stops
+  the ECO build and the table must be written again from it (`make
+  eco-frozen-table`) and reviewed against the patch's cell list.
+- DRT-1231 stops detailed routing on run M5's rebuilt release 1.0 top with
+  nothing changed, at the scan enable pin of mf_queue/entries[12].entry_data[21]
+  (run V5), although every pin had an access point when the router computed
+  pin access.  Why the router loses it was not found.  The ECO's route works
+  round it in a fresh session with that net's wires removed (`droute.sh`),
+  which routed it clean in run M5; release 1.0's own hold-stage trials
+  stopped the same way.
+- `repair_timing` stops on the routed top in every form tried (RSZ-0074 in an
+  incremental global route, a segmentation fault without one), so the ECO
+  sizes its cells with a loop of its own and inserts no buffer.
+- Clock leaf clock_leaf5260 drives 32 sinks after the ECO in run M5
+  (clock_leaf5281 in run X1), the most a leaf may take.
+
+Release 1.2 fixed these points of release 1.1:
+
+- The bench drives only the estimate count of ERRORS to 0xFFFF; the sample
+  count's saturation is checked by the model's tests alone.  Release 1.2's
+  saturation run drives the sample count to 0xFFFF as well (run B5).
+- A one-cycle rst_n pulse while the ports are idle raises both tready
+  outputs at edge A5, where the Interface document has them low from A4 to
+  R5, and a packet taken then is never answered.  Release 1.0 has the same
+  fault; the reset run passes because its one-cycle pulse comes while
+  traffic holds the ports closed.  It needed an RTL fix, and no run of
+  release 1.1 holds it.  Release 1.2 makes every rst_n pulse act as one of
+  at least four cycles, and its bench run reset_pulse holds the case (it
+  fails on release 1.1's reset block in run B3 and passes in run B4).
+
 ## Release 1.0
 
 Release 1.0 is commit 1e2e091, as built by `make signoff` from a fresh clone
@@ -193,6 +248,66 @@ of release 1.0 are built from such a build, in a clone of commit 1e2e091, by
 
 into `build/handoff/` with a MANIFEST (see the Integration notes, section
 Hand-off views).  On run M4's build it wrote 27 files in 122 s.
+
+Weak points of release 1.0 found by the runs and not changed in it:
+
+- The repair stage still routes the whole top again after its repair, since
+  incremental detailed routing crashed in session and rerouted everything in
+  a session of its own (run E1).  The hold stage's threshold swaps, which move
+  no wire, then repair setup and hold to 5 ps.  The top's database has only
+  the L and R flavours, so a path already at R has no slower swap.  Release
+  1.2 keeps the whole-top route, since its repair trial missed (above).
+- The hierarchy comparison reads scan_out[1] of each tile 3.5 to 4.2 ps kinder
+  on the views than flat at FF hold (run Q2; within the 10 ps bound); about
+  1.5 ps of it lies in the buffer below the tile pin and the rest in the
+  view's clock-to-output arc, which was not traced further.
+- Sign-off counts each SRAM at its typical Liberty power plus the 3 mW that
+  the top's limits state (5.82 mW each), which may count part of it twice;
+  the SRAM figures are estimates in any case (typical-only abstract).
+- `make handoff` reads the sign-off folders of `make signoff`
+  (`build/signoff/`); it stops when they are missing.
+- The comparisons in equiv and rtl hold the tiles' scan_in pins at 0, since
+  `[[inserted]]` takes only top ports.  The tile's own comparisons show that
+  it reads scan_in only while scan_en is 1.
+- Detailed routing does not repeat exactly from one machine to another: the
+  tile of run M4 signed off at +18.7 ps setup and +3.55 ps hold, the figures
+  that run R5 had recorded, while the tile of runs M2 and M3 (bit-identical
+  to each other, on another machine) signed off at +17.5 ps and +3.8 ps.
+  Run M5 gave the tile +17.5 ps and +3.78 ps again, and release 1.0's top
+  +9.26 ps setup and +5.16 ps hold at FF, 142.45 mW, skew 96.0 ps at SS and
+  57.4 ps at FF, tile pins 11.7 and 10.5 ps (M4: +12.0 ps, +5.5 ps,
+  142.49 mW, 88.7 ps, 62.0 ps, 12.9 and 12.9 ps; M2: +10.7 ps and +3.2 ps).
+  The top's skew margin at SS is thus 4.0 ps on run M5's build; it was left
+  for the next base revision (the top tree's alignment to the tile pins'
+  real drive, below).
+- The tile is 62.64 x 125.28 um and the top 556.4 x 187.9 um, larger than the
+  specification's 57 x 114 um and 530 x 180 um, because the synthesized tile
+  is about 11% above its estimate (Specification, section Size).
+
+Release 1.2 fixed these points of release 1.0:
+
+- The top's clock skew is 96.0 ps of 100 at SS on run M5's build, before
+  and after the ECO (88.7 ps in run M4; own script).
+  The latest tile flops set it: the top's tree aligns its registers to the
+  tile's mean flop arrival measured from an undriven pin at a 75 ps
+  transition, while the buffer below each tile pin drives it at about 20 ps
+  at SS, so the tiles' flops arrive later than the alignment assumed.
+  Release 1.2 aligns the top's registers to the tiles' flop range at the
+  pin buffers' transition, and run M6 read 86.5 ps at SS.
+- The tile clock pins are 12.9 ps (SS) and 12.9 ps (FF) apart
+  against 15 ps (run M4), from the hold stage's threshold swaps on the routed
+  tree.  The wiring of run N2 (the tile tree's double-spacing rule on its two
+  upper levels only) gave 14.4 and 11.1 ps before any swap, against 17.4 and
+  14.6 ps, but it was not in the flow.  Release 1.2 puts it into the top's
+  route stage.  The routes alone still leave the pins further apart than
+  run N2 did (open in release 1.2, above).
+- The tile views' clock transition tables started at 20 ps, and the top
+  drives the tile pins at about 12 ps at FF, so the FF view was extrapolated
+  by about 8 ps of transition (about 1 ps of arc).  Release 1.2's views have
+  a clock transition axis from 10 ps.
+- The Liberty views listed VDD and VSS as input pins with no arcs.  Release
+  1.2's views carry them as pg_pin groups with every signal pin related to
+  them.
 
 ## Layout of the repository
 
@@ -250,83 +365,3 @@ that the make files pin (8 for the tile; 6 for the top, 10 for its routing
 and repair stages), though detailed
 routing of the tile came out 34 um of wire apart between two runs of the same
 commit.
-
-## Open items
-
-Every check that misses stands in `tb/pending` with its figure.  The list
-was empty for release 1.2 (run M7), whose open points are listed in its section
-above.  Release 1.1 (run M5) was open on these points:
-
-- The [frozen] table (`signoff/gme_top_eco_frozen.toml`) names the cells
-  that the ECO removed in run M5's build.  The rebuild of release 1.0 does
-  not repeat exactly from one machine to another (run M5's differs from run
-  M4's from the tile's detailed route on), and the removed repair buffers'
-  names follow it: on run M4's top the same ECO removed 163 cells, on run
-  M5's 165.  On a build whose removed cells differ, `eco-frozen-check` stops
-  the ECO build and the table must be written again from it (`make
-  eco-frozen-table`) and reviewed against the patch's cell list.
-- DRT-1231 stops detailed routing on run M5's rebuilt release 1.0 top with
-  nothing changed, at the scan enable pin of mf_queue/entries[12].entry_data[21]
-  (run V5), although every pin had an access point when the router computed
-  pin access.  Why the router loses it was not found.  The ECO's route works
-  round it in a fresh session with that net's wires removed (`droute.sh`),
-  which routed it clean in run M5; release 1.0's own hold-stage trials
-  stopped the same way.
-- `repair_timing` stops on the routed top in every form tried (RSZ-0074 in an
-  incremental global route, a segmentation fault without one), so the ECO
-  sizes its cells with a loop of its own and inserts no buffer.
-- The bench drives only the estimate count of ERRORS to 0xFFFF; the sample
-  count's saturation is checked by the model's tests alone.
-- A one-cycle rst_n pulse while the ports are idle raises both tready
-  outputs at edge A5, where the Interface document has them low from A4 to
-  R5, and a packet taken then is never answered.  Release 1.0 has the same
-  fault; the reset run passes because its one-cycle pulse comes while
-  traffic holds the ports closed.  It needs an RTL fix, and no run holds it.
-- Clock leaf clock_leaf5260 drives 32 sinks after the ECO in run M5
-  (clock_leaf5281 in run X1), the most a leaf may take.
-
-Weak points of release 1.0 found by the runs and not changed:
-
-- The top's clock skew is 96.0 ps of 100 at SS on run M5's build, before
-  and after the ECO (88.7 ps in run M4; own script).
-  The latest tile flops set it: the top's tree aligns its registers to the
-  tile's mean flop arrival measured from an undriven pin at a 75 ps
-  transition, while the buffer below each tile pin drives it at about 20 ps
-  at SS, so the tiles' flops arrive later than the alignment assumed.  The
-  alignment was not changed.
-- The tile clock pins are 12.9 ps (SS) and 12.9 ps (FF) apart
-  against 15 ps (run M4), from the hold stage's threshold swaps on the routed
-  tree.  The wiring of run N2 (the tile tree's double-spacing rule on its two
-  upper levels only) gave 14.4 and 11.1 ps before any swap, against 17.4 and
-  14.6 ps, but it is not in the flow.
-- The repair stage still routes the whole top again after its repair, since
-  incremental detailed routing crashed in session and rerouted everything in
-  a session of its own (run E1).  The hold stage's threshold swaps, which move
-  no wire, then repair setup and hold to 5 ps.  The top's database has only
-  the L and R flavours, so a path already at R has no slower swap.
-- The hierarchy comparison reads scan_out[1] of each tile 3.5 to 4.2 ps kinder
-  on the views than flat at FF hold (run Q2; within the 10 ps bound); about
-  1.5 ps of it lies in the buffer below the tile pin and the rest in the
-  view's clock-to-output arc, which was not traced further.
-- Sign-off counts each SRAM at its typical Liberty power plus the 3 mW that
-  the top's limits state (5.82 mW each), which may count part of it twice;
-  the SRAM figures are estimates in any case (typical-only abstract).
-- `make handoff` reads the sign-off folders of `make signoff`
-  (`build/signoff/`); it stops when they are missing.
-- The comparisons in equiv and rtl hold the tiles' scan_in pins at 0, since
-  `[[inserted]]` takes only top ports.  The tile's own comparisons show that
-  it reads scan_in only while scan_en is 1.
-- Detailed routing does not repeat exactly from one machine to another: the
-  tile of run M4 signed off at +18.7 ps setup and +3.55 ps hold, the figures
-  that run R5 had recorded, while the tile of runs M2 and M3 (bit-identical
-  to each other, on another machine) signed off at +17.5 ps and +3.8 ps.
-  Run M5 gave the tile +17.5 ps and +3.78 ps again, and release 1.0's top
-  +9.26 ps setup and +5.16 ps hold at FF, 142.45 mW, skew 96.0 ps at SS and
-  57.4 ps at FF, tile pins 11.7 and 10.5 ps (M4: +12.0 ps, +5.5 ps,
-  142.49 mW, 88.7 ps, 62.0 ps, 12.9 and 12.9 ps; M2: +10.7 ps and +3.2 ps).
-  The top's skew margin at SS is thus 4.0 ps on run M5's build; it is left
-  for the next base revision (the top tree's alignment to the tile pins'
-  real drive, above).
-- The tile is 62.64 x 125.28 um and the top 556.4 x 187.9 um, larger than the
-  specification's 57 x 114 um and 530 x 180 um, because the synthesized tile
-  is about 11% above its estimate (Specification, section Size).

@@ -1,5 +1,6 @@
 module gme_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -7,8 +8,19 @@ module gme_sram_256x64 (
   output logic [63:0] read_data
 );
 
-  fakeram_256x64 ram (
+  logic ram_clk;
+
+  // the macro draws its clock energy on every edge whatever ce_in is, so its
+  // clock runs only in the cycles that it samples with enable high
+  gme_clock_gate clock_gate (
     .clk(clk),
+    .enable(enable),
+    .scan_en(scan_en),
+    .clk_gated(ram_clk)
+  );
+
+  fakeram_256x64 ram (
+    .clk(ram_clk),
     .ce_in(enable),
     .we_in(write),
     .addr_in(address),

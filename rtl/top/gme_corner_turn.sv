@@ -116,6 +116,7 @@ module gme_corner_turn (
   for (genvar sram = 0; sram < 4; sram++) begin : srams
     gme_sram_256x64 ram (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(sram_enable[sram]),
       .write(sram_write[sram]),
       .address(sram_address[sram]),

@@ -119,6 +119,7 @@ module gme_gram_buffer #(
   for (genvar sram = 0; sram < 2; sram++) begin : srams
     gme_sram_256x64 ram (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(sram_enable[sram]),
       .write(sram_write[sram]),
       .address(sram_address[sram]),

@@ -73,15 +73,24 @@ proc buffer_groups {net items limit master prefix {span inf}} {
   return $buffers
 }
 
-# macro clock pins, kept out of the register tree
+# macro clock pins, kept out of the register tree, and the gate that drives
+# each SRAM clock
 set tile_clocks {}
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq $tile_master} {
     lappend tile_clocks [get_pins [$inst getName]/core_clk]
   } elseif {$master eq $sram_master} {
     lappend sram_clocks [get_pins [$inst getName]/clk]
+    set drivers [lmap iterm [[[$inst findITerm clk] getNet] getITerms] {
+      expr {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK" ? [$iterm getInst] : [continue]}
+    }]
+    if {[llength $drivers] != 1} {
+      error "[$inst getName]/clk is not driven by a clock gate of its own"
+    }
+    lappend sram_gates [lindex $drivers 0]
   }
 }
 
@@ -93,7 +102,7 @@ foreach inst [$block getInsts] {
 # together drives them itself. The gates are sized up to drive the leaves of
 # registers that placement spreads over up to 100 um.
 set gates [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] findMTerm GCLK] eq "NULL" ? [continue] : $inst}
+  expr {[[$inst getMaster] findMTerm GCLK] eq "NULL" || $inst in $sram_gates ? [continue] : $inst}
 }]
 foreach gate $gates {
   $gate swapMaster [$db findMaster [cell $gate_cell]]
@@ -257,17 +266,19 @@ foreach iterm [$clock_net getITerms] {
 }
 set free_leaves [expr {[llength $branches] - [llength $gates]}]
 
-# SRAM clocks, each on a buffer just outside its pin edge
-foreach pin $sram_clocks {
+# SRAM clock gates, each moved just outside its SRAM's clock pin. The GCLK
+# wire to the pin stays short, so the branch balance below times the SRAM
+# clock through the gate and little else.
+foreach pin $sram_clocks gate $sram_gates {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   set box [$iterm getBBox]
-  set side [expr {[$inst getOrient] eq "MY" ? $sram_clock_offset : -$sram_clock_offset}]
-  set x [expr {($side > 0 ? [$box xMax] : [$box xMin]) / $micron + $side}]
+  $gate swapMaster [$db findMaster [cell $sram_gate_cell]]
+  set width [expr {[[$gate getMaster] getWidth] / $micron}]
+  set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] / $micron + $sram_gate_offset : [$box xMin] / $micron - $sram_gate_offset - $width}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
-  set buffer [insert_buffer -buffer_cell [cell $sram_clock_cell] -load_pins $pin -location [list $x $y] \
-    -buffer_name sram_clock -net_name sram_clock]
-  lappend branches [list [get_pins [get_full_name $buffer]/A] $x $y]
+  $gate setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+  lappend branches [list [get_pins [$gate getName]/CLK] $x $y]
 }
 
 # Trunk. The branch points lie in a long strip under the tiles, so the
@@ -559,7 +570,7 @@ foreach corner {ss ff} {
 }
 puts $report [format "leaf buffers                   %d" $leaves]
 puts $report [format "scan chains in clock leaves    %s" [join $chain_leaves {, }]]
-puts $report [format "branch points                  %d (%d clock gates, %d free-running leaves, %d SRAMs)" \
+puts $report [format "branch points                  %d (%d clock gates, %d free-running leaves, %d SRAM gates)" \
   [llength $branches] [llength $gates] $free_leaves [llength $sram_clocks]]
 puts $report [format "delay cells                    %d to balance branches, %d to align" $balance_cells [expr {$delay_cells - $balance_cells}]]
 puts $report [format "top buffers                    %s register tree, %s tile tree" [[$register_top getMaster] getName] [[$tile_top getMaster] getName]]

@@ -37,8 +37,8 @@ set leaf_span 18.0
 set gate_cell ICGx8DC
 set gate_load 24
 set gate_span 20.0
-set sram_clock_cell BUFx4
-set sram_clock_offset 1.0
+set sram_gate_cell ICGx5
+set sram_gate_offset 1.0
 set trunk_taps 16
 set trunk_fanout 8
 set trunk_group_span 40.0

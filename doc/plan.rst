@@ -613,8 +613,10 @@ constraints put on core_clk, at the transition that the buffer below each
 tile pin gives it (20 ps at SS, 12 ps at FF).  The tree brings the middle of
 its own flops' range to the middle of the tiles' range at SS, both taken from
 the earliest early to the latest late arrival without derates, as the
-project's clock targets take them.  SRAM clock pins are balanced with the top
-flops that drive and read them.
+project's clock targets take them.  Each SRAM clock passes the clock gate of
+the SRAM's wrapper, which stands beside the SRAM's clock pin, and the gate is
+balanced so that the SRAM clock pin meets the top flops that drive and read
+it.
 
 Timing budgets
 --------------

@@ -84,8 +84,60 @@ boundaries.
      - 17
 
 Every wide register whose load is sparse has its own clock gate (88 in all),
-each a gme_clock_gate with SE on scan_en.  Control state, valid bits and the
-sideband bits of the outputs are reset, and no other datapath register is.
+each a gme_clock_gate with SE on scan_en, and every SRAM has one more in its
+wrapper.  Control state, valid bits and the sideband bits of the outputs are
+reset, and no other datapath register is.
+
+SRAM wrapper
+------------
+
+gme_sram_256x64 holds one fakeram_256x64 and a gme_clock_gate in front of its
+clock pin.  Both units drive it from registers: enable, write, address and
+write data are set in the cycle before the edge at which the SRAM samples
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Use
+   * - clk
+     - 1
+     - in
+     - core_clk, to the gate's CLK
+   * - scan_en
+     - 1
+     - in
+     - the gate's SE, which opens the gate in mode shift
+   * - enable
+     - 1
+     - in
+     - ce_in, and the gate's enable
+   * - write
+     - 1
+     - in
+     - we_in
+   * - address
+     - 8
+     - in
+     - addr_in
+   * - write_data
+     - 64
+     - in
+     - wd_in
+   * - read_data
+     - 64
+     - out
+     - rd_out, registered by the unit in the cycle after a read
+
+The gate's latch takes enable while clk is low, so the SRAM clock has a
+rising edge in exactly the cycles whose edge samples ce_in high, and none in
+the others.  The macro's typical Liberty charges 1.345 pJ on every clock edge
+whatever ce_in is, which is 2.69 mW an SRAM at 1 GHz with the clock running
+free.  read_data holds the last read while the clock is stopped, and the
+units use it only in the cycle after a read.
 
 Sample input
 ------------

@@ -144,4 +144,38 @@ foreach corner {ss ff} {
 read_sdc constraints/gme_top/flow.sdc
 slack_report build/gme_top/6_4_hold.rpt "after the swaps, on the same parasitics, timed again"
 
+# SRAM pins and the enables of their clock gates
+set sram_inputs {}
+set sram_outputs {}
+set sram_enables {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[[$iterm getMTerm] getName] eq "clk"} {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          lappend sram_enables [get_pins "[[$driver getInst] getName]/ENA"]
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      lappend sram_inputs $pin
+    } elseif {[$iterm isOutputSignal]} {
+      lappend sram_outputs $pin
+    }
+  }
+}
+set sram_report build/gme_top/6_4_hold_sram.rpt
+file delete $sram_report
+foreach {corner side} {ss max ff min} {
+  report_checks -path_delay $side -scenes $corner -to $sram_inputs -group_path_count 8 -format end >> $sram_report
+  report_checks -path_delay $side -scenes $corner -to $sram_enables -group_path_count 6 -format end >> $sram_report
+  report_checks -path_delay $side -scenes $corner -through $sram_outputs -group_path_count 8 -format end >> $sram_report
+}
+foreach {corner side} {ss max ff min} {
+  report_checks -path_delay $side -scenes $corner -to $sram_inputs -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $sram_report
+  report_checks -path_delay $side -scenes $corner -to $sram_enables -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $sram_report
+}
+
 write_db build/gme_top/6_4_hold.odb

@@ -15,6 +15,7 @@ export BUILD
 -include tb/tile_bench.mk
 -include signoff/own/own.mk
 -include signoff/own/hierarchy.mk
+-include signoff/own/power.mk
 -include flow/handoff.mk
 
 .PHONY: help
@@ -129,7 +130,7 @@ ci-fourstate: fourstate fourstate-bad
 ci-targets: tile-place targets-bad
 
 # the project's other checks, each on the input that must make it fail
-ci-own-bad: hierarchy-bad tile-views-merge-bad tile-views-agreement-bad scan-shift-bad top-tile-cells-bad targets-top-bad
+ci-own-bad: hierarchy-bad tile-views-merge-bad tile-views-agreement-bad scan-shift-bad top-tile-cells-bad targets-top-bad power-copies-bad
 
 ci-tile-place: tile-place
 

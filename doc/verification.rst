@@ -246,6 +246,10 @@ targets-top        share, chain hop in register stages, clock insertion and
                    skew, and at the top the spread of the tile clock pins
 tile-check-        Placed tile against the floorplan and scan targets: pin
 floorplan          sides, layers and tracks, routing layers, chain balance
+power-copies,      Power at the workload (TT) of each tile copy and of the
+power-breakdown    top's own cells, with every copy's own activity from one
+                   Verilator run of the routed netlists; fails below 95% of
+                   pins annotated from that run
 =================  ==========================================================
 
 Where the checks ran

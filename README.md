@@ -243,6 +243,7 @@ at a282d51, before the longer saturation run).
 | `make top-place`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, threshold swaps of the tile clock tree's buffers (to balance the tile pins at SS and FF) and of the cells on the paths under the hold margin, and to GDS |
 | `make bench`, `make tile-bench` | the two testbenches with Verilator |
 | `make fourstate`, `make scan-shift-tile`, `make scan-shift-top`, `make targets-tile`, `make targets-top`, `make hierarchy` | the project's own checks |
+| `make power-copies`, `make power-breakdown` | power at the workload of each of the eight tile copies with its own activity, and the breakdown by group, unit and clock gate at both levels, from one Verilator run of the top's and tiles' routed netlists (`OWN_TILE_DB`, `OWN_TOP_DB` or `POWER_*_DB`, `POWER_*_SPEF`); reports in `build/own/power` |
 
 Every stage writes its database under `build/`, and a stage is redone when
 the content of one of its inputs changes.  Runs repeat with the thread counts

@@ -56,7 +56,7 @@ puts "[llength $instances] instances, [llength $pins] pins"
 # The clock network from the clock port through buffers and inverters, to
 # clock gates, flops and macros. Pins before the first clock gate follow the
 # bench's clock at every edge, since the simulator's trace misses the
-# clock's own net (see the report).
+# clock's own net.
 proc cell_kind {inst} {
   set cell [get_property $inst ref_name]
   if {[regexp {^(SDF|DFF)} $cell]} { return flop }
@@ -80,7 +80,7 @@ while {[llength $frontier]} {
   if {[dict exists $seen $name]} continue
   dict set seen $name 1
   if {[get_property $pin direction] ne "input"} continue
-  if {$free} { dict set ungated $name 1 }
+  if {$free} { dict set ungated $name $pin }
   set inst [$pin instance]
   set kind [cell_kind $inst]
   set next_free $free
@@ -92,10 +92,10 @@ while {[llength $frontier]} {
     dict set clock_buffers [get_full_name $inst] 1
   }
   foreach output [get_pins -of_objects $inst -filter "direction==output"] {
-    if {$next_free} { dict set ungated [get_full_name $output] 1 }
+    if {$next_free} { dict set ungated [get_full_name $output] $output }
     set net [$output net]
     if {$net eq "NULL"} continue
-    foreach load [get_pins -quiet -of_objects [get_nets [get_full_name $net]] -filter "direction==input"] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
       lappend frontier [list $load $next_free]
     }
   }
@@ -103,11 +103,29 @@ while {[llength $frontier]} {
 puts "clock network: [dict size $clock_buffers] buffers and inverters, [dict size $ungated] pins ahead of the clock gates"
 
 # activity of one copy
+# The clock tree's names are stored with escaped brackets, which the exact
+# lookup misses, so those pins are found through their instance.
 proc activity {name density duty} {
   set pin [sta::find_pin $name]
   if {$pin eq "NULL"} {
-    incr ::unknown
-    return
+    set split [string last / $name]
+    set instance [string range $name 0 [expr {$split - 1}]]
+    if {![info exists ::instance_pins($instance)]} {
+      set ::instance_pins($instance) {}
+      set cells [get_cells -quiet $instance]
+      foreach cell [expr {[llength $cells] == 1 ? $cells : {}}] {
+        foreach found [get_pins -of_objects $cell] {
+          dict set ::instance_pins($instance) [get_property $found lib_pin_name] $found
+        }
+      }
+    }
+    set port [string range $name [expr {$split + 1}] end]
+    if {![dict exists $::instance_pins($instance) $port]} {
+      incr ::unknown
+      return
+    }
+    set pin [dict get $::instance_pins($instance) $port]
+    set name [get_full_name $pin]
   }
   sta::set_power_pin_activity $pin $density $duty
   set ::annotated($name) 1
@@ -129,8 +147,8 @@ foreach entry $::env(POWER_ACTIVITY) {
 
   # ungated clock pins: two transitions a period
   set clock_density [expr {2.0 / ($period_ns * 1e-9)}]
-  foreach name [dict keys $ungated] {
-    sta::set_power_pin_activity [sta::find_pin $name] $clock_density 0.5
+  dict for {name pin} $ungated {
+    sta::set_power_pin_activity $pin $clock_density 0.5
     set ::annotated($name) 1
   }
   set counted 0

@@ -364,3 +364,80 @@ and 1.1 are rebuilt from their commits as the README states.
        run N2's 14.4 and 11.1 ps, and 10.6 and 14.9 ps before the hold
        stage's swaps, after the repair stage's flavour balance and its new
        route.  The final pins are 13.1 and 13.6 ps apart (limit 15 ps)
+
+Review of release 1.3
+---------------------
+
+Release 1.3 takes power off both levels at the workload with the function,
+ports, timing budgets and floorplan of release 1.2.  The plan was reviewed by
+reading, against the requirements and the sources and records of release 1.2,
+before the work.  The closing run of release 1.3 has not been made yet, so
+rows that name it are open until it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The fakeram_256x64 typical Liberty charges 1.345 pJ on every clock
+       edge whatever ce_in is, plus 0.129 mW of leakage, 2.82 mW a macro in
+       run M6.  Release 1.2 already drives ce_in only in access cycles, so a
+       chip-enable lever saves nothing.
+     - Serious
+     - The SRAM wrapper gates the macro's clock with the project's clock
+       gate, enabled by the registered signal that drives ce_in, so the gate
+       opens exactly in the access cycles.  The gate stands beside the
+       macro's clock pin.
+     - SRAM power in the breakdown of release 1.2 (run W1) and in the top
+       trial A3; setup at SS and hold at FF at the SRAM pins and the gates'
+       enables in the top's hold stage report.  Closing run: not yet made.
+   * - H2
+     - power_mw is the workload run's energy over its length, so a longer run
+       lowers it with no energy saved (95 cycles within the 1.01 throughput
+       bar would give 0.8%).
+     - Serious
+     - The limits add workload_extra_cycles at most 0 at both levels.  The
+       workload run and its window stay as in release 1.2, and the records
+       give energy beside power.
+     - workload_extra_cycles in sign-off (0 in the tile runs A1 and A2,
+       9,504 cycles for 1,152 REs and 8 RBs); energy in the run record.
+   * - H3
+     - An enable made from a compare of a register's next and present values
+       sits after the tile's worst path (product register through the
+       conjugate combine and first pair add, +18.7 ps at SS in run M6), and a
+       clock gate needs its enable before its own, earlier clock edge.
+     - Serious
+     - Every new enable is a registered flag carried one stage ahead with
+       its data: the feed and register-file pin registers are gated by
+       feed_valid and rf_we, which the top's feed stage registers; operand b
+       by read_load_b, which the tile's control registers with the row
+       selects; each feed stage's copy of its tile's slot by the stage's
+       registered select; the SRAM clocks by the registered enable of ce_in.
+     - Slack of each new enable path at SS in the run record (tile run A2).
+   * - H4
+     - The top's own registers span 76.1 ps at SS in run M6, so with a tile
+       skew below about 61 ps the top skew is set by them and cannot stay
+       within tile skew plus tile pins plus 2 ps.
+     - Minor
+     - The targets script holds the top skew at SS to the larger of (tile
+       skew plus tile pins plus 2 ps) and (the top registers' own span plus
+       2 ps), and to the 90 ps cap.
+     - Run J1 on release 1.2's build (0 failed at SS and FF) and
+       targets-top-bad in CI.  The tile of run A2 has 51.1 ps of skew at SS,
+       so the top registers' floor applies to release 1.3.  Closing run: not
+       yet made.
+   * - H5
+     - Sign-off counts every tile copy at tiles[0]'s power, and tile 0's
+       chain input carries only zero tokens, so a chain lever would read
+       eight times its real saving.
+     - Minor
+     - make power-copies measures each of the eight copies with its own
+       activity from the workload run, on the routed tile with its TT
+       parasitics, and sums them.
+     - The per-copy table of release 1.2 (run W1) in the run record.  The
+       table of release 1.3 waits for its closing run.

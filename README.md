@@ -24,7 +24,10 @@ levels, built from RTL: release 1.1's ERRORS register in the RTL, ID
 0x474D4503, the reset fix for short pulses, the top's clock aligned to the
 tiles' flops on the routed wires, and tile views with supply pins (see
 Release 1.2 below).  Release 1.3, power recovery at the workload, is
-under way; its open items stand in `tb/pending`.
+under way; its open items stand in `tb/pending`.  Its starting point is run
+W1, the breakdown of release 1.2 by `make power-breakdown`: tile copy 0
+11.647 mW, the eight copies 93.325 mW with their own activity, the top's own
+cells 14.687 mW and the SRAMs' Liberty power 16.915 mW (`runs/release_1_3.rst`).
 
 ## Targets
 

@@ -281,13 +281,10 @@ The levers, in the order of their worth on tile 0:
 Every new enable is a registered flag (design review H3).  Their slack at SS
 on the routed tile of run A2 (mode func, extracted):
 
-=============================  ==========================  ==========  ==========
 Clock gate                     Enable from                 Setup (ps)  Hold (ps)
-=============================  ==========================  ==========  ==========
 feed_gate                      feed_valid pin (600 ps)     +81.0       +174.2
 write_gate                     rf_we pin (600 ps)          +78.2       +174.1
 operands/operand_b_gate        control read_load_b         +544.3      +294.1
-=============================  ==========================  ==========  ==========
 
 Tile runs A1 and A2
 -------------------
@@ -297,9 +294,7 @@ tile-final``) and measured it with ``signoff run signoff/gme_tile.toml
 --only power``.  A1 is the RTL levers with release 1.2's tree, at commit
 4cf1253.  A2 adds the new tree, at commit 0d0808a.
 
-======================  =========  =========  =========
 Tile at the workload    M6         A1         A2
-======================  =========  =========  =========
 power_mw                11.640     10.821     9.842
 internal                6.779      6.275      5.446
 switching               4.834      4.519      4.371
@@ -310,15 +305,12 @@ combinational           7.053      6.644      6.645
 energy (nJ)             135.87     126.31     114.89
 flops                   3,522      3,395      3,395
 clock gates             44         46         46
-======================  =========  =========  =========
 
 The sign-off groups put the clock gates' output nets in the clock group,
 which is why A1's clock figure rose while the flops' fell.  A2's timing on
 the extracted tile (the flow's final reports):
 
-==================================  ===============  ===============
 Figure                              M6               A2
-==================================  ===============  ===============
 setup WNS at SS                     +18.7 ps         +26.5 ps
 hold WNS at FF                      +3.55 ps         +5.7 ps
 insertion / skew at SS              273.8 / 56.5 ps  285.1 / 51.1 ps
@@ -326,7 +318,6 @@ insertion / skew at FF              161.5 / 35.8 ps  161.8 / 29.9 ps
 flops from the pin at SS, 20 ps     184.5 to 257.9   206.0 to 266.8
 chain registers apart at SS         16.4 ps          10.8 ps
 hold buffers after the tree         1,829            1,439
-==================================  ===============  ===============
 
 The flow's report times the flops with the tile's derates.  Timed from an
 undriven clock pin at the top's pin transition, as the top's targets script
@@ -353,3 +344,4 @@ The placement has 8,929 top flops against 7,825 (the eight feed stage
 copies add 973).  The hold misses at FF were not traced before this record
 was written, and neither the top's power nor its sign-off was run on A3.
 They are the next work, ahead of the closing run.
+cde79b29848dbddb4b9cca015b3de107c32631d4

@@ -60,6 +60,7 @@ E2   gme_top   repair trial (G3)     +11.8   0         +6.9   --        0    -- 
 B5   gme_top   bench, mutants        --      --        --     --        --   --     --      884173f  release_1_2
 M7   both      make signoff (M6)     +11.2   0         +5.11  0         0    4,987  30,738  9ed98e1  release_1_2
 L1   both      make signoff (1.1)    +8.98   0         +5.15  0         0    4,943  30,589  f287bf4  release_1_2
+W1   gme_top   final (GDS)           +17.4   0         +5.08  0         0    --     --      699d7d6  sram_clock_gate
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -68,7 +69,7 @@ exclude its 5,856 taps.  M2's figures are the top's (the tile's: +17.5 ps, +3.8 
 hand on a copy of its build.  M3's and U7's figures are the top's, from the
 flow's extracted timing after the hold stage (M3's tile as M2's); N1's and
 N2's DRC column is the router's violation count.  M4 is the closing run;
-its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  V1 to V4 are trial routes on a copy of M4's top (V1's figures from the flow's extraction); X1 is the release 1.1 ECO on a copy of M4's top, with its sign-off figures.  X2 is the closing run's first ECO route (stopped on DRT-1231, its same-session retry ended at 1,216 router violations), X3 a retry by hand that left the 390 new nets unrouted, M5 is the closing run of release 1.1 (release 1.0 rebuilt from a fresh clone, the ECO made on it and make signoff, its figures the patched top's sign-off; the tile's: +17.5 ps, +3.78 ps), and V5 one pass of detailed routing on the closing run's rebuilt release 1.0 top with nothing changed, which stopped on DRT-1231 at the same pin.  B3 is release 1.2's bench on release 1.1's reset block (failing) and B4 on release 1.2's; D1 is a working build of release 1.2 (the top's figures from the flow's extraction after the hold stage; the tile's +17.5 ps and +20.9 ps at SS).  E2 is the repair trial of the design review's G3 on a copy of M6's routed top, with the flow's extracted timing of its route; it failed its arrival figure (largest move 4.1 ps, 2.55 ps on register paths, against 2 ps).  B5 is the bench with the sample count of ERRORS driven to 0xFFFF.  M7 is make signoff of the release commit in M6's build folder, on M6's layout, with M6's figures.  L1 is release 1.1 rebuilt from its commit in a clone of its own (its figures the patched top's sign-off); its first make signoff stopped at eco-frozen-check, and it passed after make eco-frozen-table.  M6 is the closing run of release 1.2; its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  The hold figure of P6 is the chain_in miss that
+its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  V1 to V4 are trial routes on a copy of M4's top (V1's figures from the flow's extraction); X1 is the release 1.1 ECO on a copy of M4's top, with its sign-off figures.  X2 is the closing run's first ECO route (stopped on DRT-1231, its same-session retry ended at 1,216 router violations), X3 a retry by hand that left the 390 new nets unrouted, M5 is the closing run of release 1.1 (release 1.0 rebuilt from a fresh clone, the ECO made on it and make signoff, its figures the patched top's sign-off; the tile's: +17.5 ps, +3.78 ps), and V5 one pass of detailed routing on the closing run's rebuilt release 1.0 top with nothing changed, which stopped on DRT-1231 at the same pin.  B3 is release 1.2's bench on release 1.1's reset block (failing) and B4 on release 1.2's; D1 is a working build of release 1.2 (the top's figures from the flow's extraction after the hold stage; the tile's +17.5 ps and +20.9 ps at SS).  E2 is the repair trial of the design review's G3 on a copy of M6's routed top, with the flow's extracted timing of its route; it failed its arrival figure (largest move 4.1 ps, 2.55 ps on register paths, against 2 ps).  B5 is the bench with the sample count of ERRORS driven to 0xFFFF.  W1 is the top with the SRAM clock gate, rebuilt on a copy of M6's tile; its figures are the top's sign-off slack checks.  M7 is make signoff of the release commit in M6's build folder, on M6's layout, with M6's figures.  L1 is release 1.1 rebuilt from its commit in a clone of its own (its figures the patched top's sign-off); its first make signoff stopped at eco-frozen-check, and it passed after make eco-frozen-table.  M6 is the closing run of release 1.2; its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2).  The hold figure of P6 is the chain_in miss that
 the clock-tree stage repairs by design.  U2's figures are from the flow's
 constraints on its extracted routes.  U3's router ended clean, but its final
 database lost the router's patches, which sign-off's routing and DRC checks
@@ -91,3 +92,4 @@ count (see its record).
    closure
    eco
    release_1_2
+   sram_clock_gate

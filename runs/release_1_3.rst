@@ -345,3 +345,13 @@ copies add 973).  The hold misses at FF were not traced before this record
 was written, and neither the top's power nor its sign-off was run on A3.
 They are the next work, ahead of the closing run.
 cde79b29848dbddb4b9cca015b3de107c32631d4
+
+.. figure:: img/a2_tile.png
+   :width: 30%
+
+   Routed tile of run A2 (flow/gme_tile/picture.py).
+
+.. figure:: img/a3_top.png
+   :width: 90%
+
+   Routed top of trial A3 (the flow's picture script).

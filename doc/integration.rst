@@ -26,7 +26,8 @@ build in run M7.  The ports and
 every register but ID are those of release 1.1; ID reads 0x474D4503.  What
 an integrator sees differently:
 
-- A reset pulse of any length acts as one of at least four cycles: both
+- After power-up, a reset pulse of any length acts as one of at least four
+  cycles: both
   treadys and both output tvalids are low from A4 to R5, R1 no earlier than
   A5 (Interface, section Reset).
 - The tile views carry VDD and VSS as pg_pin groups with every signal pin
@@ -447,7 +448,7 @@ Reset
 
 rst_n of the top is active low and asynchronous, and it can be asserted and
 released in any cycle.  It must stay low for at least one clock period, or it
-may be missed.  Inside, it passes a two-stage synchronizer and a registered
+may be missed, and at power-up for at least four rising edges of core_clk.  Inside, it passes a two-stage synchronizer and a registered
 tree, and the ports close before any logic enters reset.  In test_mode the
 synchronizer is bypassed, and rst_n is then a synchronous input driven by the
 tester.  The edges below are defined in the Interface document, section Reset,
@@ -967,7 +968,8 @@ What the chip provides
   clock arrival of the block.
 - core_clk at 1.0 GHz, and 100 MHz in shift, balanced against the block's
   insertion.
-- rst_n low for at least one clock period.
+- rst_n low for at least one clock period, and at power-up for at least four
+  rising edges of core_clk.
 - A detector that takes both outputs, with or without backpressure.
 - VDD and VSS bumps at the positions that the block's IR analysis assumes.
 - Connections for the 16 scan chains, with scan_en and test_mode held at 0 in
@@ -997,8 +999,21 @@ Known limits
   rule, when an RB has fewer than about 12 REs, when an output applies
   backpressure, and when m_gram lags the engine by more than eight RBs.
 - After reset or a framing error the inputs drop the rest of the slot, and one
-  more slot when the first sample slot start has the wrong parity.  A beat in
-  flight when a framing error is found may be lost.
-- The order in which an estimate framing error and a STATUS read meet is free.
+  more slot when the first sample slot start has the wrong parity.
+- A framing error may lose the results of at most the last eight REs and RB
+  starts that the sample input had completed, which still count in RE_COUNT
+  and RB_COUNT.  Beats still in the input buffer are dropped and not counted.
+- An estimate framing error takes effect when its beat is written into the
+  corner-turn buffer, up to 128 cycles after it is taken while a load reads its
+  SRAM, and later still when the beat opens a group and no group slot is free.
+  A sample framing error takes effect when the sample input takes its beat
+  from the input buffer.  A read of STATUS or ERRORS shows every error that
+  took effect before it, and may or may not show one that takes effect in its
+  cycle.
+- With estimates streamed at the pace of the samples, an RB needs 28 or more
+  data REs, and 36 or more where a group's estimates cannot be written before
+  the group ahead of it starts: the second group after reset or
+  resynchronization, and the first group of a slot that follows a slot of one
+  group.
 - The lane count is fixed at synthesis.  At 8 lanes an RB of N data REs with
   Gram takes 8N + 36 cycles.

@@ -70,7 +70,8 @@ Field              Meaning
 tdata[16m+15:16m]  layer 4h+m (m = 0..3), {Q, I}
 tuser[3:0]         estimate exponent of RB r, taken from the beat with a = 0, h = 0
 tuser[5:4]         n - 1, taken from the first beat of the group
-tuser[6]           slot start, on the first beat of the first group of a slot
+tuser[6]           slot start, on the first beat of the first group of a slot; 0 on
+                   every other beat
 tuser[7]           slot parity, taken from a slot-start beat
 tlast              on beat 128 n - 1 and on no other
 =================  ======================================================================
@@ -93,8 +94,10 @@ Field           Meaning
 ==============  ======================================================================
 tuser[3:0]      sample exponent of the RB, taken from its first sample beat
 tuser[4]        configuration beat (see Configuration)
-tuser[5]        group start, on the first beat of the first RB of a group
-tuser[6]        slot start, on the first beat of the first RB of a slot
+tuser[5]        group start, on the first beat of the first RB of a group; 0 on every
+                other beat
+tuser[6]        slot start, on the first beat of the first RB of a slot; 0 on every
+                other beat
 tuser[7]        slot parity, taken from a slot-start beat
 tlast           last beat of the RB
 ==============  ======================================================================
@@ -121,7 +124,8 @@ The upstream must deliver the estimates of a group completely before the last
 RB of the previous group starts on the sample stream, and must not start the
 estimates of slot S+1 before the first sample beat of slot S.  Estimates that
 come later are waited for (s_sample_tready low), at a loss of throughput
-only.  Resynchronization (below) relies on this rule.
+only.  A slot holds at least two RBs.  Resynchronization (below) relies on
+this rule.
 
 Matched-filter output
 ---------------------
@@ -177,6 +181,7 @@ tdata[43:40]    register address
 tdata[44]       1 write, 0 read
 tdata[47:45]    status (response only; 0 in a packet)
 tdata[63:48]    0 in a response; ignored in a packet
+tdata[127:64]   ignored in a packet
 ==============  ======================================================================
 
 Every packet is answered by exactly one response beat on m_mf, with m_mf_tuser
@@ -237,8 +242,9 @@ Bit  Name            Set by
 4    resync          a slot start was dropped to resynchronize (see below)
 ===  ==============  ====================================================
 
-The order in which an estimate framing error and a STATUS read meet is free:
-the read may or may not show the bit.
+A read of STATUS shows every error that took effect before it (see
+Resynchronization for when an error takes effect).  An error that takes
+effect in the cycle of the read may or may not be shown.
 
 ERRORS (from release 1.1):
 
@@ -252,8 +258,8 @@ Bits   Name                 Counts
 Each count goes up by one on every event that sets its STATUS bit, whether or
 not the bit is already set, and holds at 0xFFFF.  A write to STATUS does not
 clear the counts; only a reset does.  A read returns the counts of every error
-before the packet.  An estimate framing error and a read of ERRORS in the same
-cycle meet as they do for STATUS: the read may or may not count the error.
+that took effect before it, and an error that takes effect in the cycle of the
+read may or may not be counted.
 ERRORS is read-only, so a write to 0x7 is refused with status 2 and, like
 every refused packet, changes nothing but STATUS.config_error, which it sets.
 
@@ -274,9 +280,17 @@ After a framing error, outputs of work issued before the error are still
 delivered in order, so the results seen on each output are a prefix of what
 the stream would have given, followed by the outputs of the resynchronized
 slot.  Responses are the exception: every packet taken before the error is
-answered, in order, after the MF results that were delivered.
-A beat that was in flight inside the engine when the error was found may be
-among the lost ones.
+answered, in order, after the MF results that were delivered.  The results
+of at most the last eight REs and RB starts that the sample input had
+completed may be lost.  These still count in RE_COUNT and RB_COUNT.  Beats
+still in the input buffer are dropped and not counted.
+
+An estimate framing error takes effect when its beat is written into the
+corner-turn buffer.  The beat waits while a load reads its SRAM, for up to 128
+cycles, and a beat that opens a group waits until a group slot is free.
+Sample beats, packets and reads handled in the meantime see no error.  The
+error always takes effect before any output of its group.  A sample framing
+error takes effect when the sample input takes its beat from the input buffer.
 
 Reset
 -----
@@ -284,9 +298,10 @@ Reset
 rst_n passes a two-stage synchronizer (bypassed when test_mode is 1), is
 stretched to at least four cycles and then passes a registered distribution
 tree.  Let A1 be the first rising edge of core_clk at which rst_n is low, and
-R1 the first at which it is high again, or edge A5 if that comes later.  A
-pulse of one to three cycles therefore acts as a pulse of four.  With
-test_mode 0:
+R1 the first at which it is high again, or edge A5 if that comes later.  After
+power-up, a pulse of one to three cycles therefore acts as a pulse of four.
+At power-up rst_n must be low for at least four rising edges of core_clk.
+With test_mode 0:
 
 - A transfer on any port can still complete at edges A1, A2 and A3.
 - From edge A4 on, and until edge R5, both treadys and both output tvalids are
@@ -317,7 +332,11 @@ data REs with Gram enabled takes 8 N + 36 cycles, so the sample input accepts
 one beat a cycle apart from 36 cycles each RB.  This holds for N of 12 or more,
 because the register-file load of the next RB takes 130 cycles.  Where the
 estimates arrive at the pace of the samples rather than ahead of them, they
-share the corner-turn SRAMs with the loads, and N must be 28 or more.  An RB
+share the corner-turn SRAMs with the loads.  N must then be 28 or more, and 36
+or more where a group's estimates cannot be written before the group ahead of
+it starts.  That is the case for the second group after reset or
+resynchronization, and for the first group of a slot that follows a slot of
+one group.  An RB
 without Gram takes 8 N + 1 cycles, and each response adds one cycle.  The workload figures of the
 testbench count the cycles from the first accepted sample beat of the second RB
 to the last accepted beat of the last RB, against 8 times the REs plus 36
@@ -330,3 +349,5 @@ In mode func, scan_en and test_mode are 0.  In mode shift, test_mode is 1 and
 scan_en is 1, and scan_in[c] reaches scan_out[c] through chain c.  Each top
 chain holds two tile chains and a segment of top registers.  In the RTL,
 scan_in is unread and scan_out is 0.  The chains are stitched in the layout.
+With test_mode 1 and scan_en 0 the engine works as in mode func, apart from
+the reset edges.

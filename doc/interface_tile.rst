@@ -93,7 +93,8 @@ edge n+5+o, and the sum leaves chain_out after edge n+6+o:
     chain_out_data.I = chain_in_data.I + contribution.I  (mod 2^24)
     chain_out_data.Q = chain_in_data.Q + contribution.Q  (mod 2^24)
 
-In every other cycle the token passes unchanged.  chain_out_valid and
+In every other cycle the token passes unchanged.  The sum and the
+pass-through do not depend on chain_in_valid.  chain_out_valid and
 chain_out_tag are chain_in_valid and chain_in_tag two edges later.  A chain hop
 from west pin to east pin is therefore exactly two cycles, and tile k of a
 row runs each job two cycles after tile k-1.
@@ -104,7 +105,9 @@ Reset
 rst_n is captured at the pin.  When it is sampled low at edge r, the job
 control, the valid bits of the pipeline and chain_out_valid are cleared at
 edge r+1 and held clear while it stays low.  Slots sampled while the pin
-register is low are ignored.  Datapath registers, the register file and the
+register is low are ignored.  A chain_in_valid or rf_we sampled while the pin
+register is low, up to and including the edge that samples rst_n high, is
+dropped, as a slot is.  Datapath registers, the register file and the
 tag and data of the chain are not reset.  The first slot after release can be
 sampled at the edge after the one that samples rst_n high.
 
@@ -112,7 +115,8 @@ Sizing parameter
 ----------------
 
 LANES (default 8) is the number of complex multipliers.  The schedule above is
-the one for LANES = 8.  With 6 or 7 lanes the 64 (layer, antenna) products of
+the one for LANES = 8.  Step s reads the register file at edge n+2+s at every
+lane count.  With 6 or 7 lanes the 64 (layer, antenna) products of
 an MF job are taken in layer-major order, LANES a cycle, so the job takes
 ceil(64/LANES) cycles, and a Gram entry takes two cycles (antennas 0 to
 LANES-1 in the first, the rest in the second).  Partial sums are split at the

@@ -398,5 +398,8 @@ SRAM with its load, and the load comes first.  In a 1-RB group every estimate
 beat goes to SRAM 0, and an RB needs 256 SRAM cycles.  In a 4-RB group the
 estimate input reaches the SRAM being loaded within 8 beats and waits for
 most of the load as well.  With estimates streamed as fast as they are taken,
-4-RB groups ran at the full rate from 28 REs an RB in simulation and 5% slower
-at 24.  NR slots carry about 144 data REs an RB, far above both limits.
+N must be 28 or more, and 36 or more where a group's estimates cannot be
+written before the group ahead of it starts.  That is the case for the second
+group after reset or resynchronization, and for the first group of a slot
+that follows a slot of one group.  NR slots carry about 144 data REs an RB,
+far above these limits.

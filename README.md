@@ -87,7 +87,7 @@ Release 1.2 changes, against release 1.1:
   the bench and the cases; ID reads 0x474D4503.  The bench drives both
   counts of ERRORS to 0xFFFF.  There is no ECO: `eco/`,
   `flow/gme_top_eco/` and the gme_top_eco configuration are gone.
-- Every rst_n pulse acts as one of at least four cycles, so the ports close
+- After power-up, every rst_n pulse acts as one of at least four cycles, so the ports close
   from A4 to R5 and every unit and tile sees one reset interval (Interface,
   section Reset).  The bench run reset_pulse fails on release 1.1's reset
   block (run B3) and passes on release 1.2's (run B4).
@@ -236,8 +236,8 @@ Release 1.2 fixed these points of release 1.1:
   R5, and a packet taken then is never answered.  Release 1.0 has the same
   fault; the reset run passes because its one-cycle pulse comes while
   traffic holds the ports closed.  It needed an RTL fix, and no run of
-  release 1.1 holds it.  Release 1.2 makes every rst_n pulse act as one of
-  at least four cycles, and its bench run reset_pulse holds the case (it
+  release 1.1 holds it.  Release 1.2 makes every rst_n pulse after power-up
+  act as one of at least four cycles, and its bench run reset_pulse holds the case (it
   fails on release 1.1's reset block in run B3 and passes in run B4).
 
 ## Release 1.0

@@ -344,7 +344,6 @@ The placement has 8,929 top flops against 7,825 (the eight feed stage
 copies add 973).  The hold misses at FF were not traced before this record
 was written, and neither the top's power nor its sign-off was run on A3.
 They are the next work, ahead of the closing run.
-cde79b29848dbddb4b9cca015b3de107c32631d4
 
 .. figure:: img/a2_tile.png
    :width: 30%

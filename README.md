@@ -15,19 +15,16 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 *The top of release 1.2 after routing (run M6, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: release 1.2 signed off (run M7, commit 9ed98e1,
-`signoff: 12 passed, 0 failed`, SIGNOFF PASS on gme_tile and gme_top, on the
-layout that run M6 built from a clean checkout of 9c0f93e); release 1.1
-signed off (run M5, commit f287bf4); release 1.0 signed off (run M4, commit
-1e2e091).**  Release 1.2 is the next base of both
-levels, built from RTL: release 1.1's ERRORS register in the RTL, ID
-0x474D4503, the reset fix for short pulses, the top's clock aligned to the
-tiles' flops on the routed wires, and tile views with supply pins (see
-Release 1.2 below).  Release 1.3, power recovery at the workload, is
-under way; its open items stand in `tb/pending`.  Its starting point is run
-W1, the breakdown of release 1.2 by `make power-breakdown`: tile copy 0
-11.647 mW, the eight copies 93.325 mW with their own activity, the top's own
-cells 14.687 mW and the SRAMs' Liberty power 16.915 mW (`runs/release_1_3.rst`).
+**Status: main is not signed off.**  The signed-off commit is 9ed98e1,
+release 1.2 (run M7, `signoff: 12 passed, 0 failed`, SIGNOFF PASS on gme_tile
+and gme_top, on the layout that run M6 built from a clean checkout of
+9c0f93e).  Release 1.1 is signed off at f287bf4 (run M5) and release 1.0 at
+1e2e091 (run M4).  Main's RTL, constraints and flow differ from 9ed98e1: the
+SRAM clock gates, the tile's feed and register-file pin registers, the feed
+stage copies, and the clock-tree and hold stages.  Its only top build, trial
+A3, misses hold at FF by 9.6 ps, and no sign-off run has been made on it.
+Every miss stands in `tb/pending` and under Open items below.  The Targets
+table gives the figures of release 1.2.
 
 ## Targets
 
@@ -61,15 +58,22 @@ run M6's layout, gave every figure of run M6 again.
 ## Open items
 
 Every check that misses stands in `tb/pending` with its figure, and is
-listed here.  Release 1.3, power recovery at the workload, is open on these
-points:
+listed here, row for row:
 
-- Tile power at the workload (`gme_tile:goals:power_mw`): 11.64 mW on
-  release 1.2's build (run M6) against the goal of 10.47 mW.  The power
-  recovery is not yet built.
-- Top power at the workload (`gme_top:goals:power_mw`): 142.90 mW on
-  release 1.2's build (run M6) against the goal of 130.0 mW, for the same
-  reason.
+- Top timing (`gme_top:slack`): hold at FF -9.6 ps (TNS -101.6 ps) after the
+  hold stage of trial A3 (commit fcb8a75, flow extraction), the only top build
+  of main's RTL and flow.  Sign-off has not been run on it, and the misses are
+  not yet traced.
+- Tile power at the workload (`gme_tile:goals:power_mw`): 11.64 mW on release
+  1.2's build (run M6) against 10.47 mW.  Main's tile gave 9.84 mW on a routed
+  tile (run A2), which no sign-off run has measured.
+- Top power at the workload (`gme_top:goals:power_mw`): 142.90 mW on release
+  1.2's build (run M6) against 130.0 mW, and 127.17 mW with the SRAM clock
+  gates on release 1.2's tile (run Y1, power check alone).  Main's top (trial
+  A3) misses hold and its power was not measured.
+- Sum of the eight tile copies at the workload (`power_copies`, `make
+  power-copies`): at most 84.0 mW, 90% of release 1.2's 93.325 mW (run W1);
+  not yet measured on a build of main.
 
 The open points of older releases stand in their own sections below.
 

@@ -6,6 +6,10 @@ module gme_estimate_input (
   input  logic                 beat_last,
   output logic                 beat_ready,
   input  logic                 flush,
+  input  logic                 restart,
+  input  logic                 behind_set,
+  input  logic                 sample_slot_start,
+  input  logic                 hold_slot_start,
   output logic                 est_error,
   output logic                 write_valid,
   output logic [1:0]           write_sram,
@@ -42,16 +46,24 @@ module gme_estimate_input (
   logic       writes;
   logic       closes_group;
   logic [1:0] release_slot;
+  logic       clear;
+  logic       takes_slot_start;
+  logic       behind_record;
+  logic       behind;
+  logic       skip;
+  logic       holds;
 
   assign beat_slot_start = beat_user[6];
+  assign clear = flush || restart;
 
   // a group opens at a slot start when out of sync, else at the beat after a group
-  assign opens_group = in_sync ? !in_group : beat_slot_start;
-  assign discards = !in_sync && !beat_slot_start;
+  assign opens_group = in_sync ? !in_group : beat_slot_start && !skip;
+  assign discards = !in_sync && (!beat_slot_start || skip);
+  assign holds = hold_slot_start && opens_group && beat_slot_start;
   assign size = opens_group ? beat_user[5:4] : group_size[write_slot];
   assign last_beat = antenna == 6'd63 && rb == size && half;
 
-  assign write_valid = beat_valid && !discards && !(opens_group && group_open[write_slot]);
+  assign write_valid = beat_valid && !discards && !holds && !(opens_group && group_open[write_slot]);
   assign write_sram = rb;
   assign write_address = {write_slot, antenna, half};
   assign beat_ready = discards || (write_valid && write_accept);
@@ -59,11 +71,25 @@ module gme_estimate_input (
   assign accept = beat_valid && beat_ready;
   assign writes = accept && !discards;
   assign est_error = writes && beat_last != last_beat;
-  assign closes_group = writes && last_beat && beat_last && !flush;
+  assign closes_group = writes && last_beat && beat_last && !clear;
+  assign takes_slot_start = accept && beat_slot_start;
+
+  // estimate slot start behind a sample slot start, skipped if that one is dropped
+  assign behind = behind_record || behind_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      behind_record <= 1'b0;
+      skip <= 1'b0;
+    end else begin
+      behind_record <= behind && !takes_slot_start && !sample_slot_start;
+      skip <= !flush && !takes_slot_start && (restart ? behind : skip);
+    end
+  end
 
   // beat position: antenna, then RB, then half
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || clear) begin
       in_sync <= 1'b0;
       in_group <= 1'b0;
       write_slot <= 1'b0;
@@ -98,7 +124,7 @@ module gme_estimate_input (
     assign release_slot[slot] = group_paired[slot] && group_loaded[slot];
 
     always_ff @(posedge clk) begin
-      if (!rst_n || flush) begin
+      if (!rst_n || clear) begin
         group_open[slot] <= 1'b0;
         group_complete[slot] <= 1'b0;
         group_paired[slot] <= 1'b0;

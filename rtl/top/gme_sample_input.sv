@@ -5,6 +5,9 @@ module gme_sample_input (
   input  logic [7:4]      beat_user,
   input  logic            beat_last,
   output logic            beat_ready,
+  output logic            in_sync,
+  output logic            takes_slot_start,
+  output logic            est_restart,
   input  logic            est_in_sync,
   input  logic [1:0]      group_open,
   input  logic [1:0]      group_paired,
@@ -38,7 +41,6 @@ module gme_sample_input (
   localparam logic [1:0] EVENT_RB = 2'd1;
   localparam logic [1:0] EVENT_RESPONSE = 2'd2;
 
-  logic       in_sync;
   logic       in_rb;
   logic       group_slot;
   logic [1:0] group_size_current;
@@ -146,6 +148,10 @@ module gme_sample_input (
   assign set_resync = sample_accept && resync_attempt && (!resync_match || flush);
   assign count_re = completes_re;
   assign count_rb = ends_rb;
+
+  // a dropped slot start restarts the estimate input
+  assign takes_slot_start = sample_accept && beat_slot_start;
+  assign est_restart = sample_accept && resync_attempt && !resync_match && !flush;
 
   // stream state
   always_ff @(posedge clk) begin

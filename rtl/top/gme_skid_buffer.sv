@@ -10,7 +10,9 @@ module gme_skid_buffer #(
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic             second_valid,
+  output logic [WIDTH-1:0] second_data
 );
 
   logic [1:0]            entry_valid;
@@ -27,6 +29,10 @@ module gme_skid_buffer #(
   assign out_valid = entry_valid[read_select];
   assign out_data = entry_data[read_select];
   assign pop = out_valid && out_ready;
+
+  // beat behind the head
+  assign second_valid = entry_valid[!read_select];
+  assign second_data = entry_data[!read_select];
 
   // a free entry samples the pins in every cycle, so tvalid reaches only the
   // valid bits and the ready register

@@ -64,6 +64,8 @@ module gme_top (
   logic         sample_valid;
   logic [136:0] sample_beat;
   logic         sample_ready;
+  logic         sample_second_valid;
+  logic [136:0] sample_second_beat;
 
   gme_skid_buffer #(
     .WIDTH(137)
@@ -77,9 +79,14 @@ module gme_top (
     .in_data({s_sample_tlast, s_sample_tuser, s_sample_tdata}),
     .out_valid(sample_valid),
     .out_ready(sample_ready),
-    .out_data(sample_beat)
+    .out_data(sample_beat),
+    .second_valid(sample_second_valid),
+    .second_data(sample_second_beat)
   );
 
+  logic                 sample_in_sync;
+  logic                 sample_slot_start;
+  logic                 est_restart;
   logic                 est_in_sync;
   logic [1:0]           group_open;
   logic [1:0]           group_complete;
@@ -137,6 +144,9 @@ module gme_top (
     .beat_user(sample_beat[135:132]),
     .beat_last(sample_beat[136]),
     .beat_ready(sample_ready),
+    .in_sync(sample_in_sync),
+    .takes_slot_start(sample_slot_start),
+    .est_restart(est_restart),
     .est_in_sync(est_in_sync),
     .group_open(group_open),
     .group_paired(group_paired),
@@ -251,6 +261,12 @@ module gme_top (
   logic [1:0]  est_write_sram;
   logic [7:0]  est_write_address;
   logic        est_write_accept;
+  logic        est_second_valid;
+  logic [72:0] est_second_beat;
+  logic        est_slot_held;
+  logic        sample_slot_taken;
+  logic        est_slot_seen;
+  logic        hold_slot_start;
 
   gme_skid_buffer #(
     .WIDTH(73)
@@ -264,8 +280,26 @@ module gme_top (
     .in_data({s_est_tlast, s_est_tuser, s_est_tdata}),
     .out_valid(est_valid),
     .out_ready(est_ready),
-    .out_data(est_beat)
+    .out_data(est_beat),
+    .second_valid(est_second_valid),
+    .second_data(est_second_beat)
   );
+
+  // slot starts at the pins, registered before they meet
+  assign est_slot_held = (est_valid && est_beat[70] && !est_ready) || (est_second_valid && est_second_beat[70]);
+
+  always_ff @(posedge core_clk) begin
+    if (!leaf_rst_n[LEAF_ESTIMATE]) begin
+      sample_slot_taken <= 1'b0;
+      est_slot_seen <= 1'b0;
+    end else begin
+      sample_slot_taken <= s_sample_tvalid && s_sample_tready && s_sample_tuser[6] && !s_sample_tuser[4];
+      est_slot_seen <= (s_est_tvalid && s_est_tuser[6]) || est_slot_held;
+    end
+  end
+
+  // no estimate slot start is written while a sample slot start waits to be judged
+  assign hold_slot_start = !sample_in_sync && ((sample_valid && sample_beat[134] && !sample_beat[132]) || (sample_second_valid && sample_second_beat[134] && !sample_second_beat[132]));
 
   gme_estimate_input estimate_input (
     .clk(core_clk),
@@ -275,6 +309,10 @@ module gme_top (
     .beat_last(est_beat[72]),
     .beat_ready(est_ready),
     .flush(flush),
+    .restart(est_restart),
+    .behind_set(sample_slot_taken && est_slot_seen),
+    .sample_slot_start(sample_slot_start),
+    .hold_slot_start(hold_slot_start),
     .est_error(est_error),
     .write_valid(est_write_valid),
     .write_sram(est_write_sram),
@@ -319,7 +357,7 @@ module gme_top (
     .write_address(est_write_address),
     .write_data(est_beat[63:0]),
     .write_accept(est_write_accept),
-    .flush(flush),
+    .flush(flush || est_restart),
     .group_complete(group_complete),
     .group_loaded(group_loaded),
     .group_size(group_size),

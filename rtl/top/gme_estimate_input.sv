@@ -9,7 +9,9 @@ module gme_estimate_input (
   input  logic                 restart,
   input  logic                 behind_set,
   input  logic                 sample_slot_start,
-  input  logic                 hold_slot_start,
+  input  logic                 sample_in_sync,
+  input  logic                 sample_slot_waiting,
+  output logic                 relock,
   output logic                 est_error,
   output logic                 write_valid,
   output logic [1:0]           write_sram,
@@ -59,11 +61,16 @@ module gme_estimate_input (
   // a group opens at a slot start when out of sync, else at the beat after a group
   assign opens_group = in_sync ? !in_group : beat_slot_start && !skip;
   assign discards = !in_sync && (!beat_slot_start || skip);
-  assign holds = hold_slot_start && opens_group && beat_slot_start;
   assign size = opens_group ? beat_user[5:4] : group_size[write_slot];
   assign last_beat = antenna == 6'd63 && rb == size && half;
 
-  assign write_valid = beat_valid && !discards && !holds && !(opens_group && group_open[write_slot]);
+  // while the sample input is out of sync, a slot start waits for a sample
+  // slot start still to be judged, and with none left it relocks, because the
+  // lead rule then says that the slot held here can no longer pair
+  assign holds = !sample_in_sync && sample_slot_waiting && opens_group && beat_slot_start;
+  assign relock = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && beat_slot_start;
+
+  assign write_valid = beat_valid && !discards && !holds && !relock && !(opens_group && group_open[write_slot]);
   assign write_sram = rb;
   assign write_address = {write_slot, antenna, half};
   assign beat_ready = discards || (write_valid && write_accept);

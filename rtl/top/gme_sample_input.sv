@@ -7,7 +7,7 @@ module gme_sample_input (
   output logic            beat_ready,
   output logic            in_sync,
   output logic            takes_slot_start,
-  output logic            est_restart,
+  output logic            slot_dropped,
   input  logic            est_in_sync,
   input  logic [1:0]      group_open,
   input  logic [1:0]      group_paired,
@@ -149,9 +149,9 @@ module gme_sample_input (
   assign count_re = completes_re;
   assign count_rb = ends_rb;
 
-  // a dropped slot start restarts the estimate input
+  // slot start taken, and dropped to resynchronize
   assign takes_slot_start = sample_accept && beat_slot_start;
-  assign est_restart = sample_accept && resync_attempt && !resync_match && !flush;
+  assign slot_dropped = sample_accept && resync_attempt && !resync_match && !flush;
 
   // stream state
   always_ff @(posedge clk) begin

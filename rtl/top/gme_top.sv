@@ -86,6 +86,8 @@ module gme_top (
 
   logic                 sample_in_sync;
   logic                 sample_slot_start;
+  logic                 slot_dropped;
+  logic                 relock;
   logic                 est_restart;
   logic                 est_in_sync;
   logic [1:0]           group_open;
@@ -146,7 +148,7 @@ module gme_top (
     .beat_ready(sample_ready),
     .in_sync(sample_in_sync),
     .takes_slot_start(sample_slot_start),
-    .est_restart(est_restart),
+    .slot_dropped(slot_dropped),
     .est_in_sync(est_in_sync),
     .group_open(group_open),
     .group_paired(group_paired),
@@ -266,7 +268,7 @@ module gme_top (
   logic        est_slot_held;
   logic        sample_slot_taken;
   logic        est_slot_seen;
-  logic        hold_slot_start;
+  logic        sample_slot_waiting;
 
   gme_skid_buffer #(
     .WIDTH(73)
@@ -298,8 +300,11 @@ module gme_top (
     end
   end
 
-  // no estimate slot start is written while a sample slot start waits to be judged
-  assign hold_slot_start = !sample_in_sync && ((sample_valid && sample_beat[134] && !sample_beat[132]) || (sample_second_valid && sample_second_beat[134] && !sample_second_beat[132]));
+  // sample slot start not yet judged
+  assign sample_slot_waiting = (sample_valid && sample_beat[134] && !sample_beat[132]) || (sample_second_valid && sample_second_beat[134] && !sample_second_beat[132]);
+
+  // estimate input restart
+  assign est_restart = slot_dropped || relock;
 
   gme_estimate_input estimate_input (
     .clk(core_clk),
@@ -312,7 +317,9 @@ module gme_top (
     .restart(est_restart),
     .behind_set(sample_slot_taken && est_slot_seen),
     .sample_slot_start(sample_slot_start),
-    .hold_slot_start(hold_slot_start),
+    .sample_in_sync(sample_in_sync),
+    .sample_slot_waiting(sample_slot_waiting),
+    .relock(relock),
     .est_error(est_error),
     .write_valid(est_write_valid),
     .write_sram(est_write_sram),

@@ -8,6 +8,7 @@ module gme_estimate_input (
   input  logic                 flush,
   input  logic                 restart,
   input  logic                 behind_set,
+  input  logic                 slot_error,
   input  logic                 sample_slot_start,
   input  logic                 sample_in_sync,
   input  logic                 sample_slot_waiting,
@@ -53,6 +54,7 @@ module gme_estimate_input (
   logic       behind_record;
   logic       behind;
   logic       skip;
+  logic       skip_next;
   logic       holds;
 
   assign beat_slot_start = beat_user[6];
@@ -81,8 +83,21 @@ module gme_estimate_input (
   assign closes_group = writes && last_beat && beat_last && !clear;
   assign takes_slot_start = accept && beat_slot_start;
 
-  // estimate slot start behind a sample slot start, skipped if that one is dropped
+  // estimate slot start behind a sample slot start, skipped if that one is
+  // dropped or is a framing error
   assign behind = behind_record || behind_set;
+
+  always_comb begin
+    if (slot_error) begin
+      skip_next = behind;
+    end else if (flush) begin
+      skip_next = 1'b0;
+    end else if (restart) begin
+      skip_next = behind;
+    end else begin
+      skip_next = skip;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,7 +105,7 @@ module gme_estimate_input (
       skip <= 1'b0;
     end else begin
       behind_record <= behind && !takes_slot_start && !sample_slot_start;
-      skip <= !flush && !takes_slot_start && (restart ? behind : skip);
+      skip <= skip_next && !takes_slot_start;
     end
   end
 

@@ -316,6 +316,7 @@ module gme_top (
     .flush(flush),
     .restart(est_restart),
     .behind_set(sample_slot_taken && est_slot_seen),
+    .slot_error(sample_error && sample_slot_start),
     .sample_slot_start(sample_slot_start),
     .sample_in_sync(sample_in_sync),
     .sample_slot_waiting(sample_slot_waiting),

@@ -6,6 +6,13 @@ module gme_estimate_input (
   input  logic                 beat_last,
   output logic                 beat_ready,
   input  logic                 flush,
+  input  logic                 restart,
+  input  logic                 behind_set,
+  input  logic                 slot_error,
+  input  logic                 sample_slot_start,
+  input  logic                 sample_in_sync,
+  input  logic                 sample_slot_waiting,
+  output logic                 relock,
   output logic                 est_error,
   output logic                 write_valid,
   output logic [1:0]           write_sram,
@@ -42,16 +49,30 @@ module gme_estimate_input (
   logic       writes;
   logic       closes_group;
   logic [1:0] release_slot;
+  logic       clear;
+  logic       takes_slot_start;
+  logic       behind_record;
+  logic       behind;
+  logic       skip;
+  logic       skip_next;
+  logic       holds;
 
   assign beat_slot_start = beat_user[6];
+  assign clear = flush || restart;
 
   // a group opens at a slot start when out of sync, else at the beat after a group
-  assign opens_group = in_sync ? !in_group : beat_slot_start;
-  assign discards = !in_sync && !beat_slot_start;
+  assign opens_group = in_sync ? !in_group : beat_slot_start && !skip;
+  assign discards = !in_sync && (!beat_slot_start || skip);
   assign size = opens_group ? beat_user[5:4] : group_size[write_slot];
   assign last_beat = antenna == 6'd63 && rb == size && half;
 
-  assign write_valid = beat_valid && !discards && !(opens_group && group_open[write_slot]);
+  // while the sample input is out of sync, a slot start waits for a sample
+  // slot start still to be judged, and with none left it relocks, because the
+  // lead rule then says that the slot held here can no longer pair
+  assign holds = !sample_in_sync && sample_slot_waiting && opens_group && beat_slot_start;
+  assign relock = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && beat_slot_start;
+
+  assign write_valid = beat_valid && !discards && !holds && !relock && !(opens_group && group_open[write_slot]);
   assign write_sram = rb;
   assign write_address = {write_slot, antenna, half};
   assign beat_ready = discards || (write_valid && write_accept);
@@ -59,11 +80,38 @@ module gme_estimate_input (
   assign accept = beat_valid && beat_ready;
   assign writes = accept && !discards;
   assign est_error = writes && beat_last != last_beat;
-  assign closes_group = writes && last_beat && beat_last && !flush;
+  assign closes_group = writes && last_beat && beat_last && !clear;
+  assign takes_slot_start = accept && beat_slot_start;
+
+  // estimate slot start behind a sample slot start, skipped if that one is
+  // dropped or is a framing error
+  assign behind = behind_record || behind_set;
+
+  always_comb begin
+    if (slot_error) begin
+      skip_next = behind;
+    end else if (flush) begin
+      skip_next = 1'b0;
+    end else if (restart) begin
+      skip_next = behind;
+    end else begin
+      skip_next = skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      behind_record <= 1'b0;
+      skip <= 1'b0;
+    end else begin
+      behind_record <= behind && !takes_slot_start && !sample_slot_start;
+      skip <= skip_next && !takes_slot_start;
+    end
+  end
 
   // beat position: antenna, then RB, then half
   always_ff @(posedge clk) begin
-    if (!rst_n || flush) begin
+    if (!rst_n || clear) begin
       in_sync <= 1'b0;
       in_group <= 1'b0;
       write_slot <= 1'b0;
@@ -98,7 +146,7 @@ module gme_estimate_input (
     assign release_slot[slot] = group_paired[slot] && group_loaded[slot];
 
     always_ff @(posedge clk) begin
-      if (!rst_n || flush) begin
+      if (!rst_n || clear) begin
         group_open[slot] <= 1'b0;
         group_complete[slot] <= 1'b0;
         group_paired[slot] <= 1'b0;

@@ -10,6 +10,11 @@ RE_BEATS = 8
 EST_BEATS_PER_RB = 128
 GRAM_ENTRIES = [(i, j) for i in range(LAYERS) for j in range(i, LAYERS)]
 RESULT_BITS = 24
+GROUP_SLOTS = 2
+EST_BUFFER_BEATS = 2
+# a slot-start estimate beat followed by at most this many beats may still be
+# waiting to be written
+EST_UNWRITTEN_AFTER = 2
 
 # registers
 ADDR_ID = 0x0
@@ -323,18 +328,24 @@ class Engine:
         self.rb_count = 0
         self.sample_errors = 0
         self.est_errors = 0
+        self.est_buffer = deque()
         self._lose_sync()
 
     def _lose_sync(self):
+        self._clear_estimates()
+        self.sample_sync = False
+        self.slot_parity = 0
+        self.group = None
+        self.group_rbs_started = 0
+        self.group_rbs_ended = 0
+        self.rb = None
+
+    def _clear_estimates(self):
         self.est_sync = False
         self.est_parity = 0
         self.est_current = None
         self.est_groups = deque()
-        self.sample_sync = False
-        self.slot_parity = 0
-        self.group = None
-        self.group_rbs_ended = 0
-        self.rb = None
+        self.est_skip = False
 
     # cuts in the expected outputs
 
@@ -366,6 +377,13 @@ class Engine:
             self.sample_errors = min(self.sample_errors + 1, ERROR_COUNT_MAX)
         else:
             self.est_errors = min(self.est_errors + 1, ERROR_COUNT_MAX)
+        # A slot-start estimate beat taken just before a sample framing error
+        # may still be waiting to be written, and then opens its group after
+        # the flush. The ports cannot show which, so the caller is told.
+        current = self.est_current
+        if bit == SAMPLE_FRAMING and current is not None and current.slot_start \
+                and len(current.beats) <= 1 + EST_UNWRITTEN_AFTER:
+            self.events.append(("order free", len(current.beats)))
         self.events.append(("framing", reason))
         self._mark_run()
         self._lose_sync()
@@ -375,10 +393,40 @@ class Engine:
     def est_waiting_groups(self):
         return len(self.est_groups)
 
+    def est_blocked(self):
+        """True while the input buffer is full, so that the port takes no estimate beat."""
+        return len(self.est_buffer) >= EST_BUFFER_BEATS
+
+    def _held_groups(self):
+        held = len(self.est_groups) + (self.est_current is not None)
+        # a paired group keeps its slot until its last RB is loaded, which
+        # needs only the start of the RB before it
+        if self.group is not None and self.group_rbs_started < self.group.rbs - 1:
+            held += 1
+        return held
+
+    def _write_waits(self, tuser):
+        opens = self.est_current is None and (self.est_sync or bool(tuser & USER_SLOT_START))
+        return opens and self._held_groups() >= GROUP_SLOTS
+
     def est_beat(self, tdata, tuser, tlast):
+        if self.est_blocked():
+            raise RuntimeError("estimate beat taken with the input buffer full")
+        self.est_buffer.append((tdata, tuser, tlast))
+        self._write_estimates()
+
+    def _write_estimates(self):
+        while self.est_buffer and not self._write_waits(self.est_buffer[0][1]):
+            self._write_est(*self.est_buffer.popleft())
+
+    def _write_est(self, tdata, tuser, tlast):
         if self.est_current is None:
             if not self.est_sync:
                 if not (tuser >> 6) & 1:
+                    return
+                if self.est_skip:
+                    self.est_skip = False
+                    self.events.append(("slot skipped",))
                     return
                 self.est_sync = True
             if (tuser >> 6) & 1:
@@ -396,6 +444,16 @@ class Engine:
         elif tlast:
             self._framing_error(EST_FRAMING, "estimate tlast at beat %d of %d" % (position, group.length))
 
+    def _oldest_group(self):
+        return self.est_groups[0] if self.est_groups else self.est_current
+
+    def _restart_estimates(self, skip):
+        """A dropped sample slot start frees both group slots. A slot-start estimate beat that was offered or
+        waiting when the sample beat was taken belongs to the dropped slot, so that slot is skipped too."""
+        self._clear_estimates()
+        self.est_skip = skip
+        self.events.append(("estimates restart", skip))
+
     # sample input
 
     def sample_blocked(self, tuser):
@@ -403,21 +461,30 @@ class Engine:
         if tuser & USER_CONFIG or self.est_groups:
             return False
         if not self.sample_sync:
-            return bool(tuser & USER_SLOT_START) and self.est_sync and self.est_parity == (tuser >> 7) & 1
+            oldest = self._oldest_group()
+            return bool(tuser & USER_SLOT_START) and oldest is not None and oldest.parity == (tuser >> 7) & 1
         if self.rb is not None or not tuser & (USER_GROUP_START | USER_SLOT_START):
             return False
         return self.group is None or self.group_rbs_ended >= self.group.rbs
 
-    def sample_beat(self, tdata, tuser, tlast):
+    def sample_beat(self, tdata, tuser, tlast, est_offered=False):
+        """Takes a sample beat. est_offered tells that a slot-start estimate beat is offered and not yet taken."""
         if tuser & USER_CONFIG:
             self._packet(tdata, tlast)
             return
+        self._sample(tdata, tuser, tlast, est_offered)
+        self._write_estimates()
+
+    def _sample(self, tdata, tuser, tlast, est_offered):
         if not self.sample_sync:
             if not tuser & USER_SLOT_START:
                 return
-            if not (self.est_sync and self.est_parity == (tuser >> 7) & 1):
+            oldest = self._oldest_group()
+            if oldest is None or oldest.parity != (tuser >> 7) & 1:
                 self.status |= RESYNC
                 self.events.append(("resync drop",))
+                waiting = any(beat[1] & USER_SLOT_START for beat in self.est_buffer)
+                self._restart_estimates(est_offered or waiting)
                 return
             self.sample_sync = True
             self.group = None
@@ -455,12 +522,14 @@ class Engine:
                 self._framing_error(SAMPLE_FRAMING, "group start paired with a slot-start estimate group")
                 return False
             self.group = group
+            self.group_rbs_started = 0
             self.group_rbs_ended = 0
         elif self.group is None or self.group_rbs_ended >= self.group.rbs:
             self._framing_error(SAMPLE_FRAMING, "RB beyond its group without a group start")
             return False
         self.rb = {"group": self.group, "number": self.group_rbs_ended, "exponent": tuser & 0xF, "mask": self.mask,
                    "gram": self.control & 1, "beats": []}
+        self.group_rbs_started += 1
         if self.rb["gram"]:
             h_real, h_imag, est_exponent = self._channel(self.rb)
             for index, (i, j, real, imag) in enumerate(gram(h_real, h_imag, self.mask)):
@@ -499,10 +568,11 @@ class Engine:
         if sample[1] & USER_CONFIG:
             self.sample_beat(*sample)
             return False, self._framing_in(self.est_beat, estimate)
-        held = (self.est_sync, self.est_parity, self.est_current, deque(self.est_groups))
-        sample_error = self._framing_in(self.sample_beat, sample)
+        held = (self.est_sync, self.est_parity, self.est_current, deque(self.est_groups), self.est_skip)
+        offered = bool(estimate[1] & USER_SLOT_START)
+        sample_error = self._framing_in(lambda *beat: self.sample_beat(*beat, est_offered=offered), sample)
         if sample_error:
-            self.est_sync, self.est_parity, self.est_current, self.est_groups = held
+            self.est_sync, self.est_parity, self.est_current, self.est_groups, self.est_skip = held
         est_error = self._framing_in(self.est_beat, estimate)
         if sample_error:
             self._lose_sync()

@@ -324,7 +324,7 @@ class Case:
             slot, group = entry["slot"], entry["spec"]
             if group.get("samples", True) is False:
                 continue
-            for number, rb in enumerate(group["rbs"]):
+            for number, rb in enumerate(group["rbs"][:group.get("sent", len(group["rbs"]))]):
                 for packet in rb.get("before", []):
                     self.packet(*packet)
                 group_start = number == 0 and not rb.get("no_group_start", False)
@@ -374,10 +374,12 @@ class Case:
 
     # expected outputs
 
-    def simulate(self, est_first=True, flips=None):
+    def simulate(self, est_first=True, flips=None, late_write=None):
         """Runs the model over the case, every round of each block. A race goes estimate first unless flips gives
-        it another order."""
+        it another order. late_write, a sample beat and an estimate beat taken before it, has the estimate beats
+        from that one on written only after the sample beat."""
         flips = flips or {}
+        held_back = []
         races = {(self.beat_number(0, sample), self.beat_number(1, est)): number
                  for number, (sample, est) in enumerate(self.races)}
         if any(self.block_at(0, sample) is not None or self.block_at(1, est) is not None for sample, est in self.races):
@@ -393,6 +395,7 @@ class Case:
         drains = {}
         posts = []
         errors = []
+        free_orders = []
         beats = ([tuple(beat[:3]) for beat in self.samples], [tuple(beat[:3]) for beat in self.ests])
         drained = [{index for stream, index in self.drains if stream == name} for name in ("sample", "est")]
 
@@ -403,6 +406,19 @@ class Case:
 
         def framing_since(count):
             return len(engine.events) > count and any(event[0] == "framing" for event in engine.events[count:])
+
+        def note_free_orders(count, sample_beat, est_taken):
+            for event in engine.events[count:]:
+                if event[0] == "order free":
+                    free_orders.append((sample_beat, est_taken - event[1]))
+
+        def est_offered():
+            """True where the next estimate beat is a slot start whose wait is met, so that it is offered."""
+            if e >= e_end:
+                return False
+            line, _, _, wait = e_place
+            return (bool(beats[1][line][1] & gm.USER_SLOT_START) and s >= wait[0] and len(engine.mf) >= wait[1]
+                    and len(engine.gram) >= wait[2])
 
         def place_of(kind, beat, before=None):
             """Line, block, round and wait of a beat, found from the beat before it inside a block."""
@@ -441,7 +457,9 @@ class Case:
                     if e_place is None:
                         e_place = place_of(1, e)
                     wait = e_place[3]
-                    take_est = s >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
+                    take_est = (s >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
+                                and (len(held_back) <= gm.EST_UNWRITTEN_AFTER if late_write and e >= late_write[1]
+                                     else not engine.est_blocked()))
                 if not take_sample and not take_est:
                     raise RuntimeError("%s: streams wait on each other at sample %d, estimate %d" % (self.name, s, e))
                 race = races.get((s, e)) if take_sample and take_est else None
@@ -456,7 +474,9 @@ class Case:
                     for stream, place in enumerate((s_place, e_place)):
                         if place[0] in drained[stream]:
                             drains[(("sample", "est")[stream], place[0])] = outputs
+                    before = len(engine.events)
                     sample_error, est_error = engine.beats_together(beats[0][s_place[0]], beats[1][e_place[0]])
+                    note_free_orders(before, s, e)
                     if sample_error:
                         errors.append((len(engine.mf), len(engine.gram), 0, s))
                     if est_error:
@@ -470,7 +490,12 @@ class Case:
                     line = e_place[0]
                     if line in drained[1]:
                         drains[("est", line)] = outputs
-                    for _ in range(1 + self.est_repeats.get(line, 0)):
+                    late = late_write is not None and e >= late_write[1]
+                    if late:
+                        if self.est_repeats.get(line):
+                            raise ValueError("%s: a repeated estimate line written late" % self.name)
+                        held_back.append(beats[1][line])
+                    for _ in range(0 if late else 1 + self.est_repeats.get(line, 0)):
                         before = len(engine.events)
                         engine.est_beat(*beats[1][line])
                         if framing_since(before):
@@ -483,9 +508,16 @@ class Case:
                     if line in drained[0]:
                         drains[("sample", line)] = outputs
                     before = len(engine.events)
-                    engine.sample_beat(*beats[0][line])
+                    waiting = any(beat[1] & gm.USER_SLOT_START for beat in held_back)
+                    engine.sample_beat(*beats[0][line], est_offered=est_offered() or waiting)
+                    note_free_orders(before, s, e)
                     if framing_since(before):
                         errors.append((len(engine.mf), len(engine.gram), 0, s))
+                    if late_write and s == late_write[0]:
+                        for beat in held_back:
+                            engine.est_beat(*beat)
+                        held_back = []
+                        late_write = None
                     in_block = s_place[1] is not None
                     s += 1
                     s_place = place_of(0, s, s_place)
@@ -496,6 +528,9 @@ class Case:
         if len(met) != len(self.races):
             raise RuntimeError("%s: races %s never offer both beats at once" % (
                 self.name, sorted(set(range(len(self.races))) - met)))
+        if late_write:
+            raise RuntimeError("%s: sample beat %d of a late write is never taken" % (self.name, late_write[0]))
+        self.free_orders = free_orders
         return engine, drains, posts, errors
 
     def cut_points(self, engine, errors):
@@ -507,13 +542,58 @@ class Case:
                 points.append(point)
         return points
 
+    def either_span(self, full, short):
+        """The MF results and Gram beats that full has and short lacks, where short is full with one run of
+        results removed (the responses among them stay). None where both are the same."""
+        spans = []
+        for stream, response in ((full.mf, lambda entry: entry[0]), (full.gram, lambda entry: False)):
+            other = short.mf if stream is full.mf else short.gram
+            start = 0
+            while start < min(len(stream), len(other)) and stream[start] == other[start]:
+                start += 1
+            end, other_end = len(stream), len(other)
+            while end > start and other_end > start and stream[end - 1] == other[other_end - 1]:
+                end -= 1
+                other_end -= 1
+            removed = [index for index in range(start, end) if not response(stream[index])]
+            kept = [stream[index] for index in range(start, end) if response(stream[index])]
+            if kept != other[start:other_end]:
+                raise RuntimeError("%s: a late estimate write changes more than one run of outputs" % self.name)
+            spans.append(removed)
+        if not spans[0] and not spans[1]:
+            return None
+        return spans
+
     def expected(self):
         engine, drains, posts, errors = self.simulate(est_first=True)
+        free_orders = self.free_orders
         self.check_blocks(errors)
         other, other_drains, other_posts, other_errors = self.simulate(est_first=False)
         if (engine.mf != other.mf or engine.gram != other.gram or posts != other_posts or drains != other_drains
-                or self.cut_points(engine, errors) != self.cut_points(other, other_errors)):
+                or self.cut_points(engine, errors) != self.cut_points(other, other_errors)
+                or self.free_orders != free_orders):
             raise RuntimeError("%s: outputs depend on how the two inputs interleave" % self.name)
+
+        # A slot-start estimate beat taken just before a sample framing error
+        # may be written before or after the flush, and the slot after may
+        # then be delivered in full or not at all.
+        either = []
+        for sample, est in free_orders:
+            late, late_drains, late_posts, _ = self.simulate(late_write=(sample, est))
+            spans = self.either_span(engine, late)
+            if spans is None:
+                continue
+            first_mf = spans[0][0] if spans[0] else len(engine.mf)
+            first_gram = spans[1][0] if spans[1] else len(engine.gram)
+            if any(mf > first_mf or gram > first_gram for mf, gram in list(drains.values()) + posts):
+                raise RuntimeError("%s: a wait or a reset follows outputs that a late estimate write may drop"
+                                   % self.name)
+            for run in spans:
+                for number, index in enumerate(run):
+                    entry = engine.mf[index] if run is spans[0] else engine.gram[index]
+                    entry[-1] |= gm.DROPPABLE | (gm.RUN_START if number == 0 else 0)
+            either.append((spans[0][-1] + 1 if spans[0] else first_mf, spans[1][-1] + 1 if spans[1] else first_gram,
+                           0, sample))
 
         # a race may change the data of responses and nothing else
         self.alternatives = []
@@ -551,6 +631,7 @@ class Case:
                 reset["trigger"][2:] = [mf, gram]
         self.engine = engine
         # later errors that cut the outputs at the same place add nothing
+        errors = sorted(errors + either, key=lambda error: error[:2])
         self.errors = [error for number, error in enumerate(errors) if number == 0 or error[:2] != errors[number - 1][:2]]
         return engine
 
@@ -1132,8 +1213,123 @@ def case_reset_pulse(seed):
     return case
 
 
+def two_groups(parity, **options):
+    return slot(parity, [group([rb(1), rb(2)]), group([rb(2), rb(1)])], **options)
+
+
+def resync_reads(case, tag):
+    for address in (gm.ADDR_STATUS, gm.ADDR_ERRORS, gm.ADDR_RE_COUNT, gm.ADDR_RB_COUNT):
+        case.packet(address, tag=tag)
+        tag += 1
+
+
+def resumed_counts(case, laid, first):
+    """REs and RBs of the groups from the first one of the resumed slot on."""
+    rbs = [rb for entry in laid[first:] for rb in entry["spec"]["rbs"]]
+    return sum(rb["res"] for rb in rbs), len(rbs)
+
+
+def case_resync_start(seed):
+    case = Case("resync_start", seed)
+    case.packet(gm.ADDR_ID, tag=1)
+
+    # Slot 0's estimates fill both group slots before its slot start comes
+    # with the other parity, and the slots after it must all be delivered.
+    slots = [two_groups(0)] + [two_groups(parity & 1) for parity in range(1, 5)]
+    slots[0]["groups"][0]["rbs"][0]["parity"] = 1
+    laid = case.lay(slots)
+    case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
+    case.resumed = resumed_counts(case, laid, 2)
+    resync_reads(case, 0x10)
+    return case
+
+
+def case_resync_reset(seed, strict=False):
+    case = Case("resync_reset", seed)
+    case.packet(gm.ADDR_ID, tag=1)
+
+    # reset in the middle of a slot
+    laid = case.lay([two_groups(1)])
+    case.reset(sample=laid[1]["rbs"][0][0] + 3, est=len(case.ests), delay=2, low=6)
+    case.packet(gm.ADDR_STATUS, tag=2)
+
+    # Slot 0's first RB has a group start without slot start, after its
+    # estimates have filled both group slots. Slot 1's estimates wait at the
+    # port, and the upstream holds slot 1's samples, not slot 0's last RB,
+    # until they start to be taken.
+    slots = [two_groups(0)] + [two_groups(parity & 1) for parity in range(1, 5)]
+    slots[0]["groups"][0]["rbs"][0]["no_slot_start"] = True
+    if not strict:
+        slots[1]["groups"][0]["est"] = "free"
+    laid = case.lay(slots)
+    case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
+    if not strict:
+        case.wait_sample(laid[2]["rbs"][0][0], est=laid[2]["est"][0] + 1, gap=ORDER_GAP)
+    case.resumed = resumed_counts(case, laid, 4)
+    resync_reads(case, 0x10)
+    return case
+
+
+def case_resync_load(seed, strict=False):
+    case = Case("resync_load", seed)
+    case.packet(gm.ADDR_ID, tag=1)
+
+    # Slot A is sent with the first of its two RBs only, so that slot B's
+    # slot start ends A's group early. B's first estimate beats are taken
+    # during the load of A's RB, the second one before the error and the third
+    # after it. The upstream holds C's samples, not B's last RB, until C's
+    # estimates start to be taken.
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(1), rb(1)], sent=1)]),
+             slot(0, [group([rb(1), rb(2)], est="free"), group([rb(2), rb(1)])]),
+             two_groups(1), two_groups(0), two_groups(1)]
+    if not strict:
+        slots[3]["groups"][0]["est"] = "free"
+    laid = case.lay(slots)
+    error = laid[2]["rbs"][0][0]
+    first_est = laid[2]["est"][0]
+    case.wait_sample(error, est=first_est + 2)
+    case.wait_est(first_est + 2, sample=error + 1)
+    if not strict:
+        case.wait_sample(laid[4]["rbs"][0][0], est=laid[4]["est"][0] + 1, gap=ORDER_GAP)
+    case.resumed = resumed_counts(case, laid, 6)
+
+    # STATUS and the counts depend on whether C was dropped
+    case.packet(gm.ADDR_ERRORS, tag=0x10)
+    case.packet(gm.ADDR_ID, tag=0x11)
+    return case
+
+
+def parity_case(name, seed, groups):
+    case = Case(name, seed)
+    case.packet(gm.ADDR_ID, tag=1)
+
+    # Slot 1's first RB has a group start without slot start. Slot 2's
+    # estimates lock the estimate input, but its slot start has the other
+    # parity, and slot 3 must then be delivered.
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(1, no_slot_start=True), rb(2)])]),
+             slot(0, [group([rb(1, parity=1), rb(2)])] + [group([rb(2), rb(1)])] * (groups - 1)),
+             two_groups(1), two_groups(0)]
+    laid = case.lay(slots)
+    error = laid[1]["rbs"][0][0]
+    case.wait_est(laid[2]["est"][0], sample=error + 1, gap=ORDER_GAP)
+    case.resumed = resumed_counts(case, laid, 2 + groups)
+    resync_reads(case, 0x10)
+    return case
+
+
+def case_resync_parity(seed):
+    return parity_case("resync_parity", seed, 1)
+
+
+def case_resync_groups(seed):
+    return parity_case("resync_groups", seed, 2)
+
+
 CASES = [case_workload, case_backpressure, case_config, case_late, case_reset, case_framing, case_slot,
-         case_slot_resync, case_extremes, case_errors, case_saturation, case_reset_pulse]
+         case_slot_resync, case_extremes, case_errors, case_saturation, case_reset_pulse, case_resync_start,
+         case_resync_reset, case_resync_load, case_resync_parity, case_resync_groups]
 
 
 def main():

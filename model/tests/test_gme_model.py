@@ -321,14 +321,13 @@ def test_samples_before_a_slot_start_are_dropped():
     engine = gm.Engine()
     _, est = make_group(rng, 1, slot_start=True, parity=1)
     _, stray = make_rb(rng, 1, 0)
-    _, wrong = make_rb(rng, 1, 0, slot_start=True, parity=0)
     _, right = make_rb(rng, 1, 0, slot_start=True, parity=1)
     feed(engine, est[:5], "est_beat")
     feed(engine, stray, "sample_beat")
     feed(engine, est[5:], "est_beat")
-    feed(engine, wrong + right + [gm.packet_beat(gm.ADDR_STATUS)], "sample_beat")
+    feed(engine, right + [gm.packet_beat(gm.ADDR_STATUS)], "sample_beat")
     assert len(engine.mf) == 9
-    assert responses(engine)[0]["data"] == gm.RESYNC
+    assert responses(engine)[0]["data"] == 0
 
 
 def test_group_start_too_early_is_a_framing_error():
@@ -391,6 +390,135 @@ def test_slot_boundary_resync_skips_one_slot():
     feed(engine, slot2 + [gm.packet_beat(gm.ADDR_STATUS)], "sample_beat")
     assert responses(engine)[0]["data"] == gm.RESYNC
     assert engine.re_count == 1 and engine.rb_count == 1
+
+
+# resynchronization after a dropped slot start
+
+def two_group_slot(rng, parity):
+    return make_group(rng, 1, slot_start=True, parity=parity)[1] + make_group(rng, 1)[1]
+
+
+def sample_slot(rng, parity, **flags):
+    return make_rb(rng, 1, 0, slot_start=True, parity=parity, **flags)[1]
+
+
+def events(engine):
+    return [event for event in engine.events if event[0] != "packet"]
+
+
+def test_dropped_slot_start_frees_both_group_slots():
+    rng = np.random.default_rng(30)
+    engine = gm.Engine()
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    assert engine.est_waiting_groups() == 2
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    assert engine.status == gm.RESYNC and not engine.est_sync and engine.est_waiting_groups() == 0
+    feed(engine, two_group_slot(rng, 1), "est_beat")
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    assert engine.sample_sync and len(engine.mf) == 8
+    assert events(engine) == [("resync drop",), ("estimates restart", False), ("resync",)]
+
+
+def test_group_slots_and_the_input_buffer_fill():
+    rng = np.random.default_rng(31)
+    engine = gm.Engine()
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    following = two_group_slot(rng, 1)
+    assert not engine.est_blocked()
+    feed(engine, following[:gm.EST_BUFFER_BEATS], "est_beat")
+    assert engine.est_blocked() and engine.est_current is None
+    with pytest.raises(RuntimeError):
+        engine.est_beat(*following[gm.EST_BUFFER_BEATS])
+
+
+def test_paired_group_keeps_its_slot_until_the_rb_before_its_last_starts():
+    rng = np.random.default_rng(32)
+    engine = gm.Engine()
+    _, first = make_group(rng, 3, slot_start=True)
+    _, second = make_group(rng, 1)
+    _, third = make_group(rng, 1)
+    feed(engine, first + second, "est_beat")
+    feed(engine, make_rb(rng, 1, 0, slot_start=True)[1], "sample_beat")
+    feed(engine, third[:2], "est_beat")
+    assert engine.est_blocked()
+    rb1 = make_rb(rng, 1, 0)[1]
+    engine.sample_beat(*rb1[0])
+    assert not engine.est_blocked() and len(engine.est_current.beats) == 2
+
+
+def test_offered_slot_start_is_skipped_with_its_slot():
+    rng = np.random.default_rng(33)
+    engine = gm.Engine()
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    feed(engine, make_rb(rng, 1, 0, group_start=True)[1], "sample_beat")
+    assert not engine.sample_sync and engine.status == 0
+    beats = sample_slot(rng, 1)
+    engine.sample_beat(*beats[0], est_offered=True)
+    feed(engine, beats[1:], "sample_beat")
+    feed(engine, two_group_slot(rng, 1), "est_beat")
+    assert not engine.est_sync
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    feed(engine, sample_slot(rng, 0), "sample_beat")
+    assert len(engine.mf) == 8 and engine.status == gm.RESYNC
+    assert events(engine) == [("resync drop",), ("estimates restart", True), ("slot skipped",), ("resync",)]
+
+
+def test_slot_start_waiting_in_the_input_buffer_is_skipped():
+    rng = np.random.default_rng(34)
+    engine = gm.Engine()
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    waiting = two_group_slot(rng, 1)
+    feed(engine, waiting[:2], "est_beat")
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    assert ("slot skipped",) in events(engine) and not engine.est_sync
+    feed(engine, waiting[2:], "est_beat")
+    assert not engine.est_sync
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    assert engine.est_sync and engine.est_parity == 0
+
+
+def test_slot_start_not_yet_offered_locks_the_estimate_input():
+    rng = np.random.default_rng(35)
+    engine = gm.Engine()
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    feed(engine, two_group_slot(rng, 1), "est_beat")
+    assert engine.est_sync and engine.est_parity == 1 and engine.est_waiting_groups() == 2
+
+
+def test_slot_start_is_judged_against_the_oldest_group():
+    rng = np.random.default_rng(36)
+    engine = gm.Engine()
+    _, one_group = make_group(rng, 1, slot_start=True, parity=0)
+    _, next_slot = make_group(rng, 1, slot_start=True, parity=1)
+    feed(engine, one_group + next_slot, "est_beat")
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    assert engine.status == gm.RESYNC and engine.est_waiting_groups() == 0 and not engine.sample_sync
+
+
+def test_slot_start_at_one_edge_with_a_dropped_sample_slot_start_is_skipped():
+    rng = np.random.default_rng(37)
+    engine = gm.Engine()
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    following = two_group_slot(rng, 1)
+    assert engine.beats_together(sample_slot(rng, 1)[0], following[0]) == (False, False)
+    feed(engine, following[1:], "est_beat")
+    assert not engine.est_sync and ("slot skipped",) in events(engine)
+
+
+@pytest.mark.parametrize("after, free", [(0, True), (gm.EST_UNWRITTEN_AFTER, True),
+                                         (gm.EST_UNWRITTEN_AFTER + 1, False)])
+def test_slot_start_estimate_beat_just_before_a_sample_framing_error(after, free):
+    rng = np.random.default_rng(38)
+    engine = gm.Engine()
+    _, est = make_group(rng, 2, slot_start=True, parity=0)
+    _, following = make_group(rng, 1, slot_start=True, parity=1)
+    feed(engine, est, "est_beat")
+    feed(engine, make_rb(rng, 1, 0, slot_start=True, parity=0)[1], "sample_beat")
+    feed(engine, following[:1 + after], "est_beat")
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    assert engine.status == gm.SAMPLE_FRAMING
+    assert (("order free", 1 + after) in engine.events) == free
 
 
 # framing error counts

@@ -993,9 +993,11 @@ module gme_top_tb;
     quiet = done ? quiet + 1 : 0;
     if (quiet >= QUIET_CYCLES) finish_run(1'b1);
     if (cycle - last_progress > IDLE_LIMIT || cycle >= cycle_limit) begin
-      fail($sformatf("watchdog: %s, sample beat %0d of %0d, estimate beat %0d of %0d, m_mf beat %0d of %0d, m_gram beat %0d of %0d, reset %0d of %0d",
-                     cycle >= cycle_limit ? "cycle limit" : "no transfer for too long", sample_index, sample_total,
-                     est_index, est_total, mf_index, mf_count, gram_index, gram_count, reset_number, reset_count));
+      fail($sformatf("watchdog: %s, sample beat %0d of %0d, estimate beat %0d of %0d, m_mf beat %0d of %0d, m_gram beat %0d of %0d, reset %0d of %0d, s_sample_tvalid %b s_sample_tready %b s_est_tvalid %b s_est_tready %b",
+                     cycle >= cycle_limit ? $sformatf("cycle limit of %0d", cycle_limit)
+                                          : $sformatf("no transfer for %0d cycles", IDLE_LIMIT),
+                     sample_index, sample_total, est_index, est_total, mf_index, mf_count, gram_index, gram_count,
+                     reset_number, reset_count, s_sample_tvalid, s_sample_tready, s_est_tvalid, s_est_tready));
       finish_run();
     end
   end

@@ -16,6 +16,7 @@ BOTH_OFFSETS = (-30, -3, -2, -1, 0, 1, 2, 3, 30)
 BAD_EST_BEAT = 10
 HELD_GAP = 100
 HELD_RESPONSES = 42
+HELD_SLOT_START_PACKETS = 45
 PULSE_LOWS = (1, 2, 3)
 PULSE_LONG_RES = 40
 PULSE_STREAM_BEATS = 24 * gm.RE_BEATS
@@ -1319,6 +1320,33 @@ def parity_case(name, seed, groups):
     return case
 
 
+def case_resync_held(seed, packets=HELD_SLOT_START_PACKETS):
+    case = Case("resync_held", seed)
+    case.packet(gm.ADDR_ID, tag=1)
+
+    # As resync_parity, with m_mf held while packets fill the MF FIFO and
+    # the queues behind it, so that slot 2's slot start waits in the input
+    # buffer behind a packet when slot 3's first estimate beat is offered.
+    # The packets come once the load of slot 2's first RB has ended, so that
+    # slot 3's first estimate beat could be written at once. With one packet
+    # fewer the slot start is taken at once, and with two more it is never
+    # taken while m_mf is held.
+    reads = [(gm.ADDR_ID, False, 0, 0x80 + number, True, ORDER_GAP if number == 0 else 0)
+             for number in range(packets)]
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(1, no_slot_start=True), rb(2)])]),
+             slot(0, [group([rb(1, parity=1, before=reads), rb(2)])]),
+             two_groups(1), two_groups(0)]
+    laid = case.lay(slots)
+    error = laid[1]["rbs"][0][0]
+    case.wait_est(laid[2]["est"][0], sample=error + 1, gap=ORDER_GAP)
+    held = laid[2]["rbs"][0][0]
+    case.mf_hold = (held - packets, held)
+    case.resumed = resumed_counts(case, laid, 3)
+    resync_reads(case, 0x10)
+    return case
+
+
 def case_resync_parity(seed):
     return parity_case("resync_parity", seed, 1)
 
@@ -1329,7 +1357,7 @@ def case_resync_groups(seed):
 
 CASES = [case_workload, case_backpressure, case_config, case_late, case_reset, case_framing, case_slot,
          case_slot_resync, case_extremes, case_errors, case_saturation, case_reset_pulse, case_resync_start,
-         case_resync_reset, case_resync_load, case_resync_parity, case_resync_groups]
+         case_resync_reset, case_resync_load, case_resync_parity, case_resync_groups, case_resync_held]
 
 
 def main():

@@ -17,7 +17,7 @@ def test_committed_cases_match_the_generator(number, tmp_path):
 
 
 RESYNC_CASES = [make_cases.case_resync_start, make_cases.case_resync_reset, make_cases.case_resync_load,
-                make_cases.case_resync_parity, make_cases.case_resync_groups]
+                make_cases.case_resync_parity, make_cases.case_resync_groups, make_cases.case_resync_held]
 
 
 @pytest.mark.parametrize("make", RESYNC_CASES, ids=lambda make: make.__name__)

@@ -13,11 +13,15 @@ Reference model
 ``model/gme_model.py`` computes G and z, the output beat formats, the
 configuration registers and responses, the STATUS bits, partial REs, the
 pairing of sample RBs with estimate groups, framing errors and
-resynchronization.  It also gives the tile's step schedule at 6, 7 and 8
-lanes and the cycles of an RB (8 N + 36, 10 N + 72 and 11 N + 72).  Its pytest
-suite (``model/tests``, 46 tests) checks hand-computed cases, the three lane
-schedules against one another, and that the committed cases in
-``tests/cases/`` are what ``model/make_cases.py`` writes.
+resynchronization.  It holds the two group slots and the two-beat input
+buffer of the estimate input, so that the case generator finds stimuli on
+which the two inputs wait for each other.  It also gives the tile's step
+schedule at 6, 7 and 8 lanes and the cycles of an RB (8 N + 36, 10 N + 72 and
+11 N + 72).  Its pytest suite (``model/tests``, 86 tests) checks
+hand-computed cases, the three lane schedules against one another, that each
+resynchronization case resumes at the slot it names, and that the committed
+cases in ``tests/cases/`` are what ``model/make_cases.py`` writes.  Two of
+the tests are listed misses (below).
 
 Top-level testbench
 -------------------
@@ -48,6 +52,18 @@ slot           A 273-RB slot ending in a 1-RB group, then the next slot (R1)
 slot_resync    A reset and a framing error in the last group of a slot after
                the next slot's first group was delivered (S1)
 extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
+resync_start   A slot start with the other parity after the slot's estimates
+               have filled both group slots
+resync_reset   A group start without slot start on a slot's first RB after a
+               reset, with the next slot's estimates waiting at the port
+resync_load    A sample framing error while the next slot's first estimate
+               beats wait for a load
+resync_parity  A slot start with the other parity on the slot after a sample
+               framing error, with one group in that slot
+resync_groups  The same with two groups
+resync_held    resync_parity with m_mf held, so that the dropped slot start
+               waits in the input buffer while the next slot's first
+               estimate beat could be written
 =============  ==============================================================
 
 The workload run measured 9,504 cycles for 1,152 REs and 8 RBs, a ratio of
@@ -191,6 +207,48 @@ mutants).  Alone, reset_pulse takes 15,118 cycles and about 0.5 s, and the
 twelve runs together about 7 s.  The reset stretcher's registers have no
 reset, and the four-state run's 8 cycles of rst_n low at power-on clear them
 (4 would do, 3 leave the sidebands unknown), so that run passes unchanged.
+
+Resynchronization
+-----------------
+
+In the model a sample slot start that is dropped while the sample input is
+out of sync restarts the estimate input and frees both group slots.  A
+slot-start estimate beat that is offered, or waits in the input buffer, when
+that sample beat is taken belongs to the dropped slot, so that slot is
+skipped as well.  The model works in port order.  A slot-start estimate beat
+taken at most two beats before a sample framing error may still wait to be
+written when the error takes effect, and it then opens its group after the
+flush.  The generator runs the model in both orders, and where they differ
+only in the outputs of one slot, that slot is expected in full or not at all.
+Each resync run names the slot at which the
+engine resumes, and every later slot is expected in full:
+
+=============  ======================  ======================================
+Run            Slots dropped           Resumes at
+=============  ======================  ======================================
+resync_start   slot 0                  slot 1
+resync_reset   slot 0 and slot 1       slot 2
+resync_load    B, and C or not C       D
+resync_parity  the rest of slot 1 and  slot 3
+               slot 2
+resync_groups  the same                slot 3
+resync_held    the same                slot 3
+=============  ======================  ======================================
+
+resync_held needs the hold-off of the estimate input.  Without it, slot 3's
+first estimate beat opens a group that the restart for slot 2 then frees, and
+slot 3 is lost.  The hold of m_mf is sized to the depth of the MF FIFO and
+the queues behind it, so the run must be sized anew if those change.
+
+In resync_reset and resync_load the upstream does not hold the last RB of a
+slot for the first group of the next slot, as the lead rule would have it,
+but the first RB of the next slot until its first estimate beat has been
+taken.  With the lead rule kept in full, the estimate input has locked on a
+slot whose sample slot start has passed and fills both group slots with it,
+the next slot's estimates cannot be taken, the upstream sends no further
+sample beat, and no sample slot start comes to restart the estimate input.
+The model's tests of these two stimuli are listed misses (xfail), because the
+two inputs wait for each other.
 
 Tile testbench
 --------------

@@ -371,7 +371,7 @@ class Engine:
         self._hard_reset()
         return len(self.mf), len(self.gram)
 
-    def _framing_error(self, bit, reason):
+    def _framing_error(self, bit, reason, slot_start=False, behind=False):
         self.status |= bit
         if bit == SAMPLE_FRAMING:
             self.sample_errors = min(self.sample_errors + 1, ERROR_COUNT_MAX)
@@ -379,14 +379,18 @@ class Engine:
             self.est_errors = min(self.est_errors + 1, ERROR_COUNT_MAX)
         # A slot-start estimate beat taken just before a sample framing error
         # may still be waiting to be written, and then opens its group after
-        # the flush. The ports cannot show which, so the caller is told.
+        # the flush. The ports cannot show which, so the caller is told. Where
+        # the error's beat is a sample slot start, such a beat is skipped
+        # after the flush instead, and its slot is dropped in either order.
         current = self.est_current
-        if bit == SAMPLE_FRAMING and current is not None and current.slot_start \
+        if bit == SAMPLE_FRAMING and not slot_start and current is not None and current.slot_start \
                 and len(current.beats) <= 1 + EST_UNWRITTEN_AFTER:
             self.events.append(("order free", len(current.beats)))
         self.events.append(("framing", reason))
         self._mark_run()
         self._lose_sync()
+        if behind:
+            self.est_skip = True
 
     # estimate input
 
@@ -405,7 +409,14 @@ class Engine:
             held += 1
         return held
 
+    def _relocks(self, tuser):
+        """A slot-start estimate beat that finds the estimate input in sync while the sample input is not belongs to
+        a later slot than the one held, whose sample slot start has passed, so the held groups will never pair."""
+        return bool(tuser & USER_SLOT_START) and self.est_sync and not self.sample_sync
+
     def _write_waits(self, tuser):
+        if self._relocks(tuser):
+            return False
         opens = self.est_current is None and (self.est_sync or bool(tuser & USER_SLOT_START))
         return opens and self._held_groups() >= GROUP_SLOTS
 
@@ -420,6 +431,9 @@ class Engine:
             self._write_est(*self.est_buffer.popleft())
 
     def _write_est(self, tdata, tuser, tlast):
+        if self._relocks(tuser):
+            self._clear_estimates()
+            self.events.append(("estimates relock",))
         if self.est_current is None:
             if not self.est_sync:
                 if not (tuser >> 6) & 1:
@@ -454,6 +468,9 @@ class Engine:
         self.est_skip = skip
         self.events.append(("estimates restart", skip))
 
+    def _slot_start_waiting(self):
+        return any(beat[1] & USER_SLOT_START for beat in self.est_buffer)
+
     # sample input
 
     def sample_blocked(self, tuser):
@@ -483,14 +500,13 @@ class Engine:
             if oldest is None or oldest.parity != (tuser >> 7) & 1:
                 self.status |= RESYNC
                 self.events.append(("resync drop",))
-                waiting = any(beat[1] & USER_SLOT_START for beat in self.est_buffer)
-                self._restart_estimates(est_offered or waiting)
+                self._restart_estimates(est_offered or self._slot_start_waiting())
                 return
             self.sample_sync = True
             self.group = None
             self.group_rbs_ended = 0
             self.events.append(("resync",))
-        if self.rb is None and not self._start_rb(tuser):
+        if self.rb is None and not self._start_rb(tuser, est_offered):
             return
         rb = self.rb
         rb["beats"].append(tdata)
@@ -504,11 +520,16 @@ class Engine:
             self.group_rbs_ended += 1
             self.rb = None
 
-    def _start_rb(self, tuser):
+    def _start_rb(self, tuser, est_offered=False):
         group_start = bool(tuser & (USER_GROUP_START | USER_SLOT_START))
+        # a slot-start estimate beat offered or waiting when a sample slot
+        # start is taken is skipped if that sample beat is a framing error
+        slot_start = bool(tuser & USER_SLOT_START)
+        behind = slot_start and (est_offered or self._slot_start_waiting())
         if group_start:
             if self.group is not None and self.group_rbs_ended < self.group.rbs:
-                self._framing_error(SAMPLE_FRAMING, "group start after %d of %d RBs" % (self.group_rbs_ended, self.group.rbs))
+                self._framing_error(SAMPLE_FRAMING, "group start after %d of %d RBs" % (self.group_rbs_ended, self.group.rbs),
+                                    slot_start, behind)
                 return False
             if not self.est_groups:
                 raise RuntimeError("sample group start with no estimate group closed")
@@ -516,7 +537,7 @@ class Engine:
             if tuser & USER_SLOT_START:
                 self.slot_parity = (tuser >> 7) & 1
                 if group.parity != self.slot_parity:
-                    self._framing_error(SAMPLE_FRAMING, "slot parity differs from the estimate group")
+                    self._framing_error(SAMPLE_FRAMING, "slot parity differs from the estimate group", slot_start, behind)
                     return False
             elif group.slot_start:
                 self._framing_error(SAMPLE_FRAMING, "group start paired with a slot-start estimate group")
@@ -576,6 +597,7 @@ class Engine:
         est_error = self._framing_in(self.est_beat, estimate)
         if sample_error:
             self._lose_sync()
+            self.est_skip = bool(sample[1] & USER_SLOT_START) and self._slot_start_waiting()
         return sample_error, est_error
 
     def _framing_in(self, take, beat):

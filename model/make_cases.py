@@ -17,6 +17,7 @@ BAD_EST_BEAT = 10
 HELD_GAP = 100
 HELD_RESPONSES = 42
 HELD_SLOT_START_PACKETS = 45
+LOAD_ENDED_RES = 20
 PULSE_LOWS = (1, 2, 3)
 PULSE_LONG_RES = 40
 PULSE_STREAM_BEATS = 24 * gm.RE_BEATS
@@ -54,6 +55,7 @@ class Case:
         self.races = []
         self.est_repeats = {}
         self.blocks = []
+        self.resumes = []
 
     # random data
 
@@ -576,25 +578,36 @@ class Case:
             raise RuntimeError("%s: outputs depend on how the two inputs interleave" % self.name)
 
         # A slot-start estimate beat taken just before a sample framing error
-        # may be written before or after the flush, and the slot after may
-        # then be delivered in full or not at all.
+        # may be written before or after the flush, and its slot or the slot
+        # after it may then be delivered in full or not at all. The order
+        # that delivers the slot gives the expected outputs.
         either = []
         for sample, est in free_orders:
-            late, late_drains, late_posts, _ = self.simulate(late_write=(sample, est))
+            late, late_drains, late_posts, late_errors = self.simulate(late_write=(sample, est))
+            if len(late.mf) + len(late.gram) > len(engine.mf) + len(engine.gram):
+                if len(free_orders) > 1 or self.races:
+                    raise RuntimeError("%s: a late estimate write delivers a slot, next to other free orders"
+                                       % self.name)
+                engine, late = late, engine
+                drains, posts, errors = late_drains, late_posts, late_errors
             spans = self.either_span(engine, late)
             if spans is None:
                 continue
             first_mf = spans[0][0] if spans[0] else len(engine.mf)
             first_gram = spans[1][0] if spans[1] else len(engine.gram)
-            if any(mf > first_mf or gram > first_gram for mf, gram in list(drains.values()) + posts):
-                raise RuntimeError("%s: a wait or a reset follows outputs that a late estimate write may drop"
-                                   % self.name)
+            end_mf = spans[0][-1] + 1 if spans[0] else first_mf
+            end_gram = spans[1][-1] + 1 if spans[1] else first_gram
+
+            # the testbench passes over a dropped run only when an output after it comes
+            if any(first_mf < mf <= end_mf or first_gram < gram <= end_gram
+                   for mf, gram in list(drains.values()) + posts):
+                raise RuntimeError("%s: a wait or a reset comes at the end of outputs that a late estimate write "
+                                   "may drop" % self.name)
             for run in spans:
                 for number, index in enumerate(run):
                     entry = engine.mf[index] if run is spans[0] else engine.gram[index]
                     entry[-1] |= gm.DROPPABLE | (gm.RUN_START if number == 0 else 0)
-            either.append((spans[0][-1] + 1 if spans[0] else first_mf, spans[1][-1] + 1 if spans[1] else first_gram,
-                           0, sample))
+            either.append((end_mf, end_gram, 0, sample))
 
         # a race may change the data of responses and nothing else
         self.alternatives = []
@@ -1046,6 +1059,11 @@ def case_slot_resync(seed):
     case.packet(gm.ADDR_STATUS, tag=3)
     case.packet(gm.ADDR_RB_COUNT, tag=4)
     case.packet(gm.ADDR_ERRORS, tag=6)
+
+    # resynchronization stimuli, each after a reset once every output is out
+    for number, stimulus in enumerate(RESYNC_STIMULI, 1):
+        case.reset(sample=len(case.samples), est=len(case.ests), drained=True, delay=2, low=4)
+        stimulus(case, 0x10 * number)
     return case
 
 
@@ -1218,21 +1236,22 @@ def two_groups(parity, **options):
     return slot(parity, [group([rb(1), rb(2)]), group([rb(2), rb(1)])], **options)
 
 
-def resync_reads(case, tag):
-    for address in (gm.ADDR_STATUS, gm.ADDR_ERRORS, gm.ADDR_RE_COUNT, gm.ADDR_RB_COUNT):
-        case.packet(address, tag=tag)
-        tag += 1
+def resync_reads(case, tag, addresses=(gm.ADDR_STATUS, gm.ADDR_ERRORS, gm.ADDR_RE_COUNT, gm.ADDR_RB_COUNT)):
+    for number, address in enumerate(addresses):
+        case.packet(address, tag=tag + number)
 
 
-def resumed_counts(case, laid, first):
-    """REs and RBs of the groups from the first one of the resumed slot on."""
-    rbs = [rb for entry in laid[first:] for rb in entry["spec"]["rbs"]]
-    return sum(rb["res"] for rb in rbs), len(rbs)
+def resumes_at(case, laid, first, name):
+    """Notes that every group laid from the first one on must be delivered in full."""
+    specs = [spec for entry in laid[first:] for spec in entry["spec"]["rbs"]]
+    case.resumes.append({"name": name, "section": len(case.resets), "res": sum(spec["res"] for spec in specs),
+                         "rbs": len(specs)})
 
 
-def case_resync_start(seed):
-    case = Case("resync_start", seed)
-    case.packet(gm.ADDR_ID, tag=1)
+# resynchronization stimuli, each laid after a reset
+
+def resync_bad_slot_start(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
 
     # Slot 0's estimates fill both group slots before its slot start comes
     # with the other parity, and the slots after it must all be delivered.
@@ -1240,70 +1259,90 @@ def case_resync_start(seed):
     slots[0]["groups"][0]["rbs"][0]["parity"] = 1
     laid = case.lay(slots)
     case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
-    case.resumed = resumed_counts(case, laid, 2)
-    resync_reads(case, 0x10)
-    return case
+    resumes_at(case, laid, 2, "bad slot start")
+    resync_reads(case, tag + 1)
 
 
-def case_resync_reset(seed, strict=False):
-    case = Case("resync_reset", seed)
-    case.packet(gm.ADDR_ID, tag=1)
+def resync_no_slot_start(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
 
     # reset in the middle of a slot
     laid = case.lay([two_groups(1)])
     case.reset(sample=laid[1]["rbs"][0][0] + 3, est=len(case.ests), delay=2, low=6)
-    case.packet(gm.ADDR_STATUS, tag=2)
+    case.packet(gm.ADDR_STATUS, tag=tag + 1)
 
-    # Slot 0's first RB has a group start without slot start, after its
-    # estimates have filled both group slots. Slot 1's estimates wait at the
-    # port, and the upstream holds slot 1's samples, not slot 0's last RB,
-    # until they start to be taken.
+    # Slot 0's first RB has a group start without slot start, once its
+    # estimates have filled both group slots. The upstream holds slot 0's
+    # last RB until slot 1's first group has been taken.
     slots = [two_groups(0)] + [two_groups(parity & 1) for parity in range(1, 5)]
     slots[0]["groups"][0]["rbs"][0]["no_slot_start"] = True
-    if not strict:
-        slots[1]["groups"][0]["est"] = "free"
     laid = case.lay(slots)
     case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
-    if not strict:
-        case.wait_sample(laid[2]["rbs"][0][0], est=laid[2]["est"][0] + 1, gap=ORDER_GAP)
-    case.resumed = resumed_counts(case, laid, 4)
-    resync_reads(case, 0x10)
-    return case
+    resumes_at(case, laid, 2, "no slot start after a reset")
+    resync_reads(case, tag + 2)
 
 
-def case_resync_load(seed, strict=False):
-    case = Case("resync_load", seed)
-    case.packet(gm.ADDR_ID, tag=1)
+def slot_start_error(case, tag, form):
+    case.packet(gm.ADDR_ID, tag=tag)
 
     # Slot A is sent with the first of its two RBs only, so that slot B's
-    # slot start ends A's group early. B's first estimate beats are taken
-    # during the load of A's RB, the second one before the error and the third
-    # after it. The upstream holds C's samples, not B's last RB, until C's
-    # estimates start to be taken.
+    # slot start ends A's group early. B's first estimate beats come during
+    # the load of A's RB, the second one before the error and the third after
+    # it (form waits), or once a long RB has let the load end (form written),
+    # or only after the error (form after). The upstream holds B's last RB
+    # until C's first group has been taken.
+    a_res = LOAD_ENDED_RES if form == "written" else 1
     slots = [slot(0, [group([rb(2), rb(1)])]),
-             slot(1, [group([rb(1), rb(1)], sent=1)]),
+             slot(1, [group([rb(a_res), rb(1)], sent=1)]),
              slot(0, [group([rb(1), rb(2)], est="free"), group([rb(2), rb(1)])]),
-             two_groups(1), two_groups(0), two_groups(1)]
-    if not strict:
-        slots[3]["groups"][0]["est"] = "free"
+             two_groups(1), two_groups(0)]
     laid = case.lay(slots)
     error = laid[2]["rbs"][0][0]
     first_est = laid[2]["est"][0]
+    if form == "after":
+        case.wait_est(first_est, sample=error + 1)
+    else:
+        case.wait_sample(error, est=first_est + 2)
+        case.wait_est(first_est + 2, sample=error + 1)
+    resumes_at(case, laid, 4, "slot start error, form %s" % form)
+    resync_reads(case, tag + 1)
+
+
+def resync_error_waits(case, tag):
+    slot_start_error(case, tag, "waits")
+
+
+def resync_error_written(case, tag):
+    slot_start_error(case, tag, "written")
+
+
+def resync_error_after(case, tag):
+    slot_start_error(case, tag, "after")
+
+
+def resync_group_error(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # Slot A's second group starts after the first RB of its first group, a
+    # sample framing error without slot start, while slot B's first estimate
+    # beats wait for a group slot. They may be written before or after the
+    # flush, so B is delivered in full or not at all.
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(1), rb(1)], sent=1), group([rb(1), rb(1)])]),
+             two_groups(0), two_groups(1), two_groups(0)]
+    laid = case.lay(slots)
+    error = laid[2]["rbs"][0][0]
+    first_est = laid[3]["est"][0]
     case.wait_sample(error, est=first_est + 2)
     case.wait_est(first_est + 2, sample=error + 1)
-    if not strict:
-        case.wait_sample(laid[4]["rbs"][0][0], est=laid[4]["est"][0] + 1, gap=ORDER_GAP)
-    case.resumed = resumed_counts(case, laid, 6)
+    resumes_at(case, laid, 5, "group start without slot start")
 
-    # STATUS and the counts depend on whether C was dropped
-    case.packet(gm.ADDR_ERRORS, tag=0x10)
-    case.packet(gm.ADDR_ID, tag=0x11)
-    return case
+    # STATUS and the counts depend on whether B was dropped
+    resync_reads(case, tag + 1, (gm.ADDR_ERRORS, gm.ADDR_ID))
 
 
-def parity_case(name, seed, groups):
-    case = Case(name, seed)
-    case.packet(gm.ADDR_ID, tag=1)
+def parity_stimulus(case, tag, groups):
+    case.packet(gm.ADDR_ID, tag=tag)
 
     # Slot 1's first RB has a group start without slot start. Slot 2's
     # estimates lock the estimate input, but its slot start has the other
@@ -1315,14 +1354,20 @@ def parity_case(name, seed, groups):
     laid = case.lay(slots)
     error = laid[1]["rbs"][0][0]
     case.wait_est(laid[2]["est"][0], sample=error + 1, gap=ORDER_GAP)
-    case.resumed = resumed_counts(case, laid, 2 + groups)
-    resync_reads(case, 0x10)
-    return case
+    resumes_at(case, laid, 2 + groups, "other parity after a framing error, %d groups" % groups)
+    resync_reads(case, tag + 1)
 
 
-def case_resync_held(seed, packets=HELD_SLOT_START_PACKETS):
-    case = Case("resync_held", seed)
-    case.packet(gm.ADDR_ID, tag=1)
+def resync_parity(case, tag):
+    parity_stimulus(case, tag, 1)
+
+
+def resync_parity_groups(case, tag):
+    parity_stimulus(case, tag, 2)
+
+
+def resync_held(case, tag, packets=HELD_SLOT_START_PACKETS):
+    case.packet(gm.ADDR_ID, tag=tag)
 
     # As resync_parity, with m_mf held while packets fill the MF FIFO and
     # the queues behind it, so that slot 2's slot start waits in the input
@@ -1342,22 +1387,52 @@ def case_resync_held(seed, packets=HELD_SLOT_START_PACKETS):
     case.wait_est(laid[2]["est"][0], sample=error + 1, gap=ORDER_GAP)
     held = laid[2]["rbs"][0][0]
     case.mf_hold = (held - packets, held)
-    case.resumed = resumed_counts(case, laid, 3)
-    resync_reads(case, 0x10)
+    resumes_at(case, laid, 3, "slot start held in the input buffer")
+    resync_reads(case, tag + 1)
+
+
+RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
+                  resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held]
+
+
+# stimuli on which the engine waits for good (listed misses)
+
+def resync_reset_three_groups(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # reset in the first group of a slot of three groups
+    def three_groups(first_samples=True):
+        return slot(0, [group([rb(1), rb(2)], samples=first_samples), group([rb(2), rb(1)]), group([rb(1), rb(1)])])
+
+    laid = case.lay([three_groups()])
+    case.reset(sample=laid[0]["rbs"][1][0] + 3, est=len(case.ests), delay=2, low=6)
+    case.packet(gm.ADDR_STATUS, tag=tag + 1)
+
+    # The upstream sends the slot's estimates again from its slot start and
+    # its samples from the second group on. The first two groups fill both
+    # group slots, and the second group's last RB waits for the third.
+    case.lay([three_groups(first_samples=False), two_groups(1)])
+
+
+def resync_short_group(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # A 3-RB group sent with its first RB only keeps its group slot, since its
+    # last RB is never loaded. The next group's RB, which would end the
+    # short group with a framing error, waits for the group after it.
+    case.lay([slot(0, [group([rb(1), rb(2)]), group([rb(1)] * 3, sent=1), group([rb(1)]), group([rb(1)])]),
+              two_groups(1)])
+
+
+def stimulus_case(stimulus, seed, name=None):
+    """A case of one resynchronization stimulus alone."""
+    case = Case(name or stimulus.__name__, seed)
+    stimulus(case, 0x10)
     return case
 
 
-def case_resync_parity(seed):
-    return parity_case("resync_parity", seed, 1)
-
-
-def case_resync_groups(seed):
-    return parity_case("resync_groups", seed, 2)
-
-
 CASES = [case_workload, case_backpressure, case_config, case_late, case_reset, case_framing, case_slot,
-         case_slot_resync, case_extremes, case_errors, case_saturation, case_reset_pulse, case_resync_start,
-         case_resync_reset, case_resync_load, case_resync_parity, case_resync_groups, case_resync_held]
+         case_slot_resync, case_extremes, case_errors, case_saturation, case_reset_pulse]
 
 
 def main():

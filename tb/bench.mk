@@ -1,7 +1,7 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_RTL := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/lib/*.sv rtl/tile/*.sv rtl/top/*.sv)))
 BENCH_TB := tb/gme_top_tb.sv
-BENCH_RUNS := workload backpressure config late reset framing slot slot_resync extremes errors saturation reset_pulse resync_start resync_reset resync_load resync_parity resync_groups resync_held
+BENCH_RUNS := workload backpressure config late reset framing slot slot_resync extremes errors saturation reset_pulse
 BENCH_PERIOD_NS := 1
 BENCH_SEED ?= 1
 BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog

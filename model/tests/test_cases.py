@@ -16,27 +16,74 @@ def test_committed_cases_match_the_generator(number, tmp_path):
         assert written.read_text() == (CASES_FOLDER / written.name).read_text(), written.name
 
 
-RESYNC_CASES = [make_cases.case_resync_start, make_cases.case_resync_reset, make_cases.case_resync_load,
-                make_cases.case_resync_parity, make_cases.case_resync_groups, make_cases.case_resync_held]
+# resynchronization, as laid in the slot_resync case
+
+@pytest.fixture(scope="module")
+def slot_resync():
+    number = make_cases.CASES.index(make_cases.case_slot_resync)
+    case = make_cases.case_slot_resync(make_cases.SEED + number)
+    return case, case.expected()
 
 
-@pytest.mark.parametrize("make", RESYNC_CASES, ids=lambda make: make.__name__)
-def test_resynchronization_resumes_at_the_named_slot(make):
-    case = make(make_cases.SEED)
-    engine = case.expected()
-    res, rbs = case.resumed
-    start_mf = case.resets[-1]["post_mf"] if case.resets else 0
-    start_gram = case.resets[-1]["post_gram"] if case.resets else 0
-    results = [entry for entry in engine.mf[start_mf:] if not entry[0]]
-    last = max([number for number, entry in enumerate(results) if entry[-1]], default=-1)
-    assert len(results) - 1 - last == 8 * res
-    gram = engine.gram[start_gram:]
-    last = max([number for number, entry in enumerate(gram) if entry[-1]], default=-1)
-    assert len(gram) - 1 - last == 36 * rbs
+def section_outputs(case, engine, section):
+    bounds = [(0, 0)] + [(reset["post_mf"], reset["post_gram"]) for reset in case.resets]
+    bounds.append((len(engine.mf), len(engine.gram)))
+    (mf_start, gram_start), (mf_end, gram_end) = bounds[section], bounds[section + 1]
+    return engine.mf[mf_start:mf_end], engine.gram[gram_start:gram_end]
+
+
+def section_events(engine, section):
+    sections = [[]]
+    for event in engine.events:
+        if event[0] == "reset":
+            sections.append([])
+        elif event[0] != "packet":
+            sections[-1].append(event)
+    return sections[section]
+
+
+def test_every_resync_stimulus_is_laid():
+    case = make_cases.case_slot_resync(make_cases.SEED)
+    assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11]
+
+
+@pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
+                         ids=[stimulus.__name__ for stimulus in make_cases.RESYNC_STIMULI])
+def test_resynchronization_resumes_at_the_named_slot(slot_resync, number):
+    case, engine = slot_resync
+    resume = case.resumes[number]
+    mf, gram = section_outputs(case, engine, resume["section"])
+    results = [entry for entry in mf if not entry[0]]
+    last = max([index for index, entry in enumerate(results) if entry[-1] & gm.DROPPABLE], default=-1)
+    assert len(results) - 1 - last == 8 * resume["res"]
+    last = max([index for index, entry in enumerate(gram) if entry[-1] & gm.DROPPABLE], default=-1)
+    assert len(gram) - 1 - last == 36 * resume["rbs"]
+
+
+# the rule that each stimulus needs in the model's port order
+@pytest.mark.parametrize("stimulus, rule", [
+    (make_cases.resync_bad_slot_start, ("estimates restart", False)),
+    (make_cases.resync_no_slot_start, ("estimates relock",)),
+    (make_cases.resync_error_after, ("estimates relock",)),
+    (make_cases.resync_parity, ("estimates restart", False)),
+    (make_cases.resync_parity_groups, ("estimates restart", False)),
+    (make_cases.resync_held, ("estimates restart", False)),
+], ids=lambda value: value.__name__ if callable(value) else "")
+def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
+    case, engine = slot_resync
+    section = case.resumes[make_cases.RESYNC_STIMULI.index(stimulus)]["section"]
+    assert rule in section_events(engine, section)
+
+
+def test_a_slot_start_framing_error_leaves_no_order_free():
+    for stimulus in (make_cases.resync_error_waits, make_cases.resync_error_written, make_cases.resync_error_after):
+        case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+        case.expected()
+        assert case.free_orders == [] and len(case.errors) == 1
 
 
 def test_the_order_around_a_framing_error_leaves_one_slot_free():
-    case = make_cases.case_resync_load(make_cases.SEED)
+    case = make_cases.stimulus_case(make_cases.resync_group_error, make_cases.SEED)
     engine = case.expected()
     framing, either = case.errors
     assert either[2:] == framing[2:]
@@ -45,12 +92,26 @@ def test_the_order_around_a_framing_error_leaves_one_slot_free():
         assert [entry[-1] for entry in entries] == [gm.DROPPABLE | gm.RUN_START] + [gm.DROPPABLE] * (len(entries) - 1)
 
 
-# Where the upstream holds the last RB of a slot until the first group of the
-# next slot has been taken, the estimate input that has locked on a slot whose
-# sample slot start has passed fills both group slots, no sample slot start
-# comes to drop it, and the streams wait on each other.
-@pytest.mark.xfail(strict=True, raises=RuntimeError, reason="the resynchronization rule hangs on this stimulus")
-@pytest.mark.parametrize("make", [make_cases.case_resync_reset, make_cases.case_resync_load],
-                         ids=lambda make: make.__name__)
-def test_resynchronization_with_the_last_rb_held_for_estimates(make, tmp_path):
-    make(make_cases.SEED, strict=True).write(tmp_path)
+# Listed misses: the upstream keeps the lead rule, and the engine waits for good.
+
+def waits_on_each_other(stimulus):
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    try:
+        case.expected()
+    except RuntimeError as error:
+        assert "streams wait on each other" in str(error), str(error)
+        raise
+
+
+@pytest.mark.xfail(strict=True, raises=RuntimeError,
+                   reason="after a reset in mid-slot, the third group of a slot sent again from its slot start waits "
+                          "on two stale group slots")
+def test_reset_in_a_slot_of_three_groups_sent_again():
+    waits_on_each_other(make_cases.resync_reset_three_groups)
+
+
+@pytest.mark.xfail(strict=True, raises=RuntimeError,
+                   reason="a 3-RB group sent with RB 0 only keeps its group slot, and the RB that would end it waits "
+                          "for the group after")
+def test_short_sample_group():
+    waits_on_each_other(make_cases.resync_short_group)

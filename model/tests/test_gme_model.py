@@ -422,7 +422,10 @@ def test_dropped_slot_start_frees_both_group_slots():
 def test_group_slots_and_the_input_buffer_fill():
     rng = np.random.default_rng(31)
     engine = gm.Engine()
-    feed(engine, two_group_slot(rng, 0), "est_beat")
+    _, first = make_group(rng, 3, slot_start=True)
+    _, second = make_group(rng, 1)
+    feed(engine, first + second, "est_beat")
+    feed(engine, make_rb(rng, 1, 0, slot_start=True)[1], "sample_beat")
     following = two_group_slot(rng, 1)
     assert not engine.est_blocked()
     feed(engine, following[:gm.EST_BUFFER_BEATS], "est_beat")
@@ -463,20 +466,6 @@ def test_offered_slot_start_is_skipped_with_its_slot():
     assert events(engine) == [("resync drop",), ("estimates restart", True), ("slot skipped",), ("resync",)]
 
 
-def test_slot_start_waiting_in_the_input_buffer_is_skipped():
-    rng = np.random.default_rng(34)
-    engine = gm.Engine()
-    feed(engine, two_group_slot(rng, 0), "est_beat")
-    waiting = two_group_slot(rng, 1)
-    feed(engine, waiting[:2], "est_beat")
-    feed(engine, sample_slot(rng, 1), "sample_beat")
-    assert ("slot skipped",) in events(engine) and not engine.est_sync
-    feed(engine, waiting[2:], "est_beat")
-    assert not engine.est_sync
-    feed(engine, two_group_slot(rng, 0), "est_beat")
-    assert engine.est_sync and engine.est_parity == 0
-
-
 def test_slot_start_not_yet_offered_locks_the_estimate_input():
     rng = np.random.default_rng(35)
     engine = gm.Engine()
@@ -486,14 +475,15 @@ def test_slot_start_not_yet_offered_locks_the_estimate_input():
     assert engine.est_sync and engine.est_parity == 1 and engine.est_waiting_groups() == 2
 
 
-def test_slot_start_is_judged_against_the_oldest_group():
+def test_next_slot_estimates_before_a_sample_slot_start_relock():
     rng = np.random.default_rng(36)
     engine = gm.Engine()
     _, one_group = make_group(rng, 1, slot_start=True, parity=0)
     _, next_slot = make_group(rng, 1, slot_start=True, parity=1)
     feed(engine, one_group + next_slot, "est_beat")
+    assert ("estimates relock",) in events(engine) and engine.est_waiting_groups() == 1
     feed(engine, sample_slot(rng, 1), "sample_beat")
-    assert engine.status == gm.RESYNC and engine.est_waiting_groups() == 0 and not engine.sample_sync
+    assert engine.status == 0 and engine.sample_sync and len(engine.mf) == 8
 
 
 def test_slot_start_at_one_edge_with_a_dropped_sample_slot_start_is_skipped():
@@ -516,9 +506,92 @@ def test_slot_start_estimate_beat_just_before_a_sample_framing_error(after, free
     feed(engine, est, "est_beat")
     feed(engine, make_rb(rng, 1, 0, slot_start=True, parity=0)[1], "sample_beat")
     feed(engine, following[:1 + after], "est_beat")
-    feed(engine, sample_slot(rng, 1), "sample_beat")
+    feed(engine, make_rb(rng, 1, 0, group_start=True)[1], "sample_beat")
     assert engine.status == gm.SAMPLE_FRAMING
     assert (("order free", 1 + after) in engine.events) == free
+
+
+@pytest.mark.parametrize("after", [0, gm.EST_UNWRITTEN_AFTER])
+def test_slot_start_framing_error_leaves_no_order_free(after):
+    rng = np.random.default_rng(38)
+    engine = gm.Engine()
+    _, est = make_group(rng, 2, slot_start=True, parity=0)
+    _, following = make_group(rng, 1, slot_start=True, parity=1)
+    feed(engine, est, "est_beat")
+    feed(engine, make_rb(rng, 1, 0, slot_start=True, parity=0)[1], "sample_beat")
+    feed(engine, following[:1 + after], "est_beat")
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    assert engine.status == gm.SAMPLE_FRAMING and not any(event[0] == "order free" for event in engine.events)
+    feed(engine, following[1 + after:], "est_beat")
+    assert not engine.est_sync
+
+
+def test_slot_start_offered_at_a_slot_start_framing_error_is_skipped():
+    rng = np.random.default_rng(39)
+    engine = gm.Engine()
+    _, est = make_group(rng, 2, slot_start=True, parity=0)
+    feed(engine, est, "est_beat")
+    feed(engine, make_rb(rng, 1, 0, slot_start=True, parity=0)[1], "sample_beat")
+    beats = sample_slot(rng, 1)
+    engine.sample_beat(*beats[0], est_offered=True)
+    assert engine.status == gm.SAMPLE_FRAMING
+    feed(engine, beats[1:], "sample_beat")
+    feed(engine, two_group_slot(rng, 1), "est_beat")
+    assert not engine.est_sync and ("slot skipped",) in events(engine)
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    feed(engine, sample_slot(rng, 0), "sample_beat")
+    assert engine.sample_sync and len(engine.mf) == 2 * 8
+
+
+def test_slot_start_waiting_in_the_input_buffer_is_skipped():
+    rng = np.random.default_rng(40)
+    engine = gm.Engine()
+    _, first = make_group(rng, 3, slot_start=True, parity=0)
+    _, second = make_group(rng, 1)
+    feed(engine, first + second, "est_beat")
+    feed(engine, make_rb(rng, 1, 0, slot_start=True, parity=0)[1], "sample_beat")
+    following = two_group_slot(rng, 1)
+    feed(engine, following[:gm.EST_BUFFER_BEATS], "est_beat")
+    assert engine.est_blocked()
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    assert engine.status == gm.SAMPLE_FRAMING and ("slot skipped",) in events(engine)
+    feed(engine, following[gm.EST_BUFFER_BEATS:], "est_beat")
+    assert not engine.est_sync
+
+
+# relock of the estimate input
+
+def test_slot_start_relocks_while_the_sample_input_is_out_of_sync():
+    rng = np.random.default_rng(41)
+    engine = gm.Engine()
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    feed(engine, make_rb(rng, 1, 0, group_start=True)[1], "sample_beat")
+    assert not engine.sample_sync and engine.est_waiting_groups() == 2
+    feed(engine, two_group_slot(rng, 1), "est_beat")
+    assert ("estimates relock",) in events(engine)
+    assert engine.est_sync and engine.est_parity == 1 and engine.est_waiting_groups() == 2
+    feed(engine, sample_slot(rng, 1), "sample_beat")
+    assert engine.sample_sync and len(engine.mf) == 8 and engine.status == 0
+
+
+def test_slot_start_inside_a_group_relocks():
+    rng = np.random.default_rng(42)
+    engine = gm.Engine()
+    _, est = make_group(rng, 2, slot_start=True, parity=0)
+    feed(engine, est[:10], "est_beat")
+    feed(engine, two_group_slot(rng, 1), "est_beat")
+    assert ("estimates relock",) in events(engine) and engine.est_parity == 1 and engine.est_waiting_groups() == 2
+    assert engine.status == 0
+
+
+def test_no_relock_while_the_sample_input_is_in_sync():
+    rng = np.random.default_rng(43)
+    engine = gm.Engine()
+    feed(engine, two_group_slot(rng, 0), "est_beat")
+    feed(engine, sample_slot(rng, 0), "sample_beat")
+    feed(engine, two_group_slot(rng, 1)[:1], "est_beat")
+    assert ("estimates relock",) not in events(engine)
+    assert engine.est_current is not None and engine.est_current.slot_start and engine.est_waiting_groups() == 1
 
 
 # framing error counts

@@ -1263,7 +1263,7 @@ def resync_bad_slot_start(case, tag):
     resync_reads(case, tag + 1)
 
 
-def resync_no_slot_start(case, tag):
+def resync_no_slot_start(case, tag, groups=2):
     case.packet(gm.ADDR_ID, tag=tag)
 
     # reset in the middle of a slot
@@ -1275,14 +1275,15 @@ def resync_no_slot_start(case, tag):
     # estimates have filled both group slots. The upstream holds slot 0's
     # last RB until slot 1's first group has been taken.
     slots = [two_groups(0)] + [two_groups(parity & 1) for parity in range(1, 5)]
+    slots[0]["groups"] += [group([rb(1), rb(1)])] * (groups - 2)
     slots[0]["groups"][0]["rbs"][0]["no_slot_start"] = True
     laid = case.lay(slots)
     case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
-    resumes_at(case, laid, 2, "no slot start after a reset")
+    resumes_at(case, laid, groups, "no slot start after a reset")
     resync_reads(case, tag + 2)
 
 
-def slot_start_error(case, tag, form):
+def slot_start_error(case, tag, form, groups):
     case.packet(gm.ADDR_ID, tag=tag)
 
     # Slot A is sent with the first of its two RBs only, so that slot B's
@@ -1294,7 +1295,8 @@ def slot_start_error(case, tag, form):
     a_res = LOAD_ENDED_RES if form == "written" else 1
     slots = [slot(0, [group([rb(2), rb(1)])]),
              slot(1, [group([rb(a_res), rb(1)], sent=1)]),
-             slot(0, [group([rb(1), rb(2)], est="free"), group([rb(2), rb(1)])]),
+             slot(0, [group([rb(1), rb(2)], est="free"), group([rb(2), rb(1)])]
+                  + [group([rb(1), rb(1)])] * (groups - 2)),
              two_groups(1), two_groups(0)]
     laid = case.lay(slots)
     error = laid[2]["rbs"][0][0]
@@ -1304,20 +1306,24 @@ def slot_start_error(case, tag, form):
     else:
         case.wait_sample(error, est=first_est + 2)
         case.wait_est(first_est + 2, sample=error + 1)
-    resumes_at(case, laid, 4, "slot start error, form %s" % form)
+    resumes_at(case, laid, 2 + groups, "slot start error, form %s" % form)
     resync_reads(case, tag + 1)
 
 
+# Three groups in B need the skip at the framing error, since the third has
+# no slot start and would wait on the two others. With B's estimates sent
+# after the error, B locks the estimate input and only two groups let the
+# relock free it.
 def resync_error_waits(case, tag):
-    slot_start_error(case, tag, "waits")
+    slot_start_error(case, tag, "waits", 3)
 
 
 def resync_error_written(case, tag):
-    slot_start_error(case, tag, "written")
+    slot_start_error(case, tag, "written", 3)
 
 
 def resync_error_after(case, tag):
-    slot_start_error(case, tag, "after")
+    slot_start_error(case, tag, "after", 2)
 
 
 def resync_group_error(case, tag):
@@ -1412,6 +1418,14 @@ def resync_reset_three_groups(case, tag):
     # its samples from the second group on. The first two groups fill both
     # group slots, and the second group's last RB waits for the third.
     case.lay([three_groups(first_samples=False), two_groups(1)])
+
+
+def resync_no_slot_start_three_groups(case, tag):
+    resync_no_slot_start(case, tag, 3)
+
+
+def resync_error_after_three_groups(case, tag):
+    slot_start_error(case, tag, "after", 3)
 
 
 def resync_short_group(case, tag):

@@ -104,10 +104,19 @@ def waits_on_each_other(stimulus):
 
 
 @pytest.mark.xfail(strict=True, raises=RuntimeError,
-                   reason="after a reset in mid-slot, the third group of a slot sent again from its slot start waits "
-                          "on two stale group slots")
-def test_reset_in_a_slot_of_three_groups_sent_again():
-    waits_on_each_other(make_cases.resync_reset_three_groups)
+                   reason="after a reset the estimate input locks on a slot of three groups whose sample slot start "
+                          "never comes, and the third group waits on two stale group slots")
+@pytest.mark.parametrize("stimulus", [make_cases.resync_reset_three_groups, make_cases.resync_no_slot_start_three_groups],
+                         ids=["sent again from the slot start", "first RB without slot start"])
+def test_reset_in_a_slot_of_three_groups(stimulus):
+    waits_on_each_other(stimulus)
+
+
+@pytest.mark.xfail(strict=True, raises=RuntimeError,
+                   reason="estimates of three groups sent after their slot's sample slot start was a framing error "
+                          "lock the estimate input, and the third waits on two stale group slots")
+def test_slot_start_error_before_a_slot_of_three_groups():
+    waits_on_each_other(make_cases.resync_error_after_three_groups)
 
 
 @pytest.mark.xfail(strict=True, raises=RuntimeError,

@@ -17,11 +17,11 @@ resynchronization.  It holds the two group slots and the two-beat input
 buffer of the estimate input, so that the case generator finds stimuli on
 which the two inputs wait for each other.  It also gives the tile's step
 schedule at 6, 7 and 8 lanes and the cycles of an RB (8 N + 36, 10 N + 72 and
-11 N + 72).  Its pytest suite (``model/tests``, 86 tests) checks
+11 N + 72).  Its pytest suite (``model/tests``, 99 tests) checks
 hand-computed cases, the three lane schedules against one another, that each
-resynchronization case resumes at the slot it names, and that the committed
-cases in ``tests/cases/`` are what ``model/make_cases.py`` writes.  Two of
-the tests are listed misses (below).
+resynchronization stimulus resumes at the slot it names, and that the
+committed cases in ``tests/cases/`` are what ``model/make_cases.py`` writes.
+Four of the tests are listed misses (section Resynchronization).
 
 Top-level testbench
 -------------------
@@ -50,20 +50,10 @@ framing        An RB of 13 beats, packets inside an RB and inside an RE, every
                framing error, flushes with responses queued (R4, S4)
 slot           A 273-RB slot ending in a 1-RB group, then the next slot (R1)
 slot_resync    A reset and a framing error in the last group of a slot after
-               the next slot's first group was delivered (S1)
+               the next slot's first group was delivered (S1), then nine
+               resynchronization stimuli, each after a reset (section
+               Resynchronization)
 extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
-resync_start   A slot start with the other parity after the slot's estimates
-               have filled both group slots
-resync_reset   A group start without slot start on a slot's first RB after a
-               reset, with the next slot's estimates waiting at the port
-resync_load    A sample framing error while the next slot's first estimate
-               beats wait for a load
-resync_parity  A slot start with the other parity on the slot after a sample
-               framing error, with one group in that slot
-resync_groups  The same with two groups
-resync_held    resync_parity with m_mf held, so that the dropped slot start
-               waits in the input buffer while the next slot's first
-               estimate beat could be written
 =============  ==============================================================
 
 The workload run measured 9,504 cycles for 1,152 REs and 8 RBs, a ratio of
@@ -211,44 +201,80 @@ reset, and the four-state run's 8 cycles of rst_n low at power-on clear them
 Resynchronization
 -----------------
 
-In the model a sample slot start that is dropped while the sample input is
-out of sync restarts the estimate input and frees both group slots.  A
-slot-start estimate beat that is offered, or waits in the input buffer, when
-that sample beat is taken belongs to the dropped slot, so that slot is
-skipped as well.  The model works in port order.  A slot-start estimate beat
-taken at most two beats before a sample framing error may still wait to be
-written when the error takes effect, and it then opens its group after the
-flush.  The generator runs the model in both orders, and where they differ
-only in the outputs of one slot, that slot is expected in full or not at all.
-Each resync run names the slot at which the
-engine resumes, and every later slot is expected in full:
+The model resynchronizes in port order, judging each sample beat as it is
+taken.  A sample slot start that is dropped while the sample input is out of
+sync restarts the estimate input and frees both group slots.  A slot-start
+estimate beat that is offered, or waits in the input buffer, when a sample
+slot-start beat is taken belongs to that sample beat's slot or an earlier
+one, so it is skipped with the rest of its slot if that sample beat is
+dropped or is a framing error.  While the sample input is out of sync, a
+slot-start estimate beat that finds the estimate input in sync relocks it:
+both group slots are freed, whether or not one is free, and the beat opens a
+group.  The sample slot start of the slot held has then passed, so its
+groups would never pair.  A slot-start estimate beat taken at most two beats
+before a sample framing error on a beat without slot start may still wait to
+be written when the error takes effect, and it then opens its group after
+the flush.  The generator runs the model in both orders, and where they
+differ only in the outputs of one slot, that slot is expected in full or not
+at all.  The hold-off of the estimate input while a sample slot start waits
+in its input buffer is not modelled, because the model judges that beat
+before any later estimate beat.
 
-=============  ======================  ======================================
-Run            Slots dropped           Resumes at
-=============  ======================  ======================================
-resync_start   slot 0                  slot 1
-resync_reset   slot 0 and slot 1       slot 2
-resync_load    B, and C or not C       D
-resync_parity  the rest of slot 1 and  slot 3
-               slot 2
-resync_groups  the same                slot 3
-resync_held    the same                slot 3
-=============  ======================  ======================================
+The run slot_resync lays nine stimuli after its own, each after a reset that
+comes once every output before it has been checked.  They keep the lead rule
+in full, so the last RB of a slot waits until the first group of the next
+slot has been taken (see the description of the case files in
+``tests/cases/``).  Each names the slot at which the engine resumes, and
+every later slot is expected in full:
 
-resync_held needs the hold-off of the estimate input.  Without it, slot 3's
-first estimate beat opens a group that the restart for slot 2 then frees, and
-slot 3 is lost.  The hold of m_mf is sized to the depth of the MF FIFO and
-the queues behind it, so the run must be sized anew if those change.
+==============  ====================  ==========  ==============================
+Stimulus        Slots dropped         Resumes at  Needs
+==============  ====================  ==========  ==============================
+bad slot start  slot 0                slot 1      the restart at a dropped slot
+                                                  start
+no slot start   the rest of slot 0    slot 1      the relock at slot 1's first
+                                                  estimate beat
+error, waits    B, of three groups    C           the skip at the framing error,
+                                                  while B's first estimate beat
+                                                  waits for the load
+error, written  B, of three groups    C           the flush alone
+error, after    B, of two groups      C           the relock at C's first
+                                                  estimate beat
+group error     B or none             C or B      either order at the error
+parity          the rest of slot 1    slot 3      the restart at slot 2's slot
+                and slot 2                        start
+parity, groups  the same              slot 3      the same
+held            the same              slot 3      the same, and the hold-off
+==============  ====================  ==========  ==============================
 
-In resync_reset and resync_load the upstream does not hold the last RB of a
-slot for the first group of the next slot, as the lead rule would have it,
-but the first RB of the next slot until its first estimate beat has been
-taken.  With the lead rule kept in full, the estimate input has locked on a
-slot whose sample slot start has passed and fills both group slots with it,
-the next slot's estimates cannot be taken, the upstream sends no further
-sample beat, and no sample slot start comes to restart the estimate input.
-The model's tests of these two stimuli are listed misses (xfail), because the
-two inputs wait for each other.
+The held stimulus needs the hold-off of the estimate input.  Without it,
+slot 3's first estimate beat opens a group that the restart for slot 2 then
+frees, and slot 3 is lost.  The hold of m_mf is sized to the depth of the MF
+FIFO and the queues behind it, so the stimulus must be sized anew if those
+change.
+
+Four stimuli keep the lead rule and still stop both streams for good.  The
+model's tests hold them as listed misses (strict expected failures, on which
+the case generator reports that the streams wait on each other), and no
+bench run lays them.  In the first three the estimate input locks on a slot
+of three groups whose sample slot start never reaches the sample input as a
+slot start.  The first two groups fill both group slots and never pair, the
+third waits for a free group slot, and the second group's last RB waits for
+the third group, so no slot-start beat comes on either input:
+
+- A reset in the first group of a slot, after which the upstream sends the
+  slot's estimates again from its slot start and its samples from the
+  second group on.
+- A reset in the middle of a slot, after which the next slot's first RB has
+  a group start without slot start (no slot start, with three groups).
+- A slot start that is a sample framing error, with the estimates of its
+  slot sent only after the error (error, after, with three groups).
+
+In the fourth, a 3-RB estimate group is sent with RB 0 only and followed by
+groups of one RB.  The short group keeps its group slot, because its last
+RB is never loaded, and the next group's RB, whose group start would end the
+short group with a framing error, waits for the estimates of the group after
+it.
 
 Tile testbench
 --------------

@@ -16,6 +16,8 @@ BOTH_OFFSETS = (-30, -3, -2, -1, 0, 1, 2, 3, 30)
 BAD_EST_BEAT = 10
 HELD_GAP = 100
 HELD_RESPONSES = 42
+HELD_SLOT_START_PACKETS = 45
+LOAD_ENDED_RES = 20
 PULSE_LOWS = (1, 2, 3)
 PULSE_LONG_RES = 40
 PULSE_STREAM_BEATS = 24 * gm.RE_BEATS
@@ -53,6 +55,7 @@ class Case:
         self.races = []
         self.est_repeats = {}
         self.blocks = []
+        self.resumes = []
 
     # random data
 
@@ -324,7 +327,7 @@ class Case:
             slot, group = entry["slot"], entry["spec"]
             if group.get("samples", True) is False:
                 continue
-            for number, rb in enumerate(group["rbs"]):
+            for number, rb in enumerate(group["rbs"][:group.get("sent", len(group["rbs"]))]):
                 for packet in rb.get("before", []):
                     self.packet(*packet)
                 group_start = number == 0 and not rb.get("no_group_start", False)
@@ -374,10 +377,12 @@ class Case:
 
     # expected outputs
 
-    def simulate(self, est_first=True, flips=None):
+    def simulate(self, est_first=True, flips=None, late_write=None):
         """Runs the model over the case, every round of each block. A race goes estimate first unless flips gives
-        it another order."""
+        it another order. late_write, a sample beat and an estimate beat taken before it, has the estimate beats
+        from that one on written only after the sample beat."""
         flips = flips or {}
+        held_back = []
         races = {(self.beat_number(0, sample), self.beat_number(1, est)): number
                  for number, (sample, est) in enumerate(self.races)}
         if any(self.block_at(0, sample) is not None or self.block_at(1, est) is not None for sample, est in self.races):
@@ -393,6 +398,7 @@ class Case:
         drains = {}
         posts = []
         errors = []
+        free_orders = []
         beats = ([tuple(beat[:3]) for beat in self.samples], [tuple(beat[:3]) for beat in self.ests])
         drained = [{index for stream, index in self.drains if stream == name} for name in ("sample", "est")]
 
@@ -403,6 +409,19 @@ class Case:
 
         def framing_since(count):
             return len(engine.events) > count and any(event[0] == "framing" for event in engine.events[count:])
+
+        def note_free_orders(count, sample_beat, est_taken):
+            for event in engine.events[count:]:
+                if event[0] == "order free":
+                    free_orders.append((sample_beat, est_taken - event[1]))
+
+        def est_offered():
+            """True where the next estimate beat is a slot start whose wait is met, so that it is offered."""
+            if e >= e_end:
+                return False
+            line, _, _, wait = e_place
+            return (bool(beats[1][line][1] & gm.USER_SLOT_START) and s >= wait[0] and len(engine.mf) >= wait[1]
+                    and len(engine.gram) >= wait[2])
 
         def place_of(kind, beat, before=None):
             """Line, block, round and wait of a beat, found from the beat before it inside a block."""
@@ -441,7 +460,9 @@ class Case:
                     if e_place is None:
                         e_place = place_of(1, e)
                     wait = e_place[3]
-                    take_est = s >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
+                    take_est = (s >= wait[0] and len(engine.mf) >= wait[1] and len(engine.gram) >= wait[2]
+                                and (len(held_back) <= gm.EST_UNWRITTEN_AFTER if late_write and e >= late_write[1]
+                                     else not engine.est_blocked()))
                 if not take_sample and not take_est:
                     raise RuntimeError("%s: streams wait on each other at sample %d, estimate %d" % (self.name, s, e))
                 race = races.get((s, e)) if take_sample and take_est else None
@@ -456,7 +477,9 @@ class Case:
                     for stream, place in enumerate((s_place, e_place)):
                         if place[0] in drained[stream]:
                             drains[(("sample", "est")[stream], place[0])] = outputs
+                    before = len(engine.events)
                     sample_error, est_error = engine.beats_together(beats[0][s_place[0]], beats[1][e_place[0]])
+                    note_free_orders(before, s, e)
                     if sample_error:
                         errors.append((len(engine.mf), len(engine.gram), 0, s))
                     if est_error:
@@ -470,7 +493,12 @@ class Case:
                     line = e_place[0]
                     if line in drained[1]:
                         drains[("est", line)] = outputs
-                    for _ in range(1 + self.est_repeats.get(line, 0)):
+                    late = late_write is not None and e >= late_write[1]
+                    if late:
+                        if self.est_repeats.get(line):
+                            raise ValueError("%s: a repeated estimate line written late" % self.name)
+                        held_back.append(beats[1][line])
+                    for _ in range(0 if late else 1 + self.est_repeats.get(line, 0)):
                         before = len(engine.events)
                         engine.est_beat(*beats[1][line])
                         if framing_since(before):
@@ -483,9 +511,16 @@ class Case:
                     if line in drained[0]:
                         drains[("sample", line)] = outputs
                     before = len(engine.events)
-                    engine.sample_beat(*beats[0][line])
+                    waiting = any(beat[1] & gm.USER_SLOT_START for beat in held_back)
+                    engine.sample_beat(*beats[0][line], est_offered=est_offered() or waiting)
+                    note_free_orders(before, s, e)
                     if framing_since(before):
                         errors.append((len(engine.mf), len(engine.gram), 0, s))
+                    if late_write and s == late_write[0]:
+                        for beat in held_back:
+                            engine.est_beat(*beat)
+                        held_back = []
+                        late_write = None
                     in_block = s_place[1] is not None
                     s += 1
                     s_place = place_of(0, s, s_place)
@@ -496,6 +531,9 @@ class Case:
         if len(met) != len(self.races):
             raise RuntimeError("%s: races %s never offer both beats at once" % (
                 self.name, sorted(set(range(len(self.races))) - met)))
+        if late_write:
+            raise RuntimeError("%s: sample beat %d of a late write is never taken" % (self.name, late_write[0]))
+        self.free_orders = free_orders
         return engine, drains, posts, errors
 
     def cut_points(self, engine, errors):
@@ -507,13 +545,69 @@ class Case:
                 points.append(point)
         return points
 
+    def either_span(self, full, short):
+        """The MF results and Gram beats that full has and short lacks, where short is full with one run of
+        results removed (the responses among them stay). None where both are the same."""
+        spans = []
+        for stream, response in ((full.mf, lambda entry: entry[0]), (full.gram, lambda entry: False)):
+            other = short.mf if stream is full.mf else short.gram
+            start = 0
+            while start < min(len(stream), len(other)) and stream[start] == other[start]:
+                start += 1
+            end, other_end = len(stream), len(other)
+            while end > start and other_end > start and stream[end - 1] == other[other_end - 1]:
+                end -= 1
+                other_end -= 1
+            removed = [index for index in range(start, end) if not response(stream[index])]
+            kept = [stream[index] for index in range(start, end) if response(stream[index])]
+            if kept != other[start:other_end]:
+                raise RuntimeError("%s: a late estimate write changes more than one run of outputs" % self.name)
+            spans.append(removed)
+        if not spans[0] and not spans[1]:
+            return None
+        return spans
+
     def expected(self):
         engine, drains, posts, errors = self.simulate(est_first=True)
+        free_orders = self.free_orders
         self.check_blocks(errors)
         other, other_drains, other_posts, other_errors = self.simulate(est_first=False)
         if (engine.mf != other.mf or engine.gram != other.gram or posts != other_posts or drains != other_drains
-                or self.cut_points(engine, errors) != self.cut_points(other, other_errors)):
+                or self.cut_points(engine, errors) != self.cut_points(other, other_errors)
+                or self.free_orders != free_orders):
             raise RuntimeError("%s: outputs depend on how the two inputs interleave" % self.name)
+
+        # A slot-start estimate beat taken just before a sample framing error
+        # may be written before or after the flush, and its slot or the slot
+        # after it may then be delivered in full or not at all. The order
+        # that delivers the slot gives the expected outputs.
+        either = []
+        for sample, est in free_orders:
+            late, late_drains, late_posts, late_errors = self.simulate(late_write=(sample, est))
+            if len(late.mf) + len(late.gram) > len(engine.mf) + len(engine.gram):
+                if len(free_orders) > 1 or self.races:
+                    raise RuntimeError("%s: a late estimate write delivers a slot, next to other free orders"
+                                       % self.name)
+                engine, late = late, engine
+                drains, posts, errors = late_drains, late_posts, late_errors
+            spans = self.either_span(engine, late)
+            if spans is None:
+                continue
+            first_mf = spans[0][0] if spans[0] else len(engine.mf)
+            first_gram = spans[1][0] if spans[1] else len(engine.gram)
+            end_mf = spans[0][-1] + 1 if spans[0] else first_mf
+            end_gram = spans[1][-1] + 1 if spans[1] else first_gram
+
+            # the testbench passes over a dropped run only when an output after it comes
+            if any(first_mf < mf <= end_mf or first_gram < gram <= end_gram
+                   for mf, gram in list(drains.values()) + posts):
+                raise RuntimeError("%s: a wait or a reset comes at the end of outputs that a late estimate write "
+                                   "may drop" % self.name)
+            for run in spans:
+                for number, index in enumerate(run):
+                    entry = engine.mf[index] if run is spans[0] else engine.gram[index]
+                    entry[-1] |= gm.DROPPABLE | (gm.RUN_START if number == 0 else 0)
+            either.append((end_mf, end_gram, 0, sample))
 
         # a race may change the data of responses and nothing else
         self.alternatives = []
@@ -551,6 +645,7 @@ class Case:
                 reset["trigger"][2:] = [mf, gram]
         self.engine = engine
         # later errors that cut the outputs at the same place add nothing
+        errors = sorted(errors + either, key=lambda error: error[:2])
         self.errors = [error for number, error in enumerate(errors) if number == 0 or error[:2] != errors[number - 1][:2]]
         return engine
 
@@ -964,6 +1059,11 @@ def case_slot_resync(seed):
     case.packet(gm.ADDR_STATUS, tag=3)
     case.packet(gm.ADDR_RB_COUNT, tag=4)
     case.packet(gm.ADDR_ERRORS, tag=6)
+
+    # resynchronization stimuli, each after a reset once every output is out
+    for number, stimulus in enumerate(RESYNC_STIMULI, 1):
+        case.reset(sample=len(case.samples), est=len(case.ests), drained=True, delay=2, low=4)
+        stimulus(case, 0x10 * number)
     return case
 
 
@@ -1129,6 +1229,219 @@ def case_reset_pulse(seed):
     case.packet(gm.ADDR_STATUS, tag=next(tags))
     case.packet(gm.ADDR_ERRORS, tag=next(tags))
     case.packet(gm.ADDR_RE_COUNT, tag=next(tags))
+    return case
+
+
+def two_groups(parity, **options):
+    return slot(parity, [group([rb(1), rb(2)]), group([rb(2), rb(1)])], **options)
+
+
+def resync_reads(case, tag, addresses=(gm.ADDR_STATUS, gm.ADDR_ERRORS, gm.ADDR_RE_COUNT, gm.ADDR_RB_COUNT)):
+    for number, address in enumerate(addresses):
+        case.packet(address, tag=tag + number)
+
+
+def resumes_at(case, laid, first, name):
+    """Notes that every group laid from the first one on must be delivered in full."""
+    specs = [spec for entry in laid[first:] for spec in entry["spec"]["rbs"]]
+    case.resumes.append({"name": name, "section": len(case.resets), "res": sum(spec["res"] for spec in specs),
+                         "rbs": len(specs)})
+
+
+# resynchronization stimuli, each laid after a reset
+
+def resync_bad_slot_start(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # Slot 0's estimates fill both group slots before its slot start comes
+    # with the other parity, and the slots after it must all be delivered.
+    slots = [two_groups(0)] + [two_groups(parity & 1) for parity in range(1, 5)]
+    slots[0]["groups"][0]["rbs"][0]["parity"] = 1
+    laid = case.lay(slots)
+    case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
+    resumes_at(case, laid, 2, "bad slot start")
+    resync_reads(case, tag + 1)
+
+
+def resync_no_slot_start(case, tag, groups=2):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # reset in the middle of a slot
+    laid = case.lay([two_groups(1)])
+    case.reset(sample=laid[1]["rbs"][0][0] + 3, est=len(case.ests), delay=2, low=6)
+    case.packet(gm.ADDR_STATUS, tag=tag + 1)
+
+    # Slot 0's first RB has a group start without slot start, once its
+    # estimates have filled both group slots. The upstream holds slot 0's
+    # last RB until slot 1's first group has been taken.
+    slots = [two_groups(0)] + [two_groups(parity & 1) for parity in range(1, 5)]
+    slots[0]["groups"] += [group([rb(1), rb(1)])] * (groups - 2)
+    slots[0]["groups"][0]["rbs"][0]["no_slot_start"] = True
+    laid = case.lay(slots)
+    case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
+    resumes_at(case, laid, groups, "no slot start after a reset")
+    resync_reads(case, tag + 2)
+
+
+def slot_start_error(case, tag, form, groups):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # Slot A is sent with the first of its two RBs only, so that slot B's
+    # slot start ends A's group early. B's first estimate beats come during
+    # the load of A's RB, the second one before the error and the third after
+    # it (form waits), or once a long RB has let the load end (form written),
+    # or only after the error (form after). The upstream holds B's last RB
+    # until C's first group has been taken.
+    a_res = LOAD_ENDED_RES if form == "written" else 1
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(a_res), rb(1)], sent=1)]),
+             slot(0, [group([rb(1), rb(2)], est="free"), group([rb(2), rb(1)])]
+                  + [group([rb(1), rb(1)])] * (groups - 2)),
+             two_groups(1), two_groups(0)]
+    laid = case.lay(slots)
+    error = laid[2]["rbs"][0][0]
+    first_est = laid[2]["est"][0]
+    if form == "after":
+        case.wait_est(first_est, sample=error + 1)
+    else:
+        case.wait_sample(error, est=first_est + 2)
+        case.wait_est(first_est + 2, sample=error + 1)
+    resumes_at(case, laid, 2 + groups, "slot start error, form %s" % form)
+    resync_reads(case, tag + 1)
+
+
+# Three groups in B need the skip at the framing error, since the third has
+# no slot start and would wait on the two others. With B's estimates sent
+# after the error, B locks the estimate input and only two groups let the
+# relock free it.
+def resync_error_waits(case, tag):
+    slot_start_error(case, tag, "waits", 3)
+
+
+def resync_error_written(case, tag):
+    slot_start_error(case, tag, "written", 3)
+
+
+def resync_error_after(case, tag):
+    slot_start_error(case, tag, "after", 2)
+
+
+def resync_group_error(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # Slot A's second group starts after the first RB of its first group, a
+    # sample framing error without slot start, while slot B's first estimate
+    # beats wait for a group slot. They may be written before or after the
+    # flush, so B is delivered in full or not at all.
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(1), rb(1)], sent=1), group([rb(1), rb(1)])]),
+             two_groups(0), two_groups(1), two_groups(0)]
+    laid = case.lay(slots)
+    error = laid[2]["rbs"][0][0]
+    first_est = laid[3]["est"][0]
+    case.wait_sample(error, est=first_est + 2)
+    case.wait_est(first_est + 2, sample=error + 1)
+    resumes_at(case, laid, 5, "group start without slot start")
+
+    # STATUS and the counts depend on whether B was dropped
+    resync_reads(case, tag + 1, (gm.ADDR_ERRORS, gm.ADDR_ID))
+
+
+def parity_stimulus(case, tag, groups):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # Slot 1's first RB has a group start without slot start. Slot 2's
+    # estimates lock the estimate input, but its slot start has the other
+    # parity, and slot 3 must then be delivered.
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(1, no_slot_start=True), rb(2)])]),
+             slot(0, [group([rb(1, parity=1), rb(2)])] + [group([rb(2), rb(1)])] * (groups - 1)),
+             two_groups(1), two_groups(0)]
+    laid = case.lay(slots)
+    error = laid[1]["rbs"][0][0]
+    case.wait_est(laid[2]["est"][0], sample=error + 1, gap=ORDER_GAP)
+    resumes_at(case, laid, 2 + groups, "other parity after a framing error, %d groups" % groups)
+    resync_reads(case, tag + 1)
+
+
+def resync_parity(case, tag):
+    parity_stimulus(case, tag, 1)
+
+
+def resync_parity_groups(case, tag):
+    parity_stimulus(case, tag, 2)
+
+
+def resync_held(case, tag, packets=HELD_SLOT_START_PACKETS):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # As resync_parity, with m_mf held while packets fill the MF FIFO and
+    # the queues behind it, so that slot 2's slot start waits in the input
+    # buffer behind a packet when slot 3's first estimate beat is offered.
+    # The packets come once the load of slot 2's first RB has ended, so that
+    # slot 3's first estimate beat could be written at once. With one packet
+    # fewer the slot start is taken at once, and with two more it is never
+    # taken while m_mf is held.
+    reads = [(gm.ADDR_ID, False, 0, 0x80 + number, True, ORDER_GAP if number == 0 else 0)
+             for number in range(packets)]
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(1, no_slot_start=True), rb(2)])]),
+             slot(0, [group([rb(1, parity=1, before=reads), rb(2)])]),
+             two_groups(1), two_groups(0)]
+    laid = case.lay(slots)
+    error = laid[1]["rbs"][0][0]
+    case.wait_est(laid[2]["est"][0], sample=error + 1, gap=ORDER_GAP)
+    held = laid[2]["rbs"][0][0]
+    case.mf_hold = (held - packets, held)
+    resumes_at(case, laid, 3, "slot start held in the input buffer")
+    resync_reads(case, tag + 1)
+
+
+RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
+                  resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held]
+
+
+# stimuli on which the engine waits for good (listed misses)
+
+def resync_reset_three_groups(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # reset in the first group of a slot of three groups
+    def three_groups(first_samples=True):
+        return slot(0, [group([rb(1), rb(2)], samples=first_samples), group([rb(2), rb(1)]), group([rb(1), rb(1)])])
+
+    laid = case.lay([three_groups()])
+    case.reset(sample=laid[0]["rbs"][1][0] + 3, est=len(case.ests), delay=2, low=6)
+    case.packet(gm.ADDR_STATUS, tag=tag + 1)
+
+    # The upstream sends the slot's estimates again from its slot start and
+    # its samples from the second group on. The first two groups fill both
+    # group slots, and the second group's last RB waits for the third.
+    case.lay([three_groups(first_samples=False), two_groups(1)])
+
+
+def resync_no_slot_start_three_groups(case, tag):
+    resync_no_slot_start(case, tag, 3)
+
+
+def resync_error_after_three_groups(case, tag):
+    slot_start_error(case, tag, "after", 3)
+
+
+def resync_short_group(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # A 3-RB group sent with its first RB only keeps its group slot, since its
+    # last RB is never loaded. The next group's RB, which would end the
+    # short group with a framing error, waits for the group after it.
+    case.lay([slot(0, [group([rb(1), rb(2)]), group([rb(1)] * 3, sent=1), group([rb(1)]), group([rb(1)])]),
+              two_groups(1)])
+
+
+def stimulus_case(stimulus, seed, name=None):
+    """A case of one resynchronization stimulus alone."""
+    case = Case(name or stimulus.__name__, seed)
+    stimulus(case, 0x10)
     return case
 
 

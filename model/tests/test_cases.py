@@ -2,6 +2,7 @@ import pathlib
 
 import pytest
 
+import gme_model as gm
 import make_cases
 
 CASES_FOLDER = pathlib.Path(__file__).resolve().parents[2] / "tests" / "cases"
@@ -13,3 +14,113 @@ def test_committed_cases_match_the_generator(number, tmp_path):
     case.write(tmp_path)
     for written in sorted(tmp_path.iterdir()):
         assert written.read_text() == (CASES_FOLDER / written.name).read_text(), written.name
+
+
+# resynchronization, as laid in the slot_resync case
+
+@pytest.fixture(scope="module")
+def slot_resync():
+    number = make_cases.CASES.index(make_cases.case_slot_resync)
+    case = make_cases.case_slot_resync(make_cases.SEED + number)
+    return case, case.expected()
+
+
+def section_outputs(case, engine, section):
+    bounds = [(0, 0)] + [(reset["post_mf"], reset["post_gram"]) for reset in case.resets]
+    bounds.append((len(engine.mf), len(engine.gram)))
+    (mf_start, gram_start), (mf_end, gram_end) = bounds[section], bounds[section + 1]
+    return engine.mf[mf_start:mf_end], engine.gram[gram_start:gram_end]
+
+
+def section_events(engine, section):
+    sections = [[]]
+    for event in engine.events:
+        if event[0] == "reset":
+            sections.append([])
+        elif event[0] != "packet":
+            sections[-1].append(event)
+    return sections[section]
+
+
+def test_every_resync_stimulus_is_laid():
+    case = make_cases.case_slot_resync(make_cases.SEED)
+    assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11]
+
+
+@pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
+                         ids=[stimulus.__name__ for stimulus in make_cases.RESYNC_STIMULI])
+def test_resynchronization_resumes_at_the_named_slot(slot_resync, number):
+    case, engine = slot_resync
+    resume = case.resumes[number]
+    mf, gram = section_outputs(case, engine, resume["section"])
+    results = [entry for entry in mf if not entry[0]]
+    last = max([index for index, entry in enumerate(results) if entry[-1] & gm.DROPPABLE], default=-1)
+    assert len(results) - 1 - last == 8 * resume["res"]
+    last = max([index for index, entry in enumerate(gram) if entry[-1] & gm.DROPPABLE], default=-1)
+    assert len(gram) - 1 - last == 36 * resume["rbs"]
+
+
+# the rule that each stimulus needs in the model's port order
+@pytest.mark.parametrize("stimulus, rule", [
+    (make_cases.resync_bad_slot_start, ("estimates restart", False)),
+    (make_cases.resync_no_slot_start, ("estimates relock",)),
+    (make_cases.resync_error_after, ("estimates relock",)),
+    (make_cases.resync_parity, ("estimates restart", False)),
+    (make_cases.resync_parity_groups, ("estimates restart", False)),
+    (make_cases.resync_held, ("estimates restart", False)),
+], ids=lambda value: value.__name__ if callable(value) else "")
+def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
+    case, engine = slot_resync
+    section = case.resumes[make_cases.RESYNC_STIMULI.index(stimulus)]["section"]
+    assert rule in section_events(engine, section)
+
+
+def test_a_slot_start_framing_error_leaves_no_order_free():
+    for stimulus in (make_cases.resync_error_waits, make_cases.resync_error_written, make_cases.resync_error_after):
+        case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+        case.expected()
+        assert case.free_orders == [] and len(case.errors) == 1
+
+
+def test_the_order_around_a_framing_error_leaves_one_slot_free():
+    case = make_cases.stimulus_case(make_cases.resync_group_error, make_cases.SEED)
+    engine = case.expected()
+    framing, either = case.errors
+    assert either[2:] == framing[2:]
+    assert either[0] - framing[0] == 8 * 6 and either[1] - framing[1] == 36 * 4
+    for first, entries in ((framing[0], engine.mf[framing[0]:either[0]]), (framing[1], engine.gram[framing[1]:either[1]])):
+        assert [entry[-1] for entry in entries] == [gm.DROPPABLE | gm.RUN_START] + [gm.DROPPABLE] * (len(entries) - 1)
+
+
+# Listed misses: the upstream keeps the lead rule, and the engine waits for good.
+
+def waits_on_each_other(stimulus):
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    try:
+        case.expected()
+    except RuntimeError as error:
+        assert "streams wait on each other" in str(error), str(error)
+        raise
+
+
+@pytest.mark.xfail(strict=True, raises=RuntimeError,
+                   reason="after a reset the estimate input locks on a slot of three groups whose sample slot start "
+                          "never comes, and the third group waits on two stale group slots")
+@pytest.mark.parametrize("stimulus", [make_cases.resync_reset_three_groups, make_cases.resync_no_slot_start_three_groups],
+                         ids=["sent again from the slot start", "first RB without slot start"])
+def test_reset_in_a_slot_of_three_groups(stimulus):
+    waits_on_each_other(stimulus)
+
+
+@pytest.mark.xfail(strict=True, raises=RuntimeError,
+                   reason="estimates of three groups sent after their slot's sample slot start was a framing error "
+                          "lock the estimate input, and the third waits on two stale group slots")
+def test_slot_start_error_before_a_slot_of_three_groups():
+    waits_on_each_other(make_cases.resync_error_after_three_groups)
+
+
+@pytest.mark.xfail(strict=True, raises=RuntimeError,
+                   reason="a 3-RB group sent with RB 0 only keeps its group slot, and the RB that would end it waits "
+                          "for the group after")
+def test_short_sample_group():
+    waits_on_each_other(make_cases.resync_short_group)

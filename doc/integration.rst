@@ -998,8 +998,17 @@ Known limits
 - Throughput drops, and results stay correct, when estimates break the lead
   rule, when an RB has fewer than about 12 REs, when an output applies
   backpressure, and when m_gram lags the engine by more than eight RBs.
-- After reset or a framing error the inputs drop the rest of the slot, and one
-  more slot when the first sample slot start has the wrong parity.
+- After reset or a framing error the inputs drop the rest of the slot and at
+  most one more.  Estimates held for a slot whose sample slot start was
+  dropped, or was a framing error, or was not seen after reset, are freed at
+  the next sample slot start or the next slot-start estimate beat (Interface,
+  section Resynchronization).
+- Two upstream faults still stop both streams for good while the upstream
+  keeps the lead rule: a slot of three or more groups whose sample slot start
+  never reaches the sample input as a slot start (after a reset in that slot,
+  or when the estimates come only after a slot-start framing error), and a
+  sample group cut short and followed by groups of one RB.  Only a reset
+  recovers from them.
 - A framing error may lose the results of at most the last eight REs and RB
   starts that the sample input had completed, which still count in RE_COUNT
   and RB_COUNT.  Beats still in the input buffer are dropped and not counted.

@@ -121,8 +121,9 @@ Lead rule
 ^^^^^^^^^
 
 The upstream must deliver the estimates of a group completely before the last
-RB of the previous group starts on the sample stream, and must not start the
-estimates of slot S+1 before the first sample beat of slot S.  Estimates that
+RB of the previous group starts on the sample stream, and must not offer the
+first estimate beat of slot S+1 before the first sample beat of slot S has been
+taken.  Estimates that
 come later are waited for (s_sample_tready low), at a loss of throughput
 only.  A slot holds at least two RBs.  Resynchronization (below) relies on
 this rule.
@@ -269,12 +270,35 @@ Resynchronization
 After reset, and after any framing error, both inputs drop beats up to the next
 slot start.  The estimate input accepts and discards beats until a beat with
 slot start, which opens a group and sets its slot parity P.  The sample input
-accepts and discards sample beats until a slot-start beat that finds the
-estimate input in sync with parity equal to its own.  A slot-start beat that
-finds the estimate input not yet in sync, or in sync with the other parity,
-belongs to a slot whose estimates have already passed, so its slot is dropped
-too and STATUS.resync is set.  Configuration packets are not dropped: while the
-sample input drops, they are decoded, applied and answered as between RBs.
+accepts and discards sample beats until a slot-start beat, which is compared
+with the oldest group that the estimate input holds.  If that group opened
+with a slot start of the same parity and is not yet paired, the slot is taken.
+Otherwise the slot is dropped too, STATUS.resync is set, and the estimate input
+restarts: it frees both group slots, discards any load of their estimates, and
+drops beats up to its next slot start.  Configuration packets are not dropped:
+while the sample input drops, they are decoded, applied and answered as between
+RBs.
+
+While the sample input drops, the estimate input also follows the lead rule:
+
+- It writes no slot-start beat while a sample slot-start beat waits in the
+  input buffer, so that the next slot's estimates are not freed by the
+  judgement of the slot before.
+- A slot-start beat that reaches it while it holds groups restarts it, and the
+  beat opens a group.  That slot's estimates follow the first sample beat of
+  the slot before, whose slot start has therefore passed, so the groups held
+  would never be paired.
+- A slot-start beat that was offered, or taken and not yet written, when a
+  sample slot-start beat was taken belongs to that sample slot or an earlier
+  one.  If that sample slot start is dropped or is a framing error, the beat
+  is dropped with the rest of its slot.
+
+After reset or a framing error the inputs therefore drop the rest of the slot
+and at most one more, and every later slot's samples are paired with that
+slot's estimates.  Which slot is the one more can depend on the order of a
+framing error on a beat without slot start and a slot-start estimate beat
+taken within a few cycles of it.  A beat written before the error takes effect
+is cleared by it, and one written after it opens its slot.
 
 After a framing error, outputs of work issued before the error are still
 delivered in order, so the results seen on each output are a prefix of what

@@ -152,7 +152,22 @@ The front end takes one beat a cycle from the skid buffer.  It is out of sync
 after reset and after a flush, and then discards sample beats and answers
 packets.  A slot-start beat resynchronizes it when the estimate input is in
 sync and group slot 0 holds an open, unpaired group of the same parity.  Any
-other slot-start beat is discarded and sets STATUS.resync.
+other slot-start beat is discarded, sets STATUS.resync and restarts the
+estimate input and the corner-turn loader (est_restart), as a flush does for
+those two units.  While the front end is out of sync it pairs nothing, and it
+left sync by reset or a flush that cleared the loader and the event queue, so
+a restart frees only unpaired groups and no queued RB needs their loads.
+
+The same restart relocks the estimate input when a slot-start estimate beat
+reaches the head of its skid buffer while the estimate input is in sync, the
+front end is out of sync and no sample slot-start beat waits in the sample
+skid buffer.  While one does wait, the estimate input holds back any beat that
+would open a group with slot start.  The pins' slot-start flags are
+registered before they meet: a record is set when a sample slot-start beat is
+taken while an estimate slot-start beat is offered or waits unwritten in the
+estimate skid buffer, and if that sample beat is dropped or is a sample
+framing error, the restarted estimate input skips the recorded beat and the
+rest of its slot.
 
 In sync, the first beat of an RB is checked against the group that the
 stream is in.  A group start pairs the RB with the other group slot and waits

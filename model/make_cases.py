@@ -1250,16 +1250,19 @@ def resumes_at(case, laid, first, name):
 
 # resynchronization stimuli, each laid after a reset
 
-def resync_bad_slot_start(case, tag):
+def resync_bad_slot_start(case, tag, groups=2):
     case.packet(gm.ADDR_ID, tag=tag)
 
     # Slot 0's estimates fill both group slots before its slot start comes
     # with the other parity, and the slots after it must all be delivered.
+    # A third group in slot 0 waits for a group slot, so that only the
+    # restart lets slot 1's estimates through.
     slots = [two_groups(0)] + [two_groups(parity & 1) for parity in range(1, 5)]
+    slots[0]["groups"] += [group([rb(1), rb(1)])] * (groups - 2)
     slots[0]["groups"][0]["rbs"][0]["parity"] = 1
     laid = case.lay(slots)
     case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
-    resumes_at(case, laid, 2, "bad slot start")
+    resumes_at(case, laid, groups, "bad slot start, %d groups" % groups)
     resync_reads(case, tag + 1)
 
 
@@ -1397,8 +1400,13 @@ def resync_held(case, tag, packets=HELD_SLOT_START_PACKETS):
     resync_reads(case, tag + 1)
 
 
+def resync_bad_slot_start_three_groups(case, tag):
+    resync_bad_slot_start(case, tag, 3)
+
+
 RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
-                  resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held]
+                  resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held,
+                  resync_bad_slot_start_three_groups]
 
 
 # stimuli on which the engine waits for good (listed misses)

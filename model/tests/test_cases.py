@@ -44,7 +44,7 @@ def section_events(engine, section):
 
 def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
-    assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11]
+    assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
@@ -68,11 +68,26 @@ def test_resynchronization_resumes_at_the_named_slot(slot_resync, number):
     (make_cases.resync_parity, ("estimates restart", False)),
     (make_cases.resync_parity_groups, ("estimates restart", False)),
     (make_cases.resync_held, ("estimates restart", False)),
+    (make_cases.resync_bad_slot_start_three_groups, ("estimates restart", False)),
 ], ids=lambda value: value.__name__ if callable(value) else "")
 def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
     case, engine = slot_resync
     section = case.resumes[make_cases.RESYNC_STIMULI.index(stimulus)]["section"]
     assert rule in section_events(engine, section)
+
+
+@pytest.mark.parametrize("groups, hangs", [(2, False), (3, True)])
+def test_bad_slot_start_of_three_groups_needs_the_restart(monkeypatch, groups, hangs):
+    # without the restart, two groups are freed by the relock at slot 1's
+    # first estimate beat, and a third keeps that beat from being taken
+    monkeypatch.setattr(gm.Engine, "_restart_estimates", lambda engine, skip: None)
+    case = make_cases.Case("restart", make_cases.SEED)
+    make_cases.resync_bad_slot_start(case, 0x10, groups)
+    if hangs:
+        with pytest.raises(RuntimeError, match="streams wait on each other"):
+            case.expected()
+    else:
+        case.expected()
 
 
 def test_a_slot_start_framing_error_leaves_no_order_free():

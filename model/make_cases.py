@@ -18,6 +18,8 @@ HELD_GAP = 100
 HELD_RESPONSES = 42
 HELD_SLOT_START_PACKETS = 45
 LOAD_ENDED_RES = 20
+ERROR_WRITE_GAP = 89
+ERROR_WRITE_OFFSETS = range(-2, 3)
 PULSE_LOWS = (1, 2, 3)
 PULSE_LONG_RES = 40
 PULSE_STREAM_BEATS = 24 * gm.RE_BEATS
@@ -1286,7 +1288,7 @@ def resync_no_slot_start(case, tag, groups=2):
     resync_reads(case, tag + 2)
 
 
-def slot_start_error(case, tag, form, groups):
+def slot_start_error(case, tag, form, groups, gap=None):
     case.packet(gm.ADDR_ID, tag=tag)
 
     # Slot A is sent with the first of its two RBs only, so that slot B's
@@ -1307,9 +1309,9 @@ def slot_start_error(case, tag, form, groups):
     if form == "after":
         case.wait_est(first_est, sample=error + 1)
     else:
-        case.wait_sample(error, est=first_est + 2)
+        case.wait_sample(error, est=first_est + 2, gap=gap)
         case.wait_est(first_est + 2, sample=error + 1)
-    resumes_at(case, laid, 2 + groups, "slot start error, form %s" % form)
+    resumes_at(case, laid, 2 + groups, "slot start error, form %s%s" % (form, "" if gap is None else ", gap %d" % gap))
     resync_reads(case, tag + 1)
 
 
@@ -1404,9 +1406,22 @@ def resync_bad_slot_start_three_groups(case, tag):
     resync_bad_slot_start(case, tag, 3)
 
 
+# B's slot-start sample beat is taken one edge after the write of B's first
+# estimate beat, which empties the first entry of a full input buffer, and
+# at two edges either side of that one. ERROR_WRITE_GAP gives that edge in
+# the testbench's timing, and must be found anew if the load or the input
+# buffers change.
+def error_edge_stimulus(offset):
+    def stimulus(case, tag):
+        slot_start_error(case, tag, "waits", 3, gap=ERROR_WRITE_GAP + offset)
+
+    stimulus.__name__ = "resync_error_edge_%s%d" % ("minus_" if offset < 0 else "", abs(offset))
+    return stimulus
+
+
 RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
                   resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held,
-                  resync_bad_slot_start_three_groups]
+                  resync_bad_slot_start_three_groups] + [error_edge_stimulus(offset) for offset in ERROR_WRITE_OFFSETS]
 
 
 # stimuli on which the engine waits for good (listed misses)

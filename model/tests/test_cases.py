@@ -44,7 +44,7 @@ def section_events(engine, section):
 
 def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
-    assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12]
+    assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
@@ -91,7 +91,8 @@ def test_bad_slot_start_of_three_groups_needs_the_restart(monkeypatch, groups, h
 
 
 def test_a_slot_start_framing_error_leaves_no_order_free():
-    for stimulus in (make_cases.resync_error_waits, make_cases.resync_error_written, make_cases.resync_error_after):
+    edges = [stimulus for stimulus in make_cases.RESYNC_STIMULI if stimulus.__name__.startswith("resync_error_edge")]
+    for stimulus in [make_cases.resync_error_waits, make_cases.resync_error_written, make_cases.resync_error_after] + edges:
         case = make_cases.stimulus_case(stimulus, make_cases.SEED)
         case.expected()
         assert case.free_orders == [] and len(case.errors) == 1

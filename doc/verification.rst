@@ -17,7 +17,7 @@ resynchronization.  It holds the two group slots and the two-beat input
 buffer of the estimate input, so that the case generator finds stimuli on
 which the two inputs wait for each other.  It also gives the tile's step
 schedule at 6, 7 and 8 lanes and the cycles of an RB (8 N + 36, 10 N + 72 and
-11 N + 72).  Its pytest suite (``model/tests``, 99 tests) checks
+11 N + 72).  Its pytest suite (``model/tests``, 108 tests) checks
 hand-computed cases, the three lane schedules against one another, that each
 resynchronization stimulus resumes at the slot it names, and that the
 committed cases in ``tests/cases/`` are what ``model/make_cases.py`` writes.
@@ -50,7 +50,7 @@ framing        An RB of 13 beats, packets inside an RB and inside an RE, every
                framing error, flushes with responses queued (R4, S4)
 slot           A 273-RB slot ending in a 1-RB group, then the next slot (R1)
 slot_resync    A reset and a framing error in the last group of a slot after
-               the next slot's first group was delivered (S1), then nine
+               the next slot's first group was delivered (S1), then fifteen
                resynchronization stimuli, each after a reset (section
                Resynchronization)
 extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
@@ -220,7 +220,7 @@ at all.  The hold-off of the estimate input while a sample slot start waits
 in its input buffer is not modelled, because the model judges that beat
 before any later estimate beat.
 
-The run slot_resync lays nine stimuli after its own, each after a reset that
+The run slot_resync lays fifteen stimuli after its own, each after a reset that
 comes once every output before it has been checked.  They keep the lead rule
 in full, so the last RB of a slot waits until the first group of the next
 slot has been taken (see the description of the case files in
@@ -231,7 +231,8 @@ every later slot is expected in full:
 Stimulus        Slots dropped         Resumes at  Needs
 ==============  ====================  ==========  ==============================
 bad slot start  slot 0                slot 1      the restart at a dropped slot
-                                                  start
+                                                  start, or the relock at slot
+                                                  1's first estimate beat
 no slot start   the rest of slot 0    slot 1      the relock at slot 1's first
                                                   estimate beat
 error, waits    B, of three groups    C           the skip at the framing error,
@@ -245,6 +246,12 @@ parity          the rest of slot 1    slot 3      the restart at slot 2's slot
                 and slot 2                        start
 parity, groups  the same              slot 3      the same
 held            the same              slot 3      the same, and the hold-off
+bad, 3 groups   slot 0                slot 1      the restart at a dropped slot
+                                                  start
+error, edges    B, of three groups    C           the skip or the flush, and
+                                                  the entry behind the head of
+                                                  the estimate input buffer
+                                                  found from its read pointer
 ==============  ====================  ==========  ==============================
 
 The held stimulus needs the hold-off of the estimate input.  Without it,
@@ -252,6 +259,25 @@ slot 3's first estimate beat opens a group that the restart for slot 2 then
 frees, and slot 3 is lost.  The hold of m_mf is sized to the depth of the MF
 FIFO and the queues behind it, so the stimulus must be sized anew if those
 change.
+
+In bad slot start the relock at slot 1's first estimate beat would also
+free the group slots that slot 0 holds.  With a third group in slot 0 that
+beat is never taken, since the third group waits for a group slot ahead of
+it, and only the restart lets the engine resume (the model's tests show the
+stimulus waiting for good when the restart is taken out).
+
+The error, edges stimulus offers B's slot-start sample beat 87 to 91 cycles
+after A's RB and B's first two estimate beats have been taken, so that it is
+taken from two edges before to two edges after the edge that follows the
+write of B's first estimate beat.  That write empties the first entry of the
+full estimate input buffer.  At 87 the estimate beat still waits for the load of A's RB
+when the sample beat is taken, and B is skipped.  At 88 it is written at
+that edge and from 89 on before it, and the flush drops B.  At 89 the
+emptied entry still holds B's slot-start beat for one cycle, and a buffer
+that took it as the entry behind the head would record a slot start not yet
+written, and skip C as well.  The gaps follow the present timing of the
+load, so they must be found anew if that changes.  The five forms keep the
+edge of 89 covered for a shift of up to two cycles either way.
 
 Four stimuli keep the lead rule and still stop both streams for good.  The
 model's tests hold them as listed misses (strict expected failures, on which
@@ -297,13 +323,28 @@ mutants caught (30)      29            30
 control mutants (20)     20            20
 =======================  ============  ============
 
-The figures of gme_top are those of release 1.2.  Before it, the one
-uncovered branch (99.6%) was the test_mode bypass of the reset synchronizer,
-which reset_pulse now selects.
+The figures of gme_top come from ``signoff run signoff/gme_top.toml --only
+design,bench,coverage,mutants -j 4`` at commit 5302664, where every check
+run passed: 609 of 609 lines and 268 of 268 branches covered, 29 of 30
+mutants caught, and 20 of 20 control mutants caught, with one more proved
+equivalent by the command.  That one is the flush term of the dropped slot
+start stuck at 1 (``!flush`` in slot_dropped of gme_sample_input).  The
+restart and the flush then come together, and the flush alone has the same
+effect.  The figures of gme_tile are those of release 1.2 (run M7).
 
-One mutant of gme_top survives in release 1.2: the write enable of
-corner-turn SRAM 1 stuck at 1 (pin we_in of corner_turn.srams[1], through
-the SRAM wrapper).  It is equivalent at the ports from reset, so no run of
+Two control mutants of that run are caught only by the stimuli bad, 3
+groups and error, edges of slot_resync (section Resynchronization).  One
+takes the drop condition of the restart away (``!resync_match`` stuck at 0
+in slot_dropped), which slots of two groups do not show, because the relock
+at the next slot's first estimate beat frees the same group slots.  It stops
+both streams in bad, 3 groups until the watchdog ends the run.  The other
+reads the valid bit of the first entry of the estimate input buffer as that
+of the entry behind the head, whatever the read pointer (``read_select``
+stuck at 0 in second_valid of est_skid).  It skips C at the middle form of
+error, edges and delivers D's results in its place.
+
+One mutant of gme_top survives: the write enable of corner-turn SRAM 1
+stuck at 1 (pin we_in of corner_turn.srams[1], through the SRAM wrapper).  It is equivalent at the ports from reset, so no run of
 the bench can catch it.  The SRAM's chip enable is high only in cycles that
 write an estimate beat or read a word for a register-file load, and the
 stuck enable changes only the reads.  In a load of RB 1 the SRAM then also
@@ -316,14 +357,19 @@ group slot is loaded again only after it has been released (loaded and
 paired) and a new group has closed in it.  The estimate input writes a slot
 only from a group's first beat to its closing beat, never during the slot's
 load, and a group closes only on its last beat in order, after all 128 words
-of each of its RBs have been written.  A flush or reset clears both slots,
-so a load that it cuts short is never resumed.  The sign-off command's proof
-of equivalence cuts the SRAMs out and takes their read data as free inputs,
+of each of its RBs have been written.  A flush, a restart of the estimate
+input (at a dropped slot start or a relock) or a reset clears both slots and
+the loader, so a load that it cuts short is never resumed.  The read that
+the loader has already issued at that edge may still write its word, but
+that word belongs to a freed group slot, which a new group of two or more
+RBs writes in full before it is loaded.  The sign-off command's proof of
+equivalence cuts the SRAMs out and takes their read data as free inputs,
 and it was still undecided at its time limit, so the mutant counts as a
-survivor (run M7, every run of the bench passing with it built in).  The
-argument rests on the model's read-before-write order.  An SRAM that
-returned the written word would load wrong estimates for RB 1 of every group
-of two or more RBs, and the mutant would then be caught.  The design itself
+survivor (run M7 and the run at commit 5302664 above, every run of the
+bench passing with it built in).  The argument rests on the model's
+read-before-write order.  An SRAM that returned the written word would load
+wrong estimates for RB 1 of every group of two or more RBs, and the mutant
+would then be caught.  The design itself
 never reads and writes one SRAM in the same cycle, so its function does not
 depend on that order.
 

@@ -104,9 +104,12 @@ repair_design -slew_margin 10
 
 # The new routes move the arrivals that the repairs are sized against: in
 # run U4 a clock gate enable repaired to +7.5 ps came out at -1.5 ps. Setup
-# and hold are repaired to twice the stage's margins.
+# is repaired to twice the stage's margin, and hold to four times. Repair
+# to 10 ps left hold at -9.6 ps at FF on the new routes (trial A3), more than
+# the hold stage's swaps mend, and repair to 20 ps left +6.7 ps with 9,324
+# hold buffers (trial A4).
 repair_timing -setup -setup_margin [expr {2 * $eco_setup_margin}] -skip_buffering -skip_buffer_removal
-repair_timing -hold -hold_margin [expr {2 * $eco_hold_margin}] -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin [expr {4 * $eco_hold_margin}] -max_buffer_percent $hold_buffer_percent
 
 # Only new and resized cells may move: the rest are locked while the placer
 # legalizes, then released.

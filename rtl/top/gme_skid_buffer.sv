@@ -1,5 +1,7 @@
 module gme_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int SECOND_LSB = 0,
+  parameter int SECOND_WIDTH = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,8 +13,8 @@ module gme_skid_buffer #(
   output logic             out_valid,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
-  output logic             second_valid,
-  output logic [WIDTH-1:0] second_data
+  output logic                    second_valid,
+  output logic [SECOND_WIDTH-1:0] second_data
 );
 
   logic [1:0]            entry_valid;
@@ -30,9 +32,11 @@ module gme_skid_buffer #(
   assign out_data = entry_data[read_select];
   assign pop = out_valid && out_ready;
 
-  // beat behind the head
+  // Only a few bits of the beat behind the head are given, since the top is
+  // synthesized with its hierarchy and a full-width second read mux doubled
+  // the load on read_select, the start of the sample input's longest paths.
   assign second_valid = entry_valid[!read_select];
-  assign second_data = entry_data[!read_select];
+  assign second_data = entry_data[!read_select][SECOND_LSB +: SECOND_WIDTH];
 
   // a free entry samples the pins in every cycle, so tvalid reaches only the
   // valid bits and the ready register

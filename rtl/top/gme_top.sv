@@ -65,10 +65,12 @@ module gme_top (
   logic [136:0] sample_beat;
   logic         sample_ready;
   logic         sample_second_valid;
-  logic [136:0] sample_second_beat;
+  logic [2:0]   sample_second_user;
 
   gme_skid_buffer #(
-    .WIDTH(137)
+    .WIDTH(137),
+    .SECOND_LSB(132),
+    .SECOND_WIDTH(3)
   ) sample_skid (
     .clk(core_clk),
     .rst_n(leaf_rst_n[LEAF_SAMPLE]),
@@ -81,7 +83,7 @@ module gme_top (
     .out_ready(sample_ready),
     .out_data(sample_beat),
     .second_valid(sample_second_valid),
-    .second_data(sample_second_beat)
+    .second_data(sample_second_user)
   );
 
   logic                 sample_in_sync;
@@ -264,14 +266,16 @@ module gme_top (
   logic [7:0]  est_write_address;
   logic        est_write_accept;
   logic        est_second_valid;
-  logic [72:0] est_second_beat;
+  logic        est_second_slot_start;
   logic        est_slot_held;
   logic        sample_slot_taken;
   logic        est_slot_seen;
   logic        sample_slot_waiting;
 
   gme_skid_buffer #(
-    .WIDTH(73)
+    .WIDTH(73),
+    .SECOND_LSB(70),
+    .SECOND_WIDTH(1)
   ) est_skid (
     .clk(core_clk),
     .rst_n(leaf_rst_n[LEAF_ESTIMATE]),
@@ -284,11 +288,11 @@ module gme_top (
     .out_ready(est_ready),
     .out_data(est_beat),
     .second_valid(est_second_valid),
-    .second_data(est_second_beat)
+    .second_data(est_second_slot_start)
   );
 
   // slot starts at the pins, registered before they meet
-  assign est_slot_held = (est_valid && est_beat[70] && !est_ready) || (est_second_valid && est_second_beat[70]);
+  assign est_slot_held = (est_valid && est_beat[70] && !est_ready) || (est_second_valid && est_second_slot_start);
 
   always_ff @(posedge core_clk) begin
     if (!leaf_rst_n[LEAF_ESTIMATE]) begin
@@ -301,7 +305,7 @@ module gme_top (
   end
 
   // sample slot start not yet judged
-  assign sample_slot_waiting = (sample_valid && sample_beat[134] && !sample_beat[132]) || (sample_second_valid && sample_second_beat[134] && !sample_second_beat[132]);
+  assign sample_slot_waiting = (sample_valid && sample_beat[134] && !sample_beat[132]) || (sample_second_valid && sample_second_user[2] && !sample_second_user[0]);
 
   // estimate input restart
   assign est_restart = slot_dropped || relock;

@@ -26,6 +26,7 @@ module gme_skid_buffer #(
   logic                  both_valid;
   logic                  one_valid;
   logic                  full_next;
+  logic [WIDTH-1:0]      second_word;
 
   assign push = in_valid && in_ready;
   assign out_valid = entry_valid[read_select];
@@ -36,7 +37,8 @@ module gme_skid_buffer #(
   // synthesized with its hierarchy and a full-width second read mux doubled
   // the load on read_select, the start of the sample input's longest paths.
   assign second_valid = entry_valid[!read_select];
-  assign second_data = entry_data[!read_select][SECOND_LSB +: SECOND_WIDTH];
+  assign second_word = entry_data[!read_select];
+  assign second_data = second_word[SECOND_LSB +: SECOND_WIDTH];
 
   // a free entry samples the pins in every cycle, so tvalid reaches only the
   // valid bits and the ready register

@@ -4,6 +4,7 @@ module gme_re_fifo #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         load,
   input  logic         write,
   input  logic         commit,
   input  logic         drop,
@@ -33,14 +34,17 @@ module gme_re_fifo #(
   assign head = storage[read_pointer];
   assign space = count != CAPACITY;
 
-  // beat storage
+  // Beat storage. An entry loads on every beat that the sample input takes
+  // into an RB, written or not, because the entry at the write pointer is
+  // free and only a write moves the pointer. The clock gates' enables then
+  // need not wait for the flush, the latest input of a write at SS.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
     logic         entry_clk;
     logic [127:0] entry_data;
 
     gme_clock_gate gate (
       .clk(clk),
-      .enable(write && write_pointer == POINTER_WIDTH'(entry)),
+      .enable(load && write_pointer == POINTER_WIDTH'(entry)),
       .scan_en(scan_en),
       .clk_gated(entry_clk)
     );

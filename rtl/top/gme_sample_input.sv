@@ -19,6 +19,7 @@ module gme_sample_input (
   input  logic            flush,
   output logic            sample_error,
   input  logic            fifo_space,
+  output logic            fifo_load,
   output logic            fifo_write,
   output logic            fifo_commit,
   output logic            fifo_drop,
@@ -119,6 +120,7 @@ module gme_sample_input (
   assign ends_rb = store && beat_last;
   assign completes_re = store && continues_rb && re_beat == 3'd7;
 
+  assign fifo_load = sample_accept && (opens_rb || continues_rb);
   assign fifo_write = store && !(ends_rb && !completes_re);
   assign fifo_commit = completes_re;
   assign fifo_drop = flush || (ends_rb && !completes_re);

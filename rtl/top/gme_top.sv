@@ -106,6 +106,7 @@ module gme_top (
   logic                 group_load_slot;
 
   logic         fifo_space;
+  logic         fifo_load;
   logic         fifo_write;
   logic         fifo_commit;
   logic         fifo_drop;
@@ -162,6 +163,7 @@ module gme_top (
     .flush(flush),
     .sample_error(sample_error),
     .fifo_space(fifo_space),
+    .fifo_load(fifo_load),
     .fifo_write(fifo_write),
     .fifo_commit(fifo_commit),
     .fifo_drop(fifo_drop),
@@ -184,6 +186,7 @@ module gme_top (
     .clk(core_clk),
     .rst_n(leaf_rst_n[LEAF_SAMPLE]),
     .scan_en(scan_en),
+    .load(fifo_load),
     .write(fifo_write),
     .commit(fifo_commit),
     .drop(fifo_drop),

@@ -65,8 +65,11 @@ W1   both      power breakdown (M6)  --      --        --     --        --   -- 
 K21  gme_tile  cts trial (tree)      +16.9   0         +8.8   --        --   --     --      b88a8a0  release_1_3
 A1   gme_tile  final, power          --      --        --     --        --   --     --      4cf1253  release_1_3
 A2   gme_tile  final, power          +26.5   0         +5.7   --        --   --     --      0d0808a  release_1_3
-A3   gme_top   final (trial)         +2.0    0         -9.6   -101.6    --   --     --      fcb8a75  release_1_3
+A3   gme_top   final (trial)         +2.0    0         -9.6   --        --   --     --      fcb8a75  release_1_3
 Y1   gme_top   final (GDS)           +17.4   0         +5.08  0         0    --     --      699d7d6  sram_clock_gate
+A4   gme_top   final (trial)         +5.2    0         +7.3   --        0    --     --      766f451  resync_repair
+Z1   both      global route (stop)   -47.6   -1185.9   -5.7   --        --   --     --      f9cbfb5  resync_repair
+Z2   both      clock tree (stop)     -22.3   -174.7    +3.6   --        --   --     --      ec0c2b9  resync_repair
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -101,3 +104,4 @@ count (see its record).
    top_skew_rule
    release_1_3
    sram_clock_gate
+   resync_repair

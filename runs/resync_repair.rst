@@ -1,0 +1,108 @@
+Resynchronization repair and the layout of main
+================================================
+
+The estimate input released a group slot only once its group was both paired
+and loaded, and a sample slot start that was dropped to resynchronize had no
+effect on it.  Estimates taken for a slot whose sample slot start was
+dropped, used up as a framing error, or not seen after reset, therefore stayed
+in the corner-turn buffer until the next reset.  With both group slots full,
+s_est_tready stayed low, and an upstream that keeps the lead rule then held
+the sample stream too.
+
+The repair (Interface, section Resynchronization) restarts the estimate input
+and the corner-turn loader at a dropped sample slot start, relocks the
+estimate input on a new estimate slot start while the sample input drops,
+holds back estimate slot starts while a sample slot start waits in its input
+buffer, and skips an estimate slot that was already offered when a dropped or
+erroneous sample slot start was taken.  Nothing in use is lost, because the
+sample input pairs no group while it is out of sync.
+
+Bench
+-----
+
+The run slot_resync now lays fifteen resynchronization stimuli after its own,
+each after a reset (Verification, section Resynchronization).  On the RTL
+before the repair it stops on the watchdog::
+
+    slot_resync    FAIL  ... watchdog: no transfer for 20000 cycles, sample beat 536 of 2544,
+                   estimate beat 6274 of 25984, ... reset 2 of 11, ... s_est_tready 0
+
+Alone, 7 of the first nine stimuli hang there, and every one passes on the
+repaired RTL.  With the repair, ``make bench`` passes its 12 runs, the
+workload ratio stays 9504/9504 = 1.0000, and slot_resync takes 71,735 cycles.
+``signoff run signoff/gme_top.toml --only design,bench,coverage,mutants`` at
+commit 5302664 covered 609 of 609 lines and 268 of 268 branches and caught 29
+of 30 mutants and 20 of 20 control mutants, one more proved equivalent.  The
+survivor is the equivalent one of release 1.0.  Two mutants that survived an
+earlier bench (the restart turned off at a dropped slot start, and the skid
+buffer's second entry read from the head) each got a stimulus that kills it.
+Four stimuli that keep the lead rule still stop both streams, and stand as
+listed misses in the model's tests (Integration notes, Known limits).
+
+Trial A4
+--------
+
+Trial A3 left hold at FF at -9.6 ps (TNS -101.6 ps) after the hold stage.  The
+repair stage repairs hold on the extracted routes and then routes the whole
+top again, and with the feed stage copies the new routes moved FF hold by up
+to about 13 ps, more than the hold stage's threshold swaps mend.  A4 rebuilt
+A3's design (commit 766f451, the tile of the same RTL and flow) with hold
+repaired to 20 ps ahead of the new route instead of 10 ps.  The stage's
+report::
+
+    routed, extracted
+    ss  setup wns   -18.6 ps  tns      -70.3 ps
+    ff  hold  wns   -11.6 ps  tns     -104.5 ps
+    cells added or resized 9335
+    router violations 0
+    after repair, extracted
+    ss  setup wns     0.7 ps  tns        0.0 ps
+    ff  hold  wns     6.7 ps  tns        0.0 ps
+
+The repair inserted 9,324 hold buffers, and the hold stage ended at setup
++5.2 ps at SS and hold +7.3 ps at FF on the flow's extraction, with one cell
+swapped for setup and none for hold.  Commit e09e4bc carries the margin.
+
+First closing attempt Z1
+------------------------
+
+Z1 was ``make signoff`` at commit f9cbfb5, the repaired RTL, in a build
+folder whose tile stages were current (the tile's RTL and flow did not
+change).  Its global route read setup at -47.6 ps at SS (TNS -1,185.9 ps)
+against A4's -19.2 ps, on the sample input's paths into the RE FIFO's clock
+gate enables and into the response queue.  Both start at the sample skid
+buffer's read_select, whose buffer tree took about 350 ps: the top is
+synthesized with its hierarchy, so the skid buffer's new second read mux
+stayed in the netlist at its full width (137 and 73 bits) and doubled the
+select's load.  Z1 was stopped in detailed routing.  The skid buffer now gives
+only the flag bits of its second entry (commits 1fe4b2a and ec0c2b9).
+
+Second closing attempt Z2
+-------------------------
+
+Z2 was ``make signoff`` at commit ec0c2b9 in the same build folder.  After
+the clock tree the worst path still read -22.3 ps at SS (TNS -174.7 ps),
+from read_select through the sample input's framing checks and the flush
+into the RE FIFO entries' clock gate enables::
+
+    sample_skid/read_select$_SDFF_PN0_/CLK                 471.5
+    _30_/Y (OR2x6, the flush)                              969.4
+    re_fifo/entries[9].gate/icg/ENA                       1248.4
+    re_fifo/entries[9].gate/icg/CLK                       1322.0   (30 ps uncertainty)
+    library setup time                                     -93.1
+    slack                                                  -22.3
+
+The gate's clock arrives about 150 ps ahead of the flops that it feeds, and
+its setup time at SS is about 90 ps, so an enable has some 240 ps less than a
+flop's input.  A4's tree stage had read +12.2 ps on the same paths.  The
+enable waited for the flush only to keep a dropped beat out of the entry at
+the write pointer, which is free whenever the sample input takes a beat into
+an RB, and only a write moves the pointer.  The entries now load on every
+such beat (commit 4aa8ba3), and Z2 was stopped.
+
+Closing run Z3
+--------------
+
+Z3 is ``make signoff SIGNOFF_RUN_ARGS=--record`` at commit 4aa8ba3 with an
+empty HOME, in the same build folder: every tile stage was current and was
+not run again, and the top was built from synthesis.

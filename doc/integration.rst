@@ -17,6 +17,32 @@ them.  They come from run M4, commit 1e2e091, the closing ``make signoff``
 from a clean checkout, unless a table says otherwise.  Figures marked as estimates
 are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 
+Main after release 1.2
+----------------------
+
+Main is signed off by run Z3 (commit a637a35, built at 4aa8ba3), apart from
+the top skew cap of the project's own rule.  The ports, registers and ID
+(0x474D4503) are those of release 1.2.  What an integrator sees differently:
+
+- Resynchronization frees the estimates held for a slot whose sample slot
+  start was dropped, was a framing error, or was not seen after reset, so
+  the engine no longer hangs on them, and at most one slot beyond the rest
+  of the current one is dropped (Interface, section Resynchronization; Known
+  limits below).  The lead rule now says that the first estimate beat of
+  slot S+1 is not offered before slot S's first sample beat has been taken.
+- Timing, signed off in run Z3: setup +5.10 ps at SS, hold +5.31 ps at FF
+  and +13.4 ps at TT.  The tile: setup +26.5 ps, hold +5.70 ps.
+- Power at the workload (sign-off, TT): gme_top 114.73 mW with its tiles and
+  SRAMs, gme_tile 9.84 mW at tiles[0], and the eight tile copies with their
+  own activity 80.95 mW (``make power-copies``).  The SRAM clocks are gated
+  by their enables.  IR drop of the top: 1.19% on VDD and 1.32% on VSS.
+- Clock: insertion 437.0 ps and skew 97.6 ps at SS, 286.3 ps and 72.6 ps at
+  FF, tile clock pins 6.8 ps (SS) and 7.9 ps (FF) apart.  The skew is within
+  the 100 ps that the chip tree is given, and above the 90 ps that the top's
+  own rule aims at.
+- The tables below that name runs M4 or M6 give those runs' figures, and the
+  figures of run Z3 are the ones above.
+
 Release 1.2
 -----------
 

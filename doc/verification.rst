@@ -323,14 +323,17 @@ mutants caught (30)      29            30
 control mutants (20)     20            20
 =======================  ============  ============
 
-The figures of gme_top come from ``signoff run signoff/gme_top.toml --only
-design,bench,coverage,mutants -j 4`` at commit 5302664, where every check
-run passed: 609 of 609 lines and 268 of 268 branches covered, 29 of 30
-mutants caught, and 20 of 20 control mutants caught, with one more proved
-equivalent by the command.  That one is the flush term of the dropped slot
+The figures of gme_top come from the closing run Z3 (``make signoff`` at
+commit 4aa8ba3, the top's ``signoff run``), and ``signoff run
+signoff/gme_top.toml --only design,bench,coverage,mutants -j 4`` at commit
+5302664 gave the same: 609 of 609 lines and 268 of 268 branches covered, 29
+of 30 mutants caught, and 20 of 20 control mutants caught, with one more
+proved equivalent by the command.  That one is the flush term of the dropped slot
 start stuck at 1 (``!flush`` in slot_dropped of gme_sample_input).  The
 restart and the flush then come together, and the flush alone has the same
-effect.  The figures of gme_tile are those of release 1.2 (run M7).
+effect.  The figures of gme_tile come from the tile's ``signoff run`` in
+run Z3: 119 of 119 lines and 31 of 31 branches, 30 of 30 mutants and 20 of
+20 control mutants.
 
 Two control mutants of that run are caught only by the stimuli bad, 3
 groups and error, edges of slot_resync (section Resynchronization).  One

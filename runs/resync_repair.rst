@@ -103,6 +103,87 @@ such beat (commit 4aa8ba3), and Z2 was stopped.
 Closing run Z3
 --------------
 
-Z3 is ``make signoff SIGNOFF_RUN_ARGS=--record`` at commit 4aa8ba3 with an
-empty HOME, in the same build folder: every tile stage was current and was
-not run again, and the top was built from synthesis.
+Z3 is ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout of
+commit 4aa8ba3 with an empty HOME, in the same build folder: every tile stage
+was current and was not run again, and the top was built from synthesis.  The
+tile's ``signoff run`` failed only on its pending power row, since the tile
+met the goal::
+
+    fail pending/power_mw: nothing fails under the pending row gme_tile:goals:power_mw: remove the row
+
+While the top was being routed, the checkout was brought to commit a637a35,
+which drops the power and hold rows from ``tb/pending`` and changes nothing
+that a build stage reads, and the tile's ``signoff run`` was made again into
+the run's step log (``SIGNOFF PASS gme_tile: 27 passed``).  The top's checks
+and the own checks ran at a637a35.
+
+The top's stages, from the flow's reports::
+
+    6_1_cts           ss setup +13.9 ps, ff hold +1.5 ps, 32,566 cells
+    6_2_global_route  ss setup -13.2 ps, ff hold -10.9 ps
+    6_3_eco           routed, extracted: ss setup -2.1 ps, ff hold -16.6 ps
+                      9,405 cells added or resized, router violations 0
+                      after repair: ss setup -23.4 ps, ff hold +5.3 ps
+    6_4_hold          28 cells swapped for setup: ss setup +5.0 ps, ff hold +5.3 ps
+
+The new route after the repair cost 21 ps of setup at SS, which the hold
+stage's swaps to faster flavours recovered on 31 endpoints.  Sign-off::
+
+    SIGNOFF PASS gme_tile: 27 passed
+    SIGNOFF PASS gme_top: 29 passed
+    setup/func/SS 0.005101 ns, s_sample_tdata[48] to sample_skid/entries[0].entry_word[48]
+    hold/func/FF 0.005314 ns, mf_queue/entries[31].entry_data[1] to mf_queue/entries[31].entry_data[0]/SI
+    total 114.7 mW on the run test=workload, mode func, corner TT
+    drop/VDD 1.1947 %, drop/VSS 1.3186 %
+
+The own checks passed but for one target of the top::
+
+    clock_skew       97.6 ps        at most 100.0 ps   PASS  (arrivals 339.4 to 437.0 ps)
+    tile_pins        6.8 ps         at most 15.0 ps    PASS
+    skew_floor       97.6 ps        at most 99.6 ps    PASS
+    skew_cap         97.6 ps        at most 90.0 ps    FAIL
+
+The first top registers to arrive are nine flops of mf_queue entries[26],
+behind one clock gate whose output drives twelve sinks at a 98 ps slew.  They
+come about 13 ps ahead of the next top register, and without them the top
+registers would span about 85 ps.  The hold stage aligns whole levels of the
+register tree and cannot move one gated branch, so the cap is left as an
+open item (``top_skew_cap`` in ``tb/pending``).
+
+``make power-copies`` on Z3's databases (the tile's sign-off TT parasitics)
+annotated every pin of all eight copies, and their sum meets the 84.0 mW
+that design review H5 asks for::
+
+    copy    clock mW  register data mW  combinational mW  leakage mW  total mW  energy nJ
+    tile_0  2.065     1.121             6.638             0.025       9.849     114.96
+    tile_1  2.065     1.190             6.891             0.025       10.171    118.72
+    tile_7  2.065     1.187             6.878             0.025       10.155    118.54
+    sum                                                               80.948    944.87
+
+==============================  ===============  ===============
+Figure                          M6 (release 1.2)  Z3
+==============================  ===============  ===============
+tile setup at SS (sign-off)     +18.7 ps          +26.5 ps
+tile hold at FF (sign-off)      +3.55 ps          +5.70 ps
+top setup at SS (sign-off)      +11.2 ps          +5.10 ps
+top hold at FF (sign-off)       +5.11 ps          +5.31 ps
+top hold at TT (sign-off)       +14.3 ps          +13.4 ps
+tile power at the workload      11.64 mW          9.84 mW
+top power at the workload       142.90 mW         114.73 mW
+eight tile copies (own script)  93.33 mW (W1)     80.95 mW
+top skew, insertion at SS       86.5, 457.1 ps    97.6, 437.0 ps
+top skew, insertion at FF       60.3, 289.5 ps    72.6, 286.3 ps
+tile pins apart, SS and FF      13.1, 13.6 ps     6.8, 7.9 ps
+tile skew at SS (own script)    73.5 ps           60.8 ps
+top IR drop, VDD and VSS        1.82%, 1.68%      1.19%, 1.32%
+top cells, synthesized          24,027            26,184
+top cell area (sign-off)        4,987 um2         6,103 um2
+top wire length (sign-off)      --                344,320 um
+tile cells, synthesized         28,969            28,838
+top coverage, lines/branches    579/260           609/268
+==============================  ===============  ===============
+
+.. figure:: img/z3_top.png
+   :width: 90%
+
+   Routed top of run Z3 (the flow's picture script).

@@ -10,72 +10,117 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 (gme_top) with the stream interfaces, a corner-turn buffer of four
 256x64 SRAMs and a Gram buffer of two.
 
-![gme_top after routing](runs/img/top_final_m6.png)
+![gme_top after routing](runs/img/z3_top.png)
 
-*The top of release 1.2 after routing (run M6, the closing run): eight tiles in a west-to-east row, the
+*The top of main after routing (run Z3, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: main is not signed off.**  The signed-off commit is 9ed98e1,
-release 1.2 (run M7, `signoff: 12 passed, 0 failed`, SIGNOFF PASS on gme_tile
-and gme_top, on the layout that run M6 built from a clean checkout of
-9c0f93e).  Release 1.1 is signed off at f287bf4 (run M5) and release 1.0 at
-1e2e091 (run M4).  Main's RTL, constraints and flow differ from 9ed98e1: the
-SRAM clock gates, the tile's feed and register-file pin registers, the feed
-stage copies, and the clock-tree and hold stages.  Its only top build, trial
-A3, misses hold at FF by 9.6 ps, and no sign-off run has been made on it.
-Every miss stands in `tb/pending` and under Open items below.  The Targets
-table gives the figures of release 1.2.
+**Status: main is signed off by `signoff` at commit a637a35 (run Z3,
+SIGNOFF PASS on gme_tile and gme_top), and one of the project's own targets
+misses: the top skew is 97.6 ps at SS against the cap of 90 ps that the
+top's skew rule sets (design review H4).**  `make signoff` from a clean
+checkout with an empty HOME ended with `signoff: 12 passed, 1 failed`, the
+failed step being `targets-top`.  Every other target, the hierarchy check,
+the scan shift at both levels and the four-state run pass.  Release 1.2
+(commit 9ed98e1, run M7), release 1.1 (f287bf4, run M5) and release 1.0
+(1e2e091, run M4) are signed off.  The miss stands in `tb/pending` and under
+Open items below.
 
 ## Targets
 
-Figures name the run (see `runs/index.rst`) and the commit that made them.  Run M7, on
-run M6's layout, gave every figure of run M6 again.
+Figures name the run (see `runs/index.rst`).  Run Z3 is the closing run of
+main, built at commit 4aa8ba3 and signed off at a637a35, which changes only
+`tb/pending` and run records.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +18.7 ps (sign-off); top +11.2 ps (sign-off, func; shift +280.8 ps) | M6 9c0f93e |
-| Hold at FF, 10 ps uncertainty | met | tile +3.55 ps (sign-off); top +5.11 ps (sign-off, both modes; TT +14.3 ps) | M6 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +26.5 ps (sign-off); top +5.10 ps (sign-off, func; shift +392.4 ps) | Z3 |
+| Hold at FF, 10 ps uncertainty | met | tile +5.70 ps (sign-off); top +5.31 ps (sign-off, both modes; TT +13.4 ps) | Z3 |
 | Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U5 |
 | Estimate input budget | 450 ps | in the SDC | U1 |
 | MF and Gram output budgets | 400 ps | in the SDC | U1 |
-| Tile utilization | 58% | 58.8% (final, taps counted) | M6 |
-| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | M6 |
-| Channels between tiles | at most 10 um | 4.32 um | M6 |
-| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 252.6 ps and 73.5 ps at SS, 154.8 ps and 44.3 ps at FF; chain registers 16.4 ps apart | M6 |
-| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 457.1 ps, skew 86.5 ps, tile pins 13.1 ps apart at SS; 289.5 ps, 60.3 ps and 13.6 ps at FF (own script, extracted, ideal edge at the pin) | M6 |
-| Top skew against its floors (design review G2, rule of release 1.3) | the larger of tile skew + tile pins + 2 ps and the top registers' span + 2 ps, and 90 ps, at SS | 86.5 ps against 88.5 ps (the tiles' floor; the top registers' floor is 78.1 ps); top registers at 379.6 to 455.7 ps inside the tiles' 370.6 to 457.1 ps | M6; J1 on M7's build |
-| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | M6 |
-| SLVT share | at most 28% | tile 0.8%, top 0.8% (clock tree buffers) | M6 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.12% (sign-off, TT, workload activity); top 1.82% VDD and 1.68% VSS (sign-off, at the SRAMs, each taken at 2.82 mW from its Liberty plus the 3 mW that the top's limits add) | M6 |
-| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, no driving cell; VDD and VSS as pg_pin groups, every signal pin related to both; tables over clock transition (10 to 100 ps) and data transition; views, LEF and black box agree | M6 |
-| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps at SS setup and at FF hold (worst -6.32 ps and +3.78 ps); chain hops hold +79.8 ps at FF (own check, Tile model against flat timing) | M6 |
-| Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | M6 |
-| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,969, top 24,027 | M6 |
-| Coverage, lines and branches | 90% | top 100% and 100% (579 lines, 260 branches), tile 100% and 100% | M7 9ed98e1 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20, tile 30 and 20 | M7 |
-| Power at the workload | reported | top 142.90 mW with the tiles and SRAMs, tile 11.64 mW | M6 |
+| Tile utilization | 58% | 56.5% (final, taps counted; own check 55 to 61%) | Z3 |
+| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | Z3 |
+| Channels between tiles | at most 10 um | 4.32 um | Z3 |
+| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 261.0 ps and 60.8 ps at SS, 152.0 ps and 33.3 ps at FF | Z3 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 437.0 ps, skew 97.6 ps, tile pins 6.8 ps apart at SS; 286.3 ps, 72.6 ps and 7.9 ps at FF (own script, extracted, ideal edge at the pin) | Z3 |
+| Top skew against its floors (design review G2 and H4) | the larger of tile skew + tile pins + 2 ps and the top registers' span + 2 ps, and never above 90 ps, at SS | **missed**: 97.6 ps, within its floor of 99.6 ps (the top registers' span, 339.4 to 437.0 ps, plus 2 ps; the tiles' floor is 69.5 ps) but above the cap of 90 ps | Z3 |
+| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | Z3 |
+| SLVT share | at most 28% | tile 0.8%, top 1.1% (clock tree buffers and the hold stage's swaps) | Z3 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.07% (sign-off, TT, workload activity); top 1.19% VDD and 1.32% VSS (sign-off) | Z3 |
+| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, no driving cell; VDD and VSS as pg_pin groups, every signal pin related to both; views, LEF and black box agree | Z3 |
+| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps (gaps -3.92 to +2.91 ps at SS setup, -0.99 to +2.19 ps at FF hold); chain hops hold +84.8 ps at FF (own check, Tile model against flat timing) | Z3 |
+| Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | Z3 |
+| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,838, top 26,184 | Z3 |
+| Coverage, lines and branches | 90% | top 100% and 100% (609 lines, 268 branches), tile 100% and 100% (119, 31) | Z3 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (the survivor is equivalent), tile 30 and 20 | Z3 |
+| Power at the workload | reported; goals tile 10.47 mW, top 130.0 mW | tile 9.84 mW, top 114.73 mW with the tiles and SRAMs (sign-off); the eight tile copies with their own activity 80.95 mW (`make power-copies` on Z3's databases, against 93.33 mW in run W1) | Z3 |
 
 ## Open items
 
 Every check that misses stands in `tb/pending` with its figure, and is
 listed here, row for row:
 
-- Top timing (`gme_top:slack`): hold at FF -9.6 ps (TNS -101.6 ps) after the
-  hold stage of trial A3 (commit fcb8a75, flow extraction), the only top build
-  of main's RTL and flow.  Sign-off has not been run on it, and the misses are
-  not yet traced.
-- Tile power at the workload (`gme_tile:goals:power_mw`): 11.64 mW on release
-  1.2's build (run M6) against 10.47 mW.  Main's tile gave 9.84 mW on a routed
-  tile (run A2), which no sign-off run has measured.
-- Top power at the workload (`gme_top:goals:power_mw`): 142.90 mW on release
-  1.2's build (run M6) against 130.0 mW, and 127.17 mW with the SRAM clock
-  gates on release 1.2's tile (run Y1, power check alone).  Main's top (trial
-  A3) misses hold and its power was not measured.
-- Sum of the eight tile copies at the workload (`power_copies`, `make
-  power-copies`): at most 84.0 mW, 90% of release 1.2's 93.325 mW (run W1);
-  not yet measured on a build of main.
+- Top skew against the cap of the top's skew rule (`top_skew_cap`, `make
+  targets-top`): 97.6 ps at SS against 90 ps in run Z3.  The top registers
+  span 339.4 to 437.0 ps around the tiles' 361.8 to 429.4 ps.  The first to
+  arrive are flops of the MF queue's entry 26, behind one clock gate whose
+  output reaches them about 13 ps ahead of the next top register on the
+  routes, and the latest are the RE FIFO's entry 3.  The hold stage's
+  register alignment moves whole levels of the register tree by flavour and
+  cannot move one gated branch.  Not yet mended: a per-branch flavour swap
+  behind the clock gates of those entries, in the hold stage, followed by a
+  new closing run.
 
 The open points of older releases stand in their own sections below.
+
+## Main after release 1.2
+
+Run Z3 (`runs/resync_repair.rst`) is `make signoff
+SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 4aa8ba3 with an
+empty HOME.  The tile's stages had been built from the same tile RTL,
+constraints and flow in that build folder and were current, so only the top
+was built, from synthesis.  Before the checks, the checkout was brought to
+a637a35, which changes only `tb/pending` and run records, and the tile's
+`signoff run` was made again: its first pass failed only on the row of its
+power goal, which the tile met (9.84 mW against 10.47 mW).  Both levels then
+gave SIGNOFF PASS, and the project's own checks passed but for the top skew
+cap.  Main changes, against release 1.2:
+
+- Resynchronization no longer hangs when the estimate input holds groups of
+  a slot that the sample input has dropped (Interface, section
+  Resynchronization).  A dropped sample slot start restarts the estimate
+  input and the corner-turn loader, an estimate slot start relocks the
+  estimate input while the sample input drops, estimate slot starts wait
+  while a sample slot start waits in the input buffer, and an estimate slot
+  already offered when a dropped or erroneous sample slot start was taken is
+  skipped.  After reset or a framing error at most one slot beyond the rest
+  of the current one is dropped.  The bench run slot_resync lays fifteen
+  resynchronization stimuli after its own; release 1.2's RTL hangs on them.
+- The six SRAMs' clocks are gated by their enables (run Y1), the tile's feed
+  and register-file pin registers load only with feed_valid and rf_we, the
+  tile takes the sample once per matched-filter job, and the top keeps a
+  copy of each tile's slot in the feed stages (`runs/release_1_3.rst`).
+- The tile's clock tree has BUFx10 levels and leaves sized to a 50 ps slew.
+- The top's repair stage repairs hold to 20 ps ahead of its new route (trial
+  A4), the skid buffers give only the flag bits of their second entry, and
+  the RE FIFO's entries load on every beat taken into an RB, so that the
+  clock gate enables no longer wait for the flush (closing attempts Z1 and
+  Z2).
+- The Interface states a power-up reset of at least four edges, when framing
+  errors take effect and what they may lose, the streamed-estimate
+  throughput limit of N = 36, and the gaps of the tile and top interfaces
+  that were open.
+
+Against release 1.2 (run M6), setup at SS is +5.10 ps at the top against
++11.2 ps and +26.5 ps in the tile against +18.7 ps, hold at FF +5.31 ps and
++5.70 ps against +5.11 ps and +3.55 ps, the top's power at the workload
+114.73 mW against 142.90 mW, and the tile's 9.84 mW against 11.64 mW.  The
+top skew at SS rose from 86.5 to 97.6 ps, within the specification's 100 ps
+but above the 90 ps cap of the top's own rule (Open items).  The repair
+stage's hold margin of 20 ps added 9,403 hold buffers (the stage's count of
+new cells).  Release 1.3's power recovery is not pursued further in main; its goals stand in the locked limits
+and are met by this build.
 
 ## Release 1.2
 

@@ -71,6 +71,7 @@ A4   gme_top   final (trial)         +5.2    0         +7.3   --        0    -- 
 Z1   both      global route (stop)   -47.6   -1185.9   -5.7   --        --   --     --      f9cbfb5  resync_repair
 Z2   both      clock tree (stop)     -22.3   -174.7    +3.6   --        --   --     --      ec0c2b9  resync_repair
 Z3   both      make signoff (clean)  +5.10   0         +5.31  0         0    6,103  --      4aa8ba3  resync_repair
+A5   gme_top   targets (Z3, swaps)   --      --        --     --        --   --     --      5789206  resync_repair
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's

@@ -66,11 +66,12 @@ listed here, row for row:
   span 339.4 to 437.0 ps around the tiles' 361.8 to 429.4 ps.  The first to
   arrive are flops of the MF queue's entry 26, behind one clock gate whose
   output reaches them about 13 ps ahead of the next top register on the
-  routes, and the latest are the RE FIFO's entry 3.  The hold stage's
-  register alignment moves whole levels of the register tree by flavour and
-  cannot move one gated branch.  Not yet mended: a per-branch flavour swap
-  behind the clock gates of those entries, in the hold stage, followed by a
-  new closing run.
+  routes.  That gate drives twelve leaf buffers (57.6 fF) at a 98 ps slew,
+  so its branch spreads its flops widely: slowing the branch by flavour on
+  a copy of Z3's database (trial A5) moved the earliest register to 352.9 ps
+  but the same branch's latest to 462.1 ps, a skew of 109.1 ps.  Not yet
+  mended: the gate must be sized up or its load split in the tree stage,
+  followed by a new closing run.
 
 The open points of older releases stand in their own sections below.
 

@@ -154,8 +154,9 @@ Trial A5 swapped that branch to slower flavours on a copy of Z3's final
 database (the four delay cells ahead of the gate, the gate itself and its
 twelve leaf buffers; a scratch script, not part of the flow) and ran ``make
 targets-top`` on it.  The earliest top register moved from 339.4 to
-352.9 ps, but the same branch's latest flops moved from about 437 to
-462.1 ps, so the skew rose to 109.1 ps at SS (72.6 to 69.9 ps at FF).  The
+352.9 ps, but the same branch's latest flops came to 462.1 ps, past the
+previous latest top register at 437.0 ps, so the skew rose to 109.1 ps at SS
+(and fell from 72.6 to 69.9 ps at FF).  The
 gate's output net carries 57.6 fF to twelve leaf buffers at a 98 ps slew, and
 it is the spread of that branch, not its place in the tree, that sets the
 skew.  The mend is to size the gate up or split its load in the tree stage,

@@ -136,7 +136,9 @@ stage's swaps to faster flavours recovered on 31 endpoints.  Sign-off::
     total 114.7 mW on the run test=workload, mode func, corner TT
     drop/VDD 1.1947 %, drop/VSS 1.3186 %
 
-The own checks passed but for one target of the top::
+``make signoff`` took 125.5 minutes and ended with ``signoff: 11 passed,
+1 failed``.  The own checks (hierarchy, scan shift at both levels, four-state
+run, tile targets) passed but for one target of the top::
 
     clock_skew       97.6 ps        at most 100.0 ps   PASS  (arrivals 339.4 to 437.0 ps)
     tile_pins        6.8 ps         at most 15.0 ps    PASS

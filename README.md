@@ -19,7 +19,7 @@ corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 SIGNOFF PASS on gme_tile and gme_top), and one of the project's own targets
 misses: the top skew is 97.6 ps at SS against the cap of 90 ps that the
 top's skew rule sets (design review H4).**  `make signoff` from a clean
-checkout with an empty HOME ended with `signoff: 12 passed, 1 failed`, the
+checkout with an empty HOME ended with `signoff: 11 passed, 1 failed`, the
 failed step being `targets-top`.  Every other target, the hierarchy check,
 the scan shift at both levels and the four-state run pass.  Release 1.2
 (commit 9ed98e1, run M7), release 1.1 (f287bf4, run M5) and release 1.0

@@ -371,8 +371,8 @@ Review of release 1.3
 Release 1.3 takes power off both levels at the workload with the function,
 ports, timing budgets and floorplan of release 1.2.  The plan was reviewed by
 reading, against the requirements and the sources and records of release 1.2,
-before the work.  The closing run of release 1.3 has not been made yet, so
-rows that name it are open until it is.
+before the work.  Main's closing run Z3 carries these changes, and the rows
+give its figures.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,8 @@ rows that name it are open until it is.
        macro's clock pin.
      - SRAM power in the breakdown of release 1.2 (run W1) and in the top
        trial A3; setup at SS and hold at FF at the SRAM pins and the gates'
-       enables in the top's hold stage report.  Closing run: not yet made.
+       enables in the top's hold stage report; run Z3's sign-off (power
+       114.73 mW, SIGNOFF PASS).
    * - H2
      - power_mw is the workload run's energy over its length, so a longer run
        lowers it with no energy saved (95 cycles within the 1.01 throughput
@@ -405,7 +406,8 @@ rows that name it are open until it is.
        workload run and its window stay as in release 1.2, and the records
        give energy beside power.
      - workload_extra_cycles in sign-off (0 in the tile runs A1 and A2,
-       9,504 cycles for 1,152 REs and 8 RBs); energy in the run record.
+       9,504 cycles for 1,152 REs and 8 RBs, and 0 in run Z3); energy in
+       the run record.
    * - H3
      - An enable made from a compare of a register's next and present values
        sits after the tile's worst path (product register through the
@@ -429,8 +431,9 @@ rows that name it are open until it is.
        2 ps), and to the 90 ps cap.
      - Run J1 on release 1.2's build (0 failed at SS and FF) and
        targets-top-bad in CI.  The tile of run A2 has 51.1 ps of skew at SS,
-       so the top registers' floor applies to release 1.3.  Closing run: not
-       yet made.
+       so the top registers' floor applies.  Run Z3: 97.6 ps at SS, within
+       the floor of 99.6 ps but above the 90 ps cap, a listed miss
+       (top_skew_cap in tb/pending).
    * - H5
      - Sign-off counts every tile copy at tiles[0]'s power, and tile 0's
        chain input carries only zero tokens, so a chain lever would read
@@ -439,5 +442,5 @@ rows that name it are open until it is.
      - make power-copies measures each of the eight copies with its own
        activity from the workload run, on the routed tile with its TT
        parasitics, and sums them.
-     - The per-copy table of release 1.2 (run W1) in the run record.  The
-       table of release 1.3 waits for its closing run.
+     - The per-copy table of release 1.2 (run W1) and of run Z3 (80.95 mW
+       against 93.33 mW) in the run records.

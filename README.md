@@ -397,9 +397,8 @@ with its floorplan and scan check, the project's target, hierarchy, view-merge,
 scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
 through `.ci/run`, which installs the packages first.  A run from a clean
-clone with an empty HOME at commit 0ef00ec gave 10 passed, 0 failed in
-20 min 54 s, with other runs on the machine beside it (18 min 42 s alone
-at a282d51, before the longer saturation run).
+clone with an empty HOME at commit 5789206 gave 10 passed, 0 failed in
+17 min 34 s.
 
 ## Building
 

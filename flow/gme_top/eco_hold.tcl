@@ -36,12 +36,16 @@ proc slack_report {file title} {
 file delete build/gme_top/6_4_hold.rpt
 slack_report build/gme_top/6_4_hold.rpt "repaired top, extracted"
 
-# The clock on the final routes: the tile pins' buffers first, then the
-# top registers against the tiles' flop range, both by flavour alone
-# (clock_balance.tcl). The repair stage made the same two steps on the
-# routes before its repair, and its new route moved the arrivals a little.
+# The clock on the final routes, by flavour alone: the tile pins' buffers
+# first (clock_balance.tcl), then the top clock leaves (leaf_trim.tcl), then
+# the top registers against the tiles' flop range (clock_balance.tcl). The
+# repair stage made the first and the last step on the routes before its
+# repair, and its new route moved the arrivals a little.
 source flow/gme_top/clock_balance.tcl
+source flow/gme_top/leaf_trim.tcl
 balance_tile_pins build/gme_top/6_4_hold_tile_pins.txt build/gme_top/6_4_hold.rpt
+read_sdc constraints/gme_top/flow.sdc
+trim_leaves build/gme_top/6_4_hold.rpt $eco_setup_margin $eco_swap_hold_margin
 align_registers build/gme_top/6_4_hold.rpt
 read_sdc constraints/gme_top/flow.sdc
 

@@ -82,7 +82,7 @@ $(TOP)/stamps/global_route.sha256: $(TOP)/6_1_cts.odb flow/gme_top/route.tcl $(T
 $(TOP)/stamps/route.sha256: $(TOP)/6_2_global_route.odb flow/gme_top/detail_route.tcl flow/gme_top/settings.tcl
 TOP_CLOCK_BALANCE := flow/gme_top/clock_balance.tcl flow/gme_top/tile_pin_balance.py
 $(TOP)/stamps/eco.sha256: $(TOP)/6_2_route.odb flow/gme_top/eco.tcl $(TOP_CLOCK_BALANCE) $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
-$(TOP)/stamps/hold.sha256: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef flow/gme_top/eco_hold.tcl $(TOP_CLOCK_BALANCE) $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
+$(TOP)/stamps/hold.sha256: $(TOP)/6_3_eco.odb $(TOP)/6_3_eco.spef flow/gme_top/eco_hold.tcl flow/gme_top/leaf_trim.tcl $(TOP_CLOCK_BALANCE) $(TOP_COMMON) $(TOP_SDC) $(TOP_TILE_LIBS)
 $(TOP)/stamps/final.sha256: $(TOP)/6_4_hold.odb flow/gme_top/finish.tcl flow/gme_top/settings.tcl
 $(TOP)/stamps/stream.sha256: $(TOP)/6_final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/gme_top/tile_cells.py
 TOP_STAMP_scan = tile chains $(TOP_TILE_CHAINS)

@@ -544,17 +544,31 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_tree
 }
 
-set top [expr {$offset > 0 ? $tile_top : $register_top}]
-set best [list [expr {abs($offset)}] [$top getMaster]]
-foreach size $trim_cells {
-  $top swapMaster [$db findMaster [cell $size]]
-  estimate_tree
-  set trimmed [offset]
-  if {abs($trimmed) < [lindex $best 0]} {
-    set best [list [expr {abs($trimmed)}] [$top getMaster]]
+# The top buffer of the earlier tree, and then that of the other tree, takes
+# the size and flavour that bring the two middles closest: the sizes of
+# trim_cells in the primary flavour and in R. Sizes alone move the middle in
+# steps of several ps, and a rebuilt tile moved it to 5.6 ps off with no size
+# closer (closing attempt Z4).
+proc trim_top {inst} {
+  regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> size
+  set best [list [expr {abs([offset])}] [$inst getMaster]]
+  foreach candidate [lsort -unique [concat [list $size] $::trim_cells]] {
+    foreach flavour [lsort -unique [list $::primary R]] {
+      set master [$::db findMaster ${candidate}_ASAP7_75t_$flavour]
+      if {$master eq "NULL" || $master eq [$inst getMaster]} continue
+      $inst swapMaster $master
+      estimate_tree
+      set trimmed [expr {abs([offset])}]
+      if {$trimmed < [lindex $best 0]} {
+        set best [list $trimmed $master]
+      }
+    }
   }
+  $inst swapMaster [lindex $best 1]
+  estimate_tree
 }
-$top swapMaster [lindex $best 1]
+trim_top [expr {$offset > 0 ? $tile_top : $register_top}]
+trim_top [expr {$offset > 0 ? $register_top : $tile_top}]
 detailed_placement
 estimate_tree
 set offset [offset]

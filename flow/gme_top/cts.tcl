@@ -546,13 +546,16 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 
 # The top buffer of the earlier tree, and then that of the other tree, takes
 # the size and flavour that bring the two middles closest: the sizes of
-# trim_cells in the primary flavour and in R. Sizes alone move the middle in
-# steps of several ps, and a rebuilt tile moved it to 5.6 ps off with no size
-# closer (closing attempt Z4).
+# trim_cells and the stronger align_cells, each in the primary flavour and in
+# R. In closing attempt Z4 the delay cells left the top flops' middle 7.1 ps
+# late; the tile tree's top buffer went from BUFx12f to BUFx10 and left it
+# 5.6 ps early, above the tolerance, where a BUFx12f in place of the register
+# tree's BUFx16f moves it back by another 1.8 ps.
+set align_cells {BUFx16f BUFx12f BUFx12}
 proc trim_top {inst} {
   regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> size
   set best [list [expr {abs([offset])}] [$inst getMaster]]
-  foreach candidate [lsort -unique [concat [list $size] $::trim_cells]] {
+  foreach candidate [lsort -unique [concat [list $size] $::align_cells $::trim_cells]] {
     foreach flavour [lsort -unique [list $::primary R]] {
       set master [$::db findMaster ${candidate}_ASAP7_75t_$flavour]
       if {$master eq "NULL" || $master eq [$inst getMaster]} continue

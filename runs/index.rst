@@ -72,6 +72,10 @@ Z1   both      global route (stop)   -47.6   -1185.9   -5.7   --        --   -- 
 Z2   both      clock tree (stop)     -22.3   -174.7    +3.6   --        --   --     --      ec0c2b9  resync_repair
 Z3   both      make signoff (clean)  +5.10   0         +5.31  0         0    6,103  --      4aa8ba3  resync_repair
 A5   gme_top   targets (Z3, swaps)   --      --        --     --        --   --     --      5789206  resync_repair
+A6   gme_top   final (Z3 leaf trim)  +5.32   0         +5.31  --        --   --     --      1f856d1  resync_repair
+Z4   both      top tree (stop)       --      --        --     --        --   --     --      1f856d1  resync_repair
+Z5   gme_top   top tree (stop)       --      --        --     --        --   --     --      3a3be15  resync_repair
+Z6   both      make signoff          +5.78   0         +6.42  0         0    6,098  --      e9aaa56  resync_repair
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's

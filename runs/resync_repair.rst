@@ -174,9 +174,9 @@ that design review H5 asks for::
     tile_7  2.065     1.187             6.878             0.025       10.155    118.54
     sum                                                               80.948    944.87
 
-==============================  ===============  ===============
+==============================  ================  ===============
 Figure                          M6 (release 1.2)  Z3
-==============================  ===============  ===============
+==============================  ================  ===============
 tile setup at SS (sign-off)     +18.7 ps          +26.5 ps
 tile hold at FF (sign-off)      +3.55 ps          +5.70 ps
 top setup at SS (sign-off)      +11.2 ps          +5.10 ps
@@ -195,9 +195,183 @@ top cell area (sign-off)        4,987 um2         6,103 um2
 top wire length (sign-off)      --                344,320 um
 tile cells, synthesized         28,969            28,838
 top coverage, lines/branches    579/260           609/268
-==============================  ===============  ===============
+==============================  ================  ===============
 
 .. figure:: img/z3_top.png
    :width: 90%
 
    Routed top of run Z3 (the flow's picture script).
+
+Trial A6
+--------
+
+A6 is the hold stage with the clock leaf trim (``flow/gme_top/leaf_trim.tcl``,
+commit 1f856d1), run by hand on a copy of Z3's build from Z3's repaired top
+(``6_3_eco.odb`` and its extraction), then the final stage and ``make
+targets-top``.  On Z3's routes the tree stage's branch balance leaves the
+leaves of one branch apart: the two leaves beside the clock gate of
+mf_queue entries[26] came 38 ps ahead of its far ones, and the leaves of 32
+flops under the RE FIFO's gates came about 15 ps after leaves of a few flops.
+The trim gives the cell that clocks the earliest top register the slower
+flavour and the one of the latest register the faster, one step at a time,
+while the range narrows and the slack of each register pin below the cell
+holds.  The hold stage's report::
+
+    top clock leaves by flavour, top flops' range at SS with the constraints' derates
+      before 345.8 to 486.6 ps (140.8 ps), after 357.2 to 477.6 ps (120.4 ps)
+      cells swapped 9, swaps refused 0
+        clock_leaf4217 BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_R (early end, ...)
+        clock_leaf4451 BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL (late end, ...)
+    top registers against the tiles' flops, arrivals without derates
+      before    ss top 375.8 to 454.8, tiles 381.9 to 450.9, skew 79.0; ff ... skew 66.9
+      after     ss top 384.5 to 463.9, tiles 390.8 to 460.2, skew 79.4; ff ... skew 66.6
+    after the swaps, on the same parasitics, timed again
+    ss  setup wns     5.5 ps
+    ff  hold  wns     5.3 ps
+
+In Z3 the same alignment read a skew of 99.4 ps at SS.  Two leaves took the
+slower flavour and seven the faster; the trim stopped where the earliest
+leaf was already at R.  ``make targets-top`` on A6's final database::
+
+    clock_insertion  437.5 ps       at most 600.0 ps   PASS
+    clock_skew       77.6 ps        at most 100.0 ps   PASS  (arrivals 360.0 to 437.5 ps)
+    tile_pins        7.0 ps         at most 15.0 ps    PASS
+    skew_floor       77.6 ps        at most 79.6 ps    PASS
+    skew_cap         77.6 ps        at most 90.0 ps    PASS
+    (FF) clock_skew  66.1 ps        at most 100.0 ps   PASS
+
+``signoff run signoff/gme_top.toml`` on A6's build read setup +5.32 ps at SS
+and hold +5.31 ps at FF.  It failed where A6 was not a full build: the GDS
+was Z3's and was not streamed again (gds/cells in lvs and drc), the build
+held no run of the tile (levels), and the top's power without the tiles'
+own figures read 35.94 mW (record).
+
+Closing attempt Z4
+------------------
+
+Z4 is ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout of
+commit 1f856d1 with an empty HOME and an empty build folder.  The tile was
+built, and its ``signoff run``, ``targets-tile`` and the four-state run ended
+with status 0.  The tile's scan shift was still running when the next attempt
+was started in the same build folder, whose start removed the step status
+files, so Z4's own summary line counts nothing.  The tile's synthesis,
+floorplan, grid, scan and global placement came out byte for byte as in the
+build that Z3 used, but its detailed placement mirrored 6,237 cells where
+that build's had 6,235 (``5_place.log``), so the tile's views and clock
+figures differ a little (tile flops from an undriven pin at SS 207.9 to
+266.2 ps against 206.0 to 266.8 ps).  The top's tree stage then stopped::
+
+    Error: cts.tcl, 563 the top flops' range stays -5.6 ps off the middle of the tiles'
+
+against its tolerance of 5 ps: the sizes of trim_cells on the register
+tree's top buffer move the middle in coarser steps.  The tree stage now tries
+those sizes in the primary flavour and in R, on the earlier tree's top buffer
+and then on the other's (commit 3a3be15).
+
+Closing attempt Z5
+------------------
+
+Z5 is ``make signoff`` at commit 3a3be15 in Z4's build folder, from a clean
+checkout with an empty HOME; the tile and the top's placement were current.
+The tree stage stopped again 5.6 ps off.  A copy of the stage cut short
+before the trim, on the same placed top, timed the two trees' top buffers::
+
+    after the delay cells           offset +7.1 ps (top flops 402.6 to 489.3 ps, tiles 406.5 to 471.3 ps)
+    tile tree top BUFx10 for BUFx12f   -5.6 ps        BUFx16f R   -7.6 ps
+    register tree top BUFx12f for BUFx16f  +8.6 ps    BUFx10      +21.5 ps   BUFx16f R  +23.2 ps
+
+The trim took the tile tree's BUFx10 and found no register tree size between
+BUFx16f and BUFx10.  The stage now also tries BUFx16f, BUFx12f and BUFx12 in
+both flavours (commit e9aaa56).
+
+Closing run Z6
+--------------
+
+Z6 is ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean checkout of
+commit e9aaa56 with an empty HOME, in the build folder of Z4 and Z5: the
+tile, built from an empty folder in Z4, and the top's placement were
+current, and the top was built from its tree stage on.  Every step ran at
+that commit.  The top's stages, from the flow's reports::
+
+    6_1_cts           top buffers BUFx12f (register tree), BUFx12 (tile tree)
+                      ss setup +10.5 ps, ff hold +1.5 ps, 32,537 cells
+    6_2_global_route  ss setup -12.7 ps, ff hold -10.0 ps
+    6_3_eco           routed, extracted: ss setup -1.9 ps, ff hold -14.5 ps
+                      9,353 cells added or resized, router violations 0
+                      after repair: ss setup -23.2 ps, ff hold -0.2 ps
+    6_4_hold          17 clock leaves trimmed; 36 cells swapped for setup and 1 for hold:
+                      ss setup +5.5 ps, ff hold +6.4 ps
+
+The hold stage's clock steps on the final routes::
+
+    top clock leaves by flavour, top flops' range at SS with the constraints' derates
+      before 382.4 to 518.6 ps (136.2 ps), after 393.9 to 509.5 ps (115.5 ps)
+      cells swapped 17, swaps refused 0
+    top registers against the tiles' flops, arrivals without derates
+      before    ss top 414.5 to 485.3, tiles 391.0 to 459.3, skew 94.3; ff ... skew 60.9
+      after     ss top 399.6 to 468.5, tiles 399.6 to 468.4, skew 68.9; ff ... skew 58.5
+
+Four leaves took the slower flavour and thirteen the faster.  The project's
+targets on the final databases
+(``make targets-top``)::
+
+    clock_insertion  444.4 ps       at most 600.0 ps   PASS
+    clock_skew       68.6 ps        at most 100.0 ps   PASS  (arrivals 375.8 to 444.4 ps)
+    tile_pins        9.0 ps         at most 15.0 ps    PASS
+    skew_floor       68.6 ps        at most 69.4 ps    PASS  (tile floor 69.4 ps; top flops 375.8 to 442.9 ps)
+    skew_cap         68.6 ps        at most 90.0 ps    PASS
+    (FF) clock_insertion 289.4 ps, clock_skew 58.1 ps, tile_pins 7.2 ps
+
+The top registers now lie inside the tiles' flop range at SS (375.8 to
+442.9 ps against 377.0 to 444.4 ps), so the skew stands at the tiles' floor.
+The tile's targets: utilization 56.5%, insertion and skew 260.5 ps and
+58.4 ps at SS, 152.2 ps and 32.7 ps at FF.
+
+Sign-off, from the two ``signoff run`` summaries::
+
+    SIGNOFF PASS gme_tile: 27 passed
+    SIGNOFF PASS gme_top: 29 passed
+    gme_top setup/func/SS 0.00578 ns, m_mf_tready to mf_credit_pipe[0]$_SDFF_PN0_/D
+    gme_top hold/func/FF  0.006415 ns, tiles[7].feed_stage/rf_data[17]$_DFF_P_/QN to mf_queue/entries[26].entry_data[49]$_DFF_P_/SI
+    gme_top hold/func/TT  0.012754 ns
+    gme_top total 114.7 mW on the run test=workload, mode func, corner TT
+    gme_top drop/VDD 1.1873 %, drop/VSS 1.318 %, clock slew at TT 56.2 ps (at most 60)
+    gme_tile setup 0.024249 ns, hold 0.00532 ns, power 9.847 mW, drop 0.071 %
+
+The hierarchy check read 0 of 2,788 tile pins over 10 ps (gaps -4.02 to
++3.09 ps at SS setup, -1.09 to +2.27 ps at FF hold) and the chain hops' worst
+hold +86.5 ps at FF.  ``make signoff`` took 137.0 minutes and ended with
+``signoff: 12 passed, 0 failed``.  ``make power-copies`` on Z6's databases
+(the tile's sign-off TT parasitics), run after the closing run in another
+checkout of e9aaa56, summed the eight copies to 80.980 mW (945.24 nJ);
+tile_0 9.854 mW.
+
+The top's clock slew at the flops is 56.2 ps at TT (at re_fifo
+entries[6]), under the limit of 60 ps, against 51.0 ps in Z3 (at re_fifo
+entries[3]).  The rise was not traced; the leaf trim changes only the
+flavour of leaf buffers, and the top was placed on a different tile build.
+
+==============================  ================ ===============  ===============
+Figure                          M6 (release 1.2)  Z3               Z6
+==============================  ================ ===============  ===============
+tile setup at SS (sign-off)     +18.7 ps          +26.5 ps         +24.2 ps
+tile hold at FF (sign-off)      +3.55 ps          +5.70 ps         +5.32 ps
+top setup at SS (sign-off)      +11.2 ps          +5.10 ps         +5.78 ps
+top hold at FF (sign-off)       +5.11 ps          +5.31 ps         +6.42 ps
+top hold at TT (sign-off)       +14.3 ps          +13.4 ps         +12.8 ps
+tile power at the workload      11.64 mW          9.84 mW          9.85 mW
+top power at the workload       142.90 mW         114.73 mW        114.69 mW
+eight tile copies (own script)  93.33 mW (W1)     80.95 mW         80.98 mW
+top skew, insertion at SS       86.5, 457.1 ps    97.6, 437.0 ps   68.6, 444.4 ps
+top skew, insertion at FF       60.3, 289.5 ps    72.6, 286.3 ps   58.1, 289.4 ps
+tile pins apart, SS and FF      13.1, 13.6 ps     6.8, 7.9 ps      9.0, 7.2 ps
+tile skew at SS (own script)    73.5 ps           60.8 ps          58.4 ps
+top IR drop, VDD and VSS        1.82%, 1.68%      1.19%, 1.32%     1.19%, 1.32%
+top cell area (sign-off)        4,987 um2         6,103 um2        6,098 um2
+top wire length (sign-off)      --                344,320 um       344,393 um
+==============================  ================ ===============  ===============
+
+.. figure:: img/z6_top.png
+   :width: 90%
+
+   Routed top of run Z6 (the flow's picture script).

@@ -7,29 +7,29 @@ gme_tile,core_area_um2,7446.3
 gme_tile,die_area_um2,7847.54
 gme_tile,excepted_endpoints,0
 gme_tile,exceptions,4
-gme_tile,hold_slack_ns,0.005704
+gme_tile,hold_slack_ns,0.00532
 gme_tile,period_ns,1
-gme_tile,power_mw,9.84248
-gme_tile,setup_slack_ns,0.026455
+gme_tile,power_mw,9.84728
+gme_tile,setup_slack_ns,0.024249
 gme_tile,synth_cells,28838
 gme_tile,timed_endpoints,13810
-gme_tile,wire_length_um,157949
+gme_tile,wire_length_um,158055
 gme_tile,workload_extra_cycles,0
 gme_top,bench_workload_cycles,9504
 gme_top,bench_workload_rbs,8
 gme_top,bench_workload_res,1152
-gme_top,cell_area_um2,6103.14
+gme_top,cell_area_um2,6098.09
 gme_top,core_area_um2,101365
 gme_top,die_area_um2,104562
 gme_top,excepted_endpoints,20
 gme_top,exceptions,8
-gme_top,hold_slack_ns,0.005314
-gme_top,max_delays_ns,1.41902
+gme_top,hold_slack_ns,0.006415
+gme_top,max_delays_ns,1.43677
 gme_top,period_ns,1
-gme_top,power_mw,114.732
-gme_top,setup_slack_ns,0.005101
+gme_top,power_mw,114.695
+gme_top,setup_slack_ns,0.00578
 gme_top,synth_cells,26184
 gme_top,timed_endpoints,41525
-gme_top,wire_length_um,344316
+gme_top,wire_length_um,344393
 gme_top,workload_cycles_per_schedule,1
 gme_top,workload_extra_cycles,0

@@ -20,9 +20,9 @@ are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 Main after release 1.2
 ----------------------
 
-Main is signed off by run Z3 (commit a637a35, built at 4aa8ba3), apart from
-the top skew cap of the project's own rule.  The ports, registers and ID
-(0x474D4503) are those of release 1.2.  What an integrator sees differently:
+Main is signed off by run Z6 (commit e9aaa56), and the project's own targets
+are met.  The ports, registers and ID (0x474D4503) are those of release 1.2.
+What an integrator sees differently:
 
 - Resynchronization frees the estimates held for a slot whose sample slot
   start was dropped, was a framing error, or was not seen after reset, so
@@ -30,18 +30,19 @@ the top skew cap of the project's own rule.  The ports, registers and ID
   of the current one is dropped (Interface, section Resynchronization; Known
   limits below).  The lead rule now says that the first estimate beat of
   slot S+1 is not offered before slot S's first sample beat has been taken.
-- Timing, signed off in run Z3: setup +5.10 ps at SS, hold +5.31 ps at FF
-  and +13.4 ps at TT.  The tile: setup +26.5 ps, hold +5.70 ps.
-- Power at the workload (sign-off, TT): gme_top 114.73 mW with its tiles and
-  SRAMs, gme_tile 9.84 mW at tiles[0], and the eight tile copies with their
-  own activity 80.95 mW (``make power-copies``).  The SRAM clocks are gated
+- Timing, signed off in run Z6: setup +5.78 ps at SS, hold +6.42 ps at FF
+  and +12.8 ps at TT.  The tile: setup +24.2 ps, hold +5.32 ps.
+- Power at the workload (sign-off, TT): gme_top 114.69 mW with its tiles and
+  SRAMs, gme_tile 9.85 mW at tiles[0], and the eight tile copies with their
+  own activity 80.98 mW (``make power-copies``).  The SRAM clocks are gated
   by their enables.  IR drop of the top: 1.19% on VDD and 1.32% on VSS.
-- Clock: insertion 437.0 ps and skew 97.6 ps at SS, 286.3 ps and 72.6 ps at
-  FF, tile clock pins 6.8 ps (SS) and 7.9 ps (FF) apart.  The skew is within
-  the 100 ps that the chip tree is given, and above the 90 ps that the top's
-  own rule aims at.
+- Clock: insertion 444.4 ps and skew 68.6 ps at SS, 289.4 ps and 58.1 ps at
+  FF, tile clock pins 9.0 ps (SS) and 7.2 ps (FF) apart (own script).  The
+  top registers lie within 1.2 ps of the tiles' flop range at SS, so the
+  skew stands at the tiles' floor.  Clock slew at the flops 56.2 ps at TT
+  (sign-off), against the limit of 60 ps.
 - The tables below that name runs M4 or M6 give those runs' figures, and the
-  figures of run Z3 are the ones above.
+  figures of run Z6 are the ones above.
 
 Release 1.2
 -----------
@@ -405,8 +406,12 @@ lowest three levels are set so that the tile pins lie closest together at
 SS and FF.  Then each equal level of the register tree (trunk, taps, groups
 and the delay cells at one depth) and the tile tree's root are given one
 flavour each, so that the top's own registers lie inside the tiles' flop
-range.  The top loads SLVT for these swaps only, since synthesis and repair
-may not use it.  In the closing run of release 1.2 (M6) the routes left the
+range.  In the hold stage, between these two steps, the cell that clocks the
+earliest top register (a leaf buffer, or a clock gate that drives its
+registers itself) takes the slower flavour and the one of the latest register
+the faster, one step at a time, while the top registers' range at SS narrows
+and every register pin below the cell keeps its slack.  The top loads SLVT
+for these swaps only, since synthesis and repair may not use it.  In the closing run of release 1.2 (M6) the routes left the
 tile pins 24.7 and 20.4 ps apart (SS and FF, early to late, without derates)
 and the middle of the top registers 17 ps early of the middle of the tiles' range.  The repair stage's
 swaps took the pins to 10.9 and 11.6 ps and the skew at SS from 97.3 to

@@ -323,8 +323,9 @@ mutants caught (30)      29            30
 control mutants (20)     20            20
 =======================  ============  ============
 
-The figures of gme_top come from the closing run Z3 (``make signoff`` at
-commit 4aa8ba3, the top's ``signoff run``), and ``signoff run
+The figures of gme_top come from the closing run Z6 (``make signoff`` at
+commit e9aaa56, the top's ``signoff run``), as in closing run Z3 at commit
+4aa8ba3, and ``signoff run
 signoff/gme_top.toml --only design,bench,coverage,mutants -j 4`` at commit
 5302664 gave the same: 609 of 609 lines and 268 of 268 branches covered, 29
 of 30 mutants caught, and 20 of 20 control mutants caught, with one more
@@ -332,7 +333,7 @@ proved equivalent by the command.  That one is the flush term of the dropped slo
 start stuck at 1 (``!flush`` in slot_dropped of gme_sample_input).  The
 restart and the flush then come together, and the flush alone has the same
 effect.  The figures of gme_tile come from the tile's ``signoff run`` in
-run Z3: 119 of 119 lines and 31 of 31 branches, 30 of 30 mutants and 20 of
+run Z6, as in run Z3: 119 of 119 lines and 31 of 31 branches, 30 of 30 mutants and 20 of
 20 control mutants.
 
 Two control mutants of that run are caught only by the stimuli bad, 3

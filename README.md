@@ -10,83 +10,71 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 (gme_top) with the stream interfaces, a corner-turn buffer of four
 256x64 SRAMs and a Gram buffer of two.
 
-![gme_top after routing](runs/img/z3_top.png)
+![gme_top after routing](runs/img/z6_top.png)
 
-*The top of main after routing (run Z3, the closing run): eight tiles in a west-to-east row, the
+*The top of main after routing (run Z6, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: main is signed off by `signoff` at commit a637a35 (run Z3,
-SIGNOFF PASS on gme_tile and gme_top), and one of the project's own targets
-misses: the top skew is 97.6 ps at SS against the cap of 90 ps that the
-top's skew rule sets (design review H4).**  `make signoff` from a clean
-checkout with an empty HOME ended with `signoff: 11 passed, 1 failed`, the
-failed step being `targets-top`.  Every other target, the hierarchy check,
-the scan shift at both levels and the four-state run pass.  Release 1.2
-(commit 9ed98e1, run M7), release 1.1 (f287bf4, run M5) and release 1.0
-(1e2e091, run M4) are signed off.  The miss stands in `tb/pending` and under
-Open items below.
+**Status: main is signed off by `signoff` at commit e9aaa56 (run Z6,
+SIGNOFF PASS on gme_tile and gme_top), and every target of the project's own
+checks is met.**  `make signoff` from a clean checkout with an empty HOME
+ended with `signoff: 12 passed, 0 failed`: both levels' `signoff run`, the
+hierarchy check, the scan shift at both levels, the four-state run and the
+targets of both levels.  Release 1.2 (commit 9ed98e1, run M7), release 1.1
+(f287bf4, run M5) and release 1.0 (1e2e091, run M4) are signed off.
+`tb/pending` is empty.
 
 ## Targets
 
-Figures name the run (see `runs/index.rst`).  Run Z3 is the closing run of
-main, built at commit 4aa8ba3 and signed off at a637a35, which changes only
-`tb/pending` and run records.
+Figures name the run (see `runs/index.rst`).  Run Z6 is the closing run of
+main, `make signoff` at commit e9aaa56 in the build folder of closing
+attempts Z4 and Z5, where the tile (built from an empty folder in Z4) and the
+top's placement were current.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +26.5 ps (sign-off); top +5.10 ps (sign-off, func; shift +392.4 ps) | Z3 |
-| Hold at FF, 10 ps uncertainty | met | tile +5.70 ps (sign-off); top +5.31 ps (sign-off, both modes; TT +13.4 ps) | Z3 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +24.2 ps (sign-off); top +5.78 ps (sign-off, func; shift +389.8 ps) | Z6 |
+| Hold at FF, 10 ps uncertainty | met | tile +5.32 ps (sign-off); top +6.42 ps (sign-off, both modes; TT +12.8 ps) | Z6 |
 | Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U5 |
 | Estimate input budget | 450 ps | in the SDC | U1 |
 | MF and Gram output budgets | 400 ps | in the SDC | U1 |
-| Tile utilization | 58% | 56.5% (final, taps counted; own check 55 to 61%) | Z3 |
-| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | Z3 |
-| Channels between tiles | at most 10 um | 4.32 um | Z3 |
-| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 261.0 ps and 60.8 ps at SS, 152.0 ps and 33.3 ps at FF | Z3 |
-| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 437.0 ps, skew 97.6 ps, tile pins 6.8 ps apart at SS; 286.3 ps, 72.6 ps and 7.9 ps at FF (own script, extracted, ideal edge at the pin) | Z3 |
-| Top skew against its floors (design review G2 and H4) | the larger of tile skew + tile pins + 2 ps and the top registers' span + 2 ps, and never above 90 ps, at SS | **missed**: 97.6 ps, within its floor of 99.6 ps (the top registers' span, 339.4 to 437.0 ps, plus 2 ps; the tiles' floor is 69.5 ps) but above the cap of 90 ps | Z3 |
-| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | Z3 |
-| SLVT share | at most 28% | tile 0.8%, top 1.1% (clock tree buffers and the hold stage's swaps) | Z3 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.07% (sign-off, TT, workload activity); top 1.19% VDD and 1.32% VSS (sign-off) | Z3 |
-| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, no driving cell; VDD and VSS as pg_pin groups, every signal pin related to both; views, LEF and black box agree | Z3 |
-| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps (gaps -3.92 to +2.91 ps at SS setup, -0.99 to +2.19 ps at FF hold); chain hops hold +84.8 ps at FF (own check, Tile model against flat timing) | Z3 |
-| Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | Z3 |
-| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,838, top 26,184 | Z3 |
-| Coverage, lines and branches | 90% | top 100% and 100% (609 lines, 268 branches), tile 100% and 100% (119, 31) | Z3 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (the survivor is equivalent), tile 30 and 20 | Z3 |
-| Power at the workload | reported; goals tile 10.47 mW, top 130.0 mW | tile 9.84 mW, top 114.73 mW with the tiles and SRAMs (sign-off); the eight tile copies with their own activity 80.95 mW (`make power-copies` on Z3's databases, against 93.33 mW in run W1) | Z3 |
+| Tile utilization | 58% | 56.5% (final, taps counted; own check 55 to 61%) | Z6 |
+| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | Z6 |
+| Channels between tiles | at most 10 um | 4.32 um | Z6 |
+| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 260.5 ps and 58.4 ps at SS, 152.2 ps and 32.7 ps at FF | Z6 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 444.4 ps, skew 68.6 ps, tile pins 9.0 ps apart at SS; 289.4 ps, 58.1 ps and 7.2 ps at FF (own script, extracted, ideal edge at the pin) | Z6 |
+| Top skew against its floors (design review G2 and H4) | the larger of tile skew + tile pins + 2 ps and the top registers' span + 2 ps, and never above 90 ps, at SS | 68.6 ps, within its floor of 69.4 ps (the tiles': tile skew 58.4 ps + tile pins 9.0 ps + 2 ps; the top registers span 375.8 to 442.9 ps, inside the tiles' 377.0 to 444.4 ps but for 1.2 ps) and the cap | Z6 |
+| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | Z6 |
+| SLVT share | at most 28% | tile 0.8%, top 1.4% (clock tree buffers and the hold stage's swaps) | Z6 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.07% (sign-off, TT, workload activity); top 1.19% VDD and 1.32% VSS (sign-off) | Z6 |
+| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, no driving cell; VDD and VSS as pg_pin groups, every signal pin related to both; views, LEF and black box agree | Z6 |
+| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps (gaps -4.02 to +3.09 ps at SS setup, -1.09 to +2.27 ps at FF hold); chain hops hold +86.5 ps at FF (own check, Tile model against flat timing) | Z6 |
+| Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | Z6 |
+| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,838, top 26,184 | Z6 |
+| Coverage, lines and branches | 90% | top 100% and 100% (609 lines, 268 branches), tile 100% and 100% (119, 31) | Z6 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (the survivor is equivalent), tile 30 and 20 | Z6 |
+| Power at the workload | reported; goals tile 10.47 mW, top 130.0 mW | tile 9.85 mW, top 114.69 mW with the tiles and SRAMs (sign-off); the eight tile copies with their own activity 80.98 mW (`make power-copies` on Z6's databases, against 93.33 mW in run W1) | Z6 |
 
 ## Open items
 
 Every check that misses stands in `tb/pending` with its figure, and is
-listed here, row for row:
-
-- Top skew against the cap of the top's skew rule (`top_skew_cap`, `make
-  targets-top`): 97.6 ps at SS against 90 ps in run Z3.  The top registers
-  span 339.4 to 437.0 ps around the tiles' 361.8 to 429.4 ps.  The first to
-  arrive are flops of the MF queue's entry 26, behind one clock gate whose
-  output reaches them about 13 ps ahead of the next top register on the
-  routes.  That gate drives twelve leaf buffers (57.6 fF) at a 98 ps slew,
-  so its branch spreads its flops widely: slowing the branch by flavour on
-  a copy of Z3's database (trial A5) moved the earliest register to 352.9 ps
-  but the same branch's latest to 462.1 ps, a skew of 109.1 ps.  Not yet
-  mended: the gate must be sized up or its load split in the tree stage,
-  followed by a new closing run.
+listed here, row for row.  At run Z6 there is none.
 
 The open points of older releases stand in their own sections below.
 
 ## Main after release 1.2
 
-Run Z3 (`runs/resync_repair.rst`) is `make signoff
-SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 4aa8ba3 with an
-empty HOME.  The tile's stages had been built from the same tile RTL,
-constraints and flow in that build folder and were current, so only the top
-was built, from synthesis.  Before the checks, the checkout was brought to
-a637a35, which changes only `tb/pending` and run records, and the tile's
-`signoff run` was made again: its first pass failed only on the row of its
-power goal, which the tile met (9.84 mW against 10.47 mW).  Both levels then
-gave SIGNOFF PASS, and the project's own checks passed but for the top skew
-cap.  Main changes, against release 1.2:
+Run Z6 (`runs/resync_repair.rst`) is `make signoff
+SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit e9aaa56 with an
+empty HOME, in the build folder of closing attempts Z4 and Z5.  Z4 built the
+tile from an empty folder at commit 1f856d1, and its `signoff run` passed;
+the top's tree stage stopped in Z4 and Z5 and was mended.  In Z6 the tile's
+stages and the top's placement were current, the top was built from its
+tree stage on, and every check ran at e9aaa56.  Both levels gave SIGNOFF
+PASS and every own check passed, in 137 minutes.  An earlier build of the
+same tile inputs (the one that closing run Z3 used) came out of detailed
+placement with two cells mirrored differently; the run record gives the
+figures.  Main changes, against release 1.2:
 
 - Resynchronization no longer hangs when the estimate input holds groups of
   a slot that the sample input has dropped (Interface, section
@@ -103,6 +91,12 @@ cap.  Main changes, against release 1.2:
   tile takes the sample once per matched-filter job, and the top keeps a
   copy of each tile's slot in the feed stages (`runs/release_1_3.rst`).
 - The tile's clock tree has BUFx10 levels and leaves sized to a 50 ps slew.
+- The top's hold stage trims the clock leaves by threshold flavour before
+  it aligns the top registers to the tiles (trial A6), and the tree stage
+  aligns them with both trees' top buffers in size and flavour (closing
+  attempts Z4 and Z5).  The top skew at SS is 68.6 ps at the tiles' floor,
+  against 97.6 ps in closing run Z3 (commit a637a35), which missed the
+  90 ps cap of the top's own skew rule.
 - The top's repair stage repairs hold to 20 ps ahead of its new route (trial
   A4), the skid buffers give only the flag bits of their second entry, and
   the RE FIFO's entries load on every beat taken into an RB, so that the
@@ -113,15 +107,15 @@ cap.  Main changes, against release 1.2:
   throughput limit of N = 36, and the gaps of the tile and top interfaces
   that were open.
 
-Against release 1.2 (run M6), setup at SS is +5.10 ps at the top against
-+11.2 ps and +26.5 ps in the tile against +18.7 ps, hold at FF +5.31 ps and
-+5.70 ps against +5.11 ps and +3.55 ps, the top's power at the workload
-114.73 mW against 142.90 mW, and the tile's 9.84 mW against 11.64 mW.  The
-top skew at SS rose from 86.5 to 97.6 ps, within the specification's 100 ps
-but above the 90 ps cap of the top's own rule (Open items).  The repair
-stage's hold margin of 20 ps added 9,403 hold buffers (the stage's count of
-new cells).  Release 1.3's power recovery is not pursued further in main; its goals stand in the locked limits
-and are met by this build.
+Against release 1.2 (run M6), setup at SS is +5.78 ps at the top against
++11.2 ps and +24.2 ps in the tile against +18.7 ps, hold at FF +6.42 ps and
++5.32 ps against +5.11 ps and +3.55 ps, the top's power at the workload
+114.69 mW against 142.90 mW, and the tile's 9.85 mW against 11.64 mW.  The
+top skew at SS fell from 86.5 to 68.6 ps.  The repair stage's hold margin of
+20 ps added or resized 9,353 cells (the stage's count).  Release 1.3's power
+recovery is not pursued further in main; its goals stand in the locked
+limits and are met by this build.  No `make handoff` or `signoff run
+--release` has been made for main.
 
 ## Release 1.2
 
@@ -232,8 +226,8 @@ and against run M4:
 | Clock skew at SS and FF (own script) | 100 ps | 96.0 ps, 57.4 ps | 96.0 ps, 57.4 ps | 88.7 ps, 62.0 ps |
 | Tile pins at SS and FF (own script) | 15 ps | 11.7 ps, 10.5 ps | 11.7 ps, 10.5 ps | 12.9 ps, 12.9 ps |
 | Clock insertion at SS (own script) | 600 ps | 440.6 ps | 440.6 ps | 436.9 ps |
-| Static IR drop, VDD and VSS | 2.5% | 1.82%, 1.68% | 1.82%, 1.68% | 1.82%, 1.68% |
-| Power at the workload | -- | 142.52 mW | 142.45 mW | 142.49 mW |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.07% (sign-off, TT, workload activity); top 1.19% VDD and 1.32% VSS (sign-off) | Z6 |
+| Power at the workload | reported; goals tile 10.47 mW, top 130.0 mW | tile 9.85 mW, top 114.69 mW with the tiles and SRAMs (sign-off); the eight tile copies with their own activity 80.98 mW (`make power-copies` on Z6's databases, against 93.33 mW in run W1) | Z6 |
 | Cells added, removed, moved (frozen) | no start cell moved | 390, 165, 0 | -- | -- |
 | Nets with new wires (frozen) | goal 1,560 | 860 | -- | -- |
 | Scan chains | within 10% | 2,247 to 2,280 flops (chain 3 with the 32 new registers) | 2,247 and 2,248 flops | 2,247 and 2,248 |

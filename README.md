@@ -71,10 +71,11 @@ tile from an empty folder at commit 1f856d1, and its `signoff run` passed;
 the top's tree stage stopped in Z4 and Z5 and was mended.  In Z6 the tile's
 stages and the top's placement were current, the top was built from its
 tree stage on, and every check ran at e9aaa56.  Both levels gave SIGNOFF
-PASS and every own check passed, in 137 minutes.  An earlier build of the
-same tile inputs (the one that closing run Z3 used) came out of detailed
-placement with two cells mirrored differently; the run record gives the
-figures.  Main changes, against release 1.2:
+PASS and every own check passed, in 137 minutes.  Built from an empty folder,
+the tile's detailed placement mirrored 6,237 cells where an earlier build of
+the same inputs (the one that closing run Z3 used) had mirrored 6,235, so a
+rebuild need not repeat a layout figure exactly; the run record gives the
+tile figures of both.  Main changes, against release 1.2:
 
 - Resynchronization no longer hangs when the estimate input holds groups of
   a slot that the sample input has dropped (Interface, section
@@ -391,8 +392,8 @@ with its floorplan and scan check, the project's target, hierarchy, view-merge,
 scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
 through `.ci/run`, which installs the packages first.  A run from a clean
-clone with an empty HOME at commit 5789206 gave 10 passed, 0 failed in
-17 min 34 s.
+clone with an empty HOME at commit e9aaa56 gave 10 passed, 0 failed in
+15 min 17 s.
 
 ## Building
 

@@ -329,6 +329,10 @@ class Engine:
         self.sample_errors = 0
         self.est_errors = 0
         self.est_buffer = deque()
+        # parity of the last sample slot start taken since reset, or of the
+        # last slot whose held estimates were given up
+        self.passed_parity = None
+        self.sample_dropped = False
         self._lose_sync()
 
     def _lose_sync(self):
@@ -402,12 +406,39 @@ class Engine:
         return len(self.est_buffer) >= EST_BUFFER_BEATS
 
     def _held_groups(self):
-        held = len(self.est_groups) + (self.est_current is not None)
-        # a paired group keeps its slot until its last RB is loaded, which
-        # needs only the start of the RB before it
-        if self.group is not None and self.group_rbs_started < self.group.rbs - 1:
-            held += 1
-        return held
+        # a paired group gives its group slot up, since its loads begin with
+        # its first RB at the latest
+        return len(self.est_groups) + (self.est_current is not None)
+
+    def _unloaded(self, sram):
+        """The RBs held in one SRAM that are not yet loaded. The loads run one RB ahead of the RBs started, so
+        RB r of the paired group is loaded once RB r - 1 has started, and the oldest waiting group's RB 0 once
+        every RB of the paired group has started."""
+        count = 0
+        next_loaded = True
+        if self.group is not None:
+            started = self.group_rbs_started
+            count += started < sram < self.group.rbs
+            next_loaded = started >= self.group.rbs
+        for index, group in enumerate(self.est_groups):
+            count += sram < group.rbs and not (index == 0 and sram == 0 and next_loaded)
+        current = self.est_current
+        if current is not None:
+            count += sram < current.rbs and len(current.beats) > 2 * sram
+        return count
+
+    def _abandons(self, tuser):
+        """While the sample input drops, a beat that opens a third group without slot start belongs to the slot whose
+        two groups are held. If that slot's parity is the one of the last sample slot start taken since reset, its
+        sample slot start has passed, and if none was taken but sample beats were dropped, it may have passed
+        unseen. Its groups are then given up."""
+        if self.sample_sync or not self.est_sync or self.est_current is not None or tuser & USER_SLOT_START:
+            return False
+        if self._held_groups() < GROUP_SLOTS:
+            return False
+        if self.passed_parity is None:
+            return self.sample_dropped
+        return self.passed_parity == self.est_groups[0].parity
 
     def _relocks(self, tuser):
         """A slot-start estimate beat that finds the estimate input in sync while the sample input is not belongs to
@@ -418,7 +449,13 @@ class Engine:
         if self._relocks(tuser):
             return False
         opens = self.est_current is None and (self.est_sync or bool(tuser & USER_SLOT_START))
-        return opens and self._held_groups() >= GROUP_SLOTS
+        if opens:
+            return self._held_groups() >= GROUP_SLOTS or self._unloaded(0) >= 2
+        # the first beat of each RB needs one of the two halves of its SRAM
+        current = self.est_current
+        position = len(current.beats) if current is not None else None
+        return position is not None and position < 2 * current.rbs and position % 2 == 0 \
+            and self._unloaded(position // 2) >= 2
 
     def est_beat(self, tdata, tuser, tlast):
         if self.est_blocked():
@@ -427,7 +464,13 @@ class Engine:
         self._write_estimates()
 
     def _write_estimates(self):
-        while self.est_buffer and not self._write_waits(self.est_buffer[0][1]):
+        while self.est_buffer:
+            if self._abandons(self.est_buffer[0][1]):
+                self.passed_parity = self.est_groups[0].parity
+                self._clear_estimates()
+                self.events.append(("estimates abandon",))
+            elif self._write_waits(self.est_buffer[0][1]):
+                break
             self._write_est(*self.est_buffer.popleft())
 
     def _write_est(self, tdata, tuser, tlast):
@@ -493,8 +536,11 @@ class Engine:
         self._write_estimates()
 
     def _sample(self, tdata, tuser, tlast, est_offered):
+        if tuser & USER_SLOT_START:
+            self.passed_parity = (tuser >> 7) & 1
         if not self.sample_sync:
             if not tuser & USER_SLOT_START:
+                self.sample_dropped = True
                 return
             oldest = self._oldest_group()
             if oldest is None or oldest.parity != (tuser >> 7) & 1:

@@ -1419,12 +1419,10 @@ def error_edge_stimulus(offset):
     return stimulus
 
 
-RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
-                  resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held,
-                  resync_bad_slot_start_three_groups] + [error_edge_stimulus(offset) for offset in ERROR_WRITE_OFFSETS]
-
-
-# stimuli on which the engine waits for good (listed misses)
+# Slots whose sample slot start has passed, or was never seen after a reset,
+# with a third group that the upstream sends before its next sample RB, and
+# a paired group that the sample stream cuts short, followed by a group of
+# one RB whose RB waits for the group after it.
 
 def resync_reset_three_groups(case, tag):
     case.packet(gm.ADDR_ID, tag=tag)
@@ -1440,7 +1438,9 @@ def resync_reset_three_groups(case, tag):
     # The upstream sends the slot's estimates again from its slot start and
     # its samples from the second group on. The first two groups fill both
     # group slots, and the second group's last RB waits for the third.
-    case.lay([three_groups(first_samples=False), two_groups(1)])
+    laid = case.lay([three_groups(first_samples=False), two_groups(1), two_groups(0)])
+    resumes_at(case, laid, 3, "reset in a slot of three groups, sent again")
+    resync_reads(case, tag + 2)
 
 
 def resync_no_slot_start_three_groups(case, tag):
@@ -1454,11 +1454,21 @@ def resync_error_after_three_groups(case, tag):
 def resync_short_group(case, tag):
     case.packet(gm.ADDR_ID, tag=tag)
 
-    # A 3-RB group sent with its first RB only keeps its group slot, since its
-    # last RB is never loaded. The next group's RB, which would end the
-    # short group with a framing error, waits for the group after it.
-    case.lay([slot(0, [group([rb(1), rb(2)]), group([rb(1)] * 3, sent=1), group([rb(1)]), group([rb(1)])]),
-              two_groups(1)])
+    # A 3-RB group sent with its first RB only is never loaded in full, since
+    # its last RB loads only once the RB before it starts. The next group's
+    # RB, which ends the short group with a framing error, waits for the
+    # group after it.
+    laid = case.lay([slot(0, [group([rb(1), rb(2)]), group([rb(1)] * 3, sent=1), group([rb(1)]), group([rb(1)])]),
+                     two_groups(1), two_groups(0)])
+    resumes_at(case, laid, 4, "paired group cut short")
+    resync_reads(case, tag + 1)
+
+
+RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
+                  resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held,
+                  resync_bad_slot_start_three_groups] + [error_edge_stimulus(offset) for offset in ERROR_WRITE_OFFSETS] \
+                 + [resync_reset_three_groups, resync_no_slot_start_three_groups, resync_error_after_three_groups,
+                    resync_short_group]
 
 
 def stimulus_case(stimulus, seed, name=None):

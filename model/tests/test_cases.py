@@ -44,7 +44,8 @@ def section_events(engine, section):
 
 def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
-    assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17]
+    assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
+                                                              19, 21, 22, 23]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
@@ -69,6 +70,9 @@ def test_resynchronization_resumes_at_the_named_slot(slot_resync, number):
     (make_cases.resync_parity_groups, ("estimates restart", False)),
     (make_cases.resync_held, ("estimates restart", False)),
     (make_cases.resync_bad_slot_start_three_groups, ("estimates restart", False)),
+    (make_cases.resync_reset_three_groups, ("estimates abandon",)),
+    (make_cases.resync_no_slot_start_three_groups, ("estimates abandon",)),
+    (make_cases.resync_error_after_three_groups, ("estimates abandon",)),
 ], ids=lambda value: value.__name__ if callable(value) else "")
 def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
     case, engine = slot_resync
@@ -108,35 +112,32 @@ def test_the_order_around_a_framing_error_leaves_one_slot_free():
         assert [entry[-1] for entry in entries] == [gm.DROPPABLE | gm.RUN_START] + [gm.DROPPABLE] * (len(entries) - 1)
 
 
-# Listed misses: the upstream keeps the lead rule, and the engine waits for good.
+# Without the mechanism that each needs, these stimuli stop both streams for
+# good, while the upstream keeps the lead rule.
 
 def waits_on_each_other(stimulus):
     case = make_cases.stimulus_case(stimulus, make_cases.SEED)
-    try:
+    with pytest.raises(RuntimeError, match="streams wait on each other"):
         case.expected()
-    except RuntimeError as error:
-        assert "streams wait on each other" in str(error), str(error)
-        raise
 
 
-@pytest.mark.xfail(strict=True, raises=RuntimeError,
-                   reason="after a reset the estimate input locks on a slot of three groups whose sample slot start "
-                          "never comes, and the third group waits on two stale group slots")
-@pytest.mark.parametrize("stimulus", [make_cases.resync_reset_three_groups, make_cases.resync_no_slot_start_three_groups],
-                         ids=["sent again from the slot start", "first RB without slot start"])
-def test_reset_in_a_slot_of_three_groups(stimulus):
+@pytest.mark.parametrize("stimulus", [make_cases.resync_reset_three_groups, make_cases.resync_no_slot_start_three_groups,
+                                      make_cases.resync_error_after_three_groups],
+                         ids=["sent again from the slot start", "first RB without slot start", "estimates after the error"])
+def test_a_slot_of_three_groups_whose_slot_start_passed_needs_the_give_up(monkeypatch, stimulus):
+    make_cases.stimulus_case(stimulus, make_cases.SEED).expected()
+    monkeypatch.setattr(gm.Engine, "_abandons", lambda engine, tuser: False)
     waits_on_each_other(stimulus)
 
 
-@pytest.mark.xfail(strict=True, raises=RuntimeError,
-                   reason="estimates of three groups sent after their slot's sample slot start was a framing error "
-                          "lock the estimate input, and the third waits on two stale group slots")
-def test_slot_start_error_before_a_slot_of_three_groups():
-    waits_on_each_other(make_cases.resync_error_after_three_groups)
+def test_a_short_paired_group_needs_its_slot_freed_at_pairing(monkeypatch):
+    make_cases.stimulus_case(make_cases.resync_short_group, make_cases.SEED).expected()
 
+    # a paired group held its group slot and both halves of every SRAM until
+    # its last RB was loaded
+    def held_until_loaded(engine):
+        held = len(engine.est_groups) + (engine.est_current is not None)
+        return held + (engine.group is not None and engine.group_rbs_started < engine.group.rbs - 1)
 
-@pytest.mark.xfail(strict=True, raises=RuntimeError,
-                   reason="a 3-RB group sent with RB 0 only keeps its group slot, and the RB that would end it waits "
-                          "for the group after")
-def test_short_sample_group():
+    monkeypatch.setattr(gm.Engine, "_held_groups", held_until_loaded)
     waits_on_each_other(make_cases.resync_short_group)

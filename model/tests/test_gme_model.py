@@ -424,29 +424,42 @@ def test_group_slots_and_the_input_buffer_fill():
     engine = gm.Engine()
     _, first = make_group(rng, 3, slot_start=True)
     _, second = make_group(rng, 1)
+    _, third = make_group(rng, 1)
     feed(engine, first + second, "est_beat")
-    feed(engine, make_rb(rng, 1, 0, slot_start=True)[1], "sample_beat")
-    following = two_group_slot(rng, 1)
     assert not engine.est_blocked()
-    feed(engine, following[:gm.EST_BUFFER_BEATS], "est_beat")
+    feed(engine, third[:gm.EST_BUFFER_BEATS], "est_beat")
     assert engine.est_blocked() and engine.est_current is None
     with pytest.raises(RuntimeError):
-        engine.est_beat(*following[gm.EST_BUFFER_BEATS])
+        engine.est_beat(*third[gm.EST_BUFFER_BEATS])
 
 
-def test_paired_group_keeps_its_slot_until_the_rb_before_its_last_starts():
+def test_paired_group_gives_its_slot_up_and_each_sram_half_once_loaded():
     rng = np.random.default_rng(32)
     engine = gm.Engine()
     _, first = make_group(rng, 3, slot_start=True)
-    _, second = make_group(rng, 1)
-    _, third = make_group(rng, 1)
+    _, second = make_group(rng, 3)
+    _, third = make_group(rng, 3)
     feed(engine, first + second, "est_beat")
     feed(engine, make_rb(rng, 1, 0, slot_start=True)[1], "sample_beat")
-    feed(engine, third[:2], "est_beat")
-    assert engine.est_blocked()
+    # RB 0 and RB 1 of the third group find a free half, RB 2 waits for the
+    # first group's RB 2, which loads once RB 1 starts
+    feed(engine, third[:4 + gm.EST_BUFFER_BEATS], "est_beat")
+    assert engine.est_blocked() and len(engine.est_current.beats) == 4
     rb1 = make_rb(rng, 1, 0)[1]
     engine.sample_beat(*rb1[0])
-    assert not engine.est_blocked() and len(engine.est_current.beats) == 2
+    assert not engine.est_blocked() and len(engine.est_current.beats) == 4 + gm.EST_BUFFER_BEATS
+
+
+def test_group_of_one_rb_after_a_paired_group_lets_the_next_group_in():
+    rng = np.random.default_rng(34)
+    engine = gm.Engine()
+    _, first = make_group(rng, 3, slot_start=True)
+    _, second = make_group(rng, 1)
+    _, third = make_group(rng, 4)
+    feed(engine, first + second, "est_beat")
+    feed(engine, make_rb(rng, 1, 0, slot_start=True)[1], "sample_beat")
+    feed(engine, third, "est_beat")
+    assert engine.est_current is None and engine.est_waiting_groups() == 2
 
 
 def test_offered_slot_start_is_skipped_with_its_slot():
@@ -548,8 +561,10 @@ def test_slot_start_waiting_in_the_input_buffer_is_skipped():
     engine = gm.Engine()
     _, first = make_group(rng, 3, slot_start=True, parity=0)
     _, second = make_group(rng, 1)
+    _, third = make_group(rng, 1)
     feed(engine, first + second, "est_beat")
     feed(engine, make_rb(rng, 1, 0, slot_start=True, parity=0)[1], "sample_beat")
+    feed(engine, third, "est_beat")
     following = two_group_slot(rng, 1)
     feed(engine, following[:gm.EST_BUFFER_BEATS], "est_beat")
     assert engine.est_blocked()

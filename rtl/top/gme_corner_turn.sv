@@ -9,11 +9,15 @@ module gme_corner_turn (
   output logic                 write_accept,
   input  logic                 flush,
   input  logic [1:0]           group_complete,
-  input  logic [1:0]           group_loaded,
+  input  logic [1:0]           group_taken,
   input  logic [1:0][1:0]      group_size,
   input  logic [1:0][3:0][3:0] group_exponent,
-  output logic                 loaded,
-  output logic                 loaded_slot,
+  input  logic [1:0][3:0]      group_half,
+  output logic                 take,
+  output logic                 take_slot,
+  output logic                 region_free,
+  output logic                 region_free_half,
+  output logic [1:0]           region_free_sram,
   input  logic                 swap,
   output logic                 next_ready,
   output logic                 next_bank,
@@ -31,7 +35,12 @@ module gme_corner_turn (
   logic       start;
   logic       reading;
   logic       last_word;
-  logic [3:0][3:0] slot_exponent;
+  logic       load_address_half;
+  logic       in_group;
+  logic       load_half;
+  logic [1:0] load_size;
+  logic [3:0][3:0] load_exponent;
+  logic [3:0] load_halves;
 
   logic [3:0]       sram_enable;
   logic [3:0]       sram_write;
@@ -49,12 +58,18 @@ module gme_corner_turn (
   logic [1:0] data_sram;
   logic       data_last;
 
-  // a load of one RB reads its SRAM for 128 cycles and has priority over
-  // estimate writes to that SRAM
-  assign start = !active && !read_last && !data_last && !next_ready && group_complete[slot] && !group_loaded[slot];
+  // A load of one RB reads its SRAM for 128 cycles and has priority over
+  // estimate writes to that SRAM. The first load of a group takes the
+  // group's size, exponents and halves, so that its group slot can be freed
+  // once it is paired, and each load frees the SRAM half that it read.
+  assign start = !active && !read_last && !data_last && !next_ready
+                 && (in_group || (group_complete[slot] && !group_taken[slot]));
+  assign take = start && !in_group;
+  assign take_slot = slot;
   assign reading = active || start;
   assign last_word = word == 7'd127;
   assign write_accept = !(reading && write_sram == rb);
+  assign load_half = take ? group_half[slot][0] : load_halves[rb];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -62,25 +77,44 @@ module gme_corner_turn (
       word <= 7'd0;
       slot <= 1'b0;
       rb <= 2'd0;
+      in_group <= 1'b0;
     end else if (reading) begin
       active <= !last_word;
       word <= word + 7'd1;
 
       if (last_word) begin
-        rb <= rb == group_size[slot] ? 2'd0 : rb + 2'd1;
-        slot <= slot ^ (rb == group_size[slot]);
+        rb <= rb == load_size ? 2'd0 : rb + 2'd1;
+        slot <= slot ^ (rb == load_size);
+        in_group <= rb != load_size;
+      end else if (take) begin
+        in_group <= 1'b1;
       end
     end
   end
 
-  assign loaded = !flush && reading && last_word && rb == group_size[slot];
-  assign loaded_slot = slot;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      load_size <= group_size[slot];
+      load_exponent <= group_exponent[slot];
+      load_halves <= group_half[slot];
+    end
+  end
 
-  assign slot_exponent = slot ? group_exponent[1] : group_exponent[0];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_address_half <= 1'b0;
+    end else if (start) begin
+      load_address_half <= load_half;
+    end
+  end
+
+  assign region_free = !flush && reading && last_word;
+  assign region_free_half = load_address_half;
+  assign region_free_sram = rb;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      next_exponent <= slot_exponent[rb];
+      next_exponent <= take ? group_exponent[slot][0] : load_exponent[rb];
     end
   end
 
@@ -98,7 +132,7 @@ module gme_corner_turn (
   always_ff @(posedge clk) begin
     for (int sram = 0; sram < 4; sram++) begin
       sram_write[sram] <= !(reading && rb == sram[1:0]);
-      sram_address[sram] <= reading && rb == sram[1:0] ? {slot, word} : write_address;
+      sram_address[sram] <= reading && rb == sram[1:0] ? {start ? load_half : load_address_half, word} : write_address;
     end
   end
 

@@ -10,9 +10,11 @@ module gme_estimate_input (
   input  logic                 behind_set,
   input  logic                 slot_error,
   input  logic                 sample_slot_start,
+  input  logic                 sample_slot_parity,
   input  logic                 sample_in_sync,
   input  logic                 sample_slot_waiting,
   output logic                 relock,
+  output logic                 abandon,
   output logic                 est_error,
   output logic                 write_valid,
   output logic [1:0]           write_sram,
@@ -22,15 +24,19 @@ module gme_estimate_input (
   output logic [1:0]           group_open,
   output logic [1:0]           group_complete,
   output logic [1:0]           group_paired,
-  output logic [1:0]           group_loaded,
+  output logic [1:0]           group_taken,
+  output logic [1:0][3:0]      group_half,
   output logic [1:0][1:0]      group_size,
   output logic [1:0]           group_slot_start,
   output logic [1:0]           group_parity,
   output logic [1:0][3:0][3:0] group_exponent,
   input  logic                 pair,
   input  logic                 pair_slot,
-  input  logic                 loaded,
-  input  logic                 loaded_slot
+  input  logic                 take,
+  input  logic                 take_slot,
+  input  logic                 region_free,
+  input  logic                 region_free_half,
+  input  logic [1:0]           region_free_sram
 );
 
   logic       in_group;
@@ -56,6 +62,13 @@ module gme_estimate_input (
   logic       skip;
   logic       skip_next;
   logic       holds;
+  logic       passed_valid;
+  logic       passed_parity;
+  logic       held_parity;
+  logic [1:0][3:0] region_busy;
+  logic       rb_first;
+  logic       region_wait;
+  logic       write_half;
 
   assign beat_slot_start = beat_user[6];
   assign clear = flush || restart;
@@ -72,9 +85,41 @@ module gme_estimate_input (
   assign holds = !sample_in_sync && sample_slot_waiting && opens_group && beat_slot_start;
   assign relock = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && beat_slot_start;
 
-  assign write_valid = beat_valid && !discards && !holds && !relock && !(opens_group && group_open[write_slot]);
+  // While the sample input drops, two groups held and a beat that opens a
+  // third group without slot start mean a slot of three groups or more. If
+  // that slot's parity is the one of the last sample slot start taken since
+  // reset, or none was taken, its sample slot start has passed or was never
+  // seen, and the upstream may wait for the third group before its next
+  // sample RB, so the held groups are given up. The give-up stands for the
+  // passed slot start in the rule, so that a slot that follows it is kept.
+  assign held_parity = group_parity[write_slot];
+  assign abandon = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && opens_group && !beat_slot_start
+                   && group_open[write_slot] && (!passed_valid || passed_parity == held_parity);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_valid <= 1'b0;
+      passed_parity <= 1'b0;
+    end else if (sample_slot_start) begin
+      passed_valid <= 1'b1;
+      passed_parity <= sample_slot_parity;
+    end else if (abandon) begin
+      passed_valid <= 1'b1;
+      passed_parity <= held_parity;
+    end
+  end
+
+  // Each SRAM holds one RB of a group in either half, so the first beat of an
+  // RB takes the half of its group slot, or the other half where that one
+  // still holds an RB not yet loaded, and waits while both do.
+  assign rb_first = antenna == 6'd0 && !half;
+  assign region_wait = rb_first && region_busy[0][rb] && region_busy[1][rb];
+  assign write_half = rb_first ? (region_busy[write_slot][rb] ? !write_slot : write_slot) : group_half[write_slot][rb];
+
+  assign write_valid = beat_valid && !discards && !holds && !relock && !abandon && !region_wait
+                       && !(opens_group && group_open[write_slot]);
   assign write_sram = rb;
-  assign write_address = {write_slot, antenna, half};
+  assign write_address = {write_half, antenna, half};
   assign beat_ready = discards || (write_valid && write_accept);
 
   assign accept = beat_valid && beat_ready;
@@ -141,21 +186,40 @@ module gme_estimate_input (
     end
   end
 
-  // group slots, one per group parity
+  // SRAM halves that hold an RB not yet loaded
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      region_busy <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        for (int sram = 0; sram < 4; sram++) begin
+          if (writes && rb_first && write_half == h[0] && rb == sram[1:0]) begin
+            region_busy[h][sram] <= 1'b1;
+          end else if (region_free && region_free_half == h[0] && region_free_sram == sram[1:0]) begin
+            region_busy[h][sram] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // group slots, one per group parity; a group keeps its slot until it is
+  // paired and its loads have begun, since the loads then carry its size,
+  // exponents and halves
   for (genvar slot = 0; slot < 2; slot++) begin : slots
-    assign release_slot[slot] = group_paired[slot] && group_loaded[slot];
+    assign release_slot[slot] = group_paired[slot] && group_taken[slot];
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
         group_open[slot] <= 1'b0;
         group_complete[slot] <= 1'b0;
         group_paired[slot] <= 1'b0;
-        group_loaded[slot] <= 1'b0;
+        group_taken[slot] <= 1'b0;
       end else if (release_slot[slot]) begin
         group_open[slot] <= 1'b0;
         group_complete[slot] <= 1'b0;
         group_paired[slot] <= 1'b0;
-        group_loaded[slot] <= 1'b0;
+        group_taken[slot] <= 1'b0;
       end else begin
         if (writes && opens_group && write_slot == slot[0]) begin
           group_open[slot] <= 1'b1;
@@ -169,8 +233,8 @@ module gme_estimate_input (
           group_paired[slot] <= 1'b1;
         end
 
-        if (loaded && loaded_slot == slot[0]) begin
-          group_loaded[slot] <= 1'b1;
+        if (take && take_slot == slot[0]) begin
+          group_taken[slot] <= 1'b1;
         end
       end
     end
@@ -182,8 +246,9 @@ module gme_estimate_input (
         group_parity[slot] <= beat_slot_start ? beat_user[7] : slot_parity;
       end
 
-      if (writes && antenna == 6'd0 && !half && write_slot == slot[0]) begin
+      if (writes && rb_first && write_slot == slot[0]) begin
         group_exponent[slot][rb] <= beat_user[3:0];
+        group_half[slot][rb] <= write_half;
       end
     end
   end

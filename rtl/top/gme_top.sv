@@ -95,15 +95,20 @@ module gme_top (
   logic [1:0]           group_open;
   logic [1:0]           group_complete;
   logic [1:0]           group_paired;
-  logic [1:0]           group_loaded;
+  logic [1:0]           group_taken;
+  logic [1:0][3:0]      group_half;
   logic [1:0][1:0]      group_size;
   logic [1:0]           group_slot_start;
   logic [1:0]           group_parity;
   logic [1:0][3:0][3:0] group_exponent;
   logic                 group_pair;
   logic                 group_pair_slot;
-  logic                 group_load_done;
-  logic                 group_load_slot;
+  logic                 group_take;
+  logic                 group_take_slot;
+  logic                 region_free;
+  logic                 region_free_half;
+  logic [1:0]           region_free_sram;
+  logic                 abandon;
 
   logic         fifo_space;
   logic         fifo_load;
@@ -311,7 +316,7 @@ module gme_top (
   assign sample_slot_waiting = (sample_valid && sample_beat[134] && !sample_beat[132]) || (sample_second_valid && sample_second_user[2] && !sample_second_user[0]);
 
   // estimate input restart
-  assign est_restart = slot_dropped || relock;
+  assign est_restart = slot_dropped || relock || abandon;
 
   gme_estimate_input estimate_input (
     .clk(core_clk),
@@ -325,9 +330,11 @@ module gme_top (
     .behind_set(sample_slot_taken && est_slot_seen),
     .slot_error(sample_error && sample_slot_start),
     .sample_slot_start(sample_slot_start),
+    .sample_slot_parity(sample_beat[135]),
     .sample_in_sync(sample_in_sync),
     .sample_slot_waiting(sample_slot_waiting),
     .relock(relock),
+    .abandon(abandon),
     .est_error(est_error),
     .write_valid(est_write_valid),
     .write_sram(est_write_sram),
@@ -337,15 +344,19 @@ module gme_top (
     .group_open(group_open),
     .group_complete(group_complete),
     .group_paired(group_paired),
-    .group_loaded(group_loaded),
+    .group_taken(group_taken),
+    .group_half(group_half),
     .group_size(group_size),
     .group_slot_start(group_slot_start),
     .group_parity(group_parity),
     .group_exponent(group_exponent),
     .pair(group_pair),
     .pair_slot(group_pair_slot),
-    .loaded(group_load_done),
-    .loaded_slot(group_load_slot)
+    .take(group_take),
+    .take_slot(group_take_slot),
+    .region_free(region_free),
+    .region_free_half(region_free_half),
+    .region_free_sram(region_free_sram)
   );
 
   logic       swap;
@@ -374,11 +385,15 @@ module gme_top (
     .write_accept(est_write_accept),
     .flush(flush || est_restart),
     .group_complete(group_complete),
-    .group_loaded(group_loaded),
+    .group_taken(group_taken),
     .group_size(group_size),
     .group_exponent(group_exponent),
-    .loaded(group_load_done),
-    .loaded_slot(group_load_slot),
+    .group_half(group_half),
+    .take(group_take),
+    .take_slot(group_take_slot),
+    .region_free(region_free),
+    .region_free_half(region_free_half),
+    .region_free_sram(region_free_sram),
     .swap(swap),
     .next_ready(next_ready),
     .next_bank(next_bank),

@@ -41,6 +41,8 @@ module gme_corner_turn (
   logic [1:0] load_size;
   logic [3:0][3:0] load_exponent;
   logic [3:0] load_halves;
+  logic [3:0][3:0] slot_exponent;
+  logic [3:0] slot_halves;
 
   logic [3:0]       sram_enable;
   logic [3:0]       sram_write;
@@ -69,7 +71,9 @@ module gme_corner_turn (
   assign reading = active || start;
   assign last_word = word == 7'd127;
   assign write_accept = !(reading && write_sram == rb);
-  assign load_half = take ? group_half[slot][0] : load_halves[rb];
+  assign slot_exponent = slot ? group_exponent[1] : group_exponent[0];
+  assign slot_halves = slot ? group_half[1] : group_half[0];
+  assign load_half = take ? slot_halves[0] : load_halves[rb];
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -95,8 +99,8 @@ module gme_corner_turn (
   always_ff @(posedge clk) begin
     if (take) begin
       load_size <= group_size[slot];
-      load_exponent <= group_exponent[slot];
-      load_halves <= group_half[slot];
+      load_exponent <= slot_exponent;
+      load_halves <= slot_halves;
     end
   end
 
@@ -114,7 +118,7 @@ module gme_corner_turn (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      next_exponent <= take ? group_exponent[slot][0] : load_exponent[rb];
+      next_exponent <= take ? slot_exponent[0] : load_exponent[rb];
     end
   end
 

@@ -65,7 +65,8 @@ module gme_estimate_input (
   logic       passed_valid;
   logic       passed_parity;
   logic       held_parity;
-  logic [1:0][3:0] region_busy;
+  logic [7:0] region_busy;
+  logic [3:0] slot_halves;
   logic       rb_first;
   logic       region_wait;
   logic       write_half;
@@ -113,8 +114,9 @@ module gme_estimate_input (
   // RB takes the half of its group slot, or the other half where that one
   // still holds an RB not yet loaded, and waits while both do.
   assign rb_first = antenna == 6'd0 && !half;
-  assign region_wait = rb_first && region_busy[0][rb] && region_busy[1][rb];
-  assign write_half = rb_first ? (region_busy[write_slot][rb] ? !write_slot : write_slot) : group_half[write_slot][rb];
+  assign slot_halves = write_slot ? group_half[1] : group_half[0];
+  assign region_wait = rb_first && region_busy[{1'b0, rb}] && region_busy[{1'b1, rb}];
+  assign write_half = rb_first ? (region_busy[{write_slot, rb}] ? !write_slot : write_slot) : slot_halves[rb];
 
   assign write_valid = beat_valid && !discards && !holds && !relock && !abandon && !region_wait
                        && !(opens_group && group_open[write_slot]);
@@ -186,18 +188,16 @@ module gme_estimate_input (
     end
   end
 
-  // SRAM halves that hold an RB not yet loaded
+  // SRAM halves that hold an RB not yet loaded, indexed {half, SRAM}
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      region_busy <= '0;
+      region_busy <= 8'd0;
     end else begin
-      for (int h = 0; h < 2; h++) begin
-        for (int sram = 0; sram < 4; sram++) begin
-          if (writes && rb_first && write_half == h[0] && rb == sram[1:0]) begin
-            region_busy[h][sram] <= 1'b1;
-          end else if (region_free && region_free_half == h[0] && region_free_sram == sram[1:0]) begin
-            region_busy[h][sram] <= 1'b0;
-          end
+      for (int region = 0; region < 8; region++) begin
+        if (writes && rb_first && {write_half, rb} == region[2:0]) begin
+          region_busy[region] <= 1'b1;
+        end else if (region_free && {region_free_half, region_free_sram} == region[2:0]) begin
+          region_busy[region] <= 1'b0;
         end
       end
     end

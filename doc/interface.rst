@@ -279,6 +279,16 @@ drops beats up to its next slot start.  Configuration packets are not dropped:
 while the sample input drops, they are decoded, applied and answered as between
 RBs.
 
+The estimate input holds at most two groups that the sample input has not yet
+paired, one in each group slot, and the corner-turn buffer holds an RB of a
+group in either half of the SRAM of its RB number.  A paired group frees its
+group slot once its first RB has begun to load into the tiles, and each RB
+frees its half of an SRAM once it is loaded.  The first beat of an RB is
+written into a free half and waits while both halves hold RBs not yet loaded.
+A group that the sample stream cuts short therefore holds no group slot, and
+the groups after it are taken, as the lead rule needs before the RB whose group
+start ends the short group with a framing error.
+
 While the sample input drops, the estimate input also follows the lead rule:
 
 - It writes no slot-start beat while a sample slot-start beat waits in the
@@ -292,13 +302,33 @@ While the sample input drops, the estimate input also follows the lead rule:
   sample slot-start beat was taken belongs to that sample slot or an earlier
   one.  If that sample slot start is dropped or is a framing error, the beat
   is dropped with the rest of its slot.
+- A beat without slot start that would open a third group while it holds two
+  groups of one slot, with no sample slot-start beat waiting in the input
+  buffer, restarts it where that slot's sample slot start has passed unpaired:
+  where the last sample slot-start beat taken since reset had the slot's
+  parity, or where none was taken and sample beats have been dropped since
+  reset.  The upstream may hold the slot's next sample RB until that third
+  group is in, so the groups held would never be paired.  The beat is dropped
+  with the rest of its slot, and for this rule the restart counts as a sample
+  slot start of the slot's parity, so that the slot after it is kept.
 
 After reset or a framing error the inputs therefore drop the rest of the slot
 and at most one more, and every later slot's samples are paired with that
 slot's estimates.  Which slot is the one more can depend on the order of a
 framing error on a beat without slot start and a slot-start estimate beat
 taken within a few cycles of it.  A beat written before the error takes effect
-is cleared by it, and one written after it opens its slot.
+is cleared by it, and one written after it opens its slot.  After a reset it
+can also depend on whether the third group of the first slot that the
+estimate input locks on comes before that slot's sample slot start: the slot
+is then given up if sample beats were dropped before.
+
+One case, an upstream fault soon after a reset or a framing error, is outside
+this promise and stops both streams until reset: the sample input drops after a slot-start beat of one slot,
+because that slot start was dropped or was a framing error or a framing error
+followed it, the next slot's first RB has no slot start, and that slot has
+three groups or more with its third group sent before its second group's last
+RB.  At the ports this cannot be told from a slot whose sample slot start is
+still to come, and the engine keeps such a slot.
 
 After a framing error, outputs of work issued before the error are still
 delivered in order, so the results seen on each output are a prefix of what
@@ -311,7 +341,8 @@ still in the input buffer are dropped and not counted.
 
 An estimate framing error takes effect when its beat is written into the
 corner-turn buffer.  The beat waits while a load reads its SRAM, for up to 128
-cycles, and a beat that opens a group waits until a group slot is free.
+cycles, a beat that opens a group waits until a group slot is free, and the
+first beat of an RB waits until a half of its SRAM is free.
 Sample beats, packets and reads handled in the meantime see no error.  The
 error always takes effect before any output of its group.  A sample framing
 error takes effect when the sample input takes its beat from the input buffer.

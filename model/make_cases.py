@@ -1464,11 +1464,35 @@ def resync_short_group(case, tag):
     resync_reads(case, tag + 1)
 
 
+# Slot A's second group starts after the first RB of its first group, a
+# sample framing error, and slot B's estimates come only after it, so that B
+# locks the estimate input. B's first RB has no slot start where fault is
+# set, and B's third group comes before B's sample stream goes on. The
+# estimate input cannot tell that case from the one with the slot start, in
+# which B must be delivered, so it waits on B for good (a listed miss).
+def resync_fault_after_error(case, tag, fault=True):
+    case.packet(gm.ADDR_ID, tag=tag)
+    slots = [slot(0, [group([rb(2), rb(1)])]),
+             slot(1, [group([rb(1), rb(1)], sent=1), group([rb(1), rb(1)])]),
+             slot(0, [group([rb(1, no_slot_start=fault), rb(2)]), group([rb(2), rb(1)]), group([rb(1), rb(1)])]),
+             two_groups(1), two_groups(0)]
+    laid = case.lay(slots)
+    error = laid[2]["rbs"][0][0]
+    case.wait_est(laid[3]["est"][0], sample=error + 1, gap=ORDER_GAP)
+    case.wait_sample(laid[3]["rbs"][0][0], est=laid[5]["est"][0] + 1)
+    resumes_at(case, laid, 6 if fault else 3, "slot start after a framing error" + (" missing" if fault else ""))
+    resync_reads(case, tag + 1)
+
+
+def resync_slot_start_after_error(case, tag):
+    resync_fault_after_error(case, tag, fault=False)
+
+
 RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
                   resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held,
                   resync_bad_slot_start_three_groups] + [error_edge_stimulus(offset) for offset in ERROR_WRITE_OFFSETS] \
                  + [resync_reset_three_groups, resync_no_slot_start_three_groups, resync_error_after_three_groups,
-                    resync_short_group]
+                    resync_short_group, resync_slot_start_after_error]
 
 
 def stimulus_case(stimulus, seed, name=None):

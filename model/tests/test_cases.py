@@ -45,7 +45,7 @@ def section_events(engine, section):
 def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
     assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
-                                                              19, 21, 22, 23]
+                                                              19, 21, 22, 23, 24]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
@@ -121,6 +121,14 @@ def waits_on_each_other(stimulus):
         case.expected()
 
 
+def waits_on_each_other_case(case):
+    try:
+        case.expected()
+    except RuntimeError as error:
+        assert "streams wait on each other" in str(error), str(error)
+        raise
+
+
 @pytest.mark.parametrize("stimulus", [make_cases.resync_reset_three_groups, make_cases.resync_no_slot_start_three_groups,
                                       make_cases.resync_error_after_three_groups],
                          ids=["sent again from the slot start", "first RB without slot start", "estimates after the error"])
@@ -141,3 +149,18 @@ def test_a_short_paired_group_needs_its_slot_freed_at_pairing(monkeypatch):
 
     monkeypatch.setattr(gm.Engine, "_held_groups", held_until_loaded)
     waits_on_each_other(make_cases.resync_short_group)
+
+
+def test_a_slot_start_after_a_framing_error_keeps_its_slot():
+    case = make_cases.stimulus_case(make_cases.resync_slot_start_after_error, make_cases.SEED)
+    engine = case.expected()
+    assert not any(event[0] == "estimates abandon" for event in engine.events)
+
+
+@pytest.mark.xfail(strict=True, raises=RuntimeError,
+                   reason="after a framing error, a slot of three groups whose first RB has no slot start cannot be "
+                          "told from one whose sample slot start is still to come, and the engine waits on it")
+def test_missing_slot_start_after_a_framing_error():
+    case = make_cases.Case("fault_after_error", make_cases.SEED)
+    make_cases.resync_fault_after_error(case, 0x10)
+    waits_on_each_other_case(case)

@@ -11,6 +11,7 @@ module gme_estimate_input (
   input  logic                 slot_error,
   input  logic                 sample_slot_start,
   input  logic                 sample_slot_parity,
+  input  logic                 sample_dropped,
   input  logic                 sample_in_sync,
   input  logic                 sample_slot_waiting,
   output logic                 relock,
@@ -63,6 +64,7 @@ module gme_estimate_input (
   logic       skip_next;
   logic       holds;
   logic       passed_valid;
+  logic       dropped_seen;
   logic       passed_parity;
   logic       held_parity;
   logic [7:0] region_busy;
@@ -89,13 +91,22 @@ module gme_estimate_input (
   // While the sample input drops, two groups held and a beat that opens a
   // third group without slot start mean a slot of three groups or more. If
   // that slot's parity is the one of the last sample slot start taken since
-  // reset, or none was taken, its sample slot start has passed or was never
-  // seen, and the upstream may wait for the third group before its next
-  // sample RB, so the held groups are given up. The give-up stands for the
-  // passed slot start in the rule, so that a slot that follows it is kept.
+  // reset, its sample slot start has passed, and if none was taken but
+  // sample beats were dropped, it may have passed unseen. The upstream may
+  // then wait for the third group before its next sample RB, so the held
+  // groups are given up. The give-up stands for the passed slot start in the
+  // rule, so that a slot that follows it is kept.
   assign held_parity = group_parity[write_slot];
   assign abandon = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && opens_group && !beat_slot_start
-                   && group_open[write_slot] && (!passed_valid || passed_parity == held_parity);
+                   && group_open[write_slot] && (passed_valid ? passed_parity == held_parity : dropped_seen);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_seen <= 1'b0;
+    end else if (sample_dropped) begin
+      dropped_seen <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1032,20 +1032,23 @@ Known limits
 - After reset or a framing error the inputs drop the rest of the slot and at
   most one more.  Estimates held for a slot whose sample slot start was
   dropped, or was a framing error, or was not seen after reset, are freed at
-  the next sample slot start or the next slot-start estimate beat (Interface,
-  section Resynchronization).
-- Two upstream faults still stop both streams for good while the upstream
-  keeps the lead rule: a slot of three or more groups whose sample slot start
-  never reaches the sample input as a slot start (after a reset in that slot,
-  or when the estimates come only after a slot-start framing error), and a
-  sample group cut short and followed by groups of one RB.  Only a reset
-  recovers from them.
+  the next sample slot start, at the next slot-start estimate beat, or when
+  the upstream sends the slot's third group (Interface, section
+  Resynchronization).  After a reset, the first slot that the estimate input
+  locks on is given up if its third group comes before its sample slot start
+  and sample beats were dropped before.
+- One upstream fault still stops both streams until reset: after a framing
+  error, or after a dropped sample slot start, a slot of three groups or more
+  whose first RB has no slot start, with its third group sent before its
+  second group's last RB.  At the ports it cannot be told from a slot whose
+  sample slot start is still to come (Interface, section Resynchronization).
 - A framing error may lose the results of at most the last eight REs and RB
   starts that the sample input had completed, which still count in RE_COUNT
   and RB_COUNT.  Beats still in the input buffer are dropped and not counted.
 - An estimate framing error takes effect when its beat is written into the
   corner-turn buffer, up to 128 cycles after it is taken while a load reads its
-  SRAM, and later still when the beat opens a group and no group slot is free.
+  SRAM, and later still when the beat opens a group and no group slot is free,
+  or starts an RB and neither half of its SRAM is free.
   A sample framing error takes effect when the sample input takes its beat
   from the input buffer.  A read of STATUS or ERRORS shows every error that
   took effect before it, and may or may not show one that takes effect in its

@@ -320,7 +320,9 @@ taken within a few cycles of it.  A beat written before the error takes effect
 is cleared by it, and one written after it opens its slot.  After a reset it
 can also depend on whether the third group of the first slot that the
 estimate input locks on comes before that slot's sample slot start: the slot
-is then given up if sample beats were dropped before.
+is then given up if sample beats were dropped before.  Where a sample slot
+start that is dropped or is a framing error carries the parity of the slot
+after it, that slot is given up in the same way.
 
 One case, an upstream fault soon after a reset or a framing error, is outside
 this promise and stops both streams until reset: the sample input drops after a slot-start beat of one slot,

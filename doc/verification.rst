@@ -13,15 +13,16 @@ Reference model
 ``model/gme_model.py`` computes G and z, the output beat formats, the
 configuration registers and responses, the STATUS bits, partial REs, the
 pairing of sample RBs with estimate groups, framing errors and
-resynchronization.  It holds the two group slots and the two-beat input
-buffer of the estimate input, so that the case generator finds stimuli on
-which the two inputs wait for each other.  It also gives the tile's step
+resynchronization.  It holds the two group slots, the halves of the
+corner-turn SRAMs and the two-beat input buffer of the estimate input, so
+that the case generator finds stimuli on which the two inputs wait for each
+other.  It also gives the tile's step
 schedule at 6, 7 and 8 lanes and the cycles of an RB (8 N + 36, 10 N + 72 and
 11 N + 72).  Its pytest suite (``model/tests``, 108 tests) checks
 hand-computed cases, the three lane schedules against one another, that each
 resynchronization stimulus resumes at the slot it names, and that the
 committed cases in ``tests/cases/`` are what ``model/make_cases.py`` writes.
-Four of the tests are listed misses (section Resynchronization).
+One of the tests is a listed miss (section Resynchronization).
 
 Top-level testbench
 -------------------
@@ -211,7 +212,13 @@ dropped or is a framing error.  While the sample input is out of sync, a
 slot-start estimate beat that finds the estimate input in sync relocks it:
 both group slots are freed, whether or not one is free, and the beat opens a
 group.  The sample slot start of the slot held has then passed, so its
-groups would never pair.  A slot-start estimate beat taken at most two beats
+groups would never pair.  While the sample input is out of sync, a beat that
+would open a third group without slot start gives up the two groups held
+where the last sample slot start taken since reset had their parity, or
+where none was taken and a sample beat was dropped.  A paired group frees
+its group slot, and an RB its SRAM half once the RB before it has started
+(the loads run one RB ahead), so the first beat of an RB waits only while
+two RBs not yet loaded share its SRAM.  A slot-start estimate beat taken at most two beats
 before a sample framing error on a beat without slot start may still wait to
 be written when the error takes effect, and it then opens its group after
 the flush.  The generator runs the model in both orders, and where they
@@ -220,7 +227,7 @@ at all.  The hold-off of the estimate input while a sample slot start waits
 in its input buffer is not modelled, because the model judges that beat
 before any later estimate beat.
 
-The run slot_resync lays fifteen stimuli after its own, each after a reset that
+The run slot_resync lays twenty stimuli after its own, each after a reset that
 comes once every output before it has been checked.  They keep the lead rule
 in full, so the last RB of a slot waits until the first group of the next
 slot has been taken (see the description of the case files in
@@ -252,6 +259,17 @@ error, edges    B, of three groups    C           the skip or the flush, and
                                                   the entry behind the head of
                                                   the estimate input buffer
                                                   found from its read pointer
+reset, 3        the rest of slot 0    slot 1      the give-up at slot 0's third
+groups                                            group, no slot start seen
+no slot start,  the rest of slot 0    slot 1      the same
+3 groups        and slot 0
+error, after,   B, of three groups    C           the give-up at B's third
+3 groups                                          group, of the parity of the
+                                                  last sample slot start
+short group     the rest of slot 0    slot 1      the group slot freed at
+                                                  pairing, and the SRAM halves
+slot start      none                  B           no give-up at B's third group
+after error                                       ahead of B's slot start
 ==============  ====================  ==========  ==============================
 
 The held stimulus needs the hold-off of the estimate input.  Without it,
@@ -279,28 +297,28 @@ written, and skip C as well.  The gaps follow the present timing of the
 load, so they must be found anew if that changes.  The five forms keep the
 edge of 89 covered for a shift of up to two cycles either way.
 
-Four stimuli keep the lead rule and still stop both streams for good.  The
-model's tests hold them as listed misses (strict expected failures, on which
-the case generator reports that the streams wait on each other), and no
-bench run lays them.  In the first three the estimate input locks on a slot
-of three groups whose sample slot start never reaches the sample input as a
-slot start.  The first two groups fill both group slots and never pair, the
-third waits for a free group slot, and the second group's last RB waits for
-the third group, so no slot-start beat comes on either input:
+The last five stimuli keep the lead rule and stopped both streams for good
+before the give-up and the freeing of group slots at pairing.  Each of the
+first four, written as a case of its own and run on the RTL of commit
+cbcc38f, ends in the watchdog with s_est_tready low and its first estimate
+beat offered, and each passes on the RTL of this change (run J2).  In reset,
+3 groups, the upstream sends a slot's estimates again from its slot start
+after a reset in its first group, and its samples from the second group on.
+In no slot start, 3 groups, the first RB after a reset has a group start
+without slot start.  In error, after, 3 groups, B's estimates come only after
+its slot start was a sample framing error.  In short group, a 3-RB group is
+sent with RB 0 only and followed by two groups of one RB.  The model's tests
+show each of the first three waiting for good without the give-up, and the
+fourth without the freeing at pairing.
 
-- A reset in the first group of a slot, after which the upstream sends the
-  slot's estimates again from its slot start and its samples from the
-  second group on.
-- A reset in the middle of a slot, after which the next slot's first RB has
-  a group start without slot start (no slot start, with three groups).
-- A slot start that is a sample framing error, with the estimates of its
-  slot sent only after the error (error, after, with three groups).
-
-In the fourth, a 3-RB estimate group is sent with RB 0 only and followed by
-groups of one RB.  The short group keeps its group slot, because its last
-RB is never loaded, and the next group's RB, whose group start would end the
-short group with a framing error, waits for the estimates of the group after
-it.
+In slot start after error, slot B's estimates come after a sample framing
+error in slot A, and B's third group comes before B's sample slot start.  The
+same stimulus with B's first RB sent without slot start stops both streams:
+the estimate input holds B, whose parity differs from that of A's slot
+start, and the upstream holds B's samples until B's third group is in.  At
+the ports the two cannot be told apart before the slot start comes, so the
+engine keeps B.  The model's tests hold the fault as a listed miss (a strict
+expected failure), and no bench run lays it.
 
 Tile testbench
 --------------

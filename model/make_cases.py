@@ -1484,6 +1484,17 @@ def resync_fault_after_error(case, tag, fault=True):
     resync_reads(case, tag + 1)
 
 
+def resync_clean_three_groups(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # After a reset with no sample beat dropped, a slot of three groups of
+    # one RB whose third group comes before its slot-start sample beat is
+    # delivered: nothing says that its sample slot start has passed.
+    laid = case.lay([slot(0, [group([rb(1)]), group([rb(1)]), group([rb(1)])]), two_groups(1)])
+    resumes_at(case, laid, 0, "clean slot of three groups after a reset")
+    resync_reads(case, tag + 1)
+
+
 def resync_slot_start_after_error(case, tag):
     resync_fault_after_error(case, tag, fault=False)
 
@@ -1492,7 +1503,7 @@ RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_wait
                   resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held,
                   resync_bad_slot_start_three_groups] + [error_edge_stimulus(offset) for offset in ERROR_WRITE_OFFSETS] \
                  + [resync_reset_three_groups, resync_no_slot_start_three_groups, resync_error_after_three_groups,
-                    resync_short_group, resync_slot_start_after_error]
+                    resync_short_group, resync_slot_start_after_error, resync_clean_three_groups]
 
 
 def stimulus_case(stimulus, seed, name=None):

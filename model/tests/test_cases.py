@@ -45,7 +45,7 @@ def section_events(engine, section):
 def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
     assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
-                                                              19, 21, 22, 23, 24]
+                                                              19, 21, 22, 23, 24, 25]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),

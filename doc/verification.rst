@@ -227,7 +227,7 @@ at all.  The hold-off of the estimate input while a sample slot start waits
 in its input buffer is not modelled, because the model judges that beat
 before any later estimate beat.
 
-The run slot_resync lays twenty stimuli after its own, each after a reset that
+The run slot_resync lays twenty-one stimuli after its own, each after a reset that
 comes once every output before it has been checked.  They keep the lead rule
 in full, so the last RB of a slot waits until the first group of the next
 slot has been taken (see the description of the case files in
@@ -270,6 +270,8 @@ short group     the rest of slot 0    slot 1      the group slot freed at
                                                   pairing, and the SRAM halves
 slot start      none                  B           no give-up at B's third group
 after error                                       ahead of B's slot start
+clean, 3        none                  slot 0      no give-up after a reset
+groups                                            with no sample beat dropped
 ==============  ====================  ==========  ==============================
 
 The held stimulus needs the hold-off of the estimate input.  Without it,
@@ -310,6 +312,11 @@ its slot start was a sample framing error.  In short group, a 3-RB group is
 sent with RB 0 only and followed by two groups of one RB.  The model's tests
 show each of the first three waiting for good without the give-up, and the
 fourth without the freeing at pairing.
+
+Clean, 3 groups, a slot of three one-RB groups after a reset whose third
+group comes before its slot-start sample beat, was given up by the RTL of
+commit 14d13c8, which gave up a slot with no sample slot start seen whether or
+not sample beats had been dropped; the bench run failed on its MF results.
 
 In slot start after error, slot B's estimates come after a sample framing
 error in slot A, and B's third group comes before B's sample slot start.  The

@@ -46,6 +46,15 @@ source flow/gme_top/leaf_trim.tcl
 balance_tile_pins build/gme_top/6_4_hold_tile_pins.txt build/gme_top/6_4_hold.rpt
 read_sdc constraints/gme_top/flow.sdc
 trim_leaves build/gme_top/6_4_hold.rpt $eco_setup_margin $eco_swap_hold_margin
+
+# The targets take the clock from an ideal edge at core_clk, where the
+# constraints drive it through a BUFx4. Its slew reaches the two trees' top
+# buffers differently, and in closing run J2 it put the top registers 4 ps
+# later against the tiles than the targets found them, which missed the
+# skew floor. The registers are aligned behind a strong driver with no input
+# transition, within about 1.5 ps of the targets' edge.
+set_driving_cell -lib_cell BUFx24_ASAP7_75t_SL -pin Y -input_transition_rise 0 -input_transition_fall 0 \
+  [get_ports core_clk]
 align_registers build/gme_top/6_4_hold.rpt
 read_sdc constraints/gme_top/flow.sdc
 

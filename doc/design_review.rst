@@ -371,8 +371,8 @@ Review of release 1.3
 Release 1.3 takes power off both levels at the workload with the function,
 ports, timing budgets and floorplan of release 1.2.  The plan was reviewed by
 reading, against the requirements and the sources and records of release 1.2,
-before the work.  Main's closing run Z6 carries these changes, and the rows
-give its figures.
+before the work.  Main's closing runs Z6 and J3 carry these changes, and the
+rows give their figures.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +395,8 @@ give its figures.
        macro's clock pin.
      - SRAM power in the breakdown of release 1.2 (run W1) and in the top
        trial A3; setup at SS and hold at FF at the SRAM pins and the gates'
-       enables in the top's hold stage report; run Z6's sign-off (power
-       114.69 mW, SIGNOFF PASS).
+       enables in the top's hold stage report; the sign-off of runs Z6 and
+       J3 (power 114.69 and 114.40 mW, SIGNOFF PASS).
    * - H2
      - power_mw is the workload run's energy over its length, so a longer run
        lowers it with no energy saved (95 cycles within the 1.01 throughput
@@ -406,8 +406,8 @@ give its figures.
        workload run and its window stay as in release 1.2, and the records
        give energy beside power.
      - workload_extra_cycles in sign-off (0 in the tile runs A1 and A2,
-       9,504 cycles for 1,152 REs and 8 RBs, and 0 in run Z6); energy in
-       the run record.
+       9,504 cycles for 1,152 REs and 8 RBs, and 0 in runs Z6 and J3);
+       energy in the run record.
    * - H3
      - An enable made from a compare of a register's next and present values
        sits after the tile's worst path (product register through the
@@ -434,7 +434,9 @@ give its figures.
        so the top registers' floor applies.  Run Z3: 97.6 ps at SS, within
        the floor of 99.6 ps but above the 90 ps cap.  Run Z6, with the
        hold stage's clock leaf trim: 68.6 ps, within the floor of 69.4 ps
-       and the cap (0 failed at SS and FF).
+       and the cap (0 failed at SS and FF).  Run J2: 69.1 ps against a floor
+       of 66.3 ps (tile pins 5.9 ps), failed; run J3, aligned from a
+       near-ideal edge: 64.3 ps within the floor of 66.2 ps (0 failed).
    * - H5
      - Sign-off counts every tile copy at tiles[0]'s power, and tile 0's
        chain input carries only zero tokens, so a chain lever would read
@@ -443,5 +445,5 @@ give its figures.
      - make power-copies measures each of the eight copies with its own
        activity from the workload run, on the routed tile with its TT
        parasitics, and sums them.
-     - The per-copy table of release 1.2 (run W1) and of runs Z3 and Z6
-       (80.95 and 80.98 mW against 93.33 mW) in the run records.
+     - The per-copy table of release 1.2 (run W1) and of runs Z3, Z6 and J3
+       (80.95, 80.98 and 80.98 mW against 93.33 mW) in the run records.

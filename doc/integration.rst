@@ -20,29 +20,34 @@ are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 Main after release 1.2
 ----------------------
 
-Main is signed off by run Z6 (commit e9aaa56), and the project's own targets
+Main is signed off by run J3 (commit 35efd5b), and the project's own targets
 are met.  The ports, registers and ID (0x474D4503) are those of release 1.2.
 What an integrator sees differently:
 
 - Resynchronization frees the estimates held for a slot whose sample slot
-  start was dropped, was a framing error, or was not seen after reset, so
-  the engine no longer hangs on them, and at most one slot beyond the rest
-  of the current one is dropped (Interface, section Resynchronization; Known
-  limits below).  The lead rule now says that the first estimate beat of
-  slot S+1 is not offered before slot S's first sample beat has been taken.
-- Timing, signed off in run Z6: setup +5.78 ps at SS, hold +6.42 ps at FF
-  and +12.8 ps at TT.  The tile: setup +24.2 ps, hold +5.32 ps.
-- Power at the workload (sign-off, TT): gme_top 114.69 mW with its tiles and
+  start was dropped, was a framing error, or was not seen after reset, and a
+  paired group that the sample stream cuts short no longer holds the groups
+  after it, so the engine resumes on every upstream fault that keeps the
+  lead rule but one.  At most one slot beyond the rest of the current one is
+  dropped (Interface, section Resynchronization; Known limits below).  The
+  lead rule now says that the first estimate beat of slot S+1 is not offered
+  before slot S's first sample beat has been taken.
+- Estimates are taken earlier than in release 1.2: a paired group frees its
+  group slot once its loads begin, and an RB's estimates wait only while
+  both halves of their SRAM hold RBs not yet loaded.
+- Timing, signed off in run J3: setup +6.03 ps at SS, hold +5.20 ps at FF
+  and +16.5 ps at TT.  The tile: setup +24.2 ps, hold +5.32 ps.
+- Power at the workload (sign-off, TT): gme_top 114.40 mW with its tiles and
   SRAMs, gme_tile 9.85 mW at tiles[0], and the eight tile copies with their
   own activity 80.98 mW (``make power-copies``).  The SRAM clocks are gated
-  by their enables.  IR drop of the top: 1.19% on VDD and 1.32% on VSS.
-- Clock: insertion 444.4 ps and skew 68.6 ps at SS, 289.4 ps and 58.1 ps at
-  FF, tile clock pins 9.0 ps (SS) and 7.2 ps (FF) apart (own script).  The
-  top registers lie within 1.2 ps of the tiles' flop range at SS, so the
-  skew stands at the tiles' floor.  Clock slew at the flops 56.2 ps at TT
-  (sign-off), against the limit of 60 ps.
+  by their enables.  IR drop of the top: 1.39% on VDD and 1.37% on VSS.
+- Clock: insertion 420.3 ps and skew 64.3 ps at SS, 271.2 ps and 50.7 ps at
+  FF, tile clock pins 5.9 ps (SS) and 8.1 ps (FF) apart (own script).  The
+  top registers lie within 0.1 ps of the tiles' flop range at SS, so the
+  skew stands at the tiles' own span.  Clock slew at the flops 37.1 ps at
+  TT (sign-off), against the limit of 60 ps.
 - The tables below that name runs M4 or M6 give those runs' figures, and the
-  figures of run Z6 are the ones above.
+  figures of run J3 are the ones above.
 
 Release 1.2
 -----------

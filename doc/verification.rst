@@ -348,20 +348,19 @@ mutants caught (30)      29            30
 control mutants (20)     20            20
 =======================  ============  ============
 
-The figures of gme_top come from the closing run Z6 (``make signoff`` at
-commit e9aaa56, the top's ``signoff run``), as in closing run Z3 at commit
-4aa8ba3, and ``signoff run
-signoff/gme_top.toml --only design,bench,coverage,mutants -j 4`` at commit
-5302664 gave the same: 609 of 609 lines and 268 of 268 branches covered, 29
-of 30 mutants caught, and 20 of 20 control mutants caught, with one more
-proved equivalent by the command.  That one is the flush term of the dropped slot
-start stuck at 1 (``!flush`` in slot_dropped of gme_sample_input).  The
-restart and the flush then come together, and the flush alone has the same
-effect.  The figures of gme_tile come from the tile's ``signoff run`` in
-run Z6, as in run Z3: 119 of 119 lines and 31 of 31 branches, 30 of 30 mutants and 20 of
-20 control mutants.
+The figures of gme_top come from the closing run J3 (``make signoff`` at
+commit 35efd5b, the top's ``signoff run``): 652 of 652 lines and 298 of 298
+branches covered, 29 of 30 mutants caught, and 20 of 20 control mutants
+caught, with one more of each draw proved equivalent by the command.  The
+control one is the flush term of the dropped slot start stuck at 1
+(``!flush`` in slot_dropped of gme_sample_input).  The restart and the flush
+then come together, and the flush alone has the same effect.  The other
+inverts a data bit of the sample skid buffer's second entry, of which only
+the flag bits are read.  The figures of gme_tile come from the tile's
+``signoff run`` in run J3, as in runs Z3 and Z6: 119 of 119 lines and 31 of
+31 branches, 30 of 30 mutants and 20 of 20 control mutants.
 
-Two control mutants of that run are caught only by the stimuli bad, 3
+In run Z6 two control mutants were caught only by the stimuli bad, 3
 groups and error, edges of slot_resync (section Resynchronization).  One
 takes the drop condition of the restart away (``!resync_match`` stuck at 0
 in slot_dropped), which slots of two groups do not show, because the relock
@@ -382,20 +381,20 @@ returns the old word, because the fakeram_256x64 model reads before it
 writes.  The loaded data are right, and only the word just read is lost.
 That word is never read again before it is written anew.  A load reads each
 word of its RB once, SRAM 1 holds only RB 1 of a group of 2 to 4 RBs, and a
-group slot is loaded again only after it has been released (loaded and
-paired) and a new group has closed in it.  The estimate input writes a slot
-only from a group's first beat to its closing beat, never during the slot's
-load, and a group closes only on its last beat in order, after all 128 words
-of each of its RBs have been written.  A flush, a restart of the estimate
-input (at a dropped slot start or a relock) or a reset clears both slots and
-the loader, so a load that it cuts short is never resumed.  The read that
-the loader has already issued at that edge may still write its word, but
-that word belongs to a freed group slot, which a new group of two or more
-RBs writes in full before it is loaded.  The sign-off command's proof of
+half of SRAM 1 is loaded again only after its RB has been loaded, which
+frees the half, and a new group's RB 1 has been written in it in full.  The
+estimate input writes a half only while its group is open, never during
+that half's load, and a group closes only on its last beat in order, after
+all 128 words of each of its RBs have been written.  A flush, a restart of
+the estimate input (at a dropped slot start, a relock or a give-up) or a
+reset clears both group slots, every half and the loader, so a load that it
+cuts short is never resumed.  The read that the loader has already issued at
+that edge may still write its word, but that word lies in a freed half,
+which a new group of two or more RBs writes in full before it is loaded.  The sign-off command's proof of
 equivalence cuts the SRAMs out and takes their read data as free inputs,
 and it was still undecided at its time limit, so the mutant counts as a
-survivor (run M7 and the run at commit 5302664 above, every run of the
-bench passing with it built in).  The argument rests on the model's
+survivor (runs M7 and J3 and the run at commit 5302664 above, every run of
+the bench passing with it built in).  The argument rests on the model's
 read-before-write order.  An SRAM that returned the written word would load
 wrong estimates for RB 1 of every group of two or more RBs, and the mutant
 would then be caught.  The design itself

@@ -76,6 +76,10 @@ A6   gme_top   final (Z3 leaf trim)  +5.32   0         +5.31  --        --   -- 
 Z4   both      top tree (stop)       --      --        --     --        --   --     --      1f856d1  resync_repair
 Z5   gme_top   top tree (stop)       --      --        --     --        --   --     --      3a3be15  resync_repair
 Z6   both      make signoff          +5.78   0         +6.42  0         0    6,098  --      e9aaa56  resync_repair
+B6   gme_top   bench, probes         --      --        --     --        --   --     --      cd7eb63  resync_give_up
+J2   both      make signoff (fail)   +9.54   0         +5.13  0         0    6,112  --      019a812  resync_give_up
+A7   gme_top   final (J2 hold)       +5.9    0         +5.2   --        --   --     --      35efd5b  resync_give_up
+J3   both      make signoff          +6.03   0         +5.20  0         0    6,112  --      35efd5b  resync_give_up
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -88,7 +92,10 @@ its figures are the top's sign-off (the tile's: +18.7 ps, +3.55 ps, 4,335 um2). 
 the clock-tree stage repairs by design.  U2's figures are from the flow's
 constraints on its extracted routes.  U3's router ended clean, but its final
 database lost the router's patches, which sign-off's routing and DRC checks
-count (see its record).
+count (see its record).  B6 is the bench on the give-up's probe stimuli
+(87 of 87 passed).  J2 and J3 give the top's sign-off figures; J2 missed the
+top's skew floor, and A7 is the new hold stage and final stage on a copy of
+J2's folder, with the flow's figures after the hold stage.
 
 .. toctree::
    :maxdepth: 1
@@ -111,3 +118,4 @@ count (see its record).
    release_1_3
    sram_clock_gate
    resync_repair
+   resync_give_up

@@ -165,9 +165,8 @@ with its floorplan and scan check, the project's target, hierarchy, view-merge,
 scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
 through `.ci/run`, which installs the packages first.  A run from a clean
-clone with an empty HOME at commit 019a812, whose build inputs are those of
-35efd5b but for the top's hold stage, which CI does not run, gave 10 passed,
-0 failed in 15 min 0 s.
+clone with an empty HOME at commit 8807048 (the closing run's commit and its
+records) gave 10 passed, 0 failed in 13 min 43 s.
 
 ## Building
 

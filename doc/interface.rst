@@ -304,33 +304,40 @@ While the sample input drops, the estimate input also follows the lead rule:
   is dropped with the rest of its slot.
 - A beat without slot start that would open a third group while it holds two
   groups of one slot, with no sample slot-start beat waiting in the input
-  buffer, restarts it where that slot's sample slot start has passed unpaired:
-  where the last sample slot-start beat taken since reset had the slot's
-  parity, or where none was taken and sample beats have been dropped since
-  reset.  The upstream may hold the slot's next sample RB until that third
-  group is in, so the groups held would never be paired.  The beat is dropped
-  with the rest of its slot, and for this rule the restart counts as a sample
-  slot start of the slot's parity, so that the slot after it is kept.
+  buffer, restarts it: the slot is given up.  The upstream may hold the
+  slot's next sample RB until that third group is in, and the slot's sample
+  slot start may have passed, may have been dropped, or may be missing from
+  its first RB, so the groups held could never be paired.  The beat is
+  dropped with the rest of its slot.  The slot is kept, since its sample slot
+  start is then still to come, in two cases only:
+
+  - after reset, while the sample input has dropped no beat and taken no
+    slot-start beat;
+  - after the first slot-start sample beat taken after a give-up, where it
+    has the parity of the slot given up and no slot-start estimate beat found
+    the estimate input holding groups in between (that beat is dropped, since
+    the slot's estimates are gone), while the
+    group starts that the sample input has dropped since then, that beat
+    included, are no more than that slot's estimate groups: the two held at
+    the give-up and those that ended among the beats the estimate input
+    dropped after it, up to its next slot-start beat.  One group start more
+    can only be the first RB of the slot kept, sent without slot start.  Both
+    counts hold at 65,535, and where the groups reach that count the slot is
+    given up.
 
 After reset or a framing error the inputs therefore drop the rest of the slot
 and at most one more, and every later slot's samples are paired with that
-slot's estimates.  Which slot is the one more can depend on the order of a
-framing error on a beat without slot start and a slot-start estimate beat
-taken within a few cycles of it.  A beat written before the error takes effect
-is cleared by it, and one written after it opens its slot.  After a reset it
-can also depend on whether the third group of the first slot that the
-estimate input locks on comes before that slot's sample slot start: the slot
-is then given up if sample beats were dropped before.  Where a sample slot
-start that is dropped or is a framing error carries the parity of the slot
-after it, that slot is given up in the same way.
-
-One case, an upstream fault soon after a reset or a framing error, is outside
-this promise and stops both streams until reset: the sample input drops after a slot-start beat of one slot,
-because that slot start was dropped or was a framing error or a framing error
-followed it, the next slot's first RB has no slot start, and that slot has
-three groups or more with its third group sent before its second group's last
-RB.  At the ports this cannot be told from a slot whose sample slot start is
-still to come, and the engine keeps such a slot.
+slot's estimates.  The slot here is the latest one of which an estimate or a
+sample beat had been taken when the reset came or the error took effect,
+since the estimates that the estimate input held are freed.  The one more is
+the slot after it, given up where its third group comes before its sample
+slot start.  While the sample input drops, a slot whose first RB has no slot
+start, or a slot start of the other parity, is an upstream fault of the same
+kind: that slot is dropped and at most one more.  No input that keeps the
+lead rule stops both streams for good.  Which slot is the one more can depend
+on the order of a framing error on a beat without slot start and a slot-start
+estimate beat taken within a few cycles of it.  A beat written before the
+error takes effect is cleared by it, and one written after it opens its slot.
 
 After a framing error, outputs of work issued before the error are still
 delivered in order, so the results seen on each output are a prefix of what

@@ -12,6 +12,7 @@ module gme_estimate_input (
   input  logic                 sample_slot_start,
   input  logic                 sample_slot_parity,
   input  logic                 sample_dropped,
+  input  logic                 sample_dropped_group,
   input  logic                 sample_in_sync,
   input  logic                 sample_slot_waiting,
   output logic                 relock,
@@ -63,10 +64,15 @@ module gme_estimate_input (
   logic       skip;
   logic       skip_next;
   logic       holds;
-  logic       passed_valid;
-  logic       dropped_seen;
-  logic       passed_parity;
-  logic       held_parity;
+  logic        passed_valid;
+  logic        dropped_seen;
+  logic        given_up;
+  logic        given_up_parity;
+  logic        late_start;
+  logic        tracking;
+  logic        counting;
+  logic [15:0] est_groups;
+  logic [15:0] sample_groups;
   logic [7:0] region_busy;
   logic [3:0] slot_halves;
   logic       rb_first;
@@ -89,16 +95,17 @@ module gme_estimate_input (
   assign relock = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && beat_slot_start;
 
   // While the sample input drops, two groups held and a beat that opens a
-  // third group without slot start mean a slot of three groups or more. If
-  // that slot's parity is the one of the last sample slot start taken since
-  // reset, its sample slot start has passed, and if none was taken but
-  // sample beats were dropped, it may have passed unseen. The upstream may
-  // then wait for the third group before its next sample RB, so the held
-  // groups are given up. The give-up stands for the passed slot start in the
-  // rule, so that a slot that follows it is kept.
-  assign held_parity = group_parity[write_slot];
+  // third group without slot start mean a slot of three groups or more,
+  // whose next sample RB the upstream may hold until that third group is in.
+  // The held groups are given up unless the slot's sample slot start is
+  // known to be still to come: after reset while no sample beat was dropped
+  // and no sample slot start taken, or while tracking after the late sample
+  // slot start of the slot given up last, until the sample input has dropped
+  // more group starts than that slot had estimate groups, or its groups
+  // reached the count's limit.
   assign abandon = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && opens_group && !beat_slot_start
-                   && group_open[write_slot] && (passed_valid ? passed_parity == held_parity : dropped_seen);
+                   && group_open[write_slot]
+                   && (tracking ? sample_groups > est_groups || &est_groups : passed_valid || dropped_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,16 +115,54 @@ module gme_estimate_input (
     end
   end
 
+  // the late sample slot start of the slot given up last
+  assign late_start = sample_slot_start && given_up && sample_slot_parity == given_up_parity;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       passed_valid <= 1'b0;
-      passed_parity <= 1'b0;
+      given_up <= 1'b0;
+      given_up_parity <= 1'b0;
+      tracking <= 1'b0;
     end else if (sample_slot_start) begin
       passed_valid <= 1'b1;
-      passed_parity <= sample_slot_parity;
+      given_up <= 1'b0;
+      tracking <= late_start;
     end else if (abandon) begin
       passed_valid <= 1'b1;
-      passed_parity <= held_parity;
+      given_up <= 1'b1;
+      given_up_parity <= group_parity[write_slot];
+      tracking <= 1'b0;
+    end else if (relock) begin
+      given_up <= 1'b0;
+      tracking <= 1'b0;
+    end
+  end
+
+  // Estimate groups of the slot given up: the two held, and those that end
+  // among the beats dropped after the give-up up to the next slot-start
+  // beat. Group starts that the sample input drops from the late slot start
+  // on, that beat included. Both hold at their limit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counting <= 1'b0;
+      est_groups <= 16'd0;
+    end else if (abandon) begin
+      counting <= 1'b1;
+      est_groups <= 16'd2;
+    end else begin
+      counting <= counting && !takes_slot_start;
+      est_groups <= est_groups + {15'd0, counting && accept && discards && beat_last && !(&est_groups)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_groups <= 16'd0;
+    end else if (late_start) begin
+      sample_groups <= 16'd1;
+    end else begin
+      sample_groups <= sample_groups + {15'd0, sample_dropped_group && !(&sample_groups)};
     end
   end
 

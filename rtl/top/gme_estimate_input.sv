@@ -71,6 +71,7 @@ module gme_estimate_input (
   logic        late_start;
   logic        tracking;
   logic        counting;
+  logic        exceeded;
   logic [15:0] est_groups;
   logic [15:0] sample_groups;
   logic [7:0] region_busy;
@@ -105,7 +106,7 @@ module gme_estimate_input (
   // reached the count's limit.
   assign abandon = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && opens_group && !beat_slot_start
                    && group_open[write_slot]
-                   && (tracking ? sample_groups > est_groups || &est_groups : passed_valid || dropped_seen);
+                   && (tracking ? exceeded : passed_valid || dropped_seen);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -153,6 +154,15 @@ module gme_estimate_input (
     end else begin
       counting <= counting && !takes_slot_start;
       est_groups <= est_groups + {15'd0, counting && accept && discards && beat_last && !(&est_groups)};
+    end
+  end
+
+  // compared a cycle late, off the restart's path, while the third group waits
+  always_ff @(posedge clk) begin
+    if (!rst_n || late_start || abandon) begin
+      exceeded <= 1'b0;
+    end else begin
+      exceeded <= sample_groups > est_groups || &est_groups;
     end
   end
 

@@ -12,7 +12,7 @@ module gme_estimate_input (
   input  logic                 sample_slot_start,
   input  logic                 sample_slot_parity,
   input  logic                 sample_dropped,
-  input  logic                 sample_dropped_group,
+  input  logic                 sample_dropped_end,
   input  logic                 sample_in_sync,
   input  logic                 sample_slot_waiting,
   output logic                 relock,
@@ -72,8 +72,9 @@ module gme_estimate_input (
   logic        tracking;
   logic        counting;
   logic        exceeded;
-  logic [15:0] est_groups;
-  logic [15:0] sample_groups;
+  logic [6:0]  dropped_beats;
+  logic [15:0] est_rbs;
+  logic [15:0] sample_rbs;
   logic [7:0] region_busy;
   logic [3:0] slot_halves;
   logic       rb_first;
@@ -102,8 +103,8 @@ module gme_estimate_input (
   // known to be still to come: after reset while no sample beat was dropped
   // and no sample slot start taken, or while tracking after the late sample
   // slot start of the slot given up last, until the sample input has dropped
-  // more group starts than that slot had estimate groups, or its groups
-  // reached the count's limit.
+  // more RBs than that slot had estimate RBs, or its RBs reached the count's
+  // limit.
   assign abandon = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && opens_group && !beat_slot_start
                    && group_open[write_slot]
                    && (tracking ? exceeded : passed_valid || dropped_seen);
@@ -140,20 +141,23 @@ module gme_estimate_input (
     end
   end
 
-  // Estimate groups of the slot given up: the two held, and those that end
-  // among the beats dropped after the give-up up to the next slot-start
-  // beat. Group starts that the sample input drops from the late slot start
-  // on, that beat included. Both hold at their limit.
+  // Estimate RBs of the slot given up: those of the two groups held, and one
+  // for every 128 beats dropped after the give-up up to the next slot-start
+  // beat. RBs that the sample input drops from the late slot start on, that
+  // beat's RB included. Both hold at their limit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counting <= 1'b0;
-      est_groups <= 16'd0;
+      dropped_beats <= 7'd0;
+      est_rbs <= 16'd0;
     end else if (abandon) begin
       counting <= 1'b1;
-      est_groups <= 16'd2;
+      dropped_beats <= 7'd0;
+      est_rbs <= {14'd0, group_size[0]} + {14'd0, group_size[1]} + 16'd2;
     end else begin
       counting <= counting && !takes_slot_start;
-      est_groups <= est_groups + {15'd0, counting && accept && discards && beat_last && !(&est_groups)};
+      dropped_beats <= dropped_beats + {6'd0, counting && accept && discards && !beat_slot_start};
+      est_rbs <= est_rbs + {15'd0, counting && accept && discards && !beat_slot_start && &dropped_beats && !(&est_rbs)};
     end
   end
 
@@ -162,17 +166,17 @@ module gme_estimate_input (
     if (!rst_n || late_start || abandon) begin
       exceeded <= 1'b0;
     end else begin
-      exceeded <= sample_groups > est_groups || &est_groups;
+      exceeded <= sample_rbs > est_rbs || &est_rbs;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sample_groups <= 16'd0;
+      sample_rbs <= 16'd0;
     end else if (late_start) begin
-      sample_groups <= 16'd1;
+      sample_rbs <= {15'd0, sample_dropped_end};
     end else begin
-      sample_groups <= sample_groups + {15'd0, sample_dropped_group && !(&sample_groups)};
+      sample_rbs <= sample_rbs + {15'd0, sample_dropped_end && !(&sample_rbs)};
     end
   end
 

@@ -332,8 +332,7 @@ module gme_top (
     .sample_slot_start(sample_slot_start),
     .sample_slot_parity(sample_beat[135]),
     .sample_dropped(sample_valid && sample_ready && !sample_in_sync && !sample_beat[134] && !sample_beat[132]),
-    .sample_dropped_group(sample_valid && sample_ready && !sample_in_sync && sample_beat[133] && !sample_beat[134]
-                          && !sample_beat[132]),
+    .sample_dropped_end(sample_valid && sample_ready && !sample_in_sync && sample_beat[136] && !sample_beat[132]),
     .sample_in_sync(sample_in_sync),
     .sample_slot_waiting(sample_slot_waiting),
     .relock(relock),

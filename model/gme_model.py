@@ -28,6 +28,7 @@ ADDR_ERRORS = 0x7
 ID_VALUE = 0x474D4503
 READ_ONLY = (ADDR_ID, ADDR_RE_COUNT, ADDR_RB_COUNT, ADDR_ERRORS)
 ERROR_COUNT_MAX = 0xFFFF
+GROUP_COUNT_MAX = 0xFFFF
 
 # response status
 STATUS_OK = 0
@@ -329,10 +330,16 @@ class Engine:
         self.sample_errors = 0
         self.est_errors = 0
         self.est_buffer = deque()
-        # parity of the last sample slot start taken since reset, or of the
-        # last slot whose held estimates were given up
-        self.passed_parity = None
         self.sample_dropped = False
+        self.slot_start_taken = False
+
+        # the slot given up last, and the count of its estimate groups against
+        # the group starts dropped from its late sample slot start on
+        self.given_up_parity = None
+        self.tracking = False
+        self.counting = False
+        self.given_up_groups = 0
+        self.dropped_group_starts = 0
         self._lose_sync()
 
     def _lose_sync(self):
@@ -429,16 +436,17 @@ class Engine:
 
     def _abandons(self, tuser):
         """While the sample input drops, a beat that opens a third group without slot start belongs to the slot whose
-        two groups are held. If that slot's parity is the one of the last sample slot start taken since reset, its
-        sample slot start has passed, and if none was taken but sample beats were dropped, it may have passed
-        unseen. Its groups are then given up."""
+        two groups are held, and the upstream may hold that slot's next sample RB until the third group is in. The
+        slot is given up unless its sample slot start is known to be still to come: after reset while no sample beat
+        was dropped and no slot start taken, or after the late slot start of the slot given up last while the group
+        starts dropped since then are no more than that slot's estimate groups."""
         if self.sample_sync or not self.est_sync or self.est_current is not None or tuser & USER_SLOT_START:
             return False
         if self._held_groups() < GROUP_SLOTS:
             return False
-        if self.passed_parity is None:
-            return self.sample_dropped
-        return self.passed_parity == self.est_groups[0].parity
+        if self.tracking:
+            return self.dropped_group_starts > self.given_up_groups or self.given_up_groups == GROUP_COUNT_MAX
+        return self.slot_start_taken or self.sample_dropped
 
     def _relocks(self, tuser):
         """A slot-start estimate beat that finds the estimate input in sync while the sample input is not belongs to
@@ -466,7 +474,10 @@ class Engine:
     def _write_estimates(self):
         while self.est_buffer:
             if self._abandons(self.est_buffer[0][1]):
-                self.passed_parity = self.est_groups[0].parity
+                self.given_up_parity = self.est_groups[0].parity
+                self.tracking = False
+                self.counting = True
+                self.given_up_groups = GROUP_SLOTS
                 self._clear_estimates()
                 self.events.append(("estimates abandon",))
             elif self._write_waits(self.est_buffer[0][1]):
@@ -476,7 +487,11 @@ class Engine:
     def _write_est(self, tdata, tuser, tlast):
         if self._relocks(tuser):
             self._clear_estimates()
+            self.given_up_parity = None
+            self.tracking = False
             self.events.append(("estimates relock",))
+        if self.counting:
+            self._count_given_up(tuser, tlast)
         if self.est_current is None:
             if not self.est_sync:
                 if not (tuser >> 6) & 1:
@@ -500,6 +515,15 @@ class Engine:
                 self._framing_error(EST_FRAMING, "estimate group without tlast")
         elif tlast:
             self._framing_error(EST_FRAMING, "estimate tlast at beat %d of %d" % (position, group.length))
+
+    def _count_given_up(self, tuser, tlast):
+        """The slot given up has the two groups held, and those that end among the beats dropped after it, up to the
+        next slot-start beat."""
+        slot_start = bool(tuser & USER_SLOT_START)
+        if tlast and not self.est_sync and (not slot_start or self.est_skip):
+            self.given_up_groups = min(self.given_up_groups + 1, GROUP_COUNT_MAX)
+        if slot_start:
+            self.counting = False
 
     def _oldest_group(self):
         return self.est_groups[0] if self.est_groups else self.est_current
@@ -537,10 +561,12 @@ class Engine:
 
     def _sample(self, tdata, tuser, tlast, est_offered):
         if tuser & USER_SLOT_START:
-            self.passed_parity = (tuser >> 7) & 1
+            self._note_slot_start((tuser >> 7) & 1)
         if not self.sample_sync:
             if not tuser & USER_SLOT_START:
                 self.sample_dropped = True
+                if tuser & USER_GROUP_START:
+                    self.dropped_group_starts = min(self.dropped_group_starts + 1, GROUP_COUNT_MAX)
                 return
             oldest = self._oldest_group()
             if oldest is None or oldest.parity != (tuser >> 7) & 1:
@@ -565,6 +591,15 @@ class Engine:
             self.rb_count = (self.rb_count + 1) & 0xFFFFFFFF
             self.group_rbs_ended += 1
             self.rb = None
+
+    def _note_slot_start(self, parity):
+        """The first sample slot start after a give-up with the parity of the slot given up is that slot's late slot
+        start, from which the dropped group starts are counted. Any other sample slot start ends the count."""
+        self.slot_start_taken = True
+        self.tracking = self.given_up_parity == parity
+        self.given_up_parity = None
+        if self.tracking:
+            self.dropped_group_starts = 1
 
     def _start_rb(self, tuser, est_offered=False):
         group_start = bool(tuser & (USER_GROUP_START | USER_SLOT_START))

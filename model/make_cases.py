@@ -1051,6 +1051,10 @@ def case_slot_resync(seed):
     laid = case.lay([slot(1, [delivered] + pattern[1:]), slot(0, pattern), slot(1, [next_first])])
     case.wait_est(laid[3]["est"][0], sample=laid[0]["rbs"][0][0] + 1, gap=ORDER_GAP)
 
+    # Slot 0's third group is sent once its slot start has been taken, since
+    # slot 0 would otherwise be given up where that group comes first.
+    case.wait_est(laid[5]["est"][0], sample=laid[3]["rbs"][0][0] + 1)
+
     # an RB beyond the last group of slot 0 once slot 1's first group is in
     extra = case.rb_beats(rb(1), False, False, 0)
     first, _ = case.add_samples(extra)
@@ -1058,6 +1062,7 @@ def case_slot_resync(seed):
     case.packet(gm.ADDR_STATUS, tag=2)
     laid = case.lay([slot(1, [delivered] + pattern[1:]), slot(0, pattern)])
     case.wait_est(laid[3]["est"][0], sample=laid[0]["rbs"][0][0] + 1, gap=ORDER_GAP)
+    case.wait_est(laid[5]["est"][0], sample=laid[3]["rbs"][0][0] + 1)
     case.packet(gm.ADDR_STATUS, tag=3)
     case.packet(gm.ADDR_RB_COUNT, tag=4)
     case.packet(gm.ADDR_ERRORS, tag=6)
@@ -1464,23 +1469,136 @@ def resync_short_group(case, tag):
     resync_reads(case, tag + 1)
 
 
-# Slot A's second group starts after the first RB of its first group, a
-# sample framing error, and slot B's estimates come only after it, so that B
-# locks the estimate input. B's first RB has no slot start where fault is
-# set, and B's third group comes before B's sample stream goes on. The
-# estimate input cannot tell that case from the one with the slot start, in
-# which B must be delivered, so it waits on B for good (a listed miss).
-def resync_fault_after_error(case, tag, fault=True):
-    case.packet(gm.ADDR_ID, tag=tag)
-    slots = [slot(0, [group([rb(2), rb(1)])]),
-             slot(1, [group([rb(1), rb(1)], sent=1), group([rb(1), rb(1)])]),
-             slot(0, [group([rb(1, no_slot_start=fault), rb(2)]), group([rb(2), rb(1)]), group([rb(1), rb(1)])]),
-             two_groups(1), two_groups(0)]
+THREE_GROUPS = [[1, 2], [2, 1], [1, 1]]
+SHORT_GROUPS = [[1], [2]]
+
+
+def sized_slot(parity, sizes, slot_start=True):
+    made = slot(parity, [group([rb(res) for res in rbs]) for rbs in sizes])
+    made["groups"][0]["rbs"][0]["no_slot_start"] = not slot_start
+    return made
+
+
+def lay_held_slots(case, before, b_sizes, b_start, c_sizes=SHORT_GROUPS, c_start=True, after=1):
+    """Lays the slots before B, then B, C and the given number of slots of one group of 2 RBs. The first RB of B,
+    and of C where it has three groups or more, waits until the slot's third group has been taken, with a gap that
+    lets the estimate input judge that group first. Returns the groups and the numbers of the first groups of B
+    and C."""
+    parity = 1 - before[-1]["parity"]
+    slots = before + [sized_slot(parity, b_sizes, b_start), sized_slot(1 - parity, c_sizes, c_start)]
+    slots += [sized_slot((parity + number) & 1, [[2, 1]]) for number in range(after)]
     laid = case.lay(slots)
+    b_first = sum(len(earlier["groups"]) for earlier in before)
+    c_first = b_first + len(b_sizes)
+    for first, sizes in ((b_first, b_sizes), (c_first, c_sizes)):
+        if len(sizes) > 2:
+            case.wait_sample(laid[first]["rbs"][0][0], est=laid[first + 2]["est"][0] + 1, gap=ORDER_GAP)
+    return laid, b_first, c_first
+
+
+# A sample framing error ends slot A: a group start after the first RB of A's
+# first group (form group), or A's slot start after the first RB of the
+# second group of slot Z (form slot start). Slot B's estimates come only
+# after the error and lock the estimate input, and B's third group comes
+# before B's sample stream goes on. Since a sample slot start has been
+# taken, B is given up at its third group.
+def error_stimulus(case, tag, form, b_start=False, b_sizes=THREE_GROUPS, c_start=True, c_sizes=SHORT_GROUPS, res=1,
+                   after=1):
+    case.packet(gm.ADDR_ID, tag=tag)
+    if form == "group":
+        before = [slot(0, [group([rb(2), rb(1)])]),
+                  slot(1, [group([rb(res), rb(res)], sent=1), group([rb(res), rb(res)])])]
+    else:
+        before = [slot(0, [group([rb(res)]), group([rb(res), rb(res)], sent=1)]), slot(1, [group([rb(res), rb(res)])])]
+    laid, b_first, c_first = lay_held_slots(case, before, b_sizes, b_start, c_sizes, c_start, after)
     error = laid[2]["rbs"][0][0]
-    case.wait_est(laid[3]["est"][0], sample=error + 1, gap=ORDER_GAP)
-    case.wait_sample(laid[3]["rbs"][0][0], est=laid[5]["est"][0] + 1)
-    resumes_at(case, laid, 6 if fault else 3, "slot start after a framing error" + (" missing" if fault else ""))
+    case.wait_est(laid[b_first]["est"][0], sample=error + 1, gap=ORDER_GAP)
+    return laid, c_first
+
+
+# B's first RB has no slot start, so B is dropped, and C and D must be
+# delivered. C has two groups of one RB.
+def resync_fault_after_error(case, tag):
+    laid, c_first = error_stimulus(case, tag, "group")
+    resumes_at(case, laid, c_first, "slot start missing after a group start error")
+    resync_reads(case, tag + 1)
+
+
+def resync_fault_after_error_16_beats(case, tag):
+    laid, c_first = error_stimulus(case, tag, "group", b_sizes=[[2, 2]] * 3, res=2)
+    resumes_at(case, laid, c_first, "slot start missing after a group start error, RBs of 16 beats")
+    resync_reads(case, tag + 1)
+
+
+def resync_fault_after_slot_start_error(case, tag):
+    laid, c_first = error_stimulus(case, tag, "slot start", b_sizes=[[1, 1]] * 3)
+    resumes_at(case, laid, c_first, "slot start missing after a slot start error")
+    resync_reads(case, tag + 1)
+
+
+def resync_fault_after_slot_start_error_16_beats(case, tag):
+    laid, c_first = error_stimulus(case, tag, "slot start", b_sizes=[[2, 2]] * 3, res=2)
+    resumes_at(case, laid, c_first, "slot start missing after a slot start error, RBs of 16 beats")
+    resync_reads(case, tag + 1)
+
+
+# B's first RB has its slot start, which comes late and is dropped. C's
+# third group also comes before C's slot start, and C is kept, since the
+# group starts dropped from B's late slot start on are no more than B's
+# estimate groups.
+def resync_late_slot_start(case, tag, b_sizes=THREE_GROUPS):
+    laid, c_first = error_stimulus(case, tag, "group", b_start=True, b_sizes=b_sizes, c_sizes=[[1], [2], [1]])
+    resumes_at(case, laid, c_first, "late slot start after a group start error, B of %d groups" % len(b_sizes))
+    resync_reads(case, tag + 1)
+
+
+def resync_late_slot_start_four_groups(case, tag):
+    resync_late_slot_start(case, tag, THREE_GROUPS + [[1]])
+
+
+# As resync_late_slot_start, with no slot start on C's first RB and C's
+# groups of 2 RBs. C's first group start is one more than B's estimate
+# groups, so C is given up, and D and E must be delivered.
+def resync_fault_after_late_slot_start(case, tag, b_sizes=THREE_GROUPS):
+    laid, c_first = error_stimulus(case, tag, "group", b_start=True, b_sizes=b_sizes, c_start=False,
+                                   c_sizes=THREE_GROUPS, after=2)
+    resumes_at(case, laid, c_first + 3, "slot start missing after a late slot start, B of %d groups" % len(b_sizes))
+    resync_reads(case, tag + 1)
+
+
+def resync_fault_after_late_slot_start_four_groups(case, tag):
+    resync_fault_after_late_slot_start(case, tag, THREE_GROUPS + [[1]])
+
+
+def resync_fault_after_reset(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # reset in slot Z once the first group of slot A has been taken
+    laid = case.lay([slot(0, [group([rb(1)]), group([rb(2), rb(1)])]), slot(1, [group([rb(1), rb(2)])])])
+    case.reset(sample=laid[1]["rbs"][0][0] + 3, est=laid[2]["est"][1] + 1, delay=2, low=6)
+    case.packet(gm.ADDR_STATUS, tag=tag + 1)
+
+    # The upstream goes on with Z's last RB, then A's second group and A's
+    # samples. A's first group was lost in the reset, so A's slot start is
+    # dropped. B's first RB has no slot start, and C and D must be delivered.
+    before = [slot(0, [group([rb(1, no_group_start=True)], est="none")], start=False),
+              slot(1, [group([rb(1), rb(2)], est="none"), group([rb(2)])])]
+    laid, _, c_first = lay_held_slots(case, before, THREE_GROUPS, False)
+    resumes_at(case, laid, c_first, "slot start missing after a reset")
+    resync_reads(case, tag + 2)
+
+
+def resync_fault_after_bad_slot_start(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+
+    # Slot A's estimates fill both group slots before its slot start comes
+    # with the other parity. B's first RB has no slot start, and C and D
+    # must be delivered.
+    before = [sized_slot(1, SHORT_GROUPS)]
+    before[0]["groups"][0]["rbs"][0]["parity"] = 0
+    laid, _, c_first = lay_held_slots(case, before, THREE_GROUPS, False)
+    case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
+    resumes_at(case, laid, c_first, "slot start missing after a bad slot start")
     resync_reads(case, tag + 1)
 
 
@@ -1495,15 +1613,15 @@ def resync_clean_three_groups(case, tag):
     resync_reads(case, tag + 1)
 
 
-def resync_slot_start_after_error(case, tag):
-    resync_fault_after_error(case, tag, fault=False)
-
-
 RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
                   resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held,
                   resync_bad_slot_start_three_groups] + [error_edge_stimulus(offset) for offset in ERROR_WRITE_OFFSETS] \
                  + [resync_reset_three_groups, resync_no_slot_start_three_groups, resync_error_after_three_groups,
-                    resync_short_group, resync_slot_start_after_error, resync_clean_three_groups]
+                    resync_short_group, resync_late_slot_start, resync_clean_three_groups, resync_fault_after_error,
+                    resync_fault_after_error_16_beats, resync_fault_after_slot_start_error,
+                    resync_fault_after_slot_start_error_16_beats, resync_fault_after_reset,
+                    resync_fault_after_bad_slot_start, resync_fault_after_late_slot_start,
+                    resync_late_slot_start_four_groups, resync_fault_after_late_slot_start_four_groups]
 
 
 def stimulus_case(stimulus, seed, name=None):

@@ -3,7 +3,7 @@
 module gme_top_tb;
 
   localparam int SAMPLE_DEPTH = 16384;
-  localparam int EST_DEPTH = 65536;
+  localparam int EST_DEPTH = 131072;
   localparam int MF_DEPTH = 16384;
   localparam int GRAM_DEPTH = 16384;
   localparam int WAIT_DEPTH = 512;

@@ -45,7 +45,8 @@ def section_events(engine, section):
 def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
     assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
-                                                              19, 21, 22, 23, 24, 25]
+                                                              19, 21, 22, 23, 24, 25, 26, 27, 28, 29, 31, 32, 33,
+                                                              34, 35]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
@@ -73,6 +74,12 @@ def test_resynchronization_resumes_at_the_named_slot(slot_resync, number):
     (make_cases.resync_reset_three_groups, ("estimates abandon",)),
     (make_cases.resync_no_slot_start_three_groups, ("estimates abandon",)),
     (make_cases.resync_error_after_three_groups, ("estimates abandon",)),
+    (make_cases.resync_late_slot_start, ("estimates abandon",)),
+    (make_cases.resync_fault_after_error, ("estimates abandon",)),
+    (make_cases.resync_fault_after_slot_start_error, ("estimates abandon",)),
+    (make_cases.resync_fault_after_reset, ("estimates abandon",)),
+    (make_cases.resync_fault_after_bad_slot_start, ("estimates abandon",)),
+    (make_cases.resync_fault_after_late_slot_start, ("estimates abandon",)),
 ], ids=lambda value: value.__name__ if callable(value) else "")
 def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
     case, engine = slot_resync
@@ -82,9 +89,12 @@ def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
 
 @pytest.mark.parametrize("groups, hangs", [(2, False), (3, True)])
 def test_bad_slot_start_of_three_groups_needs_the_restart(monkeypatch, groups, hangs):
-    # without the restart, two groups are freed by the relock at slot 1's
-    # first estimate beat, and a third keeps that beat from being taken
+    # Without the restart, two groups are freed by the relock at slot 1's
+    # first estimate beat, and a third keeps that beat from being taken. The
+    # give-up at the third group, once the bad slot start has been taken,
+    # would free them too, so it is turned off as well.
     monkeypatch.setattr(gm.Engine, "_restart_estimates", lambda engine, skip: None)
+    monkeypatch.setattr(gm.Engine, "_abandons", lambda engine, tuser: False)
     case = make_cases.Case("restart", make_cases.SEED)
     make_cases.resync_bad_slot_start(case, 0x10, groups)
     if hangs:
@@ -121,14 +131,6 @@ def waits_on_each_other(stimulus):
         case.expected()
 
 
-def waits_on_each_other_case(case):
-    try:
-        case.expected()
-    except RuntimeError as error:
-        assert "streams wait on each other" in str(error), str(error)
-        raise
-
-
 @pytest.mark.parametrize("stimulus", [make_cases.resync_reset_three_groups, make_cases.resync_no_slot_start_three_groups,
                                       make_cases.resync_error_after_three_groups],
                          ids=["sent again from the slot start", "first RB without slot start", "estimates after the error"])
@@ -151,16 +153,113 @@ def test_a_short_paired_group_needs_its_slot_freed_at_pairing(monkeypatch):
     waits_on_each_other(make_cases.resync_short_group)
 
 
-def test_a_slot_start_after_a_framing_error_keeps_its_slot():
-    case = make_cases.stimulus_case(make_cases.resync_slot_start_after_error, make_cases.SEED)
+def resumes_in_full(case, engine):
+    resume = case.resumes[-1]
+    mf, gram = section_outputs(case, engine, resume["section"])
+    results = [entry for entry in mf if not entry[0]]
+    last = max([index for index, entry in enumerate(results) if entry[-1] & gm.DROPPABLE], default=-1)
+    gram_last = max([index for index, entry in enumerate(gram) if entry[-1] & gm.DROPPABLE], default=-1)
+    return len(results) - 1 - last == 8 * resume["res"] and len(gram) - 1 - gram_last == 36 * resume["rbs"]
+
+
+def old_parity_rule(monkeypatch):
+    """The rule of release 1.3: a held slot is given up where the last sample slot start taken since reset, or the
+    last slot given up, had its parity, or where none was taken and sample beats were dropped."""
+    hard_reset = gm.Engine._hard_reset
+    sample = gm.Engine._sample
+
+    def reset_parity(engine):
+        hard_reset(engine)
+        engine.passed_parity = None
+
+    def note_parity(engine, tdata, tuser, tlast, est_offered):
+        if tuser & gm.USER_SLOT_START:
+            engine.passed_parity = (tuser >> 7) & 1
+        sample(engine, tdata, tuser, tlast, est_offered)
+
+    def abandons(engine, tuser):
+        if engine.sample_sync or not engine.est_sync or engine.est_current is not None or tuser & gm.USER_SLOT_START:
+            return False
+        if engine._held_groups() < gm.GROUP_SLOTS:
+            return False
+        parity = engine.est_groups[0].parity
+        if engine.passed_parity == parity or engine.passed_parity is None and engine.sample_dropped:
+            engine.passed_parity = parity
+            return True
+        return False
+
+    monkeypatch.setattr(gm.Engine, "_hard_reset", reset_parity)
+    monkeypatch.setattr(gm.Engine, "_sample", note_parity)
+    monkeypatch.setattr(gm.Engine, "_abandons", abandons)
+
+
+# A slot of three groups without slot start, after a sample slot start that
+# was a framing error, was dropped or came before another framing error. The
+# old rule keeps it where that slot start had the other parity, and with a
+# bad slot start of the slot's own parity only a give-up frees it.
+@pytest.mark.parametrize("stimulus, rule", [
+    (make_cases.resync_fault_after_error, "old"),
+    (make_cases.resync_fault_after_error_16_beats, "old"),
+    (make_cases.resync_fault_after_slot_start_error, "old"),
+    (make_cases.resync_fault_after_slot_start_error_16_beats, "old"),
+    (make_cases.resync_fault_after_reset, "old"),
+    (make_cases.resync_fault_after_bad_slot_start, "never"),
+], ids=lambda value: value.__name__ if callable(value) else value)
+def test_a_slot_without_slot_start_after_a_sample_slot_start_is_given_up(monkeypatch, stimulus, rule):
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
     engine = case.expected()
-    assert not any(event[0] == "estimates abandon" for event in engine.events)
+    assert resumes_in_full(case, engine)
+    if rule == "old":
+        old_parity_rule(monkeypatch)
+    else:
+        monkeypatch.setattr(gm.Engine, "_abandons", lambda engine, tuser: False)
+    waits_on_each_other(stimulus)
 
 
-@pytest.mark.xfail(strict=True, raises=RuntimeError,
-                   reason="after a framing error, a slot of three groups whose first RB has no slot start cannot be "
-                          "told from one whose sample slot start is still to come, and the engine waits on it")
-def test_missing_slot_start_after_a_framing_error():
-    case = make_cases.Case("fault_after_error", make_cases.SEED)
-    make_cases.resync_fault_after_error(case, 0x10)
-    waits_on_each_other_case(case)
+# B is given up although its slot start comes, late, and C is kept. Without
+# the keep after the late slot start, or with B's estimate groups counted
+# only up to the first one dropped, C would be given up as well.
+@pytest.mark.parametrize("stimulus", [make_cases.resync_late_slot_start, make_cases.resync_late_slot_start_four_groups],
+                         ids=["B of 3 groups", "B of 4 groups"])
+def test_the_late_slot_start_keeps_the_next_slot(monkeypatch, stimulus):
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    engine = case.expected()
+    assert [event[0] for event in engine.events].count("estimates abandon") == 1
+    assert resumes_in_full(case, engine)
+
+    if stimulus is make_cases.resync_late_slot_start:
+        note = gm.Engine._note_slot_start
+
+        def never_tracks(engine, parity):
+            note(engine, parity)
+            engine.tracking = False
+
+        monkeypatch.setattr(gm.Engine, "_note_slot_start", never_tracks)
+    else:
+        count = gm.Engine._count_given_up
+
+        def first_group_only(engine, tuser, tlast):
+            count(engine, tuser, tlast)
+            engine.counting = engine.counting and engine.given_up_groups == gm.GROUP_SLOTS
+
+        monkeypatch.setattr(gm.Engine, "_count_given_up", first_group_only)
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    engine = case.expected()
+    assert [event[0] for event in engine.events].count("estimates abandon") == 2
+    assert not resumes_in_full(case, engine)
+
+
+# C's first RB has no slot start, and its group start is one more than B's
+# estimate groups. Kept while tracking whatever the count, C stops both
+# streams.
+@pytest.mark.parametrize("stimulus", [make_cases.resync_fault_after_late_slot_start,
+                                      make_cases.resync_fault_after_late_slot_start_four_groups],
+                         ids=["B of 3 groups", "B of 4 groups"])
+def test_a_slot_without_slot_start_after_a_late_slot_start_is_given_up(monkeypatch, stimulus):
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    engine = case.expected()
+    assert [event[0] for event in engine.events].count("estimates abandon") == 2
+    assert resumes_in_full(case, engine)
+    abandons = gm.Engine._abandons
+    monkeypatch.setattr(gm.Engine, "_abandons", lambda engine, tuser: not engine.tracking and abandons(engine, tuser))
+    waits_on_each_other(stimulus)

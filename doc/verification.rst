@@ -51,7 +51,7 @@ framing        An RB of 13 beats, packets inside an RB and inside an RE, every
                framing error, flushes with responses queued (R4, S4)
 slot           A 273-RB slot ending in a 1-RB group, then the next slot (R1)
 slot_resync    A reset and a framing error in the last group of a slot after
-               the next slot's first group was delivered (S1), then fifteen
+               the next slot's first group was delivered (S1), then thirty
                resynchronization stimuli, each after a reset (section
                Resynchronization)
 extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
@@ -227,7 +227,7 @@ at all.  The hold-off of the estimate input while a sample slot start waits
 in its input buffer is not modelled, because the model judges that beat
 before any later estimate beat.
 
-The run slot_resync lays twenty-one stimuli after its own, each after a reset that
+The run slot_resync lays thirty stimuli after its own, each after a reset that
 comes once every output before it has been checked.  They keep the lead rule
 in full, so the last RB of a slot waits until the first group of the next
 slot has been taken (see the description of the case files in
@@ -264,14 +264,35 @@ groups                                            group, no slot start seen
 no slot start,  the rest of slot 0    slot 1      the same
 3 groups        and slot 0
 error, after,   B, of three groups    C           the give-up at B's third
-3 groups                                          group, of the parity of the
-                                                  last sample slot start
+3 groups                                          group, after a sample slot
+                                                  start
 short group     the rest of slot 0    slot 1      the group slot freed at
                                                   pairing, and the SRAM halves
-slot start      none                  B           no give-up at B's third group
-after error                                       ahead of B's slot start
+late slot       B, of three groups    C           the give-up at B's third
+start                                             group, and C kept at its
+                                                  third group after B's late
+                                                  slot start
 clean, 3        none                  slot 0      no give-up after a reset
 groups                                            with no sample beat dropped
+fault after     the rest of A, and B  C           the give-up at B's third
+error, 8 and                                      group, whose first RB has no
+16 beats                                          slot start, after A's
+                                                  group start error
+fault after     the rest of A, and B  C           the same, after A's slot
+slot start                                        start error
+error, 8 and
+16 beats
+fault after     the rest of Z, A and  C           the same, after A's slot
+reset           B                                 start was dropped
+fault after     A and B               C           the same, after A's slot
+bad slot start                                    start of B's parity
+late slot       B, of four groups     C           the count of B's four
+start, 4                                          estimate groups
+groups
+fault after     B, of three or four   D           the give-up at C's third
+late slot       groups, and C                     group, once C's first group
+start, 3 and 4                                    start exceeds B's estimate
+groups                                            groups
 ==============  ====================  ==========  ==============================
 
 The held stimulus needs the hold-off of the estimate input.  Without it,
@@ -318,14 +339,35 @@ group comes before its slot-start sample beat, was given up by the RTL of
 commit 14d13c8, which gave up a slot with no sample slot start seen whether or
 not sample beats had been dropped; the bench run failed on its MF results.
 
-In slot start after error, slot B's estimates come after a sample framing
-error in slot A, and B's third group comes before B's sample slot start.  The
-same stimulus with B's first RB sent without slot start stops both streams:
-the estimate input holds B, whose parity differs from that of A's slot
-start, and the upstream holds B's samples until B's third group is in.  At
-the ports the two cannot be told apart before the slot start comes, so the
-engine keeps B.  The model's tests hold the fault as a listed miss (a strict
-expected failure), and no bench run lays it.
+Ten of the stimuli follow the give-up rule of this change: the estimate
+input gives up a slot at its third group whatever the parity of the last
+sample slot start, unless the slot's sample slot start is known to be still
+to come.  In late slot start, slot B's estimates come after a sample framing
+error in slot A, and B's third group comes before B's sample slot start.  B
+is given up, its slot start comes late and is dropped, and C, whose third
+group also comes before its slot start, is kept because the group starts
+dropped from B's late slot start on are no more than B's estimate groups.
+The earlier rule kept B instead.  In the fault stimuli B's first RB has no
+slot start, after a group start error in A (RBs of 8 and of 16 beats), after
+A's slot start was itself the framing error, after A's slot start was
+dropped because its estimates were lost in a reset, and after A's slot start
+came with B's parity.  The earlier rule stopped both streams in the first
+five of these, since B's parity differed from that of the last sample slot
+start, and with no give-up at all it stops them in the sixth as well.  In
+fault after late slot start, C's first RB has no slot start and its group
+start is one more than B's estimate groups, so C is given up.  Kept whatever
+that count, C stops both streams.  The model's tests show each of these, and
+show that C is given up too where the late slot start starts no count, or
+where B's four estimate groups are counted as three.
+
+For the same reason the stimulus of the case's own, which sends slot 1 again
+after a reset and after an RB beyond its group, sends the third group of
+slot 0 only once slot 0's slot-start sample beat has been taken.  Sent
+earlier, that group would have slot 0 given up in one order of the inputs
+and kept in the other.
+
+The bench keeps up to 131,072 estimate lines a case, since slot_resync has
+73,088.
 
 Tile testbench
 --------------

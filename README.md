@@ -59,9 +59,10 @@ stage were current.
 
 Every check that misses stands in `tb/pending` with its figure, and is
 listed here, row for row.  At run J3 there is none.  The model's tests hold
-one listed miss, a strict expected failure that no bench run lays: after a
-framing error, a slot of three groups whose first RB has no slot start stops
-both streams (Integration notes, Known limits).
+no listed miss.  A slot of three groups whose first RB has no slot start
+after a framing error, which stopped both streams on run J3's RTL, is now
+given up at its third group (Interface, section Resynchronization), and the
+bench run slot_resync lays it.
 
 The open points of older releases stand in their own sections below.
 

@@ -25,13 +25,13 @@ are met.  The ports, registers and ID (0x474D4503) are those of release 1.2.
 What an integrator sees differently:
 
 - Resynchronization frees the estimates held for a slot whose sample slot
-  start was dropped, was a framing error, or was not seen after reset, and a
-  paired group that the sample stream cuts short no longer holds the groups
-  after it, so the engine resumes on every upstream fault that keeps the
-  lead rule but one.  At most one slot beyond the rest of the current one is
-  dropped (Interface, section Resynchronization; Known limits below).  The
-  lead rule now says that the first estimate beat of slot S+1 is not offered
-  before slot S's first sample beat has been taken.
+  start was dropped, was a framing error, was not seen after reset or is
+  missing, and a paired group that the sample stream cuts short no longer
+  holds the groups after it, so the engine resumes on every upstream fault
+  that keeps the lead rule.  At most one slot beyond the rest of the current
+  one is dropped (Interface, section Resynchronization).  The lead rule now
+  says that the first estimate beat of slot S+1 is not offered before slot
+  S's first sample beat has been taken.
 - Estimates are taken earlier than in release 1.2: a paired group frees its
   group slot once its loads begin, and an RB's estimates wait only while
   both halves of their SRAM hold RBs not yet loaded.
@@ -1036,17 +1036,13 @@ Known limits
   backpressure, and when m_gram lags the engine by more than eight RBs.
 - After reset or a framing error the inputs drop the rest of the slot and at
   most one more.  Estimates held for a slot whose sample slot start was
-  dropped, or was a framing error, or was not seen after reset, are freed at
-  the next sample slot start, at the next slot-start estimate beat, or when
-  the upstream sends the slot's third group (Interface, section
-  Resynchronization).  After a reset, the first slot that the estimate input
-  locks on is given up if its third group comes before its sample slot start
-  and sample beats were dropped before.
-- One upstream fault still stops both streams until reset: after a framing
-  error, or after a dropped sample slot start, a slot of three groups or more
-  whose first RB has no slot start, with its third group sent before its
-  second group's last RB.  At the ports it cannot be told from a slot whose
-  sample slot start is still to come (Interface, section Resynchronization).
+  dropped, was a framing error, is missing, or was not seen after reset are
+  freed at the next sample slot start, at the next slot-start estimate beat,
+  or when the upstream sends the slot's third group (Interface, section
+  Resynchronization).  A slot whose third group comes before its sample slot
+  start, while the sample input drops, is therefore the one more and is
+  given up, unless nothing was dropped since reset or it follows the late
+  sample slot start of the slot given up before it.
 - A framing error may lose the results of at most the last eight REs and RB
   starts that the sample input had completed, which still count in RE_COUNT
   and RB_COUNT.  Beats still in the input buffer are dropped and not counted.

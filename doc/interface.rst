@@ -316,14 +316,14 @@ While the sample input drops, the estimate input also follows the lead rule:
   - after the first slot-start sample beat taken after a give-up, where it
     has the parity of the slot given up and no slot-start estimate beat found
     the estimate input holding groups in between (that beat is dropped, since
-    the slot's estimates are gone), while the
-    group starts that the sample input has dropped since then, that beat
-    included, are no more than that slot's estimate groups: the two held at
-    the give-up and those that ended among the beats the estimate input
-    dropped after it, up to its next slot-start beat.  One group start more
-    can only be the first RB of the slot kept, sent without slot start.  Both
-    counts hold at 65,535, and where the groups reach that count the slot is
-    given up.
+    the slot's estimates are gone), while the RBs that the sample input has
+    dropped since then, that beat's RB included and counted by their tlast
+    beats, are no more than that slot's estimate RBs: those of the two groups
+    held at the give-up and one for every 128 beats that the estimate input
+    dropped after it, up to its next slot-start beat.  One RB more can only
+    belong to the slot kept, whose first RB then had no slot start.  Both
+    counts hold at 65,535, and where the estimate RBs reach that count the
+    slot is given up.
 
 After reset or a framing error the inputs therefore drop the rest of the slot
 and at most one more, and every later slot's samples are paired with that

@@ -328,16 +328,22 @@ While the sample input drops, the estimate input also follows the lead rule:
 After reset or a framing error the inputs therefore drop the rest of the slot
 and at most one more, and every later slot's samples are paired with that
 slot's estimates.  The slot here is the latest one of which an estimate or a
-sample beat had been taken when the reset came or the error took effect,
-since the estimates that the estimate input held are freed.  The one more is
-the slot after it, given up where its third group comes before its sample
-slot start.  While the sample input drops, a slot whose first RB has no slot
-start, or a slot start of the other parity, is an upstream fault of the same
-kind: that slot is dropped and at most one more.  No input that keeps the
-lead rule stops both streams for good.  Which slot is the one more can depend
-on the order of a framing error on a beat without slot start and a slot-start
-estimate beat taken within a few cycles of it.  A beat written before the
-error takes effect is cleared by it, and one written after it opens its slot.
+sample beat had been taken when the reset came or the error took effect, since
+the estimates that the estimate input held are freed.  The one more is the
+slot after it, given up where its third group comes before its sample slot
+start.  While the sample input drops, a slot whose first RB has no slot start,
+or a slot start of the other parity, is an upstream fault of the same kind:
+that slot is dropped and at most one more.  No input that keeps the lead rule
+stops both streams for good, but for one that needs two more upstream faults
+after the error or reset: a slot given up whose sample RBs after its late slot
+start fall short of its estimate RBs, followed by a slot whose first RB has no
+slot start and whose third group comes before its second group's last RB.
+Where the shortfall is at least the RBs that the second slot sends ahead of
+that last RB, the second slot is kept for good.  Which slot is the one more
+can depend on the order of a framing error on a beat without slot start and a
+slot-start estimate beat taken within a few cycles of it.  A beat written
+before the error takes effect is cleared by it, and one written after it opens
+its slot.
 
 After a framing error, outputs of work issued before the error are still
 delivered in order, so the results seen on each output are a prefix of what

@@ -12,7 +12,8 @@ module gme_estimate_input (
   input  logic                 sample_slot_start,
   input  logic                 sample_slot_parity,
   input  logic                 sample_dropped,
-  input  logic                 sample_dropped_end,
+  input  logic                 sample_dropped_beat,
+  input  logic                 sample_beat_last,
   input  logic                 sample_in_sync,
   input  logic                 sample_slot_waiting,
   output logic                 relock,
@@ -75,6 +76,8 @@ module gme_estimate_input (
   logic [6:0]  dropped_beats;
   logic [15:0] est_rbs;
   logic [15:0] sample_rbs;
+  logic        sample_rb_open;
+  logic        sample_rb_start;
   logic [7:0] region_busy;
   logic [3:0] slot_halves;
   logic       rb_first;
@@ -102,7 +105,7 @@ module gme_estimate_input (
   // The held groups are given up unless the slot's sample slot start is
   // known to be still to come: after reset while no sample beat was dropped
   // and no sample slot start taken, or while tracking after the late sample
-  // slot start of the slot given up last, until the sample input has dropped
+  // slot start of the slot given up last, until the sample input has started
   // more RBs than that slot had estimate RBs, or its RBs reached the count's
   // limit.
   assign abandon = !sample_in_sync && !sample_slot_waiting && in_sync && beat_valid && opens_group && !beat_slot_start
@@ -143,8 +146,9 @@ module gme_estimate_input (
 
   // Estimate RBs of the slot given up: those of the two groups held, and one
   // for every 128 beats dropped after the give-up up to the next slot-start
-  // beat. RBs that the sample input drops from the late slot start on, that
-  // beat's RB included. Both hold at their limit.
+  // beat, that of the give-up included. RBs that the sample input starts from
+  // the late slot start on while it drops, that one included. Both hold at
+  // their limit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counting <= 1'b0;
@@ -170,13 +174,15 @@ module gme_estimate_input (
     end
   end
 
+  assign sample_rb_start = sample_dropped_beat && !sample_rb_open;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sample_rb_open <= 1'b0;
       sample_rbs <= 16'd0;
-    end else if (late_start) begin
-      sample_rbs <= {15'd0, sample_dropped_end};
     end else begin
-      sample_rbs <= sample_rbs + {15'd0, sample_dropped_end && !(&sample_rbs)};
+      sample_rb_open <= sample_dropped_beat ? !sample_beat_last : sample_rb_open;
+      sample_rbs <= late_start ? 16'd1 : sample_rbs + {15'd0, sample_rb_start && !(&sample_rbs)};
     end
   end
 

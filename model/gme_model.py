@@ -28,7 +28,7 @@ ADDR_ERRORS = 0x7
 ID_VALUE = 0x474D4503
 READ_ONLY = (ADDR_ID, ADDR_RE_COUNT, ADDR_RB_COUNT, ADDR_ERRORS)
 ERROR_COUNT_MAX = 0xFFFF
-GROUP_COUNT_MAX = 0xFFFF
+RESYNC_COUNT_MAX = 0xFFFF
 
 # response status
 STATUS_OK = 0
@@ -333,13 +333,14 @@ class Engine:
         self.sample_dropped = False
         self.slot_start_taken = False
 
-        # the slot given up last, and the count of its estimate groups against
-        # the group starts dropped from its late sample slot start on
+        # the slot given up last, and the count of its estimate RBs against
+        # the RBs dropped from its late sample slot start on
         self.given_up_parity = None
         self.tracking = False
         self.counting = False
-        self.given_up_groups = 0
-        self.dropped_group_starts = 0
+        self.counted_beats = 0
+        self.given_up_rbs = 0
+        self.dropped_rbs = 0
         self._lose_sync()
 
     def _lose_sync(self):
@@ -438,14 +439,14 @@ class Engine:
         """While the sample input drops, a beat that opens a third group without slot start belongs to the slot whose
         two groups are held, and the upstream may hold that slot's next sample RB until the third group is in. The
         slot is given up unless its sample slot start is known to be still to come: after reset while no sample beat
-        was dropped and no slot start taken, or after the late slot start of the slot given up last while the group
-        starts dropped since then are no more than that slot's estimate groups."""
+        was dropped and no slot start taken, or after the late slot start of the slot given up last while the RBs
+        dropped since then are no more than that slot's estimate RBs."""
         if self.sample_sync or not self.est_sync or self.est_current is not None or tuser & USER_SLOT_START:
             return False
         if self._held_groups() < GROUP_SLOTS:
             return False
         if self.tracking:
-            return self.dropped_group_starts > self.given_up_groups or self.given_up_groups == GROUP_COUNT_MAX
+            return self.dropped_rbs > self.given_up_rbs or self.given_up_rbs == RESYNC_COUNT_MAX
         return self.slot_start_taken or self.sample_dropped
 
     def _relocks(self, tuser):
@@ -474,12 +475,7 @@ class Engine:
     def _write_estimates(self):
         while self.est_buffer:
             if self._abandons(self.est_buffer[0][1]):
-                self.given_up_parity = self.est_groups[0].parity
-                self.tracking = False
-                self.counting = True
-                self.given_up_groups = GROUP_SLOTS
-                self._clear_estimates()
-                self.events.append(("estimates abandon",))
+                self._give_up()
             elif self._write_waits(self.est_buffer[0][1]):
                 break
             self._write_est(*self.est_buffer.popleft())
@@ -491,7 +487,7 @@ class Engine:
             self.tracking = False
             self.events.append(("estimates relock",))
         if self.counting:
-            self._count_given_up(tuser, tlast)
+            self._count_given_up(tuser)
         if self.est_current is None:
             if not self.est_sync:
                 if not (tuser >> 6) & 1:
@@ -516,14 +512,24 @@ class Engine:
         elif tlast:
             self._framing_error(EST_FRAMING, "estimate tlast at beat %d of %d" % (position, group.length))
 
-    def _count_given_up(self, tuser, tlast):
-        """The slot given up has the two groups held, and those that end among the beats dropped after it, up to the
-        next slot-start beat."""
-        slot_start = bool(tuser & USER_SLOT_START)
-        if tlast and not self.est_sync and (not slot_start or self.est_skip):
-            self.given_up_groups = min(self.given_up_groups + 1, GROUP_COUNT_MAX)
-        if slot_start:
+    def _give_up(self):
+        self.given_up_parity = self.est_groups[0].parity
+        self.tracking = False
+        self.counting = True
+        self.counted_beats = 0
+        self.given_up_rbs = sum(group.rbs for group in self.est_groups)
+        self._clear_estimates()
+        self.events.append(("estimates abandon",))
+
+    def _count_given_up(self, tuser):
+        """The slot given up has the RBs of the two groups held, and one for every 128 beats dropped after it, up to
+        the next slot-start beat."""
+        if tuser & USER_SLOT_START:
             self.counting = False
+            return
+        self.counted_beats += 1
+        if self.counted_beats % EST_BEATS_PER_RB == 0:
+            self.given_up_rbs = min(self.given_up_rbs + 1, RESYNC_COUNT_MAX)
 
     def _oldest_group(self):
         return self.est_groups[0] if self.est_groups else self.est_current
@@ -561,12 +567,12 @@ class Engine:
 
     def _sample(self, tdata, tuser, tlast, est_offered):
         if tuser & USER_SLOT_START:
-            self._note_slot_start((tuser >> 7) & 1)
+            self._note_slot_start((tuser >> 7) & 1, tlast)
         if not self.sample_sync:
             if not tuser & USER_SLOT_START:
                 self.sample_dropped = True
-                if tuser & USER_GROUP_START:
-                    self.dropped_group_starts = min(self.dropped_group_starts + 1, GROUP_COUNT_MAX)
+                if tlast:
+                    self.dropped_rbs = min(self.dropped_rbs + 1, RESYNC_COUNT_MAX)
                 return
             oldest = self._oldest_group()
             if oldest is None or oldest.parity != (tuser >> 7) & 1:
@@ -592,14 +598,15 @@ class Engine:
             self.group_rbs_ended += 1
             self.rb = None
 
-    def _note_slot_start(self, parity):
+    def _note_slot_start(self, parity, tlast):
         """The first sample slot start after a give-up with the parity of the slot given up is that slot's late slot
-        start, from which the dropped group starts are counted. Any other sample slot start ends the count."""
+        start, from which the dropped RBs are counted by their tlast beats, its own RB included. Any other sample slot
+        start ends the count."""
         self.slot_start_taken = True
         self.tracking = self.given_up_parity == parity
         self.given_up_parity = None
         if self.tracking:
-            self.dropped_group_starts = 1
+            self.dropped_rbs = int(bool(tlast))
 
     def _start_rb(self, tuser, est_offered=False):
         group_start = bool(tuser & (USER_GROUP_START | USER_SLOT_START))

@@ -1471,21 +1471,26 @@ def resync_short_group(case, tag):
 
 THREE_GROUPS = [[1, 2], [2, 1], [1, 1]]
 SHORT_GROUPS = [[1], [2]]
+SINGLE_GROUPS = [[1], [1], [1]]
+MIXED_GROUPS = [[1], [1, 1, 1, 1], [1, 1, 1]]
 
 
-def sized_slot(parity, sizes, slot_start=True):
+def sized_slot(parity, sizes, slot_start=True, bare=()):
+    """A slot of groups of the given RE counts. The first RB of each group numbered in bare has no group start."""
     made = slot(parity, [group([rb(res) for res in rbs]) for rbs in sizes])
     made["groups"][0]["rbs"][0]["no_slot_start"] = not slot_start
+    for number in bare:
+        made["groups"][number]["rbs"][0]["no_group_start"] = True
     return made
 
 
-def lay_held_slots(case, before, b_sizes, b_start, c_sizes=SHORT_GROUPS, c_start=True, after=1):
+def lay_held_slots(case, before, b_sizes, b_start, c_sizes=SHORT_GROUPS, c_start=True, after=1, b_bare=(), c_bare=()):
     """Lays the slots before B, then B, C and the given number of slots of one group of 2 RBs. The first RB of B,
     and of C where it has three groups or more, waits until the slot's third group has been taken, with a gap that
     lets the estimate input judge that group first. Returns the groups and the numbers of the first groups of B
     and C."""
     parity = 1 - before[-1]["parity"]
-    slots = before + [sized_slot(parity, b_sizes, b_start), sized_slot(1 - parity, c_sizes, c_start)]
+    slots = before + [sized_slot(parity, b_sizes, b_start, b_bare), sized_slot(1 - parity, c_sizes, c_start, c_bare)]
     slots += [sized_slot((parity + number) & 1, [[2, 1]]) for number in range(after)]
     laid = case.lay(slots)
     b_first = sum(len(earlier["groups"]) for earlier in before)
@@ -1503,14 +1508,14 @@ def lay_held_slots(case, before, b_sizes, b_start, c_sizes=SHORT_GROUPS, c_start
 # before B's sample stream goes on. Since a sample slot start has been
 # taken, B is given up at its third group.
 def error_stimulus(case, tag, form, b_start=False, b_sizes=THREE_GROUPS, c_start=True, c_sizes=SHORT_GROUPS, res=1,
-                   after=1):
+                   after=1, b_bare=(), c_bare=()):
     case.packet(gm.ADDR_ID, tag=tag)
     if form == "group":
         before = [slot(0, [group([rb(2), rb(1)])]),
                   slot(1, [group([rb(res), rb(res)], sent=1), group([rb(res), rb(res)])])]
     else:
         before = [slot(0, [group([rb(res)]), group([rb(res), rb(res)], sent=1)]), slot(1, [group([rb(res), rb(res)])])]
-    laid, b_first, c_first = lay_held_slots(case, before, b_sizes, b_start, c_sizes, c_start, after)
+    laid, b_first, c_first = lay_held_slots(case, before, b_sizes, b_start, c_sizes, c_start, after, b_bare, c_bare)
     error = laid[2]["rbs"][0][0]
     case.wait_est(laid[b_first]["est"][0], sample=error + 1, gap=ORDER_GAP)
     return laid, c_first
@@ -1570,6 +1575,43 @@ def resync_fault_after_late_slot_start_four_groups(case, tag):
     resync_fault_after_late_slot_start(case, tag, THREE_GROUPS + [[1]])
 
 
+# After B's late slot start, slot C has three groups of one RB, and its
+# second group's RB waits until C's third group has been taken. C is given up
+# once its first RB is one more than B's estimate RBs, and D and E must be
+# delivered. Group starts would not show that RB in either form: B's second
+# group has no group start (missing group start), or C's first RB has none
+# (no group start).
+def resync_fault_after_missing_group_start(case, tag):
+    laid, c_first = error_stimulus(case, tag, "group", b_start=True, b_bare=(1,), c_start=False, c_sizes=SINGLE_GROUPS,
+                                   after=2)
+    resumes_at(case, laid, c_first + 3, "slot start missing after a late slot start, a group start missing in B")
+    resync_reads(case, tag + 1)
+
+
+def resync_fault_without_group_start(case, tag):
+    laid, c_first = error_stimulus(case, tag, "group", b_start=True, c_start=False, c_sizes=SINGLE_GROUPS, c_bare=(0,),
+                                   after=2)
+    resumes_at(case, laid, c_first + 3, "slot and group start missing after a late slot start")
+    resync_reads(case, tag + 1)
+
+
+# B's groups of 1, 4 and 3 RBs give 8 estimate RBs: 5 in the two groups held
+# and 3 in the 384 beats dropped after the give-up. C, of three groups of one
+# RB, is kept with its slot start after B's 8 RBs, and given up without it
+# once its first RB makes 9.
+def resync_late_slot_start_mixed_groups(case, tag):
+    laid, c_first = error_stimulus(case, tag, "group", b_start=True, b_sizes=MIXED_GROUPS, c_sizes=SINGLE_GROUPS)
+    resumes_at(case, laid, c_first, "late slot start after a group start error, B of 1, 4 and 3 RBs")
+    resync_reads(case, tag + 1)
+
+
+def resync_fault_after_late_slot_start_mixed_groups(case, tag):
+    laid, c_first = error_stimulus(case, tag, "group", b_start=True, b_sizes=MIXED_GROUPS, c_start=False,
+                                   c_sizes=SINGLE_GROUPS, after=2)
+    resumes_at(case, laid, c_first + 3, "slot start missing after a late slot start, B of 1, 4 and 3 RBs")
+    resync_reads(case, tag + 1)
+
+
 def resync_fault_after_reset(case, tag):
     case.packet(gm.ADDR_ID, tag=tag)
 
@@ -1621,7 +1663,9 @@ RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_wait
                     resync_fault_after_error_16_beats, resync_fault_after_slot_start_error,
                     resync_fault_after_slot_start_error_16_beats, resync_fault_after_reset,
                     resync_fault_after_bad_slot_start, resync_fault_after_late_slot_start,
-                    resync_late_slot_start_four_groups, resync_fault_after_late_slot_start_four_groups]
+                    resync_late_slot_start_four_groups, resync_fault_after_late_slot_start_four_groups,
+                    resync_fault_after_missing_group_start, resync_fault_without_group_start,
+                    resync_late_slot_start_mixed_groups, resync_fault_after_late_slot_start_mixed_groups]
 
 
 def stimulus_case(stimulus, seed, name=None):

@@ -46,7 +46,7 @@ def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
     assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
                                                               19, 21, 22, 23, 24, 25, 26, 27, 28, 29, 31, 32, 33,
-                                                              34, 35]
+                                                              34, 35, 36, 37, 38, 39]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
@@ -80,6 +80,9 @@ def test_resynchronization_resumes_at_the_named_slot(slot_resync, number):
     (make_cases.resync_fault_after_reset, ("estimates abandon",)),
     (make_cases.resync_fault_after_bad_slot_start, ("estimates abandon",)),
     (make_cases.resync_fault_after_late_slot_start, ("estimates abandon",)),
+    (make_cases.resync_fault_after_missing_group_start, ("estimates abandon",)),
+    (make_cases.resync_fault_without_group_start, ("estimates abandon",)),
+    (make_cases.resync_fault_after_late_slot_start_mixed_groups, ("estimates abandon",)),
 ], ids=lambda value: value.__name__ if callable(value) else "")
 def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
     case, engine = slot_resync
@@ -216,50 +219,122 @@ def test_a_slot_without_slot_start_after_a_sample_slot_start_is_given_up(monkeyp
     waits_on_each_other(stimulus)
 
 
+def give_ups(engine):
+    return [event[0] for event in engine.events].count("estimates abandon")
+
+
+def miscount_given_up(monkeypatch, error):
+    give_up = gm.Engine._give_up
+
+    def miscounted(engine):
+        give_up(engine)
+        engine.given_up_rbs += error
+
+    monkeypatch.setattr(gm.Engine, "_give_up", miscounted)
+
+
+def group_start_count(monkeypatch):
+    """The count of commit 1febe93: the slot given up has its two groups held and those that end among the
+    estimate beats dropped after it, against the group starts dropped from its late slot start on, that beat
+    counted."""
+    give_up = gm.Engine._give_up
+    write_est = gm.Engine._write_est
+    note_slot_start = gm.Engine._note_slot_start
+    sample = gm.Engine._sample
+
+    def two_groups(engine):
+        give_up(engine)
+        engine.given_up_rbs = gm.GROUP_SLOTS
+
+    def end_only(engine, tuser):
+        engine.counting = not tuser & gm.USER_SLOT_START
+
+    def count_groups(engine, tdata, tuser, tlast):
+        if engine.counting and tlast and not tuser & gm.USER_SLOT_START:
+            engine.given_up_rbs = min(engine.given_up_rbs + 1, gm.RESYNC_COUNT_MAX)
+        write_est(engine, tdata, tuser, tlast)
+
+    def count_from_one(engine, parity, tlast):
+        note_slot_start(engine, parity, tlast)
+        if engine.tracking:
+            engine.dropped_rbs = 1
+
+    def count_group_starts(engine, tdata, tuser, tlast, est_offered):
+        dropped = not engine.sample_sync and not tuser & gm.USER_SLOT_START
+        before = engine.dropped_rbs
+        sample(engine, tdata, tuser, tlast, est_offered)
+        if dropped:
+            engine.dropped_rbs = min(before + bool(tuser & gm.USER_GROUP_START), gm.RESYNC_COUNT_MAX)
+
+    monkeypatch.setattr(gm.Engine, "_give_up", two_groups)
+    monkeypatch.setattr(gm.Engine, "_count_given_up", end_only)
+    monkeypatch.setattr(gm.Engine, "_write_est", count_groups)
+    monkeypatch.setattr(gm.Engine, "_note_slot_start", count_from_one)
+    monkeypatch.setattr(gm.Engine, "_sample", count_group_starts)
+
+
 # B is given up although its slot start comes, late, and C is kept. Without
-# the keep after the late slot start, or with B's estimate groups counted
-# only up to the first one dropped, C would be given up as well.
-@pytest.mark.parametrize("stimulus", [make_cases.resync_late_slot_start, make_cases.resync_late_slot_start_four_groups],
-                         ids=["B of 3 groups", "B of 4 groups"])
+# the keep after the late slot start, or with B's estimate RBs counted one
+# short, C would be given up as well.
+@pytest.mark.parametrize("stimulus", [make_cases.resync_late_slot_start, make_cases.resync_late_slot_start_four_groups,
+                                      make_cases.resync_late_slot_start_mixed_groups],
+                         ids=["B of 3 groups", "B of 4 groups", "B of 1, 4 and 3 RBs"])
 def test_the_late_slot_start_keeps_the_next_slot(monkeypatch, stimulus):
     case = make_cases.stimulus_case(stimulus, make_cases.SEED)
     engine = case.expected()
-    assert [event[0] for event in engine.events].count("estimates abandon") == 1
+    assert give_ups(engine) == 1
     assert resumes_in_full(case, engine)
 
     if stimulus is make_cases.resync_late_slot_start:
         note = gm.Engine._note_slot_start
 
-        def never_tracks(engine, parity):
-            note(engine, parity)
+        def never_tracks(engine, parity, tlast):
+            note(engine, parity, tlast)
             engine.tracking = False
 
         monkeypatch.setattr(gm.Engine, "_note_slot_start", never_tracks)
     else:
-        count = gm.Engine._count_given_up
-
-        def first_group_only(engine, tuser, tlast):
-            count(engine, tuser, tlast)
-            engine.counting = engine.counting and engine.given_up_groups == gm.GROUP_SLOTS
-
-        monkeypatch.setattr(gm.Engine, "_count_given_up", first_group_only)
+        miscount_given_up(monkeypatch, -1)
     case = make_cases.stimulus_case(stimulus, make_cases.SEED)
     engine = case.expected()
-    assert [event[0] for event in engine.events].count("estimates abandon") == 2
+    assert give_ups(engine) == 2
     assert not resumes_in_full(case, engine)
 
 
-# C's first RB has no slot start, and its group start is one more than B's
-# estimate groups. Kept while tracking whatever the count, C stops both
-# streams.
+# C's first RB has no slot start and is one more than B's estimate RBs.
+# Kept while tracking whatever the count, C stops both streams.
 @pytest.mark.parametrize("stimulus", [make_cases.resync_fault_after_late_slot_start,
-                                      make_cases.resync_fault_after_late_slot_start_four_groups],
-                         ids=["B of 3 groups", "B of 4 groups"])
+                                      make_cases.resync_fault_after_late_slot_start_four_groups,
+                                      make_cases.resync_fault_after_late_slot_start_mixed_groups],
+                         ids=["B of 3 groups", "B of 4 groups", "B of 1, 4 and 3 RBs"])
 def test_a_slot_without_slot_start_after_a_late_slot_start_is_given_up(monkeypatch, stimulus):
     case = make_cases.stimulus_case(stimulus, make_cases.SEED)
     engine = case.expected()
-    assert [event[0] for event in engine.events].count("estimates abandon") == 2
+    assert give_ups(engine) == 2
     assert resumes_in_full(case, engine)
     abandons = gm.Engine._abandons
     monkeypatch.setattr(gm.Engine, "_abandons", lambda engine, tuser: not engine.tracking and abandons(engine, tuser))
+    waits_on_each_other(stimulus)
+
+
+# C's second group is a single RB that waits for C's third group, so only C's
+# first RB can show that C's slot start is missing. Group starts miss it where
+# B's second group or C's first RB has none, and C then stops both streams.
+@pytest.mark.parametrize("stimulus", [make_cases.resync_fault_after_missing_group_start,
+                                      make_cases.resync_fault_without_group_start],
+                         ids=["group start missing in B", "no group start on C"])
+def test_a_slot_after_a_late_slot_start_is_judged_by_rbs(monkeypatch, stimulus):
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    engine = case.expected()
+    assert give_ups(engine) == 2
+    assert resumes_in_full(case, engine)
+    group_start_count(monkeypatch)
+    waits_on_each_other(stimulus)
+
+
+# With B's 8 estimate RBs counted as 9, C's first RB no longer exceeds them,
+# and C, kept without slot start, stops both streams.
+def test_b_counted_one_over_keeps_a_slot_without_slot_start(monkeypatch):
+    stimulus = make_cases.resync_fault_after_late_slot_start_mixed_groups
+    miscount_given_up(monkeypatch, 1)
     waits_on_each_other(stimulus)

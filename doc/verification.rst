@@ -18,11 +18,10 @@ corner-turn SRAMs and the two-beat input buffer of the estimate input, so
 that the case generator finds stimuli on which the two inputs wait for each
 other.  It also gives the tile's step
 schedule at 6, 7 and 8 lanes and the cycles of an RB (8 N + 36, 10 N + 72 and
-11 N + 72).  Its pytest suite (``model/tests``, 108 tests) checks
+11 N + 72).  Its pytest suite (``model/tests``, 155 tests) checks
 hand-computed cases, the three lane schedules against one another, that each
 resynchronization stimulus resumes at the slot it names, and that the
 committed cases in ``tests/cases/`` are what ``model/make_cases.py`` writes.
-One of the tests is a listed miss (section Resynchronization).
 
 Top-level testbench
 -------------------
@@ -51,9 +50,9 @@ framing        An RB of 13 beats, packets inside an RB and inside an RE, every
                framing error, flushes with responses queued (R4, S4)
 slot           A 273-RB slot ending in a 1-RB group, then the next slot (R1)
 slot_resync    A reset and a framing error in the last group of a slot after
-               the next slot's first group was delivered (S1), then thirty
-               resynchronization stimuli, each after a reset (section
-               Resynchronization)
+               the next slot's first group was delivered (S1), then
+               thirty-four resynchronization stimuli, each after a reset
+               (section Resynchronization)
 extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
 =============  ==============================================================
 
@@ -213,12 +212,17 @@ slot-start estimate beat that finds the estimate input in sync relocks it:
 both group slots are freed, whether or not one is free, and the beat opens a
 group.  The sample slot start of the slot held has then passed, so its
 groups would never pair.  While the sample input is out of sync, a beat that
-would open a third group without slot start gives up the two groups held
-where the last sample slot start taken since reset had their parity, or
-where none was taken and a sample beat was dropped.  A paired group frees
-its group slot, and an RB its SRAM half once the RB before it has started
-(the loads run one RB ahead), so the first beat of an RB waits only while
-two RBs not yet loaded share its SRAM.  A slot-start estimate beat taken at most two beats
+would open a third group without slot start gives up the two groups held,
+unless no sample beat was dropped and no sample slot start taken since
+reset, or the slot follows the late slot start of the slot given up last.
+From that late slot start on, the model counts the RBs that the sample input
+drops at their tlast beats, and keeps the slot while they are no more than
+the estimate RBs of the slot given up.  Those are the RBs of the two groups
+held at the give-up and one for every 128 estimate beats dropped after it,
+up to the next slot-start beat.  A paired group frees its group slot, and an
+RB its SRAM half once the RB before it has started (the loads run one RB
+ahead), so the first beat of an RB waits only while two RBs not yet loaded
+share its SRAM.  A slot-start estimate beat taken at most two beats
 before a sample framing error on a beat without slot start may still wait to
 be written when the error takes effect, and it then opens its group after
 the flush.  The generator runs the model in both orders, and where they
@@ -227,10 +231,10 @@ at all.  The hold-off of the estimate input while a sample slot start waits
 in its input buffer is not modelled, because the model judges that beat
 before any later estimate beat.
 
-The run slot_resync lays thirty stimuli after its own, each after a reset that
-comes once every output before it has been checked.  They keep the lead rule
-in full, so the last RB of a slot waits until the first group of the next
-slot has been taken (see the description of the case files in
+The run slot_resync lays thirty-four stimuli after its own, each after a
+reset that comes once every output before it has been checked.  They keep
+the lead rule in full, so the last RB of a slot waits until the first group
+of the next slot has been taken (see the description of the case files in
 ``tests/cases/``).  Each names the slot at which the engine resumes, and
 every later slot is expected in full:
 
@@ -270,8 +274,10 @@ short group     the rest of slot 0    slot 1      the group slot freed at
                                                   pairing, and the SRAM halves
 late slot       B, of three groups    C           the give-up at B's third
 start                                             group, and C kept at its
-                                                  third group after B's late
-                                                  slot start
+                                                  third group while the RBs
+                                                  dropped from B's late slot
+                                                  start on equal B's 6
+                                                  estimate RBs
 clean, 3        none                  slot 0      no give-up after a reset
 groups                                            with no sample beat dropped
 fault after     the rest of A, and B  C           the give-up at B's third
@@ -286,13 +292,27 @@ fault after     the rest of Z, A and  C           the same, after A's slot
 reset           B                                 start was dropped
 fault after     A and B               C           the same, after A's slot
 bad slot start                                    start of B's parity
-late slot       B, of four groups     C           the count of B's four
-start, 4                                          estimate groups
+late slot       B, of four groups     C           the count of B's 7 estimate
+start, 4                                          RBs
 groups
 fault after     B, of three or four   D           the give-up at C's third
-late slot       groups, and C                     group, once C's first group
-start, 3 and 4                                    start exceeds B's estimate
-groups                                            groups
+late slot       groups, and C                     group, once C's first RB
+start, 3 and 4                                    exceeds B's estimate RBs
+groups
+fault after     B, of three groups,   D           the same, with no group start
+missing group   and C                             on B's second group
+start
+fault without   B, of three groups,   D           the same, with neither slot
+group start     and C                             start nor group start on C's
+                                                  first RB
+late slot       B, of 1, 4 and 3 RBs  C           C kept while the RBs dropped
+start, mixed                                      equal B's 8 estimate RBs, 5
+groups                                            in the two groups held and 3
+                                                  in the 384 beats dropped
+fault after     B, of 1, 4 and 3      D           the give-up at C's third
+late slot       RBs, and C                        group, once C's first RB is
+start, mixed                                      the ninth dropped
+groups
 ==============  ====================  ==========  ==============================
 
 The held stimulus needs the hold-off of the estimate input.  Without it,
@@ -320,10 +340,10 @@ written, and skip C as well.  The gaps follow the present timing of the
 load, so they must be found anew if that changes.  The five forms keep the
 edge of 89 covered for a shift of up to two cycles either way.
 
-The last five stimuli keep the lead rule and stopped both streams for good
-before the give-up and the freeing of group slots at pairing.  Each of the
-first four, written as a case of its own and run on the RTL of commit
-cbcc38f, ends in the watchdog with s_est_tready low and its first estimate
+The four stimuli from reset, 3 groups to short group keep the lead rule and
+stopped both streams for good before the give-up and the freeing of group
+slots at pairing.  Each, written as a case of its own and run on the RTL of
+commit cbcc38f, ends in the watchdog with s_est_tready low and its first estimate
 beat offered, and each passes on the RTL of this change (run J2).  In reset,
 3 groups, the upstream sends a slot's estimates again from its slot start
 after a reset in its first group, and its samples from the second group on.
@@ -339,26 +359,35 @@ group comes before its slot-start sample beat, was given up by the RTL of
 commit 14d13c8, which gave up a slot with no sample slot start seen whether or
 not sample beats had been dropped; the bench run failed on its MF results.
 
-Ten of the stimuli follow the give-up rule of this change: the estimate
-input gives up a slot at its third group whatever the parity of the last
-sample slot start, unless the slot's sample slot start is known to be still
-to come.  In late slot start, slot B's estimates come after a sample framing
-error in slot A, and B's third group comes before B's sample slot start.  B
-is given up, its slot start comes late and is dropped, and C, whose third
-group also comes before its slot start, is kept because the group starts
-dropped from B's late slot start on are no more than B's estimate groups.
-The earlier rule kept B instead.  In the fault stimuli B's first RB has no
+Fourteen of the stimuli cover the give-up at a slot's third group, which
+comes whatever the parity of the last sample slot start, unless the slot's
+sample slot start is known to be still to come.  In late slot start, slot
+B's estimates come after a sample framing error in slot A, and B's third
+group comes before B's sample slot start.  B is given up, its slot start
+comes late and is dropped, and C, whose third group also comes before its
+slot start, is kept because the RBs dropped from B's late slot start on are
+no more than B's estimate RBs.  In the fault stimuli B's first RB has no
 slot start, after a group start error in A (RBs of 8 and of 16 beats), after
 A's slot start was itself the framing error, after A's slot start was
 dropped because its estimates were lost in a reset, and after A's slot start
-came with B's parity.  The earlier rule stopped both streams in the first
-five of these, since B's parity differed from that of the last sample slot
-start, and with no give-up at all it stops them in the sixth as well.  In
-fault after late slot start, C's first RB has no slot start and its group
-start is one more than B's estimate groups, so C is given up.  Kept whatever
-that count, C stops both streams.  The model's tests show each of these, and
-show that C is given up too where the late slot start starts no count, or
-where B's four estimate groups are counted as three.
+came with B's parity.  The model's tests show that a give-up judged by the
+parity of the last sample slot start stops both streams in the first five
+of these, and that with no give-up at all the sixth stops them as well.
+
+In the stimuli named fault after late slot start, fault after missing group
+start and fault without group start, C's first RB has no slot start and is
+one more than B's estimate RBs, so C is given up at its third group.  In the
+last two, C has three groups of one RB, and its second group's RB waits until
+the third group has been taken, so that C's first RB alone can show the
+fault.  B's second group, or C's first RB, has no group start there, and a
+count of group starts in place of RBs keeps C.  In the mixed groups stimuli
+B has groups of 1, 4 and 3 RBs, and C three groups of one RB.  C with its
+slot start is kept with 8 RBs dropped, and C without it is given up once its
+first RB is the ninth.  The model's tests show that C stops both streams
+where it is kept whatever the count, where group starts are counted, or
+where B's 8 estimate RBs are counted as 9, and that C with its slot start is
+given up where the late slot start starts no count or where B's estimate RBs
+are counted one short.
 
 For the same reason the stimulus of the case's own, which sends slot 1 again
 after a reset and after an RB beyond its group, sends the third group of
@@ -367,7 +396,7 @@ earlier, that group would have slot 0 given up in one order of the inputs
 and kept in the other.
 
 The bench keeps up to 131,072 estimate lines a case, since slot_resync has
-73,088.
+83,072.
 
 Tile testbench
 --------------

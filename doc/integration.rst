@@ -1046,9 +1046,9 @@ Known limits
 - Both streams stop until reset on one input that keeps the lead rule and
   holds two more upstream faults after an error or a reset: a slot given up
   whose sample RBs after its late slot start fall short of its estimate RBs
-  by at least the RBs that the next slot sends ahead of its second group's
-  last RB, where that next slot's first RB has no slot start and its third
-  group comes first (Interface, section Resynchronization).
+  by at least the RBs that the next slot starts before the upstream waits
+  for its third group, where that next slot's first RB has no slot start
+  (Interface, section Resynchronization).
 - A framing error may lose the results of at most the last eight REs and RB
   starts that the sample input had completed, which still count in RE_COUNT
   and RB_COUNT.  Beats still in the input buffer are dropped and not counted.

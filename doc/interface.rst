@@ -315,12 +315,13 @@ While the sample input drops, the estimate input also follows the lead rule:
     slot-start beat;
   - after the first slot-start sample beat taken after a give-up, where it
     has the parity of the slot given up and no slot-start estimate beat found
-    the estimate input holding groups in between (that beat is dropped, since
-    the slot's estimates are gone), while the RBs that the sample input has
-    dropped since then, that beat's RB included and counted by their tlast
-    beats, are no more than that slot's estimate RBs: those of the two groups
-    held at the give-up and one for every 128 beats that the estimate input
-    dropped after it, up to its next slot-start beat.  One RB more can only
+    the estimate input holding groups in between, while the RBs that the
+    sample input has started since then, that beat's RB included, are no
+    more than that slot's estimate RBs.  An RB starts at its first beat, the
+    first beat after a tlast beat while the sample input drops.  The
+    estimate RBs are those of the two groups held at the give-up and one for
+    every 128 beats that the estimate input dropped after it, up to its next
+    slot-start beat, the beat of the give-up included.  One RB more can only
     belong to the slot kept, whose first RB then had no slot start.  Both
     counts hold at 65,535, and where the estimate RBs reach that count the
     slot is given up.
@@ -338,12 +339,12 @@ stops both streams for good, but for one that needs two more upstream faults
 after the error or reset: a slot given up whose sample RBs after its late slot
 start fall short of its estimate RBs, followed by a slot whose first RB has no
 slot start and whose third group comes before its second group's last RB.
-Where the shortfall is at least the RBs that the second slot sends ahead of
-that last RB, the second slot is kept for good.  Which slot is the one more
-can depend on the order of a framing error on a beat without slot start and a
-slot-start estimate beat taken within a few cycles of it.  A beat written
-before the error takes effect is cleared by it, and one written after it opens
-its slot.
+Where the shortfall is at least the RBs that the second slot starts before the
+upstream waits for that third group, the second slot is kept for good.  Which
+slot is the one more can depend on the order of a framing error on a beat
+without slot start and a slot-start estimate beat taken within a few cycles of
+it.  A beat written before the error takes effect is cleared by it, and one
+written after it opens its slot.
 
 After a framing error, outputs of work issued before the error are still
 delivered in order, so the results seen on each output are a prefix of what

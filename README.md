@@ -144,6 +144,7 @@ below).
 | `signoff/` | Sign-off configuration, locked limits and the project's own checks (`signoff/own/`) |
 | `doc/` | Specification, interface, top design, integration notes, design review |
 | `runs/` | Run table and records with report excerpts and layout pictures |
+| `eco/` | Release 1.1's metal ECO (patch, flow, sign-off files), which the build and CI do not read; it runs at commit f287bf4 (`eco/README.rst`) |
 
 ## Tools
 

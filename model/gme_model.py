@@ -334,13 +334,14 @@ class Engine:
         self.slot_start_taken = False
 
         # the slot given up last, and the count of its estimate RBs against
-        # the RBs dropped from its late sample slot start on
+        # the RBs started from its late sample slot start on
         self.given_up_parity = None
         self.tracking = False
         self.counting = False
         self.counted_beats = 0
         self.given_up_rbs = 0
         self.dropped_rbs = 0
+        self.dropped_rb_open = False
         self._lose_sync()
 
     def _lose_sync(self):
@@ -440,7 +441,7 @@ class Engine:
         two groups are held, and the upstream may hold that slot's next sample RB until the third group is in. The
         slot is given up unless its sample slot start is known to be still to come: after reset while no sample beat
         was dropped and no slot start taken, or after the late slot start of the slot given up last while the RBs
-        dropped since then are no more than that slot's estimate RBs."""
+        started since then are no more than that slot's estimate RBs."""
         if self.sample_sync or not self.est_sync or self.est_current is not None or tuser & USER_SLOT_START:
             return False
         if self._held_groups() < GROUP_SLOTS:
@@ -567,11 +568,14 @@ class Engine:
 
     def _sample(self, tdata, tuser, tlast, est_offered):
         if tuser & USER_SLOT_START:
-            self._note_slot_start((tuser >> 7) & 1, tlast)
+            self._note_slot_start((tuser >> 7) & 1)
         if not self.sample_sync:
+            # an RB starts at the first dropped beat after a tlast
+            rb_start = not self.dropped_rb_open
+            self.dropped_rb_open = not tlast
             if not tuser & USER_SLOT_START:
                 self.sample_dropped = True
-                if tlast:
+                if rb_start:
                     self.dropped_rbs = min(self.dropped_rbs + 1, RESYNC_COUNT_MAX)
                 return
             oldest = self._oldest_group()
@@ -598,15 +602,15 @@ class Engine:
             self.group_rbs_ended += 1
             self.rb = None
 
-    def _note_slot_start(self, parity, tlast):
+    def _note_slot_start(self, parity):
         """The first sample slot start after a give-up with the parity of the slot given up is that slot's late slot
-        start, from which the dropped RBs are counted by their tlast beats, its own RB included. Any other sample slot
+        start, from which the dropped RBs are counted at their first beat, its own RB included. Any other sample slot
         start ends the count."""
         self.slot_start_taken = True
         self.tracking = self.given_up_parity == parity
         self.given_up_parity = None
         if self.tracking:
-            self.dropped_rbs = int(bool(tlast))
+            self.dropped_rbs = 1
 
     def _start_rb(self, tuser, est_offered=False):
         group_start = bool(tuser & (USER_GROUP_START | USER_SLOT_START))

@@ -1475,29 +1475,42 @@ SINGLE_GROUPS = [[1], [1], [1]]
 MIXED_GROUPS = [[1], [1, 1, 1, 1], [1, 1, 1]]
 
 
-def sized_slot(parity, sizes, slot_start=True, bare=()):
-    """A slot of groups of the given RE counts. The first RB of each group numbered in bare has no group start."""
+def sized_slot(parity, sizes, slot_start=True, bare=(), short=False):
+    """A slot of groups of the given RE counts. The first RB of each group numbered in bare has no group start, and
+    a short slot's last group is sent with its first RB only."""
     made = slot(parity, [group([rb(res) for res in rbs]) for rbs in sizes])
     made["groups"][0]["rbs"][0]["no_slot_start"] = not slot_start
     for number in bare:
         made["groups"][number]["rbs"][0]["no_group_start"] = True
+    if short:
+        made["groups"][-1]["sent"] = 1
     return made
 
 
-def lay_held_slots(case, before, b_sizes, b_start, c_sizes=SHORT_GROUPS, c_start=True, after=1, b_bare=(), c_bare=()):
+def lay_held_slots(case, before, b_sizes, b_start, c_sizes=SHORT_GROUPS, c_start=True, after=1, b_bare=(), c_bare=(),
+                   b_short=False, c_split=False):
     """Lays the slots before B, then B, C and the given number of slots of one group of 2 RBs. The first RB of B,
     and of C where it has three groups or more, waits until the slot's third group has been taken, with a gap that
-    lets the estimate input judge that group first. Returns the groups and the numbers of the first groups of B
-    and C."""
+    lets the estimate input judge that group first. A split C sends the first beat of its first RB, and its tlast
+    beat waits until the whole third group has been taken, which comes only after that first beat. Returns the
+    groups and the numbers of the first groups of B and C."""
     parity = 1 - before[-1]["parity"]
-    slots = before + [sized_slot(parity, b_sizes, b_start, b_bare), sized_slot(1 - parity, c_sizes, c_start, c_bare)]
+    slots = before + [sized_slot(parity, b_sizes, b_start, b_bare, b_short),
+                      sized_slot(1 - parity, c_sizes, c_start, c_bare)]
     slots += [sized_slot((parity + number) & 1, [[2, 1]]) for number in range(after)]
     laid = case.lay(slots)
     b_first = sum(len(earlier["groups"]) for earlier in before)
     c_first = b_first + len(b_sizes)
     for first, sizes in ((b_first, b_sizes), (c_first, c_sizes)):
-        if len(sizes) > 2:
-            case.wait_sample(laid[first]["rbs"][0][0], est=laid[first + 2]["est"][0] + 1, gap=ORDER_GAP)
+        if len(sizes) <= 2:
+            continue
+        first_beat, last_beat = laid[first]["rbs"][0]
+        third = laid[first + 2]["est"]
+        if first == c_first and c_split:
+            case.wait_est(third[0], sample=first_beat + 1, gap=ORDER_GAP)
+            case.wait_sample(last_beat, est=third[1] + 1, gap=ORDER_GAP)
+        else:
+            case.wait_sample(first_beat, est=third[0] + 1, gap=ORDER_GAP)
     return laid, b_first, c_first
 
 
@@ -1508,14 +1521,15 @@ def lay_held_slots(case, before, b_sizes, b_start, c_sizes=SHORT_GROUPS, c_start
 # before B's sample stream goes on. Since a sample slot start has been
 # taken, B is given up at its third group.
 def error_stimulus(case, tag, form, b_start=False, b_sizes=THREE_GROUPS, c_start=True, c_sizes=SHORT_GROUPS, res=1,
-                   after=1, b_bare=(), c_bare=()):
+                   after=1, b_bare=(), c_bare=(), b_short=False, c_split=False):
     case.packet(gm.ADDR_ID, tag=tag)
     if form == "group":
         before = [slot(0, [group([rb(2), rb(1)])]),
                   slot(1, [group([rb(res), rb(res)], sent=1), group([rb(res), rb(res)])])]
     else:
         before = [slot(0, [group([rb(res)]), group([rb(res), rb(res)], sent=1)]), slot(1, [group([rb(res), rb(res)])])]
-    laid, b_first, c_first = lay_held_slots(case, before, b_sizes, b_start, c_sizes, c_start, after, b_bare, c_bare)
+    laid, b_first, c_first = lay_held_slots(case, before, b_sizes, b_start, c_sizes, c_start, after, b_bare, c_bare,
+                                            b_short, c_split)
     error = laid[2]["rbs"][0][0]
     case.wait_est(laid[b_first]["est"][0], sample=error + 1, gap=ORDER_GAP)
     return laid, c_first
@@ -1549,8 +1563,7 @@ def resync_fault_after_slot_start_error_16_beats(case, tag):
 
 # B's first RB has its slot start, which comes late and is dropped. C's
 # third group also comes before C's slot start, and C is kept, since the
-# group starts dropped from B's late slot start on are no more than B's
-# estimate groups.
+# RBs started from B's late slot start on are no more than B's estimate RBs.
 def resync_late_slot_start(case, tag, b_sizes=THREE_GROUPS):
     laid, c_first = error_stimulus(case, tag, "group", b_start=True, b_sizes=b_sizes, c_sizes=[[1], [2], [1]])
     resumes_at(case, laid, c_first, "late slot start after a group start error, B of %d groups" % len(b_sizes))
@@ -1562,8 +1575,8 @@ def resync_late_slot_start_four_groups(case, tag):
 
 
 # As resync_late_slot_start, with no slot start on C's first RB and C's
-# groups of 2 RBs. C's first group start is one more than B's estimate
-# groups, so C is given up, and D and E must be delivered.
+# groups of 2 RBs. C's first RB is one more than B's estimate RBs, so C is
+# given up, and D and E must be delivered.
 def resync_fault_after_late_slot_start(case, tag, b_sizes=THREE_GROUPS):
     laid, c_first = error_stimulus(case, tag, "group", b_start=True, b_sizes=b_sizes, c_start=False,
                                    c_sizes=THREE_GROUPS, after=2)
@@ -1609,6 +1622,28 @@ def resync_fault_after_late_slot_start_mixed_groups(case, tag):
     laid, c_first = error_stimulus(case, tag, "group", b_start=True, b_sizes=MIXED_GROUPS, c_start=False,
                                    c_sizes=SINGLE_GROUPS, after=2)
     resumes_at(case, laid, c_first + 3, "slot start missing after a late slot start, B of 1, 4 and 3 RBs")
+    resync_reads(case, tag + 1)
+
+
+# C's first RB has no slot start, and the upstream sends it up to its tlast
+# beat, then waits until C's third group has been taken. The first beat starts
+# C's first RB, one more than B's 6 estimate RBs, so C is given up, and D and E
+# must be delivered.
+def resync_fault_first_rb_held(case, tag):
+    laid, c_first = error_stimulus(case, tag, "group", b_start=True, c_start=False, c_sizes=SINGLE_GROUPS, after=2,
+                                   c_split=True)
+    resumes_at(case, laid, c_first + 3, "slot start missing after a late slot start, C's first RB held before tlast")
+    resync_reads(case, tag + 1)
+
+
+# The same with B's last group sent with its first RB only, so that B's RBs
+# after its late slot start fall one short of its 6 estimate RBs. C's first
+# RB then makes 6, C is kept, and both streams stop for good. The Interface
+# states this outcome, so the stimulus is not laid in slot_resync.
+def resync_fault_after_short_late_slot(case, tag):
+    laid, c_first = error_stimulus(case, tag, "group", b_start=True, c_start=False, c_sizes=SINGLE_GROUPS, after=2,
+                                   b_short=True, c_split=True)
+    resumes_at(case, laid, c_first + 3, "slot start missing after a late slot one RB short, C's first RB held")
     resync_reads(case, tag + 1)
 
 
@@ -1665,7 +1700,8 @@ RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_wait
                     resync_fault_after_bad_slot_start, resync_fault_after_late_slot_start,
                     resync_late_slot_start_four_groups, resync_fault_after_late_slot_start_four_groups,
                     resync_fault_after_missing_group_start, resync_fault_without_group_start,
-                    resync_late_slot_start_mixed_groups, resync_fault_after_late_slot_start_mixed_groups]
+                    resync_late_slot_start_mixed_groups, resync_fault_after_late_slot_start_mixed_groups,
+                    resync_fault_first_rb_held]
 
 
 def stimulus_case(stimulus, seed, name=None):

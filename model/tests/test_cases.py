@@ -46,7 +46,7 @@ def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
     assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
                                                               19, 21, 22, 23, 24, 25, 26, 27, 28, 29, 31, 32, 33,
-                                                              34, 35, 36, 37, 38, 39]
+                                                              34, 35, 36, 37, 38, 39, 40]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
@@ -83,6 +83,7 @@ def test_resynchronization_resumes_at_the_named_slot(slot_resync, number):
     (make_cases.resync_fault_after_missing_group_start, ("estimates abandon",)),
     (make_cases.resync_fault_without_group_start, ("estimates abandon",)),
     (make_cases.resync_fault_after_late_slot_start_mixed_groups, ("estimates abandon",)),
+    (make_cases.resync_fault_first_rb_held, ("estimates abandon",)),
 ], ids=lambda value: value.__name__ if callable(value) else "")
 def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
     case, engine = slot_resync
@@ -239,7 +240,6 @@ def group_start_count(monkeypatch):
     counted."""
     give_up = gm.Engine._give_up
     write_est = gm.Engine._write_est
-    note_slot_start = gm.Engine._note_slot_start
     sample = gm.Engine._sample
 
     def two_groups(engine):
@@ -254,11 +254,6 @@ def group_start_count(monkeypatch):
             engine.given_up_rbs = min(engine.given_up_rbs + 1, gm.RESYNC_COUNT_MAX)
         write_est(engine, tdata, tuser, tlast)
 
-    def count_from_one(engine, parity, tlast):
-        note_slot_start(engine, parity, tlast)
-        if engine.tracking:
-            engine.dropped_rbs = 1
-
     def count_group_starts(engine, tdata, tuser, tlast, est_offered):
         dropped = not engine.sample_sync and not tuser & gm.USER_SLOT_START
         before = engine.dropped_rbs
@@ -269,8 +264,25 @@ def group_start_count(monkeypatch):
     monkeypatch.setattr(gm.Engine, "_give_up", two_groups)
     monkeypatch.setattr(gm.Engine, "_count_given_up", end_only)
     monkeypatch.setattr(gm.Engine, "_write_est", count_groups)
-    monkeypatch.setattr(gm.Engine, "_note_slot_start", count_from_one)
     monkeypatch.setattr(gm.Engine, "_sample", count_group_starts)
+
+
+def tlast_count(monkeypatch):
+    """The count of commit 86137e5: the RBs dropped from the late slot start on are counted at their tlast beats,
+    that beat's RB included."""
+    sample = gm.Engine._sample
+
+    def count_tlast_beats(engine, tdata, tuser, tlast, est_offered):
+        dropped = not engine.sample_sync
+        before = engine.dropped_rbs
+        sample(engine, tdata, tuser, tlast, est_offered)
+        if tuser & gm.USER_SLOT_START:
+            if engine.tracking:
+                engine.dropped_rbs = int(bool(tlast))
+        elif dropped:
+            engine.dropped_rbs = min(before + bool(tlast), gm.RESYNC_COUNT_MAX)
+
+    monkeypatch.setattr(gm.Engine, "_sample", count_tlast_beats)
 
 
 # B is given up although its slot start comes, late, and C is kept. Without
@@ -288,8 +300,8 @@ def test_the_late_slot_start_keeps_the_next_slot(monkeypatch, stimulus):
     if stimulus is make_cases.resync_late_slot_start:
         note = gm.Engine._note_slot_start
 
-        def never_tracks(engine, parity, tlast):
-            note(engine, parity, tlast)
+        def never_tracks(engine, parity):
+            note(engine, parity)
             engine.tracking = False
 
         monkeypatch.setattr(gm.Engine, "_note_slot_start", never_tracks)
@@ -338,3 +350,34 @@ def test_b_counted_one_over_keeps_a_slot_without_slot_start(monkeypatch):
     stimulus = make_cases.resync_fault_after_late_slot_start_mixed_groups
     miscount_given_up(monkeypatch, 1)
     waits_on_each_other(stimulus)
+
+
+# C's first RB waits before its tlast beat until C's third group has been
+# taken. Counted at its tlast beat, that RB is not counted when the third
+# group comes, and C stops both streams.
+def test_a_held_first_rb_counts_at_its_first_beat(monkeypatch):
+    stimulus = make_cases.resync_fault_first_rb_held
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    engine = case.expected()
+    assert give_ups(engine) == 2
+    assert resumes_in_full(case, engine)
+    tlast_count(monkeypatch)
+    waits_on_each_other(stimulus)
+
+
+# B's RBs after its late slot start fall one short of its estimate RBs, and C
+# starts one RB before the upstream waits for C's third group, so C's first RB
+# only equals B's estimate RBs and C is kept.
+@pytest.mark.xfail(strict=True, raises=RuntimeError,
+                   reason="listed miss: a slot given up and sent one RB short after its late slot start, then a slot "
+                          "without slot start that starts one RB before the upstream waits for its third group, stops "
+                          "both streams (Interface, section Resynchronization)")
+def test_a_short_late_slot_then_a_held_first_rb():
+    case = make_cases.stimulus_case(make_cases.resync_fault_after_short_late_slot, make_cases.SEED)
+    try:
+        engine = case.expected()
+    except RuntimeError as error:
+        assert "streams wait on each other" in str(error)
+        raise
+    assert give_ups(engine) == 2
+    assert resumes_in_full(case, engine)

@@ -18,10 +18,12 @@ corner-turn SRAMs and the two-beat input buffer of the estimate input, so
 that the case generator finds stimuli on which the two inputs wait for each
 other.  It also gives the tile's step
 schedule at 6, 7 and 8 lanes and the cycles of an RB (8 N + 36, 10 N + 72 and
-11 N + 72).  Its pytest suite (``model/tests``, 155 tests) checks
+11 N + 72).  Its pytest suite (``model/tests``, 159 tests) checks
 hand-computed cases, the three lane schedules against one another, that each
 resynchronization stimulus resumes at the slot it names, and that the
 committed cases in ``tests/cases/`` are what ``model/make_cases.py`` writes.
+One of the tests is a strict expected failure, kept as a listed miss
+(section Resynchronization).
 
 Top-level testbench
 -------------------
@@ -51,7 +53,7 @@ framing        An RB of 13 beats, packets inside an RB and inside an RE, every
 slot           A 273-RB slot ending in a 1-RB group, then the next slot (R1)
 slot_resync    A reset and a framing error in the last group of a slot after
                the next slot's first group was delivered (S1), then
-               thirty-four resynchronization stimuli, each after a reset
+               thirty-five resynchronization stimuli, each after a reset
                (section Resynchronization)
 extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
 =============  ==============================================================
@@ -216,13 +218,15 @@ would open a third group without slot start gives up the two groups held,
 unless no sample beat was dropped and no sample slot start taken since
 reset, or the slot follows the late slot start of the slot given up last.
 From that late slot start on, the model counts the RBs that the sample input
-drops at their tlast beats, and keeps the slot while they are no more than
-the estimate RBs of the slot given up.  Those are the RBs of the two groups
-held at the give-up and one for every 128 estimate beats dropped after it,
-up to the next slot-start beat.  A paired group frees its group slot, and an
-RB its SRAM half once the RB before it has started (the loads run one RB
-ahead), so the first beat of an RB waits only while two RBs not yet loaded
-share its SRAM.  A slot-start estimate beat taken at most two beats
+starts while it drops, that beat's RB included, and keeps the slot while they
+are no more than the estimate RBs of the slot given up.  An RB starts at the
+first dropped beat after a tlast beat, so an RB that the upstream holds after
+its first beat is already counted.  The estimate RBs are those of the two
+groups held at the give-up and one for every 128 estimate beats dropped from
+the give-up's own beat on, up to the next slot-start beat.  A paired group
+frees its group slot, and an RB its SRAM half once the RB before it has
+started (the loads run one RB ahead), so the first beat of an RB waits only
+while two RBs not yet loaded share its SRAM.  A slot-start estimate beat taken at most two beats
 before a sample framing error on a beat without slot start may still wait to
 be written when the error takes effect, and it then opens its group after
 the flush.  The generator runs the model in both orders, and where they
@@ -231,7 +235,7 @@ at all.  The hold-off of the estimate input while a sample slot start waits
 in its input buffer is not modelled, because the model judges that beat
 before any later estimate beat.
 
-The run slot_resync lays thirty-four stimuli after its own, each after a
+The run slot_resync lays thirty-five stimuli after its own, each after a
 reset that comes once every output before it has been checked.  They keep
 the lead rule in full, so the last RB of a slot waits until the first group
 of the next slot has been taken (see the description of the case files in
@@ -275,7 +279,7 @@ short group     the rest of slot 0    slot 1      the group slot freed at
 late slot       B, of three groups    C           the give-up at B's third
 start                                             group, and C kept at its
                                                   third group while the RBs
-                                                  dropped from B's late slot
+                                                  started from B's late slot
                                                   start on equal B's 6
                                                   estimate RBs
 clean, 3        none                  slot 0      no give-up after a reset
@@ -305,14 +309,18 @@ start
 fault without   B, of three groups,   D           the same, with neither slot
 group start     and C                             start nor group start on C's
                                                   first RB
-late slot       B, of 1, 4 and 3 RBs  C           C kept while the RBs dropped
+late slot       B, of 1, 4 and 3 RBs  C           C kept while the RBs started
 start, mixed                                      equal B's 8 estimate RBs, 5
 groups                                            in the two groups held and 3
                                                   in the 384 beats dropped
 fault after     B, of 1, 4 and 3      D           the give-up at C's third
 late slot       RBs, and C                        group, once C's first RB is
-start, mixed                                      the ninth dropped
+start, mixed                                      the ninth started
 groups
+fault, first    B, of three groups,   D           the give-up at C's third
+RB held         and C                             group, with C's first RB
+                                                  counted at its first beat
+                                                  while its tlast beat waits
 ==============  ====================  ==========  ==============================
 
 The held stimulus needs the hold-off of the estimate input.  Without it,
@@ -359,13 +367,13 @@ group comes before its slot-start sample beat, was given up by the RTL of
 commit 14d13c8, which gave up a slot with no sample slot start seen whether or
 not sample beats had been dropped; the bench run failed on its MF results.
 
-Fourteen of the stimuli cover the give-up at a slot's third group, which
+Fifteen of the stimuli cover the give-up at a slot's third group, which
 comes whatever the parity of the last sample slot start, unless the slot's
 sample slot start is known to be still to come.  In late slot start, slot
 B's estimates come after a sample framing error in slot A, and B's third
 group comes before B's sample slot start.  B is given up, its slot start
 comes late and is dropped, and C, whose third group also comes before its
-slot start, is kept because the RBs dropped from B's late slot start on are
+slot start, is kept because the RBs started from B's late slot start on are
 no more than B's estimate RBs.  In the fault stimuli B's first RB has no
 slot start, after a group start error in A (RBs of 8 and of 16 beats), after
 A's slot start was itself the framing error, after A's slot start was
@@ -389,6 +397,28 @@ where B's 8 estimate RBs are counted as 9, and that C with its slot start is
 given up where the late slot start starts no count or where B's estimate RBs
 are counted one short.
 
+In fault, first RB held, C has three groups of one RB without slot start,
+and the upstream sends C's first RB up to its tlast beat, then waits until
+C's third group has been taken.  An upstream may hold a slot's first RB in
+this way in normal operation, where the first beat pairs the slot's first
+group.  C's first beat starts a seventh RB against B's 6 estimate RBs, so C
+is given up at its third group.  The model's tests show that a count of tlast
+beats never counts that RB, keeps C and stops both streams.  The RTL of
+commit f31a93b, which counted tlast beats, ends slot_resync in the watchdog
+in this stimulus, with s_est_tready low at estimate beat 84,866.
+
+One input that keeps the lead rule still stops both streams for good, as the
+Interface document states (section Resynchronization), and it stands as a
+listed miss.  B is given up and sent one RB short after its late slot start
+(its last group with its first RB only), and C follows as in fault, first RB
+held.  C's first RB then makes 6 RBs, no more than B's estimate RBs, so C is
+kept.  Its third group then waits for a group slot, and its tlast beat waits
+for that group.  The model's test of this input is a strict expected
+failure, in which both streams wait on each other.  The bench does not lay
+it, since slot_resync would end in the watchdog.  Written as a case of its
+own, it ends in the watchdog on the present RTL at sample beat 112 and
+estimate beat 1,794, where the model stops.
+
 For the same reason the stimulus of the case's own, which sends slot 1 again
 after a reset and after an RB beyond its group, sends the third group of
 slot 0 only once slot 0's slot-start sample beat has been taken.  Sent
@@ -396,7 +426,7 @@ earlier, that group would have slot 0 given up in one order of the inputs
 and kept in the other.
 
 The bench keeps up to 131,072 estimate lines a case, since slot_resync has
-83,072.
+85,504.
 
 Tile testbench
 --------------

@@ -59,7 +59,11 @@ stage were current.
 
 Every check that misses stands in `tb/pending` with its figure, and is
 listed here, row for row.  At run J3 there is none.  The model's tests hold
-no listed miss.  A slot of three groups whose first RB has no slot start
+one listed miss, a strict expected failure on an input that the Interface
+(section Resynchronization) states to stop both streams: a slot given up and
+sent one RB short after its late slot start, followed by a slot without slot
+start that starts one RB before the upstream waits for its third group.  The
+bench does not lay it.  A slot of three groups whose first RB has no slot start
 after a framing error, which stopped both streams on run J3's RTL, is now
 given up at its third group (Interface, section Resynchronization), and the
 bench run slot_resync lays it.

@@ -348,24 +348,16 @@ written, and skip C as well.  The gaps follow the present timing of the
 load, so they must be found anew if that changes.  The five forms keep the
 edge of 89 covered for a shift of up to two cycles either way.
 
-The four stimuli from reset, 3 groups to short group keep the lead rule and
-stopped both streams for good before the give-up and the freeing of group
-slots at pairing.  Each, written as a case of its own and run on the RTL of
-commit cbcc38f, ends in the watchdog with s_est_tready low and its first estimate
-beat offered, and each passes on the RTL of this change (run J2).  In reset,
-3 groups, the upstream sends a slot's estimates again from its slot start
-after a reset in its first group, and its samples from the second group on.
-In no slot start, 3 groups, the first RB after a reset has a group start
-without slot start.  In error, after, 3 groups, B's estimates come only after
-its slot start was a sample framing error.  In short group, a 3-RB group is
-sent with RB 0 only and followed by two groups of one RB.  The model's tests
-show each of the first three waiting for good without the give-up, and the
-fourth without the freeing at pairing.
-
-Clean, 3 groups, a slot of three one-RB groups after a reset whose third
-group comes before its slot-start sample beat, was given up by the RTL of
-commit 14d13c8, which gave up a slot with no sample slot start seen whether or
-not sample beats had been dropped; the bench run failed on its MF results.
+In reset, 3 groups, the upstream sends a slot's estimates again from its
+slot start after a reset in its first group, and its samples from the second
+group on.  In no slot start, 3 groups, the first RB after a reset has a group
+start without slot start.  In error, after, 3 groups, B's estimates come only
+after its slot start was a sample framing error.  In short group, a 3-RB
+group is sent with RB 0 only and followed by two groups of one RB.  The
+model's tests show each of the first three waiting for good without the
+give-up, and the fourth without the freeing at pairing.  Clean, 3 groups is a
+slot of three one-RB groups after a reset whose third group comes before its
+slot-start sample beat, which must be kept.
 
 Fifteen of the stimuli cover the give-up at a slot's third group, which
 comes whatever the parity of the last sample slot start, unless the slot's
@@ -403,9 +395,7 @@ C's third group has been taken.  An upstream may hold a slot's first RB in
 this way in normal operation, where the first beat pairs the slot's first
 group.  C's first beat starts a seventh RB against B's 6 estimate RBs, so C
 is given up at its third group.  The model's tests show that a count of tlast
-beats never counts that RB, keeps C and stops both streams.  The RTL of
-commit f31a93b, which counted tlast beats, ends slot_resync in the watchdog
-in this stimulus, with s_est_tready low at estimate beat 84,866.
+beats never counts that RB, keeps C and stops both streams.
 
 One input that keeps the lead rule still stops both streams for good, as the
 Interface document states (section Resynchronization), and it stands as a

@@ -18,7 +18,7 @@ corner-turn SRAMs and the two-beat input buffer of the estimate input, so
 that the case generator finds stimuli on which the two inputs wait for each
 other.  It also gives the tile's step
 schedule at 6, 7 and 8 lanes and the cycles of an RB (8 N + 36, 10 N + 72 and
-11 N + 72).  Its pytest suite (``model/tests``, 159 tests) checks
+11 N + 72).  Its pytest suite (``model/tests``, 162 tests) checks
 hand-computed cases, the three lane schedules against one another, that each
 resynchronization stimulus resumes at the slot it names, and that the
 committed cases in ``tests/cases/`` are what ``model/make_cases.py`` writes.
@@ -53,7 +53,7 @@ framing        An RB of 13 beats, packets inside an RB and inside an RE, every
 slot           A 273-RB slot ending in a 1-RB group, then the next slot (R1)
 slot_resync    A reset and a framing error in the last group of a slot after
                the next slot's first group was delivered (S1), then
-               thirty-five resynchronization stimuli, each after a reset
+               thirty-six resynchronization stimuli, each after a reset
                (section Resynchronization)
 extremes       Operands at -128, +127 and mixed, all masks (exact 24-bit sums)
 =============  ==============================================================
@@ -235,7 +235,7 @@ at all.  The hold-off of the estimate input while a sample slot start waits
 in its input buffer is not modelled, because the model judges that beat
 before any later estimate beat.
 
-The run slot_resync lays thirty-five stimuli after its own, each after a
+The run slot_resync lays thirty-six stimuli after its own, each after a
 reset that comes once every output before it has been checked.  They keep
 the lead rule in full, so the last RB of a slot waits until the first group
 of the next slot has been taken (see the description of the case files in
@@ -262,7 +262,8 @@ parity          the rest of slot 1    slot 3      the restart at slot 2's slot
 parity, groups  the same              slot 3      the same
 held            the same              slot 3      the same, and the hold-off
 bad, 3 groups   slot 0                slot 1      the restart at a dropped slot
-                                                  start
+                                                  start, or the give-up at slot
+                                                  0's third group
 error, edges    B, of three groups    C           the skip or the flush, and
                                                   the entry behind the head of
                                                   the estimate input buffer
@@ -321,6 +322,8 @@ fault, first    B, of three groups,   D           the give-up at C's third
 RB held         and C                             group, with C's first RB
                                                   counted at its first beat
                                                   while its tlast beat waits
+bad, sent       slot 0, and slot 0    slot 1      the restart at a dropped slot
+again           sent again                        start
 ==============  ====================  ==========  ==============================
 
 The held stimulus needs the hold-off of the estimate input.  Without it,
@@ -332,8 +335,20 @@ change.
 In bad slot start the relock at slot 1's first estimate beat would also
 free the group slots that slot 0 holds.  With a third group in slot 0 that
 beat is never taken, since the third group waits for a group slot ahead of
-it, and only the restart lets the engine resume (the model's tests show the
-stimulus waiting for good when the restart is taken out).
+it.  The restart frees the group slots there, and without it the give-up at
+the third group would, because the bad slot start has been taken (the
+model's tests show the stimulus waiting for good when both are taken out).
+
+Bad, sent again needs the restart alone.  Slot 0's estimates fill both group
+slots, its slot start comes with the other parity, and the upstream then
+sends slot 0's samples again from a slot-start beat of the right parity,
+without its estimates.  Slot 1's first estimate beat is offered only once
+that beat has been taken, so no relock comes between, and slot 0 has only
+two groups, so no give-up does either.  The estimate input holds no group
+when the beat is taken, so slot 0 is dropped again and slot 1 resumes.
+Without the restart, slot 0's estimates would pair with that beat and slot 0
+would be delivered as well (the model's tests show its 6 REs and 4 RBs of
+outputs added when the restart is taken out).
 
 The error, edges stimulus offers B's slot-start sample beat 87 to 91 cycles
 after A's RB and B's first two estimate beats have been taken, so that it is
@@ -416,7 +431,7 @@ earlier, that group would have slot 0 given up in one order of the inputs
 and kept in the other.
 
 The bench keeps up to 131,072 estimate lines a case, since slot_resync has
-85,504.
+87,552.
 
 Tile testbench
 --------------
@@ -451,16 +466,19 @@ the flag bits are read.  The figures of gme_tile come from the tile's
 ``signoff run`` in run J3, as in runs Z3 and Z6: 119 of 119 lines and 31 of
 31 branches, 30 of 30 mutants and 20 of 20 control mutants.
 
-In run Z6 two control mutants were caught only by the stimuli bad, 3
-groups and error, edges of slot_resync (section Resynchronization).  One
-takes the drop condition of the restart away (``!resync_match`` stuck at 0
-in slot_dropped), which slots of two groups do not show, because the relock
-at the next slot's first estimate beat frees the same group slots.  It stops
-both streams in bad, 3 groups until the watchdog ends the run.  The other
-reads the valid bit of the first entry of the estimate input buffer as that
-of the entry behind the head, whatever the read pointer (``read_select``
-stuck at 0 in second_valid of est_skid).  It skips C at the middle form of
-error, edges and delivers D's results in its place.
+Two control mutants need particular stimuli of slot_resync (section
+Resynchronization).  One takes the drop condition of the restart away
+(``!resync_match`` stuck at 0 in slot_dropped).  Slots of two groups do not
+show it, because the relock at the next slot's first estimate beat frees the
+same group slots, and neither does bad, 3 groups, where the give-up at slot
+0's third group frees them.  Bad, sent again catches it: slot 0's estimates
+pair with the slot-start beat sent again, and its results reach m_mf where
+slot 1's are expected.  The other reads the valid bit of the first entry of
+the estimate input buffer as that of the entry behind the head, whatever the
+read pointer (``read_select`` stuck at 0 in second_valid of est_skid).  It
+skips C at the middle form of error, edges and delivers D's results in its
+place.  With either mutant built into a copy of the RTL, slot_resync fails
+and the other runs pass.
 
 One mutant of gme_top survives: the write enable of corner-turn SRAM 1
 stuck at 1 (pin we_in of corner_turn.srams[1], through the SRAM wrapper).  It is equivalent at the ports from reset, so no run of

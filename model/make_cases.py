@@ -1690,6 +1690,25 @@ def resync_clean_three_groups(case, tag):
     resync_reads(case, tag + 1)
 
 
+# Slot 0's slot start comes with the other parity once both its groups have
+# been taken, and the upstream then sends slot 0's samples again from a
+# slot-start beat of the right parity, without its estimates. Only the
+# restart at the dropped slot start frees slot 0's groups before that beat,
+# since slot 1's first estimate beat, which would relock the estimate input,
+# comes only once the beat has been taken. Slot 0 sent again is dropped too.
+def resync_bad_slot_start_sent_again(case, tag):
+    case.packet(gm.ADDR_ID, tag=tag)
+    slots = [two_groups(0), two_groups(0)] + [two_groups(parity & 1) for parity in range(1, 4)]
+    slots[0]["groups"][0]["rbs"][0]["parity"] = 1
+    for spec in slots[1]["groups"]:
+        spec["est"] = "none"
+    laid = case.lay(slots)
+    case.wait_sample(laid[0]["rbs"][0][0], est=laid[1]["est"][1] + 1, gap=ORDER_GAP)
+    case.wait_est(laid[4]["est"][0], sample=laid[2]["rbs"][0][0] + 1, gap=ORDER_GAP)
+    resumes_at(case, laid, 4, "bad slot start, slot sent again")
+    resync_reads(case, tag + 1)
+
+
 RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_waits, resync_error_written,
                   resync_error_after, resync_group_error, resync_parity, resync_parity_groups, resync_held,
                   resync_bad_slot_start_three_groups] + [error_edge_stimulus(offset) for offset in ERROR_WRITE_OFFSETS] \
@@ -1701,7 +1720,7 @@ RESYNC_STIMULI = [resync_bad_slot_start, resync_no_slot_start, resync_error_wait
                     resync_late_slot_start_four_groups, resync_fault_after_late_slot_start_four_groups,
                     resync_fault_after_missing_group_start, resync_fault_without_group_start,
                     resync_late_slot_start_mixed_groups, resync_fault_after_late_slot_start_mixed_groups,
-                    resync_fault_first_rb_held]
+                    resync_fault_first_rb_held, resync_bad_slot_start_sent_again]
 
 
 def stimulus_case(stimulus, seed, name=None):

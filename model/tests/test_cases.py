@@ -46,7 +46,7 @@ def test_every_resync_stimulus_is_laid():
     case = make_cases.case_slot_resync(make_cases.SEED)
     assert [resume["section"] for resume in case.resumes] == [2, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17,
                                                               19, 21, 22, 23, 24, 25, 26, 27, 28, 29, 31, 32, 33,
-                                                              34, 35, 36, 37, 38, 39, 40]
+                                                              34, 35, 36, 37, 38, 39, 40, 41]
 
 
 @pytest.mark.parametrize("number", range(len(make_cases.RESYNC_STIMULI)),
@@ -84,6 +84,7 @@ def test_resynchronization_resumes_at_the_named_slot(slot_resync, number):
     (make_cases.resync_fault_without_group_start, ("estimates abandon",)),
     (make_cases.resync_fault_after_late_slot_start_mixed_groups, ("estimates abandon",)),
     (make_cases.resync_fault_first_rb_held, ("estimates abandon",)),
+    (make_cases.resync_bad_slot_start_sent_again, ("estimates restart", False)),
 ], ids=lambda value: value.__name__ if callable(value) else "")
 def test_resync_stimulus_uses_its_rule(slot_resync, stimulus, rule):
     case, engine = slot_resync
@@ -106,6 +107,25 @@ def test_bad_slot_start_of_three_groups_needs_the_restart(monkeypatch, groups, h
             case.expected()
     else:
         case.expected()
+
+
+# Slot 1's first estimate beat waits until slot 0's samples, sent again, have
+# taken their slot-start beat. Without the restart, slot 0's estimates pair
+# with that beat and slot 0 is delivered as well.
+def test_a_slot_sent_again_after_a_bad_slot_start_needs_the_restart(monkeypatch):
+    stimulus = make_cases.resync_bad_slot_start_sent_again
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    engine = case.expected()
+    resume = case.resumes[-1]
+    assert resumes_in_full(case, engine)
+    assert len([entry for entry in engine.mf if not entry[0]]) == 8 * resume["res"]
+    assert len(engine.gram) == 36 * resume["rbs"]
+
+    monkeypatch.setattr(gm.Engine, "_restart_estimates", lambda engine, skip: None)
+    case = make_cases.stimulus_case(stimulus, make_cases.SEED)
+    engine = case.expected()
+    assert len([entry for entry in engine.mf if not entry[0]]) == 8 * (resume["res"] + 6)
+    assert len(engine.gram) == 36 * (resume["rbs"] + 4)
 
 
 def test_a_slot_start_framing_error_leaves_no_order_free():

@@ -83,24 +83,23 @@ minutes.  The tile's figures equal those of run Z6, the previous closing run
 (commit e9aaa56, `runs/resync_repair.rst`).  Main changes, against release
 1.2:
 
-- Resynchronization resumes on every upstream fault that keeps the lead rule
-  but one (Interface, section Resynchronization).  A dropped sample slot
-  start restarts the estimate input and the corner-turn loader, an estimate
-  slot start relocks the estimate input while the sample input drops,
-  estimate slot starts wait while a sample slot start waits in the input
-  buffer, an estimate slot already offered when a dropped or erroneous
-  sample slot start was taken is skipped, and the estimate input gives up a
-  slot whose sample slot start has passed unpaired once the slot's third
-  group comes.  A paired group frees its group slot once its loads begin,
-  and each RB of a group goes into either half of its corner-turn SRAM, so
-  a group that the sample stream cuts short no longer holds the groups after
-  it.  After reset or a framing error at most one slot beyond the rest of
-  the current one is dropped.  The fault left, a slot of three groups whose
-  first RB has no slot start right after a framing error, stops both
-  streams (Integration notes, Known limits).  The bench run slot_resync lays
-  twenty-one resynchronization stimuli after its own.  Release 1.2's RTL
-  hangs in that run, and the RTL of commit cbcc38f (run Z6's) hangs on four
-  of the stimuli, each run alone.
+- Resynchronization resumes on every upstream fault that keeps the lead
+  rule, but for one input that needs two more faults after an error or a
+  reset (Interface, section Resynchronization).  A dropped sample slot start
+  restarts the estimate input and the corner-turn loader, an estimate slot
+  start relocks the estimate input while the sample input drops, estimate
+  slot starts wait while a sample slot start waits in the input buffer, an
+  estimate slot already offered when a dropped or erroneous sample slot
+  start was taken is skipped, and the estimate input gives up a held slot
+  once its third group comes while the sample input drops.  The slot is kept
+  after reset while nothing was dropped, and after the late slot start of
+  the slot given up last while the RBs started since are no more than that
+  slot's estimate RBs.  A paired group frees its group slot once its loads
+  begin, and each RB of a group goes into either half of its corner-turn
+  SRAM, so a group that the sample stream cuts short no longer holds the
+  groups after it.  After reset or a framing error at most one slot beyond
+  the rest of the current one is dropped.  The bench run slot_resync lays
+  thirty-six resynchronization stimuli after its own.
 - The six SRAMs' clocks are gated by their enables (run Y1), the tile's feed
   and register-file pin registers load only with feed_valid and rf_we, the
   tile takes the sample once per matched-filter job, and the top keeps a

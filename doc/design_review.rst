@@ -371,7 +371,7 @@ Review of release 1.3
 Release 1.3 takes power off both levels at the workload with the function,
 ports, timing budgets and floorplan of release 1.2.  The plan was reviewed by
 reading, against the requirements and the sources and records of release 1.2,
-before the work.  Main's closing runs Z6 and J3 carry these changes, and the
+before the work.  Main's closing runs Z6, J3 and J6 carry these changes, and the
 rows give their figures.
 
 .. list-table::
@@ -396,7 +396,7 @@ rows give their figures.
      - SRAM power in the breakdown of release 1.2 (run W1) and in the top
        trial A3; setup at SS and hold at FF at the SRAM pins and the gates'
        enables in the top's hold stage report; the sign-off of runs Z6 and
-       J3 (power 114.69 and 114.40 mW, SIGNOFF PASS).
+       J3 and J6 (power 114.69, 114.40 and 114.33 mW, SIGNOFF PASS).
    * - H2
      - power_mw is the workload run's energy over its length, so a longer run
        lowers it with no energy saved (95 cycles within the 1.01 throughput
@@ -406,7 +406,7 @@ rows give their figures.
        workload run and its window stay as in release 1.2, and the records
        give energy beside power.
      - workload_extra_cycles in sign-off (0 in the tile runs A1 and A2,
-       9,504 cycles for 1,152 REs and 8 RBs, and 0 in runs Z6 and J3);
+       9,504 cycles for 1,152 REs and 8 RBs, and 0 in runs Z6, J3 and J6);
        energy in the run record.
    * - H3
      - An enable made from a compare of a register's next and present values
@@ -436,7 +436,8 @@ rows give their figures.
        hold stage's clock leaf trim: 68.6 ps, within the floor of 69.4 ps
        and the cap (0 failed at SS and FF).  Run J2: 69.1 ps against a floor
        of 66.3 ps (tile pins 5.9 ps), failed; run J3, aligned from a
-       near-ideal edge: 64.3 ps within the floor of 66.2 ps (0 failed).
+       near-ideal edge: 64.3 ps within the floor of 66.2 ps (0 failed);
+       run J6: 67.1 ps within the floor of 69.1 ps (0 failed).
    * - H5
      - Sign-off counts every tile copy at tiles[0]'s power, and tile 0's
        chain input carries only zero tokens, so a chain lever would read

@@ -20,7 +20,7 @@ are the plan's, or rest on the SRAM's typical-only model (see Known limits).
 Main after release 1.2
 ----------------------
 
-Main is signed off by run J3 (commit 35efd5b), and the project's own targets
+Main is signed off by run J6 (commit c07f2ea), and the project's own targets
 are met.  The ports, registers and ID (0x474D4503) are those of release 1.2.
 What an integrator sees differently:
 
@@ -35,19 +35,19 @@ What an integrator sees differently:
 - Estimates are taken earlier than in release 1.2: a paired group frees its
   group slot once its loads begin, and an RB's estimates wait only while
   both halves of their SRAM hold RBs not yet loaded.
-- Timing, signed off in run J3: setup +6.03 ps at SS, hold +5.20 ps at FF
-  and +16.5 ps at TT.  The tile: setup +24.2 ps, hold +5.32 ps.
-- Power at the workload (sign-off, TT): gme_top 114.40 mW with its tiles and
+- Timing, signed off in run J6: setup +4.52 ps at SS, hold +12.8 ps at FF
+  and +23.5 ps at TT.  The tile: setup +24.2 ps, hold +5.32 ps.
+- Power at the workload (sign-off, TT): gme_top 114.33 mW with its tiles and
   SRAMs, gme_tile 9.85 mW at tiles[0], and the eight tile copies with their
   own activity 80.98 mW (``make power-copies``).  The SRAM clocks are gated
-  by their enables.  IR drop of the top: 1.39% on VDD and 1.37% on VSS.
-- Clock: insertion 420.3 ps and skew 64.3 ps at SS, 271.2 ps and 50.7 ps at
-  FF, tile clock pins 5.9 ps (SS) and 8.1 ps (FF) apart (own script).  The
-  top registers lie within 0.1 ps of the tiles' flop range at SS, so the
-  skew stands at the tiles' own span.  Clock slew at the flops 37.1 ps at
-  TT (sign-off), against the limit of 60 ps.
+  by their enables.  IR drop of the top: 1.19% on VDD and 1.36% on VSS.
+- Clock: insertion 438.6 ps and skew 67.1 ps at SS, 278.6 ps and 50.4 ps at
+  FF, tile clock pins 8.8 ps (SS) and 9.7 ps (FF) apart (own script).  The
+  top registers lie within the tiles' flop range at SS, so the skew stands
+  at the tiles' own span.  Clock slew at the flops 41.6 ps at TT
+  (sign-off), against the limit of 60 ps.
 - The tables below that name runs M4 or M6 give those runs' figures, and the
-  figures of run J3 are the ones above.
+  figures of run J6 are the ones above.
 
 Release 1.2
 -----------

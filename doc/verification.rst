@@ -454,8 +454,8 @@ mutants caught (30)      29            30
 control mutants (20)     20            20
 =======================  ============  ============
 
-The figures of gme_top come from the closing run J3 (``make signoff`` at
-commit 35efd5b, the top's ``signoff run``): 652 of 652 lines and 298 of 298
+The figures of gme_top come from the closing run J6 (``make signoff`` at
+commit c07f2ea, the top's ``signoff run``): 685 of 685 lines and 310 of 310
 branches covered, 29 of 30 mutants caught, and 20 of 20 control mutants
 caught, with one more of each draw proved equivalent by the command.  The
 control one is the flush term of the dropped slot start stuck at 1
@@ -463,7 +463,7 @@ control one is the flush term of the dropped slot start stuck at 1
 then come together, and the flush alone has the same effect.  The other
 inverts a data bit of the sample skid buffer's second entry, of which only
 the flag bits are read.  The figures of gme_tile come from the tile's
-``signoff run`` in run J3, as in runs Z3 and Z6: 119 of 119 lines and 31 of
+``signoff run`` in run J6, as in runs Z3, Z6 and J3: 119 of 119 lines and 31 of
 31 branches, 30 of 30 mutants and 20 of 20 control mutants.
 
 Two control mutants need particular stimuli of slot_resync (section
@@ -502,7 +502,7 @@ that edge may still write its word, but that word lies in a freed half,
 which a new group of two or more RBs writes in full before it is loaded.  The sign-off command's proof of
 equivalence cuts the SRAMs out and takes their read data as free inputs,
 and it was still undecided at its time limit, so the mutant counts as a
-survivor (runs M7 and J3 and the run at commit 5302664 above, every run of
+survivor (runs M7, J3 and J6 and the run at commit 5302664 above, every run of
 the bench passing with it built in).  The argument rests on the model's
 read-before-write order.  An SRAM that returned the written word would load
 wrong estimates for RB 1 of every group of two or more RBs, and the mutant

@@ -80,6 +80,10 @@ B6   gme_top   bench, probes         --      --        --     --        --   -- 
 J2   both      make signoff (fail)   +9.54   0         +5.13  0         0    6,112  --      019a812  resync_give_up
 A7   gme_top   final (J2 hold)       +5.9    0         +5.2   --        --   --     --      35efd5b  resync_give_up
 J3   both      make signoff          +6.03   0         +5.20  0         0    6,112  --      35efd5b  resync_give_up
+B7   gme_top   bench, stimuli alone  --      --        --     --        --   --     --      461e1c8  resync_late_slot
+J4   gme_top   detailed route        +10.7   0         --     --        --   --     --      eaf9c26  resync_late_slot
+J5   gme_top   clock tree            +8.8    0         -26.6  --        --   --     32,632  4c9d354  resync_late_slot
+J6   both      make signoff          +4.52   0         +12.8  0         0    6,132  --      c07f2ea  resync_late_slot
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -95,7 +99,10 @@ database lost the router's patches, which sign-off's routing and DRC checks
 count (see its record).  B6 is the bench on the give-up's probe stimuli
 (87 of 87 passed).  J2 and J3 give the top's sign-off figures; J2 missed the
 top's skew floor, and A7 is the new hold stage and final stage on a copy of
-J2's folder, with the flow's figures after the hold stage.
+J2's folder, with the flow's figures after the hold stage.  B7 is the bench on each
+new resynchronization stimulus alone, on the RTL before and after the
+change.  J4 and J5 were stopped when the RTL changed (figures of their
+trees); J6 gives the top's sign-off figures.
 
 .. toctree::
    :maxdepth: 1
@@ -119,3 +126,4 @@ J2's folder, with the flow's figures after the hold stage.
    sram_clock_gate
    resync_repair
    resync_give_up
+   resync_late_slot

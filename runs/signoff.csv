@@ -18,18 +18,18 @@ gme_tile,workload_extra_cycles,0
 gme_top,bench_workload_cycles,9504
 gme_top,bench_workload_rbs,8
 gme_top,bench_workload_res,1152
-gme_top,cell_area_um2,6111.73
+gme_top,cell_area_um2,6132.03
 gme_top,core_area_um2,101365
 gme_top,die_area_um2,104562
 gme_top,excepted_endpoints,20
 gme_top,exceptions,8
-gme_top,hold_slack_ns,0.005202
-gme_top,max_delays_ns,1.41037
+gme_top,hold_slack_ns,0.012767
+gme_top,max_delays_ns,1.42716
 gme_top,period_ns,1
-gme_top,power_mw,114.401
-gme_top,setup_slack_ns,0.00603
-gme_top,synth_cells,26591
-gme_top,timed_endpoints,41697
-gme_top,wire_length_um,339557
+gme_top,power_mw,114.33
+gme_top,setup_slack_ns,0.004515
+gme_top,synth_cells,26373
+gme_top,timed_endpoints,41873
+gme_top,wire_length_um,345799
 gme_top,workload_cycles_per_schedule,1
 gme_top,workload_extra_cycles,0

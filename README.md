@@ -10,12 +10,12 @@ It is built in ASAP7 at 1.0 GHz as eight copies of one hardened tile
 (gme_top) with the stream interfaces, a corner-turn buffer of four
 256x64 SRAMs and a Gram buffer of two.
 
-![gme_top after routing](runs/img/j3_top.png)
+![gme_top after routing](runs/img/j6_top.png)
 
-*The top of main after routing (run J3, the closing run): eight tiles in a west-to-east row, the
+*The top of main after routing (run J6, the closing run): eight tiles in a west-to-east row, the
 corner-turn SRAMs under tiles 0 and 1 and the Gram SRAMs under tile 7.*
 
-**Status: main is signed off by `signoff` at commit 35efd5b (run J3,
+**Status: main is signed off by `signoff` at commit c07f2ea (run J6,
 SIGNOFF PASS on gme_tile and gme_top), and every target of the project's own
 checks is met.**  `make signoff` from a clean checkout with an empty HOME
 ended with `signoff: 12 passed, 0 failed`: both levels' `signoff run`, the
@@ -26,61 +26,56 @@ targets of both levels.  Release 1.2 (commit 9ed98e1, run M7), release 1.1
 
 ## Targets
 
-Figures name the run (see `runs/index.rst`).  Run J3 is the closing run of
-main, `make signoff` at commit 35efd5b in the build folder of closing attempt
-J2, where the tile (built from an empty folder) and the top up to its repair
-stage were current.
+Figures name the run (see `runs/index.rst`).  Run J6 is the closing run of
+main, `make signoff` at commit c07f2ea in the build folder where the top was
+built from synthesis at commit db88a2f, whose RTL, constraints and flow are
+those of c07f2ea; the tile there is run J3's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +24.2 ps (sign-off); top +6.03 ps (sign-off, func; shift +440.7 ps) | J3 |
-| Hold at FF, 10 ps uncertainty | met | tile +5.32 ps (sign-off); top +5.20 ps (sign-off, both modes; TT +16.5 ps) | J3 |
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | tile +24.2 ps (sign-off); top +4.52 ps (sign-off, func; shift +411.5 ps) | J6 |
+| Hold at FF, 10 ps uncertainty | met | tile +5.32 ps (sign-off); top +12.8 ps (sign-off, both modes; TT +23.5 ps) | J6 |
 | Sample input and tready budget | 650 ps | in the flow and sign-off SDC | U5 |
 | Estimate input budget | 450 ps | in the SDC | U1 |
 | MF and Gram output budgets | 400 ps | in the SDC | U1 |
-| Tile utilization | 58% | 56.5% (final, taps counted; own check 55 to 61%) | J3 |
-| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) | J3 |
-| Channels between tiles | at most 10 um | 4.32 um | J3 |
-| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 260.5 ps and 58.4 ps at SS, 152.2 ps and 32.7 ps at FF | J3 |
-| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 420.3 ps, skew 64.3 ps, tile pins 5.9 ps apart at SS; 271.2 ps, 50.7 ps and 8.1 ps at FF (own script, extracted, ideal edge at the pin) | J3 |
-| Top skew against its floors (design review G2 and H4) | the larger of tile skew + tile pins + 2 ps and the top registers' span + 2 ps, and never above 90 ps, at SS | 64.3 ps, within its floor of 66.2 ps (the tiles': tile skew 58.4 ps + tile pins 5.9 ps + 2 ps; the top registers span 356.0 to 419.2 ps, inside the tiles' 356.1 to 420.3 ps but for 0.1 ps) and the cap | J3 |
-| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles | J3 |
-| SLVT share | at most 28% | tile 0.8%, top 0.2% (clock tree buffers and the hold stage's swaps) | J3 |
-| Static IR drop | 0.5% tile + 2.5% top | tile 0.07% (sign-off, TT, workload activity); top 1.39% VDD and 1.37% VSS (sign-off) | J3 |
-| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, no driving cell; VDD and VSS as pg_pin groups, every signal pin related to both; views, LEF and black box agree | J3 |
-| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps (gaps -4.04 to +2.94 ps at SS setup, -1.34 to +2.41 ps at FF hold); chain hops hold +85.9 ps at FF (own check, Tile model against flat timing) | J3 |
-| Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) | J3 |
-| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,838, top 26,591 | J3 |
-| Coverage, lines and branches | 90% | top 100% and 100% (652 lines, 298 branches), tile 100% and 100% (119, 31) | J3 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (the survivor is equivalent), tile 30 and 20 | J3 |
+| Tile utilization | 58% | 56.5% (final, taps counted; own check 55 to 61%) || J6 |
+| Tile aspect, height to width | 2:1 | 2.000 (62.64 x 125.28 um) || J6 |
+| Channels between tiles | at most 10 um | 4.32 um || J6 |
+| Tile clock pin to any flop, skew | 350 ps, 80 ps | own script 260.5 ps and 58.4 ps at SS, 152.2 ps and 32.7 ps at FF || J6 |
+| Top clock pin to any flop, skew, tile pins | 600 ps, 100 ps, 15 ps | 438.6 ps, skew 67.1 ps, tile pins 8.8 ps apart at SS; 278.6 ps, 50.4 ps and 9.7 ps at FF (own script, extracted, ideal edge at the pin) | J6 |
+| Top skew against its floors (design review G2 and H4) | the larger of tile skew + tile pins + 2 ps and the top registers' span + 2 ps, and never above 90 ps, at SS | 67.1 ps, within its floor of 69.1 ps (the tiles': tile skew 58.4 ps + tile pins 8.8 ps + 2 ps; the top registers span 380.7 to 436.7 ps, inside the tiles' 371.5 to 438.6 ps) and the cap | J6 |
+| Chain hop, west pin to east pin | at most 3 cycles | 2 cycles || J6 |
+| SLVT share | at most 28% | tile 0.8%, top 1.1% (clock tree buffers and the hold stage's swaps) | J6 |
+| Static IR drop | 0.5% tile + 2.5% top | tile 0.07% (sign-off, TT, workload activity); top 1.19% VDD and 1.36% VSS (sign-off) | J6 |
+| Tile Liberty at SS, TT and FF | written | from the routed tile, one session a corner, no driving cell; VDD and VSS as pg_pin groups, every signal pin related to both; views, LEF and black box agree || J6 |
+| Top on tile models against flat timing | within 10 ps | met: 0 of 2,788 tile pins over 10 ps (gaps -4.07 to +3.93 ps at SS setup, -1.75 to +2.39 ps at FF hold); chain hops hold +85.3 ps at FF (own check, Tile model against flat timing) | J6 |
+| Throughput (workload cycles over 8 REs + 36 RBs) | at most 1.01 | 1.0000 (9,504 cycles, 1,152 REs, 8 RBs) || J6 |
+| Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,838, top 26,373 | J6 |
+| Coverage, lines and branches | 90% | top 100% and 100% (685 lines, 310 branches), tile 100% and 100% (119, 31) | J6 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (the survivor is equivalent), tile 30 and 20 | J6 |
 | Power at the workload | reported; goals tile 10.47 mW, top 130.0 mW | tile 9.85 mW, top 114.40 mW with the tiles and SRAMs (sign-off); the eight tile copies with their own activity 80.98 mW (`make power-copies` on J3's databases, against 93.33 mW in run W1) | J3 |
 
 ## Open items
 
 Every check that misses stands in `tb/pending` with its figure, and is
-listed here, row for row.  At run J3 there is none.  The model's tests hold
+listed here, row for row.  At run J6 there is none.  The model's tests hold
 one listed miss, a strict expected failure on an input that the Interface
-(section Resynchronization) states to stop both streams: a slot given up and
-sent one RB short after its late slot start, followed by a slot without slot
-start that starts one RB before the upstream waits for its third group.  The
-bench does not lay it.  A slot of three groups whose first RB has no slot start
-after a framing error, which stopped both streams on run J3's RTL, is now
-given up at its third group (Interface, section Resynchronization), and the
-bench run slot_resync lays it.
+(section Resynchronization) states to stop both streams until reset: a slot
+given up and sent one RB short after its late slot start, followed by a slot
+without slot start that starts one RB before the upstream waits for its third
+group.  The bench does not lay it, since the run would end in its watchdog.
 
 The open points of older releases stand in their own sections below.
 
 ## Main after release 1.2
 
-Run J3 (`runs/resync_give_up.rst`) is `make signoff
-SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 35efd5b with an
-empty HOME, in the build folder of closing attempt J2.  The tile there was
-built from an empty folder, and in J2 the top was built from its tree stage
-on; J2 passed both levels' `signoff run` and missed only the top's skew
-floor.  In J3 the top was built from its hold stage on, and every check ran
-at 35efd5b.  Both levels gave SIGNOFF PASS and every own check passed, in 43
-minutes.  The tile's figures equal those of run Z6, the previous closing run
-(commit e9aaa56, `runs/resync_repair.rst`).  Main changes, against release
+Run J6 (`runs/resync_late_slot.rst`) is `make signoff
+SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit c07f2ea with an
+empty HOME.  Its build folder held the tile of run J3, whose inputs are
+unchanged, and the top built from synthesis at commit db88a2f, whose RTL,
+constraints and flow are those of c07f2ea.  Every check ran at c07f2ea.  Both
+levels gave SIGNOFF PASS and every own check passed, in 45 minutes.  The
+tile's figures equal those of runs J3 and Z6.  Main changes, against release
 1.2:
 
 - Resynchronization resumes on every upstream fault that keeps the lead
@@ -109,8 +104,8 @@ minutes.  The tile's figures equal those of run Z6, the previous closing run
   it aligns the top registers to the tiles (trial A6), and aligns them from
   a near-ideal clock edge, as the targets time them (closing attempt J2).
   The tree stage aligns them with both trees' top buffers in size and
-  flavour (closing attempts Z4 and Z5).  The top skew at SS is 64.3 ps,
-  within the tiles' floor of 66.2 ps, against 97.6 ps in closing run Z3
+  flavour (closing attempts Z4 and Z5).  The top skew at SS is 67.1 ps
+  (run J6), within the tiles' floor of 69.1 ps, against 97.6 ps in closing run Z3
   (commit a637a35), which missed the 90 ps cap of the top's own skew rule.
 - The top's repair stage repairs hold to 20 ps ahead of its new route (trial
   A4), the skid buffers give only the flag bits of their second entry, and
@@ -122,17 +117,18 @@ minutes.  The tile's figures equal those of run Z6, the previous closing run
   throughput limit of N = 36, and the gaps of the tile and top interfaces
   that were open.
 
-Against release 1.2 (run M6), setup at SS is +6.03 ps at the top against
-+11.2 ps and +24.2 ps in the tile against +18.7 ps, hold at FF +5.20 ps and
+Against release 1.2 (run M6), setup at SS is +4.52 ps at the top against
++11.2 ps and +24.2 ps in the tile against +18.7 ps, hold at FF +12.8 ps and
 +5.32 ps against +5.11 ps and +3.55 ps, the top's power at the workload
-114.40 mW against 142.90 mW, and the tile's 9.85 mW against 11.64 mW.  The
-top skew at SS fell from 86.5 to 64.3 ps.  The repair stage's hold margin of
-20 ps added or resized 9,212 cells (the stage's count).  Release 1.3's power
+114.33 mW against 142.90 mW, and the tile's 9.85 mW against 11.64 mW.  The
+top skew at SS fell from 86.5 to 67.1 ps.  The repair stage's hold margin of
+20 ps added or resized 9,161 cells (the stage's count).  Release 1.3's power
 recovery is not pursued further in main; its goals stand in the locked
 limits and are met by this build.  No `make handoff` or `signoff run
---release` has been made for main.  This round made no ECO or metal change;
-the release 1.1 ECO's patch and scripts run at commit f287bf4 (Release 1.1
-below).
+--release` has been made for main.  Main's layout is built from RTL and
+needs no ECO or metal change.  Release 1.1's ECO patch and scripts stand in
+`eco/release_1_1`, outside the build and CI, and run at commit f287bf4
+(Release 1.1 below).
 
 ## Layout of the repository
 

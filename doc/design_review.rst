@@ -446,5 +446,6 @@ rows give their figures.
      - make power-copies measures each of the eight copies with its own
        activity from the workload run, on the routed tile with its TT
        parasitics, and sums them.
-     - The per-copy table of release 1.2 (run W1) and of runs Z3, Z6 and J3
-       (80.95, 80.98 and 80.98 mW against 93.33 mW) in the run records.
+     - The per-copy table of release 1.2 (run W1) and of runs Z3, Z6, J3 and
+       J6 (80.95, 80.98, 80.98 and 80.98 mW against 93.33 mW) in the run
+       records.

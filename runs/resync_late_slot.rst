@@ -132,5 +132,7 @@ with ``signoff: 12 passed, 0 failed``::
 The tile's figures equal run J3's (setup +24.2 ps, hold +5.32 ps, 9.85 mW).
 Against J3 the top's setup is 1.5 ps lower (+4.52 against +6.03 ps) and its
 hold at FF 7.6 ps higher; its synthesized cells fell from 26,591 to 26,373.
-The layout picture is ``runs/img/j6_top.png``.  Not run for J6: ``make
+``make power-copies`` on J6's databases gave the eight tile copies
+80.982 mW with their own activity (tile_0 9.852 mW, tile_2 10.198 mW), as
+in J3.  The layout picture is ``runs/img/j6_top.png``.  Not run for J6: ``make
 handoff`` and ``signoff run --release``.

@@ -53,7 +53,7 @@ those of c07f2ea; the tile there is run J3's.
 | Cells, synthesized | tile about 26,000, top about 14,000 | tile 28,838, top 26,373 | J6 |
 | Coverage, lines and branches | 90% | top 100% and 100% (685 lines, 310 branches), tile 100% and 100% (119, 31) | J6 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 and 20 (the survivor is equivalent), tile 30 and 20 | J6 |
-| Power at the workload | reported; goals tile 10.47 mW, top 130.0 mW | tile 9.85 mW, top 114.40 mW with the tiles and SRAMs (sign-off); the eight tile copies with their own activity 80.98 mW (`make power-copies` on J3's databases, against 93.33 mW in run W1) | J3 |
+| Power at the workload | reported; goals tile 10.47 mW, top 130.0 mW | tile 9.85 mW, top 114.33 mW with the tiles and SRAMs (sign-off); the eight tile copies with their own activity 80.98 mW (`make power-copies` on J6's databases, against 93.33 mW in run W1) | J6 |
 
 ## Open items
 

@@ -166,8 +166,8 @@ with its floorplan and scan check, the project's target, hierarchy, view-merge,
 scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
 through `.ci/run`, which installs the packages first.  A run from a clean
-clone with an empty HOME at commit 8807048 (the closing run's commit and its
-records) gave 10 passed, 0 failed in 13 min 43 s.
+clone with an empty HOME at commit 42cfbe4 (the closing run's records) gave
+10 passed, 0 failed in 14 min 0 s.
 
 ## Building
 

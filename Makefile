@@ -13,6 +13,7 @@ export BUILD
 -include flow/gme_top/repair_trial/trial.mk
 -include tb/bench.mk
 -include tb/tile_bench.mk
+-include tb/tile_lanes.mk
 -include signoff/own/own.mk
 -include signoff/own/hierarchy.mk
 -include signoff/own/power.mk
@@ -21,13 +22,14 @@ export BUILD
 .PHONY: help
 
 help:
-	@echo "targets: ci signoff tile-place top-place bench tile-bench model-test"
+	@echo "targets: ci signoff tile-place top-place bench tile-bench tile-bench-lanes model-test"
 	@echo "after make signoff, make handoff copies the hand-off views to build/handoff"
 
 # continuous integration: model tests, bench, coverage and mutants through
-# sign-off at both levels, the four-state run, the tile placed and held to its
-# floorplan, and early sign-off at both levels
-CI_STEPS := ci-model ci-function-top ci-function-tile ci-fourstate ci-tile-place ci-floorplan \
+# sign-off at both levels, the tile bench at 6 and 7 lanes, the four-state
+# run, the tile placed and held to its floorplan, and early sign-off at both
+# levels
+CI_STEPS := ci-model ci-function-top ci-function-tile ci-tile-lanes ci-fourstate ci-tile-place ci-floorplan \
             ci-targets ci-own-bad ci-early-tile ci-early-top
 
 .PHONY: ci $(CI_STEPS)
@@ -124,6 +126,10 @@ ci-function-top:
 
 ci-function-tile:
 	signoff run signoff/gme_tile.toml --only lock,design,bench,coverage,mutants
+
+# the tile bench at the lane counts that the sign-off runs do not build, and
+# on the input that must make it fail
+ci-tile-lanes: tile-bench-lanes tile-bench-lanes-bad
 
 ci-fourstate: fourstate fourstate-bad
 

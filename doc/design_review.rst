@@ -108,7 +108,8 @@ reading of a figure is affected.
      - Minor
      - Below 8 lanes a Gram entry takes two cycles, and MF takes the sample
        from the sample register.  At 6 lanes this gives 87 M RE/s.
-     - The model at 6, 7 and 8 lanes, and the RTL bench at the chosen count
+     - The model at 6, 7 and 8 lanes, the RTL benches at the chosen count,
+       and a tile bench at 6 and 7 lanes
    * - R9
      - m_mf_tlast, m_mf_tuser and m_gram_tlast came from storage without reset
        and were unknown after reset.

@@ -265,8 +265,8 @@ layers.  Below 8 lanes the two parts of a split output are joined in one extra
 register stage.  The contribution for output o, completed in step c, then
 meets its token at edge n + 6 + c instead of n + 5 + c.  The tile accepts its
 next job ceil(64 / LANES) steps after an MF job and 72 steps after a Gram
-job.  The model follows this schedule at every lane count, and the RTL
-implements the chosen one.
+job.  The model follows this schedule at every lane count.  The RTL
+implements all three, and the chosen count, 8, is the one built.
 
 Throughput
 ----------

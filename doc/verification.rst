@@ -2,7 +2,7 @@ Verification
 ============
 
 The design is verified against the Interface and Tile interface documents by
-a bit-exact reference model, two self-checking testbenches written from those
+a bit-exact reference model, three self-checking testbenches written from those
 documents, and the sign-off command's coverage, mutant, gate-level and
 equivalence checks.  The figures below name the run that gave them (see the
 run table in ``runs/index.rst``).
@@ -441,6 +441,29 @@ ports, and is an extra bench of the tile's sign-off configuration.  Its six
 runs cover MF and Gram jobs at the minimum spacing, register-file writes read
 one and two edges later on every word of both banks, reset in mid-job,
 operand extremes and the 24-bit wrap of the chain add.
+
+The tile's split modules (gme_tile_control_split, gme_tile_operands_split and
+gme_tile_tree_split) are built only below 8 lanes.  The sign-off runs build
+the tile at its default of 8, and the sign-off command's coverage and mutant
+checks take the design as configured, so they do not reach these modules.
+``tb/gme_tile_lanes_tb.sv`` tests the tile at 6 and 7 lanes (its parameter
+LANES, set by Verilator's ``-GLANES``) against a model of the Tile
+interface's schedule at that count (section Sizing parameter): the products
+of each step, the step that completes each output, the register file as it
+stands at each step's read edge, and the extra register stage of a split
+output.  It has the six runs of the tile testbench.  Its regfile run writes
+each word at the read step of every layer that the word holds, for an MF job
+and for a Gram entry on that layer, and one step later.  Its reset run also
+sends slots, writes and tokens while the reset is held.  ``make
+tile-bench-lanes`` runs it at 6 and at 7 lanes in CI.
+
+``make tile-bench-lanes-bad``, also in CI, builds the same bench at 6 lanes
+on the tile with ``tests/cases/own/tile_lanes_bad.patch`` applied.  The
+split job control then takes bits 2 to 1 of the product index where bits 2 to
+0 decide whether an MF step completes a layer, so the steps that complete
+layers 2 and 5 are not marked last, and those layers are summed into layers 3
+and 6.  The check passes only when the mf run ends in BENCH FAIL on a
+chain_out mismatch.
 
 Coverage and mutants
 --------------------

@@ -84,6 +84,7 @@ B7   gme_top   bench, stimuli alone  --      --        --     --        --   -- 
 J4   gme_top   detailed route        +10.7   0         --     --        --   --     --      eaf9c26  resync_late_slot
 J5   gme_top   clock tree            +8.8    0         -26.6  --        --   --     32,632  4c9d354  resync_late_slot
 J6   both      make signoff          +4.52   0         +12.8  0         0    6,132  --      c07f2ea  resync_late_slot
+B8   gme_tile  bench, 6 and 7 lanes  --      --        --     --        --   --     --      HEAD     tile_lanes
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's
@@ -102,7 +103,9 @@ top's skew floor, and A7 is the new hold stage and final stage on a copy of
 J2's folder, with the flow's figures after the hold stage.  B7 is the bench on each
 new resynchronization stimulus alone, on the RTL before and after the
 change.  J4 and J5 were stopped when the RTL changed (figures of their
-trees); J6 gives the top's sign-off figures.
+trees); J6 gives the top's sign-off figures.  B8 is the tile bench at 6 and
+7 lanes, its check on a changed line of the split job control, and a probe of
+sixteen such changes.
 
 .. toctree::
    :maxdepth: 1
@@ -127,3 +130,4 @@ trees); J6 gives the top's sign-off figures.
    resync_repair
    resync_give_up
    resync_late_slot
+   tile_lanes

@@ -22,7 +22,9 @@ ended with `signoff: 12 passed, 0 failed`: both levels' `signoff run`, the
 hierarchy check, the scan shift at both levels, the four-state run and the
 targets of both levels.  Release 1.2 (commit 9ed98e1, run M7), release 1.1
 (f287bf4, run M5) and release 1.0 (1e2e091, run M4) are signed off.
-`tb/pending` is empty.
+`tb/pending` is empty.  Commits after c07f2ea change no RTL, constraint or
+flow file.  They add records and documents, and a bench of the tile at 6 and
+7 lanes with its check in CI (run B8, `runs/tile_lanes.rst`).
 
 ## Targets
 
@@ -178,6 +180,7 @@ clone with an empty HOME at commit 42cfbe4 (the closing run's records) gave
 | `make tile-route`, `make tile-final`, `make tile-views` | the tile through detailed routing, to GDS, and its LEF and Liberty views (one session a corner, clock transition and input transition) |
 | `make top-place`, `make top-route`, `make top-eco`, `make top-hold`, `make top-final` | the top through placement on the tile's views after its clock tree, through detailed routing and timing repair on the extracted routes on the final views, threshold swaps of the tile clock tree's buffers (to balance the tile pins at SS and FF) and of the cells on the paths under the hold margin, and to GDS |
 | `make bench`, `make tile-bench` | the two testbenches with Verilator |
+| `make tile-bench-lanes`, `make tile-bench-lanes-bad` | the tile at 6 and at 7 lanes against `tb/gme_tile_lanes_tb.sv`, six runs each, and the same bench at 6 lanes on the tile with one line of its split job control changed (`tests/cases/own/tile_lanes_bad.patch`), which must fail; both in CI |
 | `make fourstate`, `make scan-shift-tile`, `make scan-shift-top`, `make targets-tile`, `make targets-top`, `make hierarchy` | the project's own checks |
 | `make power-copies`, `make power-breakdown` | power at the workload of each of the eight tile copies with its own activity, and the breakdown by group, unit and clock gate at both levels, from one Verilator run of the top's and tiles' routed netlists (`OWN_TILE_DB`, `OWN_TOP_DB` or `POWER_*_DB`, `POWER_*_SPEF`); reports in `build/own/power` |
 

@@ -84,7 +84,7 @@ B7   gme_top   bench, stimuli alone  --      --        --     --        --   -- 
 J4   gme_top   detailed route        +10.7   0         --     --        --   --     --      eaf9c26  resync_late_slot
 J5   gme_top   clock tree            +8.8    0         -26.6  --        --   --     32,632  4c9d354  resync_late_slot
 J6   both      make signoff          +4.52   0         +12.8  0         0    6,132  --      c07f2ea  resync_late_slot
-B8   gme_tile  bench, 6 and 7 lanes  --      --        --     --        --   --     --      HEAD     tile_lanes
+B8   gme_tile  bench, 6 and 7 lanes  --      --        --     --        --   --     --      3ef7a7d  tile_lanes
 ===  ========  ====================  ======  ========  =====  ========  ===  =====  ======  =======  ==============
 
 The tile's placed cells include its 1,370 taps and end caps, and the top's

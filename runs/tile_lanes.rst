@@ -24,7 +24,7 @@ ci-tile-lanes.  No RTL, constraint or flow file changed.
 Run B8
 ------
 
-``make tile-bench-lanes`` at the commit of this record, seed 1::
+``make tile-bench-lanes`` at commit 3ef7a7d, seed 1::
 
     pass test=mf lanes=6 edges=4523 jobs=400 ... sums=3200 dropped_sums=0 tokens=3621 resets=0 failures=0
     pass test=gram lanes=6 edges=6603 jobs=90 ... sums=3240 dropped_sums=0 tokens=5230 resets=0 failures=0
@@ -87,5 +87,8 @@ What was not run
 
 The full sign-off was not run again, since the RTL, constraints and flow are
 those of commit c07f2ea (run J6).  The tile testbench and its make file are
-unchanged, so the tile's sign-off bench, coverage and mutant checks see what
-they saw in J6.
+unchanged.  ``signoff run signoff/gme_tile.toml --only
+lock,design,bench,coverage,mutants`` at 3ef7a7d passed every check, with 119
+of 119 lines and 31 of 31 branches covered and 30 of 30 and 20 of 20 mutants
+caught, as in J6.  None of its 50 mutants lies in a split module.  ``make ci`` from a clean clone of 3ef7a7d with an
+empty HOME gave 11 passed, 0 failed in 18 min 58 s.

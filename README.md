@@ -163,13 +163,15 @@ The test command is
     make ci
 
 which runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the four-state simulation, the tile's flow through placement
+at both levels, the tile bench at 6 and 7 lanes with its check on a changed
+line of the split job control, the four-state simulation, the tile's flow through placement
 with its floorplan and scan check, the project's target, hierarchy, view-merge,
 scan-shift and GDS kit-cell checks on the inputs that must make them fail, and
 `signoff run --early` on the placed tile and the synthesized top.  CI calls it
 through `.ci/run`, which installs the packages first.  A run from a clean
-clone with an empty HOME at commit 42cfbe4 (the closing run's records) gave
-10 passed, 0 failed in 14 min 0 s.
+clone with an empty HOME at commit 3ef7a7d (run B8's bench) gave 11 passed,
+0 failed in 18 min 58 s, while a tile sign-off function check ran beside it
+on the same machine.
 
 ## Building
 

@@ -54,8 +54,10 @@ the sums at edges 50 and 54 lack those layers and the sums at edges 52 and
 Probe of the split modules
 --------------------------
 
-``tb/tile_lanes_probe.py`` applies sixteen one-line changes, one at a time, to
-copies of the three split modules and runs the new bench at 6 and 7 lanes.
+``tb/tile_lanes_probe.py`` (run from the project's root with FLOW_HOME set;
+it builds in ``build/tile_lanes/probe``) applies sixteen one-line changes,
+one at a time, to copies of the three split modules and runs the new bench at
+6 and 7 lanes.
 Eleven are caught at both lane counts, among them the change above (mf,
 mixed, regfile, reset and extremes fail at 6 and at 7 lanes).  The five
 below are caught at neither.  By reading the RTL, each of them changes no

@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""One-line changes to copies of the tile's split modules, each run through
-tb/gme_tile_lanes_tb.sv at 6 and 7 lanes. Prints the runs that fail for each
-change, or "not caught". Run from the project's root after FLOW_HOME is set;
-builds go to build/tile_lanes/probe."""
 
 import concurrent.futures
 import os
